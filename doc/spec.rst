@@ -1,0 +1,667 @@
+fernbird_ctc design specification
+=================================
+
+fernbird_ctc is the connection cache of the DPU's stateful firewall. The DPU carries four of them, one for each packet-processing cluster, and each sits between its cluster's two packet pipelines and the flow-table engine, which keeps every connection context in DRAM. Each pipeline can send one lookup a cycle with the segment's flow key and TCP fields. On a hit the cache checks the segment against the connection's windows and state, updates the context in place and returns a verdict. On a miss it returns a miss verdict at once and asks the engine for the context, which arrives later as a fill.
+
+Every port, field, code and ordering rule that can be seen from outside is stated in ``doc/interface.rst``, and we do not repeat them here. Where this page and the interface page seem to differ, the interface page holds.
+
+Structure
+---------
+
+The block is built as ``NUM_BANKS`` identical bank partitions (``ctc_bank``, instances ``g_bank[i].u_bank``) and a top level (``fernbird_ctc``) whose shared logic lies along a spine between two rows of banks. ``NUM_BANKS`` is 8 in the plan, and 6 or 7 are allowed after trial synthesis. Each bank holds 512 contexts (256 sets of 2 ways) in six SRAMs, and performs one read-modify-write every two cycles. Two lookups a cycle spread over the banks by a hash keep every bank within its slot rate, which is what lets a simple in-order bank pipeline carry the full load.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Module
+     - Level
+     - Job
+   * - ``ctc_front``, with ``ctc_canon`` and ``ctc_hash``
+     - top, one per port
+     - Port register, canonical key and direction, CRC-16 hash, skid queue, registered ``ready``
+   * - ``ctc_req_credit``
+     - top
+     - Credit stage, one counter per bank shared by both ports
+   * - ``ctc_req_xbar``
+     - top
+     - Broadcast of both ports' requests along the spine
+   * - ``ctc_rsp_xbar``
+     - top
+     - Verdict streams, west buffers, one round-robin arbiter per verdict port
+   * - ``ctc_ft_link``
+     - top
+     - Outbound buffers beside the banks, merge chain and east buffer, ``ft_out``, fills from ``ft_in``, flush record and flush marker
+   * - ``ctc_ager``
+     - top
+     - Epoch prescaler and aging scanner
+   * - ``ctc_mbist``
+     - top
+     - March C- controller broadcasting to the collars of every bank
+   * - ``ctc_ring``, ``ctc_regs``
+     - top
+     - Ring node on ``ring_clk``, crossing, registers on ``clk``
+   * - ``ctc_reset_sync``, ``ctc_sync``
+     - top
+     - Reset synchronizers and two-flop synchronizers of the ring crossing
+   * - ``ctc_clock_gate``, ``ctc_fifo``
+     - both
+     - Clock gate wrapper around the kit's ICG, register FIFO with a gate per entry
+   * - ``ctc_bank_inq``
+     - bank
+     - Edge registers of requests and fills, input queue written by both ports, fill queue, credit returns
+   * - ``ctc_bank_sched``
+     - bank
+     - Slot phase, scheduler and issue register, init sweep
+   * - ``ctc_bank_pipe``
+     - bank
+     - Stages C1 and C2, forwarding, macro ports
+   * - ``ctc_tcp_track``
+     - bank
+     - TCP state and window checks inside C2
+   * - ``ctc_bank_out``
+     - bank
+     - Verdict FIFO, outbound queue and its reservations, expiry queue, pending-miss table, verdict and record credits
+   * - ``ctc_sram_256x128``, ``ctc_sram_256x64``
+     - bank
+     - SRAM wrappers with their MBIST collars, which also carry the init sweep's writes
+
+Size and bank count
+~~~~~~~~~~~~~~~~~~~
+
+Every size estimate is in placed instances, which include the clock tree, repair buffers and tap cells. A bank is about 24,000 instances with about 6,500 flops, and the top about 18,000. Eight banks then give 8 x 24,000 + 18,000 = 210,000 instances, which is the design's size. Seven banks would give 186,000 and six 162,000. ``NUM_BANKS`` is set from the first synthesis, taking its count times the growth measured at its first placement, to the value whose total lies nearest 210,000. The bank is never padded or cut to suit the count.
+
+Data flow
+---------
+
+A lookup passes through the top's front end to one bank, and its verdict comes back through the top to the verdict port of the same number. We follow one lookup through the units in this section. The cycle in which each step happens is given under Latency below.
+
+Front end, canonicalizer and hash
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lookup is taken into a port register at the west edge. In the next cycle the canonicalizer compares the two endpoints as 48-bit numbers (address handle and port) and swaps them when endpoint A is the larger, so both directions of a flow give one canonical key, and the swap becomes the direction bit. The hash is CRC-16 over the canonical key, and it picks the set and the bank as the interface page states. Both endpoint orders are hashed beside the compare, which then only selects one of the two results, so the compare and the CRC tree run in parallel and the whole step takes one cycle. Multiplying by ``NUM_BANKS`` instead of taking a remainder keeps 6 and 7 banks uniform. At six banks, for example, each bank gets 10,922 or 10,923 of the 65,536 hash values.
+
+Skid queues and credit stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank of a request is known only after the hash, so ``lookupP_ready`` cannot follow a bank's state. Each port therefore has a skid queue of three requests between the hash and the credit stage. Its ``ready`` is a register that looks ahead, and it stays high only while the queue still has room after counting the request in the port register and the one that may be accepted on the next edge. A port running at one lookup a cycle keeps at most one request waiting, so it sees no bubble.
+
+The credit stage (``ctc_req_credit``) holds one counter per bank, each starting at ``REQ_QUEUE_DEPTH`` (8), because a ready signal cannot cross the spine and return within a cycle. It looks at both ports' queue heads in the same cycle and counts both claims on a bank together. When a bank has one credit left and both ports want it, the credit goes to one port by rotating priority and the other waits. A head that waits blocks only its own port. The bank returns a credit each time a request leaves its input queue, and the credit passes one register on its way back.
+
+Request crossbar and spine transport
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request crossbar is a pipelined broadcast of both ports' requests along the spine. Every granted request passes the same three registers on its way to any bank: the launch register at the west end, one at the spine midpoint and a copy beside its bank. The bank's edge register then captures it. Equal stages keep each bank's requests in the order they were granted, whatever the bank's distance. Each hop spans at most about 380 um, from the west end to the midpoint or from the midpoint to the far end of the spine. The copies beside the banks load only on their own valid, through a clock gate each.
+
+Fills from ``ft_in`` travel the same way from the east end, through a holding register there and a register at the spine midpoint, with ``FILL_QUEUE_DEPTH`` (2) credits per bank. The link holds one fill at a time, so ``ft_in`` takes at most one fill every two cycles.
+
+Bank input queue
+~~~~~~~~~~~~~~~~
+
+The bank registers every input at its edge before any logic. Requests from both ports in one cycle are written into the input queue together, port 0's ahead of port 1's. An empty queue is bypassed, so a request captured in one cycle can issue in the next. Fills go to their own two-entry queue.
+
+Scheduler
+~~~~~~~~~
+
+A slot is two cycles. In the first, the scheduler chooses an operation and loads it into the issue register at the cycle's end. At the end of the second, the macros read the operation's set. The scheduler chooses in this order:
+
+1. FILL, from the fill queue.
+2. AGE, from the scanner's pending request. A bank whose expiry queue cannot take two more entries issues an EXPIRE in this slot instead, and keeps the AGE pending.
+3. LOOKUP, oldest first.
+4. EXPIRE, from the expiry queue.
+
+Every LOOKUP, EXPIRE and FILL reserves an entry of the outbound queue when it issues, and a hit or a no-op gives it back, so a record can never meet a full queue. While every entry is reserved, the bank issues none of them. A LOOKUP likewise issues only while the verdict FIFO has an entry free after those that lookups in the pipeline have reserved. An AGE makes no record, so it needs no reservation.
+
+The EXPIRE in the AGE slot is what keeps aging going in every bank. Without it, a bank saturated by lookups never reaches its low-priority EXPIREs, its expiry queue stays full, it refuses AGE, and the scanner, which waits for every bank, stops for all of them.
+
+The read-modify-write slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM of the bank reads at the end of a slot's second cycle and writes at the end of its first, so under full load every macro is accessed every cycle. An operation reads all six lines of its set at edge R. Stage C1 registers at R+1, stage C2 at R+2, and the new lines are written at R+3 straight from C2's result register.
+
+C1 takes the read data, compares both ways' keys against the request's key, selects the hit way, puts the sender's and receiver's fields of the line in the order that the request's direction needs, and applies the window scale shifts. C2 holds the TCP tracker and forms the new lines, the verdict and any outbound record. Each window check in C2 is one three-operand compare in carry-save form, so C2 has a single carry chain.
+
+The next operation on the same set reads at R+2, one cycle before the write lands, so its read data is stale. C1 then takes each line from C2's result register instead of the SRAM, line by line, where the earlier operation wrote that line. This forwarding loop (C2 result, C1 input, C1 register, C2 result) is two cycles long, which is the slot. An operation two slots later reads after the write, so one stage of forwarding is enough.
+
+Each stage has about 850 ps. The period of 1,000 ps loses 30 ps to uncertainty, about 45 ps to the 5% OCV derate and 40 ps to the bank's share of skew, which leaves about 885 ps, and we keep the rest as margin. C1 starts from the SRAM's read data at 218 ps, 240 ps with the 10% derate, so the forwarding mux, the 120-bit compares, the way select and the scale shifts must fit in about 610 ps. The forwarded lines come from a flop and reach the mux well before the read data, so the loop is no longer than the read path. The write at R+3 needs only the macro's setup of 55 ps after C2's register.
+
+.. list-table:: Two lookups of one flow on set 17, arriving together
+   :header-rows: 1
+
+   * - Edge
+     - Lookup A (port 0)
+     - Lookup B (port 1)
+   * - 5
+     - issue register
+     -
+   * - 6
+     - read set 17
+     -
+   * - 7
+     - C1 from the SRAM data
+     - issue register
+   * - 8
+     - C2 result, verdict into the FIFO
+     - read set 17 (stale)
+   * - 9
+     - write, verdict register
+     - C1 from A's C2 result
+   * - 10
+     -
+     - C2 result, verdict into the FIFO
+   * - 11
+     -
+     - write, verdict register
+
+The TCP tracker follows the rules of the interface page. A direction's end advances from its own sequence numbers and from the peer's acknowledgements, because the request carries no payload length. Every fill installs its line with both resync bits set, and the first accepted segment from each direction then seeds that direction's end and window. Without this, window updates that missed while the fill was outstanding would leave the installed edges behind the connection, and every later segment could be judged invalid.
+
+After each reset, the pipeline writes both key lines of every set invalid, one set per slot, which takes 256 slots (512 cycles). The bank raises ``init_done`` when it finishes.
+
+Verdict FIFO, response crossbar and west buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A verdict is written into the bank's verdict FIFO of four entries at the end of C2, and moves to the bank's verdict register in the next cycle while the bank holds a credit for the verdict's port. Each bank's verdicts run to the west end on a stream of their own, about 36 wires with the credit and status returns, through a register beside the bank and one at the spine midpoint. At the west end, each verdict port has a four-entry buffer for every bank, and one round-robin arbiter per port fills the port's output register from them. Verdicts of one port therefore return out of order, tagged. Because the banks hold the credits, a low ``verdictP_ready`` never has to reach a bank within a cycle.
+
+Flow-table link and east buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Misses, expiries and evictions leave each bank on its outbound queue in the order the bank made them, and wait in a two-entry buffer beside the bank, which the bank's ``OUTBOUND_CREDITS`` (2) reserve. A scheduler at the east end grants one waiting record a cycle, round robin, and the granted record joins a merge chain along the spine, with one register for every two bank columns, into a four-entry east buffer that drives ``ft_out``. Grants to the banks nearer the east end are delayed by the chain stages that their records skip, so every record reaches the east buffer a fixed time after its grant and no two records meet in the chain. The scheduler grants only while the east buffer has room for every record in the chain. Each bank's order is kept, so the engine always sees a key's expiry before a later miss on that key. A bank's credit comes back when its record leaves the buffer beside it.
+
+Fills arrive on ``ft_in``. The link hashes the fill's key, takes a fill credit of the bank, and broadcasts the fill along the spine. A bank out of fill credits holds ``ft_in_ready`` low, which is allowed, because the engine never waits on ``ft_in`` before accepting ``ft_out``.
+
+After a core reset, once every bank reports ``init_done``, the link sends one flush record. Until a fill with ``ft_in_flush`` arrives, it accepts fills and discards them, and the front ends keep ``lookupP_ready`` low. The engine sends that marker after every fill that it owed for misses from before the reset. Without the marker, a fill owed for an old miss could meet a new pending entry for the same key and install a context from before the reset.
+
+Aging scanner
+~~~~~~~~~~~~~
+
+The scanner walks the sets of all banks together. For each set it sends one AGE request to every bank and waits for every ``age_done`` before the next step, one step every ``SCAN_INTERVAL`` cycles at the fastest (16). The epoch counter advances every ``PRESCALE + 1`` cycles, and the epoch and timeouts reach the banks as levels. At the default prescaler an epoch is one millisecond, and a full pass over 256 sets takes 4,096 cycles at the fastest interval.
+
+MBIST controller and collars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ctc_mbist`` broadcasts one access per cycle to all 48 macros, through the spine pipeline and each bank's edge registers. Each SRAM wrapper contains a collar that takes over the macro's pins while ``mbist_mode`` is high, compares every bit of read data with the expected value when the data returns, and keeps a sticky fail flag per macro. The sequence and its cycle count are given under Memory BIST below.
+
+Ring node and registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``ctc_ring`` runs on ``ring_clk``. It takes a request packet addressed to this node off the ring and holds the ring (``ring_in_ready`` low) until the response has gone out. Words for other nodes pass through a two-word output buffer, and every ring link has a ``ready``, so a slow downstream node stalls the ring instead of dropping words. The registers (``ctc_regs``) are on ``clk``. A request crosses to them through a request and acknowledge handshake of ``ctc_sync`` synchronizers, with the address and data held in registers that have no reset, so a request that a ring reset cuts short still carries valid data if the core has already seen it.
+
+While a synchronized copy of the core's reset is active, the ring node answers every request with busy itself, without crossing, and it does the same when the core enters reset before it has answered. While the sweep runs, the core side answers busy. Any request that reaches the core right after a short core reset lands in the sweep and is also answered busy, so a write is always applied whole or not at all.
+
+Bank boundary
+-------------
+
+The bank's port list in ``rtl/ctc_bank.sv`` is binding for both levels. Every input is registered at the bank's edge before any logic, and every output comes straight from a register, so each path between the top and a bank is register to register across the spine. Credits and one-cycle pulses replace ready signals on every link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Group
+     - Signals, as seen by the bank
+     - Rule
+   * - Clock and reset
+     - ``clk``, ``rst_n`` in
+     - ``rst_n`` is synchronous and active low, already synchronized and pipelined by the top. The bank registers it once more and uses it as the synchronous reset of its flops. No flop in the bank has an asynchronous reset.
+   * - Test
+     - ``test_mode``, ``scan_en``, ``mbist_mode``, ``scan_in[31:0]`` in, ``scan_out[31:0]`` out
+     - Static in operation. Clock gates take ``test_mode | scan_en`` as their test enable. The RTL ties ``scan_out`` to 0, and the chains are stitched in the layout.
+   * - Requests
+     - ``req0_*``, ``req1_*`` in (valid, set, dir, key, seq, ack, window, flags, tag), ``req_credit`` out
+     - ``reqP_valid`` is high for one cycle per request. The top never has more than ``REQ_QUEUE_DEPTH`` (8) requests outstanding at a bank. ``req_credit`` pulses once for each request that leaves the input queue, at most once a cycle. Both ports may send in one cycle, and port 0's request is queued first.
+   * - Fills
+     - ``fill_valid``, ``fill_set``, ``fill_key``, ``fill_ctx``, ``fill_absent`` in, ``fill_credit`` out
+     - As for requests, with ``FILL_QUEUE_DEPTH`` (2) credits. ``fill_set`` is the set of ``fill_key``, hashed at the top.
+   * - Aging
+     - ``age_valid``, ``age_set``, ``epoch[3:0]``, ``timeout[15:0]`` in, ``age_done`` out
+     - ``age_valid`` is a one-cycle request. The bank keeps it pending until it issues the AGE, then pulses ``age_done``. No new AGE arrives before that pulse. ``epoch`` and ``timeout`` are levels.
+   * - Verdicts
+     - ``vd_valid``, ``vd_port``, ``vd_tag``, ``vd_result``, ``vd_state``, ``vd_dir`` out, ``vd_credit[1:0]`` in
+     - One pulse per verdict. The bank starts with ``VERDICT_CREDITS`` (4) credits per port, sends a verdict for port p only while it holds a credit for p, and gets one back on each ``vd_credit[p]`` pulse.
+   * - Outbound records
+     - ``ob_valid``, ``ob_type``, ``ob_key``, ``ob_ctx`` out, ``ob_credit`` in
+     - One pulse per miss, expiry or eviction record, with ``OUTBOUND_CREDITS`` (2) credits. Flush records are made at the top.
+   * - Status
+     - ``init_done`` out
+     - High from the end of the init sweep until the next reset. Low in ``mbist_mode``.
+   * - Memory BIST
+     - ``bist_valid``, ``bist_write``, ``bist_addr[7:0]``, ``bist_data``, ``bist_compare`` in, ``bist_fail[5:0]`` out
+     - In a cycle with ``bist_valid`` all six macros are accessed at ``bist_addr``, written to ``bist_data`` in every bit with ``bist_write``, else read. With ``bist_compare`` each collar checks every bit of the returning data against ``bist_data`` and sets its sticky fail flag on a mismatch. Macro m is 0 and 1 for the key lines of ways 0 and 1, 2 and 3 for state A, 4 and 5 for state B. Ignored while ``mbist_mode`` is low. The flags clear only on reset.
+   * - Latency
+     -
+     - At most 6 cycles from the edge that captures a request to the edge at which its ``vd_valid`` leaves the output register, in an idle bank.
+   * - Timing
+     -
+     - 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV. The SRAM views take a further 10% derate. We aim at about 850 ps per stage, clock to output and setup included.
+
+Latency
+-------
+
+The limit is 16 cycles from the edge that accepts a lookup (edge 0) to the edge at which its verdict is valid, without contention. The top may take at most 5 cycles to the bank's capture and at most 4 from the bank's verdict register, and the bank at most 6, which adds up to 15. The design uses 14 or 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Edge
+     - Unit
+     - Register
+   * - 0
+     - front end
+     - Port register (the lookup is accepted)
+   * - 1
+     - front end
+     - Skid queue, with the canonical key, direction, bank and set
+   * - 2
+     - credit stage
+     - Credit taken, launch register
+   * - 3
+     - spine
+     - Midpoint register
+   * - 4
+     - spine
+     - Copy beside the bank
+   * - 5
+     - bank
+     - Edge register (capture). Top's share: 5 of 5
+   * - 6 or 7
+     - bank
+     - Issue register, at the end of the slot's first cycle
+   * - 7 or 8
+     - bank
+     - SRAM read
+   * - 8 or 9
+     - bank
+     - C1
+   * - 9 or 10
+     - bank
+     - C2 result, verdict written into the FIFO
+   * - 10 or 11
+     - bank
+     - Verdict register, ``vd_valid``. Bank's share: 5 or 6 of 6
+   * - 11 or 12
+     - spine
+     - Register beside the bank
+   * - 12 or 13
+     - spine
+     - Midpoint register
+   * - 13 or 14
+     - west end
+     - West buffer
+   * - 14 or 15
+     - west end
+     - Output register, ``verdictP_valid``. Top's share: 4 of 4
+
+The one cycle of doubt is the slot phase that the request meets at the bank. When both directions of a flow arrive in one cycle, the second is served one slot later, at 16 or 17 cycles. That case is contention and lies outside the limit, but note that it can exceed 16 by one cycle. The count rests on each spine hop closing in one cycle, which the layout must confirm. One more register on the way to the bank or back would use the last cycle of margin.
+
+Bank slots and throughput
+-------------------------
+
+A bank has one slot every two cycles, so the block has ``NUM_BANKS / 2`` slots a cycle. Two lookups a cycle take 2 of them. The scanner at its fastest sends one AGE to each bank every 16 cycles, which is 1 of every 8 slots (12.5%) at any bank count.
+
+Each new flow costs a miss lookup, a FILL, and later an expiry or an eviction. The miss lookup is one of the two lookups a cycle and costs nothing extra. An eviction happens inside the FILL's slot, and an expiry takes a slot of its own. We count the worse case, an EXPIRE for every flow, so with a fraction f of lookups starting new flows the block spends 2f slots a cycle on FILL and 2f on EXPIRE. Two lookups a cycle hold while
+
+   2 + 4f + NUM_BANKS/16 <= NUM_BANKS/2, that is f <= (7 NUM_BANKS/16 - 2) / 4.
+
+The flow-table link gives a second bound. Each new flow sends two records on ``ft_out`` (its miss and its expiry or eviction), and ``ft_out`` carries one record a cycle, so 2 x 2f <= 1 and f <= 25%. The link takes at most one fill every two cycles, so fills need 2f <= 0.5 on ``ft_in``, which gives the same 25%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Per cycle
+     - 6 banks
+     - 7 banks
+     - 8 banks
+   * - Bank slots
+     - 3.0
+     - 3.5
+     - 4.0
+   * - LOOKUP, two a cycle
+     - 2.0 (66.7%)
+     - 2.0 (57.1%)
+     - 2.0 (50.0%)
+   * - AGE at the scanner's maximum
+     - 0.375 (12.5%)
+     - 0.4375 (12.5%)
+     - 0.5 (12.5%)
+   * - Left for FILL and EXPIRE
+     - 0.625 (20.8%)
+     - 1.0625 (30.4%)
+     - 1.5 (37.5%)
+   * - New-flow rate allowed by the slots
+     - 15.6%
+     - 26.6%
+     - 37.5%
+   * - New-flow rate allowed by ``ft_out`` and ``ft_in``
+     - 25%
+     - 25%
+     - 25%
+   * - Two lookups a cycle hold up to
+     - 15.6%
+     - 25%
+     - 25%
+
+For example, at eight banks with 10% new flows the banks are busy 2 + 0.5 + 0.4 = 2.9 slots of 4 (72.5%). The power-virus run has no new flows, and its hits with the scanner at full rate keep 62.5% of the slots busy at eight banks and 79.2% at six, above the specification's limit of 50%.
+
+A sweep in which every line expires is the one case outside this budget, because its expiries come in a burst, up to two per AGE. A bank then needs 2 EXPIRE slots of every 8. At seven and eight banks the slots left after lookups and AGE (2.4 and 3 of every 8) cover them. At six banks only 1.67 are left, so the EXPIREs that the expiry queue cannot hold take AGE slots from the lookups, and lookups fall to 6 x 5/16 = 1.875 a cycle for the pass (4,096 cycles). This is accepted at six banks and is measured in the expiry-sweep run.
+
+The pending-miss table bounds how fast new flows are installed, not how fast lookups are answered. With an engine round trip of T cycles, a bank has at most 8 misses outstanding, so the block installs at most 8 x ``NUM_BANKS`` / T new flows a cycle (0.256 at eight banks for T = 250). Lookups beyond that still get a verdict at full rate, with result 3 (miss held).
+
+Credits and buffers
+-------------------
+
+Each credit loop below is counted through the registers of the RTL, from the edge at which a credit is spent to the first edge at which it can be spent again. A loop of L cycles carries at most one transfer per credit per L cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Quantity
+     - Value
+     - Loop
+     - Why it suffices
+   * - ``REQ_QUEUE_DEPTH``
+     - 8
+     - 7 or 8
+     - Launch at c, bank capture at c+3, issue at c+4 or c+5, credit counted at c+6 or c+7, reused at c+7 or c+8. A bank issues one request every 2 cycles, so 4 credits keep it busy on lookups alone, and the other 4 absorb bursts, for example both ports sending to one bank for 2 cycles. Whether random traffic at six banks keeps 1.98 lookups a cycle with this depth is measured in the virus runs at 6 and 7 banks.
+   * - ``FILL_QUEUE_DEPTH``
+     - 2
+     - 5 or 6
+     - 2 fills per 6 cycles per bank (0.33 a cycle), against at most 0.5 fills a cycle on ``ft_in`` for all banks together. A run of fills to one bank only holds ``ft_in_ready`` low for a while.
+   * - ``VERDICT_CREDITS``
+     - 4 per port
+     - 8
+     - Verdict register at v, west buffer at v+3, output register at v+4, credit back at the bank at v+6, counted at v+7, reused at v+8. A bank makes at most one verdict every 2 cycles, so the 4 credits cover its full rate toward one port, with nothing to spare. On average a bank sends only 1/``NUM_BANKS`` verdicts a cycle to each port.
+   * - Verdict FIFO
+     - 4
+     -
+     - Reserved when a lookup issues. Covers the two lookups still in the pipeline when the FIFO starts to drain.
+   * - West buffers
+     - 4 x ``NUM_BANKS`` per port
+     -
+     - One entry per credit, 32 per port at 8 banks, about 1,500 flops in all.
+   * - ``OUTBOUND_CREDITS``
+     - 2
+     - 9 or 10
+     - One record every 5 cycles per bank (0.2 a cycle), while ``ft_out`` drains one a cycle for all banks, at most 1/6 of a cycle for each. The loop runs from the bank through the buffer beside it, the scheduler at the east end and back, one cycle longer for the banks that skip a chain register.
+   * - Buffers beside the banks
+     - 2 x ``NUM_BANKS``
+     -
+     - One entry per credit, 16 records of 316 bits at 8 banks, about 5,100 flops. This is the top's largest store.
+   * - East buffer
+     - 4
+     -
+     - The scheduler grants only while the buffer has room for every record in the chain, so the chain never stalls.
+   * - ``OUTBOUND_DEPTH``
+     - 4
+     -
+     - 2 entries for the operations between issue and C2 (one every 2 cycles over 3 stages) and 2 for records that wait for a credit.
+   * - ``EXPIRE_DEPTH``
+     - 4
+     -
+     - An AGE holds 2 entries from its issue until C2 says how many it used, and issues only while 2 entries are free. The other 2 let the next AGE go ahead while the last one's expiries wait for low-priority slots.
+   * - ``PENDING_MISSES``
+     - 8
+     - engine
+     - Bounds the misses that the engine can owe a bank, 8 x ``NUM_BANKS`` in all, so the engine can always accept ``ft_out`` without waiting for ``ft_in``.
+   * - Skid queue
+     - 3
+     -
+     - The request in the port register, the one that may be accepted while the registered ``ready`` is still high, and one so that a port at full rate runs without bubbles.
+
+At two lookups a cycle, each verdict port carries one verdict every cycle and has no spare rate. The west buffers absorb the variation in bank delay, and when they fill, the credits carry the stall back to the lookup ports. This is why the specification's limit on measured throughput is 1.98 lookups a cycle, and the virus run shows what it costs.
+
+With ``ft_out_ready`` held low, the outbound credits run out, the outbound queue fills with reserved entries, and the bank stops issuing LOOKUP, EXPIRE and FILL. It restarts as soon as the engine takes records again. Nothing is lost, and the engine cannot deadlock the block as long as it accepts ``ft_out`` without waiting on ``ft_in``.
+
+The loop counts rest on every spine hop closing in one cycle, which the layout must confirm. A register added to a hop lengthens its loop by one cycle. The request, fill and outbound credits would still cover their rates, but the verdict credits would fall short of a bank's full rate toward one port.
+
+Memories
+--------
+
+Each bank holds six SRAMs, 48 in all at eight banks, each behind a wrapper that contains its MBIST collar. The kit's macros are ``fakeram_256x128`` (16.72 x 84 um) and ``fakeram_256x64`` (16.72 x 42 um), single-port, with their pins on one long side on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 14 48
+
+   * - Line
+     - Macro
+     - Per way
+     - Content
+   * - Key line
+     - 256x128
+     - 1
+     - Key (119:0), valid (120), expiring (121), timeout class (123:122), age (127:124)
+   * - State A
+     - 256x128
+     - 1
+     - End and maximum end of each direction
+   * - State B
+     - 256x64
+     - 1
+     - Maximum window and scale of each direction, TCP state, originator direction, resync bits
+
+The key line's positions are the ``LINE_*`` constants of ``rtl/ctc_pkg.sv``. State A and state B keep the layouts that the interface page gives for the context, so a fill's context is written and an eviction's read without any reordering. A hit writes back the hit way's key line (age and mark) and its state A and B (192 bits).
+
+The kit's timing views are typical only (clock to output 218 ps, setup and hold 50 ps). We derate them by a further 10%, and every figure that rests on them is an estimate. The kit's simulation model ORs the data of successive writes, so the testbench and the netlist simulations use a model of our own.
+
+Clocks, resets and test
+-----------------------
+
+Clocks and clock gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 1.0 GHz in operation and in memory BIST, and at 100 MHz in scan shift. ``ring_clk`` runs at 100 MHz in every mode and is asynchronous to ``clk``. Signals cross between the two clocks only in the ring's handshake and in the copy of the core's reset that the ring node watches, each through ``ctc_sync``. Clock gates sit behind ``ctc_clock_gate``, the kit's ICG with its test enable on ``test_mode | scan_en``, so every gate is open during scan shift.
+
+Core reset
+~~~~~~~~~~
+
+Core flops use a synchronous reset, because ASAP7's scan flops have no asynchronous reset. ``ctc_reset_sync`` takes ``rst_n`` into ``clk`` through two flops, for assertion and release alike, and its output is both the core's reset and the gate of every ``ready`` and ``valid`` output. The core therefore enters reset, and its ports stop accepting and offering transfers, on one and the same edge, two to three cycles after ``rst_n`` falls. Lookups accepted before that edge get no verdict. The top pipelines the synchronized reset to the banks, and each bank registers it once more. The shortest reset pulse and the power-up sequence are given in the integration notes (``doc/integration.rst``).
+
+A ``ready`` gated by an asynchronously asserted reset would fall at an arbitrary time within a cycle, and the neighbouring logic, which keeps running, could see the change inside its setup window. Synchronizing the assertion as well avoids this.
+
+A core reset clears every line, the pending-miss tables, the queues and the registers on ``clk``, and restarts the init sweep. The ring keeps running and answers busy. After the sweep the flush handshake runs (Flow-table link), and only then does ``lookupP_ready`` rise.
+
+Ring reset
+~~~~~~~~~~
+
+``ring_rst_n`` is taken into ``ring_clk`` in the same way. A ring reset alone clears the ring node and the ring side of the crossing, and the core keeps its registers and its traffic. While the node is in reset, ``ring_in_ready`` and ``ring_out_valid`` are low.
+
+Scan
+~~~~
+
+Scan is full and muxed. Chains hold at most 280 flops, against the specification's limit of 300, and never mix clocks. Each bank has 32 chains of its own, about 200 flops each at 6,500 flops, and the top has 48, which hold up to 13,440 flops. The top's ``ring_clk`` flops get chains of their own. The synchronizers stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. In shift both clocks run at 100 MHz, so one load of 280 flops takes 2.8 us.
+
+Memory BIST
+~~~~~~~~~~~
+
+``mbist_mode`` changes only while ``rst_n`` is asserted. While it is high, the collars own the SRAMs, every functional ``ready`` is low, the bank schedulers and the scanner issue nothing, and ``init_done`` stays low. At the release of ``rst_n``, ``ctc_mbist`` runs March C- on all 48 macros in parallel. Its six elements are w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down and r0 (MBIST and LBIST overview, section "MBIST: March algorithms for memories"). That is 10N accesses per macro. With N = 256 words and one access a cycle, the run takes 2,560 cycles, and the controller then waits 32 cycles for the last compares to come back along the spine, 2,592 cycles in all (2.6 us). The done flag and the 48 fail flags are read over the ring. The core leaves the mode through a reset with ``mbist_mode`` low, which runs the init sweep. The March C- run must pass in simulation on the final netlist.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank is a 3:2 rectangle with a first cut of 180 x 120 um. The placed area sets its final outline at RTL freeze, at the specification's utilization of 56%.
+
+.. list-table:: Bank area
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um2)
+   * - 4 macros 256x128 (16.72 x 84 um)
+     - 5,618
+   * - 2 macros 256x64 (16.72 x 42 um)
+     - 1,404
+   * - 6,500 scan flops (``SDFHx1``, 0.36 um2)
+     - 2,370
+   * - 17,500 other instances at about 0.1 um2
+     - 1,750
+   * - Upsizing in repair and large clock buffers, about 15% of the cells
+     - 620
+   * - Total
+     - 11,760
+
+The total is 54% of the 21,600 um2 outline of the first cut. At 56% the outline shrinks to about 20,900 um2, 177 x 118 um at 3:2.
+
+All ports lie on the long edge that faces the spine (the south edge in the bank's own orientation), with the clock pin at its middle. There are about 1,260 signal pins, placed on M5 at a mean spacing of 0.14 um, one every third track. The six macros stand along the far edge as five columns 84 um tall, the two 256x64 stacked in one column. The macros keep R0 or MY, so their horizontal M4 supply pins meet the vertical M5 straps, and each pair is turned so that its pins face a shared channel:
+
+* The key lines of ways 0 and 1 face each other across the compare channel, where C1 compares both keys.
+* The state A macros face each other across the update channel, where C2 forms the write-back.
+* The state B stack faces a third channel.
+
+The columns take 5 x 16.72 = 83.6 um of the width, which leaves about 96 um for the three channels, the gaps between them and the side edges, each above the 2 um macro halo. Under the macros, a band of about 32 um along the port edge holds the edge registers, the input queue, the verdict FIFO, the outbound and expiry queues and the pending-miss table. These hold most of the bank's flops, about 1,900 of them in the input queue alone.
+
+The bank routes signals on M1 to M6. Its power grid uses the M1 and M2 rails, vertical straps on M5 and horizontal straps on M6, and the M6 straps are its supply pins.
+
+Top
+~~~
+
+The top places the banks in two rows of four about a spine 80 um high, banks 0 to 3 in the north row and 4 to 7 in the south row, each from west to east. The south row is mirrored (MX) so that both rows face the spine. Channels between banks are 8 um, against the specification's limit of 10 um, and the banks keep 4 um from the die edge. The die is then
+
+* 4 x 180 + 3 x 8 + 2 x 4 = 752 um wide,
+* 2 x 120 + 80 + 2 x 4 = 328 um high.
+
+The south row spans y = 4 to 124 um, the spine 124 to 204 um and the north row 204 to 324 um.
+
+.. list-table:: Pins of the top
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Edge
+     - Ports
+     - Placement
+   * - West
+     - ``lookup0_*``, ``lookup1_*``, ``verdict0_*``, ``verdict1_*`` (502 pins)
+     - Spine mouth, M4 and M6
+   * - East
+     - ``ft_out_*``, ``ft_in_*`` (636 pins)
+     - Spine mouth, M4 and M6
+   * - North
+     - ``clk`` at the middle, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``test_mode``, ``scan_en``, ``mbist_mode``, ``ring_*``, ``ring_node_id``, the scan chains of the north row and of the top
+     - M5 and M7
+   * - South
+     - The scan chains of the south row
+     - M5 and M7
+
+The spine's horizontal tracks on M4 (48 nm pitch) and M6 (64 nm pitch) number 1,666 + 1,250, about 2,900 over 80 um. The busiest cut is near the west mouth:
+
+.. list-table:: Wires at the busiest spine cut
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Bus
+     - Wires
+   * - Request buses, 2 x about 235
+     - 470
+   * - Verdict streams, 8 x about 36
+     - 288
+   * - Merged outbound records
+     - 330
+   * - Fill broadcast
+     - 330
+   * - Aging, epoch, timeouts and BIST broadcast
+     - about 30
+   * - Total
+     - about 1,450
+
+That is half of the tracks. At 70% of them routable, about 600 tracks remain for the spine's own cells, pipeline registers, repeaters and hold buffers. A 60 um spine would have had 2,187 tracks, about 1,580 after routing derates and straps, which left almost nothing beside the through-wires, and that is why the spine is 80 um.
+
+The top routes signals up to M7, and over the banks on M7 alone. The scan chains of the north row leave the banks on their spine edge and reach the north edge over the banks on M7 and through the channels.
+
+Six and seven banks
+~~~~~~~~~~~~~~~~~~~
+
+At six banks the rows hold three banks each, and the die is 3 x 180 + 2 x 8 + 2 x 4 = 564 by 328 um. At seven banks the north row holds four and the south row three, banks 4 to 6 from the west, and the die stays 752 x 328 um. The empty place at the east end of the south row lies beside the east mouth and is left to the flow-table link and the spine's cells. Both floorplans are written with the eight-bank one, and the spine, pins and channels keep the same rules.
+
+Clock tree
+----------
+
+The insertion delay from ``clk`` to any register must stay at or below 600 ps, and the skew below 100 ps through the hierarchy. We plan 300 ps from the port to the bank clock pins and at most 200 ps inside a bank, which leaves 100 ps of margin. The skew is shared 40 ps in the bank, 40 ps across the top and 20 ps for the difference between the bank's timing view and the routed bank.
+
+``clk`` enters at the middle of the north edge (x = 376 um), runs down the channel between banks 1 and 2 to the middle of the spine, and feeds a balanced trunk. The trunk splits 188 um east and west, and again 94 um each way to the middle of each bank column, where it feeds the clock pins of the north and south banks 40 um away. Every bank pin is then 164 + 188 + 94 + 40 = 486 um of wire from the port. At six banks, where the middle of the north edge lies over bank 1, the clock comes down over that bank on M7 and the middle column's branch is delayed to match the 188 um ones.
+
+The top's own registers are balanced to the banks' registers, not to the bank pins. Their branches therefore carry the bank's internal latency as well, taken from its timing view. With a single trunk feeding both, the spine registers would clock about 220 ps before the bank registers, and most of the about 6,700 bits from the top to the banks would miss hold at FF. SRAM clock pins join the register tree, not a separate macro tree. ``ring_clk`` has a small tree of its own from the north edge to the ring node, which sits in the spine below the clock channel.
+
+Power and IR drop
+-----------------
+
+For IR analysis each 256x128 macro draws 2.4 mW and each 256x64 1.4 mW, accessed every cycle. That is 12.4 mW per bank and 99.2 mW for the SRAMs of eight banks. The logic's power comes from the power-virus run, with both ports at full rate, alternating-direction hits on random flows, random windows and the scanner at its maximum rate.
+
+The static drop may reach 3% per rail at 1.25 times the virus power. The drops of the two levels add, so the bank gets 1.0% and the top 2.0%. The top takes the larger share because its path from the bumps through M9, M8 and M7 carries the current of every bank. Static drop is linear in current, so at the virus power itself the limits are 0.8% for the bank and 1.6% for the top, and 2.4% for the two together. The flat estimate adds the worst drop inside any bank to the top's worst drop at a bank's supply pins.
+
+The grid of the top has vertical M7 straps that meet the banks' M6 pins, and M8 and M9 carrying power from bumps at a 48 um pitch over the whole block, VDD and VSS alternating. The hot spots are expected at the macro pins, where the read data, the 120-bit compares, the 192-bit write-back and the clock buffers crowd. They are cleared with local straps and vias and by spreading clock buffers, never by lowering activity or frequency, and the IR maps from before and after each fix are kept with the run records.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Target
+     - Limit
+     - Design value
+   * - Core clock
+     - 1.0 GHz at SS (0.63 V, 100 C), hold also at FF
+     - 850 ps per stage with derates
+   * - Ring clock and scan shift
+     - 100 MHz each, ring asynchronous
+     -
+   * - Clock uncertainty and OCV
+     - 30 ps setup, 8 ps hold, 5% derate
+     - SRAM views a further 10%
+   * - Port budgets
+     - Per interface, in the integration notes
+     -
+   * - Latency without contention
+     - 16 cycles
+     - 14 or 15
+   * - Throughput in the virus run
+     - 2 lookups a cycle, at least 1.98 measured
+     - 2, up to the new-flow rates above
+   * - Bank slots busy in the virus run
+     - at least 50%
+     - 62.5% at 8 banks
+   * - Clock skew
+     - 100 ps
+     - 40 bank, 40 top, 20 view
+   * - Insertion delay
+     - 600 ps
+     - 300 to the bank pins, 200 inside
+   * - SLVT cells
+     - at most 35%, LVT free
+     -
+   * - Bank utilization
+     - 56%
+     - 54% at the first cut
+   * - Top channels
+     - 10 um
+     - 8 um
+   * - Static IR drop per rail at 1.25 times virus power
+     - 3%
+     - 1.0% bank, 2.0% top
+   * - Static IR drop at virus power
+     - 0.8% bank, 1.6% top
+     -
+   * - Scan chain length
+     - 300 flops
+     - 280 flops
+   * - Scan chains
+     -
+     - 32 per bank, 48 at the top
+   * - Placed instances
+     - about 210,000
+     - 8 x 24,000 + 18,000
+   * - SRAMs
+     - 48
+     - 6 per bank
+   * - Signal layers
+     - bank M1 to M6, top up to M7
+     -
+   * - Power layers
+     - M8 and M9, bumps at 48 um
+     -
