@@ -280,7 +280,7 @@ The verdict is 0 (accept) when the change is valid and the segment is in window,
 * ``end[s]`` becomes ``seq`` if ``resync[s]`` is set, else the later of ``end[s]`` and ``seq``.
 * ``maxwin[s]`` becomes ``window`` if ``resync[s]`` is set, else the larger of the two (unsigned).
 * With ACK, ``end[r]`` becomes the later of ``end[r]`` and ``ack``, and ``maxend[r]`` becomes ``ack + ws`` if ``resync[s]`` is set, else the later of ``maxend[r]`` and ``ack + ws``.
-* ``resync[s]`` is cleared, and the state takes its new value.
+* With ACK, ``resync[s]`` is cleared, and in any case the state takes its new value. A direction leaves resync only with an ACK because only then has it reported the peer's edge: a SYN alone would leave ``maxend[r]`` unseeded, and the handshake's third segment would fail its acknowledgement check.
 
 These rules use only the request's fields. The end of a direction advances from its own sequence numbers and from the peer's acknowledgements, since the request carries no payload length, and acknowledgements are bounded by the peer's maximum end.
 

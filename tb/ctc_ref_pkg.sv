@@ -337,13 +337,17 @@ package ctc_ref_pkg;
       result.state_a[A_END0_LSB +: 32] = new_end_r;
       result.state_a[A_MAXEND0_LSB +: 32] = new_maxend_r;
       result.state_b[B_MAXWIN1_LSB +: 16] = new_maxwin_s;
-      result.state_b[B_RESYNC1] = 1'b0;
+      if (has_ack) begin
+        result.state_b[B_RESYNC1] = 1'b0;
+      end
     end else begin
       result.state_a[A_END0_LSB +: 32] = new_end_s;
       result.state_a[A_END1_LSB +: 32] = new_end_r;
       result.state_a[A_MAXEND1_LSB +: 32] = new_maxend_r;
       result.state_b[B_MAXWIN0_LSB +: 16] = new_maxwin_s;
-      result.state_b[B_RESYNC0] = 1'b0;
+      if (has_ack) begin
+        result.state_b[B_RESYNC0] = 1'b0;
+      end
     end
     result.state_b[B_STATE_LSB +: 4] = next;
     result.state = next;
