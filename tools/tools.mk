@@ -1,0 +1,67 @@
+# Tool commands and options, for the flow's make targets
+
+SYNTH := gatesyn
+SYNTH_THREADS ?= 8
+PNR_EXE := /usr/local/bin/laypnr
+PNR_THREADS ?= 8
+EQUIV := eqcheck
+EQUIVALENCE_INPUTS = $(wildcard $(TOOLS_DIR)/eqcheck/*)
+EQUIV_THREADS ?= 8
+EQUIV_WALL_S ?= 1800
+OPENROAD := openroad
+PYTHON := python3
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Synthesis
+# $(call synthesize,TOP,SOURCES,SDC,LIBRARIES,DONT_USE,OUT_DIR)
+# Writes OUT_DIR/TOP.v, synth.log, cells.txt, results.txt, paths.txt and the stages that guide
+# the equivalence checker. Constraints may source the sign-off's helper.
+define synthesize
+mkdir -p $(6)
+SYNTH_TOP='$(1)' SYNTH_RTL='$(abspath $(2))' SYNTH_SDC='$(abspath $(3))' SYNTH_LIBS='$(4)' \
+SYNTH_DONT_USE='$(5)' SYNTH_OUT='$(abspath $(6))' SYNTH_NETLIST='$(abspath $(6))/$(1).v' SYNTH_INCLUDE='$(abspath rtl)' \
+SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_CLOCK_GATES='*u_icg' SYNTH_SDC_DIR=/opt/signoff \
+  $(SYNTH) $(TOOLS_DIR)/synth.tcl > $(6)/synth.log 2>&1 || { tail -n 40 $(6)/synth.log; exit 1; }
+grep -E 'FLOW-04[0-2]|PROOF-001' $(6)/synth.log
+endef
+
+# Place and route
+# The flow runs the placer through OPENROAD_EXE.
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
+
+# $(call pnr_script,SCRIPT,LOG) runs one Tcl script of OpenROAD commands and stops make if it
+# fails; pnr_run leaves the exit status to the recipe.
+pnr_run = $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1
+
+define pnr_script
+$(call pnr_run,$(1),$(2)) || { tail -n 40 $(2); exit 1; }
+endef
+
+# $(call openroad_script,SCRIPT,LOG), for pictures
+define openroad_script
+QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+endef
+
+# Equivalence
+comma := ,
+empty :=
+space := $(empty) $(empty)
+yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(1)))]
+
+# $(call prove_equal,TOP,SOURCES,NETLIST,LIBRARIES,STAGES,REMOVED_OUTPUTS,CONSTANTS,CLOCKS,DIR)
+# The checker refuses paths through links and inputs in its own folder, so it runs in the
+# real path of DIR with its inputs one folder below. The removed outputs leave both the
+# reference and a copy of the netlist, and CONSTANTS is a map such as {scan_en: 0}.
+define prove_equal
+rm -rf $(9)/in && mkdir -p $(9)/in
+$(SYNTH) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach port,$(6),--remove-port $(port)) \
+  -I $(abspath rtl) --findings $(9)/in/ref.findings -o $(9)/in/ref.v $(abspath $(2)) > $(9)/ref.log 2>&1 \
+  || { tail -n 40 $(9)/ref.log; exit 1; }
+$(TOOLS_DIR)/eqcheck/drop_outputs.sh '$(6)' < $(3) > $(9)/in/netlist.v
+cp -r $(5) $(9)/in/stages
+sed -e 's|@TOP@|$(1)|g' -e 's|@LIBRARIES@|$(call yaml_list,$(4))|' -e 's|@CONSTANTS@|$(7)|' \
+  -e 's|@CLOCKS@|$(call yaml_list,$(8))|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+  $(TOOLS_DIR)/eqcheck/scan.yaml.in > $(9)/job.yaml
+cd $$(realpath $(9)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+  tail -n 5 run.log; [ $$status -eq 0 ] || { echo "$(EQUIV) exit $$status (0 alone is a pass)"; exit 1; }
+endef
