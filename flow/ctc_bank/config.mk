@@ -1,0 +1,70 @@
+# Bank partition ctc_bank in ASAP7, for OpenROAD-flow-scripts
+BANK_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SHARED_FLOW_DIR := $(abspath $(BANK_FLOW_DIR)/../scripts)
+
+export PLATFORM = asap7
+export DESIGN_NAME = ctc_bank
+export DESIGN_NICKNAME = ctc_bank
+
+# Libraries
+# LVT comes first, so flops, clock buffers, ties and fill are LVT. The SRAM views are typical only.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Floorplan
+# The outline is 3:2, and sized so that the placed cells, taps and macros fill the
+# specification's utilization of the core. The core is inset by 1.08 um (four rows).
+export DIE_AREA = 0 0 180.036 119.88
+export CORE_AREA = 1.08 1.08 178.956 118.8
+export FOOTPRINT_TCL = $(BANK_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(SHARED_FLOW_DIR)/scan_swap.tcl
+
+# Macros, rows and taps
+export MACRO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export MACRO_KEY0 = *g_way*0*.u_key.*
+export MACRO_KEY1 = *g_way*1*.u_key.*
+export MACRO_STATE_A0 = *g_way*0*.u_state_a.*
+export MACRO_STATE_A1 = *g_way*1*.u_state_a.*
+export MACRO_STATE_B0 = *g_way*0*.u_state_b.*
+export MACRO_STATE_B1 = *g_way*1*.u_state_b.*
+
+# Power grid
+export PDN_TCL = $(BANK_FLOW_DIR)/pdn.tcl
+export PDN_STRAP_PITCH = 5.4
+export POST_PDN_TCL = $(SHARED_FLOW_DIR)/check_supplies.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW_DIR)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(BANK_FLOW_DIR)/detail_place_post.tcl
+export SKIP_REPORT_METRICS = 1
+
+# Scan
+export SCAN_CELL_MAP = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_ENABLE_PIN = SE
+export SCAN_DATA_PIN = SI
+export SCAN_CLOCK_PIN = CLK
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_CLOCKS = clk
+export SCAN_CHAINS = 32
+export SCAN_MAX_LENGTH = 280
+
+# Synchronizer flops stay off the chains. The bank has none, and these names catch any that a
+# ctc_sync instance would bring.
+export SCAN_SKIP_INSTANCES = *sync*.meta* *sync*.stable*
+export SHARED_FLOW_DIR

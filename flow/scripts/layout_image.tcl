@@ -1,0 +1,12 @@
+# Picture of a placed layout, without the power grid
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+save_image -width 1800 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Pins false} \
+  $::env(IMAGE_FILE)
