@@ -5,7 +5,7 @@ package ctc_pkg;
 `ifdef CTC_NUM_BANKS
   localparam int NUM_BANKS = `CTC_NUM_BANKS;
 `else
-  localparam int NUM_BANKS = 8;
+  localparam int NUM_BANKS = 6;
 `endif
   localparam int BANK_W = 3;
   localparam int SETS = 256;
