@@ -1,0 +1,169 @@
+# The project's own checks in Poppy and tclsh: four-state reset, scan shift and SLVT share
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+CHECKS_DIR := $(BUILD)/checks
+CHECKS_THREADS ?= 2
+CHECKS_POPPY = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --seed 1
+
+# Kit cell models
+# The platform has RVT models only. The other flavours are the same cells under another
+# suffix, so copies are renamed in the build folder at run time.
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS_RVT := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(wildcard $(CELL_MODEL_DIR)/empty.v)
+CELL_MODEL_COPIES := $(CHECKS_DIR)/cells
+CELL_FLAVOURS := L SL SRAM
+ICG_MODEL := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MEMORY_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+
+CHECKS_RTL := rtl/ctc_pkg.sv $(filter-out rtl/ctc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
+
+.PHONY: xcheck-rtl xcheck-netlist scan-shift vt-share xcheck-rtl-bad-case xcheck-netlist-bad-case \
+  scan-shift-bad-case vt-share-bad-case checks-bad-cases cell-models
+
+# Each NAME-bad-case passes only when check NAME fails on its bad input
+checks-bad-cases: xcheck-rtl-bad-case xcheck-netlist-bad-case scan-shift-bad-case vt-share-bad-case
+
+# Cell models for every flavour
+cell-models: $(CELL_MODEL_COPIES)/done
+
+$(CELL_MODEL_COPIES)/done: $(CELL_MODELS_RVT)
+	@test -n "$(CELL_MODELS_RVT)" || { echo "FAIL: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	rm -rf $(CELL_MODEL_COPIES) && mkdir -p $(CELL_MODEL_COPIES)
+	for model in $(CELL_MODELS_RVT); do \
+	  for flavour in $(CELL_FLAVOURS); do \
+	    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(CELL_MODEL_COPIES)/$${flavour}_$$(basename $$model); \
+	  done; \
+	done
+	touch $@
+
+CELL_MODELS = $(CELL_MODELS_RVT) $(wildcard $(CELL_MODEL_COPIES)/*.v)
+
+# Four-state reset check
+# $(call xcheck,DIR,SIMULATOR OPTIONS) runs the bench from all-X, once with mbist_mode low and
+# once high, and passes only on exit 0 with XCHECK PASS. Both runs go ahead whatever the first
+# gives, and the recipe fails after them.
+define xcheck
+status=0; \
+for mode in 0 1; do \
+  log=$(1)/mbist_mode_$$mode.log; \
+  start=$$(date +%s.%N); \
+  $(CHECKS_POPPY) -f $(1)/sources.f --top xcheck_tb --cache $(1)/poppy $(2) $$([ $$mode = 1 ] && echo +mbist) \
+    > $$log 2>&1; \
+  code=$$?; \
+  seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+  if [ $$code -eq 0 ] && grep -qx 'XCHECK PASS' $$log; then \
+    echo "PASS xcheck mbist_mode $$mode ($$seconds s)"; \
+  else \
+    echo "FAIL xcheck mbist_mode $$mode (exit $$code, $$seconds s), see $$log"; \
+    grep -E '^unknown:|^scan_out:|ERROR|[Ee]rror:' $$log | head -n 40 | sed 's/^/  /'; \
+    status=1; \
+  fi; \
+done; \
+exit $$status
+endef
+
+XCHECK_RTL_DIR := $(CHECKS_DIR)/xcheck_rtl
+
+xcheck-rtl:
+	mkdir -p $(XCHECK_RTL_DIR)
+	$(PYTHON) tests/xcheck/sources.py --rtl $(CHECKS_RTL) --model $(MEMORY_MODELS) --cells $(ICG_MODEL) \
+	  --bench $(XCHECK_BENCH) > $(XCHECK_RTL_DIR)/sources.f
+	@$(call xcheck,$(XCHECK_RTL_DIR),)
+
+# NETLIST may list the top's netlist and the bank's; RTL stands in for any module they leave out
+XCHECK_NETLIST_DIR := $(CHECKS_DIR)/xcheck_netlist
+
+xcheck-netlist: cell-models
+	@test -n "$(NETLIST)" || { echo "FAIL: give NETLIST=FILE..."; exit 1; }
+	mkdir -p $(XCHECK_NETLIST_DIR)
+	$(PYTHON) tests/xcheck/sources.py --rtl $(CHECKS_RTL) --netlist $(NETLIST) --model $(MEMORY_MODELS) \
+	  --cells $(CELL_MODELS) --bench $(XCHECK_BENCH) > $(XCHECK_NETLIST_DIR)/sources.f
+	@$(call xcheck,$(XCHECK_NETLIST_DIR),-nospecify)
+
+# The bad inputs, in RTL and as a netlist, must fail both runs, on verdict0_valid alone
+XCHECK_BAD_DIR := $(CHECKS_DIR)/xcheck_bad
+
+define xcheck_expect_failure
+@if ( $(call xcheck,$(1),$(2)) ); then echo "The reset check passed a bad design."; exit 1; fi
+@for mode in 0 1; do \
+  unknown=$$(grep '^unknown:' $(1)/mbist_mode_$$mode.log | awk '{print $$2}' | tr '\n' ' '); \
+  [ "$$unknown" = "verdict0_valid " ] || { echo "Expected verdict0_valid alone, found: $$unknown"; exit 1; }; \
+done
+@echo "PASS: the reset check fails on its bad input"
+endef
+
+xcheck-rtl-bad-case:
+	mkdir -p $(XCHECK_BAD_DIR)/rtl
+	$(PYTHON) tests/xcheck/sources.py --rtl rtl/ctc_pkg.sv tests/cases/xcheck_unreset_valid.sv \
+	  --bench $(XCHECK_BENCH) > $(XCHECK_BAD_DIR)/rtl/sources.f
+	$(call xcheck_expect_failure,$(XCHECK_BAD_DIR)/rtl,)
+
+xcheck-netlist-bad-case: cell-models
+	mkdir -p $(XCHECK_BAD_DIR)/netlist
+	$(PYTHON) tests/xcheck/sources.py --rtl $(CHECKS_RTL) --netlist tests/cases/xcheck_unreset_valid_netlist.v \
+	  --model $(MEMORY_MODELS) --cells $(CELL_MODELS) --bench $(XCHECK_BENCH) > $(XCHECK_BAD_DIR)/netlist/sources.f
+	$(call xcheck_expect_failure,$(XCHECK_BAD_DIR)/netlist,-nospecify)
+
+# Scan shift
+# $(call scan_shift,DIR,NETLIST FILES) traces every chain, writes the shift bench for them and
+# runs it on the netlist with the kit's cell models, all chains in parallel.
+define scan_shift
+start=$$(date +%s.%N); \
+mkdir -p $(1) && \
+$(PYTHON) tests/scan/trace_chains.py --netlist $(2) --cells $(CELL_MODELS) $(MEMORY_MODELS) \
+  --report $(1)/chains.txt --bench $(1)/scan_tb.sv && \
+printf '%s\n' $(abspath $(2) $(MEMORY_MODELS) $(1)/scan_tb.sv) > $(1)/sources.f && \
+printf -- '-v %s\n' $(abspath $(CELL_MODELS)) >> $(1)/sources.f && \
+{ $(CHECKS_POPPY) -f $(1)/sources.f --top scan_tb --cache $(1)/poppy -nospecify > $(1)/shift.log 2>&1; \
+  code=$$?; grep -E '^chain|chains shifted|ERROR' $(1)/shift.log | head -n 40; \
+  [ $$code -eq 0 ] && grep -qx 'SCAN PASS' $(1)/shift.log; }; \
+status=$$?; \
+seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+if [ $$status -eq 0 ]; then echo "PASS scan shift ($$seconds s)"; else echo "FAIL scan shift ($$seconds s), see $(1)"; fi; \
+exit $$status
+endef
+
+SCAN_DIR := $(CHECKS_DIR)/scan
+
+scan-shift: cell-models
+	@test -n "$(NETLIST)" || { echo "FAIL: give NETLIST=FILE..."; exit 1; }
+	@$(call scan_shift,$(SCAN_DIR),$(NETLIST))
+
+# Each bad input must fail, for its own reason
+SCAN_BAD_DIR := $(CHECKS_DIR)/scan_bad
+SCAN_BAD_CASES := scan_broken_chain:'broken after c2_f1' \
+                  scan_no_chains:'no scan chain found' \
+                  scan_long_chain:'301 flops, over the limit of 300' \
+                  scan_gated_clock:'chain 1 (3 flops)'
+
+scan-shift-bad-case: cell-models
+	mkdir -p $(SCAN_BAD_DIR)
+	$(PYTHON) tests/cases/scan_long_chain.py > $(SCAN_BAD_DIR)/scan_long_chain.v
+	cp tests/cases/scan_broken_chain.v tests/cases/scan_no_chains.v tests/cases/scan_gated_clock.v $(SCAN_BAD_DIR)/
+	@for entry in $(SCAN_BAD_CASES); do \
+	  name=$${entry%%:*}; \
+	  reason=$${entry#*:}; \
+	  echo "bad input $$name"; \
+	  if ( $(call scan_shift,$(SCAN_BAD_DIR)/$$name,$(SCAN_BAD_DIR)/$$name.v) ) > $(SCAN_BAD_DIR)/$$name.log 2>&1; then \
+	    cat $(SCAN_BAD_DIR)/$$name.log; echo "The scan check passed $$name."; exit 1; \
+	  fi; \
+	  sed 's/^/  /' $(SCAN_BAD_DIR)/$$name.log; \
+	  grep -qF "$$reason" $(SCAN_BAD_DIR)/$$name.log || { echo "$$name did not fail with: $$reason"; exit 1; }; \
+	done
+	@echo "PASS: the scan check fails on each bad input"
+
+# SLVT share of a DEF or a netlist
+vt-share:
+	@test -n "$(DEF)" || { echo "FAIL: give DEF=FILE (a DEF or a Verilog netlist)"; exit 1; }
+	tclsh scripts/check_vt_share.tcl $(DEF)
+
+vt-share-bad-case:
+	mkdir -p $(CHECKS_DIR)
+	@if tclsh scripts/check_vt_share.tcl tests/cases/vt_slvt_heavy.def > $(CHECKS_DIR)/vt_bad.log; then \
+	  cat $(CHECKS_DIR)/vt_bad.log; echo "The SLVT check passed a bad layout."; exit 1; fi
+	@cat $(CHECKS_DIR)/vt_bad.log
+	@grep -q '^FAIL vt_share: SLVT 40.00%' $(CHECKS_DIR)/vt_bad.log
+	@echo "PASS: the SLVT check fails on its bad input"
