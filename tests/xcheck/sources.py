@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Write the simulator's file list for the reset check, netlists in place of their RTL."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+MODULE = re.compile(r"^\s*module\s+(\\\S+|\w+)", re.MULTILINE)
+TOP_SCAN_INPUT = re.compile(r"module\s+fernbird_ctc\b.*?\binput\s*\[(\d+)\s*:\s*0\]\s*scan_in\s*;", re.DOTALL)
+BANK_SCAN_CHAINS = 32
+TOP_SCAN_CHAINS = 48
+
+
+def modules_of(path):
+    return set(MODULE.findall(Path(path).read_text(errors="replace")))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rtl", nargs="+", required=True, help="RTL sources, the package first")
+    parser.add_argument("--netlist", nargs="*", default=[], help="netlists that replace RTL modules")
+    parser.add_argument("--model", nargs="*", default=[], help="memory models")
+    parser.add_argument("--cells", nargs="*", default=[], help="cell libraries")
+    parser.add_argument("--bench", required=True)
+    args = parser.parse_args()
+
+    for path in args.rtl + args.netlist + args.model + args.cells + [args.bench]:
+        if not Path(path).is_file():
+            sys.exit(f"missing source: {path}")
+
+    replaced = set()
+    for path in args.netlist:
+        found = modules_of(path)
+        if not found:
+            sys.exit(f"{path} holds no module")
+        replaced |= found
+
+    # An RTL file is left out when a netlist defines any of its modules
+    kept = []
+    for path in args.rtl:
+        clash = modules_of(path) & replaced
+        if clash:
+            print(f"netlist replaces {', '.join(sorted(clash))} ({Path(path).name})", file=sys.stderr)
+        else:
+            kept.append(path)
+    if args.netlist and "fernbird_ctc" not in replaced:
+        print("top level from RTL", file=sys.stderr)
+
+    # The bench takes its port widths from the package, so it is built for the netlist's bank count
+    defines = []
+    for path in args.netlist:
+        match = TOP_SCAN_INPUT.search(Path(path).read_text(errors="replace"))
+        if match:
+            chains = int(match.group(1)) + 1
+            banks, rest = divmod(chains - TOP_SCAN_CHAINS, BANK_SCAN_CHAINS)
+            if rest or banks < 1:
+                sys.exit(f"{path}: {chains} scan chains fit no bank count")
+            print(f"{banks} banks in {Path(path).name}", file=sys.stderr)
+            defines.append(f"+define+CTC_NUM_BANKS={banks}")
+
+    lines = defines + [str(Path(path).resolve()) for path in kept + args.netlist + args.model + [args.bench]]
+    lines += [f"-v {Path(path).resolve()}" for path in args.cells]
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()
