@@ -1,0 +1,7 @@
+# Wire values: the platform's, and resistance on the power-only layers
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform leaves M8 and M9 without resistance, which stops the grid's drop analysis.
+# These are the extraction rules' values, in the units of setRC.tcl.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,124 @@
+# Top level fernbird_ctc: synthesis with the banks as library cells, floorplan and placement
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+TOP_PACKAGE_BANKS := $(shell sed -n 's/^ *localparam int NUM_BANKS = \([0-9]*\);/\1/p' rtl/ctc_pkg.sv)
+NUM_BANKS ?= $(TOP_PACKAGE_BANKS)
+TOP_THREADS ?= 4
+
+TOP_BUILD := $(BUILD)/fernbird_ctc
+TOP_VARIANT := banks$(NUM_BANKS)
+TOP_FLOW_DIR := $(abspath flow/fernbird_ctc)
+TOP_SDC ?= constraints/fernbird_ctc/flow.sdc
+
+# Kit views: slow corner in three Vts, LVT first as at the bank
+TOP_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_LIBS := $(foreach vt,L R SL,\
+  $(TOP_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+
+# DFFHQx4 has no scan twin. Synthesis keeps the RTL's clock gates and makes none.
+TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+TOP_DONT_USE := $(TOP_SYNTH_DONT_USE) ICG*
+
+# Bank views
+# The abstract and slow timing view that the bank's own flow writes from the placed bank, else
+# placeholders of the bank's first cut made from its port list. The bank's views are copied
+# first, so that a bank run that rewrites them cannot change them under a top-level run.
+BANK_VIEW_DIR := $(BUILD)/ctc_bank/views
+TOP_VIEW_DIR := $(TOP_BUILD)/bank_views
+TOP_PLACEHOLDER_DIR := $(TOP_BUILD)/bank
+ifneq ($(and $(wildcard $(BANK_VIEW_DIR)/ctc_bank.lef),$(wildcard $(BANK_VIEW_DIR)/ctc_bank_slow.lib)),)
+TOP_BANK_LEF ?= $(TOP_VIEW_DIR)/ctc_bank.lef
+TOP_BANK_LIB ?= $(TOP_VIEW_DIR)/ctc_bank_slow.lib
+else
+TOP_BANK_LEF ?= $(TOP_PLACEHOLDER_DIR)/ctc_bank.lef
+TOP_BANK_LIB ?= $(TOP_PLACEHOLDER_DIR)/ctc_bank.lib
+endif
+
+# The bank's files are no prerequisites, so that a top-level run never starts the bank's flow.
+# A copy changes only when its content does.
+.PHONY: top-bank-view-copy
+$(TOP_VIEW_DIR)/ctc_bank.lef $(TOP_VIEW_DIR)/ctc_bank_slow.lib: top-bank-view-copy
+	mkdir -p $(dir $@)
+	cmp -s $(BANK_VIEW_DIR)/$(notdir $@) $@ || cp $(BANK_VIEW_DIR)/$(notdir $@) $@
+
+$(TOP_PLACEHOLDER_DIR)/ports.json: rtl/ctc_pkg.sv rtl/ctc_bank.sv
+	$(call port_list,ctc_bank,$^,$@)
+
+$(TOP_PLACEHOLDER_DIR)/ctc_bank.lef $(TOP_PLACEHOLDER_DIR)/ctc_bank.lib &: $(TOP_PLACEHOLDER_DIR)/ports.json \
+  flow/fernbird_ctc/bank_placeholder.tcl
+	tclsh flow/fernbird_ctc/bank_placeholder.tcl $< $(TOP_PLACEHOLDER_DIR)/ctc_bank.lef \
+	  $(TOP_PLACEHOLDER_DIR)/ctc_bank.lib 180 120
+
+# Synthesis
+# The bank is the library cell of its view, so its RTL stays out. The bank count reaches the
+# package through CTC_NUM_BANKS, defined in a file read ahead of the sources. The netlist of
+# the package's own count is the one that the early sign-off reads.
+TOP_SYNTH_DIR := $(TOP_BUILD)/synth$(if $(filter $(TOP_PACKAGE_BANKS),$(NUM_BANKS)),,_$(TOP_VARIANT))
+TOP_SYNTH_NETLIST := $(TOP_SYNTH_DIR)/fernbird_ctc.v
+TOP_RTL := rtl/ctc_pkg.sv $(filter-out rtl/ctc_pkg.sv rtl/ctc_bank%.sv,$(wildcard rtl/*.sv))
+
+$(TOP_SYNTH_DIR)/banks.svh: rtl/ctc_pkg.sv
+	mkdir -p $(dir $@)
+	echo '`define CTC_NUM_BANKS $(NUM_BANKS)' > $@
+
+$(TOP_SYNTH_NETLIST): SYNTH_THREADS = $(TOP_THREADS)
+$(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/banks.svh $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_LIB) tools/synth.tcl tools/top.mk
+	$(call synthesize,fernbird_ctc,$(TOP_SYNTH_DIR)/banks.svh $(TOP_RTL),$(TOP_SDC),$(TOP_LIBS) $(abspath $(TOP_BANK_LIB)),$(TOP_SYNTH_DONT_USE),$(TOP_SYNTH_DIR))
+	grep -E '^(cells|registers|area)' $(TOP_SYNTH_DIR)/results.txt
+
+.PHONY: top-synth
+top-synth: $(TOP_SYNTH_NETLIST)
+
+# Layout in OpenROAD-flow-scripts, a flow variant for each bank count
+TOP_WORK := $(abspath $(TOP_BUILD))/orfs
+TOP_RESULTS := $(TOP_WORK)/results/asap7/fernbird_ctc/$(TOP_VARIANT)
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/fernbird_ctc/$(TOP_VARIANT)
+TOP_LOGS := $(TOP_WORK)/logs/asap7/fernbird_ctc/$(TOP_VARIANT)
+TOP_SCRIPTS := $(addprefix flow/fernbird_ctc/,config.mk layer_rc.tcl banks.tcl spine.tcl pdn.tcl bumps.tcl pins.tcl) \
+  flow/scripts/scan_swap.tcl
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
+  NUM_BANKS=$(NUM_BANKS) TOP_FLOW_DIR=$(TOP_FLOW_DIR) \
+  TOP_NETLIST=$(abspath $(TOP_SYNTH_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
+  TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) TOP_BANK_LIB=$(abspath $(TOP_BANK_LIB)) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS)
+
+.PHONY: top-floorplan top-place top-congestion top-picture
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-congestion: $(TOP_REPORTS)/congestion.rpt
+top-picture: $(TOP_REPORTS)/placed.png
+
+# Floorplan, banks, rows and taps, power grid and bump feed points, scan flops
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_SCRIPTS)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_SYNTH_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan
+	grep -h 'Elapsed time' $(TOP_LOGS)/[12]_*.log | sed 's/^/  /'
+
+# Global placement, pins, repair of slew and load, detailed placement
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS) do-place
+	grep -h 'Elapsed time' $(TOP_LOGS)/3_*.log | sed 's/^/  /'
+
+# Global-route estimate of the spine, timing at the slow corner, and a DEF for the pictures
+$(TOP_REPORTS)/congestion.rpt: PNR_THREADS = $(TOP_THREADS)
+$(TOP_REPORTS)/congestion.rpt: $(TOP_RESULTS)/3_place.odb flow/fernbird_ctc/congestion.tcl
+	cd $(TOP_REPORTS) && RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) TOP_FLOW_DIR=$(TOP_FLOW_DIR) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  TOP_TIMING_LIBS='$(TOP_LIBS) $(abspath $(TOP_BANK_LIB))' \
+	  $(call pnr_script,$(TOP_FLOW_DIR)/congestion.tcl,$(TOP_LOGS)/3_6_congestion.log)
+	cat $@
+
+$(TOP_REPORTS)/placed.png: $(TOP_REPORTS)/congestion.rpt flow/fernbird_ctc/picture.tcl
+	RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) TOP_THREADS=$(TOP_THREADS) \
+	  $(call openroad_script,$(TOP_FLOW_DIR)/picture.tcl,$(TOP_LOGS)/3_7_picture.log)
+	ls $(TOP_REPORTS)/*.png
