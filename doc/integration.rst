@@ -121,7 +121,7 @@ The block takes at most one fill every two cycles. It holds ``ft_in_ready`` low 
 Scan
 ----
 
-Scan is full and muxed, with every chain on one clock and at most 280 flops long. ``scan_in`` and ``scan_out`` have 32 chains per bank and 48 for the top. ``test_mode`` and ``scan_en`` are low in operation. During scan test, hold ``rst_n`` and ``ring_rst_n`` high and ``mbist_mode`` low, and shift both clocks at 100 MHz.
+Scan is full and muxed, with every chain on one clock and at most 280 flops long. ``scan_in`` and ``scan_out`` have 32 chains per bank and 56 for the top, the last of which holds the ``ring_clk`` flops. ``test_mode`` and ``scan_en`` are low in operation. During scan test, hold ``rst_n`` and ``ring_rst_n`` high and ``mbist_mode`` low, and shift both clocks at 100 MHz.
 
 .. list-table::
    :header-rows: 1

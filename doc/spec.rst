@@ -471,7 +471,7 @@ Ring reset
 Scan
 ~~~~
 
-Scan is full and muxed. Chains hold at most 280 flops, against the specification's limit of 300, and never mix clocks. Each bank has 32 chains of its own, about 200 flops each at 6,500 flops, and the top has 48, which hold up to 13,440 flops. The top's ``ring_clk`` flops get chains of their own. The synchronizers stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. In shift both clocks run at 100 MHz, so one load of 280 flops takes 2.8 us.
+Scan is full and muxed. Chains hold at most 280 flops, against the specification's limit of 300, and never mix clocks. Each bank has 32 chains of its own, about 200 flops each at 6,500 flops, and the top has 56: 55 for its ``clk`` flops, which hold up to 15,400, and one for its ``ring_clk`` flops. The first placement gave the top about 14,400 ``clk`` flops at six banks, too many for 48 chains of 280. The synchronizers stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. In shift both clocks run at 100 MHz, so one load of 280 flops takes 2.8 us.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -652,7 +652,7 @@ Targets
      - 280 flops
    * - Scan chains
      -
-     - 32 per bank, 48 at the top
+     - 32 per bank, 56 at the top
    * - Placed instances
      - about 210,000
      - 8 x 24,000 + 18,000

@@ -105,7 +105,7 @@ package ctc_pkg;
 
   // Scan chains per level
   localparam int BANK_SCAN_CHAINS = 32;
-  localparam int TOP_SCAN_CHAINS = 48;
+  localparam int TOP_SCAN_CHAINS = 56;
   localparam int SCAN_W = NUM_BANKS * BANK_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Memory BIST
