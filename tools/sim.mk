@@ -1,0 +1,78 @@
+# Testbench runs outside sign-off
+#
+#   make sim TEST=collide SEED=5        one run in Poppy, four-state
+#   make sim TEST=mbist PLUSARGS='+sram_fault=g_bank[0].u_bank.g_way[1].u_key +fault_macro=1'
+#   make bench                          every run of the bench, built with Verilator as sign-off builds it
+#   make bench-one TEST=aging SEED=6    one run of that build
+
+SIM_DIR := $(BUILD)/tb
+SIM_THREADS ?= 2
+SIM_BUILD_THREADS ?= 4
+TEST ?= latency
+SEED ?= 1
+PERIOD_NS ?= 1.0
+PLUSARGS ?=
+
+SIM_RTL := rtl/ctc_pkg.sv $(filter-out rtl/ctc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+# The clock-gate wrapper instantiates the kit's ICG cell, whose model lies in the flow's platform
+SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_BENCH := tb/ctc_ref_pkg.sv tb/ctc_tb_flow_pkg.sv tb/ctc_tb_keys_pkg.sv tb/ctc_tb_score_pkg.sv \
+             tb/fernbird_ctc_tb.sv
+SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+SIM_ALL := $(SIM_SOURCES) $(SIM_CELLS)
+
+# The bench's runs, one word each (':' stands for the space between plusargs)
+SIM_RUNS := test=latency \
+            test=workload:seed=1 \
+            test=random:seed=2 \
+            test=random:seed=3 \
+            test=backpressure:seed=4 \
+            test=collide:seed=5 \
+            test=aging:seed=6 \
+            test=core_reset:seed=7 \
+            test=ring_reset:seed=8 \
+            test=mbist \
+            test=mbist:sram_fault=g_bank[2].u_bank.g_way[1].u_state_a:fault_macro=15 \
+            test=mbist:sram_fault=g_bank[4].u_bank.g_way[0].u_state_b:fault_macro=28
+
+.PHONY: sim bench bench-one bench-build
+
+$(SIM_DIR)/sources.f: $(SIM_SOURCES) | $(SIM_DIR)/.
+	printf '%s\n' $(abspath $(SIM_SOURCES)) > $@
+	echo '-v $(SIM_CELLS)' >> $@
+
+$(SIM_DIR)/.:
+	mkdir -p $@
+
+sim: $(SIM_DIR)/sources.f
+	poppy sim -f $(SIM_DIR)/sources.f --top fernbird_ctc_tb --threads $(SIM_THREADS) \
+	  --build-threads $(SIM_BUILD_THREADS) --cache $(SIM_DIR)/poppy --seed $(SEED) \
+	  +test=$(TEST) +seed=$(SEED) $(PLUSARGS) +period_ns=$(PERIOD_NS) 2>&1 | tee $(SIM_DIR)/poppy_$(TEST)_$(SEED).log
+	tail -n 1 $(SIM_DIR)/poppy_$(TEST)_$(SEED).log | grep -qx 'BENCH PASS'
+
+$(SIM_DIR)/verilator/fernbird_ctc_tb: $(SIM_SOURCES) | $(SIM_DIR)/.
+	verilator --binary --timing -j $(SIM_BUILD_THREADS) -Wno-fatal --top-module fernbird_ctc_tb \
+	  --Mdir $(SIM_DIR)/verilator -o fernbird_ctc_tb $(SIM_SOURCES) -v $(SIM_CELLS) > $(SIM_DIR)/verilator_build.log 2>&1 \
+	  || { tail -n 40 $(SIM_DIR)/verilator_build.log; exit 1; }
+
+bench-build: $(SIM_DIR)/verilator/fernbird_ctc_tb
+
+# Each run's last line and seconds go to bench.txt; the first $error stops a Verilator run, so the
+# error limit is raised to see more than one
+bench: bench-build
+	@rm -f $(SIM_DIR)/bench.txt
+	@for run in $(SIM_RUNS); do \
+	  args="+$$(echo "$$run" | sed 's/:/ +/g')"; \
+	  log=$(SIM_DIR)/run_$$(echo "$$run" | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	  start=$$(date +%s.%N); \
+	  $(SIM_DIR)/verilator/fernbird_ctc_tb $$args +verilator+error+limit+50 +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "%.2f", b - a }'); \
+	  printf '%-70s %-12s %6s s\n' "$$args" "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1)" $$seconds \
+	    | tee -a $(SIM_DIR)/bench.txt; \
+	done
+	@! grep -v 'BENCH PASS' $(SIM_DIR)/bench.txt > /dev/null
+
+bench-one: bench-build
+	$(SIM_DIR)/verilator/fernbird_ctc_tb +test=$(TEST) +seed=$(SEED) $(PLUSARGS) +verilator+error+limit+50 \
+	  +period_ns=$(PERIOD_NS)
