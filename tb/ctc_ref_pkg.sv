@@ -365,7 +365,7 @@ package ctc_ref_pkg;
     int age_high[NUM_BANKS][SETS][WAYS];
     key_t pending_key[NUM_BANKS][PENDING_MISSES];
     logic pending_valid[NUM_BANKS][PENDING_MISSES];
-    int expire_queue[NUM_BANKS][$];
+    int expire_queue[$];
     logic [15:0] timeout;
     int epoch_low;
     int epoch_high;
@@ -387,9 +387,7 @@ package ctc_ref_pkg;
         pending_valid[b][i] = 1'b0;
         pending_key[b][i] = '0;
       end
-      foreach (expire_queue[b]) begin
-        expire_queue[b].delete();
-      end
+      expire_queue.delete();
       timeout = 16'hffff;
       epoch_low = 0;
       epoch_high = 0;
@@ -414,9 +412,15 @@ package ctc_ref_pkg;
       journaling = 0;
     endfunction
 
-    function void undo_trial();
+    // Nested trials: a mark, and undo back to it
+    function int checkpoint();
+      journaling = 1;
+      return journal.size();
+    endfunction
+
+    function void rollback(int mark);
       undo_t entry;
-      while (journal.size() > 0) begin
+      while (journal.size() > mark) begin
         entry = journal.pop_back();
         lines[entry.bank][entry.set][0] = entry.line0;
         lines[entry.bank][entry.set][1] = entry.line1;
@@ -429,6 +433,10 @@ package ctc_ref_pkg;
           pending_valid[entry.bank][i] = entry.pending_valid[i];
         end
       end
+    endfunction
+
+    function void undo_trial();
+      rollback(0);
       journaling = 0;
     endfunction
 
@@ -616,12 +624,12 @@ package ctc_ref_pkg;
             idle_epochs(epoch, age_low[bank][set][w]) > int'(timeout_of(int'(line.tclass)))) begin
           save(bank, set);
           lines[bank][set][w].expiring = 1'b1;
-          expire_queue[bank].push_back(set * WAYS + w);
+          expire_queue.push_back((bank * SETS + set) * WAYS + w);
         end
       end
     endfunction
 
-    // EXPIRE of one queued (set, way)
+    // EXPIRE of one queued (set, way); the queue holds (bank * SETS + set) * WAYS + way
     function void expire(int bank, int set, int way, ref record_t records[$]);
       record_t record;
       if (!lines[bank][set][way].valid || !lines[bank][set][way].expiring) return;
@@ -885,12 +893,12 @@ package ctc_ref_pkg;
       set = set_of(h);
       model.timeout = 16'hff25;
       model.age(bank, set, 2);
-      expect_true(model.expire_queue[bank].size() == 0, "not idle at 2 epochs");
+      expect_true(model.expire_queue.size() == 0, "not idle at 2 epochs");
       model.age(bank, set, 3);
-      expect_true(model.expire_queue[bank].size() == 1, "idle at 3 epochs");
+      expect_true(model.expire_queue.size() == 1 && model.expire_queue[0] / WAYS == bank * SETS + set, "idle at 3 epochs");
       old_line = line_of(key);
-      model.expire(bank, set, model.expire_queue[bank][0] % WAYS, records);
-      void'(model.expire_queue[bank].pop_front());
+      model.expire(bank, set, model.expire_queue[0] % WAYS, records);
+      void'(model.expire_queue.pop_front());
       expect_record(FT_EXPIRY, key, "expiry record");
       expect_true(line_of(key).valid == 1'b0, "expired line is gone");
 
