@@ -1,0 +1,43 @@
+# fernbird-ctc build, test and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+BUILD := build
+THREADS ?= 8
+
+# Tool commands and the flow's own targets
+include tools/tools.mk
+include tools/top.mk
+include tools/sim.mk
+include tools/checks.mk
+include flow/flow.mk
+include flow/top.mk
+include model/model.mk
+
+.PHONY: help ci function-top function-bank early-top early-bank
+
+help:
+	@echo "make ci             checks run on every landing (the test command)"
+	@echo "make model          protocol models (outside CI)"
+	@echo "make sim TEST=name  one testbench run in the simulator"
+	@echo "make bank-place     bank from RTL through global placement"
+
+# Checks run on every landing
+ci:
+	scripts/ci.sh
+
+# Testbench, design and mutants at each level
+function-top:
+	signoff run signoff/fernbird_ctc.toml --only lock,design,bench,mutants --out $(BUILD)/ci/function_top
+
+function-bank:
+	signoff run signoff/ctc_bank.toml --only lock,design,bench --out $(BUILD)/ci/function_bank
+
+# Constraints and taps before routing
+early-bank: $(BANK_PLACED_DEF)
+	signoff run signoff/ctc_bank.toml --early $(BANK_PLACED_DEF) --out $(BUILD)/ci/early_bank
+
+early-top: $(TOP_SYNTH_NETLIST)
+	signoff run signoff/fernbird_ctc.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/ci/early_top

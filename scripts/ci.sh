@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Landing checks, two groups side by side: function checks, and the bank flow
+# through global placement with its own checks. Each step's log is in build/ci/.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+log=build/ci
+
+run_step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$log/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" >>"$log/results.txt"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), see $log/$name.log" >>"$log/results.txt"
+    tail -n 30 "$log/$name.log" | sed "s/^/  $name: /" >>"$log/failures.txt"
+  fi
+}
+
+rm -f "$log/results.txt" "$log/failures.txt"
+
+# Function checks
+(
+  run_step function_top make function-top
+  run_step function_bank make function-bank
+) &
+function_group=$!
+
+# Layout group
+(
+  run_step bank_place make bank-place
+  run_step bank_equivalence make bank-equivalence
+  run_step bank_floorplan make bank-check-floorplan
+  run_step floorplan_check_fails make check-floorplan-bad-case
+  run_step early_bank make early-bank
+  run_step top_synth make top-synth
+  run_step early_top make early-top
+) &
+layout_group=$!
+
+wait $function_group
+wait $layout_group
+
+cat "$log/results.txt"
+[ -f "$log/failures.txt" ] && cat "$log/failures.txt"
+passed=$(grep -c '^PASS' "$log/results.txt")
+failed=$(grep -c '^FAIL' "$log/results.txt")
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
