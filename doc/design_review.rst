@@ -3,7 +3,7 @@ Design review
 
 Before any design work, the plan was reviewed against the requirements alone by reviewers who had no part in writing it. Each finding is a concrete case worked through the plan until it fails. The plan was then fixed, and the specification (``doc/spec.rst``) and the interface contract (``doc/interface.rst``) state the result. A second reading of the revised plan found DR-13 to DR-17, and DR-16 replaces the fix of DR-7.
 
-The last column names the run that covers each finding. Testbench runs are given by the case they must exercise until the testbench names them. Layout runs are recorded in ``runs/``.
+The last column names the run that covers each finding. Bench runs are named by their plusargs as ``designs/fernbird_ctc.json`` lists them (``make sim TEST=name`` runs one), and a run passes when it ends with ``BENCH PASS``. Protocol-model runs are those of ``make model`` (``model/ctc_messages.m``, ``model/ctc_pipeline.m`` and the broken copies in ``model/bad/``). Layout runs are recorded in ``runs/`` and listed in ``runs/index.rst``. Where nothing covers a finding yet, the column says so and names the run that will.
 
 .. list-table::
    :header-rows: 1
@@ -18,89 +18,95 @@ The last column names the run that covers each finding. Testbench runs are given
      - Two misses on key K each send a record. The first fill installs K, which is then hit and evicted. The second fill, read from DRAM before the eviction was written back, finds K absent and installs the old context again. With misses unbounded, a burst of new flows also fills the engine's buffers and every outbound queue, and a fill that needs an eviction entry then blocks ``ft_in`` while the engine blocks ``ft_out``, a deadlock.
      - serious
      - A pending-miss table of 8 keys per bank. A key has at most one miss record outstanding, and with the table full a miss returns "miss held" without a record. The engine answers every miss record with one fill, possibly absent, and a fill is installed only while its key is pending.
-     - Protocol model of the messages with two misses, an eviction and a late fill. Bench run with an engine model that delays and reorders fills and holds ``ft_in`` off.
+     - ``make model``: the message model passes, and its broken copies ``messages_no_pending_table`` (the stale fill) and ``messages_small_engine`` (the deadlock, with room for one fill of the bank in the engine) fail on their checks. Bench run ``+test=collide``: ten misses in one bank with their fills held give eight records and two held misses, and key K misses twice, is filled, hit and evicted, and a stale fill of K is dropped. Bench runs ``+test=random`` (seeds 2 and 3: fills delayed up to 300 cycles, reordered, 10% absent, stale and unsolicited fills) and ``+test=backpressure`` (every fill held back for 300 cycles in each 1,000). The bench's engine model buffers every fill, so the deadlock is shown only by the model.
    * - DR-2
      - The request carries neither payload length nor scale option. After a 1460-byte segment at seq 1000 the sender's end stays at 1000, so the peer's ACK 2460 is judged invalid, and so is every ACK of data. The reply direction's scale is never learned.
      - serious
      - Tracker rules that use only the request's fields. A direction's end advances from its own seq and from the peer's ack, acks are bounded by the peer's maximum end, and an unknown scale counts as 14. The interface contract states exactly which segments are invalid.
-     - Directed bench run of a handshake, bulk data both ways and a close, all accepted. Reference model with the same rules. Out-of-window segments judged invalid.
+     - Bench run ``+test=latency``: the reference model's self-test, then one connection through its handshake, six rounds of bulk data both ways, its close and an RST segment, all accepted, and a segment beyond the window, an ACK of data never sent and a SYN from the reply side, all invalid. The ``+test=random`` and ``+test=backpressure`` runs also drive some flows through repeated handshakes and closes with 3% of their segments out of window, checked against the reference model.
    * - DR-3
      - A bank has one credit left, and the two ports carry both directions of one flow to it in the same cycle. Neither stalls, two requests reach a queue with one free entry, and one tag never returns.
      - serious
      - The credit stage counts both ports' claims in one cycle and gives the last credit by rotating priority. Each port has a skid queue, and its ``ready`` follows the queue's level.
-     - Bench run with both directions of one flow in one cycle while the bank is starved of credits. Queue-overflow assertion.
+     - Bench run ``+test=collide``: both directions of six flows of one bank on both ports at once while the verdict ports are held low and the bank runs out of credits, in three phases, the last with ``ft_out_ready`` low. Overflow assertions of the bank's input queue and the credit counters. Weak: the run prints how many pairs were accepted in one cycle but does not fail when none were.
    * - DR-4
      - ``ft_out`` is held off and the outbound queue has one free entry. A LOOKUP that will miss and an EXPIRE issue in consecutive slots. The miss takes the entry, and the expiry record, the only copy of the final context, meets a full queue.
      - serious
      - Every LOOKUP, EXPIRE and FILL reserves an outbound entry when it issues, and a hit or no-op gives it back. The bank issues none of them while every entry is reserved.
-     - Protocol model of the bank pipeline. Bench run with ``ft_out_ready`` held low for long stretches. Outbound-overflow assertion.
+     - ``make model``: the pipeline model passes, and its broken copy ``pipeline_no_reservations`` fails on exactly this sequence. Bench runs ``+test=backpressure`` (``ft_out_ready`` high in 70% of cycles, with stretches of 200 to 1,000 cycles low) and ``+test=collide`` (``ft_out_ready`` held low while new flows miss). Outbound-queue overflow assertion in ``ctc_bank_out``. The exact sequence, one free entry and then a miss and an EXPIRE in consecutive slots, is arranged only in the model.
    * - DR-5
      - The slot budget counted AGE alone. Each AGE can queue two EXPIREs and each new flow costs a FILL. At six banks lookups already take 67% of the slots, so an expiry sweep or 20% new flows caps lookups near 1.88 a cycle.
      - serious
      - EXPIRE ranks below lookups. The specification gives the slot budget with FILL and EXPIRE and the new-flow rate up to which two lookups a cycle hold at 6, 7 and 8 banks. The refusal of AGE on a full expiry queue was later changed by DR-13. A full sweep at six banks still costs up to 6% of lookups for one pass, which is accepted.
-     - Power-virus run (throughput and slot occupancy). Runs at 6 and 7 banks and an expiry-sweep run, recorded in ``runs/``.
+     - Bench run ``+test=workload +seed=1``: 2.000 lookups a cycle and 79.2% of the slots busy at six banks. Not covered yet: a run at seven banks, and an expiry-sweep run that measures lookups while every line expires (1.875 a cycle expected at six banks). Both will be bench runs recorded in ``runs/``.
    * - DR-6
      - Raising ``mbist_mode`` only dropped the ready signals. The scanner, queued fills and accepted lookups kept issuing on March data. All-ones lines were marked expiring and sent to the engine as contexts, and leaving the mode in mid-run left two copies of one key.
      - serious
      - ``mbist_mode`` changes only under reset. While it is high no bank scheduler or scanner issues. The init sweep runs at the next release of reset.
-     - Bench MBIST run entered under reset with the scanner enabled, checking that ``ft_out`` stays idle, then a reset and normal traffic.
+     - Bench run ``+test=mbist``: the mode is entered under reset with aging enabled, every line idle and lookups and a fill waiting at the ports, and the run checks that no ``ready`` rises, that ``ft_out`` stays idle and that every fail flag reads 0, then leaves through a reset and runs normal traffic. The two ``+test=mbist +sram_fault`` runs break macro 15 and macro 28 and check that only that macro's flag rises.
    * - DR-7
      - ``rst_n`` falls 0.3 ns into a cycle with ``lookup0_valid`` high. A synchronously reset ``ready`` stays high to the next edge, where the lookup counts as accepted while its port register is being reset. ``ft_in_ready`` and ring writes fail the same way.
      - serious
      - Gating every ``ready`` with the synchronizer's asynchronously asserted output. Replaced by the fix of DR-16.
-     - Bench reset runs with reset asserted in mid-cycle and valid high on every port, and an access in the first cycle after each reset ends.
+     - Bench run ``+test=core_reset``: ``rst_n`` falls 0.43 of a cycle after an edge with both lookup ports and ``ft_in`` valid, the bench fails any transfer accepted in reset, and the lookups held at the ports are taken in the first cycle that ``ready`` rises after the flush marker. Bench run ``+test=ring_reset``: the request that waits through a ring reset is taken in the first cycle ``ring_in_ready`` rises.
    * - DR-8
      - ``verdict0_ready`` falls while verdicts sit in the output register, two crossbar stages and a FIFO pop already leaving a bank 650 um away. The stop cannot reach them within the cycle, so verdicts are overwritten or dropped. ``ft_out_ready`` has the same fault.
      - moderate
      - Verdict buffers for every bank and port at the west end, and outbound buffers beside the banks that feed an east buffer through a merge chain, with the credits held at the banks and sized to their round trips.
-     - Bench runs with ``verdictP_ready`` and ``ft_out_ready`` toggling at random and held low, checking that every tag returns once.
+     - Bench runs ``+test=backpressure`` (verdict ``ready`` high in 60% and 70% of cycles with stretches of 100 to 800 cycles low, ``ft_out_ready`` as for DR-4), ``+test=random`` (``ready`` toggling at 85% and 90%) and ``+test=collide`` (verdict ``ready`` held low until the lookup ports stop). The scoreboard fails a verdict whose tag has no lookup outstanding, a changed or dropped verdict or record, and any lookup without a verdict at the end.
    * - DR-9
      - One trunk fed both the bank pins and the spine registers. The spine registers clock at about 330 ps and the bank's input registers at about 550 ps, 220 ps apart, and at FF nearly every bit from the top to a bank misses hold by about 70 ps.
      - serious
      - The top's registers are balanced to the banks' registers with the bank's latency from its timing view. Skew is shared 40 ps bank, 40 ps top and 20 ps view mismatch, and the insertion is 300 ps to the bank pins and at most 200 ps inside.
-     - Flat timing across the hierarchy at SS and FF in every mode. Skew and insertion script through the hierarchy.
+     - Not covered yet. Flat timing across the hierarchy at SS and FF in every mode, and the skew and insertion script through the hierarchy, will run on the routed top in ``make signoff`` and be recorded in ``runs/``.
    * - DR-10
      - A 60 um spine has 2,187 horizontal tracks, about 1,580 after derates and straps, against about 1,450 through-wires, which leaves almost nothing for the spine's cells, repeaters and hold buffers.
      - moderate
-     - An 80 um spine and a die of about 752 x 328 um, with the verdicts carried as per-bank streams to the west buffers.
-     - Global route of the top with no overflow, with its congestion map in ``runs/``.
+     - An 80 um spine, which gives a die of 564.1 x 327.8 um at six banks (752.1 x 327.8 um at eight), with the verdicts carried as per-bank streams to the west buffers.
+     - Not covered yet. A global-route estimate of the placed six-bank top counts 1,694 nets at the busiest spine cut against 2,913 tracks, but still leaves about 100 routing-grid edges over capacity near the spine's south edge, and it has no record in ``runs/``. The top's global route with no overflow, with its congestion map in ``runs/``, will cover it.
    * - DR-11
      - Stage C2 held a scale shift, a 32-bit add and a wrap-around compare in series, about 1,040 ps at SS with LVT cells against 970 ps.
      - moderate
      - Direction ordering and the scale shifts move to C1. Each window check is one three-operand compare in carry-save form, which leaves C2 a single carry chain.
-     - Timing of the placed bank at SS with scan, clock gates, OCV and uncertainty, within 5% of the period, with the worst paths in ``runs/``.
+     - ``runs/r01_first_placement.rst``: the placed bank, with its scan flops and clock gates, meets 1.0 GHz at SS with the flow's constraints and ideal clocks, WNS +38 ps. Not covered yet: timing after the clock tree and routing, with OCV, uncertainty and the worst paths, in ``runs/``.
    * - DR-12
      - 24,000 cells plus 20% growth gives 28,800 placed per bank, and the plan's own rule then picks 7 banks (223,000 instances), for which no floorplan existed.
      - moderate
-     - The estimates are placed instances. The bank count comes from the synthesized count times the growth seen at the first placement, and floorplans for 6 and 7 banks are written with the one for 8.
-     - Record of the first synthesis and placement in ``runs/``, with the count and the bank-count decision.
+     - The estimates are placed instances. The bank count comes from the synthesized count times the growth seen at the first placement, and floorplans for 6 and 7 banks are written with the one for 8. That rule gave six banks.
+     - ``runs/r01_first_placement.rst``: 29,415 placed instances per bank and 58,810 for the top at eight banks give 228,800 at six banks, the count nearest 210,000, so ``NUM_BANKS`` is 6.
    * - DR-13
      - One bank is saturated by lookups, so it never reaches its low-priority EXPIREs. Its expiry queue stays full and it refuses every AGE. The scanner waits for that bank's ``age_done``, so aging stops in every bank and no idle entry ever expires.
      - serious
      - A bank whose expiry queue cannot take two more entries issues an EXPIRE in the AGE slot and keeps the AGE pending. Aging slows in a busy bank but never stops.
-     - Bench run with every lookup hashed into one bank and the scanner at its fastest, checking that ``SCAN_STEPS`` advances and every bank sends expiry records.
+     - Bench run ``+test=aging``: one flow of a random bank at full rate on port 0 while port 1 keeps half its flows warm and the scanner runs at its fastest, then two sweeps with the epoch frozen. Every idle line of every bank must have expired, and every bank must have sent expiry records. ``make model``: the broken copy ``pipeline_no_age_slot_expire`` misses its cover. Weak: the run does not read ``SCAN_STEPS``, and shows the scanner's progress only through the expiries.
    * - DR-14
      - Packets of a connection keep arriving while its fill is pending. They miss, and their window updates are lost. The installed context then lies behind the connection, its next segments fall outside the stored edges and are judged invalid, and since invalid segments update nothing the connection stays locked out.
      - serious
      - Every fill installs its line with both resync bits set, whatever the engine sent. The first accepted segment from each direction seeds that direction's end and window.
-     - Bench run in which both directions advance their windows while a fill is held back, then every segment after the fill is accepted. Reference model with the same rule.
+     - Bench run ``+test=collide``: both directions of K advance their sequence numbers by 0x50000000 while K's fill is owed, then the first segment of each direction after the fill is accepted, a segment beyond the window is invalid again, and a normal segment is accepted. The reference model's self-test in ``+test=latency`` covers expiry, refill and resync. During bring-up the rule was changed so that a direction leaves resync only with a segment that carries ACK (``doc/interface.rst``, TCP tracker), after a handshake's third segment failed its acknowledgement check because a SYN accepted on a freshly filled line had cleared its resync bit. Not covered yet: no run arranges a SYN on a freshly filled line followed by the handshake. A directed case in ``+test=latency`` will cover it.
    * - DR-15
      - After a core reset the pending-miss tables are empty, but the engine may still owe fills for misses sent before the reset. A new miss on the same key enters the table, the old fill arrives first, and it installs a context from before the reset.
      - serious
      - After the init sweep the top sends one flush record. Until a fill with ``ft_in_flush`` arrives, ``ft_in`` accepts fills and discards them, and lookups stay held off. The engine sends that marker after every fill it owed.
-     - Bench run: core reset in mid-traffic with misses outstanding, the engine model delivering the owed fills after the reset and then the marker, checking that no line holds a context from before the reset, and a lookup in the first cycle that ``ready`` is high.
+     - Bench run ``+test=core_reset``: a core reset in mid-traffic with fills owed (delayed 100 to 400 cycles) and 64 unsolicited fills queued. The owed fills arrive after the flush record and are discarded, the keys whose fills were discarded are looked up again and must miss, the scoreboard's model holds no line from before the reset, and the lookups held at the ports are taken in the first cycle that ``ready`` is high. ``make model``: the broken copies ``messages_no_flush_wait`` and ``messages_pending_survives_reset`` fail on their checks. Not covered yet: a second core reset during the flush wait, which the message model checks.
    * - DR-16
      - With DR-7's fix, ``ready`` dropped as soon as ``rst_n`` fell, at an arbitrary time within the cycle. The parser, the engine and the ring keep running, so they could see ``ready`` change inside their setup window, go metastable, or count a transfer that the block never took.
      - serious
      - The reset synchronizer synchronizes assertion as well as release. The core enters reset, and every ``ready`` and ``valid`` output drops, on the same ``clk`` edge, two to three cycles after ``rst_n`` falls. Lookups accepted before that edge get no verdict.
-     - Bench run: ``rst_n`` asserted at random phases in mid-traffic on every port, checking that ``ready`` and ``valid`` fall on the edge at which the core enters reset and that every transfer before it completes. Four-state reset simulation. Clock-domain crossing check.
+     - Bench run ``+test=core_reset``: ``rst_n`` falls in mid-traffic with every port busy, and the bench fails any transfer accepted from the third edge of reset on and any ``valid`` still high from the fourth. The other runs' resets fall at other fixed phases (0.29 to 0.71 of a cycle), not at random ones. The four-state reset check (``make xcheck-rtl``) fails now on seven outputs whose registers have no reset, listed in ``signoff/pending``. Not covered yet: the sign-off's clock-domain crossing check at the top.
    * - DR-17
      - The ring had valid and data but no ready. While a node served a request across the crossing, or while its core was in reset, words from upstream had nowhere to wait and were lost, and a write could be sent to a core that could not apply it.
      - serious
      - A ``ready`` on each ring link. The node holds the ring while it serves a request, and answers busy without applying a write while its core is in reset or sweeping. The requester retries.
-     - Bench run: back-to-back ring reads and writes with ``ring_out_ready`` toggling, during a core reset and its sweep, checking busy answers and no lost words. Ring reset alone in mid-traffic.
+     - Bench run ``+test=core_reset``: ring reads back to back through the core reset and its sweep, where every answer must be busy and a missing answer fails. Bench run ``+test=ring_reset``: a ring reset alone in mid-traffic with ``ring_out_ready`` high in 70% of cycles, a request cut short by the reset, the next one waiting at the port through it, lookups going on and the core's registers kept. Bench run ``+test=latency``: back-to-back reads and writes, error answers, and packets for other nodes passed on unchanged.
 
 Protocol models
 ---------------
 
-The flow-table message protocol and the bank's read-modify-write pipeline are model-checked before the bank RTL is written. ``doc/protocol_models.rst`` describes the models, what they leave out, what they found and the decisions that their writing forced. Each counterexample they find becomes a row of the table above and a bench test.
+The flow-table message protocol and the bank's read-modify-write pipeline were model-checked before the bank RTL was trusted. ``doc/protocol_models.rst`` describes the models, what they leave out, what they found and the decisions that their writing forced. ``make model`` runs both models and fourteen broken copies. In the run recorded there, the message model passes with 541,466 states and the pipeline model with 764,698, and each broken copy fails on the check that it names. The copies that show DR-1 are ``messages_no_pending_table`` and ``messages_small_engine``, and the one that shows DR-4 is ``pipeline_no_reservations``. The others guard the rules that the specification took from the models.
+
+Every counterexample is meant to become a bench case. Most of the cases listed in ``doc/protocol_models.rst`` are reached inside the ``+test=collide``, ``+test=core_reset``, ``+test=aging`` and ``+test=backpressure`` runs, some only by chance. Three are not covered yet by any bench run:
+
+* ``ft_out_flows_while_ft_in_blocked``, because the bench's engine model buffers every fill and never holds ``ft_out`` off for want of room. The message model covers it.
+* ``double_core_reset``, a second core reset during the flush wait.
+* ``last_outbound_entry``, the exact sequence of DR-4, which the bench reaches only by chance under back-pressure.

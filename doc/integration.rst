@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-fernbird_ctc is delivered as one hard block per packet-processing cluster, about 752 x 328 um at eight banks (564 x 328 um at six, 752 x 328 um at seven). Its lookup and verdict ports face the packet pipelines' parser on the west edge, its flow-table links face the flow-table engine on the east edge, and its ring, clocks, resets and test ports are on the north edge. The function, and every port, field and code, is defined in ``doc/interface.rst``.
+fernbird_ctc is delivered as one hard block per packet-processing cluster. With its six banks the block is 564.1 x 327.8 um, and the seven- and eight-bank variants, which the flow still builds, are 752.1 x 327.8 um. Its lookup and verdict ports face the packet pipelines' parser on the west edge, its flow-table links face the flow-table engine on the east edge, and its ring, clocks, resets and test ports are on the north edge. The function, and every port, field and code, is defined in ``doc/interface.rst``.
 
 Ports by edge
 -------------
@@ -73,7 +73,7 @@ Every interface takes its budget in both directions, as external input and outpu
      - 40% of the shift period
      - 4 fF
 
-The west and east pins sit in the mouths of the block's central spine, between y = 124 and 204 um, on M4 and M6. ``clk`` is at the middle of the north edge. North and south pins are on M5 and M7.
+The west and east pins sit in the mouths of the block's central spine, between y = 123.88 and 203.88 um, on M4 and M6. Port 0's lookup and verdict pins take the upper half of the west mouth and port 1's the lower half. ``ft_out`` takes the upper half of the east mouth and ``ft_in`` the lower half. ``clk`` is at the middle of the north edge. North and south pins are on M5 and M7.
 
 Clocks
 ------
@@ -110,18 +110,18 @@ Flow-table engine
 
 The block's correctness depends on the engine meeting these obligations:
 
-* Accept every ``ft_out`` record without waiting for ``ft_in`` to drain. Each bank has at most 8 misses outstanding, so the engine owes at most 8 x ``NUM_BANKS`` fills at once (64 at eight banks), and expiry and eviction records need no answer.
+* Accept every ``ft_out`` record without waiting for ``ft_in`` to drain. Each bank has at most 8 misses outstanding, so the engine owes at most 8 x ``NUM_BANKS`` fills at once (48 at six banks), and expiry and eviction records need no answer. The engine must have room to buffer all of those fills. With less, the block can deadlock: a fill waits on ``ft_in`` for a bank whose fill queue is full, that bank waits for room in its outbound queue, the outbound queue waits on ``ft_out``, and the engine holds ``ft_out`` off because its fill buffer is full. The protocol models (``doc/protocol_models.rst``) show this case.
 * Answer every miss record with exactly one fill for the same key, marked absent if it has no context. A fill that no miss asked for is dropped.
-* Take each bank's records in the order they arrive. A key's expiry or eviction record always precedes a later miss on that key, and the fill for that miss must carry the context as of that record.
+* Take each bank's records in the order they arrive. Each bank sends its misses, expiries and evictions through one ordered queue, so a key's expiry or eviction record always precedes a later miss on that key, and the fill for that miss must carry the context as of that record. Records of different banks interleave freely.
 * After a flush record, send every fill still owed for misses taken before it, then one fill with ``ft_in_flush`` set, whose key and context are ignored. A fill with ``ft_in_flush`` set at any other time is discarded, context and all.
-* For a new connection, build the context from the miss record's request fields, with the originator direction taken from its direction bit. The block sets both resync bits of every installed line itself.
+* For a new connection, build the context from the miss record's request fields, with the originator direction taken from its direction bit. The block sets both resync bits of every installed line itself, and a direction leaves resync only with a segment that carries ACK.
 
 The block takes at most one fill every two cycles. It holds ``ft_in_ready`` low in reset, during the sweep and in memory BIST, and while the fill it holds waits for a credit of its bank. It may hold ``ft_out_valid`` low for any time. With an engine round trip of T cycles, each bank installs at most 8 new flows per T cycles. Lookups beyond that are still answered at full rate, with result 3 (miss held).
 
 Scan
 ----
 
-Scan is full and muxed, with every chain on one clock and at most 280 flops long. ``scan_in`` and ``scan_out`` have 32 chains per bank and 56 for the top, the last of which holds the ``ring_clk`` flops. ``test_mode`` and ``scan_en`` are low in operation. During scan test, hold ``rst_n`` and ``ring_rst_n`` high and ``mbist_mode`` low, and shift both clocks at 100 MHz.
+Scan is full and muxed, with every chain on one clock and at most 280 flops long. ``scan_in`` and ``scan_out`` have 32 chains per bank and 56 for the top, 32 x ``NUM_BANKS`` + 56 bits in all, 248 at six banks. The top's last chain holds its ``ring_clk`` flops and the other 55 its ``clk`` flops. ``test_mode`` and ``scan_en`` are low in operation. During scan test, hold ``rst_n`` and ``ring_rst_n`` high and ``mbist_mode`` low, and shift both clocks at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -131,20 +131,20 @@ Scan is full and muxed, with every chain on one clock and at most 280 flops long
      - Chains
      - North edge (bits)
      - South edge (bits)
-   * - 8
-     - 304
-     - banks 0 to 3 (0 to 127), top (256 to 303)
-     - banks 4 to 7 (128 to 255)
-   * - 7
-     - 272
-     - banks 0 to 3 (0 to 127), top (224 to 271)
-     - banks 4 to 6 (128 to 223)
    * - 6
-     - 240
-     - banks 0 to 2 (0 to 95), top (192 to 239)
+     - 248
+     - banks 0 to 2 (0 to 95), top (192 to 247, ``ring_clk`` on 247)
      - banks 3 to 5 (96 to 191)
+   * - 7
+     - 280
+     - banks 0 to 3 (0 to 127), top (224 to 279)
+     - banks 4 to 6 (128 to 223)
+   * - 8
+     - 312
+     - banks 0 to 3 (0 to 127), top (256 to 311)
+     - banks 4 to 7 (128 to 255)
 
-Bank ``b`` has bits ``32b`` to ``32b+31``.
+Bank ``b`` has bits ``32b`` to ``32b+31``, and its pins lie on the outer edge beside it. The top's chains lie on the north edge within 180 um of its middle. The placed bank's chains hold 237 or 238 flops, and the top's about 262 at six banks, an estimate from placement.
 
 Hand-off views
 --------------
@@ -185,6 +185,6 @@ The SRAM timing views of the kit are typical only. The block's timing views rest
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``, with no power switches. Its top metals M8 and M9 carry power only, fed from bumps on a 48 um grid over the whole block, VDD and VSS alternating, about 15 by 6 sites at eight banks. The chip's bump map must land on that grid. The block's IR analysis assumes ideal supplies at the bumps, and keeps its own static drop within 2.4% per rail at the power-virus power (3% at 1.25 times that power). The drop of the package and bumps is the chip's.
+The block has one supply, ``VDD`` and ``VSS``, with no power switches. Its top metals M8 and M9 carry power only, fed from bumps on a 48 um grid over the whole block, VDD and VSS alternating. The grid is centred on the die with 16 um pads inside it: 12 x 7 bumps at six banks, the first centred at (18.05, 19.88) um from the die's south-west corner, and 16 x 7 at seven and eight banks. The chip's bump map must land on that grid. The block's IR analysis assumes ideal supplies at the bumps, and keeps its own static drop within 2.4% per rail at the power-virus power (3% at 1.25 times that power). The drop of the package and bumps is the chip's.
 
-The SRAMs draw 12.4 mW per bank, 99.2 mW at eight banks, taken as accessed every cycle. The logic's power comes from the power-virus run, and the one-page IR and timing summary gives the total.
+The SRAMs draw 12.4 mW per bank, 74.4 mW at six banks, taken as accessed every cycle. The logic's power comes from the power-virus run, and the one-page IR and timing summary gives the total.

@@ -3,12 +3,12 @@ fernbird_ctc design specification
 
 fernbird_ctc is the connection cache of the DPU's stateful firewall. The DPU carries four of them, one for each packet-processing cluster, and each sits between its cluster's two packet pipelines and the flow-table engine, which keeps every connection context in DRAM. Each pipeline can send one lookup a cycle with the segment's flow key and TCP fields. On a hit the cache checks the segment against the connection's windows and state, updates the context in place and returns a verdict. On a miss it returns a miss verdict at once and asks the engine for the context, which arrives later as a fill.
 
-Every port, field, code and ordering rule that can be seen from outside is stated in ``doc/interface.rst``, and we do not repeat them here. Where this page and the interface page seem to differ, the interface page holds.
+Every port, field, code and ordering rule that can be seen from outside is stated in ``doc/interface.rst``, and we do not repeat them here. Where this page and the interface page seem to differ, the interface page holds. The flow-table protocol and the bank pipeline were model-checked, and ``doc/protocol_models.rst`` describes the models, what they leave out and what their writing decided. The decisions that bind the bank or the flow-table engine are stated where they apply below.
 
 Structure
 ---------
 
-The block is built as ``NUM_BANKS`` identical bank partitions (``ctc_bank``, instances ``g_bank[i].u_bank``) and a top level (``fernbird_ctc``) whose shared logic lies along a spine between two rows of banks. ``NUM_BANKS`` is 8 in the plan, and 6 or 7 are allowed after trial synthesis. Each bank holds 512 contexts (256 sets of 2 ways) in six SRAMs, and performs one read-modify-write every two cycles. Two lookups a cycle spread over the banks by a hash keep every bank within its slot rate, which is what lets a simple in-order bank pipeline carry the full load.
+The block is built as ``NUM_BANKS`` identical bank partitions (``ctc_bank``, instances ``g_bank[i].u_bank``) and a top level (``fernbird_ctc``) whose shared logic lies along a spine between two rows of banks. ``NUM_BANKS`` is 6, set after the first synthesis and placement as described below. The plan had 8, and the RTL, the flow and the testbench still take 7 and 8 as variants. Each bank holds 512 contexts (256 sets of 2 ways) in six SRAMs, and performs one read-modify-write every two cycles. Two lookups a cycle spread over the banks by a hash keep every bank within its slot rate, which is what lets a simple in-order bank pipeline carry the full load.
 
 .. list-table:: Units
    :header-rows: 1
@@ -69,7 +69,31 @@ The block is built as ``NUM_BANKS`` identical bank partitions (``ctc_bank``, ins
 Size and bank count
 ~~~~~~~~~~~~~~~~~~~
 
-Every size estimate is in placed instances, which include the clock tree, repair buffers and tap cells. A bank is about 24,000 instances with about 6,500 flops, and the top about 18,000. Eight banks then give 8 x 24,000 + 18,000 = 210,000 instances, which is the design's size. Seven banks would give 186,000 and six 162,000. ``NUM_BANKS`` is set from the first synthesis, taking its count times the growth measured at its first placement, to the value whose total lies nearest 210,000. The bank is never padded or cut to suit the count.
+Every size is counted in placed instances, which include the clock tree, repair buffers and tap cells. The plan estimated a bank at about 24,000 instances with about 6,500 flops and the top at about 18,000, so that eight banks gave 8 x 24,000 + 18,000 = 210,000, the design's size. The rule was to set ``NUM_BANKS`` from the first synthesis, taking its count times the growth measured at the first placement, to the value whose total lies nearest 210,000, and never to pad or cut the bank to suit the count.
+
+The first synthesis and placement (``runs/r01_first_placement.rst``) gave both levels larger than estimated. The bank synthesized to 22,443 cells with 7,595 flops and placed 29,415 instances, a growth of 1.31. The top at eight banks placed 58,810 instances, a growth of 1.72, mostly from the per-bank request copies, the outbound buffers beside the banks and the verdict buffers. Taking the top's growth as 1.72 at every count, the totals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Banks' instances
+     - Top's instances
+     - Total
+   * - 8
+     - 235,320
+     - 58,800
+     - 294,100
+   * - 7
+     - 205,905
+     - 55,500 (estimate)
+     - 261,400
+   * - 6
+     - 176,490
+     - 52,300 (estimate)
+     - 228,800
+
+Six banks lie nearest 210,000, so ``NUM_BANKS`` is 6: 3,072 contexts in 36 SRAMs. The figures rest on placement before the clock tree and routing, so they are estimates.
 
 Data flow
 ---------
@@ -91,7 +115,7 @@ The credit stage (``ctc_req_credit``) holds one counter per bank, each starting 
 Request crossbar and spine transport
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The request crossbar is a pipelined broadcast of both ports' requests along the spine. Every granted request passes the same three registers on its way to any bank: the launch register at the west end, one at the spine midpoint and a copy beside its bank. The bank's edge register then captures it. Equal stages keep each bank's requests in the order they were granted, whatever the bank's distance. Each hop spans at most about 380 um, from the west end to the midpoint or from the midpoint to the far end of the spine. The copies beside the banks load only on their own valid, through a clock gate each.
+The request crossbar is a pipelined broadcast of both ports' requests along the spine. Every granted request passes the same three registers on its way to any bank: the launch register at the west end, one at the spine midpoint and a copy beside its bank. The bank's edge register then captures it. Equal stages keep each bank's requests in the order they were granted, whatever the bank's distance. Each hop spans at most about 280 um at six banks (380 um at seven and eight), from the west end to the midpoint or from the midpoint to the far end of the spine. The copies beside the banks load only on their own valid, through a clock gate each.
 
 Fills from ``ft_in`` travel the same way from the east end, through a holding register there and a register at the spine midpoint, with ``FILL_QUEUE_DEPTH`` (2) credits per bank. The link holds one fill at a time, so ``ft_in`` takes at most one fill every two cycles.
 
@@ -110,7 +134,9 @@ A slot is two cycles. In the first, the scheduler chooses an operation and loads
 3. LOOKUP, oldest first.
 4. EXPIRE, from the expiry queue.
 
-Every LOOKUP, EXPIRE and FILL reserves an entry of the outbound queue when it issues, and a hit or a no-op gives it back, so a record can never meet a full queue. While every entry is reserved, the bank issues none of them. A LOOKUP likewise issues only while the verdict FIFO has an entry free after those that lookups in the pipeline have reserved. An AGE makes no record, so it needs no reservation.
+Every LOOKUP, EXPIRE and FILL reserves an entry of the outbound queue when it issues, whether or not it will make a record. At the end of C2 the operation fills its entry with its record or gives it back, as a hit, a held miss, an absent fill or an EXPIRE that finds nothing does. A record therefore never meets a full queue. The issue test counts the queued and the reserved entries as they stand at the start of the slot, and while every entry is taken the bank issues none of these operations. The pipeline model shows the loss that this prevents (DR-4 in ``doc/design_review.rst``). A LOOKUP likewise issues only while the verdict FIFO has an entry free after those that lookups in the pipeline have reserved. An AGE makes no record, so it needs no reservation.
+
+An AGE issues only while the expiry queue, with two entries held for an AGE already in flight, has room for two more. The queue can hold stale entries, because a line that is marked, hit and marked again has two, so its fill level is not bounded by the number of ways and the test must count entries. The protocol models take the AGE without holding room for one in flight, which is also safe because the scanner keeps one bank's AGEs at least 16 cycles apart. The RTL's stricter test costs nothing at that spacing.
 
 The EXPIRE in the AGE slot is what keeps aging going in every bank. Without it, a bank saturated by lookups never reaches its low-priority EXPIREs, its expiry queue stays full, it refuses AGE, and the scanner, which waits for every bank, stops for all of them.
 
@@ -122,6 +148,8 @@ Every SRAM of the bank reads at the end of a slot's second cycle and writes at t
 C1 takes the read data, compares both ways' keys against the request's key, selects the hit way, puts the sender's and receiver's fields of the line in the order that the request's direction needs, and applies the window scale shifts. C2 holds the TCP tracker and forms the new lines, the verdict and any outbound record. Each window check in C2 is one three-operand compare in carry-save form, so C2 has a single carry chain.
 
 The next operation on the same set reads at R+2, one cycle before the write lands, so its read data is stale. C1 then takes each line from C2's result register instead of the SRAM, line by line, where the earlier operation wrote that line. This forwarding loop (C2 result, C1 input, C1 register, C2 result) is two cycles long, which is the slot. An operation two slots later reads after the write, so one stage of forwarding is enough.
+
+The pending-miss table keeps step with the key lines. It is searched in C1 and changed at the end of C2, so the operation in the next slot already sees the change. A miss enters its key in C2, not when its record leaves on ``ft_out``, and a fill clears its entry in C2 as well. Entering the key any later lets the next slot see a table that the serial order does not hold, which the pipeline model shows with a lookup followed by an AGE.
 
 Each stage has about 850 ps. The period of 1,000 ps loses 30 ps to uncertainty, about 45 ps to the 5% OCV derate and 40 ps to the bank's share of skew, which leaves about 885 ps, and we keep the rest as margin. C1 starts from the SRAM's read data at 218 ps, 240 ps with the 10% derate, so the forwarding mux, the 120-bit compares, the way select and the scale shifts must fit in about 610 ps. The forwarded lines come from a flop and reach the mux well before the read data, so the loop is no longer than the read path. The write at R+3 needs only the macro's setup of 55 ps after C2's register.
 
@@ -153,7 +181,9 @@ Each stage has about 850 ps. The period of 1,000 ps loses 30 ps to uncertainty, 
      -
      - write, verdict register
 
-The TCP tracker follows the rules of the interface page. A direction's end advances from its own sequence numbers and from the peer's acknowledgements, because the request carries no payload length. Every fill installs its line with both resync bits set, and the first accepted segment from each direction then seeds that direction's end and window. Without this, window updates that missed while the fill was outstanding would leave the installed edges behind the connection, and every later segment could be judged invalid.
+The TCP tracker follows the rules of the interface page. A direction's end advances from its own sequence numbers and from the peer's acknowledgements, because the request carries no payload length. Every fill installs its line with both resync bits set, and the accepted segments from each direction then seed that direction's end and window. Without this, window updates that missed while the fill was outstanding would leave the installed edges behind the connection, and every later segment could be judged invalid.
+
+A direction leaves resync only with a segment that carries ACK. We changed this rule during bring-up, when a handshake's third segment failed its acknowledgement check. The SYN had been accepted on a freshly filled line and had cleared its own resync bit, but a SYN carries no acknowledgement, so the peer's maximum end kept the fill's value. Only a segment with ACK reports the peer's edge, and the interface page now states the rule.
 
 After each reset, the pipeline writes both key lines of every set invalid, one set per slot, which takes 256 slots (512 cycles). The bank raises ``init_done`` when it finishes.
 
@@ -167,7 +197,9 @@ Flow-table link and east buffer
 
 Misses, expiries and evictions leave each bank on its outbound queue in the order the bank made them, and wait in a two-entry buffer beside the bank, which the bank's ``OUTBOUND_CREDITS`` (2) reserve. A scheduler at the east end grants one waiting record a cycle, round robin, and the granted record joins a merge chain along the spine, with one register for every two bank columns, into a four-entry east buffer that drives ``ft_out``. Grants to the banks nearer the east end are delayed by the chain stages that their records skip, so every record reaches the east buffer a fixed time after its grant and no two records meet in the chain. The scheduler grants only while the east buffer has room for every record in the chain. Each bank's order is kept, so the engine always sees a key's expiry before a later miss on that key. A bank's credit comes back when its record leaves the buffer beside it.
 
-Fills arrive on ``ft_in``. The link hashes the fill's key, takes a fill credit of the bank, and broadcasts the fill along the spine. A bank out of fill credits holds ``ft_in_ready`` low, which is allowed, because the engine never waits on ``ft_in`` before accepting ``ft_out``.
+A bank's misses, expiries and evictions must share this one ordered queue all the way to ``ft_out``. With separate queues for misses and write-backs, a miss can overtake the expiry or eviction record of its key, and the engine then answers the miss from a stale DRAM copy. The message model shows this case (``doc/protocol_models.rst``).
+
+Fills arrive on ``ft_in``. The link hashes the fill's key, takes a fill credit of the bank, and broadcasts the fill along the spine. A bank out of fill credits holds ``ft_in_ready`` low. This is allowed only because the engine never waits on ``ft_in`` before accepting ``ft_out``, and for that the engine must be able to buffer a fill for every pending-miss entry of every bank, 8 x ``NUM_BANKS`` fills (48 at six banks). With less room the block can deadlock. The message model finds the case with room for one fill of the bank: one fill waits on ``ft_in`` for a bank whose fill queue is full, that bank's queued fill waits for an outbound entry, the outbound queue waits for ``ft_out``, and the engine holds ``ft_out`` off because its fill buffer is full. The integration notes state this as an obligation of the engine.
 
 After a core reset, once every bank reports ``init_done``, the link sends one flush record. Until a fill with ``ft_in_flush`` arrives, it accepts fills and discards them, and the front ends keep ``lookupP_ready`` low. The engine sends that marker after every fill that it owed for misses from before the reset. Without the marker, a fill owed for an old miss could meet a new pending entry for the same key and install a context from before the reset.
 
@@ -179,7 +211,7 @@ The scanner walks the sets of all banks together. For each set it sends one AGE 
 MBIST controller and collars
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ctc_mbist`` broadcasts one access per cycle to all 48 macros, through the spine pipeline and each bank's edge registers. Each SRAM wrapper contains a collar that takes over the macro's pins while ``mbist_mode`` is high, compares every bit of read data with the expected value when the data returns, and keeps a sticky fail flag per macro. The sequence and its cycle count are given under Memory BIST below.
+``ctc_mbist`` broadcasts one access per cycle to every macro, 36 at six banks, through the spine pipeline and each bank's edge registers. Each SRAM wrapper contains a collar that takes over the macro's pins while ``mbist_mode`` is high, compares every bit of read data with the expected value when the data returns, and keeps a sticky fail flag per macro. The sequence and its cycle count are given under Memory BIST below.
 
 Ring node and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,6 +326,8 @@ The limit is 16 cycles from the edge that accepts a lookup (edge 0) to the edge 
 
 The one cycle of doubt is the slot phase that the request meets at the bank. When both directions of a flow arrive in one cycle, the second is served one slot later, at 16 or 17 cycles. That case is contention and lies outside the limit, but note that it can exceed 16 by one cycle. The count rests on each spine hop closing in one cycle, which the layout must confirm. One more register on the way to the bank or back would use the last cycle of margin.
 
+The testbench counts a lookup's latency to the edge at which the verdict port takes the verdict, one edge after the output register loads it, and fails above 16. Its ``+test=latency`` run reads 16 for the uncontended lookups, which is edge 15 in the table above, so the worst slot phase leaves no cycle of margin at the bench's count.
+
 Bank slots and throughput
 -------------------------
 
@@ -342,11 +376,11 @@ The flow-table link gives a second bound. Each new flow sends two records on ``f
      - 25%
      - 25%
 
-For example, at eight banks with 10% new flows the banks are busy 2 + 0.5 + 0.4 = 2.9 slots of 4 (72.5%). The power-virus run has no new flows, and its hits with the scanner at full rate keep 62.5% of the slots busy at eight banks and 79.2% at six, above the specification's limit of 50%.
+For example, at six banks with 10% new flows the banks are busy 2 + 0.375 + 0.4 = 2.775 slots of 3 (92.5%). The power-virus run has no new flows, and its hits with the scanner at full rate keep 2.375 of 3 slots busy at six banks (79.2%, against 62.5% at eight), above the specification's limit of 50%. The bench run ``+test=workload`` measures 2.000 lookups a cycle and 79.2% of the slots busy at six banks.
 
-A sweep in which every line expires is the one case outside this budget, because its expiries come in a burst, up to two per AGE. A bank then needs 2 EXPIRE slots of every 8. At seven and eight banks the slots left after lookups and AGE (2.4 and 3 of every 8) cover them. At six banks only 1.67 are left, so the EXPIREs that the expiry queue cannot hold take AGE slots from the lookups, and lookups fall to 6 x 5/16 = 1.875 a cycle for the pass (4,096 cycles). This is accepted at six banks and is measured in the expiry-sweep run.
+A sweep in which every line expires is the one case outside this budget, because its expiries come in a burst, up to two per AGE. A bank then needs 2 EXPIRE slots of every 8. At seven and eight banks the slots left after lookups and AGE (2.4 and 3 of every 8) cover them. At six banks only 1.67 are left, so the EXPIREs that the expiry queue cannot hold take AGE slots from the lookups, and lookups fall to 6 x 5/16 = 1.875 a cycle for the pass (4,096 cycles). This is accepted at six banks. No bench run measures it yet. The aging run (``+test=aging``) checks that a bank saturated by lookups still expires its idle lines, but not the rate of the other banks during a full sweep.
 
-The pending-miss table bounds how fast new flows are installed, not how fast lookups are answered. With an engine round trip of T cycles, a bank has at most 8 misses outstanding, so the block installs at most 8 x ``NUM_BANKS`` / T new flows a cycle (0.256 at eight banks for T = 250). Lookups beyond that still get a verdict at full rate, with result 3 (miss held).
+The pending-miss table bounds how fast new flows are installed, not how fast lookups are answered. With an engine round trip of T cycles, a bank has at most 8 misses outstanding, so the block installs at most 8 x ``NUM_BANKS`` / T new flows a cycle (0.192 at six banks for T = 250). Lookups beyond that still get a verdict at full rate, with result 3 (miss held).
 
 Credits and buffers
 -------------------
@@ -364,7 +398,7 @@ Each credit loop below is counted through the registers of the RTL, from the edg
    * - ``REQ_QUEUE_DEPTH``
      - 8
      - 7 or 8
-     - Launch at c, bank capture at c+3, issue at c+4 or c+5, credit counted at c+6 or c+7, reused at c+7 or c+8. A bank issues one request every 2 cycles, so 4 credits keep it busy on lookups alone, and the other 4 absorb bursts, for example both ports sending to one bank for 2 cycles. Whether random traffic at six banks keeps 1.98 lookups a cycle with this depth is measured in the virus runs at 6 and 7 banks.
+     - Launch at c, bank capture at c+3, issue at c+4 or c+5, credit counted at c+6 or c+7, reused at c+7 or c+8. A bank issues one request every 2 cycles, so 4 credits keep it busy on lookups alone, and the other 4 absorb bursts, for example both ports sending to one bank for 2 cycles. The power-virus run at six banks (``+test=workload``) keeps 2.000 lookups a cycle with this depth. No run at seven banks exists yet.
    * - ``FILL_QUEUE_DEPTH``
      - 2
      - 5 or 6
@@ -380,15 +414,15 @@ Each credit loop below is counted through the registers of the RTL, from the edg
    * - West buffers
      - 4 x ``NUM_BANKS`` per port
      -
-     - One entry per credit, 32 per port at 8 banks, about 1,500 flops in all.
+     - One entry per credit, 24 per port at six banks, about 1,100 flops in all (32 per port and about 1,500 flops at eight).
    * - ``OUTBOUND_CREDITS``
      - 2
      - 9 or 10
-     - One record every 5 cycles per bank (0.2 a cycle), while ``ft_out`` drains one a cycle for all banks, at most 1/6 of a cycle for each. The loop runs from the bank through the buffer beside it, the scheduler at the east end and back, one cycle longer for the banks that skip a chain register.
+     - One record every 5 cycles per bank (0.2 a cycle), while ``ft_out`` drains one a cycle for all banks, which is 1/``NUM_BANKS`` of a cycle for each when all of them send (1/6 at six banks). The loop runs from the bank through the buffer beside it, the scheduler at the east end and back, one cycle longer for the banks that skip a chain register.
    * - Buffers beside the banks
      - 2 x ``NUM_BANKS``
      -
-     - One entry per credit, 16 records of 316 bits at 8 banks, about 5,100 flops. This is the top's largest store.
+     - One entry per credit, 12 records of 316 bits at six banks, about 3,800 flops (16 records and 5,056 flops at eight). This is the top's largest store.
    * - East buffer
      - 4
      -
@@ -404,7 +438,7 @@ Each credit loop below is counted through the registers of the RTL, from the edg
    * - ``PENDING_MISSES``
      - 8
      - engine
-     - Bounds the misses that the engine can owe a bank, 8 x ``NUM_BANKS`` in all, so the engine can always accept ``ft_out`` without waiting for ``ft_in``.
+     - Bounds the misses that the engine can owe a bank, 8 x ``NUM_BANKS`` in all (48 at six banks). The engine must buffer that many fills, so that it can always accept ``ft_out`` without waiting for ``ft_in``. With less room the block can deadlock (Flow-table link and east buffer).
    * - Skid queue
      - 3
      -
@@ -412,14 +446,14 @@ Each credit loop below is counted through the registers of the RTL, from the edg
 
 At two lookups a cycle, each verdict port carries one verdict every cycle and has no spare rate. The west buffers absorb the variation in bank delay, and when they fill, the credits carry the stall back to the lookup ports. This is why the specification's limit on measured throughput is 1.98 lookups a cycle, and the virus run shows what it costs.
 
-With ``ft_out_ready`` held low, the outbound credits run out, the outbound queue fills with reserved entries, and the bank stops issuing LOOKUP, EXPIRE and FILL. It restarts as soon as the engine takes records again. Nothing is lost, and the engine cannot deadlock the block as long as it accepts ``ft_out`` without waiting on ``ft_in``.
+With ``ft_out_ready`` held low, the outbound credits run out, the outbound queue fills with reserved entries, and the bank stops issuing LOOKUP, EXPIRE and FILL. It restarts as soon as the engine takes records again. Nothing is lost, and the engine cannot deadlock the block as long as it buffers a fill for every pending-miss entry of every bank and so accepts ``ft_out`` without waiting on ``ft_in``.
 
 The loop counts rest on every spine hop closing in one cycle, which the layout must confirm. A register added to a hop lengthens its loop by one cycle. The request, fill and outbound credits would still cover their rates, but the verdict credits would fall short of a bank's full rate toward one port.
 
 Memories
 --------
 
-Each bank holds six SRAMs, 48 in all at eight banks, each behind a wrapper that contains its MBIST collar. The kit's macros are ``fakeram_256x128`` (16.72 x 84 um) and ``fakeram_256x64`` (16.72 x 42 um), single-port, with their pins on one long side on M4.
+Each bank holds six SRAMs, 36 in all at six banks (42 at seven, 48 at eight), each behind a wrapper that contains its MBIST collar. The kit's macros are ``fakeram_256x128`` (16.72 x 84 um) and ``fakeram_256x64`` (16.72 x 42 um), single-port, with their pins on one long side on M4.
 
 .. list-table::
    :header-rows: 1
@@ -471,12 +505,12 @@ Ring reset
 Scan
 ~~~~
 
-Scan is full and muxed. Chains hold at most 280 flops, against the specification's limit of 300, and never mix clocks. Each bank has 32 chains of its own, about 200 flops each at 6,500 flops, and the top has 56: 55 for its ``clk`` flops, which hold up to 15,400, and one for its ``ring_clk`` flops. The first placement gave the top about 14,400 ``clk`` flops at six banks, too many for 48 chains of 280. The synchronizers stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. In shift both clocks run at 100 MHz, so one load of 280 flops takes 2.8 us.
+Scan is full and muxed. Chains hold at most 280 flops, against the specification's limit of 300, and never mix clocks. Each bank has 32 chains of its own. The plan's 6,500 flops would have given about 200 a chain, and the placed bank's 7,595 scan flops give chains of 237 or 238. The top has 56 chains: 55 for its ``clk`` flops, which hold up to 15,400, and one for its ``ring_clk`` flops. The first placement gave the top about 14,400 ``clk`` flops at six banks, about 262 a chain and too many for the 48 chains first planned. The constants are ``BANK_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``rtl/ctc_pkg.sv``, and ``scan_in`` and ``scan_out`` are 32 x ``NUM_BANKS`` + 56 bits wide, 248 at six banks (280 at seven, 312 at eight). The synchronizers stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. In shift both clocks run at 100 MHz, so one load of 280 flops takes 2.8 us.
 
 Memory BIST
 ~~~~~~~~~~~
 
-``mbist_mode`` changes only while ``rst_n`` is asserted. While it is high, the collars own the SRAMs, every functional ``ready`` is low, the bank schedulers and the scanner issue nothing, and ``init_done`` stays low. At the release of ``rst_n``, ``ctc_mbist`` runs March C- on all 48 macros in parallel. Its six elements are w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down and r0 (MBIST and LBIST overview, section "MBIST: March algorithms for memories"). That is 10N accesses per macro. With N = 256 words and one access a cycle, the run takes 2,560 cycles, and the controller then waits 32 cycles for the last compares to come back along the spine, 2,592 cycles in all (2.6 us). The done flag and the 48 fail flags are read over the ring. The core leaves the mode through a reset with ``mbist_mode`` low, which runs the init sweep. The March C- run must pass in simulation on the final netlist.
+``mbist_mode`` changes only while ``rst_n`` is asserted. While it is high, the collars own the SRAMs, every functional ``ready`` is low, the bank schedulers and the scanner issue nothing, and ``init_done`` stays low. At the release of ``rst_n``, ``ctc_mbist`` runs March C- on all 6 x ``NUM_BANKS`` macros in parallel, 36 at six banks. Its six elements are w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down and r0 (MBIST and LBIST overview, section "MBIST: March algorithms for memories"). That is 10N accesses per macro. With N = 256 words and one access a cycle, the run takes 2,560 cycles, and the controller then waits 32 cycles for the last compares to come back along the spine, 2,592 cycles in all (2.6 us). The done flag and the 36 fail flags are read over the ring. ``MBIST_FAIL0`` to ``MBIST_FAIL2`` have room for the 48 flags of eight banks, and the bits above the last macro read 0. The core leaves the mode through a reset with ``mbist_mode`` low, which runs the init sweep. The March C- run must pass in simulation on the final netlist.
 
 Floorplan
 ---------
@@ -505,7 +539,9 @@ The bank is a 3:2 rectangle with a first cut of 180 x 120 um. The placed area se
    * - Total
      - 11,760
 
-The total is 54% of the 21,600 um2 outline of the first cut. At 56% the outline shrinks to about 20,900 um2, 177 x 118 um at 3:2.
+The total is 54% of the 21,600 um2 outline of the first cut. At 56% the outline would shrink to about 20,900 um2, 177 x 118 um at 3:2.
+
+The bank came out larger than this estimate, with 7,595 flops instead of 6,500, so the first cut stays. On the kit's placement grid it measures 180.036 x 119.88 um, with the core inset by 1.08 um, and the first placement filled it to 56.5% (``runs/r01_first_placement.rst``). That figure rests on placement before the clock tree and is an estimate. The outline is fixed at RTL freeze from the placed area.
 
 All ports lie on the long edge that faces the spine (the south edge in the bank's own orientation), with the clock pin at its middle. There are about 1,260 signal pins, placed on M5 at a mean spacing of 0.14 um, one every third track. The six macros stand along the far edge as five columns 84 um tall, the two 256x64 stacked in one column. The macros keep R0 or MY, so their horizontal M4 supply pins meet the vertical M5 straps, and each pair is turned so that its pins face a shared channel:
 
@@ -520,12 +556,34 @@ The bank routes signals on M1 to M6. Its power grid uses the M1 and M2 rails, ve
 Top
 ~~~
 
-The top places the banks in two rows of four about a spine 80 um high, banks 0 to 3 in the north row and 4 to 7 in the south row, each from west to east. The south row is mirrored (MX) so that both rows face the spine. Channels between banks are 8 um, against the specification's limit of 10 um, and the banks keep 4 um from the die edge. The die is then
+The top places the six banks in two rows of three about a spine 80 um high, banks 0 to 2 in the north row and 3 to 5 in the south row, each from west to east. The south row is mirrored (MX) so that both rows face the spine. Channels between banks are 8 um, against the specification's limit of 10 um, and the banks keep 4 um from the die edge. With the bank's outline of 180.036 x 119.88 um the die is
 
-* 4 x 180 + 3 x 8 + 2 x 4 = 752 um wide,
-* 2 x 120 + 80 + 2 x 4 = 328 um high.
+* 3 x 180.036 + 2 x 8 + 2 x 4 = 564.1 um wide,
+* 2 x 119.88 + 80 + 2 x 4 = 327.8 um high.
 
-The south row spans y = 4 to 124 um, the spine 124 to 204 um and the north row 204 to 324 um.
+The south row spans y = 4 to 123.88 um, the spine 123.88 to 203.88 um and the north row 203.88 to 323.76 um. Top-level cells are placed only in the spine and its mouths, and the rows above and beside the banks are removed. The scripts in ``flow/fernbird_ctc/`` compute the die from the bank's abstract, so it follows the bank's outline at every bank count.
+
+.. list-table:: Die by bank count
+   :header-rows: 1
+
+   * - Banks
+     - North row
+     - South row
+     - Die (um)
+   * - 6
+     - banks 0 to 2
+     - banks 3 to 5
+     - 564.1 x 327.8
+   * - 7
+     - banks 0 to 3
+     - banks 4 to 6, the east place empty
+     - 752.1 x 327.8
+   * - 8
+     - banks 0 to 3
+     - banks 4 to 7
+     - 752.1 x 327.8
+
+At seven banks the empty place at the east end of the south row lies beside the east mouth and is left to the flow-table link and the spine's cells. The seven- and eight-bank floorplans are kept in the flow as variants, and the spine, pins and channels keep the same rules.
 
 .. list-table:: Pins of the top
    :header-rows: 1
@@ -547,53 +605,59 @@ The south row spans y = 4 to 124 um, the spine 124 to 204 um and the north row 2
      - The scan chains of the south row
      - M5 and M7
 
-The spine's horizontal tracks on M4 (48 nm pitch) and M6 (64 nm pitch) number 1,666 + 1,250, about 2,900 over 80 um. The busiest cut is near the west mouth:
+The spine's horizontal tracks on M4 (48 nm pitch) and M6 (64 nm pitch) number 1,666 + 1,250, about 2,900 over 80 um. The busiest cut lies toward the west mouth:
 
 .. list-table:: Wires at the busiest spine cut
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Bus
-     - Wires
+     - 6 banks
+     - 8 banks
    * - Request buses, 2 x about 235
      - 470
-   * - Verdict streams, 8 x about 36
+     - 470
+   * - Verdict streams, about 36 per bank
+     - 216
      - 288
    * - Merged outbound records
      - 330
+     - 330
    * - Fill broadcast
+     - 330
      - 330
    * - Aging, epoch, timeouts and BIST broadcast
      - about 30
+     - about 30
    * - Total
+     - about 1,380
      - about 1,450
 
-That is half of the tracks. At 70% of them routable, about 600 tracks remain for the spine's own cells, pipeline registers, repeaters and hold buffers. A 60 um spine would have had 2,187 tracks, about 1,580 after routing derates and straps, which left almost nothing beside the through-wires, and that is why the spine is 80 um.
+That is about half of the tracks. At 70% of them routable, about 650 tracks remain at six banks (600 at eight) for the spine's own cells, pipeline registers, repeaters and hold buffers. A 60 um spine would have had 2,187 tracks, about 1,580 after routing derates and straps, which left almost nothing beside the through-wires, and that is why the spine is 80 um.
+
+A global-route estimate of the placed six-bank top counts 1,694 nets across its busiest cut (x = 152 um) against 2,913 tracks, 58%. The count is higher than the table because the spine's own nets between its pipeline registers and buffers cross the cut too. It is an estimate from placement, and the top has not been routed yet.
 
 The top routes signals up to M7, and over the banks on M7 alone. The scan chains of the north row leave the banks on their spine edge and reach the north edge over the banks on M7 and through the channels.
-
-Six and seven banks
-~~~~~~~~~~~~~~~~~~~
-
-At six banks the rows hold three banks each, and the die is 3 x 180 + 2 x 8 + 2 x 4 = 564 by 328 um. At seven banks the north row holds four and the south row three, banks 4 to 6 from the west, and the die stays 752 x 328 um. The empty place at the east end of the south row lies beside the east mouth and is left to the flow-table link and the spine's cells. Both floorplans are written with the eight-bank one, and the spine, pins and channels keep the same rules.
 
 Clock tree
 ----------
 
 The insertion delay from ``clk`` to any register must stay at or below 600 ps, and the skew below 100 ps through the hierarchy. We plan 300 ps from the port to the bank clock pins and at most 200 ps inside a bank, which leaves 100 ps of margin. The skew is shared 40 ps in the bank, 40 ps across the top and 20 ps for the difference between the bank's timing view and the routed bank.
 
-``clk`` enters at the middle of the north edge (x = 376 um), runs down the channel between banks 1 and 2 to the middle of the spine, and feeds a balanced trunk. The trunk splits 188 um east and west, and again 94 um each way to the middle of each bank column, where it feeds the clock pins of the north and south banks 40 um away. Every bank pin is then 164 + 188 + 94 + 40 = 486 um of wire from the port. At six banks, where the middle of the north edge lies over bank 1, the clock comes down over that bank on M7 and the middle column's branch is delayed to match the 188 um ones.
+``clk`` enters at the middle of the north edge (x = 282.05 um at six banks), which lies over bank 1, and comes down over that bank on M7 to the middle of the spine (y = 163.88 um). There it feeds a balanced trunk that runs 188 um east and west to the middle of the outer bank columns, and each column's branch feeds the clock pins of its north and south banks 40 um away. An outer bank's pin is then 164 + 188 + 40 = 392 um of wire from the port. The middle column's pins are only 164 + 40 = 204 um away, so their branch is delayed to match. This is the plan for the tree, and the top's tree has not been built yet.
 
-The top's own registers are balanced to the banks' registers, not to the bank pins. Their branches therefore carry the bank's internal latency as well, taken from its timing view. With a single trunk feeding both, the spine registers would clock about 220 ps before the bank registers, and most of the about 6,700 bits from the top to the banks would miss hold at FF. SRAM clock pins join the register tree, not a separate macro tree. ``ring_clk`` has a small tree of its own from the north edge to the ring node, which sits in the spine below the clock channel.
+At seven and eight banks the middle of the north edge (x = 376 um) lies over the channel between banks 1 and 2. The clock runs down that channel, and the trunk splits 188 um east and west and again 94 um each way to the middle of each of the four columns, which puts every bank pin 164 + 188 + 94 + 40 = 486 um from the port.
+
+The top's own registers are balanced to the banks' registers, not to the bank pins. Their branches therefore carry the bank's internal latency as well, taken from its timing view. With a single trunk feeding both, the spine registers would clock about 220 ps before the bank registers, and most of the about 6,700 bits from the top to the banks would miss hold at FF. SRAM clock pins join the register tree, not a separate macro tree. ``ring_clk`` has a small tree of its own from the north edge to the ring node in the spine.
 
 Power and IR drop
 -----------------
 
-For IR analysis each 256x128 macro draws 2.4 mW and each 256x64 1.4 mW, accessed every cycle. That is 12.4 mW per bank and 99.2 mW for the SRAMs of eight banks. The logic's power comes from the power-virus run, with both ports at full rate, alternating-direction hits on random flows, random windows and the scanner at its maximum rate.
+For IR analysis each 256x128 macro draws 2.4 mW and each 256x64 1.4 mW, accessed every cycle. That is 12.4 mW per bank and 74.4 mW for the SRAMs of six banks (99.2 mW at eight). The logic's power comes from the power-virus run, with both ports at full rate, alternating-direction hits on random flows, random windows and the scanner at its maximum rate.
 
 The static drop may reach 3% per rail at 1.25 times the virus power. The drops of the two levels add, so the bank gets 1.0% and the top 2.0%. The top takes the larger share because its path from the bumps through M9, M8 and M7 carries the current of every bank. Static drop is linear in current, so at the virus power itself the limits are 0.8% for the bank and 1.6% for the top, and 2.4% for the two together. The flat estimate adds the worst drop inside any bank to the top's worst drop at a bank's supply pins.
 
-The grid of the top has vertical M7 straps that meet the banks' M6 pins, and M8 and M9 carrying power from bumps at a 48 um pitch over the whole block, VDD and VSS alternating. The hot spots are expected at the macro pins, where the read data, the 120-bit compares, the 192-bit write-back and the clock buffers crowd. They are cleared with local straps and vias and by spreading clock buffers, never by lowering activity or frequency, and the IR maps from before and after each fix are kept with the run records.
+The grid of the top has vertical M7 straps that meet the banks' M6 pins, and M8 and M9 carrying power from bumps at a 48 um pitch over the whole block, VDD and VSS alternating. The bump array is centred on the die with 16 um pads kept inside it, which gives 12 x 7 bumps at six banks and 16 x 7 at seven and eight. The M8 and M9 straps repeat every 8 um, a sixth of the bump pitch, and are offset so that every pad covers exactly two M9 straps of its own net. The floorplan writes the feed points under each pad for the IR analysis. The hot spots are expected at the macro pins, where the read data, the 120-bit compares, the 192-bit write-back and the clock buffers crowd. They are cleared with local straps and vias and by spreading clock buffers, never by lowering activity or frequency, and the IR maps from before and after each fix are kept with the run records.
 
 Targets
 -------
@@ -619,13 +683,13 @@ Targets
      -
    * - Latency without contention
      - 16 cycles
-     - 14 or 15
+     - 14 or 15 (bench: 16 at the verdict's transfer)
    * - Throughput in the virus run
      - 2 lookups a cycle, at least 1.98 measured
-     - 2, up to the new-flow rates above
+     - 2, up to the new-flow rates above (bench: 2.000 at six banks)
    * - Bank slots busy in the virus run
      - at least 50%
-     - 62.5% at 8 banks
+     - 79.2% at six banks (bench: 79.2%)
    * - Clock skew
      - 100 ps
      - 40 bank, 40 top, 20 view
@@ -637,10 +701,10 @@ Targets
      -
    * - Bank utilization
      - 56%
-     - 54% at the first cut
+     - 56.5% placed in 180.036 x 119.88 um (estimate)
    * - Top channels
      - 10 um
-     - 8 um
+     - 8 um, die 564.1 x 327.8 um at six banks
    * - Static IR drop per rail at 1.25 times virus power
      - 3%
      - 1.0% bank, 2.0% top
@@ -649,19 +713,19 @@ Targets
      -
    * - Scan chain length
      - 300 flops
-     - 280 flops
+     - 280 flops (placed bank: 238)
    * - Scan chains
      -
-     - 32 per bank, 56 at the top
+     - 32 per bank, 56 at the top, 248 in all at six banks
    * - Placed instances
      - about 210,000
-     - 8 x 24,000 + 18,000
+     - 6 x 29,415 + 52,300 = 228,800 (estimate)
    * - SRAMs
-     - 48
-     - 6 per bank
+     - 48 at eight banks, 6 per bank
+     - 36 at six banks
    * - Signal layers
      - bank M1 to M6, top up to M7
      -
    * - Power layers
      - M8 and M9, bumps at 48 um
-     -
+     - 12 x 7 bumps at six banks
