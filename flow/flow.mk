@@ -135,3 +135,125 @@ check-floorplan-bad-case:
 	for rule in $$(cat $(BAD_CASE)/expected_failures.txt); do \
 	  grep -q "^FAIL $$rule:" $(BANK_BUILD)/floorplan_bad/check.log || { echo "Rule $$rule did not fail."; exit 1; }; \
 	done
+
+# Clock tree, routing, final report and hand-off views
+# From the clock tree on, the flow loads SS and FF together (BANK_BOTH_CORNERS in config.mk).
+BANK_ORFS_LATE = $(BANK_ORFS) BANK_BOTH_CORNERS=1
+BANK_CTS_DEF := $(BANK_RESULTS)/4_cts.def
+BANK_GRT_DEF := $(BANK_RESULTS)/5_1_grt.def
+BANK_ROUTE_DEF := $(BANK_RESULTS)/5_3_fillcell.def
+BANK_FINAL := $(BANK_BUILD)/final
+BANK_FINAL_DEF := $(BANK_FINAL)/ctc_bank.def
+BANK_FINAL_GDS := $(BANK_FINAL)/ctc_bank.gds
+BANK_VIEWS := $(BANK_BUILD)/views
+BANK_VIEW_CORNERS := slow typical fast
+BANK_ROUTED_IMAGE := $(BANK_BUILD)/ctc_bank_routed.png
+BANK_LATE_HOOKS = $(BANK_CONFIG) $(BANK_SDC) $(wildcard flow/ctc_bank/*_post.tcl flow/ctc_bank/*_pre.tcl) \
+  $(wildcard flow/scripts/*.tcl)
+
+.PHONY: bank-cts bank-global-route bank-route bank-final bank-views bank-routed-image
+
+$(BANK_STAMPS)/cts.hash: $(BANK_DETAILED_DEF) content-stamps
+	$(call content_stamp,$@,$(BANK_DETAILED_DEF) $(BANK_LATE_HOOKS),$(PNR_FLOW_VARS))
+
+$(BANK_STAMPS)/grt.hash: $(BANK_CTS_DEF) content-stamps
+	$(call content_stamp,$@,$(BANK_CTS_DEF) $(BANK_LATE_HOOKS),$(PNR_FLOW_VARS))
+
+$(BANK_STAMPS)/route.hash: $(BANK_GRT_DEF) content-stamps
+	$(call content_stamp,$@,$(BANK_GRT_DEF) $(BANK_LATE_HOOKS),$(PNR_FLOW_VARS))
+
+$(BANK_STAMPS)/final.hash: $(BANK_ROUTE_DEF) content-stamps
+	$(call content_stamp,$@,$(BANK_ROUTE_DEF) $(BANK_LATE_HOOKS),$(PNR_FLOW_VARS))
+
+$(BANK_STAMPS)/views.hash: $(BANK_FINAL_DEF) content-stamps
+	$(call content_stamp,$@,$(BANK_FINAL_DEF) constraints/ctc_bank/views.sdc $(BANK_SDC) flow/scripts/block_views.tcl,$(PNR_FLOW_VARS))
+
+# Clock tree, with SRAM clocks joined to it, and timing repair
+bank-cts: $(BANK_CTS_DEF)
+
+$(BANK_CTS_DEF): $(BANK_STAMPS)/cts.hash
+	$(BANK_ORFS_LATE) do-4_1_cts do-4_cts
+	grep -E '^(setup|hold|cells)' $(BANK_REPORTS)/4_cts_summary.txt
+
+# Global route, antenna repair and timing repair on routed estimates
+bank-global-route: $(BANK_GRT_DEF)
+
+$(BANK_GRT_DEF): $(BANK_STAMPS)/grt.hash
+	$(BANK_ORFS_LATE) do-5_1_grt
+	grep -A 10 'Final congestion report' $(BANK_LOGS)/5_1_grt.log
+	grep -E '^(setup|hold|cells)' $(BANK_REPORTS)/5_1_grt_summary.txt
+
+# Detailed route and fill cells
+bank-route: $(BANK_ROUTE_DEF)
+
+$(BANK_ROUTE_DEF): $(BANK_STAMPS)/route.hash
+	$(BANK_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	echo "Router violations: $$(grep -c 'violation type' $(BANK_REPORTS)/5_route_drc.rpt || true)"
+
+# Final report on extracted wires, GDS, and the final layout under stable names
+bank-final: $(BANK_FINAL_DEF) $(BANK_FINAL_GDS)
+
+$(BANK_FINAL_DEF) $(BANK_FINAL_GDS) &: $(BANK_STAMPS)/final.hash
+	$(BANK_ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(BANK_FINAL)
+	cp $(BANK_RESULTS)/6_final.odb $(BANK_FINAL)/ctc_bank.odb
+	cp $(BANK_RESULTS)/6_final.def $(BANK_FINAL_DEF)
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_FINAL_GDS)
+	cp $(BANK_RESULTS)/6_final.v $(BANK_FINAL)/ctc_bank.v
+	cp $(BANK_RESULTS)/6_final.sdc $(BANK_FINAL)/ctc_bank.sdc
+	cp $(BANK_RESULTS)/6_final.spef $(BANK_FINAL)/ctc_bank.spef
+	grep -E '^(setup|hold|cells)' $(BANK_REPORTS)/6_final_summary.txt
+
+# Hand-off views: abstract, a timing view for each corner, each in a session of its own, and
+# the netlist and parasitics. The kit's extraction rules hold one model, so the parasitics
+# file of every corner is the same extraction.
+BANK_VIEW_LIBS_slow := $(BANK_LIBS)
+BANK_VIEW_LIBS_typical := $(subst _SS_,_TT_,$(BANK_LIBS))
+BANK_VIEW_LIBS_fast := $(subst _SS_,_FF_,$(BANK_LIBS))
+
+bank-views: $(BANK_VIEWS)/ctc_bank.lef
+
+$(BANK_VIEWS)/ctc_bank.lef: $(BANK_STAMPS)/views.hash
+	rm -rf $(BANK_VIEWS) && mkdir -p $(BANK_VIEWS)
+	for corner in $(BANK_VIEW_CORNERS); do \
+	  case $$corner in slow) libs='$(BANK_VIEW_LIBS_slow)';; typical) libs='$(BANK_VIEW_LIBS_typical)';; \
+	    fast) libs='$(BANK_VIEW_LIBS_fast)';; esac; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(abspath $(BANK_FINAL))/ctc_bank.odb \
+	    VIEW_SPEF=$(abspath $(BANK_FINAL))/ctc_bank.spef VIEW_SDC=$(abspath constraints/ctc_bank/views.sdc) \
+	    VIEW_DIR=$(abspath $(BANK_VIEWS)) VIEW_DESIGN=ctc_bank \
+	    $(call pnr_script,$(abspath flow/scripts/block_views.tcl),$(abspath $(BANK_VIEWS))/$$corner.log) || exit 1; \
+	  cp $(BANK_FINAL)/ctc_bank.spef $(BANK_VIEWS)/ctc_bank_$$corner.spef; \
+	done
+	cp $(BANK_FINAL)/ctc_bank.v $(BANK_FINAL_GDS) $(BANK_VIEWS)/
+	ls $(BANK_VIEWS)
+
+# Picture of the routed bank
+bank-routed-image: $(BANK_ROUTED_IMAGE)
+
+$(BANK_ROUTED_IMAGE): $(BANK_FINAL_DEF)
+	LEF_FILES='$(BANK_LEFS)' DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) \
+	  $(call openroad_script,$(abspath flow/scripts/layout_image.tcl),$(abspath $(BANK_LOGS))/6_image.log)
+
+# Static IR estimate and maps
+# The sign-off measures the drop at the power virus's activity on the final netlist. This
+# estimate is for the layout work before that: every net switches at 0.2 transitions a cycle,
+# and each SRAM draws the sign-off configuration's power. The maps turn red at the
+# specification's limit for the bank.
+BANK_IR := $(BANK_BUILD)/ir
+BANK_IR_ACTIVITY := 0.2
+BANK_IR_LIMIT_PCT := 0.8
+
+.PHONY: bank-ir
+
+bank-ir: $(BANK_IR)/VDD.png
+
+$(BANK_IR)/VDD.png: $(BANK_FINAL_DEF) flow/scripts/ir_estimate.tcl flow/scripts/ir_map.tcl signoff/ctc_bank.toml
+	mkdir -p $(BANK_IR)
+	IR_LIBS='$(BANK_VIEW_LIBS_typical)' IR_DB=$(abspath $(BANK_FINAL))/ctc_bank.odb \
+	  IR_SPEF=$(abspath $(BANK_FINAL))/ctc_bank.spef IR_SDC=$(abspath constraints/ctc_bank/func.sdc) \
+	  IR_ACTIVITY=$(BANK_IR_ACTIVITY) IR_SUPPLY_V=0.70 IR_MACRO_POWER_FILE=$(abspath signoff/ctc_bank.toml) \
+	  IR_DIR=$(abspath $(BANK_IR)) \
+	  $(call pnr_script,$(abspath flow/scripts/ir_estimate.tcl),$(abspath $(BANK_IR))/ir.log)
+	grep -E 'Total power|Percentage drop' $(BANK_IR)/ir.log
+	tclsh flow/scripts/ir_map.tcl $(BANK_IR)/VSS.csv 0 0.70 $(BANK_IR_LIMIT_PCT) $(BANK_IR)/VSS.png
+	tclsh flow/scripts/ir_map.tcl $(BANK_IR)/VDD.csv 0.70 0.70 $(BANK_IR_LIMIT_PCT) $@

@@ -68,3 +68,42 @@ export SCAN_MAX_LENGTH = 280
 # ctc_sync instance would bring.
 export SCAN_SKIP_INSTANCES = *sync*.meta* *sync*.stable*
 export SHARED_FLOW_DIR
+
+# Corners
+# Placement is timed at SS alone. From the clock tree on, SS and FF are loaded together, so that
+# setup is repaired at SS and hold at FF. The SRAMs' typical views serve both corners.
+ifeq ($(BANK_BOTH_CORNERS),1)
+export CORNERS = slow fast
+endif
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FLOW_SDC_FILE := $(SDC_FILE)
+
+# Output port buffers, for the scan outputs that the chains took over after the ports were buffered
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
+
+# Clock tree
+# Most flops are RVT, so the tree is built from RVT buffers. The skew bound is the bank's share
+# of the specification's limit, and the slew aim at SS keeps clock pins under 60 ps at TT.
+export PRE_CTS_TCL = $(BANK_FLOW_DIR)/cts_pre.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
+                  -root_buf BUFx16f_ASAP7_75t_R -max_skew 40 -max_slew 70
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_SPREAD_UM = 3.0
+export POST_CTS_TCL = $(BANK_FLOW_DIR)/cts_post.tcl
+
+# Timing repair after the tree and at global route
+# The hold margin covers the few picoseconds that flat timing at the top reads worse than the
+# bank alone. Each further 5 ps of margin costs about 1,000 hold cells, most on scan paths.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# Global route, antennas
+export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/global_route_post.tcl
+
+# Detailed route and fill
+export POST_DETAIL_ROUTE_TCL = $(BANK_FLOW_DIR)/detail_route_post.tcl
+export POST_FILLCELL_TCL = $(BANK_FLOW_DIR)/fill_post.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(BANK_FLOW_DIR)/final_post.tcl

@@ -72,8 +72,13 @@ place_macro -macro_name [$state_a0 getName] -location [list $x $bottom] -orienta
 set x [expr {$x + $column + $update_channel}]
 set x [expr {$x - fmod($x - $core_left - $strap_step, $strap_pitch)}]
 place_macro -macro_name [$state_a1 getName] -location [list $x $bottom] -orientation R0
+
+# The state B stack keeps one row between its two macros. The upper macro has a read data pin
+# 48 nm above its bottom edge on M4, and the lower macro's M4 obstruction, being wide metal,
+# needs 72 nm of spacing, so the two cannot abut. The upper macro keeps the column's top.
 set x [expr {$core_right - $column}]
-place_macro -macro_name [$state_b0 getName] -location [list $x $bottom] -orientation R0
+set stack_gap $row_height
+place_macro -macro_name [$state_b0 getName] -location [list $x [expr {$bottom - $stack_gap}]] -orientation R0
 place_macro -macro_name [$state_b1 getName] -location [list $x [expr {$bottom + [height_of $state_b0]}]] -orientation R0
 
 foreach inst [list $key0 $key1 $state_a0 $state_a1 $state_b0 $state_b1] {

@@ -1,0 +1,3 @@
+# After detailed route: the layout
+
+write_def $::env(RESULTS_DIR)/5_2_route.def

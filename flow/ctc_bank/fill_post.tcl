@@ -1,0 +1,3 @@
+# After fill: the layout
+
+write_def $::env(RESULTS_DIR)/5_3_fillcell.def
