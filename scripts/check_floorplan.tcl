@@ -135,13 +135,16 @@ report macro_orientation [expr {[llength $macros] > 0 && [llength $bad_orientati
   "[llength $macros] macros, all in $allowed_orientations [join $bad_orientation {, }]"
 
 # A macro hangs from the edge if its top meets the core's top, or the bottom of one that does.
+# Stacked macros keep one row between them, because an abutted pair puts the lower macro's
+# obstruction too close to the upper one's first pin, so both meet within a micron.
 set hanging {}
 foreach macro [lsort -command {apply {{a b} {expr {[[$b getBBox] yMax] - [[$a getBBox] yMax]}}}} $macros] {
   set box [$macro getBBox]
   set held [expr {[$core yMax] - [$box yMax] <= $dbu}]
   foreach above $hanging {
     set above_box [$above getBBox]
-    if {[$above_box xMin] == [$box xMin] && [$above_box yMin] == [$box yMax]} {
+    set gap [expr {[$above_box yMin] - [$box yMax]}]
+    if {[$above_box xMin] == [$box xMin] && $gap >= 0 && $gap <= $dbu} {
       set held 1
     }
   }

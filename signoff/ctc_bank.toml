@@ -4,7 +4,7 @@ design = "designs/ctc_bank.json"
 
 # Flow outputs
 [files]
-synth = "build/ctc_bank/synth/netlist.v"
+synth = "build/ctc_bank/synth/ctc_bank.v"
 def = "build/ctc_bank/final/ctc_bank.def"
 gds = "build/ctc_bank/final/ctc_bank.gds"
 
@@ -84,3 +84,14 @@ to_ns = "window_end_ns"
 [power.macro_mw]
 fakeram_256x128 = 2.4
 fakeram_256x64 = 1.4
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["ob_ctx[175]", "ob_ctx[176]", "ob_ctx[177]", "ob_ctx[178]", "ob_ctx[179]", "ob_ctx[180]", "ob_ctx[181]", "ob_ctx[182]", "ob_ctx[183]", "ob_ctx[184]", "ob_ctx[185]", "ob_ctx[186]", "ob_ctx[187]", "ob_ctx[188]", "ob_ctx[189]", "ob_ctx[190]", "ob_ctx[191]"]
+reason = "state B bits 63:47 of every record's context are zero by the line layout, so the bank drives them low"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_ctx[173]", "fill_ctx[174]", "fill_ctx[175]", "fill_ctx[176]", "fill_ctx[177]", "fill_ctx[178]", "fill_ctx[179]", "fill_ctx[180]", "fill_ctx[181]", "fill_ctx[182]", "fill_ctx[183]", "fill_ctx[184]", "fill_ctx[185]", "fill_ctx[186]", "fill_ctx[187]", "fill_ctx[188]", "fill_ctx[189]", "fill_ctx[190]", "fill_ctx[191]"]
+reason = "a fill's resync bits are set by the bank whatever the engine sends, and state B bits 63:47 are zero by the line layout, so these context bits are not stored"

@@ -17,9 +17,19 @@ module fakeram_256x64 (
   string path;
   integer i;
 
+  // A netlist's flattened instance names print escaped, with a backslash and a trailing
+  // space, so both are taken out of the path before it is searched.
+  string raw_path;
+
   initial begin
     faulty = 1'b0;
-    path = $sformatf("%m");
+    raw_path = $sformatf("%m");
+    path = "";
+    for (i = 0; i < raw_path.len(); i = i + 1) begin
+      if (raw_path[i] != "\\" && raw_path[i] != " ") begin
+        path = {path, raw_path.substr(i, i)};
+      end
+    end
     if ($value$plusargs("sram_fault=%s", fault_text)) begin
       for (i = 0; i + fault_text.len() <= path.len(); i = i + 1) begin
         if (path.substr(i, i + fault_text.len() - 1) == fault_text) begin
