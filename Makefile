@@ -41,3 +41,10 @@ early-bank: $(BANK_PLACED_DEF)
 
 early-top: $(TOP_SYNTH_NETLIST)
 	signoff run signoff/fernbird_ctc.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/ci/early_top
+
+# Picture for the README, drawn from the routed bank
+.PHONY: readme-image
+readme-image: build/ctc_bank/final/ctc_bank.def
+	mkdir -p doc/images
+	LEF_FILES='$(BANK_LEFS)' DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath doc/images/ctc_bank.png) \
+	  $(call openroad_script,$(abspath flow/scripts/small_image.tcl),$(abspath $(BUILD))/readme_image.log)

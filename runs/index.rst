@@ -41,3 +41,14 @@ clocks. Each run's record is linked in the last column.
      - not run
      - 58,810 instances
      - ``r01_first_placement.rst``
+   * - r04g
+     - ``fc67007``
+     - ``ctc_bank``
+     - GDS, views, whole sign-off
+     - +48.9 (sign-off +50.2)
+     - 0
+     - +5.8 (sign-off +5.3)
+     - 3 edges by 1 track
+     - 0
+     - 58.2%, 12,192 um2
+     - ``r04_bank_route.rst``
