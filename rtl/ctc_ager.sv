@@ -27,7 +27,10 @@ module ctc_ager
 
   localparam logic [15:0] SHORTEST_INTERVAL = 16'd16;
 
-  logic [31:0]          prescale_count;
+  logic [15:0]          count_low;
+  logic [15:0]          count_high;
+  logic                 low_zero;
+  logic                 count_zero;
   logic [15:0]          interval_count;
   logic [15:0]          interval_limit;
   logic [SET_W-1:0]     set;
@@ -38,22 +41,39 @@ module ctc_ager
   logic [SET_W-1:0]     age_set;
 
   // Epoch
+  // The count is kept in two halves, and low_zero and count_zero are registers that are high
+  // exactly while the low half and the whole count are zero. The upper half then borrows from a
+  // flop, and no 32-bit carry or compare lies on one path.
+  always_ff @(posedge clk) begin
+    if (!rst_n || count_zero || prescale_written) begin
+      {count_high, count_low} <= prescale;
+      low_zero <= prescale[15:0] == '0;
+      count_zero <= prescale == '0;
+    end else begin
+      count_low <= count_low - 1'b1;
+      if (low_zero) begin
+        count_high <= count_high - 1'b1;
+      end
+      low_zero <= count_low == 16'd1;
+      count_zero <= count_low == 16'd1 && count_high == '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prescale_count <= prescale;
       epoch <= '0;
-    end else if (prescale_count == '0) begin
-      prescale_count <= prescale;
+    end else if (count_zero) begin
       epoch <= epoch + 1'b1;
-    end else if (prescale_written) begin
-      prescale_count <= prescale;
-    end else begin
-      prescale_count <= prescale_count - 1'b1;
     end
   end
 
   // Scanner
-  assign interval_limit = (scan_interval < SHORTEST_INTERVAL) ? SHORTEST_INTERVAL - 1'b1 : scan_interval - 1'b1;
+  // The limit is a register, so that the step compare starts from flops. A new SCAN_INTERVAL takes
+  // effect a cycle later.
+  always_ff @(posedge clk) begin
+    interval_limit <= (scan_interval < SHORTEST_INTERVAL) ? SHORTEST_INTERVAL - 1'b1 : scan_interval - 1'b1;
+  end
+
   assign step = aging_enable && active && pending == '0 && interval_count >= interval_limit;
 
   always_ff @(posedge clk) begin

@@ -45,11 +45,10 @@ module ctc_front
   logic [KEY_W-1:0]     swapped_key;
   logic [KEY_W-1:0]     canonical_key;
   logic                 dir;
-  logic [BANK_W-1:0]    straight_bank;
+  logic [NUM_BANKS-1:0] straight_banks;
   logic [SET_W-1:0]     straight_set;
-  logic [BANK_W-1:0]    swapped_bank;
+  logic [NUM_BANKS-1:0] swapped_banks;
   logic [SET_W-1:0]     swapped_set;
-  logic [BANK_W-1:0]    bank;
   logic [SET_W-1:0]     set;
   logic [COUNT_W-1:0]   queue_count;
   logic [COUNT_W:0]     level_next;
@@ -86,26 +85,20 @@ module ctc_front
   );
 
   ctc_hash u_hash_straight (
-    .key  (port_key),
-    .bank (straight_bank),
-    .set  (straight_set)
+    .key   (port_key),
+    .banks (straight_banks),
+    .set   (straight_set)
   );
 
   ctc_hash u_hash_swapped (
-    .key  (swapped_key),
-    .bank (swapped_bank),
-    .set  (swapped_set)
+    .key   (swapped_key),
+    .banks (swapped_banks),
+    .set   (swapped_set)
   );
 
-  assign bank = dir ? swapped_bank : straight_bank;
-  assign set = dir ? swapped_set : straight_set;
-
   // The queue holds the bank as one bit per bank, which keeps the decode off the credit stage
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_select[b] = bank == BANK_W'(b);
-    end
-  end
+  assign bank_select = dir ? swapped_banks : straight_banks;
+  assign set = dir ? swapped_set : straight_set;
 
   // Skid queue
   ctc_fifo #(

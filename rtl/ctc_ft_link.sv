@@ -1,12 +1,12 @@
 // Flow-table links: outbound records from the banks and fills into them
 // Each bank's records wait in a two-entry buffer beside the bank, which its OUTBOUND_CREDITS
 // reserve. A scheduler at the east end grants one waiting record a cycle, and the granted record
-// joins a merge chain along the spine into the east-end buffer that drives ft_out. Grants to the
-// eastern banks are delayed by the chain stages they skip, so every grant reaches the east-end
-// buffer exactly SEGMENTS + 3 cycles later, no two records meet in the chain, and each bank's
-// records leave in order. Fills are hashed at the east end and broadcast to their bank with fill
-// credits. After the banks' sweep a flush record goes out, and fills are dropped until the
-// engine's flush marker has come back.
+// joins a merge chain along the spine into the east-end buffer, which feeds the ft_out register
+// through a spare register. Grants to the eastern banks are delayed by the chain stages they skip,
+// so every grant reaches the east-end buffer exactly SEGMENTS + 3 cycles later, no two records meet
+// in the chain, and each bank's records leave in order. Fills are hashed at the east end and
+// broadcast to their bank with fill credits. After the banks' sweep a flush record goes out, and
+// fills are dropped until the engine's flush marker has come back.
 module ctc_ft_link
   import ctc_pkg::*;
 #(
@@ -54,8 +54,10 @@ module ctc_ft_link
   // The merge chain has one register for every two columns.
   localparam int NORTH = (NUM_BANKS + 1) / 2;
   localparam int SEGMENTS = (NORTH + 1) / 2;
+  // The east end holds EAST_DEPTH records, one of them in the spare register
   localparam int EAST_DEPTH = 4;
   localparam int EAST_COUNT_W = $clog2(EAST_DEPTH + 1);
+  localparam int BUFFER_COUNT_W = $clog2(EAST_DEPTH);
   localparam int WAITING_W = $clog2(OUTBOUND_CREDITS + 1);
   localparam int FILL_CREDIT_W = $clog2(FILL_QUEUE_DEPTH + 1);
 
@@ -102,7 +104,8 @@ module ctc_ft_link
   logic [KEY_W-1:0]                      held_key;
   logic [CTX_W-1:0]                      held_ctx;
   logic                                  held_absent;
-  logic [BANK_W-1:0]                     held_bank;
+  logic [NUM_BANKS-1:0]                  held_banks;
+  logic [NUM_BANKS-1:0]                  credit_left;
   logic [SET_W-1:0]                      held_set;
   logic                                  fill_grant;
   logic [NUM_BANKS-1:0]                  fill_credit_mid;
@@ -128,12 +131,12 @@ module ctc_ft_link
   end
 
   ctc_hash u_hash (
-    .key  (held_key),
-    .bank (held_bank),
-    .set  (held_set)
+    .key   (held_key),
+    .banks (held_banks),
+    .set   (held_set)
   );
 
-  assign fill_grant = fill_held && fill_credits[held_bank] != '0;
+  assign fill_grant = fill_held && (held_banks & credit_left) != '0;
   assign fill_held_next = (fill_held && !fill_grant) || fill_keep;
 
   always_ff @(posedge clk) begin
@@ -147,7 +150,7 @@ module ctc_ft_link
       fill_space <= !fill_held_next && (swept || sweep_done);
       fill_credit_mid <= fill_credit;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        fill_valid[b] <= fill_grant && held_bank == BANK_W'(b);
+        fill_valid[b] <= fill_grant && held_banks[b];
       end
     end
   end
@@ -158,7 +161,8 @@ module ctc_ft_link
     logic [FILL_CREDIT_W-1:0] kept;
     logic [FILL_CREDIT_W-1:0] spent;
 
-    assign taken = fill_grant && held_bank == BANK_W'(b);
+    assign taken = fill_grant && held_banks[b];
+    assign credit_left[b] = fill_credits[b] != '0;
     assign kept = fill_credits[b] + FILL_CREDIT_W'(fill_credit_mid[b]);
     assign spent = kept - 1'b1;
 
@@ -197,9 +201,11 @@ module ctc_ft_link
   logic [NUM_BANKS-1:0]                  grant_east;
   logic [NUM_BANKS-1:0]                  grant_mid;
   logic [EAST_COUNT_W-1:0]               in_flight;
-  logic [EAST_COUNT_W-1:0]               east_count;
+  logic [EAST_COUNT_W-1:0]               east_held;
+  logic [BUFFER_COUNT_W-1:0]             east_count;
   logic [RECORD_W-1:0]                   east_head;
   logic                                  east_pop;
+  logic                                  spare_valid;
   logic [SEGMENTS-1:0]                   chain_valid;
   logic [SEGMENTS-1:0][RECORD_W-1:0]     chain_record;
   logic                                  arrival;
@@ -253,7 +259,8 @@ module ctc_ft_link
   assign masked = has_waiting & after_last;
   assign choice = (masked != '0) ? masked : has_waiting;
   assign pick = choice & ~(choice - 1'b1);
-  assign issue = flush_loaded && has_waiting != '0 && (east_count + in_flight) < EAST_COUNT_W'(EAST_DEPTH);
+  assign east_held = EAST_COUNT_W'(east_count) + EAST_COUNT_W'(spare_valid);
+  assign issue = flush_loaded && has_waiting != '0 && (east_held + in_flight) < EAST_COUNT_W'(EAST_DEPTH);
   assign arrival = chain_valid[SEGMENTS-1];
 
   always_ff @(posedge clk) begin
@@ -272,7 +279,7 @@ module ctc_ft_link
     end
   end
 
-  a_in_flight_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (east_count + in_flight) <= EAST_COUNT_W'(EAST_DEPTH));
+  a_in_flight_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (east_held + in_flight) <= EAST_COUNT_W'(EAST_DEPTH));
 
   // Grant delay: one stage more for every chain register that a bank's record skips
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_grant_delay
@@ -338,7 +345,7 @@ module ctc_ft_link
   // East-end buffer
   ctc_fifo #(
     .WIDTH (RECORD_W),
-    .DEPTH (EAST_DEPTH)
+    .DEPTH (EAST_DEPTH - 1)
   ) u_east (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -350,45 +357,86 @@ module ctc_ft_link
     .count       (east_count)
   );
 
-  // Output register; the flush record goes first
+  // Output register and its spare; the flush record goes first
+  // The buffer pops whenever the spare is empty, into the spare while ft_out is stalled, so that
+  // ft_out_ready steers only these two registers and never the buffer's pointers and level, which
+  // it cannot reach within its port budget. Records leave ft_out on the same cycles as they would
+  // without the spare. The spare loads on every pop, to keep ft_out_ready off its clock gate.
   logic                out_valid;
   logic                out_free;
   logic                flush_load;
   logic                out_load;
   logic                out_clk;
-  logic [RECORD_W-1:0] out_record;
+  logic                spare_clk;
+  logic [1:0]          out_type;
+  logic [RECORD_W-3:0] out_record;
+  logic [RECORD_W-1:0] spare_record;
 
   assign out_transfer = ft_out_valid && ft_out_ready;
   assign out_free = !out_valid || out_transfer;
   assign flush_load = out_free && swept && !flush_loaded;
-  assign east_pop = out_free && flush_loaded && east_count != '0;
-  assign out_load = flush_load || east_pop;
+  assign east_pop = flush_loaded && !spare_valid && east_count != '0;
+  assign out_load = flush_load || (out_free && (spare_valid || east_pop));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      spare_valid <= 1'b0;
       flush_loaded <= 1'b0;
     end else begin
-      out_valid <= out_load || (out_valid && !out_transfer);
+      out_valid <= out_load || !out_free;
+      spare_valid <= !out_free && (spare_valid || east_pop);
       if (flush_load) begin
         flush_loaded <= 1'b1;
       end
     end
   end
 
+  // The record type is reset, so that ft_out_type is never unknown after reset, and the gate opens
+  // during reset to let that happen.
   ctc_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_load || !rst_n),
     .test_enable (test_enable),
     .gclk        (out_clk)
   );
 
+  ctc_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (east_pop),
+    .test_enable (test_enable),
+    .gclk        (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_record <= east_head;
+  end
+
+  // The selects are registers alone: before the flush record has loaded, nothing else can load.
   always_ff @(posedge out_clk) begin
-    out_record <= flush_load ? {FT_FLUSH, {(KEY_W + CTX_W){1'b0}}} : east_head;
+    if (!flush_loaded) begin
+      out_record <= '0;
+    end else if (spare_valid) begin
+      out_record <= spare_record[RECORD_W-3:0];
+    end else begin
+      out_record <= east_head[RECORD_W-3:0];
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      out_type <= FT_MISS;
+    end else if (!flush_loaded) begin
+      out_type <= FT_FLUSH;
+    end else if (spare_valid) begin
+      out_type <= spare_record[RECORD_W-1 -: 2];
+    end else begin
+      out_type <= east_head[RECORD_W-1 -: 2];
+    end
   end
 
   assign ft_out_valid = out_valid && port_open;
-  assign ft_out_type = out_record[KEY_W + CTX_W +: 2];
+  assign ft_out_type = out_type;
   assign ft_out_key = out_record[CTX_W +: KEY_W];
   assign ft_out_ctx = out_record[CTX_W-1:0];
 

@@ -2,9 +2,9 @@
 module ctc_hash
   import ctc_pkg::*;
 (
-  input  logic [KEY_W-1:0]  key,
-  output logic [BANK_W-1:0] bank,
-  output logic [SET_W-1:0]  set
+  input  logic [KEY_W-1:0]     key,
+  output logic [NUM_BANKS-1:0] banks,
+  output logic [SET_W-1:0]     set
 );
 
   // CRC-16, polynomial 0x1021, start value 0xFFFF, key bits from 119 down
@@ -34,16 +34,23 @@ module ctc_hash
   localparam logic [15:0]            CRC_OFFSET = crc_of('0, 16'hFFFF);
   localparam logic [15:0][KEY_W-1:0] CRC_MASKS = crc_masks();
 
-  logic [15:0]          crc;
-  logic [16+BANK_W-1:0] scaled;
+  // Bank b takes the hashes from b * 2^16 / NUM_BANKS, rounded up, to the next bank's first, which
+  // is (h * NUM_BANKS) >> 16 written as two compares with constants, one bit per bank.
+  function automatic logic [16:0] first_hash(int bank);
+    return 17'((bank * 65536 + NUM_BANKS - 1) / NUM_BANKS);
+  endfunction
+
+  logic [15:0] crc;
 
   for (genvar j = 0; j < 16; j++) begin : g_crc
     assign crc[j] = ^(key & CRC_MASKS[j]) ^ CRC_OFFSET[j];
   end
 
   // Uniform over any bank count
-  assign scaled = (16 + BANK_W)'(crc) * (16 + BANK_W)'(NUM_BANKS);
-  assign bank = BANK_W'(scaled >> 16);
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    assign banks[b] = (17'(crc) >= first_hash(b)) && (17'(crc) < first_hash(b + 1));
+  end
+
   assign set = crc[SET_W-1:0];
 
 endmodule

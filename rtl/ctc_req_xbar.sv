@@ -1,8 +1,8 @@
 // Request broadcast along the spine
-// Every granted request passes the same three registers to every bank: the launch register at
-// the west end, the spine midpoint and a copy beside its bank. Equal stages keep each bank's
-// requests in the order they were granted. Launch and midpoint data load every cycle, and only
-// the bank copies load on their own valid, through a clock gate each.
+// Every granted request passes the same two registers on its way to every bank: the launch
+// register at the west end and the spine midpoint, which drives the banks' own edge registers.
+// Equal stages keep each bank's requests in the order they were granted. The banks' edge
+// registers load only on their own valid, so the midpoint needs no copy beside each bank.
 module ctc_req_xbar
   import ctc_pkg::*;
 #(
@@ -10,7 +10,6 @@ module ctc_req_xbar
 ) (
   input  logic                                         clk,
   input  logic                                         rst_n,
-  input  logic                                         test_enable,
   input  logic [1:0]                                   grant,
   input  logic [1:0][NUM_BANKS-1:0]                    head_banks,
   input  logic [1:0][REQUEST_W-1:0]                    head_request,
@@ -40,31 +39,10 @@ module ctc_req_xbar
       mid_request[p] <= launch_request[p];
     end
 
-    // Copy beside each bank
+    // Every bank taps the midpoint
+    assign bank_valid[p] = mid_valid[p];
     for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-      logic                 copy_clk;
-      logic [REQUEST_W-1:0] copy_request;
-
-      ctc_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (mid_valid[p][b]),
-        .test_enable (test_enable),
-        .gclk        (copy_clk)
-      );
-
-      always_ff @(posedge copy_clk) begin
-        copy_request <= mid_request[p];
-      end
-
-      assign bank_request[p][b] = copy_request;
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          bank_valid[p][b] <= 1'b0;
-        end else begin
-          bank_valid[p][b] <= mid_valid[p][b];
-        end
-      end
+      assign bank_request[p][b] = mid_request[p];
     end
   end
 

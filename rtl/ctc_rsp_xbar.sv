@@ -1,6 +1,6 @@
 // Verdict return from the banks to the two verdict ports
-// Each bank's verdict stream runs along the spine through a register beside the bank and one at
-// the midpoint into a buffer of its own at the west end, one per port. A bank sends a verdict
+// Each bank's verdict stream leaves the bank's output register, passes one register at the spine
+// midpoint and enters a buffer of its own at the west end, one per port. A bank sends a verdict
 // only with a credit for that buffer, so a stalled verdict port never has to stop the spine. One
 // round-robin arbiter per port fills the output register, and each verdict taken from a buffer
 // returns its credit to the bank along the spine.
@@ -27,32 +27,26 @@ module ctc_rsp_xbar
 );
 
   localparam int COUNT_W = $clog2(VERDICT_CREDITS + 1);
+  localparam int CODE_W = VERDICT_W - TAG_W;
 
-  logic [NUM_BANKS-1:0]                 near_valid;
-  logic [NUM_BANKS-1:0]                 near_port;
-  logic [NUM_BANKS-1:0][VERDICT_W-1:0]  near_verdict;
   logic [NUM_BANKS-1:0]                 mid_valid;
   logic [NUM_BANKS-1:0]                 mid_port;
   logic [NUM_BANKS-1:0][VERDICT_W-1:0]  mid_verdict;
   logic [1:0][NUM_BANKS-1:0]            pop;
   logic [NUM_BANKS-1:0][1:0]            credit_west;
 
-  // Transport along the spine
+  // Spine midpoint
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      near_valid <= '0;
       mid_valid <= '0;
     end else begin
-      near_valid <= bank_valid;
-      mid_valid <= near_valid;
+      mid_valid <= bank_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    near_port <= bank_port;
-    near_verdict <= bank_verdict;
-    mid_port <= near_port;
-    mid_verdict <= near_verdict;
+    mid_port <= bank_port;
+    mid_verdict <= bank_verdict;
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_port
@@ -65,8 +59,14 @@ module ctc_rsp_xbar
     logic [VERDICT_W-1:0]                 picked;
     logic                                 transfer;
     logic                                 take;
+    logic                                 out_free;
+    logic                                 out_load;
+    logic                                 out_clk;
+    logic                                 spare_clk;
     logic                                 out_valid;
-    logic [VERDICT_W-1:0]                 out_verdict;
+    logic [VERDICT_W-1:0]                 next_verdict;
+    logic [TAG_W-1:0]                     out_tag;
+    logic [CODE_W-1:0]                    out_code;
     logic                                 spare_valid;
     logic [VERDICT_W-1:0]                 spare_verdict;
 
@@ -104,9 +104,13 @@ module ctc_rsp_xbar
     end
 
     // Output register with a spare behind it, so that verdict_ready steers only these two
-    // registers and never the buffers or the arbiter
+    // registers and never the buffers or the arbiter. It reaches no data select either: the
+    // output register loads from the spare or the arbiter by the spare's valid, and the spare
+    // loads on every pop.
     assign transfer = verdict_valid[p] && verdict_ready[p];
+    assign out_free = !out_valid || transfer;
     assign take = !spare_valid && nonempty != '0;
+    assign out_load = out_free && (spare_valid || take);
     assign pop[p] = take ? pick : '0;
 
     always_ff @(posedge clk) begin
@@ -118,29 +122,47 @@ module ctc_rsp_xbar
         if (take) begin
           after_last <= ~(pick | (pick - 1'b1));
         end
-        if (out_valid && !transfer) begin
-          spare_valid <= spare_valid || take;
-        end else begin
-          out_valid <= spare_valid || take;
-          spare_valid <= 1'b0;
-        end
+        out_valid <= out_load || !out_free;
+        spare_valid <= !out_free && (spare_valid || take);
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (out_valid && !transfer) begin
-        if (take) begin
-          spare_verdict <= picked;
-        end
-      end else if (spare_valid) begin
-        out_verdict <= spare_verdict;
-      end else if (take) begin
-        out_verdict <= picked;
+    // The result, state and direction are reset, so that no verdict port output is unknown after
+    // reset, and the gate opens during reset to let that happen.
+    ctc_clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (out_load || !rst_n),
+      .test_enable (test_enable),
+      .gclk        (out_clk)
+    );
+
+    ctc_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (test_enable),
+      .gclk        (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_verdict <= picked;
+    end
+
+    assign next_verdict = spare_valid ? spare_verdict : picked;
+
+    always_ff @(posedge out_clk) begin
+      out_tag <= next_verdict[CODE_W +: TAG_W];
+    end
+
+    always_ff @(posedge out_clk) begin
+      if (!rst_n) begin
+        out_code <= '0;
+      end else begin
+        out_code <= next_verdict[CODE_W-1:0];
       end
     end
 
     assign verdict_valid[p] = out_valid && port_open;
-    assign verdict[p] = out_verdict;
+    assign verdict[p] = {out_tag, out_code};
   end
 
   // Credits back along the spine

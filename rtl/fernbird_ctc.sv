@@ -93,6 +93,7 @@ module fernbird_ctc
   logic                                         bank_reset_mid;
   logic [NUM_BANKS-1:0]                         bank_reset;
   logic                                         test_enable;
+  logic                                         bist_level;
   logic                                         swept;
   logic                                         run;
   logic                                         lookup_open;
@@ -183,6 +184,13 @@ module fernbird_ctc
     end
   end
 
+  // mbist_mode changes only while rst_n is low, so the top's logic takes it from a register, which
+  // keeps the pin's input budget off the register ring and the start-up logic. The banks register
+  // it themselves.
+  always_ff @(posedge clk) begin
+    bist_level <= mbist_mode;
+  end
+
   // Bank resets along the spine
   always_ff @(posedge clk) begin
     bank_reset_mid <= rst_core_n;
@@ -242,7 +250,6 @@ module fernbird_ctc
   ctc_req_xbar u_req_xbar (
     .clk          (clk),
     .rst_n        (rst_top_n),
-    .test_enable  (test_enable),
     .grant        (grant),
     .head_banks   (head_banks),
     .head_request (head_request),
@@ -277,7 +284,7 @@ module fernbird_ctc
     .rst_n        (rst_top_n),
     .test_enable  (test_enable),
     .port_open    (rst_core_n),
-    .mbist_mode   (mbist_mode),
+    .mbist_mode   (bist_level),
     .ob_valid     (record_valid),
     .ob_record    (record),
     .ob_credit    (record_credit),
@@ -326,7 +333,7 @@ module fernbird_ctc
   ctc_mbist u_mbist (
     .clk          (clk),
     .rst_n        (rst_top_n),
-    .mbist_mode   (mbist_mode),
+    .mbist_mode   (bist_level),
     .done         (bist_done),
     .fail         (bist_flags),
     .bank_valid   (bist_valid),
@@ -351,7 +358,7 @@ module fernbird_ctc
     .response_data   (ring_response_data),
     .core_ready      (run),
     .swept           (swept),
-    .mbist_mode      (mbist_mode),
+    .mbist_mode      (bist_level),
     .bist_done       (bist_done),
     .bist_fail       (bist_flags),
     .epoch           (epoch),
