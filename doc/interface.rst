@@ -317,9 +317,9 @@ A bank performs one operation every two cycles: a fill, an AGE, a lookup or an E
    * - Lookups from one port to one bank
      - Served in the order accepted.
    * - Lookups from the two ports to one bank in different cycles
-     - Served in the order accepted while the bank has credits; otherwise the order between ports is free.
+     - Served in the order accepted while neither port waits for a credit of any bank; otherwise the order between ports is free, because a lookup held behind another bank's credit wait can be passed by the other port.
    * - A lookup and a fill of its key in flight together
-     - Order free: the lookup hits the new line or misses (held, as the key is pending).
+     - Order free: the lookup hits the new line or misses. It is held (3) while the key is still pending; after an absent fill has cleared the entry it sends a new miss record (2).
    * - A lookup on a line whose expiry is queued
      - The hit clears the mark and the entry survives; if the EXPIRE came first, the lookup misses.
    * - A fill against the pending-miss table
