@@ -111,7 +111,7 @@ Flow-table engine
 The block's correctness depends on the engine meeting these obligations:
 
 * Accept every ``ft_out`` record without waiting for ``ft_in`` to drain. Each bank has at most 8 misses outstanding, so the engine owes at most 8 x ``NUM_BANKS`` fills at once (48 at six banks), and expiry and eviction records need no answer. The engine must have room to buffer all of those fills. With less, the block can deadlock: a fill waits on ``ft_in`` for a bank whose fill queue is full, that bank waits for room in its outbound queue, the outbound queue waits on ``ft_out``, and the engine holds ``ft_out`` off because its fill buffer is full. The protocol models (``doc/protocol_models.rst``) show this case.
-* Answer every miss record with exactly one fill for the same key, marked absent if it has no context. A fill that no miss asked for is dropped.
+* Answer every miss record with exactly one fill for the same key, marked absent if it has no context. A fill that no miss asked for is dropped. An absent fill clears the key's pending entry, so the next lookup of that key sends a new miss record, which must be answered in the same way.
 * Take each bank's records in the order they arrive. Each bank sends its misses, expiries and evictions through one ordered queue, so a key's expiry or eviction record always precedes a later miss on that key, and the fill for that miss must carry the context as of that record. Records of different banks interleave freely.
 * After a flush record, send every fill still owed for misses taken before it, then one fill with ``ft_in_flush`` set, whose key and context are ignored. A fill with ``ft_in_flush`` set at any other time is discarded, context and all.
 * For a new connection, build the context from the miss record's request fields, with the originator direction taken from its direction bit. The block sets both resync bits of every installed line itself, and a direction leaves resync only with a segment that carries ACK.
@@ -144,7 +144,7 @@ Scan is full and muxed, with every chain on one clock and at most 280 flops long
      - banks 0 to 3 (0 to 127), top (256 to 311)
      - banks 4 to 7 (128 to 255)
 
-Bank ``b`` has bits ``32b`` to ``32b+31``, and its pins lie on the outer edge beside it. The top's chains lie on the north edge within 180 um of its middle. The placed bank's chains hold 237 or 238 flops, and the top's about 262 at six banks, an estimate from placement.
+Bank ``b`` has bits ``32b`` to ``32b+31``, and its pins lie on the outer edge beside it. The top's chains lie on the north edge within 180 um of its middle. The placed bank's chains hold 237 or 238 flops. The top synthesizes to 11,533 flops at six banks, about 210 a chain, an estimate from synthesis.
 
 Hand-off views
 --------------

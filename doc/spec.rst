@@ -19,22 +19,22 @@ The block is built as ``NUM_BANKS`` identical bank partitions (``ctc_bank``, ins
      - Job
    * - ``ctc_front``, with ``ctc_canon`` and ``ctc_hash``
      - top, one per port
-     - Port register, canonical key and direction, CRC-16 hash, skid queue, registered ``ready``
+     - Port register, canonical key and direction, CRC-16 hash with a one-hot bank, skid queue, registered ``ready``
    * - ``ctc_req_credit``
      - top
      - Credit stage, one counter per bank shared by both ports
    * - ``ctc_req_xbar``
      - top
-     - Broadcast of both ports' requests along the spine
+     - Launch and midpoint registers of both ports' requests, which drive the edge registers of every bank
    * - ``ctc_rsp_xbar``
      - top
-     - Verdict streams, west buffers, one round-robin arbiter per verdict port
+     - Midpoint register of each bank's verdict stream, west buffers, one round-robin arbiter per verdict port, output and spare registers
    * - ``ctc_ft_link``
      - top
-     - Outbound buffers beside the banks, merge chain and east buffer, ``ft_out``, fills from ``ft_in``, flush record and flush marker
+     - Outbound buffers beside the banks, merge chain, east buffer and spare register, ``ft_out``, fills from ``ft_in``, flush record and flush marker
    * - ``ctc_ager``
      - top
-     - Epoch prescaler and aging scanner
+     - Epoch prescaler, counted in two halves, and aging scanner
    * - ``ctc_mbist``
      - top
      - March C- controller broadcasting to the collars of every bank
@@ -95,6 +95,8 @@ The first synthesis and placement (``runs/r01_first_placement.rst``) gave both l
 
 Six banks lie nearest 210,000, so ``NUM_BANKS`` is 6: 3,072 contexts in 36 SRAMs. The figures rest on placement before the clock tree and routing, so they are estimates.
 
+The top has since lost the request copies and the verdict registers beside the banks (Request crossbar and spine transport). At six banks it now synthesizes to about 24,300 cells, 11,533 of them flops. This is a synthesis estimate, before scan, the clock tree and repair. Six banks stay nearest 210,000 for any top larger than about 19,000 placed instances, because the banks alone take 176,490 at six and 205,905 at seven, so the choice does not rest on the top's growth.
+
 Data flow
 ---------
 
@@ -105,17 +107,21 @@ Front end, canonicalizer and hash
 
 The lookup is taken into a port register at the west edge. In the next cycle the canonicalizer compares the two endpoints as 48-bit numbers (address handle and port) and swaps them when endpoint A is the larger, so both directions of a flow give one canonical key, and the swap becomes the direction bit. The hash is CRC-16 over the canonical key, and it picks the set and the bank as the interface page states. Both endpoint orders are hashed beside the compare, which then only selects one of the two results, so the compare and the CRC tree run in parallel and the whole step takes one cycle. Multiplying by ``NUM_BANKS`` instead of taking a remainder keeps 6 and 7 banks uniform. At six banks, for example, each bank gets 10,922 or 10,923 of the 65,536 hash values.
 
+The hash unit does not multiply. Bank ``b`` owns the hash values from ``ceil(b * 65536 / NUM_BANKS)`` up to the next bank's first value, which is the same split as ``(h * NUM_BANKS) >> 16``. Each bank's bit is one range compare of ``h`` against two constants, six compares at six banks, and the result is a one-hot bank select. The skid queue and the credit stage keep the bank in this one-hot form, so no decoder lies on the credit stage's path. The fill path at the east end uses the same unit.
+
 Skid queues and credit stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bank of a request is known only after the hash, so ``lookupP_ready`` cannot follow a bank's state. Each port therefore has a skid queue of three requests between the hash and the credit stage. Its ``ready`` is a register that looks ahead, and it stays high only while the queue still has room after counting the request in the port register and the one that may be accepted on the next edge. A port running at one lookup a cycle keeps at most one request waiting, so it sees no bubble.
 
-The credit stage (``ctc_req_credit``) holds one counter per bank, each starting at ``REQ_QUEUE_DEPTH`` (8), because a ready signal cannot cross the spine and return within a cycle. It looks at both ports' queue heads in the same cycle and counts both claims on a bank together. When a bank has one credit left and both ports want it, the credit goes to one port by rotating priority and the other waits. A head that waits blocks only its own port. The bank returns a credit each time a request leaves its input queue, and the credit passes one register on its way back.
+The credit stage (``ctc_req_credit``) holds one counter per bank, each starting at ``REQ_QUEUE_DEPTH`` (8), because a ready signal cannot cross the spine and return within a cycle. It looks at both ports' queue heads in the same cycle and counts both claims on a bank together. When a bank has one credit left and both ports want it, the credit goes to one port by rotating priority and the other waits. A head that waits blocks only its own port, and the other port keeps sending, to any bank. A lookup held behind its port's wait for one bank can therefore be passed by a later lookup of the other port to a bank that has credits, which is why the interface page leaves the order between the ports free while either port waits for a credit of any bank. The bank returns a credit each time a request leaves its input queue, and the credit passes one register on its way back.
 
 Request crossbar and spine transport
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The request crossbar is a pipelined broadcast of both ports' requests along the spine. Every granted request passes the same three registers on its way to any bank: the launch register at the west end, one at the spine midpoint and a copy beside its bank. The bank's edge register then captures it. Equal stages keep each bank's requests in the order they were granted, whatever the bank's distance. Each hop spans at most about 280 um at six banks (380 um at seven and eight), from the west end to the midpoint or from the midpoint to the far end of the spine. The copies beside the banks load only on their own valid, through a clock gate each.
+The request crossbar is a pipelined broadcast of both ports' requests along the spine. Every granted request passes the same two registers on its way to any bank: the launch register at the west end and one at the spine midpoint. The midpoint register drives the edge registers of every bank directly, and the bank's edge register captures the request in the next cycle. Equal stages keep each bank's requests in the order they were granted, whatever the bank's distance. Each hop spans at most about 280 um at six banks (380 um at seven and eight), from the west end to the midpoint or from the midpoint to the far end of the spine. The bank's edge registers load only on their own valid, through a clock gate each, so the midpoint register loads every cycle and needs no gate of its own.
+
+An earlier version kept a copy of the midpoint register beside each bank, and a verdict register beside each bank on the way back. Both stood right in front of the bank's own edge registers and added a cycle each way. We removed them, which saved 2,946 flops and two cycles of latency. The cost is that the hop from the midpoint now ends inside the bank, so the bank's boundary budget has to cover it (Bank boundary).
 
 Fills from ``ft_in`` travel the same way from the east end, through a holding register there and a register at the spine midpoint, with ``FILL_QUEUE_DEPTH`` (2) credits per bank. The link holds one fill at a time, so ``ft_in`` takes at most one fill every two cycles.
 
@@ -149,7 +155,7 @@ C1 takes the read data, compares both ways' keys against the request's key, sele
 
 The next operation on the same set reads at R+2, one cycle before the write lands, so its read data is stale. C1 then takes each line from C2's result register instead of the SRAM, line by line, where the earlier operation wrote that line. This forwarding loop (C2 result, C1 input, C1 register, C2 result) is two cycles long, which is the slot. An operation two slots later reads after the write, so one stage of forwarding is enough.
 
-The pending-miss table keeps step with the key lines. It is searched in C1 and changed at the end of C2, so the operation in the next slot already sees the change. A miss enters its key in C2, not when its record leaves on ``ft_out``, and a fill clears its entry in C2 as well. Entering the key any later lets the next slot see a table that the serial order does not hold, which the pipeline model shows with a lookup followed by an AGE.
+The pending-miss table keeps step with the key lines. It is searched in C1 and changed at the end of C2, so the operation in the next slot already sees the change. A miss enters its key in C2, not when its record leaves on ``ft_out``, and a fill clears its entry in C2 as well. An absent fill clears the entry and installs nothing, so a lookup of that key in an earlier slot misses held (3), and one in any later slot misses again and sends a new record (2). Entering the key any later lets the next slot see a table that the serial order does not hold, which the pipeline model shows with a lookup followed by an AGE.
 
 Each stage has about 850 ps. The period of 1,000 ps loses 30 ps to uncertainty, about 45 ps to the 5% OCV derate and 40 ps to the bank's share of skew, which leaves about 885 ps, and we keep the rest as margin. C1 starts from the SRAM's read data at 218 ps, 240 ps with the 10% derate, so the forwarding mux, the 120-bit compares, the way select and the scale shifts must fit in about 610 ps. The forwarded lines come from a flop and reach the mux well before the read data, so the loop is no longer than the read path. The write at R+3 needs only the macro's setup of 55 ps after C2's register.
 
@@ -190,12 +196,14 @@ After each reset, the pipeline writes both key lines of every set invalid, one s
 Verdict FIFO, response crossbar and west buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A verdict is written into the bank's verdict FIFO of four entries at the end of C2, and moves to the bank's verdict register in the next cycle while the bank holds a credit for the verdict's port. Each bank's verdicts run to the west end on a stream of their own, about 36 wires with the credit and status returns, through a register beside the bank and one at the spine midpoint. At the west end, each verdict port has a four-entry buffer for every bank, and one round-robin arbiter per port fills the port's output register from them. Verdicts of one port therefore return out of order, tagged. Because the banks hold the credits, a low ``verdictP_ready`` never has to reach a bank within a cycle.
+A verdict is written into the bank's verdict FIFO of four entries at the end of C2, and moves to the bank's verdict register in the next cycle while the bank holds a credit for the verdict's port. Each bank's verdicts run to the west end on a stream of their own, about 36 wires with the credit and status returns. The bank's verdict register drives the spine midpoint register directly, and that register drives the west end. At the west end, each verdict port has a four-entry buffer for every bank, and one round-robin arbiter per port fills the port's output register from them. Verdicts of one port therefore return out of order, tagged. Because the banks hold the credits, a low ``verdictP_ready`` never has to reach a bank within a cycle.
+
+A spare register stands behind each port's output register. The arbiter pops a buffer whenever the spare is empty, and a verdict that finds the output register full waits in the spare. ``verdictP_ready`` therefore steers only the valid bits of these two registers and the load enable of the output register, which goes through its clock gate. It reaches none of the buffers, the arbiter or a data select, because the output register loads from the spare or the arbiter according to the spare's own valid bit. The spare loads on every pop, so it needs no enable from the port either.
 
 Flow-table link and east buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Misses, expiries and evictions leave each bank on its outbound queue in the order the bank made them, and wait in a two-entry buffer beside the bank, which the bank's ``OUTBOUND_CREDITS`` (2) reserve. A scheduler at the east end grants one waiting record a cycle, round robin, and the granted record joins a merge chain along the spine, with one register for every two bank columns, into a four-entry east buffer that drives ``ft_out``. Grants to the banks nearer the east end are delayed by the chain stages that their records skip, so every record reaches the east buffer a fixed time after its grant and no two records meet in the chain. The scheduler grants only while the east buffer has room for every record in the chain. Each bank's order is kept, so the engine always sees a key's expiry before a later miss on that key. A bank's credit comes back when its record leaves the buffer beside it.
+Misses, expiries and evictions leave each bank on its outbound queue in the order the bank made them, and wait in a two-entry buffer beside the bank, which the bank's ``OUTBOUND_CREDITS`` (2) reserve. A scheduler at the east end grants one waiting record a cycle, round robin, and the granted record joins a merge chain along the spine, with one register for every two bank columns, into a three-entry east buffer. The buffer feeds the ``ft_out`` output register, with a spare register between them that works like the verdict ports' spare. ``ft_out_ready`` steers only the output register and the spare, never the buffer's pointers and level, which it could not reach within its port budget. Records leave ``ft_out`` on the same cycles as they would without the spare. Grants to the banks nearer the east end are delayed by the chain stages that their records skip, so every record reaches the east buffer a fixed time after its grant and no two records meet in the chain. The scheduler grants only while the buffer and the spare together have room for every record in the chain. Each bank's order is kept, so the engine always sees a key's expiry before a later miss on that key. A bank's credit comes back when its record leaves the buffer beside it.
 
 A bank's misses, expiries and evictions must share this one ordered queue all the way to ``ft_out``. With separate queues for misses and write-backs, a miss can overtake the expiry or eviction record of its key, and the engine then answers the miss from a stale DRAM copy. The message model shows this case (``doc/protocol_models.rst``).
 
@@ -207,6 +215,8 @@ Aging scanner
 ~~~~~~~~~~~~~
 
 The scanner walks the sets of all banks together. For each set it sends one AGE request to every bank and waits for every ``age_done`` before the next step, one step every ``SCAN_INTERVAL`` cycles at the fastest (16). The epoch counter advances every ``PRESCALE + 1`` cycles, and the epoch and timeouts reach the banks as levels. At the default prescaler an epoch is one millisecond, and a full pass over 256 sets takes 4,096 cycles at the fastest interval.
+
+Both counters are built so that no wide compare or carry lies on one path. The scanner compares its count with a registered copy of the interval limit, so a write to ``SCAN_INTERVAL`` takes effect one cycle after the register changes. The prescaler counts down in two 16-bit halves, with registered flags for a zero low half and a zero count, so the upper half borrows from a flop. The epoch period stays exactly ``PRESCALE + 1`` cycles, and a write to the prescaler restarts the count as before.
 
 MBIST controller and collars
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,7 +233,7 @@ While a synchronized copy of the core's reset is active, the ring node answers e
 Bank boundary
 -------------
 
-The bank's port list in ``rtl/ctc_bank.sv`` is binding for both levels. Every input is registered at the bank's edge before any logic, and every output comes straight from a register, so each path between the top and a bank is register to register across the spine. Credits and one-cycle pulses replace ready signals on every link.
+The bank's port list in ``rtl/ctc_bank.sv`` is binding for both levels. Every input is registered at the bank's edge before any logic, and every output comes straight from a register, so each path between the top and a bank is register to register across the spine. Requests come straight from the spine midpoint register, and verdicts go straight to the midpoint register on their way back. Credits and one-cycle pulses replace ready signals on every link.
 
 .. list-table::
    :header-rows: 1
@@ -264,12 +274,16 @@ The bank's port list in ``rtl/ctc_bank.sv`` is binding for both levels. Every in
      - At most 6 cycles from the edge that captures a request to the edge at which its ``vd_valid`` leaves the output register, in an idle bank.
    * - Timing
      -
-     - 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV. The SRAM views take a further 10% derate. We aim at about 850 ps per stage, clock to output and setup included.
+     - 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV. The SRAM views take a further 10% derate. We aim at about 850 ps per stage, clock to output and setup included. Every spine port leaves 600 ps of the cycle to the top's side (below).
+
+The cycle of each path across the boundary is split at the bank's pins. The bank is built and timed with 600 ps of the 1,000 ps cycle given to the top's side of every spine input and output, with a minimum of 0 ps for hold. The bank keeps the other 400 ps, less 30 ps of uncertainty, for the path between its pin and its edge or output register. In scan shift every port takes 40% of the shift period instead.
+
+For requests and verdicts the top's 600 ps now cover the clock to output of the midpoint register and the repeated wire from it to the bank's pin, about half the spine. That is up to about 280 um at six banks, from the midpoint to the far end of an outer bank, and the same holds for a verdict leaving the bank toward the midpoint. Before the registers beside the banks were removed, the top's side of these paths was a short local hop. The layout must confirm that these hops close. At seven and eight banks the hop grows to about 380 um, and it has not been timed at those counts.
 
 Latency
 -------
 
-The limit is 16 cycles from the edge that accepts a lookup (edge 0) to the edge at which its verdict is valid, without contention. The top may take at most 5 cycles to the bank's capture and at most 4 from the bank's verdict register, and the bank at most 6, which adds up to 15. The design uses 14 or 15.
+The limit is 16 cycles from the edge that accepts a lookup (edge 0) to the edge at which its verdict is valid, without contention. The top takes 4 cycles to the bank's capture and 3 from the bank's verdict register, and the bank at most 6, which adds up to 13. The design uses 12 or 13.
 
 .. list-table::
    :header-rows: 1
@@ -291,42 +305,36 @@ The limit is 16 cycles from the edge that accepts a lookup (edge 0) to the edge 
      - spine
      - Midpoint register
    * - 4
-     - spine
-     - Copy beside the bank
-   * - 5
      - bank
-     - Edge register (capture). Top's share: 5 of 5
-   * - 6 or 7
+     - Edge register (capture). Top's share: 4
+   * - 5 or 6
      - bank
      - Issue register, at the end of the slot's first cycle
-   * - 7 or 8
+   * - 6 or 7
      - bank
      - SRAM read
-   * - 8 or 9
+   * - 7 or 8
      - bank
      - C1
-   * - 9 or 10
+   * - 8 or 9
      - bank
      - C2 result, verdict written into the FIFO
-   * - 10 or 11
+   * - 9 or 10
      - bank
      - Verdict register, ``vd_valid``. Bank's share: 5 or 6 of 6
-   * - 11 or 12
-     - spine
-     - Register beside the bank
-   * - 12 or 13
+   * - 10 or 11
      - spine
      - Midpoint register
-   * - 13 or 14
+   * - 11 or 12
      - west end
      - West buffer
-   * - 14 or 15
+   * - 12 or 13
      - west end
-     - Output register, ``verdictP_valid``. Top's share: 4 of 4
+     - Output register, ``verdictP_valid``. Top's share: 3
 
-The one cycle of doubt is the slot phase that the request meets at the bank. When both directions of a flow arrive in one cycle, the second is served one slot later, at 16 or 17 cycles. That case is contention and lies outside the limit, but note that it can exceed 16 by one cycle. The count rests on each spine hop closing in one cycle, which the layout must confirm. One more register on the way to the bank or back would use the last cycle of margin.
+The one cycle of doubt is the slot phase that the request meets at the bank. When both directions of a flow arrive in one cycle, the second is served one slot later, at 14 or 15 cycles. That case is contention and lies outside the limit, and it now stays within 16 as well. The count rests on each spine hop closing in one cycle, which the layout must confirm. Three cycles of margin remain, so a register could be put back on the way to the bank or back if a hop fails to close.
 
-The testbench counts a lookup's latency to the edge at which the verdict port takes the verdict, one edge after the output register loads it, and fails above 16. Its ``+test=latency`` run reads 16 for the uncontended lookups, which is edge 15 in the table above, so the worst slot phase leaves no cycle of margin at the bench's count.
+The testbench counts a lookup's latency to the edge at which the verdict port takes the verdict, one edge after the output register loads it, and fails above 16. Its ``+test=latency`` run reads 14 for the uncontended lookups, which is edge 13 in the table above, so the worst slot phase leaves two cycles of margin at the bench's count. Before the spine copies were removed the same run read 16.
 
 Bank slots and throughput
 -------------------------
@@ -397,16 +405,16 @@ Each credit loop below is counted through the registers of the RTL, from the edg
      - Why it suffices
    * - ``REQ_QUEUE_DEPTH``
      - 8
-     - 7 or 8
-     - Launch at c, bank capture at c+3, issue at c+4 or c+5, credit counted at c+6 or c+7, reused at c+7 or c+8. A bank issues one request every 2 cycles, so 4 credits keep it busy on lookups alone, and the other 4 absorb bursts, for example both ports sending to one bank for 2 cycles. The power-virus run at six banks (``+test=workload``) keeps 2.000 lookups a cycle with this depth. No run at seven banks exists yet.
+     - 6 or 7
+     - Launch at c, bank capture at c+2, issue at c+3 or c+4, credit counted at c+5 or c+6, reused at c+6 or c+7. A bank issues one request every 2 cycles, so 4 credits keep it busy on lookups alone, and the other 4 absorb bursts, for example both ports sending to one bank for 2 cycles. The power-virus run at six banks (``+test=workload``) keeps 2.000 lookups a cycle with this depth. No run at seven banks exists yet.
    * - ``FILL_QUEUE_DEPTH``
      - 2
      - 5 or 6
      - 2 fills per 6 cycles per bank (0.33 a cycle), against at most 0.5 fills a cycle on ``ft_in`` for all banks together. A run of fills to one bank only holds ``ft_in_ready`` low for a while.
    * - ``VERDICT_CREDITS``
      - 4 per port
-     - 8
-     - Verdict register at v, west buffer at v+3, output register at v+4, credit back at the bank at v+6, counted at v+7, reused at v+8. A bank makes at most one verdict every 2 cycles, so the 4 credits cover its full rate toward one port, with nothing to spare. On average a bank sends only 1/``NUM_BANKS`` verdicts a cycle to each port.
+     - 7
+     - Verdict register at v, midpoint at v+1, west buffer at v+2, output register at v+3, credit back at the bank at v+5, counted at v+6, reused at v+7. A bank makes at most one verdict every 2 cycles, so it needs 3.5 credits to keep its full rate toward one port, and the 4 leave half a credit to spare. On average a bank sends only 1/``NUM_BANKS`` verdicts a cycle to each port.
    * - Verdict FIFO
      - 4
      -
@@ -423,10 +431,10 @@ Each credit loop below is counted through the registers of the RTL, from the edg
      - 2 x ``NUM_BANKS``
      -
      - One entry per credit, 12 records of 316 bits at six banks, about 3,800 flops (16 records and 5,056 flops at eight). This is the top's largest store.
-   * - East buffer
-     - 4
+   * - East buffer and spare
+     - 3 + 1
      -
-     - The scheduler grants only while the buffer has room for every record in the chain, so the chain never stalls.
+     - The scheduler grants only while the buffer and the spare have room for every record in the chain, so the chain never stalls. The spare keeps ``ft_out_ready`` off the buffer's pointers.
    * - ``OUTBOUND_DEPTH``
      - 4
      -
@@ -448,7 +456,7 @@ At two lookups a cycle, each verdict port carries one verdict every cycle and ha
 
 With ``ft_out_ready`` held low, the outbound credits run out, the outbound queue fills with reserved entries, and the bank stops issuing LOOKUP, EXPIRE and FILL. It restarts as soon as the engine takes records again. Nothing is lost, and the engine cannot deadlock the block as long as it buffers a fill for every pending-miss entry of every bank and so accepts ``ft_out`` without waiting on ``ft_in``.
 
-The loop counts rest on every spine hop closing in one cycle, which the layout must confirm. A register added to a hop lengthens its loop by one cycle. The request, fill and outbound credits would still cover their rates, but the verdict credits would fall short of a bank's full rate toward one port.
+The loop counts rest on every spine hop closing in one cycle, which the layout must confirm. A register added to a hop lengthens its loop by one cycle. The request, fill and outbound credits would still cover their rates. The verdict loop would grow to 8 cycles, which the 4 credits still cover at a bank's full rate toward one port with nothing to spare, and a second added register would leave them short.
 
 Memories
 --------
@@ -505,12 +513,12 @@ Ring reset
 Scan
 ~~~~
 
-Scan is full and muxed. Chains hold at most 280 flops, against the specification's limit of 300, and never mix clocks. Each bank has 32 chains of its own. The plan's 6,500 flops would have given about 200 a chain, and the placed bank's 7,595 scan flops give chains of 237 or 238. The top has 56 chains: 55 for its ``clk`` flops, which hold up to 15,400, and one for its ``ring_clk`` flops. The first placement gave the top about 14,400 ``clk`` flops at six banks, about 262 a chain and too many for the 48 chains first planned. The constants are ``BANK_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``rtl/ctc_pkg.sv``, and ``scan_in`` and ``scan_out`` are 32 x ``NUM_BANKS`` + 56 bits wide, 248 at six banks (280 at seven, 312 at eight). The synchronizers stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. In shift both clocks run at 100 MHz, so one load of 280 flops takes 2.8 us.
+Scan is full and muxed. Chains hold at most 280 flops, against the specification's limit of 300, and never mix clocks. Each bank has 32 chains of its own. The plan's 6,500 flops would have given about 200 a chain, and the placed bank's 7,595 scan flops give chains of 237 or 238. The top has 56 chains: 55 for its ``clk`` flops, which hold up to 15,400, and one for its ``ring_clk`` flops. The first placement gave the top about 14,400 ``clk`` flops at six banks, about 262 a chain and too many for the 48 chains first planned. Since the spine copies were removed the top synthesizes to 11,533 flops at six banks, about 210 a chain (estimate). The constants are ``BANK_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``rtl/ctc_pkg.sv``, and ``scan_in`` and ``scan_out`` are 32 x ``NUM_BANKS`` + 56 bits wide, 248 at six banks (280 at seven, 312 at eight). The synchronizers stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. In shift both clocks run at 100 MHz, so one load of 280 flops takes 2.8 us.
 
 Memory BIST
 ~~~~~~~~~~~
 
-``mbist_mode`` changes only while ``rst_n`` is asserted. While it is high, the collars own the SRAMs, every functional ``ready`` is low, the bank schedulers and the scanner issue nothing, and ``init_done`` stays low. At the release of ``rst_n``, ``ctc_mbist`` runs March C- on all 6 x ``NUM_BANKS`` macros in parallel, 36 at six banks. Its six elements are w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down and r0 (MBIST and LBIST overview, section "MBIST: March algorithms for memories"). That is 10N accesses per macro. With N = 256 words and one access a cycle, the run takes 2,560 cycles, and the controller then waits 32 cycles for the last compares to come back along the spine, 2,592 cycles in all (2.6 us). The done flag and the 36 fail flags are read over the ring. ``MBIST_FAIL0`` to ``MBIST_FAIL2`` have room for the 48 flags of eight banks, and the bits above the last macro read 0. The core leaves the mode through a reset with ``mbist_mode`` low, which runs the init sweep. The March C- run must pass in simulation on the final netlist.
+``mbist_mode`` changes only while ``rst_n`` is asserted, so the top's logic takes it through one register, and each bank registers it once more for its own use. The cycle that this costs passes while the core is still in reset. While it is high, the collars own the SRAMs, every functional ``ready`` is low, the bank schedulers and the scanner issue nothing, and ``init_done`` stays low. At the release of ``rst_n``, ``ctc_mbist`` runs March C- on all 6 x ``NUM_BANKS`` macros in parallel, 36 at six banks. Its six elements are w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down and r0 (MBIST and LBIST overview, section "MBIST: March algorithms for memories"). That is 10N accesses per macro. With N = 256 words and one access a cycle, the run takes 2,560 cycles, and the controller then waits 32 cycles for the last compares to come back along the spine, 2,592 cycles in all (2.6 us). The done flag and the 36 fail flags are read over the ring. ``MBIST_FAIL0`` to ``MBIST_FAIL2`` have room for the 48 flags of eight banks, and the bits above the last macro read 0. The core leaves the mode through a reset with ``mbist_mode`` low, which runs the init sweep. The March C- run must pass in simulation on the final netlist.
 
 Floorplan
 ---------
@@ -683,7 +691,7 @@ Targets
      -
    * - Latency without contention
      - 16 cycles
-     - 14 or 15 (bench: 16 at the verdict's transfer)
+     - 12 or 13 (bench: 14 at the verdict's transfer)
    * - Throughput in the virus run
      - 2 lookups a cycle, at least 1.98 measured
      - 2, up to the new-flow rates above (bench: 2.000 at six banks)
@@ -719,7 +727,10 @@ Targets
      - 32 per bank, 56 at the top, 248 in all at six banks
    * - Placed instances
      - about 210,000
-     - 6 x 29,415 + 52,300 = 228,800 (estimate)
+     - 6 x 29,415 + 52,300 = 228,800 (estimate from the first placement)
+   * - Top level after synthesis
+     - about 18,000 cells, an estimate
+     - about 24,300 cells, 11,533 flops at six banks (estimate)
    * - SRAMs
      - 48 at eight banks, 6 per bank
      - 36 at six banks
