@@ -99,6 +99,11 @@ The last column names the run that covers each finding. Bench runs are named by 
      - serious
      - A ``ready`` on each ring link. The node holds the ring while it serves a request, and answers busy without applying a write while its core is in reset or sweeping. The requester retries.
      - Bench run ``+test=core_reset``: ring reads back to back through the core reset and its sweep, where every answer must be busy and a missing answer fails. Bench run ``+test=ring_reset``: a ring reset alone in mid-traffic with ``ring_out_ready`` high in 70% of cycles, a request cut short by the reset, the next one waiting at the port through it, lookups going on and the core's registers kept. Bench run ``+test=latency``: back-to-back reads and writes, error answers, and packets for other nodes passed on unchanged.
+   * - DR-18
+     - Bring-up removed the request copy beside each bank and the verdict register beside each bank, which stood right in front of the bank's own edge registers. A request now runs from the spine midpoint register straight into a bank's edge register, about 280 um at six banks and 380 um at seven and eight, inside the top's 600 ps share of the boundary path. At six banks the farthest hop was untimed when the change was made.
+     - moderate
+     - None in the architecture: the hop is one spine half with repeaters, and the boundary split gives the top 600 ps of the 1,000. The top's placement and routing must show it met at SS, and a register stage comes back only if they do not.
+     - Top placement and route at SS with the bank's timing view (``runs/r05_top.rst``); flat timing across the hierarchy (``runs/r06_own_hierarchy_checks.rst``). The latency of 14 at the bench's count is measured by bench run ``+test=latency``.
 
 Protocol models
 ---------------
