@@ -4,6 +4,7 @@
 #   make sim TEST=mbist PLUSARGS='+sram_fault=g_bank[0].u_bank.g_way[1].u_key +fault_macro=1'
 #   make bench                          every run of the bench, built with Verilator as sign-off builds it
 #   make bench-one TEST=aging SEED=6    one run of that build
+#   make throughput                     the workload at 6, 7 and 8 banks and the expiry sweep at 6
 
 SIM_DIR := $(BUILD)/tb
 SIM_THREADS ?= 2
@@ -36,7 +37,7 @@ SIM_RUNS := test=latency \
             test=mbist:sram_fault=g_bank[2].u_bank.g_way[1].u_state_a:fault_macro=15 \
             test=mbist:sram_fault=g_bank[4].u_bank.g_way[0].u_state_b:fault_macro=28
 
-.PHONY: sim bench bench-one bench-build
+.PHONY: sim bench bench-one bench-build throughput
 
 $(SIM_DIR)/sources.f: $(SIM_SOURCES) | $(SIM_DIR)/.
 	printf '%s\n' $(abspath $(SIM_SOURCES)) > $@
@@ -71,8 +72,30 @@ bench: bench-build
 	  printf '%-70s %-12s %6s s\n' "$$args" "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1)" $$seconds \
 	    | tee -a $(SIM_DIR)/bench.txt; \
 	done
+	@awk '{ total += $$(NF - 1) } END { printf "%d runs, %.1f s\n", NR, total }' $(SIM_DIR)/bench.txt
 	@! grep -v 'BENCH PASS' $(SIM_DIR)/bench.txt > /dev/null
 
 bench-one: bench-build
 	$(SIM_DIR)/verilator/fernbird_ctc_tb +test=$(TEST) +seed=$(SEED) $(PLUSARGS) +verilator+error+limit+50 \
 	  +period_ns=$(PERIOD_NS)
+
+# Throughput at other bank counts. Each count is its own build, with NUM_BANKS set through the
+# define that ctc_pkg reads.
+THROUGHPUT_BANKS := 6 7 8
+
+$(SIM_DIR)/banks_%/fernbird_ctc_tb: $(SIM_SOURCES) | $(SIM_DIR)/.
+	verilator --binary --timing -j $(SIM_BUILD_THREADS) -Wno-fatal --top-module fernbird_ctc_tb +define+CTC_NUM_BANKS=$* \
+	  --Mdir $(SIM_DIR)/banks_$* -o fernbird_ctc_tb $(SIM_SOURCES) -v $(SIM_CELLS) > $(SIM_DIR)/banks_$*.log 2>&1 \
+	  || { tail -n 40 $(SIM_DIR)/banks_$*.log; exit 1; }
+
+throughput: $(foreach n,$(THROUGHPUT_BANKS),$(SIM_DIR)/banks_$(n)/fernbird_ctc_tb)
+	@rm -f $(SIM_DIR)/throughput.txt
+	@for n in $(THROUGHPUT_BANKS); do \
+	  $(SIM_DIR)/banks_$$n/fernbird_ctc_tb +test=workload +seed=1 +period_ns=$(PERIOD_NS) > $(SIM_DIR)/workload_$$n.log 2>&1; \
+	  grep -E '^FIGURE (lookups|slot)' $(SIM_DIR)/workload_$$n.log | sed "s/^/$$n banks, workload: /" | tee -a $(SIM_DIR)/throughput.txt; \
+	  grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/workload_$$n.log | tail -n 1 | sed "s/^/$$n banks, workload: /" | tee -a $(SIM_DIR)/throughput.txt; \
+	done
+	@$(SIM_DIR)/banks_6/fernbird_ctc_tb +test=sweep +seed=1 +period_ns=$(PERIOD_NS) > $(SIM_DIR)/sweep_6.log 2>&1; \
+	  grep -E '^(FIGURE sweep|window)' $(SIM_DIR)/sweep_6.log | sed 's/^/6 banks, expiry sweep: /' | tee -a $(SIM_DIR)/throughput.txt; \
+	  grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/sweep_6.log | tail -n 1 | sed 's/^/6 banks, expiry sweep: /' | tee -a $(SIM_DIR)/throughput.txt
+	@test $$(grep -c 'BENCH PASS$$' $(SIM_DIR)/throughput.txt) -eq $(words $(THROUGHPUT_BANKS) sweep)
