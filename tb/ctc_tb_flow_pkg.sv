@@ -304,7 +304,8 @@ package ctc_tb_flow_pkg;
     int absent_percent;
     bit reorder;
     bit hold_all;
-    bit flush_owed;
+    int markers_owed;
+    int marker_budget;
     int misses_seen;
     int fills_made;
     int flushes_seen;
@@ -316,7 +317,8 @@ package ctc_tb_flow_pkg;
       absent_percent = 0;
       reorder = 0;
       hold_all = 0;
-      flush_owed = 0;
+      markers_owed = 0;
+      marker_budget = -1;
       misses_seen = 0;
       fills_made = 0;
       flushes_seen = 0;
@@ -337,7 +339,7 @@ package ctc_tb_flow_pkg;
           stored[record.key] = record.ctx;
         end
         default: begin
-          flush_owed = 1;
+          markers_owed++;
           flushes_seen++;
         end
       endcase
@@ -382,8 +384,11 @@ package ctc_tb_flow_pkg;
         fills_made++;
         return 1;
       end
-      if (flush_owed && owed.size() == 0) begin
-        flush_owed = 0;
+      // One marker for each flush record taken, each after every fill owed before it. A budget of
+      // zero holds markers back, and a negative one never runs out.
+      if (markers_owed > 0 && marker_budget != 0 && owed.size() == 0) begin
+        markers_owed--;
+        if (marker_budget > 0) marker_budget--;
         fill.key = rng.key();
         fill.ctx[119:0] = rng.key();
         fill.ctx[CTX_W-1:120] = 74'(rng.key());

@@ -128,7 +128,7 @@ package ctc_tb_score_pkg;
     longint read_end[$];
     int read_value[$];
     longint anchor;
-    int period;
+    longint period;
     bit rate_changed;
     longint rate_from;
     int rate_base;
@@ -161,10 +161,11 @@ package ctc_tb_score_pkg;
       read_value.push_back(previous + ((value - previous) & 15));
     endfunction
 
-    // The write lands somewhere in [start, finish], so the faster rate is kept
-    function void set_prescale(longint start, longint finish, int prescale);
+    // The write lands somewhere in [start, finish], so the faster rate is kept. The prescaler is
+    // unsigned: 0xFFFFFFFF is its slowest setting, not minus one.
+    function void set_prescale(longint start, longint finish, logic [31:0] prescale);
       rate_base = high(finish);
-      if (prescale + 1 < period) period = prescale + 1;
+      if (longint'(prescale) + 1 < period) period = longint'(prescale) + 1;
       rate_changed = 1;
       rate_from = start;
     endfunction
@@ -212,8 +213,11 @@ package ctc_tb_score_pkg;
     // Flush after a core reset
     bit awaiting_flush;
     bit flush_record_due;
+    bit flush_record_sent;
+    longint flush_record_cycle;
     longint release_cycle;
     longint flush_fill_cycle;
+    int markers_early;
 
     // Counts
     int accepted_count[2];
@@ -258,9 +262,11 @@ package ctc_tb_score_pkg;
       result_count = '{0, 0, 0, 0};
       record_count = '{0, 0, 0, 0};
       foreach (expiry_count[b]) expiry_count[b] = 0;
+      markers_early = 0;
       core_reset(0);
       awaiting_flush = 1;
       flush_record_due = 0;
+      flush_record_sent = 0;
     endfunction
 
     function void fail(string message);
@@ -305,6 +311,7 @@ package ctc_tb_score_pkg;
       epochs.restart(cycle);
       awaiting_flush = 1;
       flush_record_due = !bist;
+      flush_record_sent = 0;
     endfunction
 
     // Port events
@@ -375,6 +382,8 @@ package ctc_tb_score_pkg;
         if (cycle - release_cycle < 512) fail($sformatf("flush record %0d cycles after reset release, before the sweep can end", cycle - release_cycle));
         if (ctx !== '0) fail("flush record with a context that is not zero");
         flush_record_due = 0;
+        flush_record_sent = 1;
+        flush_record_cycle = cycle;
         return;
       end
       if (flush_record_due) fail($sformatf("record of kind %0d ahead of the flush record", kind));
@@ -396,10 +405,14 @@ package ctc_tb_score_pkg;
       int bank;
       bit quiet;
       now = cycle;
+      // The wait ends at the first marker taken after the flush record has left. A marker that
+      // comes earlier, in the same cycle included, answers an older flush and is discarded.
       if (awaiting_flush) begin
-        if (flush) begin
+        if (flush && flush_record_sent && cycle > flush_record_cycle) begin
           awaiting_flush = 0;
           flush_fill_cycle = cycle;
+        end else if (flush) begin
+          markers_early++;
         end else begin
           fills_discarded++;
         end
@@ -739,8 +752,9 @@ package ctc_tb_score_pkg;
 
     // What a bank holds and waits for, at the first error
     function void dump_bank(int bank, int set);
-      $display("bank %0d: %0d lookups waiting, %0d fills, %0d records, pending-miss table %0d", bank,
-               banks[bank].pending.size(), banks[bank].fills.size(), banks[bank].records.size(), model.pending_count(bank));
+      $display("bank %0d: %0d lookups waiting, %0d fills, %0d records, pending-miss table %0d, epoch %0d..%0d", bank,
+               banks[bank].pending.size(), banks[bank].fills.size(), banks[bank].records.size(), model.pending_count(bank),
+               epochs.low(now), epochs.high(now));
       foreach (banks[bank].pending[i]) begin
         if (i < 12) $display("  lookup %0d seen %0d result %0d accepted %0d returned %0d %s", i, banks[bank].pending[i].seen,
                              banks[bank].pending[i].observed.result, banks[bank].pending[i].accepted, banks[bank].pending[i].returned,

@@ -146,6 +146,13 @@ module fernbird_ctc_tb;
   bit mbist_phase;
   key_t discarded_keys [$];
 
+  // Records as they left ft_out, and the cycles of flush markers taken
+  logic [1:0] sent_kind [$];
+  key_t sent_key [$];
+  ctx_t sent_ctx [$];
+  longint sent_cycle [$];
+  longint marker_cycle [$];
+
   // Previous cycle of each sender, for the hold rule
   bit verdict_held [2];
   logic [22:0] verdict_last [2];
@@ -328,6 +335,10 @@ module fernbird_ctc_tb;
         record.ctx = ft_out_ctx;
         board.record_seen(ft_out_type, ft_out_key, ft_out_ctx, cycle);
         engine.take(record, cycle);
+        sent_kind.push_back(ft_out_type);
+        sent_key.push_back(ft_out_key);
+        sent_ctx.push_back(ft_out_ctx);
+        sent_cycle.push_back(cycle);
         if (measuring && ft_out_type == FT_EXPIRY) window_expiries++;
       end
     end
@@ -342,6 +353,7 @@ module fernbird_ctc_tb;
       if (reset_edges >= 3) fail("ft_in accepted a fill in core reset");
       if (mbist_phase) fail("ft_in accepted a fill in memory BIST");
       if (board.awaiting_flush && !fill_presented.flush) discarded_keys.push_back(fill_presented.key);
+      if (fill_presented.flush) marker_cycle.push_back(cycle);
       board.fill_sent(fill_presented.key, fill_presented.ctx, fill_presented.absent, fill_presented.flush,
                       fill_presented.unsolicited, longint'(fill_presented.asked), cycle);
       if (measuring && !fill_presented.flush) window_fills++;
@@ -781,6 +793,7 @@ module fernbird_ctc_tb;
     ring_out_pattern.always_high();
     engine.hold_all = 0;
     engine.held.delete();
+    engine.marker_budget = -1;
     deadline = cycle + limit;
     quiet = 0;
     while (quiet < 64 && cycle < deadline) begin
@@ -796,6 +809,90 @@ module fernbird_ctc_tb;
     if (quiet < 64) fail($sformatf("design not idle after %0d cycles of drain: %0d lookups without verdict, %0d fills owed",
                                    limit, in_flight[0].items.size() + in_flight[1].items.size(), engine.owed.size()));
     board.finish(cycle);
+  endtask
+
+  // Records of one kind and key that have left ft_out, and where the nth of them stands
+  function automatic int records_of(logic [1:0] kind, key_t key);
+    int count;
+    count = 0;
+    foreach (sent_kind[i]) begin
+      if (sent_kind[i] == kind && sent_key[i] == key) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int record_index(logic [1:0] kind, key_t key, int nth);
+    foreach (sent_kind[i]) begin
+      if (sent_kind[i] == kind && sent_key[i] == key) begin
+        if (nth == 0) return i;
+        nth--;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit design_idle();
+    return port_queue[0].size() == 0 && port_queue[1].size() == 0 && !lookup_valid[0] && !lookup_valid[1] &&
+           in_flight[0].items.size() == 0 && in_flight[1].items.size() == 0 && engine.owed.size() == 0 &&
+           engine.extra.size() == 0 && !ft_in_valid && ft_out_valid !== 1'b1;
+  endfunction
+
+  // Every lookup answered and every fill taken, with the sinks as they are
+  task automatic wait_quiet(int limit);
+    longint deadline;
+    int quiet;
+    deadline = cycle + limit;
+    quiet = 0;
+    while (quiet < 32 && cycle < deadline) begin
+      @(negedge clk);
+      quiet = design_idle() ? quiet + 1 : 0;
+    end
+    if (quiet < 32) fail($sformatf("design not quiet after %0d cycles", limit));
+  endtask
+
+  // The context that the reference model holds for a cached key
+  function automatic line_t model_line(key_t key);
+    logic [15:0] h;
+    int way;
+    h = crc16(key);
+    way = board.model.find_way(bank_of(h), set_of(h), key);
+    if (way < 0) return '0;
+    return board.model.lines[bank_of(h)][set_of(h)][way];
+  endfunction
+
+  // A set of the bank that no flow of the bench uses yet
+  function automatic int free_set(int bank);
+    int set;
+    set = rng.below(SETS);
+    while (set_load[bank * SETS + set] != 0) set = (set + 1) % SETS;
+    return set;
+  endfunction
+
+  task automatic read_steps(output int steps);
+    logic [15:0] value;
+    ring_read(REG_SCAN_STEPS, value);
+    steps = int'(value);
+  endtask
+
+  // Both directions of one flow presented on both ports in the same cycle
+  task automatic present_pair(ctc_tb_request first, ctc_tb_request second);
+    while (lookup_valid[0] || lookup_valid[1] || port_queue[0].size() > 0 || port_queue[1].size() > 0 ||
+           lookup_ready[0] !== 1'b1 || lookup_ready[1] !== 1'b1) begin
+      @(negedge clk);
+    end
+    port_queue[0].add(first);
+    port_queue[1].add(second);
+    @(negedge clk);
+  endtask
+
+  // ft_out_ready high for one cycle, so that exactly one waiting record leaves
+  task automatic release_one_record();
+    @(negedge clk);
+    while (ft_out_valid !== 1'b1) @(negedge clk);
+    ft_out_pattern.forced_low = 0;
+    @(negedge clk);
+    ft_out_pattern.forced_low = 1;
+    repeat (2) @(negedge clk);
   endtask
 
   task automatic report();
@@ -828,6 +925,125 @@ module fernbird_ctc_tb;
     request.flags = flags;
     return request;
   endfunction
+
+  // A flow from a miss and a fill, out of resync in both directions, windows 1000 and 2000
+  task automatic open_flow(int port, key_t key, logic [31:0] client, logic [31:0] server);
+    send(port, segment(key, 1'b0, client, 32'd0, 16'd1000, F_ACK), RES_MISS, TCP_NONE, "new flow misses");
+    wait_fills(2000);
+    send(port, segment(key, 1'b0, client, server, 16'd1000, F_ACK), RES_ACCEPT, TCP_ESTABLISHED, "first segment from direction 0");
+    send(port, segment(key, 1'b1, server, client, 16'd2000, F_ACK), RES_ACCEPT, TCP_ESTABLISHED, "first segment from direction 1");
+  endtask
+
+  // Each window check one step either side of its limit, with the limits taken from the stored
+  // state. An accepted segment below the edge of its direction must leave that edge alone, so the
+  // same limit is tried again after it.
+  task automatic window_edges(int port, key_t key, logic dir, logic [15:0] window);
+    line_t line;
+    logic [31:0] end_s;
+    logic [31:0] maxend_s;
+    logic [31:0] end_r;
+    logic [31:0] maxend_r;
+    logic [31:0] mwr;
+    logic [31:0] mws;
+    for (int step = 0; step < 10; step++) begin
+      line = model_line(key);
+      if (!line.valid) begin
+        fail($sformatf("flow %h is not cached for its window checks", key));
+        return;
+      end
+      end_s = end_of(line.state_a, dir);
+      maxend_s = maxend_of(line.state_a, dir);
+      end_r = end_of(line.state_a, !dir);
+      maxend_r = maxend_of(line.state_a, !dir);
+      mwr = scaled(maxwin_of(line.state_b, !dir), scale_of(line.state_b, !dir));
+      mws = scaled(maxwin_of(line.state_b, dir), scale_of(line.state_b, dir));
+      case (step)
+        0: send(port, segment(key, dir, maxend_s + 1, end_r, window, F_ACK), RES_INVALID, TCP_ESTABLISHED, "sequence one past its maximum end");
+        1: send(port, segment(key, dir, maxend_s, end_r, window, F_ACK), RES_ACCEPT, TCP_ESTABLISHED, "sequence at its maximum end");
+        2: send(port, segment(key, dir, end_s - mwr - 1, end_r, window, F_ACK), RES_INVALID, TCP_ESTABLISHED, "sequence one below the window");
+        3: send(port, segment(key, dir, end_s - mwr, end_r, window, F_ACK), RES_ACCEPT, TCP_ESTABLISHED, "sequence at the bottom of the window");
+        4: send(port, segment(key, dir, end_s - mwr - 1, end_r, window, F_ACK), RES_INVALID, TCP_ESTABLISHED, "sequence below the window after an older segment");
+        5: send(port, segment(key, dir, end_s, maxend_r + 1, window, F_ACK), RES_INVALID, TCP_ESTABLISHED, "acknowledgement one past the peer's maximum end");
+        6: send(port, segment(key, dir, end_s, maxend_r, window, F_ACK), RES_ACCEPT, TCP_ESTABLISHED, "acknowledgement at the peer's maximum end");
+        7: send(port, segment(key, dir, end_s, end_r - mws - 1, window, F_ACK), RES_INVALID, TCP_ESTABLISHED, "acknowledgement one below the window");
+        8: send(port, segment(key, dir, end_s, end_r - mws, window, F_ACK), RES_ACCEPT, TCP_ESTABLISHED, "acknowledgement at the bottom of the window");
+        default: send(port, segment(key, dir, end_s, end_r - mws - 1, window, F_ACK), RES_INVALID, TCP_ESTABLISHED, "acknowledgement below the window after an older one");
+      endcase
+    end
+  endtask
+
+  // One epoch step, with the scoreboard told of every EPOCH read
+  task automatic step_epoch();
+    logic [15:0] value;
+    logic [1:0] status;
+    longint start;
+    longint finish;
+    int previous;
+    ring_access(RING_READ, REG_EPOCH, 16'h0, value, status, start, finish);
+    board.epochs.add_read(start, finish, int'(value[3:0]));
+    previous = board.epochs.last_value();
+    ring_write(REG_PRESCALE_HI, 16'h0000);
+    ring_write(REG_PRESCALE_LO, 16'd255);
+    for (int i = 0; i < 40 && board.epochs.last_value() == previous; i++) begin
+      ring_access(RING_READ, REG_EPOCH, 16'h0, value, status, start, finish);
+      board.epochs.add_read(start, finish, int'(value[3:0]));
+    end
+    ring_write(REG_PRESCALE_HI, 16'hffff);
+    ring_access(RING_READ, REG_EPOCH, 16'h0, value, status, start, finish);
+    board.epochs.add_read(start, finish, int'(value[3:0]));
+    if (board.epochs.last_value() != previous + 1) fail($sformatf("epoch went from %0d to %0d, not one step", previous, board.epochs.last_value()));
+  endtask
+
+  // An eviction record of key that carries exactly the context given
+  function automatic void expect_eviction(key_t key, ctx_t ctx, string what);
+    int index;
+    if (records_of(FT_EVICTION, key) != 1) begin
+      fail($sformatf("%s: %0d eviction records of %h, not one", what, records_of(FT_EVICTION, key), key));
+      return;
+    end
+    index = record_index(FT_EVICTION, key, 0);
+    if (sent_ctx[index] !== ctx) fail($sformatf("%s: eviction context %h, expected %h", what, sent_ctx[index], ctx));
+  endfunction
+
+  // Two flows in one set of every bank, one in each way, through every window limit; then one epoch
+  // later the way-1 flow is evicted as the older and the way-0 flow on a tie, each with its context
+  task automatic run_tracker_edges();
+    key_t set_keys [NUM_BANKS][4];
+    ctx_t snapshot;
+    int set;
+    logic [31:0] client;
+    logic [31:0] server;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      set = free_set(b);
+      for (int k = 0; k < 4; k++) begin
+        set_keys[b][k] = keys.pick(b, set, 16 + k);
+        void'(add_flow(set_keys[b][k], b % 2, 2'd0, 0));
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        client = rng.next() & 32'h3fff_ffff;
+        server = rng.next() & 32'h3fff_ffff;
+        open_flow(b % 2, set_keys[b][w], client, server);
+        window_edges(b % 2, set_keys[b][w], 1'b0, 16'd700);
+        window_edges(1 - b % 2, set_keys[b][w], 1'b1, 16'd1500);
+      end
+    end
+
+    step_epoch();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      line_t line;
+      line = model_line(set_keys[b][0]);
+      send(b % 2, segment(set_keys[b][0], 1'b0, end_of(line.state_a, 1'b0), end_of(line.state_a, 1'b1), 16'd700, F_ACK),
+           RES_ACCEPT, TCP_ESTABLISHED, "way 0 touched in the new epoch");
+      snapshot = line_ctx(model_line(set_keys[b][1]));
+      send(b % 2, segment(set_keys[b][2], 1'b0, 32'd10, 32'd20, 16'd300, F_ACK), RES_MISS, TCP_NONE, "third flow of the set");
+      wait_fills(2000);
+      expect_eviction(set_keys[b][1], snapshot, "the older way");
+      snapshot = line_ctx(model_line(set_keys[b][0]));
+      send(b % 2, segment(set_keys[b][3], 1'b0, 32'd10, 32'd20, 16'd300, F_ACK), RES_MISS, TCP_NONE, "fourth flow of the set");
+      wait_fills(2000);
+      expect_eviction(set_keys[b][0], snapshot, "way 0 on equal ages");
+    end
+  endtask
 
   // Model self-test, registers, one connection from handshake to close, then single lookups in every bank
   task automatic run_latency();
@@ -949,6 +1165,8 @@ module fernbird_ctc_tb;
       end
     end
 
+    run_tracker_edges();
+
     drain(4000);
     $display("FIGURE latency_cycles %0d", board.latency_max);
     if (board.latency_max > 16) fail($sformatf("uncontended latency %0d cycles, over 16", board.latency_max));
@@ -980,19 +1198,51 @@ module fernbird_ctc_tb;
     end
   endtask
 
-  task automatic run_workload();
+  // Lookups on random flows of each port, so that every lookup draws its bank afresh
+  task automatic random_stream();
+    while (streaming[0]) begin
+      for (int p = 0; p < 2; p++) begin
+        while (port_queue[p].size() < 8) port_queue[p].add(port_flows[p].any(rng).data(rng, 1'b1));
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // Lookups, fills and expiries over a window, with the bank slots they and the scanner took
+  longint window_first;
+  longint window_last;
+  real window_rate;
+  real window_busy;
+
+  task automatic measure(int cycles);
     logic [15:0] steps_start;
     logic [15:0] steps_end;
     logic [1:0] status;
     longint start;
     longint finish;
-    longint first;
-    longint last;
+    longint slots_used;
+    ring_access(RING_READ, REG_SCAN_STEPS, 16'h0, steps_start, status, start, finish);
+    measuring = 1;
+    window_lookups = 0;
+    window_fills = 0;
+    window_expiries = 0;
+    window_first = cycle;
+    repeat (cycles) @(negedge clk);
+    ring_access(RING_READ, REG_SCAN_STEPS, 16'h0, steps_end, status, start, finish);
+    measuring = 0;
+    window_last = cycle;
+    window_rate = real'(window_lookups) / real'(window_last - window_first);
+    slots_used = window_lookups + longint'(16'(steps_end - steps_start)) * NUM_BANKS + window_fills + window_expiries;
+    window_busy = 100.0 * real'(slots_used) / (real'(NUM_BANKS) * real'(window_last - window_first) / 2.0);
+    $display("window of %0d cycles: %0d lookups, %0d scanner steps, %0d fills, %0d expiries",
+             window_last - window_first, window_lookups, 16'(steps_end - steps_start), window_fills, window_expiries);
+  endtask
+
+  // Power virus: both ports at full rate, hits in alternating directions, scanner at its fastest.
+  // Banks are visited in shuffled rounds, then drawn at random.
+  task automatic run_workload();
     real start_ns;
     real end_ns;
-    real rate;
-    real busy;
-    longint slots_used;
 
     watchdog_cycles = 100000;
     power_on(0);
@@ -1008,38 +1258,76 @@ module fernbird_ctc_tb;
       workload_stream();
     join_none
     repeat (300) @(negedge clk);
-
-    ring_access(RING_READ, REG_SCAN_STEPS, 16'h0, steps_start, status, start, finish);
-    measuring = 1;
-    window_lookups = 0;
-    window_fills = 0;
-    window_expiries = 0;
-    first = cycle;
     start_ns = $realtime;
-    repeat (4000) @(negedge clk);
-    ring_access(RING_READ, REG_SCAN_STEPS, 16'h0, steps_end, status, start, finish);
-    measuring = 0;
-    last = cycle;
+    measure(4000);
     end_ns = $realtime;
-
-    rate = real'(window_lookups) / real'(last - first);
-    slots_used = window_lookups + longint'(16'(steps_end - steps_start)) * NUM_BANKS + window_fills + window_expiries;
-    busy = 100.0 * real'(slots_used) / (real'(NUM_BANKS) * real'(last - first) / 2.0);
-    $display("window of %0d cycles: %0d lookups, %0d scanner steps, %0d fills, %0d expiries",
-             last - first, window_lookups, 16'(steps_end - steps_start), window_fills, window_expiries);
-    $display("FIGURE lookups_per_cycle %.3f", rate);
-    $display("FIGURE slot_busy_pct %.1f", busy);
+    $display("FIGURE lookups_per_cycle %.3f", window_rate);
+    $display("FIGURE slot_busy_pct %.1f", window_busy);
     $display("FIGURE window_start_ns %.0f", start_ns);
     $display("FIGURE window_end_ns %.0f", end_ns);
-    if (rate < 1.98) fail($sformatf("%.3f lookups per cycle, below 1.98", rate));
-    if (busy < 50.0) fail($sformatf("%.1f%% of bank slots busy, below 50%%", busy));
+    if (window_rate < 1.98) fail($sformatf("%.3f lookups per cycle, below 1.98", window_rate));
+    if (window_busy < 50.0) fail($sformatf("%.1f%% of bank slots busy, below 50%%", window_busy));
+
+    // The same flows with every bank drawn at random; measured, not judged
+    streaming[0] = 0;
+    @(negedge clk);
+    streaming[0] = 1;
+    fork
+      random_stream();
+    join_none
+    repeat (300) @(negedge clk);
+    measure(4000);
+    $display("FIGURE lookups_per_cycle_random %.3f", window_rate);
+    $display("FIGURE slot_busy_pct_random %.1f", window_busy);
     drain(20000);
+  endtask
+
+  // Every line of every bank cached and then idle at once, the scanner at its fastest, and the
+  // workload on a few flows of each bank. Not one of the sign-off runs.
+  task automatic run_sweep();
+    watchdog_cycles = 200000;
+    power_on(0);
+    wait_core_ready();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int set = 0; set < SETS; set++) begin
+        for (int w = 0; w < WAYS; w++) void'(add_flow(keys.pick(b, set, w), (set + w) % 2, 2'd0, 0));
+      end
+    end
+    install(flows, -1);
+
+    // The workload keeps about 24 flows a port in each bank, and every other line goes idle
+    for (int p = 0; p < 2; p++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        bank_flows[p][b] = new();
+      end
+    end
+    foreach (flows[f]) begin
+      if (flows[f].set % 11 == 0 && bank_flows[flows[f].port][flows[f].bank].size() < 24) bank_flows[flows[f].port][flows[f].bank].add(flows[f]);
+    end
+    step_epoch();
+    ring_write(REG_TIMEOUT, 16'h0000);
+    ring_write(REG_SCAN_INTERVAL, 16'h0010);
+    streaming[0] = 1;
+    fork
+      workload_stream();
+    join_none
+    ring_write(REG_CONTROL, 16'h0001);
+    repeat (300) @(negedge clk);
+    measure(4000);
+    $display("FIGURE sweep_lookups_per_cycle %.3f", window_rate);
+    $display("FIGURE sweep_slot_busy_pct %.1f", window_busy);
+    streaming[0] = 0;
+    ring_write(REG_CONTROL, 16'h0000);
+    drain(40000);
   endtask
 
   // Random traffic with new flows, evictions, absent, late, stale and reordered fills
   task automatic run_random();
     ctc_tb_flow flow;
     int bank;
+    int steps_start;
+    int steps_taken;
+    longint scan_from;
 
     watchdog_cycles = 100000;
     power_on(0);
@@ -1051,7 +1339,12 @@ module fernbird_ctc_tb;
     make_spread_flows(8, 0);
     make_spread_flows(2, 1);
     make_crowded_flows(24, 4, 0);
+
+    // An odd interval lets AGE requests reach the banks in either phase of their slots
+    ring_write(REG_SCAN_INTERVAL, 16'd17);
     ring_write(REG_CONTROL, 16'h0001);
+    read_steps(steps_start);
+    scan_from = cycle;
     verdict_pattern[0].random(85, 3, 20, 200);
     verdict_pattern[1].random(85, 3, 20, 200);
     ft_out_pattern.random(90, 2, 20, 300);
@@ -1086,7 +1379,125 @@ module fernbird_ctc_tb;
         end
       end
     end
+    steps_since(steps_start, steps_taken);
+    $display("scanner: %0d steps in %0d cycles at interval 17", steps_taken, cycle - scan_from);
+    if (steps_taken < (cycle - scan_from) / 34) fail($sformatf("scanner took only %0d steps in %0d cycles", steps_taken, cycle - scan_from));
     drain(40000);
+  endtask
+
+  // Idle lines in two groups of sets of one bank, ahead of the scanner
+  task automatic make_idle_sets(int bank, int origin, int offset, int sets, ref ctc_tb_flow lines[$], output int last);
+    int set;
+    for (int i = 0; i < sets; i++) begin
+      while (set_load[bank * SETS + (origin + offset) % SETS] != 0) offset++;
+      set = (origin + offset) % SETS;
+      for (int w = 0; w < WAYS; w++) lines.push_back(add_flow(keys.pick(bank, set, w), w, 2'd0, 0));
+      last = offset;
+      offset++;
+    end
+  endtask
+
+  // One bank with ft_out held and every outbound entry taken. A lookup that misses then waits; when
+  // one record leaves, it takes the free entry and the EXPIREs queued behind it keep waiting. Fills
+  // that the engine owes the bank from earlier misses then fill its fill queue and stop ft_in, and
+  // everything drains once ft_out opens, because the engine takes ft_out whatever ft_in does.
+  task automatic run_outbound_cases();
+    ctc_tb_flow early_idle [$];
+    ctc_tb_flow late_idle [$];
+    ctc_tb_flow owed [$];
+    ctc_tb_flow misses [$];
+    ctc_tb_flow flow;
+    ctc_tb_request request;
+    ctc_tb_request waiting;
+    int bank;
+    int origin;
+    int early_last;
+    int late_last;
+    int taken;
+    int epoch;
+    int blocked;
+    int miss_index;
+    longint deadline;
+
+    bank = rng.below(NUM_BANKS);
+    ring_write(REG_CONTROL, 16'h0000);
+    read_steps(origin);
+    make_idle_sets(bank, origin, 4, 5, early_idle, early_last);
+    make_idle_sets(bank, origin, 56, 1, late_idle, late_last);
+    install(flows, -1);
+
+    // Misses whose records the engine has taken and whose fills it keeps back
+    for (int i = 0; i < FILL_QUEUE_DEPTH + 2; i++) begin
+      flow = add_flow(keys.pick(bank, free_set(bank), 0), i % 2, 2'd0, 0);
+      owed.push_back(flow);
+      engine.held[flow.key] = 1;
+      send(i % 2, flow.data(rng, 1'b0), RES_MISS, TCP_NONE, "miss whose fill the engine keeps back");
+    end
+    epoch = board.epochs.last_value();
+    deadline = cycle + 3000;
+    while (board.epochs.last_value() < epoch + 3 && cycle < deadline) @(negedge clk);
+
+    // Expiries, then misses, until one miss finds no outbound entry
+    ft_out_pattern.always_high();
+    ft_out_pattern.forced_low = 1;
+    ring_write(REG_CONTROL, 16'h0001);
+    taken = 0;
+    while (taken <= early_last + 1 && cycle < deadline + 3000) steps_since(origin, taken);
+    waiting = null;
+    for (int i = 0; i < PENDING_MISSES - owed.size() && waiting == null; i++) begin
+      flow = add_flow(keys.pick(bank, free_set(bank), 0), i % 2, 2'd0, 0);
+      misses.push_back(flow);
+      request = flow.data(rng, 1'b0);
+      present(i % 2, request);
+      repeat (150) @(negedge clk);
+      if (!request.seen) waiting = request;
+      else if (request.result !== RES_MISS) fail($sformatf("miss with ft_out held: result %0d", request.result));
+    end
+    if (waiting == null) begin
+      fail("every lookup found an outbound entry with ft_out held");
+      waiting = request;
+    end
+
+    // The later idle set is marked while the lookup waits; one record leaves, and the lookup goes first
+    while (taken <= late_last + 1 && cycle < deadline + 6000) steps_since(origin, taken);
+    if (waiting.seen) fail("lookup served while every outbound entry of its bank was taken");
+    release_one_record();
+    wait_seen(waiting, 300);
+    if (waiting.result !== RES_MISS) fail($sformatf("lookup that waited for an outbound entry: result %0d, not 2", waiting.result));
+
+    // The owed fills cannot issue, so ft_in stops while ft_out still holds records
+    engine.held.delete();
+    blocked = 0;
+    repeat (400) begin
+      @(negedge clk);
+      if (ft_in_valid && ft_in_ready === 1'b0) blocked++;
+    end
+    if (blocked < 100) fail($sformatf("ft_in held off for only %0d cycles with the bank's fill queue full", blocked));
+    ft_out_pattern.forced_low = 0;
+    wait_quiet(10000);
+
+    // Record order and counts
+    miss_index = record_index(FT_MISS, misses[$].key, 0);
+    foreach (late_idle[i]) begin
+      if (records_of(FT_EXPIRY, late_idle[i].key) != 1) begin
+        fail($sformatf("idle line %h left %0d expiry records", late_idle[i].key, records_of(FT_EXPIRY, late_idle[i].key)));
+      end else if (record_index(FT_EXPIRY, late_idle[i].key, 0) < miss_index) begin
+        fail("an EXPIRE took the outbound entry that a waiting lookup was owed");
+      end
+    end
+    foreach (early_idle[i]) begin
+      if (records_of(FT_EXPIRY, early_idle[i].key) != 1) fail($sformatf("idle line %h left %0d expiry records", early_idle[i].key, records_of(FT_EXPIRY, early_idle[i].key)));
+    end
+    foreach (misses[i]) owed.push_back(misses[i]);
+    foreach (owed[i]) begin
+      if (records_of(FT_MISS, owed[i].key) != 1) fail($sformatf("miss %0d of the bank left %0d records", i, records_of(FT_MISS, owed[i].key)));
+    end
+    $display("outbound entries: %0d misses with ft_out held, the last waited; ft_in held off %0d cycles", misses.size(), blocked);
+    flows.delete();
+    for (int p = 0; p < 2; p++) begin
+      port_flows[p] = new();
+      for (int b = 0; b < NUM_BANKS; b++) bank_flows[p][b] = new();
+    end
   endtask
 
   // Back-pressure on every link, with aging that expires lines
@@ -1101,6 +1512,7 @@ module fernbird_ctc_tb;
     ring_write(REG_PRESCALE_HI, 16'h0000);
     ring_write(REG_PRESCALE_LO, 16'd127);
     ring_write(REG_TIMEOUT, 16'h3121);
+    run_outbound_cases();
     ring_write(REG_CONTROL, 16'h0001);
     engine.delay_min = 2;
     engine.delay_max = 200;
@@ -1128,39 +1540,111 @@ module fernbird_ctc_tb;
     if (board.record_count[FT_EXPIRY] == 0) fail("no line expired, so expiries under back-pressure went untested");
   endtask
 
+  // Pairs for the credit-starved bank: both directions of one flow, one on each port, every pair
+  // taken in one cycle
+  ctc_tb_flow pair_flows [$];
+  ctc_tb_request pair_first [$];
+  ctc_tb_request pair_second [$];
+  ctc_tb_request fin_first [$];
+  ctc_tb_request fin_second [$];
+  longint starved_from;
+  int pairs_starved;
+  bit pair_feeding;
+
+  task automatic feed_pairs(int starved_pairs);
+    ctc_tb_flow flow;
+    ctc_tb_request first;
+    ctc_tb_request second;
+    pairs_starved = 0;
+    while (pairs_starved < starved_pairs) begin
+      flow = pair_flows[rng.below(pair_flows.size())];
+      first = flow.make(1'b0, F_ACK, 16'd502, rng.below(1461));
+      second = flow.make(1'b1, F_ACK, 16'd65535, rng.below(1461));
+      present_pair(first, second);
+      pair_first.push_back(first);
+      pair_second.push_back(second);
+      if (starved_from > 0) pairs_starved++;
+    end
+
+    // Each flow ends with a FIN from both sides in one cycle, whose states show which went first
+    foreach (pair_flows[i]) begin
+      first = pair_flows[i].make(1'b0, F_FIN | F_ACK, 16'd502, 1);
+      second = pair_flows[i].make(1'b1, F_FIN | F_ACK, 16'd65535, 1);
+      present_pair(first, second);
+      fin_first.push_back(first);
+      fin_second.push_back(second);
+    end
+    pair_feeding = 0;
+  endtask
+
+  // FIN from both directions: the first served moves to FIN wait or close wait, the second to last ACK
+  function automatic bit fin_pair_ok(ctc_tb_request first, ctc_tb_request second, logic originator, output bit second_first);
+    logic [3:0] first_alone;
+    logic [3:0] second_alone;
+    first_alone = (originator == 1'b0) ? TCP_FIN_WAIT : TCP_CLOSE_WAIT;
+    second_alone = (originator == 1'b1) ? TCP_FIN_WAIT : TCP_CLOSE_WAIT;
+    second_first = first.state == TCP_LAST_ACK;
+    if (first.result != RES_ACCEPT || second.result != RES_ACCEPT) return 0;
+    return (first.state == first_alone && second.state == TCP_LAST_ACK) ||
+           (first.state == TCP_LAST_ACK && second.state == second_alone);
+  endfunction
+
   // Pending-miss table, late and stale fills after an eviction, resync, and one flow on both ports
   task automatic run_collide();
     ctc_tb_flow flow;
+    ctc_tb_flow other;
     ctc_tb_flow crowd [$];
+    ctc_tb_flow warm [$];
     ctc_tb_flow pairs [$];
     ctc_tb_flow_list filler [2];
     ctc_tb_request request;
+    ctc_tb_request first;
+    ctc_tb_request second;
     ctc_tb_request_queue pair_request [2];
     key_t key;
     key_t other0;
     key_t other1;
     ctx_t stale;
+    ctx_t snapshot;
     int bank;
     int set;
     int same_cycle;
+    int sent_before;
+    int low;
+    int fill_first;
+    int lookup_first;
+    int port1_first;
+    longint deadline;
+    bit second_first;
 
     watchdog_cycles = 120000;
     power_on(0);
     wait_core_ready();
 
-    // Ten new flows in one bank while the engine holds their fills: eight records, then two held
+    // Pending-miss table with ft_out held: eight records, then held misses, each giving its
+    // outbound entry back, so hits between them are still served
     bank = 2;
-    for (int i = 0; i < PENDING_MISSES + 2; i++) begin
+    for (int i = 0; i < 4; i++) warm.push_back(add_flow(keys.pick(bank, 200 + i, 0), 0, 2'd0, 0));
+    install(warm, 0);
+    for (int i = 0; i < PENDING_MISSES + 6; i++) begin
       flow = add_flow(keys.pick(bank, 10 * i + 1, 0), 0, 2'd0, 0);
       crowd.push_back(flow);
       engine.held[flow.key] = 1;
     end
+    ft_out_pattern.forced_low = 1;
+    sent_before = sent_kind.size();
     foreach (crowd[i]) begin
       send(0, crowd[i].data(rng, 1'b0), (i < PENDING_MISSES) ? RES_MISS : RES_MISS_HELD, TCP_NONE, "miss against the pending-miss table");
+      if (i >= PENDING_MISSES) send(1, warm[i % 4].data(rng, 1'b0), RES_ACCEPT, TCP_ESTABLISHED, "hit between held misses");
     end
+    if (sent_kind.size() != sent_before) fail("a record left ft_out while it was held");
+    ft_out_pattern.forced_low = 0;
     engine.held.delete();
     wait_fills(2000);
     foreach (crowd[i]) begin
+      if (records_of(FT_MISS, crowd[i].key) != ((i < PENDING_MISSES) ? 1 : 0)) begin
+        fail($sformatf("flow %0d of the crowd made %0d miss records", i, records_of(FT_MISS, crowd[i].key)));
+      end
       send(0, crowd[i].data(rng, 1'b0), (i < PENDING_MISSES) ? RES_ACCEPT : RES_MISS, (i < PENDING_MISSES) ? TCP_ESTABLISHED : TCP_NONE, "look after the fills");
     end
     wait_fills(2000);
@@ -1179,7 +1663,9 @@ module fernbird_ctc_tb;
     stale = engine.context_for(key, engine.owed[0].request);
     engine.held.delete();
     wait_fills(2000);
+    if (records_of(FT_MISS, key) != 1) fail($sformatf("two misses of K made %0d miss records", records_of(FT_MISS, key)));
     repeat (4) send(1, flow.data(rng, 1'b0), RES_ACCEPT, TCP_ESTABLISHED, "hit on K");
+    snapshot = line_ctx(model_line(key));
     void'(add_flow(other0, 1, 2'd0, 0));
     void'(add_flow(other1, 1, 2'd0, 0));
     send(1, segment(other0, 1'b0, 32'd100, 32'd200, 16'd1000, F_ACK), RES_MISS, TCP_NONE, "first other flow in the set");
@@ -1187,6 +1673,7 @@ module fernbird_ctc_tb;
     send(1, segment(other1, 1'b0, 32'd100, 32'd200, 16'd1000, F_ACK), RES_MISS, TCP_NONE, "second other flow in the set");
     wait_fills(2000);
     if (!engine.stored.exists(key)) fail("K was not evicted when a third flow filled its set");
+    expect_eviction(key, snapshot, "K leaves with its hits");
     engine.inject(key, stale, 1'b0, 1'b0);
     wait_fills(2000);
     engine.held[key] = 1;
@@ -1199,6 +1686,7 @@ module fernbird_ctc_tb;
     send(1, flow.data(rng, 1'b0), RES_MISS_HELD, TCP_NONE, "update lost while K is owed");
     engine.held.delete();
     wait_fills(2000);
+    if (records_of(FT_MISS, key) != 2) fail($sformatf("K made %0d miss records, not two", records_of(FT_MISS, key)));
     send(1, flow.data(rng, 1'b0), RES_ACCEPT, TCP_ESTABLISHED, "first segment after the fill seeds its direction");
     send(1, flow.data(rng, 1'b0), RES_ACCEPT, TCP_ESTABLISHED, "first segment of the other direction");
     request = flow.data(rng, 1'b0);
@@ -1206,9 +1694,134 @@ module fernbird_ctc_tb;
     send(1, request, RES_INVALID, TCP_ESTABLISHED, "window checks apply again after resync");
     send(1, flow.data(rng, 1'b0), RES_ACCEPT, TCP_ESTABLISHED, "normal segment after resync");
 
-    // Both directions of a flow on both ports while one bank is starved of credits
+    // Two lookups of one new flow in consecutive slots with ft_out held, from both ports in one
+    // cycle and from one port in two: the first sends the record and the second is held
+    bank = 1;
+    ft_out_pattern.forced_low = 1;
+    flow = add_flow(keys.pick(bank, 90, 0), 0, 2'd0, 0);
+    other = add_flow(keys.pick(bank, 91, 0), 0, 2'd0, 0);
+    engine.held[flow.key] = 1;
+    engine.held[other.key] = 1;
+    first = flow.make(1'b0, F_ACK, 16'd502, 100);
+    second = flow.make(1'b1, F_ACK, 16'd65535, 100);
+    present_pair(first, second);
+    wait_seen(first, 400);
+    wait_seen(second, 400);
+    if (first.result !== RES_MISS || second.result !== RES_MISS_HELD) begin
+      fail($sformatf("one new flow on both ports: results %0d and %0d, not 2 and 3", first.result, second.result));
+    end
+    first = other.make(1'b0, F_ACK, 16'd502, 100);
+    second = other.make(1'b1, F_ACK, 16'd65535, 100);
+    port_queue[0].add(first);
+    port_queue[0].add(second);
+    wait_seen(first, 400);
+    wait_seen(second, 400);
+    if (first.accepted + 1 != second.accepted) fail("back-to-back lookups were not taken in consecutive cycles");
+    if (first.result !== RES_MISS || second.result !== RES_MISS_HELD) begin
+      fail($sformatf("one new flow twice on one port: results %0d and %0d, not 2 and 3", first.result, second.result));
+    end
+    ft_out_pattern.forced_low = 0;
+    engine.held.delete();
+    wait_fills(2000);
+    if (records_of(FT_MISS, flow.key) != 1 || records_of(FT_MISS, other.key) != 1) fail("back-to-back misses made more than one record");
+
+    // A fill and a lookup of its key at offsets of -8 to 8 cycles, so that some lookup lands in
+    // the slot right after the fill and takes the line forwarded from it
+    bank = 4;
+    fill_first = 0;
+    lookup_first = 0;
+    for (int offset = -8; offset <= 8; offset++) begin
+      flow = add_flow(keys.pick(bank, 128 + offset, 0), 0, 2'd0, 0);
+      engine.held[flow.key] = 1;
+      send(0, flow.data(rng, 1'b0), RES_MISS, TCP_NONE, "miss ahead of a timed fill");
+      repeat (20) @(negedge clk);
+      request = flow.data(rng, 1'b0);
+      if (offset < 0) begin
+        present(0, request);
+        repeat (-offset) @(negedge clk);
+        engine.held.delete(flow.key);
+      end else begin
+        engine.held.delete(flow.key);
+        repeat (offset) @(negedge clk);
+        present(0, request);
+      end
+      wait_seen(request, 400);
+      if (request.result === RES_ACCEPT) fill_first++;
+      else if (request.result === RES_MISS_HELD) lookup_first++;
+      else fail($sformatf("lookup against a fill in flight got result %0d", request.result));
+      wait_fills(500);
+      send(0, flow.data(rng, 1'b0), RES_ACCEPT, TCP_ESTABLISHED, "hit after the timed fill");
+    end
+    $display("timed fills: %0d lookups saw the fill, %0d went first", fill_first, lookup_first);
+    if (fill_first == 0 || lookup_first == 0) fail("the timed fills never straddled their lookups");
+
+    // Both directions in one cycle while the bank has credits: port 0 goes first
+    warm.delete();
+    for (int i = 0; i < 4; i++) warm.push_back(add_flow(keys.pick(bank, 220 + i, 0), 0, 2'd0, 0));
+    install(warm, 0);
+    foreach (warm[i]) begin
+      first = warm[i].make(1'b0, F_FIN | F_ACK, 16'd502, 1);
+      second = warm[i].make(1'b1, F_FIN | F_ACK, 16'd65535, 1);
+      present_pair(first, second);
+      wait_seen(first, 400);
+      wait_seen(second, 400);
+      if (!fin_pair_ok(first, second, model_line(warm[i].key).state_b[B_ORIG_DIR], second_first) || second_first) begin
+        fail($sformatf("FIN pair with credits: states %0d and %0d, port 0 not served first", first.state, second.state));
+      end
+    end
+
+    // Both directions of one flow in one cycle while the bank is starved of credits. Verdicts are
+    // held until both ports refuse, so the bank's credits are spent and both queue heads wait for
+    // it. From then on only pairs are offered, each when both ports are ready, and every credit
+    // that comes back is claimed by both ports in the same cycle.
     bank = 3;
-    for (int i = 0; i < 6; i++) pairs.push_back(add_flow(keys.pick(bank, 20 + i, 0), 0, 2'd0, 0));
+    for (int i = 0; i < 6; i++) pair_flows.push_back(add_flow(keys.pick(bank, 20 + i, 0), 0, 2'd0, 0));
+    install(pair_flows, 0);
+    verdict_pattern[0].forced_low = 1;
+    verdict_pattern[1].forced_low = 1;
+    starved_from = 0;
+    pair_feeding = 1;
+    fork
+      feed_pairs(24);
+    join_none
+    low = 0;
+    deadline = cycle + 4000;
+    while (low < 64 && cycle < deadline) begin
+      @(negedge clk);
+      low = (lookup_ready[0] === 1'b0 && lookup_ready[1] === 1'b0) ? low + 1 : 0;
+    end
+    if (low < 64) fail("both ports never refused with the bank's verdicts held");
+    starved_from = cycle;
+    verdict_pattern[0].forced_low = 0;
+    verdict_pattern[1].forced_low = 0;
+    verdict_pattern[0].random(50, 0, 0, 0);
+    verdict_pattern[1].random(50, 0, 0, 0);
+    deadline = cycle + 20000;
+    while (pair_feeding && cycle < deadline) @(negedge clk);
+    foreach (fin_second[i]) begin
+      wait_seen(fin_first[i], 2000);
+      wait_seen(fin_second[i], 2000);
+    end
+    verdict_pattern[0].always_high();
+    verdict_pattern[1].always_high();
+    same_cycle = 0;
+    foreach (pair_first[i]) begin
+      if (pair_first[i].accepted == pair_second[i].accepted) same_cycle++;
+    end
+    port1_first = 0;
+    foreach (fin_first[i]) begin
+      if (fin_first[i].accepted == fin_second[i].accepted) same_cycle++;
+      if (!fin_pair_ok(fin_first[i], fin_second[i], model_line(pair_flows[i].key).state_b[B_ORIG_DIR], second_first)) begin
+        fail($sformatf("FIN pair of a starved bank: states %0d and %0d", fin_first[i].state, fin_second[i].state));
+      end
+      if (second_first) port1_first++;
+    end
+    $display("%0d flow pairs on both ports, %0d in one cycle, %0d of them after the bank was starved; %0d of %0d FIN pairs served port 1 first",
+             pair_first.size() + fin_first.size(), same_cycle, pairs_starved + fin_first.size(), port1_first, fin_first.size());
+    if (same_cycle != pair_first.size() + fin_first.size()) fail("a pair was not taken in one cycle");
+
+    // Misses and held verdicts while the bank is starved and ft_out is held
+    for (int i = 0; i < 6; i++) pairs.push_back(add_flow(keys.pick(bank, 60 + i, 0), 0, 2'd0, 0));
     for (int p = 0; p < 2; p++) begin
       filler[p] = new();
       for (int i = 0; i < 8; i++) begin
@@ -1221,46 +1834,39 @@ module fernbird_ctc_tb;
     install(filler[1].items, 1);
     pair_request[0] = new();
     pair_request[1] = new();
-    for (int phase = 0; phase < 3; phase++) begin
-      verdict_pattern[0].forced_low = 1;
-      verdict_pattern[1].forced_low = 1;
-      if (phase == 2) ft_out_pattern.forced_low = 1;
-      for (int i = 0; i < 60; i++) begin
-        if (i % 5 == 4) begin
-          flow = pairs[rng.below(pairs.size())];
-          request = flow.make(1'b0, F_ACK, 16'd502, rng.below(1461));
-          pair_request[0].add(request);
-          port_queue[0].add(request);
-          request = flow.make(1'b1, F_ACK, 16'd65535, rng.below(1461));
-          pair_request[1].add(request);
-          port_queue[1].add(request);
-        end else if (phase == 2 && i % 7 == 3) begin
-          flow = add_flow(keys.pick(bank, 100 + i, 0), 0, 2'd0, 0);
-          port_queue[0].add(flow.data(rng, 1'b0));
-          port_queue[1].add(filler[1].any(rng).data(rng, 1'b0));
-        end else begin
-          port_queue[0].add(filler[0].any(rng).data(rng, 1'b0));
-          port_queue[1].add(filler[1].any(rng).data(rng, 1'b0));
-        end
+    verdict_pattern[0].forced_low = 1;
+    verdict_pattern[1].forced_low = 1;
+    ft_out_pattern.forced_low = 1;
+    for (int i = 0; i < 60; i++) begin
+      if (i % 5 == 4) begin
+        flow = pairs[rng.below(pairs.size())];
+        request = flow.make(1'b0, F_ACK, 16'd502, rng.below(1461));
+        pair_request[0].add(request);
+        port_queue[0].add(request);
+        request = flow.make(1'b1, F_ACK, 16'd65535, rng.below(1461));
+        pair_request[1].add(request);
+        port_queue[1].add(request);
+      end else if (i % 7 == 3) begin
+        flow = add_flow(keys.pick(bank, 100 + i, 0), 0, 2'd0, 0);
+        port_queue[0].add(flow.data(rng, 1'b0));
+        port_queue[1].add(filler[1].any(rng).data(rng, 1'b0));
+      end else begin
+        port_queue[0].add(filler[0].any(rng).data(rng, 1'b0));
+        port_queue[1].add(filler[1].any(rng).data(rng, 1'b0));
       end
-      repeat (150) @(negedge clk);
-      if (lookup_ready[0] !== 1'b0 || lookup_ready[1] !== 1'b0) fail("ports still ready with a bank's verdicts held off");
-      verdict_pattern[0].forced_low = 0;
-      verdict_pattern[1].forced_low = 0;
-      verdict_pattern[0].random(50, 0, 0, 0);
-      verdict_pattern[1].random(50, 0, 0, 0);
-      repeat (300) @(negedge clk);
-      ft_out_pattern.forced_low = 0;
-      while (port_queue[0].size() > 0 || port_queue[1].size() > 0) @(negedge clk);
-      repeat (100) @(negedge clk);
     end
+    repeat (150) @(negedge clk);
+    if (lookup_ready[0] !== 1'b0 || lookup_ready[1] !== 1'b0) fail("ports still ready with a bank's verdicts held off");
+    verdict_pattern[0].forced_low = 0;
+    verdict_pattern[1].forced_low = 0;
+    verdict_pattern[0].random(50, 0, 0, 0);
+    verdict_pattern[1].random(50, 0, 0, 0);
+    repeat (300) @(negedge clk);
+    ft_out_pattern.forced_low = 0;
+    while (port_queue[0].size() > 0 || port_queue[1].size() > 0) @(negedge clk);
+    repeat (100) @(negedge clk);
     verdict_pattern[0].always_high();
     verdict_pattern[1].always_high();
-    same_cycle = 0;
-    foreach (pair_request[0].items[i]) begin
-      if (pair_request[0].items[i].taken && pair_request[0].items[i].accepted == pair_request[1].items[i].accepted) same_cycle++;
-    end
-    $display("%0d flow pairs on both ports, %0d accepted in one cycle", pair_request[0].size(), same_cycle);
 
     // Crowded sets with delayed, reordered and absent fills
     engine.delay_min = 20;
@@ -1285,6 +1891,178 @@ module fernbird_ctc_tb;
     end
   endtask
 
+  // Both ports on one flow at full rate
+  task automatic hammer_both(ctc_tb_flow flow);
+    while (streaming[0]) begin
+      for (int p = 0; p < 2; p++) begin
+        while (port_queue[p].size() < 4) port_queue[p].add(flow.data(rng, 1'b0));
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // Scanner steps taken since a start value, as SCAN_STEPS wraps
+  task automatic steps_since(int start, output int taken);
+    int steps;
+    read_steps(steps);
+    taken = (steps - start) & 16'hffff;
+  endtask
+
+  // Sixteen sets of idle lines in each bank, taken one bank at a time. The first set stands a few
+  // steps ahead of the rest, so that a lookup of its expired line can reach the bank while ft_out
+  // is held and outbound entries are still free. With ft_out held the bank's records and then its
+  // expire queue fill up, it refuses AGE, and the scanner must wait inside the bank's sets. With ft_out open and the bank hammered by lookups, its EXPIREs must
+  // take the AGE slots so the scanner gets through. Every idle line must expire exactly once.
+  localparam int DENSE_SETS = 16;
+  localparam int DENSE_GAP = 36;
+  localparam int PROBE_GAP = 9;
+
+  task automatic run_dense_regions();
+    ctc_tb_flow dense [$];
+    int dense_step [$];
+    ctc_tb_flow hot [NUM_BANKS];
+    ctc_tb_request stale_hit [$];
+    ctc_tb_flow stale_flow [$];
+    ctc_tb_request probe;
+    ctc_tb_request removed;
+    ctc_tb_flow flow;
+    int origin;
+    int offset;
+    int first;
+    int taken;
+    int previous;
+    int stall_at;
+    int set;
+    int index;
+    bit probe_sent;
+    bit stale_sent;
+    longint deadline;
+
+    ring_write(REG_CONTROL, 16'h0000);
+    read_steps(origin);
+    ring_write(REG_TIMEOUT, 16'h0fff);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      hot[b] = add_flow(keys.pick(b, free_set(b), 0), b % 2, 2'd0, 0);
+      offset = 8 + DENSE_GAP * b;
+      for (int i = 0; i < DENSE_SETS; i++) begin
+        while (set_load[b * SETS + ((origin + offset) % SETS)] != 0) offset++;
+        set = (origin + offset) % SETS;
+        for (int w = 0; w < WAYS; w++) begin
+          dense.push_back(add_flow(keys.pick(b, set, w), w, 2'd3, 0));
+          dense_step.push_back(offset);
+        end
+        offset = offset + ((i == 0) ? PROBE_GAP : 1);
+      end
+    end
+    install(flows, -1);
+    step_epoch();
+
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      first = 2 * DENSE_SETS * b;
+
+      // ft_out held: the scanner must stop inside the bank's sets
+      ft_out_pattern.always_high();
+      ft_out_pattern.forced_low = 1;
+      ring_write(REG_CONTROL, 16'h0001);
+      probe_sent = 0;
+      stall_at = -1;
+      previous = -1;
+      deadline = cycle + 8000;
+      while (!probe_sent && cycle < deadline) begin
+        steps_since(origin, taken);
+        if (taken > dense_step[first]) begin
+          repeat (30) @(negedge clk);
+          probe = dense[first].data(rng, 1'b0);
+          present(0, probe);
+          probe_sent = 1;
+        end
+      end
+      while (stall_at < 0 && cycle < deadline) begin
+        steps_since(origin, taken);
+        if (taken == previous) stall_at = taken;
+        previous = taken;
+        if (taken > dense_step[first + 2 * DENSE_SETS - 1]) break;
+        repeat (200) @(negedge clk);
+      end
+      if (stall_at < 0) begin
+        fail($sformatf("scanner reached step %0d, past bank %0d's idle sets, while the bank's AGE had to wait", taken, b));
+      end else if (stall_at <= dense_step[first]) begin
+        fail($sformatf("scanner stopped at step %0d, before bank %0d's idle sets", stall_at, b));
+      end
+      if (probe_sent) begin
+        wait_seen(probe, 400);
+        if (probe.result !== RES_MISS) fail($sformatf("expired line of bank %0d looked up with ft_out held: result %0d, not 2", b, probe.result));
+      end else begin
+        fail($sformatf("bank %0d's first idle set was never aged", b));
+      end
+
+      // ft_out open and the bank hammered: EXPIREs take the AGE slots and the scanner goes on.
+      // Both lines of the last set are hit once the scanner has marked them. No AGE after it
+      // marks anything, so its EXPIREs stay queued behind the lookups and the hits leave stale
+      // entries.
+      ft_out_pattern.forced_low = 0;
+      streaming[0] = 1;
+      fork
+        hammer_both(hot[b]);
+      join_none
+      index = first + 2 * (DENSE_SETS - 1);
+      stale_sent = 0;
+      deadline = cycle + 16000;
+      taken = 0;
+      while (taken <= dense_step[first + 2 * DENSE_SETS - 1] + 1 && cycle < deadline) begin
+        steps_since(origin, taken);
+        if (!stale_sent && taken > dense_step[index]) begin
+          for (int w = 0; w < WAYS; w++) begin
+            stale_flow.push_back(dense[index + w]);
+            stale_hit.push_back(dense[index + w].data(rng, 1'b0));
+            present(w, stale_hit[$]);
+          end
+          stale_sent = 1;
+        end
+      end
+      if (taken <= dense_step[first + 2 * DENSE_SETS - 1] + 1) fail($sformatf("scanner stuck at step %0d with bank %0d hammered", taken, b));
+      ring_write(REG_CONTROL, 16'h0000);
+      if (stale_sent) begin
+        wait_seen(stale_hit[$ - 1], 2000);
+        wait_seen(stale_hit[$], 2000);
+      end
+      streaming[0] = 0;
+      wait_quiet(6000);
+
+      // The probe's miss leaves behind the expiry of its line, and the other way misses too
+      if (record_index(FT_EXPIRY, dense[first].key, 0) < 0 ||
+          record_index(FT_EXPIRY, dense[first].key, 0) > record_index(FT_MISS, dense[first].key, records_of(FT_MISS, dense[first].key) - 1)) begin
+        fail($sformatf("bank %0d: miss record of an expired line left ahead of its expiry record", b));
+      end
+      removed = dense[first + 1].data(rng, 1'b0);
+      present(1, removed);
+      wait_seen(removed, 400);
+      if (removed.result !== RES_MISS) fail($sformatf("bank %0d: expired line looked up, result %0d, not 2", b, removed.result));
+      wait_quiet(2000);
+    end
+
+    // Every idle line expired exactly once, but a line hit after its mark and before its EXPIRE
+    foreach (dense[i]) begin
+      index = -1;
+      foreach (stale_flow[k]) if (stale_flow[k] == dense[i]) index = k;
+      if (index >= 0 && stale_hit[index].result === RES_ACCEPT) begin
+        if (records_of(FT_EXPIRY, dense[i].key) != 0) fail($sformatf("line %h expired after a hit cleared its mark", dense[i].key));
+      end else if (records_of(FT_EXPIRY, dense[i].key) != 1) begin
+        fail($sformatf("idle line %h of bank %0d left %0d expiry records, not one", dense[i].key, dense[i].bank, records_of(FT_EXPIRY, dense[i].key)));
+      end
+    end
+    index = 0;
+    foreach (stale_hit[i]) if (stale_hit[i].result === RES_ACCEPT) index++;
+    $display("dense sets: %0d idle lines, %0d of %0d late hits came before the EXPIRE", dense.size(), index, stale_hit.size());
+
+    // The rest of the run works on flows of its own
+    flows.delete();
+    for (int p = 0; p < 2; p++) begin
+      port_flows[p] = new();
+      for (int b = 0; b < NUM_BANKS; b++) bank_flows[p][b] = new();
+    end
+  endtask
+
   task automatic run_aging();
     ctc_tb_flow hot;
     ctc_tb_flow_list warm;
@@ -1294,9 +2072,10 @@ module fernbird_ctc_tb;
     int hot_bank;
     int idle_left;
 
-    watchdog_cycles = 150000;
+    watchdog_cycles = 200000;
     power_on(0);
     wait_core_ready();
+    run_dense_regions();
     poll_epochs = 1;
     fork
       epoch_poller();
@@ -1362,6 +2141,114 @@ module fernbird_ctc_tb;
       if (board.expiry_count[b] == 0) fail($sformatf("bank %0d expired nothing", b));
     end
     $display("expiries by bank: %p, busy bank %0d", board.expiry_count, hot_bank);
+  endtask
+
+  // Wait until the engine has taken one more flush record than given
+  task automatic wait_flush_record(int seen, int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (engine.flushes_seen <= seen && cycle < deadline) @(negedge clk);
+    if (engine.flushes_seen <= seen) fail("no flush record after a core reset");
+  endtask
+
+  task automatic wait_discarded(key_t key, int limit);
+    longint deadline;
+    bit found;
+    deadline = cycle + limit;
+    found = 0;
+    while (!found && cycle < deadline) begin
+      @(negedge clk);
+      foreach (discarded_keys[i]) if (discarded_keys[i] == key) found = 1;
+    end
+    if (!found) fail($sformatf("fill of %h, owed from before a reset, was not taken and discarded in the flush wait", key));
+  endtask
+
+  // A lookup that waits at port 0 through the flush wait must be taken in the first cycle after the
+  // marker that ends it, and not previous
+  task automatic expect_first_after_marker(ctc_tb_request request, int markers);
+    wait_seen(request, 3000);
+    if (marker_cycle.size() <= markers) begin
+      fail("lookup taken without a flush marker");
+    end else if (request.accepted != marker_cycle[markers] + 1) begin
+      fail($sformatf("lookup taken in cycle %0d, the flush marker in %0d", request.accepted, marker_cycle[markers]));
+    end
+  endtask
+
+  // Fills owed across core resets, a second reset inside the flush wait, and a stale marker that
+  // arrives before the flush record has left
+  task automatic run_flush_cases();
+    ctc_tb_flow early;
+    ctc_tb_flow late;
+    ctc_tb_request request;
+    int seen;
+    int markers;
+    longint deadline;
+
+    stream_flows[1].copy(port_flows[1]);
+    early = add_flow(random_key(), 0, 2'd0, 0);
+    late = add_flow(random_key(), 1, 2'd0, 0);
+    engine.held[early.key] = 1;
+    engine.held[late.key] = 1;
+    send(0, early.data(rng, 1'b0), RES_MISS, TCP_NONE, "miss whose fill is held over the resets");
+    send(1, late.data(rng, 1'b0), RES_MISS, TCP_NONE, "second miss whose fill is held over the resets");
+
+    // First reset with port 1 busy; the fill of the first key goes out in the flush wait
+    streaming[1] = 1;
+    fork
+      stream(1);
+    join_none
+    repeat (300) @(negedge clk);
+    engine.marker_budget = 0;
+    seen = engine.flushes_seen;
+    core_reset_pulse(40, 0.37);
+    streaming[1] = 0;
+    wait_flush_record(seen, 3000);
+    engine.held.delete(early.key);
+    wait_discarded(early.key, 1000);
+
+    // Second reset inside the first flush wait, then the second key's fill, then both markers
+    if (!board.awaiting_flush) fail("flush wait already over before the second reset");
+    seen = engine.flushes_seen;
+    core_reset_pulse(40, 0.59);
+    wait_flush_record(seen, 3000);
+    engine.held.delete(late.key);
+    wait_discarded(late.key, 1000);
+    request = early.data(rng, 1'b0);
+    present(0, request);
+    repeat (100) @(negedge clk);
+    if (request.taken || lookup_ready[0] !== 1'b0) fail("lookup port ready before the flush marker");
+    markers = marker_cycle.size();
+    engine.marker_budget = 1;
+    expect_first_after_marker(request, markers);
+    if (request.result !== RES_MISS) fail($sformatf("first lookup after the flush: result %0d, not a miss with a new record", request.result));
+    send(1, late.data(rng, 1'b0), RES_MISS, TCP_NONE, "pending entry cleared by the reset");
+    wait_fills(2000);
+    if (records_of(FT_MISS, early.key) != 2 || records_of(FT_MISS, late.key) != 2) fail("keys missed after the resets without a new record");
+
+    // The second marker is still owed. A third reset follows, and the marker arrives after the
+    // sweep while ft_out holds the new flush record: the wait must go on until a later marker.
+    seen = engine.flushes_seen;
+    core_reset_pulse(40, 0.23);
+    ft_out_pattern.always_high();
+    ft_out_pattern.forced_low = 1;
+    deadline = cycle + 3000;
+    while (ft_out_valid !== 1'b1 && cycle < deadline) @(negedge clk);
+    if (ft_out_valid !== 1'b1) fail("no flush record waiting on ft_out after the third reset");
+    markers = marker_cycle.size();
+    request = early.data(rng, 1'b0);
+    present(0, request);
+    engine.marker_budget = 1;
+    deadline = cycle + 1000;
+    while (marker_cycle.size() == markers && cycle < deadline) @(negedge clk);
+    if (marker_cycle.size() == markers) fail("the owed marker was never taken");
+    repeat (200) @(negedge clk);
+    if (request.taken || lookup_ready[0] !== 1'b0) fail("a marker taken before the flush record left ended the flush wait");
+    ft_out_pattern.forced_low = 0;
+    engine.marker_budget = -1;
+    wait_flush_record(seen, 1000);
+    expect_first_after_marker(request, markers + 1);
+    $display("flush markers taken %0d, %0d of them early and discarded", marker_cycle.size(), board.markers_early);
+    drain(10000);
   endtask
 
   // Core reset alone in mid-traffic, with valid high on every port
@@ -1456,6 +2343,7 @@ module fernbird_ctc_tb;
     end
     repeat (2000) @(negedge clk);
     drain(30000);
+    run_flush_cases();
   endtask
 
   // Ring reset alone in mid-traffic
@@ -1644,6 +2532,7 @@ module fernbird_ctc_tb;
     case (test_name)
       "latency": run_latency();
       "workload": run_workload();
+      "sweep": run_sweep();
       "random": run_random();
       "backpressure": run_backpressure();
       "collide": run_collide();
