@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/top.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/hier.mk
 include flow/flow.mk
 include flow/top.mk
 include model/model.mk
