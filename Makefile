@@ -31,10 +31,10 @@ ci:
 
 # Testbench, design and mutants at each level
 function-top:
-	signoff run signoff/fernbird_ctc.toml --only lock,design,bench,mutants --out $(BUILD)/ci/function_top
+	signoff run signoff/fernbird_ctc.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/ci/function_top
 
 function-bank:
-	signoff run signoff/ctc_bank.toml --only lock,design,bench --out $(BUILD)/ci/function_bank
+	signoff run signoff/ctc_bank.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/function_bank
 
 # Constraints and taps before routing
 early-bank: $(BANK_PLACED_DEF)

@@ -27,12 +27,22 @@ rm -f "$log/results.txt" "$log/failures.txt"
 ) &
 function_group=$!
 
+# Own checks on their bad inputs, and the reset check on the RTL
+(
+  run_step own_checks_fail_on_bad_cases make checks-bad-cases
+  run_step hierarchy_checks_fail_on_bad_cases make hier-bad-cases
+  run_step xcheck_rtl make xcheck-rtl
+) &
+checks_group=$!
+
 # Layout group
 (
   run_step bank_place make bank-place
   run_step bank_equivalence make bank-equivalence
   run_step bank_floorplan make bank-check-floorplan
   run_step floorplan_check_fails make check-floorplan-bad-case
+  run_step scan_shift make scan-shift NETLIST=build/ctc_bank/results/asap7/ctc_bank/base/3_3_place_gp.v
+  run_step vt_share make vt-share DEF=build/ctc_bank/results/asap7/ctc_bank/base/3_5_place_dp.def
   run_step early_bank make early-bank
   run_step top_synth make top-synth
   run_step early_top make early-top
@@ -40,6 +50,7 @@ function_group=$!
 layout_group=$!
 
 wait $function_group
+wait $checks_group
 wait $layout_group
 
 cat "$log/results.txt"
