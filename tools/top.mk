@@ -6,3 +6,8 @@ define port_list
 mkdir -p $(dir $(3))
 $(SYNTH) ports --top $(1) -o $(3) $(2) > $(3).log 2>&1 || { cat $(3).log; exit 1; }
 endef
+
+# Repair on extracted wires after the top's detailed route, run by its route hook. The extracted
+# top missed hold at FF by about 2 ps where the global-route estimate had met it.
+TOP_ROUTED_REPAIR := repair_routed_timing -rounds 2 -hold_margin 3 \
+  -extract_args {-ext_model_file $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules}
