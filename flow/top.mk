@@ -4,7 +4,7 @@ BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 TOP_PACKAGE_BANKS := $(shell sed -n 's/^ *localparam int NUM_BANKS = \([0-9]*\);/\1/p' rtl/ctc_pkg.sv)
 NUM_BANKS ?= $(TOP_PACKAGE_BANKS)
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 
 TOP_BUILD := $(BUILD)/fernbird_ctc
 TOP_VARIANT := banks$(NUM_BANKS)
@@ -39,10 +39,14 @@ TOP_BANK_LEF ?= $(TOP_PLACEHOLDER_DIR)/ctc_bank.lef
 TOP_BANK_LIB ?= $(TOP_PLACEHOLDER_DIR)/ctc_bank.lib
 endif
 
+# The fast view and the GDS serve from the clock tree on, where the placeholders cannot stand in.
+TOP_BANK_FAST_LIB := $(TOP_VIEW_DIR)/ctc_bank_fast.lib
+TOP_BANK_GDS := $(TOP_VIEW_DIR)/ctc_bank.gds
+
 # The bank's files are no prerequisites, so that a top-level run never starts the bank's flow.
 # A copy changes only when its content does.
 .PHONY: top-bank-view-copy
-$(TOP_VIEW_DIR)/ctc_bank.lef $(TOP_VIEW_DIR)/ctc_bank_slow.lib: top-bank-view-copy
+$(addprefix $(TOP_VIEW_DIR)/,ctc_bank.lef ctc_bank_slow.lib ctc_bank_fast.lib ctc_bank.gds): top-bank-view-copy
 	mkdir -p $(dir $@)
 	cmp -s $(BANK_VIEW_DIR)/$(notdir $@) $@ || cp $(BANK_VIEW_DIR)/$(notdir $@) $@
 
@@ -79,14 +83,16 @@ TOP_WORK := $(abspath $(TOP_BUILD))/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/fernbird_ctc/$(TOP_VARIANT)
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/fernbird_ctc/$(TOP_VARIANT)
 TOP_LOGS := $(TOP_WORK)/logs/asap7/fernbird_ctc/$(TOP_VARIANT)
-TOP_SCRIPTS := $(addprefix flow/fernbird_ctc/,config.mk layer_rc.tcl banks.tcl spine.tcl pdn.tcl bumps.tcl pins.tcl) \
-  flow/scripts/scan_swap.tcl
+TOP_SCRIPTS := $(addprefix flow/fernbird_ctc/,config.mk layer_rc.tcl banks.tcl spine.tcl pdn.tcl bumps.tcl pins.tcl \
+  scan_stitch.tcl global_place_post.tcl detail_place_post.tcl) \
+  flow/scripts/scan_swap.tcl flow/scripts/timing_summary.tcl
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
   NUM_BANKS=$(NUM_BANKS) TOP_FLOW_DIR=$(TOP_FLOW_DIR) \
   TOP_NETLIST=$(abspath $(TOP_SYNTH_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
   TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) TOP_BANK_LIB=$(abspath $(TOP_BANK_LIB)) \
+  TOP_BANK_FAST_LIB=$(abspath $(TOP_BANK_FAST_LIB)) TOP_BANK_GDS=$(abspath $(TOP_BANK_GDS)) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS)
 
 .PHONY: top-floorplan top-place top-congestion top-picture
@@ -122,3 +128,68 @@ $(TOP_REPORTS)/placed.png: $(TOP_REPORTS)/congestion.rpt flow/fernbird_ctc/pictu
 	  TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) TOP_THREADS=$(TOP_THREADS) \
 	  $(call openroad_script,$(TOP_FLOW_DIR)/picture.tcl,$(TOP_LOGS)/3_7_picture.log)
 	ls $(TOP_REPORTS)/*.png
+
+# Clock tree, routing, final report and GDS
+# From the clock tree on, the flow loads SS and FF together, each with the bank's view of that
+# corner (TOP_BOTH_CORNERS in config.mk).
+TOP_ORFS_LATE = $(TOP_ORFS) TOP_BOTH_CORNERS=1 ROUTED_REPAIR='$(TOP_ROUTED_REPAIR)'
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_CTS_SCRIPTS := $(addprefix flow/fernbird_ctc/,cts_pre.tcl cts_post.tcl block_clock_feed.tcl) \
+  $(addprefix flow/scripts/,port_buffers.tcl macro_clock_detach.tcl tree_constraints.tcl stage_report.tcl)
+
+.PHONY: top-cts top-global-route top-route top-final top-routed-image top-congestion-map
+
+# Clock tree for the top's registers, the bank feed, and repair of setup at SS and hold at FF
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_BANK_FAST_LIB) $(TOP_CTS_SCRIPTS)
+	$(TOP_ORFS_LATE) do-4_1_cts do-4_cts
+	grep -h 'FLW-098[12]' $(TOP_LOGS)/4_1_cts.log
+	grep -E '^(setup|hold|cells|clock)' $(TOP_REPORTS)/4_cts_summary.txt
+
+# Global route, antenna repair and timing repair on routed estimates, and the congestion map
+top-global-route: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/fernbird_ctc/global_route_post.tcl
+	$(TOP_ORFS_LATE) do-5_1_grt
+	grep -A 12 'Final congestion report' $(TOP_LOGS)/5_1_grt.log
+	grep -E '^(setup|hold|cells)' $(TOP_REPORTS)/5_1_grt_summary.txt
+
+# Detailed route on M2 to M7 and fill cells
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/fernbird_ctc/detail_route_post.tcl tools/top.mk
+	$(TOP_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	echo "Router violations: $$(grep -c 'violation type' $(TOP_REPORTS)/5_route_drc.rpt || true)"
+
+# Final report on extracted wires, GDS with the bank's merged in, and stable names
+top-final: $(TOP_FINAL)/fernbird_ctc.def
+
+$(TOP_FINAL)/fernbird_ctc.def: $(TOP_RESULTS)/5_route.odb $(TOP_BANK_GDS) flow/fernbird_ctc/final_post.tcl \
+  flow/fernbird_ctc/block_clock_report.tcl
+	$(TOP_ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/fernbird_ctc.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/fernbird_ctc.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/fernbird_ctc.v
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/fernbird_ctc.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/fernbird_ctc.spef
+	cp $(TOP_RESULTS)/bump_sources.toml $(TOP_FINAL)/bump_sources.toml
+	cp $(TOP_RESULTS)/6_final.def $@
+	grep -E '^(setup|hold|cells)' $(TOP_REPORTS)/6_final_summary.txt
+
+# Small picture of the routed top
+top-routed-image: $(TOP_BUILD)/top_routed_small.png
+
+$(TOP_BUILD)/top_routed_small.png: $(TOP_FINAL)/fernbird_ctc.def
+	LEF_FILES='$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(TOP_BANK_LEF))' \
+	  DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) \
+	  $(call openroad_script,$(abspath flow/scripts/small_image.tcl),$(TOP_LOGS)/6_image.log)
+
+# Congestion map of the routed spine, from the global-route database
+top-congestion-map: $(TOP_REPORTS)/grt_congestion.png
+
+$(TOP_REPORTS)/grt_congestion.png: $(TOP_RESULTS)/5_1_grt.odb flow/fernbird_ctc/congestion_map.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) TOP_THREADS=$(TOP_THREADS) \
+	  DEF_FILE=$(TOP_RESULTS)/5_1_grt.def REPORT_FILE=$(TOP_REPORTS)/grt_congestion_map.rpt IMAGE_FILE=$(abspath $@) \
+	  $(call openroad_script,$(TOP_FLOW_DIR)/congestion_map.tcl,$(TOP_LOGS)/5_4_congestion_map.log)

@@ -3,8 +3,11 @@
 set_units -time ps -capacitance fF
 
 # Core clock
+# The mode constraints set the period before they source this file. Read alone, by synthesis
+# and the layout flow, it times the functional period and the test inputs as in shift.
 if {![info exists core_period]} {
   set core_period 1000
+  set layout_constraints 1
 }
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -66,9 +69,44 @@ interface_budget $core_clock [expr {max(550.0, $shift_budget)}] {ft_out_* ft_in_
 interface_budget $ring_clock 4000 {ring_in_* ring_out_*}
 
 # Scan and test
-# The flow times scan_en, test_mode and mbist_mode like other inputs, so that it buffers the
-# scan-enable tree and repairs the shift paths. The sign-off modes hold them by case analysis.
-interface_budget $core_clock $shift_budget {scan_in scan_out scan_en test_mode mbist_mode}
+# The last chain holds the ring's flops and shifts on ring_clk, so its ports take that clock.
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set ring_scan_ports [list "scan_in\[$ring_chain\]" "scan_out\[$ring_chain\]"]
+set core_scan_ports {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  if {[get_full_name $port] ni $ring_scan_ports} {
+    lappend core_scan_ports [get_full_name $port]
+  }
+}
+interface_budget $core_clock $shift_budget [concat $core_scan_ports {scan_en test_mode mbist_mode}]
+interface_budget $ring_clock 4000 $ring_scan_ports
+
+# Every sign-off mode holds scan_en, test_mode and mbist_mode by case analysis. Synthesis and
+# the layout flow leave them free, so that the scan-enable tree is buffered and shift paths get
+# hold repair, and then give their paths the shift period of ten core cycles, because the
+# inputs are static in func and mbist and change only between shift cycles. Hold keeps the
+# launch edge.
+if {[info exists layout_constraints]} {
+  set shift_cycles [expr {10000 / $core_period}]
+  set_multicycle_path -setup $shift_cycles -from [get_ports {scan_en test_mode mbist_mode}]
+  set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports {scan_en test_mode mbist_mode}]
+
+  # Into the ring the bound between the clocks would win over the multicycle, so the same
+  # shift period is given there as a bound of its own.
+  set_max_delay -from [get_ports {scan_en test_mode mbist_mode}] -to [get_clocks ring_clk] 10000
+}
+
+# Tied bank outputs
+set tied_context {}
+foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == ctc_bank"]] {
+  if {[regexp {/ob_ctx\[(\d+)\]$} [get_full_name $pin] -> bit] && $bit >= 175 && $bit <= 191} {
+    lappend tied_context $pin
+  }
+}
+# State B bits 63:47 of every outbound record are zero by the line layout, so each bank ties
+# ob_ctx[191:175] low, and its timing view has no arc to them. Case analysis states that value,
+# so the registers that take them read as constant instead of unconstrained.
+set_case_analysis 0 $tied_context
 
 # Asynchronous and static inputs
 # rst_n and ring_rst_n are raw resets, taken into their clocks by reset synchronizers, and

@@ -45,12 +45,22 @@ export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 2 2
 
 # Scan
-# Flops become scan flops once the floorplan stands, all but the synchronizers' stages.
-export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/../scripts/scan_swap.tcl
+# Flops become scan flops once the floorplan stands, all but the synchronizers' stages, and are
+# stitched after the first global placement. The top's chains follow the banks' on the scan
+# ports: 55 for clk and the last one for ring_clk.
+export SHARED_FLOW_DIR = $(abspath $(TOP_FLOW_DIR)/../scripts)
+export POST_FLOORPLAN_TCL = $(SHARED_FLOW_DIR)/scan_swap.tcl
 export SCAN_CELL_MAP = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_ENABLE_PIN = SE
+export SCAN_DATA_PIN = SI
+export SCAN_CLOCK_PIN = CLK
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
 export SCAN_SKIP_INSTANCES = *.meta* *.stable*
+export SCAN_FIRST_CHAIN := $(shell grep -c 'PIN scan_in\[' $(TOP_BANK_LEF) | awk -v n=$(NUM_BANKS) '{ print $$1 * n }')
+export SCAN_CLOCK_CHAINS = clk 55 ring_clk 1
+export SCAN_MAX_LENGTH = 280
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
@@ -66,7 +76,46 @@ export IO_PLACER_V = M7
 # Placement
 export PLACE_DENSITY = 0.40
 export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place_post.tcl
+
+# Corners
+# Placement is timed at SS alone. From the clock tree on, SS and FF are loaded together, each
+# with the bank's own timing view of that corner, so that setup is repaired at SS and hold at FF.
+ifeq ($(TOP_BOTH_CORNERS),1)
+export CORNERS = slow fast
+endif
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_BANK_FAST_LIB)
+export FLOW_SDC_FILE := $(SDC_FILE)
+
+# Output port buffers, for the scan outputs that the chains took over after the ports were buffered
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
+
+# Clock tree
+# The bank clock pins come off the clock net before the tree, which is built for the top's
+# registers alone, and are fed after it from a trunk of their own, early by the bank's mean
+# internal latency at SS (BLOCK_CLOCK_LATENCY, ps, from its slow view). The skew bound is the
+# top's share of the specification's limit.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
+                  -root_buf BUFx16f_ASAP7_75t_R -max_skew 40 -max_slew 70
+export SKIP_CTS_REPAIR_TIMING = 1
+export BLOCK_CLOCK_LATENCY = 264
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+
+# Timing repair after the tree and at global route
+# With a hold margin of 5 ps, the extracted top missed hold at FF by 1.5 ps on a scan input.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 8
 
 # Routing
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/detail_route_post.tcl
+
+# Final report and GDS, with the bank's own GDS merged in
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_post.tcl
+export ADDITIONAL_GDS = $(TOP_BANK_GDS)

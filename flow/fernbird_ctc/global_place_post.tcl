@@ -1,0 +1,9 @@
+# After the first global placement: stitch the top's chains, then timing and the placed layout
+
+source $::env(TOP_FLOW_DIR)/scan_stitch.tcl
+
+source $::env(SHARED_FLOW_DIR)/timing_summary.tcl
+estimate_parasitics -placement
+write_timing_summary $::env(REPORTS_DIR)/3_3_place_gp_timing.txt
+
+write_def $::env(RESULTS_DIR)/3_3_place_gp.def
