@@ -56,6 +56,15 @@ module ctc_bank_inq
   input  logic                 fill_take
 );
 
+  // Checks start at the first reset, because simulation may begin in any state
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // A request is kept in the layout of a miss record's context, with its tag and port above.
   // A fill keeps state A, state B up to the originator bit, and the timeout class.
   localparam int REQUEST_TAG_LSB = MISS_DIR + 1;
@@ -197,7 +206,7 @@ module ctc_bank_inq
 
   // A request that finds the queue full has nowhere to go: the top's credits must prevent it.
   input_queue_overflow : assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!reset_n || !checking)
     (write0 | write1) |-> (lookup_count - (LOOKUP_PTR_W + 1)'(lookup_pop)
                            + (LOOKUP_PTR_W + 1)'(write0) + (LOOKUP_PTR_W + 1)'(write1))
                           <= (LOOKUP_PTR_W + 1)'(REQ_QUEUE_DEPTH)
@@ -250,7 +259,7 @@ module ctc_bank_inq
   assign fill_head_absent = fill_oldest[0];
 
   fill_queue_overflow : assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!reset_n || !checking)
     fill_in_valid |-> (fill_count - (FILL_PTR_W + 1)'(fill_take)) < (FILL_PTR_W + 1)'(FILL_QUEUE_DEPTH)
   );
 

@@ -65,6 +65,15 @@ module ctc_bank_out
   input  logic                     ob_credit
 );
 
+  // Checks start at the first reset, because simulation may begin in any state
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Two lookups can be in the pipeline when the FIFO drains, so four entries keep the slots full.
   localparam int VERDICT_DEPTH = 4;
   localparam int VERDICT_W = 1 + TAG_W + 2 + 4 + 1;
@@ -172,12 +181,12 @@ module ctc_bank_out
   end
 
   verdict_without_credit : assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!reset_n || !checking)
     verdict_send |-> verdict_credits[verdict_oldest_port] != '0
   );
 
   verdict_fifo_overflow : assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!reset_n || !checking)
     verdict_push |-> verdict_count < (VERDICT_PTR_W + 1)'(VERDICT_DEPTH)
   );
 
@@ -251,7 +260,7 @@ module ctc_bank_out
   assign ob_ctx = {ob_ctx_kept[RECORD_CTX_W-1 -: 2], CTX_ZERO_W'(0), ob_ctx_kept[RECORD_CTX_W-3:0]};
 
   outbound_queue_overflow : assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!reset_n || !checking)
     record_push |-> record_count < (RECORD_PTR_W + 1)'(OUTBOUND_DEPTH)
   );
 

@@ -15,6 +15,15 @@ module ctc_fifo #(
   output logic [COUNT_W-1:0] count
 );
 
+  // Checks start at the first reset, because simulation may begin in any state
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   logic [POINTER_W-1:0]        write_pointer;
   logic [POINTER_W-1:0]        read_pointer;
   logic [DEPTH-1:0][WIDTH-1:0] entries;
@@ -66,7 +75,7 @@ module ctc_fifo #(
   end
 
   // Overflow and underflow
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == COUNT_W'(DEPTH)));
-  a_no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count == '0));
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(push && count == COUNT_W'(DEPTH)));
+  a_no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(pop && count == '0));
 
 endmodule

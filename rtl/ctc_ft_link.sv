@@ -50,6 +50,15 @@ module ctc_ft_link
   output logic                                run
 );
 
+  // Checks start at the first reset, because simulation may begin in any state
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Banks 0 to NORTH-1 face the spine from the north, west to east, and the rest from the south.
   // The merge chain has one register for every two columns.
   localparam int NORTH = (NUM_BANKS + 1) / 2;
@@ -174,8 +183,8 @@ module ctc_ft_link
       end
     end
 
-    a_fill_credit_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fill_credit_mid[b] && fill_credits[b] == FILL_CREDIT_W'(FILL_QUEUE_DEPTH)));
-    a_fill_credit_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(taken && fill_credits[b] == '0));
+    a_fill_credit_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(fill_credit_mid[b] && fill_credits[b] == FILL_CREDIT_W'(FILL_QUEUE_DEPTH)));
+    a_fill_credit_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(taken && fill_credits[b] == '0));
   end
 
   // Broadcast from the spine midpoint
@@ -228,7 +237,7 @@ module ctc_ft_link
       .count       (count)
     );
 
-    a_granted_record_waits : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant_local[b] && count == '0));
+    a_granted_record_waits : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(grant_local[b] && count == '0));
   end
 
   always_ff @(posedge clk) begin
@@ -253,7 +262,7 @@ module ctc_ft_link
 
     assign has_waiting[b] = waiting[b] != '0;
 
-    a_waiting_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(notice_mid[b] && waiting[b] == WAITING_W'(OUTBOUND_CREDITS)));
+    a_waiting_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(notice_mid[b] && waiting[b] == WAITING_W'(OUTBOUND_CREDITS)));
   end
 
   assign masked = has_waiting & after_last;
@@ -279,7 +288,7 @@ module ctc_ft_link
     end
   end
 
-  a_in_flight_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (east_held + in_flight) <= EAST_COUNT_W'(EAST_DEPTH));
+  a_in_flight_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) (east_held + in_flight) <= EAST_COUNT_W'(EAST_DEPTH));
 
   // Grant delay: one stage more for every chain register that a bank's record skips
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_grant_delay
@@ -339,7 +348,7 @@ module ctc_ft_link
       chain_record[s] <= upstream_record | inject_record;
     end
 
-    a_no_collision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(upstream_valid && inject_valid));
+    a_no_collision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(upstream_valid && inject_valid));
   end
 
   // East-end buffer

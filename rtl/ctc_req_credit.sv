@@ -14,6 +14,15 @@ module ctc_req_credit
   input  logic [NUM_BANKS-1:0]      bank_credit
 );
 
+  // Checks start at the first reset, because simulation may begin in any state
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   localparam int CREDIT_W = $clog2(REQ_QUEUE_DEPTH + 1);
 
   logic [NUM_BANKS-1:0]                credit_mid;
@@ -73,8 +82,8 @@ module ctc_req_credit
       end
     end
 
-    a_credit_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_mid[b] && credits[b] == CREDIT_W'(REQ_QUEUE_DEPTH)));
-    a_credit_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) CREDIT_W'(grant0[b]) + CREDIT_W'(grant1[b]) <= credits[b]);
+    a_credit_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(credit_mid[b] && credits[b] == CREDIT_W'(REQ_QUEUE_DEPTH)));
+    a_credit_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) CREDIT_W'(grant0[b]) + CREDIT_W'(grant1[b]) <= credits[b]);
   end
 
   assign grant[0] = |grant0;
