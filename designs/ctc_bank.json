@@ -48,7 +48,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 12,
+    "seconds": 9,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency",

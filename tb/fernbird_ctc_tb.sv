@@ -166,6 +166,7 @@ module fernbird_ctc_tb;
   longint window_lookups;
   longint window_fills;
   longint window_expiries;
+  longint window_records;
 
   // Ring
   logic [15:0] ring_tx [$];
@@ -340,6 +341,7 @@ module fernbird_ctc_tb;
         sent_ctx.push_back(ft_out_ctx);
         sent_cycle.push_back(cycle);
         if (measuring && ft_out_type == FT_EXPIRY) window_expiries++;
+        if (measuring) window_records++;
       end
     end
     if (reset_edges >= 4 && ft_out_valid !== 1'b0) fail("ft_out valid in core reset");
@@ -1226,6 +1228,7 @@ module fernbird_ctc_tb;
     window_lookups = 0;
     window_fills = 0;
     window_expiries = 0;
+    window_records = 0;
     window_first = cycle;
     repeat (cycles) @(negedge clk);
     ring_access(RING_READ, REG_SCAN_STEPS, 16'h0, steps_end, status, start, finish);
@@ -1234,8 +1237,9 @@ module fernbird_ctc_tb;
     window_rate = real'(window_lookups) / real'(window_last - window_first);
     slots_used = window_lookups + longint'(16'(steps_end - steps_start)) * NUM_BANKS + window_fills + window_expiries;
     window_busy = 100.0 * real'(slots_used) / (real'(NUM_BANKS) * real'(window_last - window_first) / 2.0);
-    $display("window of %0d cycles: %0d lookups, %0d scanner steps, %0d fills, %0d expiries",
-             window_last - window_first, window_lookups, 16'(steps_end - steps_start), window_fills, window_expiries);
+    $display("window of %0d cycles from cycle %0d: %0d lookups, %0d scanner steps, %0d fills, %0d expiries, %0d records on ft_out",
+             window_last - window_first, window_first, window_lookups, 16'(steps_end - steps_start), window_fills,
+             window_expiries, window_records);
   endtask
 
   // Power virus: both ports at full rate, hits in alternating directions, scanner at its fastest.
@@ -1285,6 +1289,7 @@ module fernbird_ctc_tb;
   // Every line of every bank cached and then idle at once, the scanner at its fastest, and the
   // workload on a few flows of each bank. Not one of the sign-off runs.
   task automatic run_sweep();
+    int interval;
     watchdog_cycles = 200000;
     power_on(0);
     wait_core_ready();
@@ -1304,9 +1309,10 @@ module fernbird_ctc_tb;
     foreach (flows[f]) begin
       if (flows[f].set % 11 == 0 && bank_flows[flows[f].port][flows[f].bank].size() < 24) bank_flows[flows[f].port][flows[f].bank].add(flows[f]);
     end
+    if (!$value$plusargs("scan_interval=%d", interval)) interval = 16;
     step_epoch();
     ring_write(REG_TIMEOUT, 16'h0000);
-    ring_write(REG_SCAN_INTERVAL, 16'h0010);
+    ring_write(REG_SCAN_INTERVAL, 16'(interval));
     streaming[0] = 1;
     fork
       workload_stream();
