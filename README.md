@@ -2,28 +2,30 @@
 
 fernbird-ctc is the connection cache of a DPU's stateful firewall, built in ASAP7 for 1.0 GHz. It takes TCP lookups from two packet pipelines, one per cycle on each, finds the connection context by a symmetric hash of the flow key, checks and updates the TCP windows and state in place, and returns a tagged verdict. Misses go to the flow-table engine, which returns contexts as fills. The design is six hardened bank partitions (`ctc_bank`, 512 contexts in six SRAMs each) in two rows about a spine that holds the top level's shared logic (`fernbird_ctc`).
 
-![Bank partition after placement](doc/images/ctc_bank.png)
+![Routed bank partition, drawn by make readme-image](doc/images/ctc_bank.png)
 
-The block is **not signed off**. The table gives each target against the latest measured figure and the run behind it.
+The block is **not signed off**: no level has given SIGNOFF PASS yet, and `signoff/pending` lists every open item. The table gives each target against the latest measured figure and the run behind it (records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | bank placed WNS +38 ps, before the clock tree | r01, `095e1e9` |
-| Hold at FF | 0 ps | not run yet | |
-| Clock skew through the hierarchy | 100 ps | not run yet | |
-| Clock insertion delay | 600 ps | not run yet | |
-| SLVT share of cells | at most 35% | bank 5.6% after placement | r01, `095e1e9` |
-| Partition utilization | 56% | bank 56.5% | r01, `095e1e9` |
-| Top channels | at most 10 um | 8 um in the floorplan | |
-| Static IR drop at 1.25 times virus power | 3% per rail | not run yet | |
-| Scan chains | at most 300 flops | bank 32 chains, longest 238 | r01, `095e1e9` |
-| Lookups per cycle (power virus) | at least 1.98 | not measured yet | |
-| Lookup-to-verdict latency | at most 16 cycles | not measured yet | |
-| March C- on the final netlist | pass | not run yet | |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | 0 ps | bank +50.2 ps, top +27.0 ps (sign-off); flat +19.6 ps | r04g, r05e, r06 |
+| Hold at FF | 0 ps | bank +5.3 ps, top +10.1 ps (sign-off); flat +5.3 ps | r04g, r05e, r06 |
+| Clock skew through the hierarchy | 100 ps | 81 ps at SS | r06 |
+| Clock insertion delay | 600 ps | 561 ps at SS (latest sink 601 ps on late arrival alone) | r06 |
+| SLVT share of cells | at most 35% | bank 3.0%, top 12.2%, flat 5.2% | r06 |
+| Partition utilization | 56% | 56.5% placed, 58.2% routed (open) | r01, r04g |
+| Top channels | at most 10 um | 7.98 to 8.03 um | r06 |
+| Static IR at 1.25 times virus power | 3% per rail (bank 0.8%, top 1.6% at virus power) | bank 0.26%; top 0.85%, but with the banks drawing no power in its analysis, so not valid (open) | r04g, r05e, r06 |
+| Scan chains | at most 300 flops | bank 32 chains of 238, top 55 of 208 and one of 90 | r04g, r05e |
+| Lookups per cycle, power virus | at least 1.98 | 2.000 spread evenly over the banks; 1.954 with a random bank per lookup (open) | r02 |
+| Bank slots busy, power virus | at least 50% | 79.2% | r02 |
+| Lookup-to-verdict latency | at most 16 cycles | 14 | bench `+test=latency` |
+| March C- on the final netlist | pass | passes on the RTL; the netlist runs failed on RTL assertions that fired from the random start state, since fixed and not yet rerun | r04g, r05e |
+| DRC and LVS | clean | bank DRC and LVS pass; top LVS passes, DRC not finished | r04g, r05e |
 
 ## Status
 
-Work is at the trial netlist. The RTL, the reference model and testbench, the constraints for every mode, the bank's flow through placement and the top's floorplans exist. `runs/index.rst` lists every run that decided something.
+Both levels are routed at full size with six banks (the count came from the first synthesis and placement, `runs/r01_first_placement.rst`), and each has had one whole run of the sign-off command. The bank passes every layout and timing check; the top passes slack, clocks, electrical, routing, LVS, power and IR. Open items, each with its figure and cause in `signoff/pending`: throughput with a random bank per lookup, the `ft_out` record rate in an expiry sweep, the routed bank's utilization, the flat IR estimate, the stitched bank's `scan_out` in the four-state reset check, and the netlist simulations and DRC at the top. RTL freeze has not been declared.
 
 ## Use
 
