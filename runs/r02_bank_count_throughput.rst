@@ -64,7 +64,12 @@ Expiry sweep
 The sweep caches every line of every bank, 3,072 at six banks, sets the timeout of every class
 to zero and steps the epoch once, so that every line is idle at the same time. The workload then
 runs as above on 24 flows a port in each bank (the flows of every eleventh set), which keeps those
-lines alive, and the scanner steps every 16 cycles. Every AGE now marks both ways of its set.
+lines alive, and the scanner steps every 16 cycles. Every AGE now marks both ways of its set. The
+other scan intervals come from the same run with ``+scan_interval=N``, and the window of the first
+row runs from cycle 21,344 to 25,444::
+
+   window of 4100 cycles from cycle 21344: 1362 lookups, 212 scanner steps, 15 fills, 2327 expiries, 2342 records on ft_out
+   FIGURE sweep_lookups_per_cycle 0.332
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,7 @@ bars are 26 of 30 and 14 of 20. We ran it at both levels with
 on the working tree of the day, with the timing fixes to the top level's RTL in progress beside
 it. The figures below come from those sign-off runs and not from a commit. The draw follows each
 expression's own text, so the same mutants came back after the RTL edits, some on other lines.
-The bank level runs the same bench, with its mutants placed in ``g_bank[0]``.
+The bank level runs the same bench, through the top level.
 
 Results
 -------
@@ -55,7 +55,7 @@ From the first top-level run::
 
 and from the final one::
 
-   PASS  mutants      2 of 2 items passed, 1157 s
+   PASS  mutants      2 of 2 items passed, 1181 s
            note: survivor 10 (all): rtl/ctc_mbist.sv:97: u_mbist.op_data inverted
            note: survivor 110 (control): rtl/ctc_bank_pipe.sv:239: '!read_cycle & issue_any' stuck at 1 ...
 
@@ -76,7 +76,7 @@ Survivors
      - ``take_seq`` stuck at 1
      - survived
      - caught
-     - ``test=latency``
+     - ``test=latency``, ``test=collide``
    * - top 10
      - ``ctc_mbist``
      - ``op_data`` inverted
@@ -178,20 +178,36 @@ anyway, because ``read_cycle`` is reset to 0 and no slot opens in reset. The pro
 settle either within its minute.
 
 Bank 27 lets AGE mark a line that is already marked, which queues a second EXPIRE of that line.
-The second one finds the line gone, or finds a line that a later AGE has marked and expires it
-a little early. It only shows when the scanner comes round to the same set while the first
-EXPIRE is still queued, a full sweep of 4,096 cycles or more, and then only as timing. We found
-no bench sequence that turns it into a wrong record.
+The second EXPIRE normally finds the line gone. It changes an output only when a fill has put a
+new line into that way and a later AGE has marked it, and a hit on the new line falls between
+the second EXPIRE and the new line's own one. The scanner has to come round to the set twice
+while the EXPIREs wait behind lookups, more than two sweeps of 4,096 cycles, and we found no
+sequence that does this within a run's budget.
 
 Run time
 --------
 
-The final top-level mutants check took 1,157 s, against 840 s for the first, on a shared machine
-with other jobs running. About six minutes of it is the mutated Verilator build, seven the
-runs (mutants that survive run all twelve runs, sorted fastest first) and the rest the proofs.
-The bench check before it took 374 s, most of it the same kind of build. CI aims at 20 minutes
-for every landing, and the mutants check alone uses nearly all of that. The bank level, which
-CI does not run, took 376 s. The twelve runs take 7.4 s together in Verilator.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First run
+     - Final run
+   * - ``fernbird_ctc``, mutants check
+     - 840 s
+     - 1,181 s
+   * - ``ctc_bank``, mutants check
+     - 376 s
+     - 886 s
+
+The machine was shared with layout jobs, and the final runs met a load of about 13 on 15 cores,
+so the rise is partly load. In the final top-level check the mutated netlist took 5 minutes,
+its Verilator build 6, the runs 5 (a mutant that survives runs all twelve, fastest first) and
+the wrap-up 2, with the proofs running alongside. The bench check before it took another 372 s, most of it the same kind of build,
+while the twelve runs themselves take 8.4 s of wall time together (4.8 s of processor time).
+CI runs the mutants check at both levels on every landing and aims at 20 minutes in all, so the
+two checks alone take about 35 minutes on this machine. To stay within the aim the check needs a
+shorter build, or it has to move out of the per-landing run.
 
 Not checked
 -----------
