@@ -20,12 +20,11 @@ run_step() {
 
 rm -f "$log/results.txt" "$log/failures.txt"
 
-# Function checks
-(
-  run_step function_top make function-top
-  run_step function_bank make function-bank
-) &
-function_group=$!
+# Function checks, one level each
+run_step function_top make function-top &
+function_top=$!
+run_step function_bank make function-bank &
+function_bank=$!
 
 # Own checks on their bad inputs, and the reset check on the RTL
 (
@@ -49,7 +48,8 @@ checks_group=$!
 ) &
 layout_group=$!
 
-wait $function_group
+wait $function_top
+wait $function_bank
 wait $checks_group
 wait $layout_group
 
