@@ -110,8 +110,4 @@ Protocol models
 
 The flow-table message protocol and the bank's read-modify-write pipeline were model-checked before the bank RTL was trusted. ``doc/protocol_models.rst`` describes the models, what they leave out, what they found and the decisions that their writing forced. ``make model`` runs both models and fourteen broken copies. In the run recorded there, the message model passes with 541,466 states and the pipeline model with 764,698, and each broken copy fails on the check that it names. The copies that show DR-1 are ``messages_no_pending_table`` and ``messages_small_engine``, and the one that shows DR-4 is ``pipeline_no_reservations``. The others guard the rules that the specification took from the models.
 
-Every counterexample is meant to become a bench case. Most of the cases listed in ``doc/protocol_models.rst`` are reached inside the ``+test=collide``, ``+test=core_reset``, ``+test=aging`` and ``+test=backpressure`` runs, some only by chance. Three are not covered yet by any bench run:
-
-* ``ft_out_flows_while_ft_in_blocked``, because the bench's engine model buffers every fill and never holds ``ft_out`` off for want of room. The message model covers it.
-* ``double_core_reset``, a second core reset during the flush wait.
-* ``last_outbound_entry``, the exact sequence of DR-4, which the bench reaches only by chance under back-pressure.
+Every counterexample is a bench case. ``+test=collide`` holds the late fills after a hit or an eviction, back-to-back operations on one set, back-to-back and held misses, and the forced pairs of DR-3. ``+test=backpressure`` holds ``ft_out_flows_while_ft_in_blocked`` and ``last_outbound_entry``, the exact sequence of DR-4. ``+test=aging`` holds the expiry cases and ``+test=core_reset`` the fills across a core reset, ``double_core_reset`` and the table cleared by reset. ``runs/r03_mutants.rst`` lists which of them catch a mutant; the starved pairs, the timed fills and the back-to-back and held misses have not yet been seen to fail on a faulty design.
