@@ -33,7 +33,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs, side by side, the sign-off command's lock, design, bench and mutants checks at both levels; the bank from RTL through global placement with the equivalence check of that netlist against the RTL, the floorplan and scan check and its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; and every own check on its bad input. It took 27 minutes on this machine with the function checks in series, and they now run side by side. It prints a pass and fail count.
+It runs, side by side, the sign-off command's lock, design, bench and mutants checks at both levels; the bank from RTL through global placement with the equivalence check of that netlist against the RTL, the floorplan and scan check and its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; and every own check on its bad input. On this machine a clean checkout took 14 minutes (commit `2ad9854`: 14 passed, 0 failed). It prints a pass and fail count.
 
 Other targets: `make model` (the protocol models, about 10 minutes, outside CI), `make bench` and `make sim TEST=name`, `make bank-final` and `make bank-views` (the bank to GDS and its LEF and Liberty views), `make top-final` (the top to GDS), `make hier-checks` (flat timing, clock, IR and partition targets across the hierarchy), `make readme-image`. `make signoff`, which is to rebuild every level from a clean checkout and run the command and the own checks, is not written yet.
 
