@@ -3,7 +3,7 @@ Bank clock tree, routing and first whole sign-off
 
 Runs r04a to r04g took the bank from placement (r01) through the clock tree, routing, fill and
 GDS to its hand-off views, at commit ``fc67007`` for the final one, and ended with a whole run
-of the sign-off command on it. The flow's figures are laypnr's; those marked sign-off are the
+of the sign-off command on it. The flow's figures are the router's own; those marked sign-off are the
 command's.
 
 .. list-table::
