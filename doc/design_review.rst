@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work, the plan was reviewed against the requirements alone by reviewers who had no part in writing it. Each finding is a concrete case worked through the plan until it fails. The plan was then fixed, and the specification (``doc/spec.rst``) and the interface contract (``doc/interface.rst``) state the result. A second reading of the revised plan found DR-13 to DR-17, and DR-16 replaces the fix of DR-7.
+Before any design work, the plan was reviewed against the requirements alone by reviewers who had no part in writing it. Each finding is a concrete case worked through the plan until it fails. The plan was then fixed, and the specification (``doc/spec.rst``) and the interface contract (``doc/interface.rst``) state the result. A second reading of the revised plan found DR-13 to DR-17, and DR-16 replaces the fix of DR-7. DR-18 came from bring-up, and DR-19 and DR-20 from the throughput runs.
 
 The last column names the run that covers each finding. Bench runs are named by their plusargs as ``designs/fernbird_ctc.json`` lists them (``make sim TEST=name`` runs one), and a run passes when it ends with ``BENCH PASS``. Protocol-model runs are those of ``make model`` (``model/ctc_messages.m``, ``model/ctc_pipeline.m`` and the broken copies in ``model/bad/``). Layout runs are recorded in ``runs/`` and listed in ``runs/index.rst``. Where nothing covers a finding yet, the column says so and names the run that will.
 
@@ -38,7 +38,7 @@ The last column names the run that covers each finding. Bench runs are named by 
      - The slot budget counted AGE alone. Each AGE can queue two EXPIREs and each new flow costs a FILL. At six banks lookups already take 67% of the slots, so an expiry sweep or 20% new flows caps lookups near 1.88 a cycle.
      - serious
      - EXPIRE ranks below lookups. The specification gives the slot budget with FILL and EXPIRE and the new-flow rate up to which two lookups a cycle hold at 6, 7 and 8 banks. The refusal of AGE on a full expiry queue was later changed by DR-13. A full sweep at six banks still costs up to 6% of lookups for one pass, which is accepted.
-     - Bench run ``+test=workload +seed=1``: 2.000 lookups a cycle and 79.2% of the slots busy at six banks. Not covered yet: a run at seven banks, and an expiry-sweep run that measures lookups while every line expires (1.875 a cycle expected at six banks). Both will be bench runs recorded in ``runs/``.
+     - Bench run ``+test=workload +seed=1``: 2.000 lookups a cycle and 79.2% of the slots busy at six banks. Bench run ``+test=sweep +seed=1``: every line of every bank expires at once with the scanner at its fastest, and the run fails below 1.875 lookups a cycle (1.949 measured, ``runs/r07_queue_depths.rst``). ``make throughput`` runs the workload at seven and eight banks as well (``runs/r02_bank_count_throughput.rst``), outside the sign-off bench.
    * - DR-6
      - Raising ``mbist_mode`` only dropped the ready signals. The scanner, queued fills and accepted lookups kept issuing on March data. All-ones lines were marked expiring and sent to the engine as contexts, and leaving the mode in mid-run left two copies of one key.
      - serious
@@ -104,6 +104,16 @@ The last column names the run that covers each finding. Bench runs are named by 
      - moderate
      - None in the architecture: the hop is one spine half with repeaters, and the boundary split gives the top 600 ps of the 1,000. The top's placement and routing must show it met at SS, and a register stage comes back only if they do not.
      - Top placement and route at SS with the bank's timing view (``runs/r05_top.rst``); flat timing across the hierarchy (``runs/r06_own_hierarchy_checks.rst``). The latency of 14 at the bench's count is measured by bench run ``+test=latency``.
+   * - DR-19
+     - In a sweep in which every line expires, the banks make 0.75 expiry records a cycle at six banks, but ``ft_out`` carried at most 0.57. The east end's scheduler held a place for each grant for 7 cycles and had 4 places. The outbound queues filled, every LOOKUP waited for an outbound reservation, and lookups fell to 0.332 a cycle.
+     - serious
+     - The east buffer grows from 3 to 7 entries, so with its spare it holds 8 places and the scheduler can grant a record every cycle.
+     - Bench run ``+test=sweep +seed=1``: lookups stay at 1.949 a cycle (limit 1.875) while ``ft_out`` carries 2,508 records in 4,100 cycles. The in-flight bound and no-collision assertions of ``ctc_ft_link`` hold in every bench run.
+   * - DR-20
+     - With a random bank for each lookup, runs of lookups to one bank filled its 8-entry input queue. The port whose head waited for that bank's credit stopped, and at six banks, where each bank is 79% busy, the run drained slowly. Lookups fell to 1.954 a cycle against the goal of 1.98.
+     - moderate
+     - ``REQ_QUEUE_DEPTH`` grows from 8 to 12, and the queue's pointers wrap by compare. A depth of 16 gave 1.997 to 2.000 but cost about 940 more flops per bank.
+     - Bench run ``+test=workload +seed=1``: the random-bank window reads 1.994 and fails below 1.98. Seeds 2 to 7 read 1.985 to 1.998 (``runs/r07_queue_depths.rst``). The input queue's overflow assertion and the credit stage's overflow assertion hold in every bench run.
 
 Protocol models
 ---------------

@@ -114,7 +114,7 @@ Skid queues and credit stage
 
 The bank of a request is known only after the hash, so ``lookupP_ready`` cannot follow a bank's state. Each port therefore has a skid queue of three requests between the hash and the credit stage. Its ``ready`` is a register that looks ahead, and it stays high only while the queue still has room after counting the request in the port register and the one that may be accepted on the next edge. A port running at one lookup a cycle keeps at most one request waiting, so it sees no bubble.
 
-The credit stage (``ctc_req_credit``) holds one counter per bank, each starting at ``REQ_QUEUE_DEPTH`` (8), because a ready signal cannot cross the spine and return within a cycle. It looks at both ports' queue heads in the same cycle and counts both claims on a bank together. When a bank has one credit left and both ports want it, the credit goes to one port by rotating priority and the other waits. A head that waits blocks only its own port, and the other port keeps sending, to any bank. A lookup held behind its port's wait for one bank can therefore be passed by a later lookup of the other port to a bank that has credits, which is why the interface page leaves the order between the ports free while either port waits for a credit of any bank. The bank returns a credit each time a request leaves its input queue, and the credit passes one register on its way back.
+The credit stage (``ctc_req_credit``) holds one counter per bank, each starting at ``REQ_QUEUE_DEPTH`` (12), because a ready signal cannot cross the spine and return within a cycle. It looks at both ports' queue heads in the same cycle and counts both claims on a bank together. When a bank has one credit left and both ports want it, the credit goes to one port by rotating priority and the other waits. A head that waits blocks only its own port, and the other port keeps sending, to any bank. A lookup held behind its port's wait for one bank can therefore be passed by a later lookup of the other port to a bank that has credits, which is why the interface page leaves the order between the ports free while either port waits for a credit of any bank. The bank returns a credit each time a request leaves its input queue, and the credit passes one register on its way back.
 
 Request crossbar and spine transport
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,7 +203,7 @@ A spare register stands behind each port's output register. The arbiter pops a b
 Flow-table link and east buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Misses, expiries and evictions leave each bank on its outbound queue in the order the bank made them, and wait in a two-entry buffer beside the bank, which the bank's ``OUTBOUND_CREDITS`` (2) reserve. A scheduler at the east end grants one waiting record a cycle, round robin, and the granted record joins a merge chain along the spine, with one register for every two bank columns, into a three-entry east buffer. The buffer feeds the ``ft_out`` output register, with a spare register between them that works like the verdict ports' spare. ``ft_out_ready`` steers only the output register and the spare, never the buffer's pointers and level, which it could not reach within its port budget. Records leave ``ft_out`` on the same cycles as they would without the spare. Grants to the banks nearer the east end are delayed by the chain stages that their records skip, so every record reaches the east buffer a fixed time after its grant and no two records meet in the chain. The scheduler grants only while the buffer and the spare together have room for every record in the chain. Each bank's order is kept, so the engine always sees a key's expiry before a later miss on that key. A bank's credit comes back when its record leaves the buffer beside it.
+Misses, expiries and evictions leave each bank on its outbound queue in the order the bank made them, and wait in a two-entry buffer beside the bank, which the bank's ``OUTBOUND_CREDITS`` (2) reserve. A scheduler at the east end grants one waiting record a cycle, round robin, and the granted record joins a merge chain along the spine, with one register for every two bank columns, into a seven-entry east buffer. The buffer feeds the ``ft_out`` output register, with a spare register between them that works like the verdict ports' spare. ``ft_out_ready`` steers only the output register and the spare, never the buffer's pointers and level, which it could not reach within its port budget. Records leave ``ft_out`` on the same cycles as they would without the spare. Grants to the banks nearer the east end are delayed by the chain stages that their records skip, so every record reaches the east buffer a fixed time after its grant and no two records meet in the chain. The scheduler grants only while the buffer and the spare together have room for every record in the chain. Each bank's order is kept, so the engine always sees a key's expiry before a later miss on that key. A bank's credit comes back when its record leaves the buffer beside it.
 
 A bank's misses, expiries and evictions must share this one ordered queue all the way to ``ft_out``. With separate queues for misses and write-backs, a miss can overtake the expiry or eviction record of its key, and the engine then answers the miss from a stale DRAM copy. The message model shows this case (``doc/protocol_models.rst``).
 
@@ -250,7 +250,7 @@ The bank's port list in ``rtl/ctc_bank.sv`` is binding for both levels. Every in
      - Static in operation. Clock gates take ``test_mode | scan_en`` as their test enable. The RTL ties ``scan_out`` to 0, and the chains are stitched in the layout.
    * - Requests
      - ``req0_*``, ``req1_*`` in (valid, set, dir, key, seq, ack, window, flags, tag), ``req_credit`` out
-     - ``reqP_valid`` is high for one cycle per request. The top never has more than ``REQ_QUEUE_DEPTH`` (8) requests outstanding at a bank. ``req_credit`` pulses once for each request that leaves the input queue, at most once a cycle. Both ports may send in one cycle, and port 0's request is queued first.
+     - ``reqP_valid`` is high for one cycle per request. The top never has more than ``REQ_QUEUE_DEPTH`` (12) requests outstanding at a bank. ``req_credit`` pulses once for each request that leaves the input queue, at most once a cycle. Both ports may send in one cycle, and port 0's request is queued first.
    * - Fills
      - ``fill_valid``, ``fill_set``, ``fill_key``, ``fill_ctx``, ``fill_absent`` in, ``fill_credit`` out
      - As for requests, with ``FILL_QUEUE_DEPTH`` (2) credits. ``fill_set`` is the set of ``fill_key``, hashed at the top.
@@ -384,9 +384,9 @@ The flow-table link gives a second bound. Each new flow sends two records on ``f
      - 25%
      - 25%
 
-For example, at six banks with 10% new flows the banks are busy 2 + 0.375 + 0.4 = 2.775 slots of 3 (92.5%). The power-virus run has no new flows, and its hits with the scanner at full rate keep 2.375 of 3 slots busy at six banks (79.2%, against 62.5% at eight), above the specification's limit of 50%. The bench run ``+test=workload`` measures 2.000 lookups a cycle and 79.2% of the slots busy at six banks.
+For example, at six banks with 10% new flows the banks are busy 2 + 0.375 + 0.4 = 2.775 slots of 3 (92.5%). The power-virus run has no new flows, and its hits with the scanner at full rate keep 2.375 of 3 slots busy at six banks (79.2%, against 62.5% at eight), above the specification's limit of 50%. The bench run ``+test=workload`` measures 2.000 lookups a cycle and 79.2% of the slots busy at six banks with lookups spread evenly over the banks, and then each lookup's bank drawn at random, where it fails below 1.98 as well.
 
-A sweep in which every line expires is the one case outside this budget, because its expiries come in a burst, up to two per AGE. A bank then needs 2 EXPIRE slots of every 8. At seven and eight banks the slots left after lookups and AGE (2.4 and 3 of every 8) cover them. At six banks only 1.67 are left, so the EXPIREs that the expiry queue cannot hold take AGE slots from the lookups, and lookups fall to 6 x 5/16 = 1.875 a cycle for the pass (4,096 cycles). This is accepted at six banks. No bench run measures it yet. The aging run (``+test=aging``) checks that a bank saturated by lookups still expires its idle lines, but not the rate of the other banks during a full sweep.
+A sweep in which every line expires is the one case outside this budget, because its expiries come in a burst, up to two per AGE. A bank then needs 2 EXPIRE slots of every 8. At seven and eight banks the slots left after lookups and AGE (2.4 and 3 of every 8) cover them. At six banks only 1.67 are left, so the EXPIREs that the expiry queue cannot hold take AGE slots from the lookups, and lookups fall to 6 x 5/16 = 1.875 a cycle for the pass (4,096 cycles). This is accepted at six banks. Bench run ``+test=sweep`` measures it and fails below 1.875 a cycle. The aging run (``+test=aging``) checks that a bank saturated by lookups still expires its idle lines, but not the rate of the other banks during a full sweep.
 
 The pending-miss table bounds how fast new flows are installed, not how fast lookups are answered. With an engine round trip of T cycles, a bank has at most 8 misses outstanding, so the block installs at most 8 x ``NUM_BANKS`` / T new flows a cycle (0.192 at six banks for T = 250). Lookups beyond that still get a verdict at full rate, with result 3 (miss held).
 
@@ -404,9 +404,9 @@ Each credit loop below is counted through the registers of the RTL, from the edg
      - Loop
      - Why it suffices
    * - ``REQ_QUEUE_DEPTH``
-     - 8
+     - 12
      - 6 or 7
-     - Launch at c, bank capture at c+2, issue at c+3 or c+4, credit counted at c+5 or c+6, reused at c+6 or c+7. A bank issues one request every 2 cycles, so 4 credits keep it busy on lookups alone, and the other 4 absorb bursts, for example both ports sending to one bank for 2 cycles. The power-virus run at six banks (``+test=workload``) keeps 2.000 lookups a cycle with this depth. No run at seven banks exists yet.
+     - Launch at c, bank capture at c+2, issue at c+3 or c+4, credit counted at c+5 or c+6, reused at c+6 or c+7. A bank issues one request every 2 cycles, so 4 credits keep it busy on lookups alone, and the rest absorb runs of lookups to one bank. With random flows each bank's share of the lookups arrives in random runs, and a port whose head waits for a full bank stops. At six banks every bank is about 79% busy, so a run drains slowly: with 8 entries the workload fell to 1.954 lookups a cycle when each lookup's bank was a free draw. With 12 it keeps 1.985 to 1.998 over seeds 1 to 7, and with 16 it kept 1.997 to 2.000 for about 940 more flops per bank (``runs/r07_queue_depths.rst``). The pointers wrap by compare, since 12 is no power of two.
    * - ``FILL_QUEUE_DEPTH``
      - 2
      - 5 or 6
@@ -432,9 +432,9 @@ Each credit loop below is counted through the registers of the RTL, from the edg
      -
      - One entry per credit, 12 records of 316 bits at six banks, about 3,800 flops (16 records and 5,056 flops at eight). This is the top's largest store.
    * - East buffer and spare
-     - 3 + 1
-     -
-     - The scheduler grants only while the buffer and the spare have room for every record in the chain, so the chain never stalls. The spare keeps ``ft_out_ready`` off the buffer's pointers.
+     - 7 + 1
+     - 7
+     - The scheduler grants only while the buffer and the spare have room for every record in the chain, so the chain never stalls. A grant holds its place from the grant until its record leaves the buffer, ``SEGMENTS`` + 5 cycles (7 at six, seven and eight banks), so 8 places let ``ft_out`` carry a record every cycle. With 3 + 1 it carried at most 0.57 a cycle, and a sweep in which every line expires stalled the outbound queues and dropped lookups to 0.332 a cycle. The spare keeps ``ft_out_ready`` off the buffer's pointers.
    * - ``OUTBOUND_DEPTH``
      - 4
      -

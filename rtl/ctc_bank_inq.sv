@@ -1,5 +1,5 @@
 // Input queues of one bank.
-// Each port's request is captured at the bank edge and then joins a queue of eight that takes both
+// Each port's request is captured at the bank edge and then joins a queue that takes both
 // ports in one cycle, port 0 first. While that queue is empty the scheduler may take a request straight
 // from the edge registers. Fills are captured the same way and wait in a queue of two.
 module ctc_bank_inq
@@ -156,7 +156,15 @@ module ctc_bank_inq
   assign write0 = in0_valid & !bypass0;
   assign write1 = in1_valid & !bypass1;
   assign lookup_pop = lookup_take & !lookup_empty;
-  assign lookup_second = lookup_tail + LOOKUP_PTR_W'(write0);
+  // The depth need not be a power of two, so pointers wrap by compare
+  function automatic logic [LOOKUP_PTR_W-1:0] advance(logic [LOOKUP_PTR_W-1:0] pointer, logic [1:0] steps);
+    logic [LOOKUP_PTR_W:0] sum;
+    sum = (LOOKUP_PTR_W + 1)'(pointer) + (LOOKUP_PTR_W + 1)'(steps);
+    return (sum >= (LOOKUP_PTR_W + 1)'(REQ_QUEUE_DEPTH)) ? LOOKUP_PTR_W'(sum - (LOOKUP_PTR_W + 1)'(REQ_QUEUE_DEPTH))
+                                                        : LOOKUP_PTR_W'(sum);
+  endfunction
+
+  assign lookup_second = advance(lookup_tail, {1'b0, write0});
 
   for (genvar i = 0; i < REQ_QUEUE_DEPTH; i++) begin : g_lookup_entry
     logic                load0;
@@ -188,8 +196,8 @@ module ctc_bank_inq
       lookup_count <= '0;
       req_credit <= 1'b0;
     end else begin
-      lookup_head <= lookup_head + LOOKUP_PTR_W'(lookup_pop);
-      lookup_tail <= lookup_tail + LOOKUP_PTR_W'(write0) + LOOKUP_PTR_W'(write1);
+      lookup_head <= advance(lookup_head, {1'b0, lookup_pop});
+      lookup_tail <= advance(lookup_tail, 2'(write0) + 2'(write1));
       lookup_count <= lookup_count + (LOOKUP_PTR_W + 1)'(write0) + (LOOKUP_PTR_W + 1)'(write1)
                     - (LOOKUP_PTR_W + 1)'(lookup_pop);
       req_credit <= lookup_take;

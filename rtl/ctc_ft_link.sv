@@ -63,8 +63,10 @@ module ctc_ft_link
   // The merge chain has one register for every two columns.
   localparam int NORTH = (NUM_BANKS + 1) / 2;
   localparam int SEGMENTS = (NORTH + 1) / 2;
-  // The east end holds EAST_DEPTH records, one of them in the spare register
-  localparam int EAST_DEPTH = 4;
+  // The east end holds EAST_DEPTH records, one of them in the spare register. A grant's slot is
+  // held from the grant to the pop out of the buffer, SEGMENTS + 5 cycles, so eight slots let the
+  // scheduler grant a record every cycle at every allowed bank count.
+  localparam int EAST_DEPTH = 8;
   localparam int EAST_COUNT_W = $clog2(EAST_DEPTH + 1);
   localparam int BUFFER_COUNT_W = $clog2(EAST_DEPTH);
   localparam int WAITING_W = $clog2(OUTBOUND_CREDITS + 1);

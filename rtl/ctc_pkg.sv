@@ -95,7 +95,7 @@ package ctc_pkg;
   localparam logic [3:0] TCP_CLOSE = 4'd8;
 
   // Queue depths and credits
-  localparam int REQ_QUEUE_DEPTH = 8;
+  localparam int REQ_QUEUE_DEPTH = 12;
   localparam int FILL_QUEUE_DEPTH = 2;
   localparam int VERDICT_CREDITS = 4;
   localparam int OUTBOUND_DEPTH = 4;

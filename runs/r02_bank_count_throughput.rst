@@ -139,3 +139,9 @@ What was not run
 * Only seed 1 was run for each figure. The sweep and the random-bank window are measurements,
   not sign-off runs, and the sign-off bench has no check on them.
 * Slot busy leaves out EXPIREs that find nothing, so it is low by those slots.
+
+Since then
+----------
+
+Both shortfalls were fixed in the RTL: the east buffer grew to 7 entries and the input queue to 12
+(``r07_queue_depths.rst``).

@@ -142,6 +142,8 @@ module fernbird_ctc_tb;
   int reset_edges;
   int ring_reset_edges;
   int ring_edges_out_of_reset;
+  bit core_settled;
+  bit ring_settled;
   bit x_checks;
   bit mbist_phase;
   key_t discarded_keys [$];
@@ -243,6 +245,8 @@ module fernbird_ctc_tb;
     reset_edges = 0;
     ring_reset_edges = 0;
     ring_edges_out_of_reset = 0;
+    core_settled = 0;
+    ring_settled = 0;
     x_checks = 0;
     mbist_phase = 0;
     measuring = 0;
@@ -276,6 +280,10 @@ module fernbird_ctc_tb;
     if (rst_n) reset_edges = 0;
     else reset_edges = reset_edges + 1;
 
+    // The design may start in any state, so its outputs are taken only once the first reset has
+    // acted. Before that a valid output is noise, not a transfer.
+    if (reset_edges >= 4) core_settled = 1;
+
     // Lookups
     for (int p = 0; p < 2; p++) begin
       accepted[p] = lookup_valid[p] && (lookup_ready[p] === 1'b1);
@@ -300,7 +308,7 @@ module fernbird_ctc_tb;
            {verdict_tag[p], verdict_result[p], verdict_state[p], verdict_dir[p]} !== verdict_last[p])) begin
         fail($sformatf("verdict port %0d dropped or changed its verdict before ready", p));
       end
-      if (verdict_valid[p] === 1'b1 && verdict_ready[p]) begin
+      if (core_settled && verdict_valid[p] === 1'b1 && verdict_ready[p]) begin
         if (reset_edges >= 4) fail($sformatf("verdict port %0d transfer in core reset", p));
         if ($isunknown({verdict_tag[p], verdict_result[p], verdict_state[p], verdict_dir[p]})) begin
           fail($sformatf("verdict port %0d carries unknown bits", p));
@@ -317,7 +325,7 @@ module fernbird_ctc_tb;
         end
       end
       if (reset_edges >= 4 && verdict_valid[p] !== 1'b0) fail($sformatf("verdict port %0d valid in core reset", p));
-      verdict_held[p] = (verdict_valid[p] === 1'b1) && !verdict_ready[p];
+      verdict_held[p] = core_settled && (verdict_valid[p] === 1'b1) && !verdict_ready[p];
       verdict_last[p] = {verdict_tag[p], verdict_result[p], verdict_state[p], verdict_dir[p]};
     end
 
@@ -325,7 +333,7 @@ module fernbird_ctc_tb;
     if (rst_n && ft_out_held && (ft_out_valid !== 1'b1 || {ft_out_type, ft_out_key, ft_out_ctx} !== ft_out_last)) begin
       fail("ft_out dropped or changed its record before ready");
     end
-    if (ft_out_valid === 1'b1 && ft_out_ready) begin
+    if (core_settled && ft_out_valid === 1'b1 && ft_out_ready) begin
       if (reset_edges >= 4) fail("ft_out transfer in core reset");
       if (mbist_phase) fail("ft_out transfer in memory BIST");
       if ($isunknown({ft_out_type, ft_out_key})) begin
@@ -346,7 +354,7 @@ module fernbird_ctc_tb;
     end
     if (reset_edges >= 4 && ft_out_valid !== 1'b0) fail("ft_out valid in core reset");
     if (mbist_phase && ft_out_valid !== 1'b0) fail("ft_out valid in memory BIST");
-    ft_out_held = (ft_out_valid === 1'b1) && !ft_out_ready;
+    ft_out_held = core_settled && (ft_out_valid === 1'b1) && !ft_out_ready;
     ft_out_last = {ft_out_type, ft_out_key, ft_out_ctx};
 
     // Fills
@@ -422,6 +430,7 @@ module fernbird_ctc_tb;
     bit taken;
     if (ring_rst_n) ring_reset_edges = 0;
     else ring_reset_edges = ring_reset_edges + 1;
+    if (ring_reset_edges >= 4) ring_settled = 1;
 
     taken = ring_in_valid && (ring_in_ready === 1'b1);
     if (taken) begin
@@ -432,7 +441,7 @@ module fernbird_ctc_tb;
     if (ring_rst_n && ring_out_held && (ring_out_valid !== 1'b1 || ring_out_data !== ring_out_last)) begin
       fail("ring_out dropped or changed its word before ready");
     end
-    if (ring_out_valid === 1'b1 && ring_out_ready) begin
+    if (ring_settled && ring_out_valid === 1'b1 && ring_out_ready) begin
       if (ring_reset_edges >= 4) fail("ring_out transfer in ring reset");
       if ($isunknown(ring_out_data)) fail("ring_out word carries unknown bits");
       ring_rx.push_back(ring_out_data);
@@ -446,7 +455,7 @@ module fernbird_ctc_tb;
     if (x_checks && ring_edges_out_of_reset > 4 && $isunknown({ring_in_ready, ring_out_valid})) begin
       fail("a ring valid or ready output is unknown");
     end
-    ring_out_held = (ring_out_valid === 1'b1) && !ring_out_ready;
+    ring_out_held = ring_settled && (ring_out_valid === 1'b1) && !ring_out_ready;
     ring_out_last = ring_out_data;
 
     if (taken || !ring_in_valid) begin
@@ -1272,7 +1281,7 @@ module fernbird_ctc_tb;
     if (window_rate < 1.98) fail($sformatf("%.3f lookups per cycle, below 1.98", window_rate));
     if (window_busy < 50.0) fail($sformatf("%.1f%% of bank slots busy, below 50%%", window_busy));
 
-    // The same flows with every bank drawn at random; measured, not judged
+    // The same flows with every bank drawn at random
     streaming[0] = 0;
     @(negedge clk);
     streaming[0] = 1;
@@ -1283,11 +1292,12 @@ module fernbird_ctc_tb;
     measure(4000);
     $display("FIGURE lookups_per_cycle_random %.3f", window_rate);
     $display("FIGURE slot_busy_pct_random %.1f", window_busy);
+    if (window_rate < 1.98) fail($sformatf("%.3f lookups per cycle with random banks, below 1.98", window_rate));
     drain(20000);
   endtask
 
   // Every line of every bank cached and then idle at once, the scanner at its fastest, and the
-  // workload on a few flows of each bank. Not one of the sign-off runs.
+  // workload on a few flows of each bank. The EXPIREs take AGE slots, so lookups may fall to 1.875.
   task automatic run_sweep();
     int interval;
     watchdog_cycles = 200000;
@@ -1322,6 +1332,7 @@ module fernbird_ctc_tb;
     measure(4000);
     $display("FIGURE sweep_lookups_per_cycle %.3f", window_rate);
     $display("FIGURE sweep_slot_busy_pct %.1f", window_busy);
+    if (window_rate < 1.875) fail($sformatf("%.3f lookups per cycle in the sweep, below 1.875", window_rate));
     streaming[0] = 0;
     ring_write(REG_CONTROL, 16'h0000);
     drain(40000);
@@ -1428,7 +1439,11 @@ module fernbird_ctc_tb;
     bank = rng.below(NUM_BANKS);
     ring_write(REG_CONTROL, 16'h0000);
     read_steps(origin);
-    make_idle_sets(bank, origin, 4, 5, early_idle, early_last);
+    // Seven idle sets give 14 expiries, one fewer than the bank's outbound queue, the buffer beside
+    // it, the east buffer with its spare and the ft_out register hold together. More would wait in
+    // the expiry queue, and an AGE refused there gives its slot to an EXPIRE, which then takes the
+    // entry that the waiting lookup is owed (DR-13).
+    make_idle_sets(bank, origin, 4, 7, early_idle, early_last);
     make_idle_sets(bank, origin, 56, 1, late_idle, late_last);
     install(flows, -1);
 
