@@ -110,12 +110,19 @@ xcheck-netlist-bad-case: cell-models
 # Scan shift
 # $(call scan_shift,DIR,NETLIST FILES) traces every chain, writes the shift bench for them and
 # runs it on the netlist with the kit's cell models, all chains in parallel.
+# The netlists are copied first, and both the tracer and the simulator read the copies. A
+# partition build that rewrites its final netlist during the check would otherwise give a bench
+# traced from one netlist and run on another, and every chain of that partition would fail.
 define scan_shift
 start=$$(date +%s.%N); \
-mkdir -p $(1) && \
-$(PYTHON) tests/scan/trace_chains.py --netlist $(2) --cells $(CELL_MODELS) $(MEMORY_MODELS) \
+rm -rf $(1)/netlist && mkdir -p $(1)/netlist && \
+netlists=$$(index=0; for file in $(2); do \
+  index=$$((index + 1)); copy=$(abspath $(1))/netlist/$$index-$$(basename $$file); \
+  cp "$$file" "$$copy" || exit 1; echo "$$copy"; done) && \
+( cd $(1)/netlist && md5sum * ) > $(1)/netlists.md5 && \
+$(PYTHON) tests/scan/trace_chains.py --netlist $$netlists --cells $(CELL_MODELS) $(MEMORY_MODELS) \
   --report $(1)/chains.txt --bench $(1)/scan_tb.sv && \
-printf '%s\n' $(abspath $(2) $(MEMORY_MODELS) $(1)/scan_tb.sv) > $(1)/sources.f && \
+printf '%s\n' $$netlists $(abspath $(MEMORY_MODELS) $(1)/scan_tb.sv) > $(1)/sources.f && \
 printf -- '-v %s\n' $(abspath $(CELL_MODELS)) >> $(1)/sources.f && \
 { $(CHECKS_POPPY) -f $(1)/sources.f --top scan_tb --cache $(1)/poppy -nospecify > $(1)/shift.log 2>&1; \
   code=$$?; grep -E '^chain|chains shifted|ERROR' $(1)/shift.log | head -n 40; \

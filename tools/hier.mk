@@ -9,10 +9,10 @@ HIER_PNR = laypnr -threads $(HIER_THREADS) -exit
 
 # Sign-off outputs of each level
 HIER_SIGNOFF ?= $(BUILD)/signoff
-HIER_TOP ?= $(HIER_SIGNOFF)/fernbird_ctc_full
-HIER_BANK ?= $(HIER_SIGNOFF)/ctc_bank_full
+HIER_TOP ?= $(HIER_SIGNOFF)/fernbird_ctc
+HIER_BANK ?= $(HIER_SIGNOFF)/ctc_bank
 TOP_NETLIST ?= $(HIER_TOP)/layout/final.v
-BANK_NETLIST ?= $(HIER_BANK)/layout/final.v
+HIER_BANK_NETLIST ?= $(HIER_BANK)/layout/final.v
 
 # Kit libraries of one corner
 # The 211120 releases are taken throughout, as in synthesis, although the kit also ships a
@@ -48,7 +48,7 @@ flat-timing:
 	@status=0; \
 	for mode in $(HIER_MODES); do \
 	  for corner in $(HIER_CORNERS); do \
-	    $(call flat_timing,$${mode},$${corner},constraints/fernbird_ctc/$$mode.sdc,$(HIER_TOP)/parasitics/$$corner.spef,$(HIER_BANK)/parasitics/$$corner.spef,$(TOP_NETLIST),$(BANK_NETLIST),$(HIER_DIR)/flat_timing) \
+	    $(call flat_timing,$${mode},$${corner},constraints/fernbird_ctc/$$mode.sdc,$(HIER_TOP)/parasitics/$$corner.spef,$(HIER_BANK)/parasitics/$$corner.spef,$(TOP_NETLIST),$(HIER_BANK_NETLIST),$(HIER_DIR)/flat_timing) \
 	      || status=1; \
 	    grep -E '^(flat_timing|boundary|PASS|FAIL)' $(HIER_DIR)/flat_timing/$${mode}_$$corner.log \
 	      || echo "FAIL flat_timing: $$mode $$corner ended without a result"; \
@@ -87,7 +87,7 @@ hier-clock:
 	@mkdir -p $(HIER_DIR)/hier_clock
 	@status=0; \
 	for corner in $(HIER_CORNERS); do \
-	  $(call hier_clock,$${corner},constraints/fernbird_ctc/func.sdc,$(HIER_TOP)/parasitics/$$corner.spef,$(HIER_BANK)/parasitics/$$corner.spef,$(TOP_NETLIST),$(BANK_NETLIST),$(HIER_DIR)/hier_clock) \
+	  $(call hier_clock,$${corner},constraints/fernbird_ctc/func.sdc,$(HIER_TOP)/parasitics/$$corner.spef,$(HIER_BANK)/parasitics/$$corner.spef,$(TOP_NETLIST),$(HIER_BANK_NETLIST),$(HIER_DIR)/hier_clock) \
 	    || status=1; \
 	  sed -n '/^level/,$$p' $(HIER_DIR)/hier_clock/clock_$$corner.log; \
 	  grep -q '^\(PASS\|FAIL\) hier_clock' $(HIER_DIR)/hier_clock/clock_$$corner.log \
