@@ -9,7 +9,7 @@ from pathlib import Path
 MODULE = re.compile(r"^\s*module\s+(\\\S+|\w+)", re.MULTILINE)
 TOP_SCAN_INPUT = re.compile(r"module\s+fernbird_ctc\b.*?\binput\s*\[(\d+)\s*:\s*0\]\s*scan_in\s*;", re.DOTALL)
 BANK_SCAN_CHAINS = 32
-TOP_SCAN_CHAINS = 48
+TOP_SCAN_CHAINS = 56
 
 
 def modules_of(path):
