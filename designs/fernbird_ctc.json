@@ -43,7 +43,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 12,
+    "seconds": 9,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency",
@@ -54,7 +54,6 @@
       "+test=aging +seed=6",
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
-      "+test=sweep +seed=1",
       "+test=mbist",
       "+test=mbist +sram_fault=g_bank[2].u_bank.g_way[1].u_state_a +fault_macro=15",
       "+test=mbist +sram_fault=g_bank[4].u_bank.g_way[0].u_state_b +fault_macro=28"

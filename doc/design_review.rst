@@ -38,7 +38,7 @@ The last column names the run that covers each finding. Bench runs are named by 
      - The slot budget counted AGE alone. Each AGE can queue two EXPIREs and each new flow costs a FILL. At six banks lookups already take 67% of the slots, so an expiry sweep or 20% new flows caps lookups near 1.88 a cycle.
      - serious
      - EXPIRE ranks below lookups. The specification gives the slot budget with FILL and EXPIRE and the new-flow rate up to which two lookups a cycle hold at 6, 7 and 8 banks. The refusal of AGE on a full expiry queue was later changed by DR-13. A full sweep at six banks still costs up to 6% of lookups for one pass, which is accepted.
-     - Bench run ``+test=workload +seed=1``: 2.000 lookups a cycle and 79.2% of the slots busy at six banks. Bench run ``+test=sweep +seed=1``: every line of every bank expires at once with the scanner at its fastest, and the run fails below 1.875 lookups a cycle (1.949 measured, ``runs/r07_queue_depths.rst``). ``make throughput`` runs the workload at seven and eight banks as well (``runs/r02_bank_count_throughput.rst``), outside the sign-off bench.
+     - Bench run ``+test=workload +seed=1``: 2.000 lookups a cycle and 79.2% of the slots busy at six banks. Bench run ``+test=sweep +seed=1``, which ``make bench`` and CI run beside the sign-off bench's twelve runs: every line of every bank expires at once with the scanner at its fastest, and the run fails below 1.875 lookups a cycle (1.949 measured, ``runs/r07_queue_depths.rst``). ``make throughput`` runs the workload at seven and eight banks as well (``runs/r02_bank_count_throughput.rst``), outside the sign-off bench.
    * - DR-6
      - Raising ``mbist_mode`` only dropped the ready signals. The scanner, queued fills and accepted lookups kept issuing on March data. All-ones lines were marked expiring and sent to the engine as contexts, and leaving the mode in mid-run left two copies of one key.
      - serious
@@ -108,7 +108,7 @@ The last column names the run that covers each finding. Bench runs are named by 
      - In a sweep in which every line expires, the banks make 0.75 expiry records a cycle at six banks, but ``ft_out`` carried at most 0.57. The east end's scheduler held a place for each grant for 7 cycles and had 4 places. The outbound queues filled, every LOOKUP waited for an outbound reservation, and lookups fell to 0.332 a cycle.
      - serious
      - The east buffer grows from 3 to 7 entries, so with its spare it holds 8 places and the scheduler can grant a record every cycle.
-     - Bench run ``+test=sweep +seed=1``: lookups stay at 1.949 a cycle (limit 1.875) while ``ft_out`` carries 2,508 records in 4,100 cycles. The in-flight bound and no-collision assertions of ``ctc_ft_link`` hold in every bench run.
+     - Bench run ``+test=sweep +seed=1`` (``make bench``): lookups stay at 1.949 a cycle (limit 1.875) while ``ft_out`` carries 2,508 records in 4,100 cycles. The in-flight bound and no-collision assertions of ``ctc_ft_link`` hold in every bench run.
    * - DR-20
      - With a random bank for each lookup, runs of lookups to one bank filled its 8-entry input queue. The port whose head waited for that bank's credit stopped, and at six banks, where each bank is 79% busy, the run drained slowly. Lookups fell to 1.954 a cycle against the goal of 1.98.
      - moderate
