@@ -15,6 +15,7 @@ include tools/checks.mk
 include tools/hier.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/signoff.mk
 include model/model.mk
 
 .PHONY: help ci function-top function-bank early-top early-bank
@@ -24,17 +25,19 @@ help:
 	@echo "make model          protocol models (outside CI)"
 	@echo "make sim TEST=name  one testbench run in the simulator"
 	@echo "make bank-place     bank from RTL through global placement"
+	@echo "make signoff        both levels rebuilt to GDS, the sign-off command and the own checks"
+	@echo "make handoff        LEF, Liberty, GDS, netlist and parasitics of both levels"
 
 # Checks run on every landing
 ci:
 	scripts/ci.sh
 
-# Testbench, design and mutants at each level
+# Testbench, design, coverage and mutants at each level
 function-top:
-	signoff run signoff/fernbird_ctc.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/ci/function_top
+	signoff run signoff/fernbird_ctc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/ci/function_top
 
 function-bank:
-	signoff run signoff/ctc_bank.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/function_bank
+	signoff run signoff/ctc_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/function_bank
 
 # Constraints and taps before routing
 early-bank: $(BANK_PLACED_DEF)

@@ -39,14 +39,17 @@ TOP_BANK_LEF ?= $(TOP_PLACEHOLDER_DIR)/ctc_bank.lef
 TOP_BANK_LIB ?= $(TOP_PLACEHOLDER_DIR)/ctc_bank.lib
 endif
 
-# The fast view and the GDS serve from the clock tree on, where the placeholders cannot stand in.
+# The fast view and the GDS serve from the clock tree on, where the placeholders cannot stand in,
+# and the typical view serves the top's own hand-off views.
 TOP_BANK_FAST_LIB := $(TOP_VIEW_DIR)/ctc_bank_fast.lib
+TOP_BANK_TYPICAL_LIB := $(TOP_VIEW_DIR)/ctc_bank_typical.lib
 TOP_BANK_GDS := $(TOP_VIEW_DIR)/ctc_bank.gds
 
 # The bank's files are no prerequisites, so that a top-level run never starts the bank's flow.
 # A copy changes only when its content does.
 .PHONY: top-bank-view-copy
-$(addprefix $(TOP_VIEW_DIR)/,ctc_bank.lef ctc_bank_slow.lib ctc_bank_fast.lib ctc_bank.gds): top-bank-view-copy
+$(addprefix $(TOP_VIEW_DIR)/,ctc_bank.lef ctc_bank_slow.lib ctc_bank_typical.lib ctc_bank_fast.lib ctc_bank.gds): \
+  top-bank-view-copy
 	mkdir -p $(dir $@)
 	cmp -s $(BANK_VIEW_DIR)/$(notdir $@) $@ || cp $(BANK_VIEW_DIR)/$(notdir $@) $@
 
@@ -57,6 +60,16 @@ $(TOP_PLACEHOLDER_DIR)/ctc_bank.lef $(TOP_PLACEHOLDER_DIR)/ctc_bank.lib &: $(TOP
   flow/fernbird_ctc/bank_placeholder.tcl
 	tclsh flow/fernbird_ctc/bank_placeholder.tcl $< $(TOP_PLACEHOLDER_DIR)/ctc_bank.lef \
 	  $(TOP_PLACEHOLDER_DIR)/ctc_bank.lib 180 120
+
+# Content stamps
+# Each stage depends on a stamp of its inputs' content and its settings (content_stamp of
+# flow/flow.mk), so that it reruns on new content and not on a new date alone. Each bank count
+# keeps its own stamps. A layout stage's stamp holds the flow's settings file, the constraints
+# and every hook that the stage sources, and names the flow's results by a relative path, so
+# that it does not depend on where the checkout lies.
+TOP_STAMPS := $(TOP_BUILD)/stamps/$(TOP_VARIANT)
+TOP_FLOW_COMMON := flow/fernbird_ctc/config.mk flow/fernbird_ctc/layer_rc.tcl $(TOP_SDC)
+TOP_LAYOUT_SETTINGS = NUM_BANKS=$(NUM_BANKS) $(TOP_DONT_USE) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS)
 
 # Synthesis
 # The bank is the library cell of its view, so its RTL stays out. The bank count reaches the
@@ -70,8 +83,11 @@ $(TOP_SYNTH_DIR)/banks.svh: rtl/ctc_pkg.sv
 	mkdir -p $(dir $@)
 	echo '`define CTC_NUM_BANKS $(NUM_BANKS)' > $@
 
+$(TOP_STAMPS)/synth.hash: $(TOP_SYNTH_DIR)/banks.svh $(TOP_BANK_LIB) content-stamps
+	$(call content_stamp,$@,$(TOP_SYNTH_DIR)/banks.svh $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_LIB) tools/synth.tcl tools/tools.mk,$(TOP_LIBS) $(TOP_SYNTH_DONT_USE))
+
 $(TOP_SYNTH_NETLIST): SYNTH_THREADS = $(TOP_THREADS)
-$(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/banks.svh $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_LIB) tools/synth.tcl tools/top.mk
+$(TOP_SYNTH_NETLIST): $(TOP_STAMPS)/synth.hash
 	$(call synthesize,fernbird_ctc,$(TOP_SYNTH_DIR)/banks.svh $(TOP_RTL),$(TOP_SDC),$(TOP_LIBS) $(abspath $(TOP_BANK_LIB)),$(TOP_SYNTH_DONT_USE),$(TOP_SYNTH_DIR))
 	grep -E '^(cells|registers|area)' $(TOP_SYNTH_DIR)/results.txt
 
@@ -81,11 +97,12 @@ top-synth: $(TOP_SYNTH_NETLIST)
 # Layout in OpenROAD-flow-scripts, a flow variant for each bank count
 TOP_WORK := $(abspath $(TOP_BUILD))/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/fernbird_ctc/$(TOP_VARIANT)
+TOP_RESULTS_RELATIVE := $(TOP_BUILD)/orfs/results/asap7/fernbird_ctc/$(TOP_VARIANT)
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/fernbird_ctc/$(TOP_VARIANT)
 TOP_LOGS := $(TOP_WORK)/logs/asap7/fernbird_ctc/$(TOP_VARIANT)
-TOP_SCRIPTS := $(addprefix flow/fernbird_ctc/,config.mk layer_rc.tcl banks.tcl spine.tcl pdn.tcl bumps.tcl pins.tcl \
-  scan_stitch.tcl global_place_post.tcl detail_place_post.tcl) \
-  flow/scripts/scan_swap.tcl flow/scripts/timing_summary.tcl
+TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/fernbird_ctc/,banks.tcl spine.tcl pdn.tcl bumps.tcl) flow/scripts/scan_swap.tcl
+TOP_PLACE_SCRIPTS := $(addprefix flow/fernbird_ctc/,pins.tcl global_place_post.tcl scan_stitch.tcl detail_place_post.tcl) \
+  flow/scripts/timing_summary.tcl
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
@@ -101,8 +118,15 @@ top-place: $(TOP_RESULTS)/3_place.odb
 top-congestion: $(TOP_REPORTS)/congestion.rpt
 top-picture: $(TOP_REPORTS)/placed.png
 
+# Stamps of the floorplan and placement
+$(TOP_STAMPS)/floorplan.hash: $(TOP_SYNTH_NETLIST) $(TOP_BANK_LEF) $(TOP_BANK_LIB) content-stamps
+	$(call content_stamp,$@,$(TOP_SYNTH_NETLIST) $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_FLOW_COMMON) $(TOP_FLOORPLAN_SCRIPTS),$(TOP_LAYOUT_SETTINGS))
+
+$(TOP_STAMPS)/place.hash: $(TOP_RESULTS)/2_floorplan.odb $(TOP_BANK_LEF) $(TOP_BANK_LIB) content-stamps
+	$(call content_stamp,$@,$(TOP_RESULTS_RELATIVE)/2_floorplan.odb $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_FLOW_COMMON) $(TOP_PLACE_SCRIPTS),$(TOP_LAYOUT_SETTINGS))
+
 # Floorplan, banks, rows and taps, power grid and bump feed points, scan flops
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_SCRIPTS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.hash
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_SYNTH_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -110,7 +134,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) 
 	grep -h 'Elapsed time' $(TOP_LOGS)/[12]_*.log | sed 's/^/  /'
 
 # Global placement, pins, repair of slew and load, detailed placement
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.hash
 	$(TOP_ORFS) do-place
 	grep -h 'Elapsed time' $(TOP_LOGS)/3_*.log | sed 's/^/  /'
 
@@ -135,14 +159,37 @@ $(TOP_REPORTS)/placed.png: $(TOP_REPORTS)/congestion.rpt flow/fernbird_ctc/pictu
 TOP_ORFS_LATE = $(TOP_ORFS) TOP_BOTH_CORNERS=1 ROUTED_REPAIR='$(TOP_ROUTED_REPAIR)'
 TOP_FINAL := $(TOP_BUILD)/final
 TOP_CTS_SCRIPTS := $(addprefix flow/fernbird_ctc/,cts_pre.tcl cts_post.tcl block_clock_feed.tcl) \
-  $(addprefix flow/scripts/,port_buffers.tcl macro_clock_detach.tcl tree_constraints.tcl stage_report.tcl)
+  $(addprefix flow/scripts/,port_buffers.tcl macro_clock_detach.tcl tree_constraints.tcl stage_report.tcl timing_summary.tcl)
+TOP_GRT_SCRIPTS := flow/fernbird_ctc/global_route_post.tcl \
+  $(addprefix flow/scripts/,tree_constraints.tcl stage_report.tcl timing_summary.tcl)
+TOP_ROUTE_SCRIPTS := flow/fernbird_ctc/detail_route_post.tcl
+TOP_FINAL_SCRIPTS := $(addprefix flow/fernbird_ctc/,final_post.tcl block_clock_report.tcl) \
+  $(addprefix flow/scripts/,stage_report.tcl timing_summary.tcl)
+
+# Stamps of the late stages
+# Every late stage reads both corners' bank views. The repair after detailed routing is a
+# setting of the route stage alone.
+TOP_LATE_COMMON = $(TOP_FLOW_COMMON) $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB)
+TOP_LATE_PREREQUISITES = $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) content-stamps
+
+$(TOP_STAMPS)/cts.hash: $(TOP_RESULTS)/3_place.odb $(TOP_LATE_PREREQUISITES)
+	$(call content_stamp,$@,$(TOP_RESULTS_RELATIVE)/3_place.odb $(TOP_LATE_COMMON) $(TOP_CTS_SCRIPTS),$(TOP_LAYOUT_SETTINGS))
+
+$(TOP_STAMPS)/grt.hash: $(TOP_RESULTS)/4_cts.odb $(TOP_LATE_PREREQUISITES)
+	$(call content_stamp,$@,$(TOP_RESULTS_RELATIVE)/4_cts.odb $(TOP_LATE_COMMON) $(TOP_GRT_SCRIPTS),$(TOP_LAYOUT_SETTINGS))
+
+$(TOP_STAMPS)/route.hash: $(TOP_RESULTS)/5_1_grt.odb $(TOP_LATE_PREREQUISITES)
+	$(call content_stamp,$@,$(TOP_RESULTS_RELATIVE)/5_1_grt.odb $(TOP_LATE_COMMON) $(TOP_ROUTE_SCRIPTS),$(TOP_LAYOUT_SETTINGS) $(TOP_ROUTED_REPAIR))
+
+$(TOP_STAMPS)/final.hash: $(TOP_RESULTS)/5_route.odb $(TOP_BANK_GDS) $(TOP_LATE_PREREQUISITES)
+	$(call content_stamp,$@,$(TOP_RESULTS_RELATIVE)/5_route.odb $(TOP_BANK_GDS) $(TOP_LATE_COMMON) $(TOP_FINAL_SCRIPTS),$(TOP_LAYOUT_SETTINGS))
 
 .PHONY: top-cts top-global-route top-route top-final top-routed-image top-congestion-map
 
 # Clock tree for the top's registers, the bank feed, and repair of setup at SS and hold at FF
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_BANK_FAST_LIB) $(TOP_CTS_SCRIPTS)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.hash
 	$(TOP_ORFS_LATE) do-4_1_cts do-4_cts
 	grep -h 'FLW-098[12]' $(TOP_LOGS)/4_1_cts.log
 	grep -E '^(setup|hold|cells|clock)' $(TOP_REPORTS)/4_cts_summary.txt
@@ -150,7 +197,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_BANK_FAST_LIB) $(TOP_
 # Global route, antenna repair and timing repair on routed estimates, and the congestion map
 top-global-route: $(TOP_RESULTS)/5_1_grt.odb
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/fernbird_ctc/global_route_post.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.hash
 	$(TOP_ORFS_LATE) do-5_1_grt
 	grep -A 12 'Final congestion report' $(TOP_LOGS)/5_1_grt.log
 	grep -E '^(setup|hold|cells)' $(TOP_REPORTS)/5_1_grt_summary.txt
@@ -158,15 +205,14 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/fernbird_ctc/global_ro
 # Detailed route on M2 to M7 and fill cells
 top-route: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/fernbird_ctc/detail_route_post.tcl tools/top.mk
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	echo "Router violations: $$(grep -c 'violation type' $(TOP_REPORTS)/5_route_drc.rpt || true)"
 
 # Final report on extracted wires, GDS with the bank's merged in, and stable names
 top-final: $(TOP_FINAL)/fernbird_ctc.def
 
-$(TOP_FINAL)/fernbird_ctc.def: $(TOP_RESULTS)/5_route.odb $(TOP_BANK_GDS) flow/fernbird_ctc/final_post.tcl \
-  flow/fernbird_ctc/block_clock_report.tcl
+$(TOP_FINAL)/fernbird_ctc.def: $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/fernbird_ctc.odb
@@ -193,3 +239,35 @@ $(TOP_REPORTS)/grt_congestion.png: $(TOP_RESULTS)/5_1_grt.odb flow/fernbird_ctc/
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) TOP_THREADS=$(TOP_THREADS) \
 	  DEF_FILE=$(TOP_RESULTS)/5_1_grt.def REPORT_FILE=$(TOP_REPORTS)/grt_congestion_map.rpt IMAGE_FILE=$(abspath $@) \
 	  $(call openroad_script,$(TOP_FLOW_DIR)/congestion_map.tcl,$(TOP_LOGS)/5_4_congestion_map.log)
+
+# Hand-off views: abstract, a timing view for each corner and copies of the GDS, netlist,
+# parasitics and final constraints. Each corner's view is written in a session of its own with
+# only that corner's cells and bank view loaded, because with several corners the fast view
+# takes the slow clock to output. The banks are macros here, timed by their own views.
+TOP_VIEWS ?= $(TOP_BUILD)/views
+TOP_VIEW_CORNERS := slow typical fast
+TOP_VIEW_SDC := constraints/fernbird_ctc/views.sdc
+TOP_VIEW_BANK_LIBS := $(TOP_BANK_LIB) $(TOP_BANK_TYPICAL_LIB) $(TOP_BANK_FAST_LIB)
+TOP_VIEW_LIBS_slow = $(TOP_LIBS) $(abspath $(TOP_BANK_LIB))
+TOP_VIEW_LIBS_typical = $(subst _SS_,_TT_,$(TOP_LIBS)) $(abspath $(TOP_BANK_TYPICAL_LIB))
+TOP_VIEW_LIBS_fast = $(subst _SS_,_FF_,$(TOP_LIBS)) $(abspath $(TOP_BANK_FAST_LIB))
+
+.PHONY: top-views
+
+$(TOP_STAMPS)/views.hash: $(TOP_FINAL)/fernbird_ctc.def $(TOP_VIEW_BANK_LIBS) content-stamps
+	$(call content_stamp,$@,$(TOP_FINAL)/fernbird_ctc.def $(TOP_VIEW_BANK_LIBS) $(TOP_VIEW_SDC) $(addprefix constraints/fernbird_ctc/,func.sdc flow.sdc) flow/scripts/block_views.tcl,$(TOP_VIEW_CORNERS) $(TOP_LIBS) OPENROAD_EXE=$(PNR_EXE))
+
+top-views: $(TOP_VIEWS)/fernbird_ctc.lef
+
+$(TOP_VIEWS)/fernbird_ctc.lef: $(TOP_STAMPS)/views.hash
+	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  case $$corner in slow) libs='$(TOP_VIEW_LIBS_slow)';; typical) libs='$(TOP_VIEW_LIBS_typical)';; \
+	    fast) libs='$(TOP_VIEW_LIBS_fast)';; esac; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(abspath $(TOP_FINAL))/fernbird_ctc.odb \
+	    VIEW_SPEF=$(abspath $(TOP_FINAL))/fernbird_ctc.spef VIEW_SDC=$(abspath $(TOP_VIEW_SDC)) \
+	    VIEW_DIR=$(abspath $(TOP_VIEWS)) VIEW_DESIGN=fernbird_ctc \
+	    $(call pnr_script,$(abspath flow/scripts/block_views.tcl),$(abspath $(TOP_VIEWS))/$$corner.log) || exit 1; \
+	done
+	cp $(addprefix $(TOP_FINAL)/fernbird_ctc.,gds v spef sdc) $(TOP_VIEWS)/
+	ls $(TOP_VIEWS)

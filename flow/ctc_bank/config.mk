@@ -18,8 +18,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # Floorplan
 # The outline is 3:2, and sized so that the placed cells, taps and macros fill the
 # specification's utilization of the core. The core is inset by 1.08 um (four rows).
-export DIE_AREA = 0 0 180.036 119.88
-export CORE_AREA = 1.08 1.08 178.956 118.8
+export DIE_AREA = 0 0 187.704 125.28
+export CORE_AREA = 1.08 1.08 186.624 124.2
 export FOOTPRINT_TCL = $(BANK_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(SHARED_FLOW_DIR)/scan_swap.tcl
 
@@ -83,11 +83,13 @@ export FLOW_SDC_FILE := $(SDC_FILE)
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 
 # Clock tree
-# Most flops are RVT, so the tree is built from RVT buffers. The skew bound is the bank's share
-# of the specification's limit, and the slew aim at SS keeps clock pins under 60 ps at TT.
+# The tree is built from SLVT buffers. With RVT buffers the grown bank had 310 ps of insertion at
+# SS and 41.6 ps of skew, with LVT 244 ps, and with SLVT 207 ps and 34 ps, for about 400 SLVT
+# cells. The skew bound is the bank's share of the specification's limit, and the slew aim at SS
+# keeps clock pins under 60 ps at TT.
 export PRE_CTS_TCL = $(BANK_FLOW_DIR)/cts_pre.tcl
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
-                  -root_buf BUFx16f_ASAP7_75t_R -max_skew 40 -max_slew 70
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+                  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 40 -max_slew 70
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SPREAD_UM = 3.0
 export POST_CTS_TCL = $(BANK_FLOW_DIR)/cts_post.tcl

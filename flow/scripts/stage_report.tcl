@@ -1,11 +1,16 @@
 # Stage figures: setup at the slow corner, hold at the fast one, the clock tree, cells by Vt
 
+# One path comes back for each path group, in no order of slack, so the worst is taken over all.
 proc worst_path_slack {delay scene} {
-  set path [find_timing_paths -path_delay $delay -scene $scene -group_path_count 1]
-  if {[llength $path] == 0} {
+  set paths [find_timing_paths -path_delay $delay -scene $scene -group_path_count 1]
+  if {[llength $paths] == 0} {
     return "none"
   }
-  return [format %.1f [get_property [lindex $path 0] slack]]
+  set worst [get_property [lindex $paths 0] slack]
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return [format %.1f $worst]
 }
 
 # Arrival of a clock's rising edge at each register clock pin, midway between early and late
