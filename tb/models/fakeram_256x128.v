@@ -14,25 +14,40 @@ module fakeram_256x128 (
   // +sram_fault=TEXT sticks bit 0 of word 8'h37 at 1 in every instance whose path contains TEXT.
   reg faulty;
   string fault_text;
-  string path;
   integer i;
 
-  // A netlist's flattened instance names print escaped, with a backslash and a trailing
-  // space, so both are taken out of the path before it is searched.
-  string raw_path;
+  // Paths are compared without escapes, spaces and a leading u_ on each name, because the
+  // gate-level flattener prints netlist instances as escaped names with u_ put in front
+  // (g_bank[2].u_bank.u_g_way[1].u_state_a.u_macro in place of g_bank[2].u_bank.g_way[1]...).
+  function automatic string plain_path(input string text);
+    string result;
+    integer k;
+    result = "";
+    k = 0;
+    while (k < text.len()) begin
+      if (text[k] == "\\" || text[k] == " ") begin
+        k = k + 1;
+      end else if (text[k] == "u" && k + 1 < text.len() && text[k + 1] == "_" &&
+                   (result.len() == 0 || result[result.len() - 1] == ".")) begin
+        k = k + 2;
+      end else begin
+        result = {result, text.substr(k, k)};
+        k = k + 1;
+      end
+    end
+    return result;
+  endfunction
+
+  string path;
+  string pattern;
 
   initial begin
     faulty = 1'b0;
-    raw_path = $sformatf("%m");
-    path = "";
-    for (i = 0; i < raw_path.len(); i = i + 1) begin
-      if (raw_path[i] != "\\" && raw_path[i] != " ") begin
-        path = {path, raw_path.substr(i, i)};
-      end
-    end
+    path = plain_path($sformatf("%m"));
     if ($value$plusargs("sram_fault=%s", fault_text)) begin
-      for (i = 0; i + fault_text.len() <= path.len(); i = i + 1) begin
-        if (path.substr(i, i + fault_text.len() - 1) == fault_text) begin
+      pattern = plain_path(fault_text);
+      for (i = 0; i + pattern.len() <= path.len(); i = i + 1) begin
+        if (path.substr(i, i + pattern.len() - 1) == pattern) begin
           faulty = 1'b1;
         end
       end
