@@ -1,4 +1,4 @@
-# The project's own checks in Poppy and tclsh: four-state reset, scan shift and SLVT share
+# The project's own checks in Poppy and tclsh: four-state reset, scan shift, SLVT share, March C- on the final netlists
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -174,3 +174,89 @@ vt-share-bad-case:
 	@cat $(CHECKS_DIR)/vt_bad.log
 	@grep -q '^FAIL vt_share: SLVT 40.00%' $(CHECKS_DIR)/vt_bad.log
 	@echo "PASS: the SLVT check fails on its bad input"
+
+# March C- on the final netlists
+# $(call march,DIR,NETLIST FILES,RUNS) runs the bench's memory BIST test on copies of the top's
+# and the bank's netlists, with the bank's netlist in every bank and no RTL of either level. Each
+# word of RUNS is NAME:PLUSARGS, with ':' between plusargs. A run passes on exit 0 with BENCH
+# PASS as its last verdict line, and a run that could not start fails.
+# The first run fills the simulator's cache alone, and the others then share it two at a time.
+# Globbing is turned off before the runs, because their plusargs hold brackets.
+MARCH_TIMEOUT ?= 600
+
+define march
+prepared=no; \
+rm -rf $(1) && mkdir -p $(1)/netlist && \
+netlists=$$(index=0; for file in $(2); do \
+  index=$$((index + 1)); copy=$(abspath $(1))/netlist/$$index-$$(basename $$file); \
+  cp "$$file" "$$copy" || exit 1; echo "$$copy"; done) && \
+( cd $(1)/netlist && md5sum * ) > $(1)/netlists.md5 && \
+printf '%s\n' $(abspath rtl/ctc_pkg.sv) $$netlists $(abspath $(MEMORY_MODELS) $(SIM_BENCH)) > $(1)/sources.f && \
+printf -- '-v %s\n' $(abspath $(CELL_MODELS)) >> $(1)/sources.f && \
+prepared=yes; \
+set -f; \
+march_run() { \
+  name=$${1%%:*}; \
+  plusargs="+$$(echo "$${1#*:}" | sed 's/:/ +/g')"; \
+  log=$(1)/$$name.log; \
+  start=$$(date +%s.%N); \
+  timeout $(MARCH_TIMEOUT) $(CHECKS_POPPY) -f $(1)/sources.f --top fernbird_ctc_tb --cache $(1)/poppy -nospecify \
+    $$plusargs > $$log 2>&1; \
+  code=$$?; \
+  seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
+  if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+    echo "PASS march $$name ($$seconds s)"; \
+  else \
+    echo "FAIL march $$name (exit $$code, $$seconds s), see $$log"; \
+  fi > $(1)/$$name.result; \
+  grep -E '^MBIST_FAIL|^ERROR|[Ee]rror:' $$log | head -n 10 | sed 's/^/  /' >> $(1)/$$name.result; \
+}; \
+if [ $$prepared = yes ]; then \
+  first=yes; \
+  for entry in $(3); do \
+    if [ $$first = yes ]; then march_run $$entry; first=no; continue; fi; \
+    [ $$(jobs -rp | wc -l) -lt 2 ] || wait -n; \
+    march_run $$entry & \
+  done; \
+  wait; \
+else \
+  echo "FAIL: the netlists could not be copied or listed"; \
+fi; \
+status=0; \
+for entry in $(3); do \
+  name=$${entry%%:*}; \
+  if [ -f $(1)/$$name.result ]; then cat $(1)/$$name.result; else echo "FAIL march $$name (not run)"; fi; \
+  head -n 1 $(1)/$$name.result 2>/dev/null | grep -q '^PASS' || status=1; \
+done; \
+exit $$status
+endef
+
+MARCH_DIR := $(CHECKS_DIR)/march
+MARCH_RUNS := clean:test=mbist \
+              fault15:test=mbist:sram_fault=g_bank[2].u_bank.g_way[1].u_state_a:fault_macro=15 \
+              fault28:test=mbist:sram_fault=g_bank[4].u_bank.g_way[0].u_state_b:fault_macro=28
+
+.PHONY: march-netlist march-netlist-bad-case
+
+march-netlist: cell-models
+	@test -n "$(NETLIST)" || { echo "FAIL: give NETLIST='TOP.v BANK.v'"; exit 1; }
+	@$(call march,$(MARCH_DIR),$(NETLIST),$(MARCH_RUNS))
+
+# The bad input is the state A macro of bank 2, way 1 (macro 15) made faulty while the bench is
+# told to expect no fault. It runs on the final netlists unless NETLIST names others, so it is
+# left out of checks-bad-cases, whose landing run has no final netlists.
+MARCH_BAD_DIR := $(CHECKS_DIR)/march_bad
+MARCH_BAD_RUNS := undeclared_fault:test=mbist:sram_fault=g_bank[2].u_bank.g_way[1].u_state_a
+MARCH_BAD_REASON := macro fail flags 000000008000, expected 000000000000
+MARCH_FINAL_NETLISTS = $(TOP_FINAL)/fernbird_ctc.v $(BANK_FINAL)/ctc_bank.v
+
+march-netlist-bad-case: cell-models
+	@mkdir -p $(CHECKS_DIR)
+	@if ( $(call march,$(MARCH_BAD_DIR),$(or $(NETLIST),$(MARCH_FINAL_NETLISTS)),$(MARCH_BAD_RUNS)) ) \
+	  > $(CHECKS_DIR)/march_bad.log 2>&1; then \
+	  cat $(CHECKS_DIR)/march_bad.log; echo "The March check passed an undeclared SRAM fault."; exit 1; \
+	fi
+	@cat $(CHECKS_DIR)/march_bad.log
+	@grep -qF '$(MARCH_BAD_REASON)' $(CHECKS_DIR)/march_bad.log || { echo "Expected: $(MARCH_BAD_REASON)"; exit 1; }
+	@echo "PASS: the March check fails on its bad input"
