@@ -69,6 +69,7 @@ $(call signoff_step,xcheck-netlist-bank,bank-final,exit,$(SIGNOFF_MAKE) xcheck-n
 $(call signoff_step,xcheck-netlist-top,top-final,exit,$(SIGNOFF_MAKE) xcheck-netlist NETLIST='$(SIGNOFF_TOP_FINAL_NETLISTS)' CHECKS_DIR=$(SIGNOFF_CHECKS_DIR)/xcheck_top,xcheck)
 $(call signoff_step,scan-shift-bank,bank-final,exit,$(SIGNOFF_MAKE) scan-shift NETLIST=$(SIGNOFF_BANK_FINAL_NETLIST) CHECKS_DIR=$(SIGNOFF_CHECKS_DIR)/scan_bank,scan_shift)
 $(call signoff_step,scan-shift-top,top-final,exit,$(SIGNOFF_MAKE) scan-shift NETLIST='$(SIGNOFF_TOP_FINAL_NETLISTS)' CHECKS_DIR=$(SIGNOFF_CHECKS_DIR)/scan_top,scan_shift)
+$(call signoff_step,march-netlist,top-final bank-final,exit,$(SIGNOFF_MAKE) march-netlist NETLIST='$(SIGNOFF_TOP_FINAL_NETLISTS)' CHECKS_DIR=$(SIGNOFF_CHECKS_DIR)/march,march_netlist)
 $(call signoff_step,vt-share-bank,bank-final,exit,$(SIGNOFF_MAKE) vt-share DEF=$(BANK_FINAL_DEF),vt_share)
 $(call signoff_step,vt-share-top,top-final,exit,$(SIGNOFF_MAKE) vt-share DEF=$(TOP_FINAL)/fernbird_ctc.def,vt_share)
 endef
