@@ -67,6 +67,9 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
 export BUMP_PITCH = 48
 export BUMP_PAD = 16
+export MESH_WIDTH ?= 1.6
+export MESH_PAIRS_PER_BUMP ?= 6
+export M7_STRAP_PITCH ?= 10.8
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl

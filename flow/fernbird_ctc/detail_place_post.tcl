@@ -37,4 +37,25 @@ if {$widest > 64} {
   utl::error FLW 949 "A net of the scan enable tree drives $widest pins."
 }
 
+# Input port buffers kept
+# Timing repair after the tree folded the buffers of ft_in_valid and ft_out_ready into the AND
+# gates of their clock-gate enables, which left the ports driving logic directly.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] != "SIGNAL" ||
+      [$bterm getName] in {clk ring_clk}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "input port buffers kept: $kept"
+
 write_def $::env(RESULTS_DIR)/3_5_place_dp.def

@@ -28,12 +28,12 @@ set ::bump_rows [expr {int(($die_height - $::bump_pad) / $::bump_pitch) + 1}]
 set ::bump_x0 [expr {($die_width - ($::bump_columns - 1) * $::bump_pitch) / 2.0}]
 set ::bump_y0 [expr {($die_height - ($::bump_rows - 1) * $::bump_pitch) / 2.0}]
 
-set mesh_pitch [expr {$::bump_pitch / 6.0}]
-set mesh_width 1.6
+set mesh_pitch [expr {$::bump_pitch / double($::env(MESH_PAIRS_PER_BUMP))}]
+set mesh_width $::env(MESH_WIDTH)
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 proc mesh_offset {centre origin pitch} {
   # pdngen counts a strap's offset to its centre line, from the core's edge
-  set first [expr {$centre - 2.0}]
+  set first [expr {$centre - $pitch / 4.0}]
   return [expr {$first - $origin - floor(($first - $origin) / $pitch) * $pitch}]
 }
 set m9_offset [mesh_offset $::bump_x0 $core_left $mesh_pitch]
@@ -51,7 +51,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
 # Block-wide straps and mesh
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $::env(M7_STRAP_PITCH) -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset $m8_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
