@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. WNS and TNS are setup at SS with the flow's
+One row for each run that decided something. RTL freeze is declared at ``2be5ab2``. WNS and TNS are setup at SS with the flow's
 constraints, hold is the worst hold slack at FF; figures before the clock tree use ideal
 clocks. Each run's record is linked in the last column.
 
@@ -107,3 +107,58 @@ clocks. Each run's record is linked in the last column.
      - 
      - insertion 561 ps, skew 81 ps at SS
      - ``r06_own_hierarchy_checks.rst``
+   * - r07
+     - working tree on ``34f096a``, variants of two depths
+     - bench at six banks
+     - throughput runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - random-bank lookups 1.962 (depth 8), 1.994 (12), 1.998 (16); sweep 1.949
+     - ``r07_queue_depths.rst``
+   * - r08a
+     - working tree of ``2be5ab2`` with the grown outline
+     - ``ctc_bank``
+     - GDS, views
+     - +57.8
+     - 0
+     - +6.4
+     - 11 edges over the derated capacity, none short of tracks
+     - 0 router violations
+     - 56%, clock insertion 310 ps
+     - ``r08_bank_rebuild.rst``
+   * - r08c
+     - ``18c6000``
+     - ``ctc_bank``
+     - GDS, views, whole sign-off
+     - +52.3 (sign-off +67.2)
+     - 0
+     - +6.6 (sign-off +3.8)
+     - 11 edges over the derated capacity, none short of tracks
+     - 0 (sign-off DRC 0, stock markers 22,585)
+     - 55.0%, 12,481 um2 of cells and macros
+     - ``r08_bank_rebuild.rst``
+   * - r09a
+     - working tree of ``2be5ab2``
+     - ``fernbird_ctc``, 6 banks
+     - GDS
+     - +35.8
+     - 0
+     - +9.4
+     - 39 edges over the derated capacity, none short of tracks
+     - 0 router violations
+     - 64,173 cells
+     - ``r09_top_rebuild.rst``
+   * - r09b
+     - ``18c6000``
+     - ``fernbird_ctc``, 6 banks
+     - GDS, sign-off without DRC
+     - +47.2 (sign-off +51.2)
+     - 0
+     - +9.1 (sign-off +9.0)
+     - 27 edges over the derated capacity, none short of tracks
+     - 0 router violations; sign-off DRC not run
+     - 69,096 cells; IR 2.59% (fails 1.6%)
+     - ``r09_top_rebuild.rst``
