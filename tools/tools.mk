@@ -48,10 +48,12 @@ empty :=
 space := $(empty) $(empty)
 yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(1)))]
 
-# $(call prove_equal,TOP,SOURCES,NETLIST,LIBRARIES,STAGES,REMOVED_OUTPUTS,CONSTANTS,CLOCKS,DIR)
+# $(call prove_equal,TOP,SOURCES,NETLIST,LIBRARIES,STAGES,REMOVED_OUTPUTS,CONSTANTS,CLOCKS,DIR,RESET)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
 # real path of DIR with its inputs one folder below. The removed outputs leave both the
-# reference and a copy of the netlist, and CONSTANTS is a map such as {scan_en: 0}.
+# reference and a copy of the netlist, and CONSTANTS is a map such as {scan_en: 0}. RESET, a
+# map such as {rst_n: 0}, is held for the first ticks: the input queue's pointers wrap at 12,
+# and from a power-up state beyond that the netlist and the RTL may part.
 define prove_equal
 rm -rf $(9)/in && mkdir -p $(9)/in
 $(SYNTH) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach port,$(6),--remove-port $(port)) \
@@ -61,6 +63,7 @@ $(TOOLS_DIR)/eqcheck/drop_outputs.sh '$(6)' < $(3) > $(9)/in/netlist.v
 cp -r $(5) $(9)/in/stages
 sed -e 's|@TOP@|$(1)|g' -e 's|@LIBRARIES@|$(call yaml_list,$(4))|' -e 's|@CONSTANTS@|$(7)|' \
   -e 's|@CLOCKS@|$(call yaml_list,$(8))|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+  -e 's|@RESET@|$(10)|' \
   $(TOOLS_DIR)/eqcheck/scan.yaml.in > $(9)/job.yaml
 cd $$(realpath $(9)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
   tail -n 5 run.log; [ $$status -eq 0 ] || { echo "$(EQUIV) exit $$status (0 alone is a pass)"; exit 1; }
