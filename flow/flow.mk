@@ -109,7 +109,7 @@ bank-equivalence: $(BANK_BUILD)/equivalence/pass
 
 $(BANK_BUILD)/equivalence/pass: $(BANK_STAMPS)/equivalence.hash
 	rm -f $@
-	$(call prove_equal,ctc_bank,$(BANK_RTL),$(BANK_PLACED_NETLIST),$(BANK_LIBS),$(BANK_SYNTH_DIR)/stages,scan_out,{scan_en: 0},clk,$(BANK_BUILD)/equivalence)
+	$(call prove_equal,ctc_bank,$(BANK_RTL),$(BANK_PLACED_NETLIST),$(BANK_LIBS),$(BANK_SYNTH_DIR)/stages,scan_out,{scan_en: 0},clk,$(BANK_BUILD)/equivalence,{rst_n: 0})
 	touch $@
 
 # Floorplan and scan targets on the legalized bank, and the bad case on which that check must fail

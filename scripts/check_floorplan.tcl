@@ -5,6 +5,10 @@
 # Targets
 set target_utilization 56.0
 set utilization_margin 2.0
+
+# The clock tree and hold repair add cells after placement: 1.1 points on the bank of r08
+# (53.9% placed, 55.0% routed). The placed bank is judged against the target less that share.
+set tree_allowance 1.1
 set min_keepout 2.0
 set allowed_orientations {R0 MY}
 set pin_edge south
@@ -86,8 +90,10 @@ foreach inst [concat $macros $cells] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
-report utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
-  [format "%.1f%% of the core, target %.0f%% within %.0f points" $utilization $target_utilization $utilization_margin]
+set placed_target [expr {$target_utilization - $tree_allowance}]
+report utilization [expr {abs($utilization - $placed_target) <= $utilization_margin}] \
+  [format "%.1f%% of the core, target %.1f%% before the tree (%.0f%% routed) within %.0f points" \
+     $utilization $placed_target $target_utilization $utilization_margin]
 
 # Keep-outs: no cell within the keep-out of a macro, and a setting at least as wide
 # Cells are judged by their centres, because global placement leaves them off the rows by a

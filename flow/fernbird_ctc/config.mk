@@ -67,9 +67,12 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
 export BUMP_PITCH = 48
 export BUMP_PAD = 16
-export MESH_WIDTH ?= 1.6
+# With the banks' power in the analysis the top dropped 2.59% at virus power (limit 1.6%), at the
+# middle of the banks. M7 straps at 2.7 um in place of 10.8 and M8 and M9 straps of 2.0 um (their
+# widest) in place of 1.6 brought it to 1.34% (runs/r10_top_ir.rst).
+export MESH_WIDTH ?= 2.0
 export MESH_PAIRS_PER_BUMP ?= 6
-export M7_STRAP_PITCH ?= 10.8
+export M7_STRAP_PITCH ?= 2.7
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
