@@ -162,3 +162,14 @@ clocks. Each run's record is linked in the last column.
      - 0 router violations; sign-off DRC not run
      - 69,096 cells; IR 2.59% (fails 1.6%)
      - ``r09_top_rebuild.rst``
+   * - r10
+     - ``efdc2ff``
+     - ``fernbird_ctc``, 6 banks
+     - GDS, views, sign-off without DRC (28 checks passed)
+     - +23.5 (sign-off +29.7; flat +32.2)
+     - 0
+     - +9.7 (sign-off +9.3; flat +6.1)
+     - 42 edges over the derated capacity, none short of tracks
+     - 0 router violations; sign-off DRC not run
+     - 65,984 cells; IR 1.34% at virus power, flat 2.03% at 1.25 times
+     - ``r10_top_ir.rst``, ``r11_top_drc.rst``
