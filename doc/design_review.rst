@@ -62,7 +62,7 @@ The last column names the run that covers each finding. Bench runs are named by 
    * - DR-10
      - A 60 um spine has 2,187 horizontal tracks, about 1,580 after derates and straps, against about 1,450 through-wires, which leaves almost nothing for the spine's cells, repeaters and hold buffers.
      - moderate
-     - An 80 um spine, which gives a die of 564.1 x 327.8 um at six banks (752.1 x 327.8 um at eight), with the verdicts carried as per-bank streams to the west buffers.
+     - An 80 um spine, which gave a die of 564.1 x 327.8 um at six banks (752.1 x 327.8 um at eight) and, with the bank's outline at RTL freeze, 587.1 x 338.6 um (782.8 x 338.6 um), with the verdicts carried as per-bank streams to the west buffers.
      - Not covered yet. A global-route estimate of the placed six-bank top counts 1,694 nets at the busiest spine cut against 2,913 tracks, but still leaves about 100 routing-grid edges over capacity near the spine's south edge, and it has no record in ``runs/``. The top's global route with no overflow, with its congestion map in ``runs/``, will cover it.
    * - DR-11
      - Stage C2 held a scale shift, a 32-bit add and a wrap-around compare in series, about 1,040 ps at SS with LVT cells against 970 ps.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-fernbird_ctc is delivered as one hard block per packet-processing cluster. With its six banks the block is 564.1 x 327.8 um, and the seven- and eight-bank variants, which the flow still builds, are 752.1 x 327.8 um. Its lookup and verdict ports face the packet pipelines' parser on the west edge, its flow-table links face the flow-table engine on the east edge, and its ring, clocks, resets and test ports are on the north edge. The function, and every port, field and code, is defined in ``doc/interface.rst``.
+fernbird_ctc is delivered as one hard block per packet-processing cluster. With its six banks the block is 587.1 x 338.6 um, and the seven- and eight-bank variants, which the flow still builds, are 782.8 x 338.6 um. Its lookup and verdict ports face the packet pipelines' parser on the west edge, its flow-table links face the flow-table engine on the east edge, and its ring, clocks, resets and test ports are on the north edge. The function, and every port, field and code, is defined in ``doc/interface.rst``.
 
 Ports by edge
 -------------

@@ -549,7 +549,7 @@ The bank is a 3:2 rectangle with a first cut of 180 x 120 um. The placed area se
 
 The total is 54% of the 21,600 um2 outline of the first cut. At 56% the outline would shrink to about 20,900 um2, 177 x 118 um at 3:2.
 
-The bank came out larger than this estimate, with 7,595 flops instead of 6,500, so the first cut stays. On the kit's placement grid it measures 180.036 x 119.88 um, with the core inset by 1.08 um, and the first placement filled it to 56.5% (``runs/r01_first_placement.rst``). That figure rests on placement before the clock tree and is an estimate. The outline is fixed at RTL freeze from the placed area.
+The bank came out larger than this estimate, with 7,595 flops instead of 6,500, so the first cut stays. On the kit's placement grid it measures 180.036 x 119.88 um, with the core inset by 1.08 um, and the first placement filled it to 56.5% (``runs/r01_first_placement.rst``). That figure rested on placement before the clock tree. At RTL freeze the input queue had grown to 12 entries, and the outline grew to 187.704 x 125.28 um (464 rows), which the routed bank fills to 55.0% (``runs/r08_bank_rebuild.rst``).
 
 All ports lie on the long edge that faces the spine (the south edge in the bank's own orientation), with the clock pin at its middle. There are about 1,260 signal pins, placed on M5 at a mean spacing of 0.14 um, one every third track. The six macros stand along the far edge as five columns 84 um tall, the two 256x64 stacked in one column. The macros keep R0 or MY, so their horizontal M4 supply pins meet the vertical M5 straps, and each pair is turned so that its pins face a shared channel:
 
@@ -564,12 +564,12 @@ The bank routes signals on M1 to M6. Its power grid uses the M1 and M2 rails, ve
 Top
 ~~~
 
-The top places the six banks in two rows of three about a spine 80 um high, banks 0 to 2 in the north row and 3 to 5 in the south row, each from west to east. The south row is mirrored (MX) so that both rows face the spine. Channels between banks are 8 um, against the specification's limit of 10 um, and the banks keep 4 um from the die edge. With the bank's outline of 180.036 x 119.88 um the die is
+The top places the six banks in two rows of three about a spine 80 um high, banks 0 to 2 in the north row and 3 to 5 in the south row, each from west to east. The south row is mirrored (MX) so that both rows face the spine. Channels between banks are 8 um, against the specification's limit of 10 um, and the banks keep 4 um from the die edge. With the bank's outline of 187.704 x 125.28 um the die is
 
-* 3 x 180.036 + 2 x 8 + 2 x 4 = 564.1 um wide,
-* 2 x 119.88 + 80 + 2 x 4 = 327.8 um high.
+* 3 x 187.704 + 2 x 8 + 2 x 4 = 587.1 um wide,
+* 2 x 125.28 + 80 + 2 x 4 = 338.6 um high.
 
-The south row spans y = 4 to 123.88 um, the spine 123.88 to 203.88 um and the north row 203.88 to 323.76 um. Top-level cells are placed only in the spine and its mouths, and the rows above and beside the banks are removed. The scripts in ``flow/fernbird_ctc/`` compute the die from the bank's abstract, so it follows the bank's outline at every bank count.
+The south row spans y = 4 to 129.28 um, the spine 129.28 to 209.28 um and the north row 209.28 to 334.56 um. Top-level cells are placed only in the spine and its mouths, and the rows above and beside the banks are removed. The scripts in ``flow/fernbird_ctc/`` compute the die from the bank's abstract, so it follows the bank's outline at every bank count.
 
 .. list-table:: Die by bank count
    :header-rows: 1
@@ -581,15 +581,15 @@ The south row spans y = 4 to 123.88 um, the spine 123.88 to 203.88 um and the no
    * - 6
      - banks 0 to 2
      - banks 3 to 5
-     - 564.1 x 327.8
+     - 587.1 x 338.6
    * - 7
      - banks 0 to 3
      - banks 4 to 6, the east place empty
-     - 752.1 x 327.8
+     - 782.8 x 338.6
    * - 8
      - banks 0 to 3
      - banks 4 to 7
-     - 752.1 x 327.8
+     - 782.8 x 338.6
 
 At seven banks the empty place at the east end of the south row lies beside the east mouth and is left to the flow-table link and the spine's cells. The seven- and eight-bank floorplans are kept in the flow as variants, and the spine, pins and channels keep the same rules.
 
@@ -709,10 +709,10 @@ Targets
      -
    * - Bank utilization
      - 56%
-     - 56.5% placed in 180.036 x 119.88 um (estimate)
+     - 55.0% routed in 187.704 x 125.28 um
    * - Top channels
      - 10 um
-     - 8 um, die 564.1 x 327.8 um at six banks
+     - 8 um, die 587.1 x 338.6 um at six banks
    * - Static IR drop per rail at 1.25 times virus power
      - 3%
      - 1.0% bank, 2.0% top
