@@ -46,7 +46,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. A clean checkout of commit `efdc2ff` took 21 minutes on this machine (14 passed, 0 failed). It prints a pass and fail count.
+It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. A clean checkout of commit `2e668aa` took 18 minutes on this machine (14 passed, 0 failed). It prints a pass and fail count.
 
 `make signoff` rebuilds both levels from the sources to GDS, runs the sign-off command at each level to its own folder (`build/signoff/ctc_bank`, then `build/signoff/fernbird_ctc`, whose power and IR checks read the bank's run), then the own checks on the final netlists and layouts: flat timing and the clock across the hierarchy, the flat IR estimate, partition targets, the four-state reset check, the scan shift, the SLVT share and March C- on both levels' netlists together. It writes one line per step to `build/signoff/summary.txt`. `make signoff-record` runs both levels with `--record`, which writes `runs/signoff.csv`. `make handoff` writes the hand-off views of both levels: GDS, LEF, a Liberty view for each corner (each from a session with that corner alone, from an SDC without input drivers), netlist, SPEF and SDC, in `build/ctc_bank/views` and `build/fernbird_ctc/views`.
 
