@@ -60,6 +60,9 @@ export SCAN_DATA_PIN = SI
 export SCAN_CLOCK_PIN = CLK
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
+# Each chain's end reaches its scan_out port through this gate, opened by the test mode
+export SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_R
+export SCAN_OUT_GATE_PORT = test_mode
 export SCAN_CLOCKS = clk
 export SCAN_CHAINS = 32
 export SCAN_MAX_LENGTH = 280
@@ -85,11 +88,12 @@ export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 # Clock tree
 # The tree is built from SLVT buffers. With RVT buffers the grown bank had 310 ps of insertion at
 # SS and 41.6 ps of skew, with LVT 244 ps, and with SLVT 207 ps and 34 ps, for about 400 SLVT
-# cells. The skew bound is the bank's share of the specification's limit, and the slew aim at SS
-# keeps clock pins under 60 ps at TT.
+# cells. The clock gates then go SLVT too (cts_pre.tcl), and the slew aim at SS of 60 ps in
+# place of 70 took the latest register from 200.4 to 193.6 ps (runs/r12). The skew bound is the
+# bank's share of the specification's limit, and the slew aim keeps clock pins under 60 ps at TT.
 export PRE_CTS_TCL = $(BANK_FLOW_DIR)/cts_pre.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-                  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 40 -max_slew 70
+                  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 40 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SPREAD_UM = 3.0
 export POST_CTS_TCL = $(BANK_FLOW_DIR)/cts_post.tcl

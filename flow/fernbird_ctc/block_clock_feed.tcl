@@ -9,8 +9,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set latency $::env(BLOCK_CLOCK_LATENCY)
-set trunk_cell BUFx16f_ASAP7_75t_R
-set driver_cell BUFx12_ASAP7_75t_R
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set driver_cell BUFx12_ASAP7_75t_SL
 set ::block_clock_delay_cell BUFx4_ASAP7_75t_R
 set scene [lindex [lmap each [sta::scenes] {$each name}] 0]
 

@@ -57,6 +57,9 @@ export SCAN_DATA_PIN = SI
 export SCAN_CLOCK_PIN = CLK
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
+# Each chain's end reaches its scan_out port through this gate, opened by the test mode
+export SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_R
+export SCAN_OUT_GATE_PORT = test_mode
 export SCAN_SKIP_INSTANCES = *.meta* *.stable*
 export SCAN_FIRST_CHAIN := $(shell grep -c 'PIN scan_in\[' $(TOP_BANK_LEF) | awk -v n=$(NUM_BANKS) '{ print $$1 * n }')
 export SCAN_CLOCK_CHAINS = clk 55 ring_clk 1
@@ -105,13 +108,15 @@ export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 # Clock tree
 # The bank clock pins come off the clock net before the tree, which is built for the top's
 # registers alone, and are fed after it from a trunk of their own, early by the bank's mean
-# internal latency at SS (BLOCK_CLOCK_LATENCY, ps, from its slow view). The skew bound is the
-# top's share of the specification's limit.
+# internal latency at SS (BLOCK_CLOCK_LATENCY, ps, the mean register latency in the bank's final
+# report, 180.7 ps in runs/r12). The skew bound is the top's share of the specification's limit.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
-                  -root_buf BUFx16f_ASAP7_75t_R -max_skew 40 -max_slew 70
+# The tree, the trunk and the clock gates are SLVT, as in the bank: with RVT the top's registers
+# clocked up to 609 ps after the port at SS at global route, over the specification's 600 ps.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+                  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 40 -max_slew 70
 export SKIP_CTS_REPAIR_TIMING = 1
-export BLOCK_CLOCK_LATENCY = 195
+export BLOCK_CLOCK_LATENCY = 181
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 
 # Timing repair after the tree and at global route

@@ -101,6 +101,42 @@ proc join_tied_output {name chain_net} {
   }
 }
 
+# Gate a chain's end with the test mode
+# A chain ends on whatever flop lies last in its strip, and most flops have no reset, so without
+# the gate scan_out would be unknown after reset and toggle in operation. With test_mode low the
+# port reads 0, as in the RTL; in scan test (shift and capture) it passes the chain. test_mode is
+# static, where scan_en would put its whole tree on the port's path. The gate sits on the last
+# flop.
+proc gate_chain_end {chain_net enable_net last_inst name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE_CELL)]
+  if {$master == "NULL"} {
+    utl::error FLW 995 "No cell $::env(SCAN_OUT_GATE_CELL) for the scan-out gates."
+  }
+  set gate [odb::dbInst_create $block $master "${name}_gate"]
+  set out [odb::dbNet_create $block "${name}_gated"]
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend pins [$mterm getIoType] [$mterm getName]
+  }
+  set inputs [lsort [lmap {dir pin} $pins {expr {$dir == "INPUT" ? $pin : [continue]}}]]
+  set outputs [lmap {dir pin} $pins {expr {$dir == "OUTPUT" ? $pin : [continue]}}]
+  if {[llength $inputs] != 2 || [llength $outputs] != 1} {
+    utl::error FLW 996 "$::env(SCAN_OUT_GATE_CELL) is not a two-input gate."
+  }
+  [$gate findITerm [lindex $inputs 0]] connect $chain_net
+  [$gate findITerm [lindex $inputs 1]] connect $enable_net
+  [$gate findITerm [lindex $outputs 0]] connect $out
+  lassign [$last_inst getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $gate setSourceType TIMING
+  return $out
+}
+
 # Scan flops by clock
 set chain_counts [dict create {*}$::env(SCAN_CLOCK_CHAINS)]
 dict for {clock count} $chain_counts {
@@ -155,6 +191,8 @@ proc move_pin {name x} {
 }
 suppress_message PPL 70
 
+set enable_net [port_net $::env(SCAN_OUT_GATE_PORT)]
+
 # Chains, numbered on from the banks' last one
 set chain $first_chain
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
@@ -203,6 +241,7 @@ dict for {clock chains} $chain_counts {
         $output connect $previous
       }
     }
+    set previous [gate_chain_end $previous $enable_net [lindex $order end 0] "scan_out_$bit"]
     join_tied_output "$::env(SCAN_OUT_PORT)\[$bit\]" $previous
     puts $report "$bit\t$clock\t[llength $order]\t[[lindex $order 0 0] getName]\t$tail"
   }
@@ -211,3 +250,6 @@ dict for {clock chains} $chain_counts {
 }
 close $report
 unsuppress_message PPL 70
+
+# Supplies of the scan-out gates
+global_connect

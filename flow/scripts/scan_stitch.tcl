@@ -85,6 +85,42 @@ proc join_tied_output {name chain_net} {
   }
 }
 
+# Gate a chain's end with the test mode
+# A chain ends on whatever flop lies last in its strip, and most flops have no reset, so without
+# the gate scan_out would be unknown after reset and toggle in operation. With test_mode low the
+# port reads 0, as in the RTL; in scan test (shift and capture) it passes the chain. test_mode is
+# static, where scan_en would put its whole tree on the port's path. The gate sits on the last
+# flop.
+proc gate_chain_end {chain_net enable_net last_inst name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE_CELL)]
+  if {$master == "NULL"} {
+    utl::error FLW 993 "No cell $::env(SCAN_OUT_GATE_CELL) for the scan-out gates."
+  }
+  set gate [odb::dbInst_create $block $master "${name}_gate"]
+  set out [odb::dbNet_create $block "${name}_gated"]
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend pins [$mterm getIoType] [$mterm getName]
+  }
+  set inputs [lsort [lmap {dir pin} $pins {expr {$dir == "INPUT" ? $pin : [continue]}}]]
+  set outputs [lmap {dir pin} $pins {expr {$dir == "OUTPUT" ? $pin : [continue]}}]
+  if {[llength $inputs] != 2 || [llength $outputs] != 1} {
+    utl::error FLW 994 "$::env(SCAN_OUT_GATE_CELL) is not a two-input gate."
+  }
+  [$gate findITerm [lindex $inputs 0]] connect $chain_net
+  [$gate findITerm [lindex $inputs 1]] connect $enable_net
+  [$gate findITerm [lindex $outputs 0]] connect $out
+  lassign [$last_inst getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $gate setSourceType TIMING
+  return $out
+}
+
 # Scan flops and their clocks
 if {[llength $::env(SCAN_CLOCKS)] != 1} {
   utl::error FLW 934 "Chains for one clock only; $::env(SCAN_CLOCKS) would need chains of their own."
@@ -105,6 +141,8 @@ set count [llength $flops]
 if {$count > $chains * $max_length} {
   utl::error FLW 935 "$count scan flops need more than $chains chains of $max_length."
 }
+
+set enable_net [port_net $::env(SCAN_OUT_GATE_PORT)]
 
 # Strips and chain order
 set flops [lsort -integer -index 1 $flops]
@@ -131,8 +169,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
+  set previous [gate_chain_end $previous $enable_net [lindex $order end 0] "scan_out_$chain"]
   join_tied_output "$::env(SCAN_OUT_PORT)\[$chain\]" $previous
   puts $report "$chain\t[llength $order]\t[[lindex [lindex $order 0] 0] getName]\t[[lindex [lindex $order end] 0] getName]"
 }
 close $report
 utl::info FLW 936 "Scan stitch: $count flops in $chains chains of at most [expr {($count + $chains - 1) / $chains}]."
+
+# Supplies of the scan-out gates
+global_connect

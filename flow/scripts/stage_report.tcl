@@ -73,8 +73,11 @@ proc write_stage_report {file} {
   # Arrivals are taken midway between early and late, as the port budgets take them, at the
   # registers' clock pins. Macros and clock gates are no registers here.
   set port_cells [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells]
-  set port_pins [concat [get_fanin -to [all_outputs] -startpoints_only] \
-    [lmap cell $port_cells {get_pins -quiet -of_objects $cell -filter "is_clock"}]]
+  # A cell in a port's fanout with no clock pin (a scan-out gate) adds nothing.
+  set port_pins [get_fanin -to [all_outputs] -startpoints_only]
+  foreach cell $port_cells {
+    lappend port_pins {*}[get_pins -quiet -of_objects $cell -filter "is_clock"]
+  }
   set port_names [lsort -unique [lmap pin $port_pins {get_full_name $pin}]]
   foreach scene $scenes {
     set arrivals [register_arrivals clk $scene]

@@ -40,6 +40,7 @@ class Scope:
         self.port_of = {}
         self.pins = {}
         self.cells = {}
+        self.drivers = []
 
         for left, right in module.assigns:
             for left_bit, right_bit in zip(reversed(left), reversed(right)):
@@ -62,6 +63,8 @@ class Scope:
                 bits = (open_bits + bits)[-width:]
                 self.pins[name][pin] = bits
                 if direction == "output":
+                    for bit in bits:
+                        self.drivers.append((bit, name, pin))
                     continue
                 for index, bit in enumerate(bits):
                     self.loads.setdefault(self.find(bit), []).append((name, pin, index))
@@ -69,6 +72,12 @@ class Scope:
         for port in module.ports:
             for index, bit in enumerate(module.bits(port)):
                 self.port_of.setdefault(self.find(bit), []).append((port, index))
+
+    def driver(self, net):
+        """The instance and pin that drive a net, or None."""
+        if not hasattr(self, "driver_of"):
+            self.driver_of = {self.find(bit): (name, pin) for bit, name, pin in self.drivers}
+        return self.driver_of.get(net)
 
     def find(self, bit):
         parent = self.parent.get(bit, bit)
@@ -92,11 +101,12 @@ class Scope:
 
 
 class Tracer:
-    def __init__(self, design, library, scan_in, scan_out):
+    def __init__(self, design, library, scan_in, scan_out, gate_enables):
         self.design = design
         self.library = library
         self.scan_in = scan_in
         self.scan_out = scan_out
+        self.gate_enables = set(gate_enables)
         self.scopes = {}
         self.summaries = {}
 
@@ -119,7 +129,26 @@ class Tracer:
                 return "inverter"
             if base.startswith(("BUF", "HB")):
                 return "buffer"
+        if len(inputs) == 2 and len(outputs) == 1 and base.startswith("AND2"):
+            return "and2"
         return "other"
+
+    def from_gate_enable(self, scope, net, depth=0):
+        """Whether a net carries one of the module's test inputs that may gate a chain's end
+        (test_mode or scan_en, both high in shift), through buffers only."""
+        for port, _ in scope.port_of.get(net, []):
+            if port in self.gate_enables and scope.module.directions[port] == "input":
+                return True
+        driver = scope.driver(net)
+        if driver is None or depth >= MAX_BUFFER_DEPTH:
+            return False
+        instance, _ = driver
+        cell = scope.cells.get(instance)
+        if cell is None or self.cell_kind(cell) != "buffer":
+            return False
+        master = self.library.find(cell)
+        source = next(p for p, d in master.directions.items() if d == "input")
+        return self.from_gate_enable(scope, scope.pin_net(instance, source, 0), depth + 1)
 
     def next_elements(self, scope, net, depth=0):
         """Chain elements fed from a net, looking through buffers and inverters.
@@ -138,6 +167,15 @@ class Tracer:
                 inverted = 1 if kind == "inverter" else 0
                 for element in self.next_elements(scope, scope.pin_net(instance, output, 0), depth + 1):
                     elements.append(element[:-1] + (element[-1] ^ inverted,))
+            elif kind == "and2" and depth < MAX_BUFFER_DEPTH:
+                # A gate that passes the chain in shift, with a test input on its other
+                # input; a gate on anything else ends the chain here.
+                master = self.library.find(cell)
+                inputs = [p for p, d in master.directions.items() if d == "input"]
+                other = next(p for p in inputs if p != pin)
+                if self.from_gate_enable(scope, scope.pin_net(instance, other, 0)):
+                    output = next(p for p, d in master.directions.items() if d == "output")
+                    elements += self.next_elements(scope, scope.pin_net(instance, output, 0), depth + 1)
             elif kind == "module" and pin == self.scan_in:
                 elements.append(("module", (instance, pin, index), 0))
         for port, index in scope.port_of.get(net, []):
@@ -345,6 +383,8 @@ def main():
     parser.add_argument("--top", help="top module; by default the one that no other instantiates")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--gate-enable", nargs="+", default=["test_mode", "scan_en"],
+                        help="test inputs, high in shift, that may gate a chain's end")
     parser.add_argument("--limit", type=int, default=300, help="longest chain allowed")
     parser.add_argument("--target", type=int, default=280, help="longest chain the design aims at")
     parser.add_argument("--extra", type=int, default=16, help="pattern bits beyond the chain length")
@@ -371,7 +411,7 @@ def main():
         if port not in top.directions:
             sys.exit(f"FAIL: {top_name} has no port {port}")
 
-    tracer = Tracer(design, library, args.scan_in, args.scan_out)
+    tracer = Tracer(design, library, args.scan_in, args.scan_out, args.gate_enable)
     scope = tracer.scope(top_name)
     problems = []
     chains = []
