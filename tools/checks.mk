@@ -144,12 +144,14 @@ SCAN_BAD_DIR := $(CHECKS_DIR)/scan_bad
 SCAN_BAD_CASES := scan_broken_chain:'broken after c2_f1' \
                   scan_no_chains:'no scan chain found' \
                   scan_long_chain:'301 flops, over the limit of 300' \
-                  scan_gated_clock:'chain 1 (3 flops)'
+                  scan_gated_clock:'chain 1 (3 flops)' \
+                  scan_gate_not_enable:'broken after c1_f1'
 
 scan-shift-bad-case: cell-models
 	mkdir -p $(SCAN_BAD_DIR)
 	$(PYTHON) tests/cases/scan_long_chain.py > $(SCAN_BAD_DIR)/scan_long_chain.v
-	cp tests/cases/scan_broken_chain.v tests/cases/scan_no_chains.v tests/cases/scan_gated_clock.v $(SCAN_BAD_DIR)/
+	cp tests/cases/scan_broken_chain.v tests/cases/scan_no_chains.v tests/cases/scan_gated_clock.v \
+	  tests/cases/scan_gate_not_enable.v $(SCAN_BAD_DIR)/
 	@for entry in $(SCAN_BAD_CASES); do \
 	  name=$${entry%%:*}; \
 	  reason=$${entry#*:}; \

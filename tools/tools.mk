@@ -6,8 +6,8 @@ PNR_EXE := /usr/local/bin/laypnr
 PNR_THREADS ?= 8
 EQUIV := eqcheck
 EQUIVALENCE_INPUTS = $(wildcard $(TOOLS_DIR)/eqcheck/*)
-EQUIV_THREADS ?= 8
-EQUIV_WALL_S ?= 1800
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 600
 OPENROAD := openroad
 PYTHON := python3
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -48,23 +48,50 @@ empty :=
 space := $(empty) $(empty)
 yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(1)))]
 
-# $(call prove_equal,TOP,SOURCES,NETLIST,LIBRARIES,STAGES,REMOVED_OUTPUTS,CONSTANTS,CLOCKS,DIR,RESET)
+# $(call equivalence_job,TOP,SOURCES,NETLIST,LIBRARIES,STAGES,REMOVED_OUTPUTS,CONSTANTS,CLOCKS,DIR,RESET)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
 # real path of DIR with its inputs one folder below. The removed outputs leave both the
-# reference and a copy of the netlist, and CONSTANTS is a map such as {scan_en: 0}. RESET, a
-# map such as {rst_n: 0}, is held for the first ticks: the input queue's pointers wrap at 12,
-# and from a power-up state beyond that the netlist and the RTL may part.
-define prove_equal
+# reference and a copy of the netlist, CONSTANTS is a map such as {scan_en: 0}, and RESET, a
+# map such as {rst_n: 0}, is held for the first ticks.
+# The job lets any value of the netlist pass where the reference holds x, so the reference's
+# open values must be exactly those of eqcheck/open_values.txt.
+define equivalence_job
 rm -rf $(9)/in && mkdir -p $(9)/in
 $(SYNTH) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach port,$(6),--remove-port $(port)) \
   -I $(abspath rtl) --findings $(9)/in/ref.findings -o $(9)/in/ref.v $(abspath $(2)) > $(9)/ref.log 2>&1 \
   || { tail -n 40 $(9)/ref.log; exit 1; }
+$(TOOLS_DIR)/eqcheck/check_open_values.sh $(9)/in/ref.findings $(TOOLS_DIR)/eqcheck/open_values.txt
 $(TOOLS_DIR)/eqcheck/drop_outputs.sh '$(6)' < $(3) > $(9)/in/netlist.v
 cp -r $(5) $(9)/in/stages
 sed -e 's|@TOP@|$(1)|g' -e 's|@LIBRARIES@|$(call yaml_list,$(4))|' -e 's|@CONSTANTS@|$(7)|' \
   -e 's|@CLOCKS@|$(call yaml_list,$(8))|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
   -e 's|@RESET@|$(10)|' \
   $(TOOLS_DIR)/eqcheck/scan.yaml.in > $(9)/job.yaml
-cd $$(realpath $(9)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
-  tail -n 5 run.log; [ $$status -eq 0 ] || { echo "$(EQUIV) exit $$status (0 alone is a pass)"; exit 1; }
 endef
+
+# $(call equivalence_run,DIR,EXIT) runs the job in DIR and stops make unless eqcheck ends with EXIT
+define equivalence_run
+cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+  tail -n 5 run.log; [ $$status -eq $(2) ] || { echo "$(EQUIV) exit $$status, $(2) expected"; exit 1; }
+endef
+
+# $(call prove_equal,TOP,SOURCES,NETLIST,LIBRARIES,STAGES,REMOVED_OUTPUTS,CONSTANTS,CLOCKS,DIR,RESET)
+# Only exit 0 passes. Exit 2 is no answer and can hide a real fault.
+define prove_equal
+$(call equivalence_job,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(9),$(10))
+$(call equivalence_run,$(9),0)
+endef
+
+# Bad case: the bank's placed netlist with one gate changed must end as a difference (exit 1)
+EQUIVALENCE_BAD_EDIT := tests/cases/equivalence_one_gate.sed
+EQUIVALENCE_BAD_DIR ?= $(BUILD)/ctc_bank/equivalence_bad
+
+.PHONY: bank-equivalence-bad-case
+bank-equivalence-bad-case:
+	@test -f $(BANK_PLACED_NETLIST) || { echo "no placed netlist $(BANK_PLACED_NETLIST)"; exit 1; }
+	mkdir -p $(EQUIVALENCE_BAD_DIR)
+	sed -f $(EQUIVALENCE_BAD_EDIT) $(BANK_PLACED_NETLIST) > $(EQUIVALENCE_BAD_DIR)/changed.v
+	@changed=$$(diff $(BANK_PLACED_NETLIST) $(EQUIVALENCE_BAD_DIR)/changed.v | grep -c '^>'); \
+	  [ $$changed -eq 1 ] || { echo "$(EQUIVALENCE_BAD_EDIT) changed $$changed lines, 1 expected"; exit 1; }
+	$(call equivalence_job,ctc_bank,$(BANK_RTL),$(EQUIVALENCE_BAD_DIR)/changed.v,$(BANK_LIBS),$(BANK_SYNTH_DIR)/stages,scan_out,{scan_en: 0},clk,$(EQUIVALENCE_BAD_DIR)/job,{rst_n: 0})
+	$(call equivalence_run,$(EQUIVALENCE_BAD_DIR)/job,1)
