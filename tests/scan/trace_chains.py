@@ -133,22 +133,25 @@ class Tracer:
             return "and2"
         return "other"
 
-    def from_gate_enable(self, scope, net, depth=0):
+    def from_gate_enable(self, scope, net, depth=0, inverted=0):
         """Whether a net carries one of the module's test inputs that may gate a chain's end
-        (test_mode or scan_en, both high in shift), through buffers only."""
+        (test_mode or scan_en, both high in shift), through buffers and an even number of
+        inverters only."""
         for port, _ in scope.port_of.get(net, []):
             if port in self.gate_enables and scope.module.directions[port] == "input":
-                return True
+                return inverted == 0
         driver = scope.driver(net)
         if driver is None or depth >= MAX_BUFFER_DEPTH:
             return False
         instance, _ = driver
         cell = scope.cells.get(instance)
-        if cell is None or self.cell_kind(cell) != "buffer":
+        kind = self.cell_kind(cell) if cell is not None else None
+        if kind not in ("buffer", "inverter"):
             return False
         master = self.library.find(cell)
         source = next(p for p, d in master.directions.items() if d == "input")
-        return self.from_gate_enable(scope, scope.pin_net(instance, source, 0), depth + 1)
+        return self.from_gate_enable(scope, scope.pin_net(instance, source, 0), depth + 1,
+                                     inverted ^ (kind == "inverter"))
 
     def next_elements(self, scope, net, depth=0):
         """Chain elements fed from a net, looking through buffers and inverters.
