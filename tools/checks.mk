@@ -145,13 +145,14 @@ SCAN_BAD_CASES := scan_broken_chain:'broken after c2_f1' \
                   scan_no_chains:'no scan chain found' \
                   scan_long_chain:'301 flops, over the limit of 300' \
                   scan_gated_clock:'chain 1 (3 flops)' \
-                  scan_gate_not_enable:'broken after c1_f1'
+                  scan_gate_not_enable:'broken after c1_f1' \
+                  scan_gate_inverted:'broken after c1_f1'
 
 scan-shift-bad-case: cell-models
 	mkdir -p $(SCAN_BAD_DIR)
 	$(PYTHON) tests/cases/scan_long_chain.py > $(SCAN_BAD_DIR)/scan_long_chain.v
 	cp tests/cases/scan_broken_chain.v tests/cases/scan_no_chains.v tests/cases/scan_gated_clock.v \
-	  tests/cases/scan_gate_not_enable.v $(SCAN_BAD_DIR)/
+	  tests/cases/scan_gate_not_enable.v tests/cases/scan_gate_inverted.v $(SCAN_BAD_DIR)/
 	@for entry in $(SCAN_BAD_CASES); do \
 	  name=$${entry%%:*}; \
 	  reason=$${entry#*:}; \
