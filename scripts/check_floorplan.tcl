@@ -209,7 +209,55 @@ proc single_input_cell {inst} {
   return [expr {$inputs == 1 && ![[$inst getMaster] isSequential]}]
 }
 
-# The next scan flop or scan output behind a net, through buffers and inverters
+# Whether a net carries test_mode or scan_en, through buffers and an even number of inverters
+proc from_test_input {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 16 && $net != "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT" && [$bterm getName] in {test_mode scan_en}} {
+        return [expr {$inverted == 0}]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![single_input_cell [$driver getInst]]} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
+# A two-input AND whose other input is a test input (the gate on each chain's end), or NULL
+proc gate_output {iterm} {
+  set inst [$iterm getInst]
+  if {![string match AND2* [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  set other NULL
+  set out NULL
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && $pin != $iterm} {
+      set other [$pin getNet]
+    } elseif {[$pin isOutputSignal]} {
+      set out [$pin getNet]
+    }
+  }
+  if {$other == "NULL" || ![from_test_input $other]} {
+    return NULL
+  }
+  return $out
+}
+
+# The next scan flop or scan output behind a net, through buffers, inverters and a scan-out gate
 proc next_in_chain {net data_pin} {
   set found {}
   set nets [list $net]
@@ -234,6 +282,8 @@ proc next_in_chain {net data_pin} {
               lappend further [$out getNet]
             }
           }
+        } elseif {[set gated [gate_output $iterm]] != "NULL"} {
+          lappend further $gated
         }
       }
     }
