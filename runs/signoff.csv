@@ -7,18 +7,18 @@ ctc_bank,bench_slot_busy_pct,79.2
 ctc_bank,bench_slot_busy_pct_random,79
 ctc_bank,bench_window_end_ns,6384
 ctc_bank,bench_window_start_ns,2183
-ctc_bank,cell_area_um2,5459.06
+ctc_bank,cell_area_um2,5442.73
 ctc_bank,core_area_um2,22844.2
 ctc_bank,die_area_um2,23515.6
 ctc_bank,excepted_endpoints,0
 ctc_bank,exceptions,9
-ctc_bank,hold_slack_ns,0.003815
+ctc_bank,hold_slack_ns,0.00222
 ctc_bank,period_ns,1
-ctc_bank,power_mw,38.3041
-ctc_bank,setup_slack_ns,0.067165
+ctc_bank,power_mw,38.4307
+ctc_bank,setup_slack_ns,0.052782
 ctc_bank,synth_cells,25256
-ctc_bank,timed_endpoints,54519
-ctc_bank,wire_length_um,306890
+ctc_bank,timed_endpoints,54455
+ctc_bank,wire_length_um,304269
 fernbird_ctc,bench_cycles,10982
 fernbird_ctc,bench_latency_cycles,14
 fernbird_ctc,bench_lookups_per_cycle,2
