@@ -6,6 +6,7 @@
 #   make bench-one TEST=aging SEED=6    one run of that build
 #   make throughput                     the workload at 6, 7 and 8 banks and the expiry sweep at 6
 
+FLOW_HOME ?= /opt/orfs/flow
 SIM_DIR := $(BUILD)/tb
 SIM_THREADS ?= 2
 SIM_BUILD_THREADS ?= 4
