@@ -85,8 +85,11 @@ export IO_PLACER_V = M7
 # Placement
 # Global route ran over the derated capacity at each bank's mouth, where the records' and fills'
 # pins come out of the bank. Two sites of padding each side spread the cells there, which took
-# the overflow from 39 edges to 27 and setup at SS from +35.8 to +47.2 ps.
-export PLACE_DENSITY = 0.40
+# the overflow from 39 edges to 27 and setup at SS from +35.8 to +47.2 ps. The last edge over
+# (r12, one track) lay in the spine's densest cluster, at 46 to 52% of each 10 x 4 um bin while
+# the spine beside it stood at a few percent; a target density of 0.35 in place of 0.40 spreads
+# the clusters into that room, and global route then ends with no edge over (r13).
+export PLACE_DENSITY = 0.35
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
