@@ -170,6 +170,83 @@ clocks. Each run's record is linked in the last column.
      - 0
      - +9.7 (sign-off +9.3; flat +6.1)
      - 42 edges over the derated capacity, none short of tracks
-     - 0 router violations; sign-off DRC not run
+     - 0 router violations; sign-off DRC passes (run alone, r11)
      - 65,984 cells; IR 1.34% at virus power, flat 2.03% at 1.25 times
      - ``r10_top_ir.rst``, ``r11_top_drc.rst``
+   * - r12 (trials a to g)
+     - working tree of ``d9b49b3``
+     - ``ctc_bank``
+     - GDS and views each; sign-off slack, electrical and clocks on c
+     - +14.7 to +19.2 (test input to ``scan_out``)
+     - 0
+     - -1.7 to +7.2
+     - 4 to 7 edges over the derated capacity, none short of tracks
+     - 0 router violations
+     - insertion 193.6 to 231.6 ps at SS
+     - ``r12_clock_and_scan_out.rst``
+   * - r12
+     - ``30ed450``
+     - ``ctc_bank``
+     - GDS, views, whole sign-off (SIGNOFF PASS, 27 checks)
+     - +17.3 (sign-off +52.8)
+     - 0
+     - +1.5 (sign-off +2.2)
+     - 5 edges over the derated capacity, none short of tracks
+     - 0 (sign-off DRC passes)
+     - 55%, 31,972 cells; insertion 193.6 ps at SS
+     - ``r12_clock_and_scan_out.rst``
+   * - r12 (trials 1 to 3)
+     - working tree of ``d9b49b3``
+     - ``fernbird_ctc``, 6 banks
+     - global route
+     - +11.8 to +52.3
+     - 0
+     - +8.9 to +11.0
+     - 3 to 15 edges over the derated capacity after repair, none short of tracks
+     - not run
+     - top registers at 475.7 to 608.6 ps at SS
+     - ``r12_clock_and_scan_out.rst``
+   * - r12, first top
+     - ``fcb3a1d``
+     - ``fernbird_ctc``, 6 banks
+     - GDS, sign-off stopped after electrical failed (one pin 324 ps at 320)
+     - +73.4
+     - 0
+     - +10.9
+     - 1 edge, 1 track over the derated capacity
+     - 0 router violations
+     - 63,028 cells
+     - ``r12_clock_and_scan_out.rst``
+   * - r12, final top
+     - ``ccbc6a2``
+     - ``fernbird_ctc``, 6 banks
+     - GDS; sign-off ended by a machine stop after 20 checks had passed (electrical, slack and ir among them)
+     - +80.9 (sign-off electrical and slack: +90.2)
+     - 0
+     - +11.1 (sign-off +10.9)
+     - 1 edge, 1 track over the derated capacity
+     - 0 router violations
+     - 61,595 cells
+     - ``r12_clock_and_scan_out.rst``
+   * - r13 (trials A, B)
+     - working tree of ``ccbc6a2``
+     - ``fernbird_ctc``, 6 banks
+     - GDS each
+     - +68.1, +12.1
+     - 0
+     - +9.6, +11.3
+     - A none; B 3 edges, 3 tracks over the derated capacity
+     - 0 router violations
+     - top registers at 425.7 to 454.0 ps (A), 383.3 to 410.9 ps (B) at SS
+     - ``r13_top_density.rst``
+   * - r13
+     - ``fd3018a``
+     - ``fernbird_ctc``, 6 banks
+     - GDS, views, whole sign-off (SIGNOFF PASS, 29 checks)
+     - +68.1 (sign-off +80.3; flat +53.1)
+     - 0
+     - +9.6 (sign-off +9.5; flat +6.1)
+     - none over the derated capacity
+     - 0 router violations; sign-off DRC passes
+     - 60,593 cells; IR 1.35% at virus power, flat 2.01% at 1.25 times
+     - ``r13_top_density.rst``

@@ -27,16 +27,16 @@ fernbird_ctc,bench_slot_busy_pct,79.2
 fernbird_ctc,bench_slot_busy_pct_random,79
 fernbird_ctc,bench_window_end_ns,6384
 fernbird_ctc,bench_window_start_ns,2183
-fernbird_ctc,cell_area_um2,9358.62
+fernbird_ctc,cell_area_um2,8901.37
 fernbird_ctc,core_area_um2,46596.4
 fernbird_ctc,die_area_um2,198773
 fernbird_ctc,excepted_endpoints,792
 fernbird_ctc,exceptions,16
-fernbird_ctc,hold_slack_ns,0.009337
+fernbird_ctc,hold_slack_ns,0.009538
 fernbird_ctc,max_delays_ns,1
 fernbird_ctc,period_ns,1
-fernbird_ctc,power_mw,252.021
-fernbird_ctc,setup_slack_ns,0.029668
-fernbird_ctc,synth_cells,26617
-fernbird_ctc,timed_endpoints,93627
-fernbird_ctc,wire_length_um,1.1962e+06
+fernbird_ctc,power_mw,252.243
+fernbird_ctc,setup_slack_ns,0.080258
+fernbird_ctc,synth_cells,26660
+fernbird_ctc,timed_endpoints,93515
+fernbird_ctc,wire_length_um,1.21554e+06
