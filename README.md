@@ -50,7 +50,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the equivalence proof of the placed bank and its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. A trial from a clean clone of `fd3018a`, with an empty environment and HOME, passed all 16 steps in 1,541 s (26 minutes) while the top's sign-off ran beside it. It prints a pass and fail count.
+It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the equivalence proof of the placed bank and its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. A trial from a clean clone of `face5c3`, with an empty environment and HOME, passed all 16 steps in 1,219 s (20 minutes) on an otherwise idle machine (1,541 s for `fd3018a` with the top's sign-off running beside it). It prints a pass and fail count.
 
 `make signoff` rebuilds both levels from the sources to GDS, runs the sign-off command at each level to its own folder (`build/signoff/ctc_bank`, then `build/signoff/fernbird_ctc`, whose power and IR checks read the bank's run), then the own checks on the final netlists and layouts: flat timing and the clock across the hierarchy, the flat IR estimate, partition targets, the four-state reset check, the scan shift, the SLVT share and March C- on both levels' netlists together. It writes one line per step to `build/signoff/summary.txt`. `make signoff-record` runs both levels with `--record`, which writes `runs/signoff.csv`. `make handoff` writes the hand-off views of both levels: GDS, LEF, a Liberty view for each corner (each from a session with that corner alone, from an SDC without input drivers), netlist, SPEF and SDC, in `build/ctc_bank/views` and `build/fernbird_ctc/views`.
 
