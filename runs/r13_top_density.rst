@@ -15,9 +15,10 @@ Cause
 -----
 
 The edge is horizontal, with 19 nets against a capacity of 18. Read from r12's global-route
-database, 13 of them are repeater chains of the top's long east-west nets (``load_slew`` and
-``rebuffer`` cells 30 to 70 um apart, all in the rows at y = 138 um), and the rest are local
-nets of ``u_ft_link``'s record buffer for bank 4, which sits at that bank's mouth. Cell area per
+database, 13 of them are repeater nets of the top's long east-west routes (``load_slew`` and
+``rebuffer`` cells about 30 to 70 um apart, all in the rows at y = 138 um), and the other six
+are shorter nets of the logic there, most of them in ``u_ft_link``'s record buffer for bank 4,
+which sits at that bank's mouth. Cell area per
 10 x 4 um bin across the spine showed why the rows are full there: the cluster from x = 290 to
 360 um stood at 35 to 52% of each bin (52% at the edge), while the spine east of it, from
 x = 360 to 460 um, stood at 1 to 8%. The placer packs each cluster to its target density (0.40)
@@ -117,6 +118,12 @@ power 1.35% on VDD and 1.33% on VSS (limit 1.6% at this level), maps
 ``images/r13_top_ir_vdd_signoff.png`` and ``images/r13_top_ir_vss_signoff.png`` (drawn by
 ``flow/scripts/ir_map.tcl`` from the run's voltage files, red at 1.6%); these are the top's
 "before" maps for later hot-spot work, with the bank's in ``images/r12_bank_ir_*_signoff.png``.
+
+The deck runs on a sample of windows. Further draws of the DRC check alone, each in a folder
+of its own (``signoff run ... --only drc --seed N``), passed as well: the top with seed 2 on
+another 402 of its 2,006 windows (3,744 s, 867,227 markers in the 16 stock rules not judged),
+and the bank with seeds 2 and 3 on 50 of its 247 windows each (987 s and 1,364 s). The draws
+may overlap, and no run covered every window.
 
 Own checks (``make signoff-checks`` on r12 bank and r13 top), every step passing:
 

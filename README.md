@@ -38,7 +38,7 @@ Both levels are routed at full size with six banks (the count came from the firs
 
 Nothing stands open: `signoff/pending` is empty. What the runs leave unjudged, and known weaknesses:
 
-* The top's DRC ran on the sign-off command's own sample of 402 of the die's 2,006 windows, and 870,980 markers in 16 rules that the kit's stock blocks break too were not judged.
+* DRC runs on samples of windows: the top's sign-off run on 402 of the die's 2,006, and a second draw on another 402 (both pass); the bank on 50 of 247 in its sign-off run and in two more draws (all pass). No run covered every window, and markers in the rules that the kit's stock blocks break too (16 at the top, 870,980 markers) are not judged (`runs/r13_top_density.rst`).
 * The SRAMs' timing views are typical only, so paths that touch them are estimates (sign-off note), and their power is what their Liberty states.
 * The congestion map (`make top-congestion-map`) routes the design again without the flow's repair, so its own report lists edges over that the flow's global route does not have; the flow's figures are the ones that count.
 * Four mutants survive the sign-off command's mutants check, which passes with them: top 10 (the March data inverted, invisible at the ports), top 110 and bank 103 (no output changes), and bank 27 (an output changes only after two scanner sweeps with EXPIREs held behind lookups, which no run reaches). `runs/r03_mutants.rst` gives each cause; none is caught.
