@@ -28,3 +28,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 187.704 x 125.28 um, which the frozen bank fills to the
+# specification's 56% utilization (routed 55.0%)
+[[goal]]
+figure = "die_area_um2"
+max = 23520.0

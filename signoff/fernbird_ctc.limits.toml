@@ -91,3 +91,9 @@ min = 50.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: six banks of 187.704 x 125.28 um in two rows of three about an
+# 80 um spine, with 8 um channels and 4 um to the die edge (587.112 x 338.56 um)
+[[goal]]
+figure = "die_area_um2"
+max = 198800.0
