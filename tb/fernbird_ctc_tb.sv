@@ -1252,7 +1252,9 @@ module fernbird_ctc_tb;
   endtask
 
   // Power virus: both ports at full rate, hits in alternating directions, scanner at its fastest.
-  // Banks are visited in shuffled rounds, then drawn at random.
+  // Each lookup takes a random cached flow of its port, so its bank is a free draw. This window
+  // gives the judged figures and the activity for power. Rounds that visit every bank once follow
+  // as an extra figure.
   task automatic run_workload();
     real start_ns;
     real end_ns;
@@ -1268,7 +1270,7 @@ module fernbird_ctc_tb;
 
     streaming[0] = 1;
     fork
-      workload_stream();
+      random_stream();
     join_none
     repeat (300) @(negedge clk);
     start_ns = $realtime;
@@ -1281,18 +1283,19 @@ module fernbird_ctc_tb;
     if (window_rate < 1.98) fail($sformatf("%.3f lookups per cycle, below 1.98", window_rate));
     if (window_busy < 50.0) fail($sformatf("%.1f%% of bank slots busy, below 50%%", window_busy));
 
-    // The same flows with every bank drawn at random
+    // The same flows in shuffled rounds over the banks. The random stream ends at the next
+    // falling edge, before the rounds start.
     streaming[0] = 0;
-    @(negedge clk);
+    repeat (2) @(negedge clk);
     streaming[0] = 1;
     fork
-      random_stream();
+      workload_stream();
     join_none
     repeat (300) @(negedge clk);
     measure(4000);
-    $display("FIGURE lookups_per_cycle_random %.3f", window_rate);
-    $display("FIGURE slot_busy_pct_random %.1f", window_busy);
-    if (window_rate < 1.98) fail($sformatf("%.3f lookups per cycle with random banks, below 1.98", window_rate));
+    $display("FIGURE lookups_per_cycle_spread %.3f", window_rate);
+    $display("FIGURE slot_busy_pct_spread %.1f", window_busy);
+    if (window_rate < 1.98) fail($sformatf("%.3f lookups per cycle with banks in rounds, below 1.98", window_rate));
     drain(20000);
   endtask
 
