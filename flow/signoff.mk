@@ -5,6 +5,8 @@ SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
 SIGNOFF_STEPS := $(SIGNOFF_DIR)/steps
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_RUN = signoff run
+# --record writes the run's figures to runs/signoff.csv, which a release run then compares with
+SIGNOFF_FLAGS ?=
 
 # Every stage runs in a make of its own with its thread counts pinned, so that a stage that
 # fails stops only the steps that need it.
@@ -16,7 +18,7 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1 THREADS=$(THREADS) TOP_THREADS=$
 SIGNOFF_BANK_RUN ?= build/signoff/ctc_bank
 SIGNOFF_TOP_RUN ?= build/signoff/fernbird_ctc
 
-.PHONY: signoff signoff-checks signoff-record handoff
+.PHONY: signoff signoff-checks signoff-record signoff-release handoff
 
 # Steps
 # $(call signoff_step,NAME,NEEDS,KIND,COMMAND,PENDING_KEY) runs COMMAND into the step's log and
@@ -81,10 +83,10 @@ signoff:
 	$(call signoff_step,bank-final,,exit,$(SIGNOFF_MAKE) bank-final)
 	$(call signoff_step,bank-views,bank-final,exit,$(SIGNOFF_MAKE) bank-views)
 	$(call signoff_step,bank-routed-image,bank-final,exit,$(SIGNOFF_MAKE) bank-routed-image)
-	$(call signoff_step,signoff-ctc_bank,bank-final,verdict,$(SIGNOFF_RUN) signoff/ctc_bank.toml -j $(SIGNOFF_JOBS))
+	$(call signoff_step,signoff-ctc_bank,bank-final,verdict,$(SIGNOFF_RUN) signoff/ctc_bank.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS))
 	$(call signoff_step,top-final,bank-views,exit,$(SIGNOFF_MAKE) top-final)
 	$(call signoff_step,top-views,top-final,exit,$(SIGNOFF_MAKE) top-views)
-	$(call signoff_step,signoff-fernbird_ctc,top-final,verdict,$(SIGNOFF_RUN) signoff/fernbird_ctc.toml -j $(SIGNOFF_JOBS))
+	$(call signoff_step,signoff-fernbird_ctc,top-final,verdict,$(SIGNOFF_RUN) signoff/fernbird_ctc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS))
 	$(signoff_own_checks)
 	$(signoff_end)
 
@@ -100,6 +102,21 @@ signoff-record:
 	$(SIGNOFF_RUN) signoff/ctc_bank.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF_RUN) signoff/fernbird_ctc.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
+
+# Release runs of both levels on the layouts that make signoff built, after its figures have
+# been recorded and committed. Each level runs to its default folder, bank first, so the record
+# run's reports are kept beside them.
+SIGNOFF_RECORD_KEPT := $(SIGNOFF_DIR)/record_run
+
+signoff-release:
+	rm -rf $(SIGNOFF_RECORD_KEPT) && mkdir -p $(SIGNOFF_RECORD_KEPT)
+	for level in ctc_bank fernbird_ctc; do \
+	  mkdir -p $(SIGNOFF_RECORD_KEPT)/$$level && cp build/signoff/$$level/report.json $(SIGNOFF_RECORD_KEPT)/$$level/; \
+	done
+	$(SIGNOFF_RUN) signoff/ctc_bank.toml --release -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_DIR)/release_ctc_bank.log
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/release_ctc_bank.log
+	$(SIGNOFF_RUN) signoff/fernbird_ctc.toml --release -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_DIR)/release_fernbird_ctc.log
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/release_fernbird_ctc.log
 
 # Hand-off views of both levels
 handoff: bank-views top-views
