@@ -16,6 +16,7 @@ include tools/hier.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/signoff.mk
+include flow/ir_maps.mk
 include model/model.mk
 
 .PHONY: help ci function-top function-bank early-top early-bank
@@ -27,6 +28,7 @@ help:
 	@echo "make bank-place     bank from RTL through global placement"
 	@echo "make signoff        both levels rebuilt to GDS, the sign-off command and the own checks"
 	@echo "make handoff        LEF, Liberty, GDS, netlist and parasitics of both levels"
+	@echo "make ir-maps        IR maps of both levels and the flat estimate from the sign-off runs"
 
 # Checks run on every landing
 ci:
