@@ -250,3 +250,14 @@ clocks. Each run's record is linked in the last column.
      - 0 router violations; sign-off DRC passes
      - 60,593 cells; IR 1.35% at virus power, flat 2.01% at 1.25 times
      - ``r13_top_density.rst``
+   * - r14
+     - layouts and whole sign-off runs of ``8f55f3d``; maps by ``1425725``
+     - both levels and flat
+     - IR maps and peak tables (``make ir-maps``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR 0.27% bank, 1.35% top at virus power, flat 2.01% at 1.25 times (estimate); no spot worth a fix
+     - ``r14_ir_maps.rst``
