@@ -423,4 +423,4 @@ A request whose node number equals ``ring_node_id`` is taken off the ring and re
 Latency and throughput
 ----------------------
 
-Without contention a verdict is valid at most 16 cycles after its lookup is accepted, counting the accepting edge as cycle 0. The block takes two lookups per cycle, one a port, while the lookups spread evenly over the banks.
+Without contention a verdict is valid at most 16 cycles after its lookup is accepted, counting the accepting edge as cycle 0. The block takes two lookups per cycle, one a port, on random flows, whose banks are free draws (at least 1.98 a cycle at six, seven and eight banks).

@@ -384,7 +384,31 @@ The flow-table link gives a second bound. Each new flow sends two records on ``f
      - 25%
      - 25%
 
-For example, at six banks with 10% new flows the banks are busy 2 + 0.375 + 0.4 = 2.775 slots of 3 (92.5%). The power-virus run has no new flows, and its hits with the scanner at full rate keep 2.375 of 3 slots busy at six banks (79.2%, against 62.5% at eight), above the specification's limit of 50%. The bench run ``+test=workload`` measures 2.000 lookups a cycle and 79.2% of the slots busy at six banks with lookups spread evenly over the banks, and then each lookup's bank drawn at random, where it fails below 1.98 as well.
+For example, at six banks with 10% new flows the banks are busy 2 + 0.375 + 0.4 = 2.775 slots of 3 (92.5%). The power-virus run has no new flows, and its hits with the scanner at full rate keep 2.375 of 3 slots busy at six banks (79.2%, against 62.5% at eight), above the specification's limit of 50%. The rate holds on random flows, where each lookup's bank is a free draw, and not only for lookups spread evenly over the banks. The bench run ``+test=workload`` takes each lookup on a random cached flow of its port and fails below 1.98 lookups a cycle or 50% of the slots busy. That window gives the judged figures and the activity for power and IR. A second window then visits every bank once in shuffled rounds, as an extra figure. ``make throughput`` at the frozen queue depths (commit 216da6f) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Lookups a cycle, random flows
+     - Slots busy, random flows
+     - Lookups a cycle, rounds
+     - Slots busy, rounds
+   * - 6
+     - 1.995
+     - 79.0%
+     - 2.000
+     - 79.2%
+   * - 7
+     - 2.000
+     - 69.7%
+     - 2.000
+     - 69.6%
+   * - 8
+     - 2.000
+     - 62.5%
+     - 2.000
+     - 62.5%
 
 A sweep in which every line expires is the one case outside this budget, because its expiries come in a burst, up to two per AGE. A bank then needs 2 EXPIRE slots of every 8. At seven and eight banks the slots left after lookups and AGE (2.4 and 3 of every 8) cover them. At six banks only 1.67 are left, so the EXPIREs that the expiry queue cannot hold take AGE slots from the lookups, and lookups fall to 6 x 5/16 = 1.875 a cycle for the pass (4,096 cycles). This is accepted at six banks. Bench run ``+test=sweep``, run by ``make bench`` outside the sign-off bench, measures it and fails below 1.875 a cycle. The aging run (``+test=aging``) checks that a bank saturated by lookups still expires its idle lines, but not the rate of the other banks during a full sweep.
 
