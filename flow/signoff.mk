@@ -120,3 +120,36 @@ signoff-release:
 
 # Hand-off views of both levels
 handoff: bank-views top-views
+
+# One-page summary and worst-path table from a make signoff run
+SUMMARY_RUN ?= $(error give SUMMARY_RUN, the run's name in runs/)
+SUMMARY_COMMIT ?= $(shell git rev-parse --short HEAD)
+SUMMARY_MAP ?= ../runs/images/$(SUMMARY_RUN)_flat_ir_vdd.png
+SIGNOFF_SUMMARY_PY = python3 scripts/signoff_summary.py
+
+.PHONY: signoff-summary signoff-summary-bad-case
+
+signoff-summary:
+	$(SIGNOFF_SUMMARY_PY) --bank $(SIGNOFF_BANK_RUN) --top $(SIGNOFF_TOP_RUN) --steps $(SIGNOFF_STEPS) \
+	  --summary $(SIGNOFF_SUMMARY) --run $(SUMMARY_RUN) --commit $(SUMMARY_COMMIT) --map $(SUMMARY_MAP) \
+	  --out doc/signoff_summary.rst --paths runs/$(SUMMARY_RUN)_paths.rst
+
+# The trimmed case from run r13 passes, then fails with a flat-timing line lost and a report removed
+SUMMARY_CASE := tests/cases/signoff_summary
+SUMMARY_BAD := $(BUILD)/bad/signoff_summary
+SUMMARY_CASE_RUN = $(SIGNOFF_SUMMARY_PY) --bank $(1)/ctc_bank --top $(1)/fernbird_ctc --steps $(1)/steps \
+  --summary $(1)/summary.txt --run case --commit case --out $(1)/summary.rst --paths $(1)/paths.rst
+
+signoff-summary-bad-case:
+	rm -rf $(SUMMARY_BAD) && mkdir -p $(SUMMARY_BAD)
+	cp -r $(SUMMARY_CASE) $(SUMMARY_BAD)/intact
+	$(call SUMMARY_CASE_RUN,$(SUMMARY_BAD)/intact) | grep '^PASS signoff_summary'
+	cp -r $(SUMMARY_CASE) $(SUMMARY_BAD)/line_lost
+	sed -i '/^flat_timing shift FF/d' $(SUMMARY_BAD)/line_lost/steps/flat-timing.log
+	! $(call SUMMARY_CASE_RUN,$(SUMMARY_BAD)/line_lost) > $(SUMMARY_BAD)/line_lost.log
+	grep '^FAIL signoff_summary: flat-timing' $(SUMMARY_BAD)/line_lost.log
+	cp -r $(SUMMARY_CASE) $(SUMMARY_BAD)/no_report
+	rm $(SUMMARY_BAD)/no_report/fernbird_ctc/report.json
+	! $(call SUMMARY_CASE_RUN,$(SUMMARY_BAD)/no_report) > $(SUMMARY_BAD)/no_report.log
+	grep '^FAIL signoff_summary: .*report.json is missing' $(SUMMARY_BAD)/no_report.log
+	@echo "PASS: the summary fails on a lost line and a missing report"

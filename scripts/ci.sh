@@ -31,6 +31,7 @@ function_bank=$!
   run_step own_checks_fail_on_bad_cases make checks-bad-cases
   run_step hierarchy_checks_fail_on_bad_cases make hier-bad-cases
   run_step ir_maps_fail_on_bad_cases make ir-maps-bad-case
+  run_step signoff_summary_fails_on_bad_cases make signoff-summary-bad-case
   run_step xcheck_rtl make xcheck-rtl
   run_step bench_with_sweep make bench
 ) &
