@@ -16,6 +16,7 @@ include tools/hier.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/signoff.mk
+include flow/handoff.mk
 include model/model.mk
 
 .PHONY: help ci function-top function-bank early-top early-bank
@@ -26,7 +27,7 @@ help:
 	@echo "make sim TEST=name  one testbench run in the simulator"
 	@echo "make bank-place     bank from RTL through global placement"
 	@echo "make signoff        both levels rebuilt to GDS, the sign-off command and the own checks"
-	@echo "make handoff        LEF, Liberty, GDS, netlist and parasitics of both levels"
+	@echo "make handoff        hand-off folder: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 
 # Checks run on every landing
 ci:

@@ -1,4 +1,4 @@
-# Whole sign-off of both levels, the hand-off views and the recorded sign-off figures
+# Whole sign-off of both levels and the recorded sign-off figures
 
 SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
@@ -16,7 +16,7 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1 THREADS=$(THREADS) TOP_THREADS=$
 SIGNOFF_BANK_RUN ?= build/signoff/ctc_bank
 SIGNOFF_TOP_RUN ?= build/signoff/fernbird_ctc
 
-.PHONY: signoff signoff-checks signoff-record handoff
+.PHONY: signoff signoff-checks signoff-record
 
 # Steps
 # $(call signoff_step,NAME,NEEDS,KIND,COMMAND,PENDING_KEY) runs COMMAND into the step's log and
@@ -101,5 +101,3 @@ signoff-record:
 	$(SIGNOFF_RUN) signoff/fernbird_ctc.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
 
-# Hand-off views of both levels
-handoff: bank-views top-views

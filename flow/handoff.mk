@@ -1,0 +1,85 @@
+# Hand-off folder: views of both levels with a manifest
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_MODES := func mbist shift
+HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.txt
+
+# Targets that add files of their own to the folder before the manifest is written, such as
+# the power-virus activity. Each writes into $(HANDOFF_DIR), outside the level folders.
+HANDOFF_EXTRA ?=
+
+# Parasitics: the sign-off run's extraction of each corner, the one that its figures rest on.
+# The kit's rules hold one model, so the three files hold the same extraction.
+HANDOFF_SPEF_CORNERS := slow:SS typical:TT fast:FF
+handoff_spef = $(1)/parasitics/$(lastword $(subst :, ,$(filter $(2):%,$(HANDOFF_SPEF_CORNERS)))).spef
+
+# Constraints of each mode, written with their budgets resolved
+# The budgets count from a register near the mean clock arrival, which the constraints find
+# through the sign-off helper on the routed tree. The session loads all three corners, so that
+# the register chosen suits each of them, and the file gets the units of its values. Drivers
+# lose the library name that write_sdc gives them, which would tie them to the slow corner.
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/ctc_bank_$(mode).sdc $(HANDOFF_SDC_DIR)/fernbird_ctc_$(mode).sdc)
+
+# $(call handoff_sdc,LEVEL,MODE,NETLIST,RUN,SLOW_LIBS,TYPICAL_LIBS,FAST_LIBS)
+define handoff_sdc
+mkdir -p $(HANDOFF_SDC_DIR)
+SDC_CORNERS='slow typical fast' SDC_LIBS_slow='$(5)' SDC_LIBS_typical='$(6)' SDC_LIBS_fast='$(7)' \
+  SDC_SPEF_slow=$(abspath $(call handoff_spef,$(4),slow)) SDC_SPEF_typical=$(abspath $(call handoff_spef,$(4),typical)) \
+  SDC_SPEF_fast=$(abspath $(call handoff_spef,$(4),fast)) SDC_NETLIST=$(abspath $(3)) SDC_DESIGN=$(1) \
+  SDC_MODE_FILE=$(abspath constraints/$(1)/$(2).sdc) SDC_OUT=$(abspath $(HANDOFF_SDC_DIR))/$(1)_$(2).raw.sdc \
+  $(call pnr_script,$(abspath flow/handoff/mode_sdc.tcl),$(abspath $(HANDOFF_SDC_DIR))/$(1)_$(2).log)
+{ echo '# $(1), $(2) mode: constraints/$(1)/$(2).sdc with its budgets resolved on the routed layout'; \
+  echo 'set_units -time ps -capacitance fF'; \
+  grep -v '^# libraries:' $(HANDOFF_SDC_DIR)/$(1)_$(2).raw.sdc | sed '/^set_driving_cell/s/ -library [^ ]*//'; } \
+  > $(HANDOFF_SDC_DIR)/$(1)_$(2).sdc
+rm $(HANDOFF_SDC_DIR)/$(1)_$(2).raw.sdc
+endef
+
+$(HANDOFF_SDCS): PNR_THREADS = 1
+
+$(HANDOFF_SDC_DIR)/ctc_bank_%.sdc: constraints/ctc_bank/%.sdc constraints/ctc_bank/flow.sdc flow/handoff/mode_sdc.tcl \
+  $(BANK_FINAL)/ctc_bank.v $(foreach corner,slow typical fast,$(call handoff_spef,$(SIGNOFF_BANK_RUN),$(corner)))
+	$(call handoff_sdc,ctc_bank,$*,$(BANK_FINAL)/ctc_bank.v,$(SIGNOFF_BANK_RUN),$(BANK_VIEW_LIBS_slow),$(BANK_VIEW_LIBS_typical),$(BANK_VIEW_LIBS_fast))
+
+$(HANDOFF_SDC_DIR)/fernbird_ctc_%.sdc: constraints/fernbird_ctc/%.sdc constraints/fernbird_ctc/flow.sdc flow/handoff/mode_sdc.tcl \
+  $(TOP_FINAL)/fernbird_ctc.v $(TOP_VIEW_BANK_LIBS) $(foreach corner,slow typical fast,$(call handoff_spef,$(SIGNOFF_TOP_RUN),$(corner)))
+	$(call handoff_sdc,fernbird_ctc,$*,$(TOP_FINAL)/fernbird_ctc.v,$(SIGNOFF_TOP_RUN),$(TOP_VIEW_LIBS_slow),$(TOP_VIEW_LIBS_typical),$(TOP_VIEW_LIBS_fast))
+
+# The folder
+# The top's final GDS already holds the bank's layout, which the flow merges in at its last
+# step. The check confirms that before the file leaves.
+.PHONY: handoff handoff-gds-check handoff-gds-bad-case
+
+handoff-gds-check: $(TOP_FINAL)/fernbird_ctc.def $(BANK_FINAL_GDS)
+	$(PYTHON) scripts/check_handoff_gds.py $(TOP_FINAL)/fernbird_ctc.gds $(BANK_FINAL_GDS) ctc_bank $(NUM_BANKS) 'fakeram_.*'
+
+# $(call handoff_level,LEVEL,FINAL,VIEWS,RUN)
+define handoff_level
+rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+cp $(2)/$(1).gds $(2)/$(1).v $(3)/$(1).lef $(HANDOFF_DIR)/$(1)/
+for corner in slow typical fast; do cp $(3)/$(1)_$$corner.lib $(HANDOFF_DIR)/$(1)/; done
+cp $(call handoff_spef,$(4),slow) $(HANDOFF_DIR)/$(1)/$(1)_slow.spef
+cp $(call handoff_spef,$(4),typical) $(HANDOFF_DIR)/$(1)/$(1)_typical.spef
+cp $(call handoff_spef,$(4),fast) $(HANDOFF_DIR)/$(1)/$(1)_fast.spef
+cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(1)_$(mode).sdc) $(HANDOFF_DIR)/$(1)/
+cp $(4)/report.json $(HANDOFF_DIR)/$(1)/$(1)_signoff.json
+endef
+
+handoff: bank-views top-views $(HANDOFF_SDCS) $(HANDOFF_EXTRA) $(SIGNOFF_BANK_RUN)/report.json $(SIGNOFF_TOP_RUN)/report.json
+	$(MAKE) --no-print-directory handoff-gds-check
+	rm -f $(HANDOFF_MANIFEST)
+	$(call handoff_level,ctc_bank,$(BANK_FINAL),$(BANK_VIEWS),$(SIGNOFF_BANK_RUN))
+	$(call handoff_level,fernbird_ctc,$(TOP_FINAL),$(TOP_VIEWS),$(SIGNOFF_TOP_RUN))
+	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_MANIFEST)
+	cat $(HANDOFF_MANIFEST)
+
+# The GDS check on a top whose bank cell has been emptied, on which it must fail
+handoff-gds-bad-case: $(TOP_FINAL)/fernbird_ctc.def $(BANK_FINAL_GDS)
+	mkdir -p $(BUILD)/handoff_bad
+	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.cell("ctc_bank").clear_shapes(); layout.write(sys.argv[2])' \
+	  $(TOP_FINAL)/fernbird_ctc.gds $(BUILD)/handoff_bad/fernbird_ctc.gds
+	if $(PYTHON) scripts/check_handoff_gds.py $(BUILD)/handoff_bad/fernbird_ctc.gds $(BANK_FINAL_GDS) ctc_bank $(NUM_BANKS) \
+	  'fakeram_.*' > $(BUILD)/handoff_bad/check.log; then echo "The GDS check passed a top without the bank's wires."; exit 1; fi
+	grep -E '^(FAIL|PASS)' $(BUILD)/handoff_bad/check.log
