@@ -28,6 +28,7 @@ help:
 	@echo "make bank-place     bank from RTL through global placement"
 	@echo "make signoff        both levels rebuilt to GDS, the sign-off command and the own checks"
 	@echo "make handoff        hand-off folder: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make integrator-trial  timing of the top from the hand-off folder alone"
 
 # Checks run on every landing
 ci:

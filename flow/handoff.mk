@@ -1,4 +1,4 @@
-# Hand-off folder: views of both levels with a manifest
+# Hand-off folder: views of both levels with a manifest, and the integrator's trial on it
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_MODES := func mbist shift
@@ -49,7 +49,7 @@ $(HANDOFF_SDC_DIR)/fernbird_ctc_%.sdc: constraints/fernbird_ctc/%.sdc constraint
 # The folder
 # The top's final GDS already holds the bank's layout, which the flow merges in at its last
 # step. The check confirms that before the file leaves.
-.PHONY: handoff handoff-gds-check handoff-gds-bad-case
+.PHONY: handoff handoff-gds-check handoff-gds-bad-case integrator-trial
 
 handoff-gds-check: $(TOP_FINAL)/fernbird_ctc.def $(BANK_FINAL_GDS)
 	$(PYTHON) scripts/check_handoff_gds.py $(TOP_FINAL)/fernbird_ctc.gds $(BANK_FINAL_GDS) ctc_bank $(NUM_BANKS) 'fakeram_.*'
@@ -83,3 +83,14 @@ handoff-gds-bad-case: $(TOP_FINAL)/fernbird_ctc.def $(BANK_FINAL_GDS)
 	if $(PYTHON) scripts/check_handoff_gds.py $(BUILD)/handoff_bad/fernbird_ctc.gds $(BANK_FINAL_GDS) ctc_bank $(NUM_BANKS) \
 	  'fakeram_.*' > $(BUILD)/handoff_bad/check.log; then echo "The GDS check passed a top without the bank's wires."; exit 1; fi
 	grep -E '^(FAIL|PASS)' $(BUILD)/handoff_bad/check.log
+
+# Timing of the top from the hand-off folder alone, as an integrator would, against the
+# sign-off figures that the folder carries
+TRIAL_DIR ?= $(BUILD)/integrator_trial
+TRIAL_JOBS ?= 3
+
+integrator-trial:
+	rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)
+	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TRIAL_DIR=$(abspath $(TRIAL_DIR)) \
+	  TRIAL_JOBS=$(TRIAL_JOBS) $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/integrator_trial.tcl \
+	  > $(TRIAL_DIR)/trial.log 2>&1; status=$$?; cat $(TRIAL_DIR)/trial.log; exit $$status
