@@ -1,84 +1,135 @@
 Integration notes
 =================
 
-fernbird_ctc is delivered as one hard block per packet-processing cluster. With its six banks the block is 587.1 x 338.6 um, and the seven- and eight-bank variants, which the flow still builds, are 782.8 x 338.6 um. Its lookup and verdict ports face the packet pipelines' parser on the west edge, its flow-table links face the flow-table engine on the east edge, and its ring, clocks, resets and test ports are on the north edge. The function, and every port, field and code, is defined in ``doc/interface.rst``.
+fernbird_ctc is delivered as one hard block per packet-processing cluster: the top level with its six ``ctc_bank`` partitions placed in two rows about a central spine. The block is 587.112 x 338.56 um and each bank 187.704 x 125.28 um. Its lookup and verdict ports face the packet pipeline's parser on the west edge, its flow-table links face the flow-table engine on the east edge, and its ring, clocks, resets and test ports are on the north edge. The function, and every port, field and code, is defined in ``doc/interface.rst``.
 
-Ports by edge
--------------
+The figures below come from the signed-off layouts, bank r12 and top r13 at commit ``8f55f3d``, and their sign-off runs. A release run will replace them.
 
-Every interface takes its budget in both directions, as external input and output delay against ``clk`` (or ``ring_clk`` for the ring). The block uses the rest of the cycle. The chip drives the block with the equivalent of ``BUFx2_ASAP7_75t_R`` and loads each output with the capacitance given.
+Hand-off views
+--------------
+
+``make handoff`` writes ``build/handoff`` from the final layouts of both levels and their sign-off runs (``make signoff`` first). It holds one folder for each level and ``MANIFEST.txt``, which lists every file with its size, SHA-256 and purpose. The chip needs the top's views. The bank's views serve a chip that times or checks the block flat.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 38 10 12 10 22
+   :widths: 30 36 34
+
+   * - File (``LEVEL`` is ``fernbird_ctc`` or ``ctc_bank``)
+     - Content
+     - Use
+   * - ``LEVEL.gds``
+     - Layout. The top's holds the bank's layout, merged in by the flow and checked by ``make handoff``
+     - Chip assembly
+   * - ``LEVEL.lef``
+     - Abstract: outline, signal pins and routing blockages
+     - Chip floorplan and routing
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), functional mode
+     - Chip timing
+   * - ``LEVEL.v``
+     - Netlist of the routed layout, the banks as ``ctc_bank`` cells at the top
+     - Chip timing, simulation and LVS
+   * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - Parasitics of the sign-off run for each corner
+     - Timing the netlist
+   * - ``LEVEL_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``
+     - Constraints of each mode
+     - Timing the netlist
+   * - ``LEVEL_signoff.json``
+     - Sign-off report of the level
+     - Reference figures
+
+Every view comes from the routed layout of its level. The Liberty views are timing models of the whole level, each written in a session with its corner alone and without input drivers, the top's from its functional constraints and the bank's from its flow constraints, which time the test inputs too. A chip that times the block as one cell needs only the top's LEF, Liberty and GDS. A chip that times the block's own paths reads the top's netlist, SPEF and SDC with the bank's Liberty views, which is how ``make integrator-trial`` checks the folder (see below).
+
+The constraints of each mode are the block's own (``constraints/``), written out again by the timer after it has read them on the routed layout. The port budgets in the sources count from the mean clock arrival at the block's registers, through a helper of the sign-off tools. In the written files each budget names the register nearest that mean at all three corners as its ``-reference_pin``, so they need neither the helper nor the layout. They begin with ``set_units -time ps -capacitance fF`` and hold the block's 5% derates, its case analysis and the input drivers of the sign-off.
+
+The SPEF files are the sign-off run's own extraction. The kit's extraction rules hold one model, so the three files hold the same extraction, and the sign-off sets the via resistances itself. The flow's own SPEF (``build/*/final``) is a separate extraction, made before sign-off, and is not handed off.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 14 36
 
    * - Edge
      - Ports
-     - Pins
-     - Clock
-     - Budget
-     - Output load
+     - Layers
+     - Position
    * - West
-     - ``lookup0_*``, ``lookup1_*``
-     - 452
-     - ``clk``
-     - 400 ps
-     - 4 fF (the parser abuts)
-   * - West
-     - ``verdict0_*``, ``verdict1_*``
-     - 50
-     - ``clk``
-     - 450 ps
-     - 4 fF
+     - ``lookup0_*``, ``lookup1_*``, ``verdict0_*``, ``verdict1_*``
+     - M4, M6
+     - spine mouth, y = 131 to 199 um. Port 0 takes the upper half and port 1 the lower
    * - East
      - ``ft_out_*``, ``ft_in_*``
-     - 636
-     - ``clk``
-     - 550 ps
-     - 10 fF (the engine sits across the cluster)
+     - M4, M6
+     - spine mouth, y = 142 to 208 um. ``ft_out`` takes the upper half and ``ft_in`` the lower
    * - North
-     - ``ring_in_*``, ``ring_out_*``
-     - 36
-     - ``ring_clk``
-     - 4 ns
-     - 10 fF
-   * - North
-     - ``ring_node_id``
-     - 4
-     - static
-     -
-     -
-   * - North
-     - ``clk``, ``ring_clk``
-     - 2
-     -
-     -
-     -
-   * - North
-     - ``rst_n``, ``ring_rst_n``, ``test_mode``, ``scan_en``, ``mbist_mode``
-     - 5
-     - own domain
-     - 40% of the period
-     -
-   * - North
-     - ``scan_in``, ``scan_out`` of the north-row banks and the top
-     - see Scan
-     - ``clk``
-     - 40% of the shift period
-     - 4 fF
-   * - South
-     - ``scan_in``, ``scan_out`` of the south-row banks
-     - see Scan
-     - ``clk``
-     - 40% of the shift period
-     - 4 fF
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``test_mode``, ``scan_en``, ``mbist_mode``, ``ring_*``
+     - M7
+     - ``clk`` at the middle (x = 293.6 um), the others from x = 233 to 253 um
+   * - North, south
+     - ``scan_in``, ``scan_out``
+     - M7
+     - beside the bank or top logic that the chain serves (see Scan)
 
-The west and east pins sit in the mouths of the block's central spine, between y = 123.88 and 203.88 um, on M4 and M6. Port 0's lookup and verdict pins take the upper half of the west mouth and port 1's the lower half. ``ft_out`` takes the upper half of the east mouth and ``ft_in`` the lower half. ``clk`` is at the middle of the north edge. North and south pins are on M5 and M7.
+The block routes signals on M1 to M7, and its abstract has blockages on M1 to M9. A bank routes on M1 to M6, its abstract blocks M1 to M6 over its whole outline, and every signal pin is on M5 on its south edge, which faces the spine, with ``clk`` at the middle.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, with no power switches. M8 and M9 carry power only, fed from bumps on a 48 um grid over the whole block, VDD and VSS alternating in both directions. There are 12 x 7 bumps with 16 um pads, the first centred at (29.556, 25.28) um from the die's south-west corner, and each pad covers two M9 straps of its own net. The chip's bump map must land on that grid. The supply pins in the abstract mark only one corner of the M8 and M9 straps, so the chip connects at the bumps and not at those pins.
+
+Each bank has its supply pins on M6: straps 0.288 um wide, one VDD and one VSS every 5.4 um, over the whole bank. The top's M7 straps cross them and connect by vias, so a bank needs no other supply connection.
+
+The IR budget is 3% per rail at 1.25 times the power-virus power, which is 2.4% at the virus power, shared as 0.8% for a bank and 1.6% for the top. The sign-off run of the top measured 1.35% at the virus power with ideal supplies at the bumps, and the drop of the package and bumps is the chip's. Each SRAM is taken at 2.4 mW (256x128) or 1.4 mW (256x64) and accessed every cycle, 12.4 mW a bank.
 
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz in operation and in memory BIST, and at 100 MHz in scan shift. ``ring_clk`` runs at 100 MHz in every mode. The two clocks have no phase or frequency relation, and the block synchronizes everything that crosses between them. The block's insertion delay is at most 600 ps from the ``clk`` pin, which the chip's tree must allow for when it balances the parser and the engine against the block.
+``clk`` runs at 1.0 GHz in operation and in memory BIST, and at 100 MHz in scan shift. ``ring_clk`` runs at 100 MHz in every mode. The two clocks have no phase or frequency relation, and the block synchronizes everything that crosses between them.
+
+``clk`` enters at the middle of the north edge and drives one tree for the top's registers and a balanced feed to the six banks. The chip balances its own tree against the mean arrival at the block's registers, the same point that the port budgets count from. In the r13 sign-off run that is 438.5 ps at SS, 323.9 ps at TT and 260.3 ps at FF (``ring_clk`` 154.8 ps at SS). The latest register of the whole hierarchy is reached 486.4 ps after the pin at SS, within the 600 ps limit. The Liberty views carry these delays in their arcs.
+
+Port budgets
+------------
+
+Every interface takes its budget in both directions, as input and output delay against ``clk`` (or ``ring_clk`` for the ring), counted from the mean register clock arrival above. The block uses the rest of the cycle. The chip drives each input with the equivalent of ``BUFx2_ASAP7_75t_R`` and loads each output with the capacitance given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 18 28
+
+   * - Ports
+     - Clock
+     - Budget
+     - Output load
+   * - ``lookup0_*``, ``lookup1_*``
+     - ``clk``
+     - 400 ps
+     - 4 fF (the parser abuts)
+   * - ``verdict0_*``, ``verdict1_*``
+     - ``clk``
+     - 450 ps
+     - 4 fF
+   * - ``ft_out_*``, ``ft_in_*``
+     - ``clk``
+     - 550 ps
+     - 10 fF (the engine sits across the cluster)
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4 ns
+     - 10 fF
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``mbist_mode``
+     - ``clk`` (the last chain ``ring_clk``, 4 ns)
+     - 40% of the ``clk`` period
+     - 4 fF
+   * - ``rst_n``, ``ring_rst_n``, ``ring_node_id``
+     - own domain
+     - one core period, no hold check
+     -
+
+In scan shift every core port takes 40% of the 10 ns shift period instead of its budget.
 
 Resets and modes
 ----------------
@@ -121,7 +172,7 @@ The block takes at most one fill every two cycles. It holds ``ft_in_ready`` low 
 Scan
 ----
 
-Scan is full and muxed, with every chain on one clock and at most 280 flops long. ``scan_in`` and ``scan_out`` have 32 chains per bank and 56 for the top, 32 x ``NUM_BANKS`` + 56 bits in all, 248 at six banks. The top's last chain holds its ``ring_clk`` flops and the other 55 its ``clk`` flops. ``test_mode`` and ``scan_en`` are low in operation. During scan test, hold ``rst_n`` and ``ring_rst_n`` high and ``mbist_mode`` low, and shift both clocks at 100 MHz.
+Scan is full and muxed, with every chain on one clock and at most 300 flops long. ``scan_in`` and ``scan_out`` have 32 chains per bank and 56 for the top, 32 x ``NUM_BANKS`` + 56 bits in all, 248 at six banks. The top's last chain holds its ``ring_clk`` flops and the other 55 its ``clk`` flops. ``test_mode`` and ``scan_en`` are low in operation. During scan test, hold ``rst_n`` and ``ring_rst_n`` high and ``mbist_mode`` low, and shift both clocks at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -144,47 +195,19 @@ Scan is full and muxed, with every chain on one clock and at most 280 flops long
      - banks 0 to 3 (0 to 127), top (256 to 311)
      - banks 4 to 7 (128 to 255)
 
-Bank ``b`` has bits ``32b`` to ``32b+31``, and its pins lie on the outer edge beside it. The top's chains lie on the north edge within 180 um of its middle. The placed bank's chains hold 237 or 238 flops. The top synthesizes to 11,533 flops at six banks, about 210 a chain, an estimate from synthesis.
+Bank ``b`` has bits ``32b`` to ``32b+31``, and its pins lie on the outer edge beside it. The top's chains lie on the north edge within 180 um of its middle. In the r12 bank and r13 top layouts the longest chain holds 267 flops in a bank and 231 at the top.
 
-Hand-off views
---------------
+What the views leave out
+------------------------
 
-The Makefile builds every view from a clean checkout. The paths are listed here when that target is in place.
+* The SRAMs have typical timing views only. Their arcs and checks take a 10% derate each way instead of 5%, and every timing figure on a path through an SRAM is an estimate, at every level and corner.
+* The SRAM cells in both GDS files are empty, as in the kit, so the chip's DRC, LVS and fill see only their abstracts.
+* The Liberty views model the functional mode only. Memory BIST and scan shift are timed with the netlist, the SPEF and the mode's SDC.
+* One extraction serves all three corners, so the views carry no spread of wire resistance and capacitance between slow and fast.
+* The abstracts hold no supply pins beyond one corner of the grid (see Power), and no antenna data, because the kit has no antenna rules.
+* The top's GDS carries the shapes of each standard cell twice inside the banks, because the flow merges the bank's cells with the kit's cells of the same name. The shapes coincide, and the sign-off DRC and LVS passed on that file.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 34 40
+Checking the folder
+-------------------
 
-   * - View
-     - Levels
-     - Use
-   * - GDS
-     - ``fernbird_ctc`` with the banks merged
-     - Chip assembly
-   * - LEF abstract
-     - ``fernbird_ctc``, ``ctc_bank``
-     - Chip floorplan and routing
-   * - Liberty, SS (0.63 V, 100 C) and FF
-     - ``fernbird_ctc``, ``ctc_bank``
-     - Chip timing
-   * - Verilog netlist
-     - ``fernbird_ctc`` with ``ctc_bank``
-     - Chip timing, simulation and LVS
-   * - SPEF
-     - ``fernbird_ctc``, ``ctc_bank``
-     - Chip timing
-   * - SDC, modes ``func``, ``mbist`` and ``shift``
-     - ``fernbird_ctc``
-     - Chip timing
-   * - Power-virus activity
-     - ``fernbird_ctc``
-     - Chip power and IR analysis
-
-The SRAM timing views of the kit are typical only. The block's timing views rest on them with a 10% derate, so their figures are estimates.
-
-Power
------
-
-The block has one supply, ``VDD`` and ``VSS``, with no power switches. Its top metals M8 and M9 carry power only, fed from bumps on a 48 um grid over the whole block, VDD and VSS alternating. The grid is centred on the die with 16 um pads inside it: 12 x 7 bumps at six banks, the first centred at (18.05, 19.88) um from the die's south-west corner, and 16 x 7 at seven and eight banks. The chip's bump map must land on that grid. The block's IR analysis assumes ideal supplies at the bumps, and keeps its own static drop within 2.4% per rail at the power-virus power (3% at 1.25 times that power). The drop of the package and bumps is the chip's.
-
-The SRAMs draw 12.4 mW per bank, 74.4 mW at six banks, taken as accessed every cycle. The logic's power comes from the power-virus run, and the one-page IR and timing summary gives the total.
+``make integrator-trial`` times the top from the hand-off folder alone, as a chip team would. It reads the kit's technology and cell views, the bank's LEF and Liberty views, and the top's netlist, SPEF and SDC, one fresh session for each mode at SS and at FF. It prints the worst setup and hold slack of each clock and compares the worst of each mode and corner with the sign-off report in the folder. It fails when a file or a report figure is missing, or when a slack differs from sign-off by more than 1 ps. The trial reads the same netlist, parasitics, views and constraints as the sign-off, so only the choice of reference register and the kit's Liberty as shipped can move a slack, and a larger difference means that a view or a constraint is not the one signed off. The run record r15 gives the result on the r12 and r13 views: every slack agreed within 0.003 ps. Only the worst slack of each mode and corner is compared, and it lies in the top's own logic, so a wrong bank view shows only where it moves a path by more than the tolerance (the bank's typical view given as its fast one failed by 0.1 ps over it).

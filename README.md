@@ -52,7 +52,7 @@ The test command, which CI runs on every landing:
 
 It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the equivalence proof of the placed bank and its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. A trial from a clean clone of `face5c3`, with an empty environment and HOME, passed all 16 steps in 1,219 s (20 minutes) on an otherwise idle machine (1,541 s for `fd3018a` with the top's sign-off running beside it). It prints a pass and fail count.
 
-`make signoff` rebuilds both levels from the sources to GDS, runs the sign-off command at each level to its own folder (`build/signoff/ctc_bank`, then `build/signoff/fernbird_ctc`, whose power and IR checks read the bank's run), then the own checks on the final netlists and layouts: flat timing and the clock across the hierarchy, the flat IR estimate, partition targets, the four-state reset check, the scan shift, the SLVT share and March C- on both levels' netlists together. It writes one line per step to `build/signoff/summary.txt`. `make signoff-record` runs both levels with `--record`, which writes `runs/signoff.csv`. `make handoff` writes the hand-off views of both levels: GDS, LEF, a Liberty view for each corner (each from a session with that corner alone, from an SDC without input drivers), netlist, SPEF and SDC, in `build/ctc_bank/views` and `build/fernbird_ctc/views`.
+`make signoff` rebuilds both levels from the sources to GDS, runs the sign-off command at each level to its own folder (`build/signoff/ctc_bank`, then `build/signoff/fernbird_ctc`, whose power and IR checks read the bank's run), then the own checks on the final netlists and layouts: flat timing and the clock across the hierarchy, the flat IR estimate, partition targets, the four-state reset check, the scan shift, the SLVT share and March C- on both levels' netlists together. It writes one line per step to `build/signoff/summary.txt`. `make signoff-record` runs both levels with `--record`, which writes `runs/signoff.csv`. `make handoff` writes the hand-off folder `build/handoff` from the final layouts and sign-off runs of both levels: GDS, LEF, a Liberty view for each corner (each from a session with that corner alone, from an SDC without input drivers), netlist, the sign-off's SPEF of each corner, each mode's SDC with its budgets resolved, and a manifest. `make integrator-trial` times the top from that folder alone and compares with the sign-off figures (`doc/integration.rst`, `runs/r15_handoff_trial.rst`).
 
 Other targets: `make model` (the protocol models, about 10 minutes, outside CI), `make bench`, `make sim TEST=name` and `make throughput`, `make bank-final` and `make top-final` (each level to GDS), `make hier-checks`, `make bank-equivalence`, `make top-congestion-map` and `make readme-image`. In the r13 runs a bank run from RTL to its views took about 5 minutes on 8 threads, the top from its RTL to its views about 9, the bank's whole sign-off 40 minutes at 7 jobs and the top's 90 minutes at 12 jobs, most of it the DRC deck.
 
