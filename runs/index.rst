@@ -250,3 +250,14 @@ clocks. Each run's record is linked in the last column.
      - 0 router violations; sign-off DRC passes
      - 60,593 cells; IR 1.35% at virus power, flat 2.01% at 1.25 times
      - ``r13_top_density.rst``
+   * - r15
+     - ``a44a9f5`` on r12 and r13
+     - hand-off folder, both levels
+     - views and the integrator's trial from a clean clone
+     - trial +80.3 at SS (sign-off +80.3, every slack within 0.003 ps)
+     - 
+     - +9.5 (sign-off +9.5)
+     - 
+     - 
+     - 26 files in the manifest
+     - ``r15_handoff_trial.rst``
