@@ -41,7 +41,7 @@ Hand-off views
 
 Every view comes from the routed layout of its level. The Liberty views are timing models of the whole level, each written in a session with its corner alone and without input drivers, the top's from its functional constraints and the bank's from its flow constraints, which time the test inputs too. A chip that times the block as one cell needs only the top's LEF, Liberty and GDS. A chip that times the block's own paths reads the top's netlist, SPEF and SDC with the bank's Liberty views, which is how ``make integrator-trial`` checks the folder (see below).
 
-The constraints of each mode are the block's own (``constraints/``), written out again by the timer after it has read them on the routed layout. The port budgets in the sources count from the mean clock arrival at the block's registers, through a helper of the sign-off tools. In the written files each budget names the register nearest that mean at all three corners as its ``-reference_pin``, so they need neither the helper nor the layout. They begin with ``set_units -time ps -capacitance fF`` and hold the block's 5% derates, its case analysis and the input drivers of the sign-off.
+The constraints of each mode are the block's own (``constraints/``), written out again by the timer after it has read them on the routed layout. The port budgets in the sources count from the mean clock arrival at the block's registers, through SDC procedures of the sign-off command. In the written files each budget names the register nearest that mean at all three corners as its ``-reference_pin``, so they need neither those procedures nor the layout. They begin with ``set_units -time ps -capacitance fF`` and hold the block's 5% derates, its case analysis and the input drivers of the sign-off.
 
 The SPEF files are the sign-off run's own extraction. The kit's extraction rules hold one model, so the three files hold the same extraction, and the sign-off sets the via resistances itself. The flow's own SPEF (``build/*/final``) is a separate extraction, made before sign-off, and is not handed off.
 

@@ -16,7 +16,7 @@ handoff_spef = $(1)/parasitics/$(lastword $(subst :, ,$(filter $(2):%,$(HANDOFF_
 
 # Constraints of each mode, written with their budgets resolved
 # The budgets count from a register near the mean clock arrival, which the constraints find
-# through the sign-off helper on the routed tree. The session loads all three corners, so that
+# through the sign-off command's SDC procedures on the routed tree. The session loads all three corners, so that
 # the register chosen suits each of them, and the file gets the units of its values. Drivers
 # lose the library name that write_sdc gives them, which would tie them to the slow corner.
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/ctc_bank_$(mode).sdc $(HANDOFF_SDC_DIR)/fernbird_ctc_$(mode).sdc)

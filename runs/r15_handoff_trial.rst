@@ -3,7 +3,7 @@ Hand-off folder and the integrator's trial (r15)
 
 The hand-off views existed before this run, but spread over two build folders, with the SPEF of
 the flow rather than that of the sign-off and with mode constraints that source the sign-off
-helper, which a chip team does not have. ``make handoff`` now writes one folder,
+command's SDC procedures, which a chip team does not have. ``make handoff`` now writes one folder,
 ``build/handoff``, and ``make integrator-trial`` times the top from that folder alone. Both ran
 on the signed-off layouts, bank r12 and top r13 at commit ``8f55f3d``, and their sign-off runs,
 copied into a build folder of their own (nothing was rebuilt). The code is at commit ``a44a9f5``.

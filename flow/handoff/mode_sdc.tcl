@@ -14,7 +14,7 @@ foreach corner $::env(SDC_CORNERS) {
 
 # The budgets count from the clock arrival at the register nearest the mean at every corner,
 # which the constraints can find only on a built tree. write_sdc names that register as the
-# reference pin of each budget, so the file needs neither the sign-off helper nor the layout.
+# reference pin of each budget, so the file needs neither the sign-off command's procedures nor the layout.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_MODE_FILE)
 set_propagated_clock [all_clocks]
