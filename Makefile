@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/signoff.mk
 include flow/ir_maps.mk
+include flow/handoff.mk
 include model/model.mk
 
 .PHONY: help ci function-top function-bank early-top early-bank
@@ -27,8 +28,9 @@ help:
 	@echo "make sim TEST=name  one testbench run in the simulator"
 	@echo "make bank-place     bank from RTL through global placement"
 	@echo "make signoff        both levels rebuilt to GDS, the sign-off command and the own checks"
-	@echo "make handoff        LEF, Liberty, GDS, netlist and parasitics of both levels"
 	@echo "make ir-maps        IR maps of both levels and the flat estimate from the sign-off runs"
+	@echo "make handoff        hand-off folder: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make integrator-trial  timing of the top from the hand-off folder alone"
 
 # Checks run on every landing
 ci:

@@ -1,4 +1,4 @@
-# Whole sign-off of both levels, the hand-off views and the recorded sign-off figures
+# Whole sign-off of both levels and the recorded sign-off figures
 
 SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
@@ -18,7 +18,7 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1 THREADS=$(THREADS) TOP_THREADS=$
 SIGNOFF_BANK_RUN ?= build/signoff/ctc_bank
 SIGNOFF_TOP_RUN ?= build/signoff/fernbird_ctc
 
-.PHONY: signoff signoff-checks signoff-record signoff-release handoff
+.PHONY: signoff signoff-checks signoff-record signoff-release
 
 # Steps
 # $(call signoff_step,NAME,NEEDS,KIND,COMMAND,PENDING_KEY) runs COMMAND into the step's log and
@@ -117,9 +117,6 @@ signoff-release:
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/release_ctc_bank.log
 	$(SIGNOFF_RUN) signoff/fernbird_ctc.toml --release -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_DIR)/release_fernbird_ctc.log
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/release_fernbird_ctc.log
-
-# Hand-off views of both levels
-handoff: bank-views top-views
 
 # One-page summary and worst-path table from a make signoff run
 SUMMARY_RUN ?= $(error give SUMMARY_RUN, the run's name in runs/)
