@@ -50,9 +50,10 @@ BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 # A stamp holds the hashes of a stage's inputs and its settings, and is rewritten only when
 # they change, so a stage reruns on new content and not on a new date alone.
 # $(call content_stamp,STAMP,FILES,SETTINGS)
+# Paths inside the checkout are written relative to it, so that a checkout elsewhere keeps its stamps.
 define content_stamp
 @mkdir -p $(dir $(1))
-@{ sha256sum $(2) && echo '$(3)'; } > $(1).new || { rm -f $(1).new; exit 1; }
+@{ set -o pipefail; sha256sum $(2) | sed 's| $(CURDIR)/| |' && echo '$(subst $(CURDIR)/,,$(3))'; } > $(1).new || { rm -f $(1).new; exit 1; }
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
