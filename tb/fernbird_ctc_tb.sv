@@ -169,6 +169,7 @@ module fernbird_ctc_tb;
   longint window_fills;
   longint window_expiries;
   longint window_records;
+  longint window_bank_slots [NUM_BANKS];
 
   // Ring
   logic [15:0] ring_tx [$];
@@ -267,6 +268,13 @@ module fernbird_ctc_tb;
     board.fail(message);
   endfunction
 
+  function automatic int bank_of_raw(key_t raw);
+    key_t key;
+    logic dir;
+    canonical(raw, key, dir);
+    return bank_of(crc16(key));
+  endfunction
+
   // Core clock: sample every link, then drive the next cycle
   always @(posedge clk) begin : core_edge
     bit accepted [2];
@@ -297,7 +305,10 @@ module fernbird_ctc_tb;
         void'(board.lookup_accepted(p, lookup_tag[p], lookup_key[p], lookup_seq[p], lookup_ack[p],
                                     lookup_window[p], lookup_flags[p], cycle));
         in_flight[p].put(int'(lookup_tag[p]), request);
-        if (measuring) window_lookups++;
+        if (measuring) begin
+          window_lookups++;
+          window_bank_slots[bank_of_raw(lookup_key[p])]++;
+        end
       end
     end
 
@@ -348,7 +359,10 @@ module fernbird_ctc_tb;
         sent_key.push_back(ft_out_key);
         sent_ctx.push_back(ft_out_ctx);
         sent_cycle.push_back(cycle);
-        if (measuring && ft_out_type == FT_EXPIRY) window_expiries++;
+        if (measuring && ft_out_type == FT_EXPIRY) begin
+          window_expiries++;
+          window_bank_slots[bank_of_raw(ft_out_key)]++;
+        end
         if (measuring) window_records++;
       end
     end
@@ -366,7 +380,10 @@ module fernbird_ctc_tb;
       if (fill_presented.flush) marker_cycle.push_back(cycle);
       board.fill_sent(fill_presented.key, fill_presented.ctx, fill_presented.absent, fill_presented.flush,
                       fill_presented.unsolicited, longint'(fill_presented.asked), cycle);
-      if (measuring && !fill_presented.flush) window_fills++;
+      if (measuring && !fill_presented.flush) begin
+        window_fills++;
+        window_bank_slots[bank_of_raw(fill_presented.key)]++;
+      end
     end
 
     // The core is in reset from the third edge after rst_n falls
@@ -1224,6 +1241,7 @@ module fernbird_ctc_tb;
   longint window_last;
   real window_rate;
   real window_busy;
+  longint window_slots_used;
 
   task automatic measure(int cycles);
     logic [15:0] steps_start;
@@ -1238,6 +1256,7 @@ module fernbird_ctc_tb;
     window_fills = 0;
     window_expiries = 0;
     window_records = 0;
+    foreach (window_bank_slots[b]) window_bank_slots[b] = 0;
     window_first = cycle;
     repeat (cycles) @(negedge clk);
     ring_access(RING_READ, REG_SCAN_STEPS, 16'h0, steps_end, status, start, finish);
@@ -1246,6 +1265,10 @@ module fernbird_ctc_tb;
     window_rate = real'(window_lookups) / real'(window_last - window_first);
     slots_used = window_lookups + longint'(16'(steps_end - steps_start)) * NUM_BANKS + window_fills + window_expiries;
     window_busy = 100.0 * real'(slots_used) / (real'(NUM_BANKS) * real'(window_last - window_first) / 2.0);
+    window_slots_used = slots_used;
+
+    // Every scanner step takes one slot in each bank
+    foreach (window_bank_slots[b]) window_bank_slots[b] += longint'(16'(steps_end - steps_start));
     $display("window of %0d cycles from cycle %0d: %0d lookups, %0d scanner steps, %0d fills, %0d expiries, %0d records on ft_out",
              window_last - window_first, window_first, window_lookups, 16'(steps_end - steps_start), window_fills,
              window_expiries, window_records);
@@ -1280,6 +1303,12 @@ module fernbird_ctc_tb;
     $display("FIGURE slot_busy_pct %.1f", window_busy);
     $display("FIGURE window_start_ns %.0f", start_ns);
     $display("FIGURE window_end_ns %.0f", end_ns);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      $display("FIGURE slots_busy_bank%0d %0d", b, window_bank_slots[b]);
+      $display("FIGURE slot_busy_pct_bank%0d %.1f", b, 100.0 * real'(window_bank_slots[b]) / (real'(window_last - window_first) / 2.0));
+    end
+    $display("FIGURE slots_busy_total %0d", window_slots_used);
+    $display("FIGURE slots_offered_total %0d", NUM_BANKS * (window_last - window_first) / 2);
     if (window_rate < 1.98) fail($sformatf("%.3f lookups per cycle, below 1.98", window_rate));
     if (window_busy < 50.0) fail($sformatf("%.1f%% of bank slots busy, below 50%%", window_busy));
 
