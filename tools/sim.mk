@@ -101,3 +101,16 @@ throughput: $(foreach n,$(THROUGHPUT_BANKS),$(SIM_DIR)/banks_$(n)/fernbird_ctc_t
 	  grep -E '^(FIGURE sweep|window)' $(SIM_DIR)/sweep_6.log | sed 's/^/6 banks, expiry sweep: /' | tee -a $(SIM_DIR)/throughput.txt; \
 	  grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/sweep_6.log | tail -n 1 | sed 's/^/6 banks, expiry sweep: /' | tee -a $(SIM_DIR)/throughput.txt
 	@test $$(grep -c 'BENCH PASS$$' $(SIM_DIR)/throughput.txt) -eq $(words $(THROUGHPUT_BANKS) sweep)
+
+# Power-virus activity
+# $(call virus_sim,SOURCES,CACHE,OPTIONS) runs the workload on the sources listed in SOURCES.
+# $(call virus_activity_options,FILE,FROM_PS,TO_PS,STATUS) makes that run write the design's
+# switching activity from FROM_PS as SAIF and stop at TO_PS. A run stopped by its time limit
+# exits with VIRUS_STOP_EXIT, and its status file ends with 'timeout TO_PS'.
+VIRUS_THREADS ?= 2
+VIRUS_NETLIST_OPTIONS := -nospecify
+VIRUS_STOP_EXIT := 1
+virus_sim = poppy sim -f $(1) --top fernbird_ctc_tb --cache $(2) --threads $(VIRUS_THREADS) \
+  --build-threads $(VIRUS_THREADS) --seed 1 +test=workload +seed=1 +period_ns=$(PERIOD_NS) $(3)
+virus_activity_options = --activity $(1) --activity-scope fernbird_ctc_tb.dut --activity-from $(2) \
+  -timeout $(3) --status $(4) --status-ended
