@@ -27,6 +27,7 @@ help:
 	@echo "make bank-place     bank from RTL through global placement"
 	@echo "make signoff        both levels rebuilt to GDS, the sign-off command and the own checks"
 	@echo "make handoff        LEF, Liberty, GDS, netlist and parasitics of both levels"
+	@echo "make virus-activity power-virus activity (SAIF) of the final netlists, NETLIST='TOP.v BANK.v'"
 
 # Checks run on every landing
 ci:

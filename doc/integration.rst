@@ -188,3 +188,5 @@ Power
 The block has one supply, ``VDD`` and ``VSS``, with no power switches. Its top metals M8 and M9 carry power only, fed from bumps on a 48 um grid over the whole block, VDD and VSS alternating. The grid is centred on the die with 16 um pads inside it: 12 x 7 bumps at six banks, the first centred at (18.05, 19.88) um from the die's south-west corner, and 16 x 7 at seven and eight banks. The chip's bump map must land on that grid. The block's IR analysis assumes ideal supplies at the bumps, and keeps its own static drop within 2.4% per rail at the power-virus power (3% at 1.25 times that power). The drop of the package and bumps is the chip's.
 
 The SRAMs draw 12.4 mW per bank, 74.4 mW at six banks, taken as accessed every cycle. The logic's power comes from the power-virus run, and the one-page IR and timing summary gives the total.
+
+The power-virus activity is a SAIF file of the judged window of the workload, simulated on the top's and the bank's final netlists together without timing (``make virus-activity``, which writes ``fernbird_ctc_virus.saif`` and a summary of the window, the slots busy in each bank and the netlists' checksums beside it). Its instances follow the final netlist, so a power tool reads it with the testbench's instance as scope, for example ``read_saif -scope fernbird_ctc_tb/dut``. Every cell and bank pin of the top's netlist then has an activity, and the banks' own cells can be annotated the same way with the bank's netlist read in place of its timing view.

@@ -103,3 +103,117 @@ signoff-record:
 
 # Hand-off views of both levels
 handoff: bank-views top-views
+
+# Power-virus activity of the final netlists
+# The workload runs on the RTL and on the top's and the bank's final netlists together, each with
+# the bench's own checks, and then once more on the netlists up to the end of the judged window,
+# writing the activity from its start. The simulator folds the kit's cells into the nets they
+# drive, so each cell's pins are added from the netlists before the file is checked and read onto
+# the top's netlist.
+VIRUS_DIR ?= $(BUILD)/virus_activity
+VIRUS_NETLISTS = $(or $(NETLIST),$(TOP_FINAL)/fernbird_ctc.v $(BANK_FINAL)/ctc_bank.v)
+VIRUS_COPIES = $(abspath $(addprefix $(VIRUS_DIR)/netlist/,$(notdir $(VIRUS_NETLISTS))))
+VIRUS_BANK_LIB ?= $(TOP_BANK_LIB)
+VIRUS_SCOPE := fernbird_ctc_tb/dut
+VIRUS_FILE := $(VIRUS_DIR)/fernbird_ctc_virus.saif
+VIRUS_TIME := /usr/bin/time -f '%e s, %M kB'
+
+.PHONY: virus-activity virus-activity-bad-case
+
+# $(call virus_read,LIBERTY,NETLISTS,FILE,OUT) reads FILE onto the netlists in the timing tool
+# and fails unless every pin of them is annotated
+define virus_read
+ACTIVITY_LIBERTY='$(1)' ACTIVITY_NETLISTS='$(abspath $(2))' ACTIVITY_TOP=fernbird_ctc ACTIVITY_SCOPE=$(VIRUS_SCOPE) \
+  ACTIVITY_FILE=$(abspath $(3)) $(VIRUS_TIME) -o $(4).time sta -no_splash -exit scripts/read_activity.tcl > $(4).log 2>&1; \
+grep -E '^(Annotated|saif|unannotated) ' $(4).log; \
+grep -qE '^unannotated +0$$' $(4).log || { echo "FAIL: pins of the netlist left unannotated, see $(4).log"; exit 1; }
+endef
+
+virus-activity: cell-models
+	@test -f $(VIRUS_BANK_LIB) || { echo "FAIL: no bank timing view $(VIRUS_BANK_LIB)"; exit 1; }
+	rm -rf $(VIRUS_DIR) && mkdir -p $(VIRUS_DIR)/netlist
+	cp $(VIRUS_NETLISTS) $(VIRUS_DIR)/netlist/
+	printf '%s\n' $(abspath $(SIM_SOURCES)) '-v $(SIM_CELLS)' > $(VIRUS_DIR)/rtl.f
+	printf '%s\n' $(abspath rtl/ctc_pkg.sv) $(VIRUS_COPIES) $(abspath $(SIM_MODELS) $(SIM_BENCH)) > $(VIRUS_DIR)/netlist.f
+	printf -- '-v %s\n' $(abspath $(CELL_MODELS)) >> $(VIRUS_DIR)/netlist.f
+	echo 'make virus-activity NETLIST="$(VIRUS_NETLISTS)" VIRUS_BANK_LIB=$(VIRUS_BANK_LIB)' > $(VIRUS_DIR)/commands.txt
+
+	@# RTL and netlists side by side, both to the bench's verdict
+	echo '$(call virus_sim,$(VIRUS_DIR)/rtl.f,$(VIRUS_DIR)/cache_rtl,)' >> $(VIRUS_DIR)/commands.txt
+	echo '$(call virus_sim,$(VIRUS_DIR)/netlist.f,$(VIRUS_DIR)/cache_netlist,$(VIRUS_NETLIST_OPTIONS))' >> $(VIRUS_DIR)/commands.txt
+	$(VIRUS_TIME) -o $(VIRUS_DIR)/rtl.time $(call virus_sim,$(VIRUS_DIR)/rtl.f,$(VIRUS_DIR)/cache_rtl,) \
+	  > $(VIRUS_DIR)/rtl.log 2>&1 & \
+	$(VIRUS_TIME) -o $(VIRUS_DIR)/netlist.time \
+	  $(call virus_sim,$(VIRUS_DIR)/netlist.f,$(VIRUS_DIR)/cache_netlist,$(VIRUS_NETLIST_OPTIONS)) > $(VIRUS_DIR)/netlist.log 2>&1; \
+	netlist=$$?; wait $$!; rtl=$$?; \
+	grep -E '^BENCH (PASS|FAIL)$$' $(VIRUS_DIR)/rtl.log | tail -n 1 | sed 's/^/RTL: /'; \
+	grep -E '^BENCH (PASS|FAIL)$$' $(VIRUS_DIR)/netlist.log | tail -n 1 | sed 's/^/netlists: /'; \
+	[ $$rtl -eq 0 ] && [ $$netlist -eq 0 ] || { echo "FAIL: RTL run exit $$rtl, netlist run exit $$netlist"; exit 1; }
+
+	@# The judged window again, with its activity
+	@start=$$(sed -n 's/^FIGURE window_start_ns \([0-9]*\)$$/\1/p' $(VIRUS_DIR)/netlist.log); \
+	end=$$(sed -n 's/^FIGURE window_end_ns \([0-9]*\)$$/\1/p' $(VIRUS_DIR)/netlist.log); \
+	[ -n "$$start" ] && [ -n "$$end" ] || { echo "FAIL: the netlist run gave no window in whole ns"; exit 1; }; \
+	command='$(call virus_sim,$(VIRUS_DIR)/netlist.f,$(VIRUS_DIR)/cache_netlist,$(VIRUS_NETLIST_OPTIONS) $(call virus_activity_options,$(VIRUS_DIR)/simulator.saif,@FROM@,@TO@,$(VIRUS_DIR)/activity.status))'; \
+	command=$$(echo "$$command" | sed "s/@FROM@/$${start}000/; s/@TO@/$${end}000/"); \
+	echo "$$command" | tee -a $(VIRUS_DIR)/commands.txt; \
+	$(VIRUS_TIME) -o $(VIRUS_DIR)/activity.time $$command > $(VIRUS_DIR)/activity.log 2>&1; \
+	code=$$?; [ $$code -eq $(VIRUS_STOP_EXIT) ] || { echo "FAIL: activity run exit $$code"; tail -n 20 $(VIRUS_DIR)/activity.log; exit 1; }
+
+	@# Cell pins, checks and the summary beside the file
+	echo '$(PYTHON) scripts/virus_activity.py pins ...' >> $(VIRUS_DIR)/commands.txt
+	$(PYTHON) scripts/virus_activity.py pins --saif $(VIRUS_DIR)/simulator.saif --scope $(VIRUS_SCOPE) \
+	  --netlist $(VIRUS_COPIES) --out $(VIRUS_FILE)
+	$(PYTHON) scripts/virus_activity.py check --saif $(VIRUS_FILE) --scope $(VIRUS_SCOPE) --netlist $(VIRUS_COPIES) \
+	  --log $(VIRUS_DIR)/netlist.log --reference $(VIRUS_DIR)/rtl.log --activity-log $(VIRUS_DIR)/activity.log \
+	  --status $(VIRUS_DIR)/activity.status --summary $(VIRUS_DIR)/fernbird_ctc_virus.txt \
+	  --commands $(VIRUS_DIR)/commands.txt
+
+	@# Read onto the top's netlist, with the bank as its timing view
+	@$(call virus_read,$(TOP_LIBS) $(abspath $(VIRUS_BANK_LIB)),$(firstword $(VIRUS_COPIES)),$(VIRUS_FILE),$(VIRUS_DIR)/read)
+
+	@# Run times, memory and sizes
+	@{ echo; for run in rtl netlist activity read; do printf '%-9s %s\n' $$run "$$(tail -n 1 $(VIRUS_DIR)/$$run.time)"; done; \
+	  grep -E '^Annotated' $(VIRUS_DIR)/read.log; \
+	  ls -l $(VIRUS_DIR)/simulator.saif $(VIRUS_FILE) | awk '{ print $$5, $$NF }'; } >> $(VIRUS_DIR)/fernbird_ctc_virus.txt
+	cat $(VIRUS_DIR)/fernbird_ctc_virus.txt
+
+# The check must pass the small case's file and fail each bad one for its own reason
+VIRUS_CASES := tests/cases/virus_activity
+VIRUS_BAD_DIR := $(BUILD)/checks/virus_bad
+VIRUS_BAD_CASES := simulator:'u_bank is escaped where OpenSTA looks it up as written' \
+                   renamed:'SAIF instance fernbird_ctc_tb/dut/g_bank_1_u_bank is not in the netlist' \
+                   short:'the file covers 7 ns, the window 8 ns' \
+                   figures:'figure slots_busy_bank1: RTL 3, netlist 2'
+virus_check = $(PYTHON) scripts/virus_activity.py check --saif $(VIRUS_BAD_DIR)/$(1).saif --scope $(VIRUS_SCOPE) \
+  --netlist $(VIRUS_CASES)/top.v $(VIRUS_CASES)/bank.v --log $(VIRUS_BAD_DIR)/$(1).log \
+  --reference $(VIRUS_CASES)/rtl.log --activity-log $(VIRUS_CASES)/activity.log --status $(VIRUS_CASES)/status.txt
+
+virus-activity-bad-case:
+	rm -rf $(VIRUS_BAD_DIR) && mkdir -p $(VIRUS_BAD_DIR)
+	$(PYTHON) scripts/virus_activity.py pins --saif $(VIRUS_CASES)/simulator.saif --scope $(VIRUS_SCOPE) \
+	  --netlist $(VIRUS_CASES)/top.v $(VIRUS_CASES)/bank.v --out $(VIRUS_BAD_DIR)/good.saif
+	cp $(VIRUS_CASES)/simulator.saif $(VIRUS_BAD_DIR)/simulator.saif
+	sed 's/^(INSTANCE g_bank\[1\]\.u_bank$$/(INSTANCE g_bank_1_u_bank/' $(VIRUS_BAD_DIR)/good.saif > $(VIRUS_BAD_DIR)/renamed.saif
+	sed 's/^(DURATION 8000)$$/(DURATION 7000)/' $(VIRUS_BAD_DIR)/good.saif > $(VIRUS_BAD_DIR)/short.saif
+	cp $(VIRUS_BAD_DIR)/good.saif $(VIRUS_BAD_DIR)/figures.saif
+	for name in good simulator renamed short; do cp $(VIRUS_CASES)/netlist.log $(VIRUS_BAD_DIR)/$$name.log; done
+	sed 's/^FIGURE slots_busy_bank1 3$$/FIGURE slots_busy_bank1 2/' $(VIRUS_CASES)/netlist.log > $(VIRUS_BAD_DIR)/figures.log
+	@$(call virus_check,good) > $(VIRUS_BAD_DIR)/good.out || { cat $(VIRUS_BAD_DIR)/good.out; echo "The activity check failed its good input."; exit 1; }
+	@cat $(VIRUS_BAD_DIR)/good.out
+	@for entry in $(VIRUS_BAD_CASES); do \
+	  name=$${entry%%:*}; \
+	  reason=$${entry#*:}; \
+	  if $(call virus_check,$$name) > $(VIRUS_BAD_DIR)/$$name.out; then \
+	    cat $(VIRUS_BAD_DIR)/$$name.out; echo "The activity check passed $$name."; exit 1; \
+	  fi; \
+	  echo "bad input $$name"; sed 's/^/  /' $(VIRUS_BAD_DIR)/$$name.out; \
+	  grep -qF -- "$$reason" $(VIRUS_BAD_DIR)/$$name.out || { echo "$$name did not fail with: $$reason"; exit 1; }; \
+	done
+	@echo "PASS: the activity check fails on each bad input"
+	@$(call virus_read,$(TOP_LIBS),$(VIRUS_CASES)/top.v $(VIRUS_CASES)/bank.v,$(VIRUS_BAD_DIR)/good.saif,$(VIRUS_BAD_DIR)/read_good)
+	@if ( $(call virus_read,$(TOP_LIBS),$(VIRUS_CASES)/top.v $(VIRUS_CASES)/bank.v,$(VIRUS_CASES)/simulator.saif,$(VIRUS_BAD_DIR)/read_simulator) ) \
+	  > $(VIRUS_BAD_DIR)/read_simulator.out; then \
+	  cat $(VIRUS_BAD_DIR)/read_simulator.out; echo "The read passed the simulator's own file."; exit 1; fi
+	@sed 's/^/  /' $(VIRUS_BAD_DIR)/read_simulator.out
+	@echo "PASS: the read leaves pins unannotated in the simulator's own file"

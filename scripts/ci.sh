@@ -30,6 +30,7 @@ function_bank=$!
 (
   run_step own_checks_fail_on_bad_cases make checks-bad-cases
   run_step hierarchy_checks_fail_on_bad_cases make hier-bad-cases
+  run_step activity_check_fails_on_bad_cases make virus-activity-bad-case
   run_step xcheck_rtl make xcheck-rtl
   run_step bench_with_sweep make bench
 ) &
