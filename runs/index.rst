@@ -250,3 +250,14 @@ clocks. Each run's record is linked in the last column.
      - 0 router violations; sign-off DRC passes
      - 60,593 cells; IR 1.35% at virus power, flat 2.01% at 1.25 times
      - ``r13_top_density.rst``
+   * - r16
+     - ``8ee288f``
+     - final netlists of r13 (top) and r12 (bank) together
+     - power-virus activity (SAIF) of the judged window, RTL and netlists to BENCH PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.995 lookups a cycle, slots 79.0% busy (banks 76.5% to 81.4%), the same on RTL and netlists; 203,464 of the top's pins annotated
+     - ``r16_virus_activity.rst``
