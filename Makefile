@@ -29,8 +29,9 @@ help:
 	@echo "make bank-place     bank from RTL through global placement"
 	@echo "make signoff        both levels rebuilt to GDS, the sign-off command and the own checks"
 	@echo "make ir-maps        IR maps of both levels and the flat estimate from the sign-off runs"
-	@echo "make handoff        hand-off folder: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make handoff        hand-off folder: GDS, LEF, Liberty, netlist, SPEF, SDC and virus activity"
 	@echo "make integrator-trial  timing of the top from the hand-off folder alone"
+	@echo "make virus-activity power-virus activity (SAIF) of the final netlists, NETLIST='TOP.v BANK.v'"
 
 # Checks run on every landing
 ci:

@@ -38,6 +38,9 @@ Hand-off views
    * - ``LEVEL_signoff.json``
      - Sign-off report of the level
      - Reference figures
+   * - ``activity/fernbird_ctc_virus.saif`` and ``.txt``
+     - Power-virus activity of both final netlists over the judged window, with the window, lookups a cycle and slots busy per bank beside it
+     - Chip power and IR analysis
 
 Every view comes from the routed layout of its level. The Liberty views are timing models of the whole level, each written in a session with its corner alone and without input drivers, the top's from its functional constraints and the bank's from its flow constraints, which time the test inputs too. A chip that times the block as one cell needs only the top's LEF, Liberty and GDS. A chip that times the block's own paths reads the top's netlist, SPEF and SDC with the bank's Liberty views, which is how ``make integrator-trial`` checks the folder (see below).
 
@@ -83,6 +86,8 @@ The block has one supply, ``VDD`` and ``VSS``, with no power switches. M8 and M9
 Each bank has its supply pins on M6: straps 0.288 um wide, one VDD and one VSS every 5.4 um, over the whole bank. The top's M7 straps cross them and connect by vias, so a bank needs no other supply connection.
 
 The IR budget is 3% per rail at 1.25 times the power-virus power, which is 2.4% at the virus power, shared as 0.8% for a bank and 1.6% for the top. The sign-off run of the top measured 1.35% at the virus power with ideal supplies at the bumps, and the drop of the package and bumps is the chip's. Each SRAM is taken at 2.4 mW (256x128) or 1.4 mW (256x64) and accessed every cycle, 12.4 mW a bank.
+
+The power-virus activity is a SAIF file of the judged window of the workload, simulated on the top's and the bank's final netlists together without timing (``make virus-activity``, which writes ``fernbird_ctc_virus.saif`` and a summary of the window, the slots busy in each bank and the netlists' checksums beside it). Its instances follow the final netlist, so a power tool reads it with the testbench's instance as scope, for example ``read_saif -scope fernbird_ctc_tb/dut``. Every cell and bank pin of the top's netlist then has an activity, and the banks' own cells can be annotated the same way with the bank's netlist read in place of its timing view.
 
 Clocks
 ------

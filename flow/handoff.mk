@@ -7,7 +7,7 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.txt
 
 # Targets that add files of their own to the folder before the manifest is written, such as
 # the power-virus activity. Each writes into $(HANDOFF_DIR), outside the level folders.
-HANDOFF_EXTRA ?=
+HANDOFF_EXTRA ?= handoff-activity
 
 # Parasitics: the sign-off run's extraction of each corner, the one that its figures rest on.
 # The kit's rules hold one model, so the three files hold the same extraction.
@@ -73,6 +73,13 @@ handoff: bank-views top-views $(HANDOFF_SDCS) $(HANDOFF_EXTRA) $(SIGNOFF_BANK_RU
 	$(call handoff_level,fernbird_ctc,$(TOP_FINAL),$(TOP_VIEWS),$(SIGNOFF_TOP_RUN))
 	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_MANIFEST)
 	cat $(HANDOFF_MANIFEST)
+
+# Power-virus activity of the final netlists over the judged window, with its summary
+.PHONY: handoff-activity
+
+handoff-activity: virus-activity
+	rm -rf $(HANDOFF_DIR)/activity && mkdir -p $(HANDOFF_DIR)/activity
+	cp $(VIRUS_FILE) $(VIRUS_DIR)/fernbird_ctc_virus.txt $(HANDOFF_DIR)/activity/
 
 # The GDS check on a top whose bank cell has been emptied, on which it must fail
 handoff-gds-bad-case: $(TOP_FINAL)/fernbird_ctc.def $(BANK_FINAL_GDS)
