@@ -43,7 +43,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 9,
+    "seconds": 12,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency",
@@ -52,6 +52,7 @@
       "+test=backpressure +seed=4",
       "+test=collide +seed=5",
       "+test=aging +seed=6",
+      "+test=marks +seed=9",
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
       "+test=mbist",

@@ -940,4 +940,9 @@ package ctc_tb_score_pkg;
     endfunction
   endclass
 
+  // March C- end check: each macro watcher adds the words whose last write was not zero
+  int macro_check_round = 0;
+  int macro_check_count = 0;
+  int macro_words_not_zero = 0;
+
 endpackage
