@@ -32,6 +32,7 @@ SIM_RUNS := test=latency \
             test=backpressure:seed=4 \
             test=collide:seed=5 \
             test=aging:seed=6 \
+            test=marks:seed=9 \
             test=core_reset:seed=7 \
             test=ring_reset:seed=8 \
             test=sweep:seed=1 \
