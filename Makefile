@@ -17,12 +17,14 @@ include flow/flow.mk
 include flow/top.mk
 include flow/signoff.mk
 include model/model.mk
+include tests/mutants/mutants.mk
 
 .PHONY: help ci function-top function-bank early-top early-bank
 
 help:
 	@echo "make ci             checks run on every landing (the test command)"
 	@echo "make model          protocol models (outside CI)"
+	@echo "make mutant-proofs  survivor proofs on patched copies of the bank core (outside CI)"
 	@echo "make sim TEST=name  one testbench run in the simulator"
 	@echo "make bank-place     bank from RTL through global placement"
 	@echo "make signoff        both levels rebuilt to GDS, the sign-off command and the own checks"
