@@ -1118,7 +1118,7 @@ module fernbird_ctc_tb;
         end
         if (records_of(FT_EXPIRY, idle[w].key) != 0) fail($sformatf("bank %0d: hit line %h left an expiry record", b, idle[w].key));
       end
-      $display("bank %0d: set %0d kept both marked lines through %0d scanner steps", b, set, taken);
+      $display("bank %0d: lines of set %0d hit after %0d scanner steps", b, set, taken);
     end
     drain(20000);
   endtask
