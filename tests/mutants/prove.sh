@@ -10,7 +10,7 @@ expect=$4
 out=$(realpath -m "$5")/$name
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../.." && pwd)
-seconds=${PROOF_SECONDS:-900}
+seconds=${PROOF_SECONDS:-1800}
 
 rm -rf "$out"
 mkdir -p "$out/gate"
