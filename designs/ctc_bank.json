@@ -48,7 +48,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 12,
+    "seconds": 11,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency",
@@ -57,7 +57,6 @@
       "+test=backpressure +seed=4",
       "+test=collide +seed=5",
       "+test=aging +seed=6",
-      "+test=marks +seed=9",
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
       "+test=mbist",

@@ -1059,8 +1059,9 @@ module fernbird_ctc_tb;
   // Two idle lines in one set of each bank, marked by the scanner while both ports hammer a third
   // flow of that bank. Their two entries leave room for two more in the expiry queue, so every AGE
   // is taken, no EXPIRE gets an AGE slot, and the lookups hold every other slot. Both lines must
-  // outlive the scanner's next pass over their set, and a hit on each must find it.
-  task automatic run_marks();
+  // outlive the scanner's next pass over their set, and a hit on each must find it. Only class 1
+  // can expire here, so lines left by earlier phases never add entries.
+  task automatic run_marked_sets();
     ctc_tb_flow hot;
     ctc_tb_flow idle [WAYS];
     ctc_tb_request hits [WAYS];
@@ -1071,10 +1072,7 @@ module fernbird_ctc_tb;
     int taken;
     longint deadline;
 
-    watchdog_cycles = 120000;
-    power_on(0);
-    wait_core_ready();
-    ring_write(REG_TIMEOUT, 16'h0000);
+    ring_write(REG_TIMEOUT, 16'hff0f);
     ring_write(REG_SCAN_INTERVAL, 16'h0010);
     for (int b = 0; b < NUM_BANKS; b++) begin
       ring_write(REG_CONTROL, 16'h0000);
@@ -1084,7 +1082,7 @@ module fernbird_ctc_tb;
       set = (origin + offset) % SETS;
       list.delete();
       for (int w = 0; w < WAYS; w++) begin
-        idle[w] = add_flow(keys.pick(b, set, w), w, 2'd0, 0);
+        idle[w] = add_flow(keys.pick(b, set, w), w, 2'd1, 0);
         list.push_back(idle[w]);
       end
       hot = add_flow(keys.pick(b, free_set(b), 0), 0, 2'd0, 0);
@@ -1120,7 +1118,11 @@ module fernbird_ctc_tb;
       end
       $display("bank %0d: lines of set %0d hit after %0d scanner steps", b, set, taken);
     end
-    drain(20000);
+    flows.delete();
+    for (int p = 0; p < 2; p++) begin
+      port_flows[p] = new();
+      for (int b = 0; b < NUM_BANKS; b++) bank_flows[p][b] = new();
+    end
   endtask
 
   // Model self-test, registers, one connection from handshake to close, then single lookups in every bank
@@ -2167,6 +2169,7 @@ module fernbird_ctc_tb;
     power_on(0);
     wait_core_ready();
     run_dense_regions();
+    run_marked_sets();
     poll_epochs = 1;
     fork
       epoch_poller();
@@ -2566,16 +2569,20 @@ module fernbird_ctc_tb;
     $display("MBIST_FAIL %012h, expected %012h", flags, expected);
     if (flags !== expected) fail($sformatf("macro fail flags %012h, expected %012h", flags, expected));
 
-    // March C- writes 0 last, in its fifth element, so every word of every macro must hold zero
-    ctc_tb_score_pkg::macro_words_not_zero = 0;
-    ctc_tb_score_pkg::macro_check_count = 0;
-    ctc_tb_score_pkg::macro_check_round++;
-    repeat (4) @(negedge clk);
-    if (ctc_tb_score_pkg::macro_check_count != MACROS_PER_BANK * NUM_BANKS) begin
-      fail($sformatf("%0d macro watchers answered, not %0d", ctc_tb_score_pkg::macro_check_count, MACROS_PER_BANK * NUM_BANKS));
+    // March C- writes 0 last, in its fifth element, so every word of every macro must hold zero.
+    // The macro watchers are bound in by make bench alone, since sign-off's bench may not reach
+    // into the design.
+    if ($test$plusargs("macro_watch")) begin
+      ctc_tb_score_pkg::macro_words_not_zero = 0;
+      ctc_tb_score_pkg::macro_check_count = 0;
+      ctc_tb_score_pkg::macro_check_round++;
+      repeat (4) @(negedge clk);
+      if (ctc_tb_score_pkg::macro_check_count != MACROS_PER_BANK * NUM_BANKS) begin
+        fail($sformatf("%0d macro watchers answered, not %0d", ctc_tb_score_pkg::macro_check_count, MACROS_PER_BANK * NUM_BANKS));
+      end
+      $display("macro words not zero after March C-: %0d", ctc_tb_score_pkg::macro_words_not_zero);
+      if (ctc_tb_score_pkg::macro_words_not_zero != 0) fail($sformatf("%0d macro words do not hold zero after March C-", ctc_tb_score_pkg::macro_words_not_zero));
     end
-    $display("macro words not zero after March C-: %0d", ctc_tb_score_pkg::macro_words_not_zero);
-    if (ctc_tb_score_pkg::macro_words_not_zero != 0) fail($sformatf("%0d macro words do not hold zero after March C-", ctc_tb_score_pkg::macro_words_not_zero));
     repeat (3000) @(negedge clk);
     if (lookup_ready[0] !== 1'b0 || lookup_ready[1] !== 1'b0 || ft_in_ready !== 1'b0) fail("a ready is high in memory BIST");
     if (with_fault) return;
@@ -2639,7 +2646,6 @@ module fernbird_ctc_tb;
       "backpressure": run_backpressure();
       "collide": run_collide();
       "aging": run_aging();
-      "marks": run_marks();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "mbist": run_mbist();
@@ -2649,34 +2655,3 @@ module fernbird_ctc_tb;
   end
 
 endmodule
-
-// Last value written to each word of one macro, for the check at the end of March C-
-module ctc_tb_macro_watch #(
-  parameter int WIDTH = 128
-) (
-  input logic             clk,
-  input logic             ce_in,
-  input logic             we_in,
-  input logic [7:0]       addr_in,
-  input logic [WIDTH-1:0] wd_in
-);
-
-  bit written_zero [256];
-  int round = 0;
-  int words;
-
-  always @(posedge clk) begin
-    if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in)) written_zero[addr_in] <= (wd_in === '0);
-    if (ctc_tb_score_pkg::macro_check_round != round) begin
-      round = ctc_tb_score_pkg::macro_check_round;
-      words = 0;
-      foreach (written_zero[i]) if (!written_zero[i]) words++;
-      ctc_tb_score_pkg::macro_words_not_zero += words;
-      ctc_tb_score_pkg::macro_check_count++;
-    end
-  end
-
-endmodule
-
-bind fakeram_256x128 ctc_tb_macro_watch #(.WIDTH(128)) u_watch (.*);
-bind fakeram_256x64 ctc_tb_macro_watch #(.WIDTH(64)) u_watch (.*);
