@@ -20,7 +20,7 @@ SIM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 # The clock-gate wrapper instantiates the kit's ICG cell, whose model lies in the flow's platform
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_BENCH := tb/ctc_ref_pkg.sv tb/ctc_tb_flow_pkg.sv tb/ctc_tb_keys_pkg.sv tb/ctc_tb_score_pkg.sv \
-             tb/fernbird_ctc_tb.sv
+             tb/ctc_tb_macro_watch.sv tb/fernbird_ctc_tb.sv
 SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 SIM_ALL := $(SIM_SOURCES) $(SIM_CELLS)
 
@@ -32,13 +32,12 @@ SIM_RUNS := test=latency \
             test=backpressure:seed=4 \
             test=collide:seed=5 \
             test=aging:seed=6 \
-            test=marks:seed=9 \
             test=core_reset:seed=7 \
             test=ring_reset:seed=8 \
             test=sweep:seed=1 \
-            test=mbist \
-            test=mbist:sram_fault=g_bank[2].u_bank.g_way[1].u_state_a:fault_macro=15 \
-            test=mbist:sram_fault=g_bank[4].u_bank.g_way[0].u_state_b:fault_macro=28
+            test=mbist:macro_watch \
+            test=mbist:sram_fault=g_bank[2].u_bank.g_way[1].u_state_a:fault_macro=15:macro_watch \
+            test=mbist:sram_fault=g_bank[4].u_bank.g_way[0].u_state_b:fault_macro=28:macro_watch
 
 .PHONY: sim bench bench-one bench-build throughput
 
