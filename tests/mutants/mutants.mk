@@ -15,7 +15,7 @@ mutant-proofs:
 	tests/mutants/prove.sh c1_state_frozen $(MUTANT_PATCHES)/c1_state_frozen.patch 1 differ $(MUTANT_DIR)
 
 # Each entry is patch:run, with ':' between plusargs as in SIM_RUNS
-MUTANT_BENCH_RUNS := bank_27:test=marks:seed=9 top_10:test=mbist
+MUTANT_BENCH_RUNS := bank_27:test=aging:seed=6 top_10:test=mbist:macro_watch
 
 mutant-bench:
 	@for entry in $(MUTANT_BENCH_RUNS); do \
