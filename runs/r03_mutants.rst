@@ -82,7 +82,7 @@ Survivors
      - ``op_data`` inverted
      - survived
      - survived
-     - none (see below)
+     - ``make bench`` (mbist runs with ``+macro_watch``), not the sign-off bench
    * - top 11
      - ``ctc_ft_link``
      - ``flush_sent`` stuck at 1
@@ -109,22 +109,22 @@ Survivors
      - ``test=aging``
    * - top 110
      - ``ctc_bank_pipe`` (bank 0)
-     - load enable of the C1 data registers stuck at 1
+     - load enable of ``c1_state`` stuck at 1
      - survived
      - survived
-     - none (see below)
+     - proved equivalent, ``make mutant-proofs``
    * - bank 27
      - ``ctc_bank_pipe``
      - ``expiring`` of way 1 read as 0 in the AGE mark
      - survived
      - survived
-     - none (see below)
+     - ``test=aging`` since this record's second part
    * - bank 103
      - ``ctc_bank_sched``
      - reset of ``issue_expire`` lost
      - survived
      - survived
-     - none (see below)
+     - proved equivalent for a reset of 2 cycles or more, ``make mutant-proofs``
    * - bank 105
      - ``ctc_bank_sched``
      - ``age_pending & !age_take`` inverted
@@ -166,23 +166,186 @@ that phase is lost and the scanner waits for ever. With the scan interval at 16 
 in the good phase. The random runs now scan at interval 17 and check that the scanner keeps at
 least half its nominal rate.
 
-Top 10 cannot be caught at the ports. Inverting the March C- data inverts every write and every
-expected read alike, and March C- finds the bench's stuck-at fault either way. The macros end
-the test holding ones instead of zeros, but the sweep after ``mbist_mode`` rewrites every key
-line, and no state line is read before a fill has written it.
+The four survivors of the final runs
+------------------------------------
 
-Top 110 and bank 103 change no output. The C1 data registers of top 110 load in every cycle,
-but everything that reads them is gated by the C1 operation bits, which are high only in the
-cycle after a real load. ``issue_expire`` of bank 103 is cleared by the first edge of the reset
-anyway, because ``read_cycle`` is reset to 0 and no slot opens in reset. The prover did not
-settle either within its minute.
+These four were answered after the runs above, without a new mutants check. Each mutant was
+applied by hand, as a patch under ``tests/mutants/patches``, to a copy of the RTL in the build
+folder. The patches follow the text of the draw (``mutants.csv`` of the last sign-off runs), in
+which each change reaches only the one register named after "in the logic of".
 
-Bank 27 lets AGE mark a line that is already marked, which queues a second EXPIRE of that line.
-The second EXPIRE normally finds the line gone. It changes an output only when a fill has put a
-new line into that way and a later AGE has marked it, and a hit on the new line falls between
-the second EXPIRE and the new line's own one. The scanner has to come round to the set twice
-while the EXPIREs wait behind lookups, more than two sweeps of 4,096 cycles, and we found no
-sequence that does this within a run's budget.
+**Bank 27** marks way 1 again while it is already marked, so the line has two entries in the
+expiry queue. We first took the second entry for the only effect, but it can act only on a line
+marked after the first entry has run. When no lookup waits, the clean design runs that line's
+own EXPIRE in the same slot in which the mutant runs the duplicate, with the same record, so
+nothing shows. What shows is the count. The specification gives the expiry
+queue four entries and lets an AGE issue while two more fit, so a bank with two marked lines
+still takes every AGE. The mutant has three entries after the scanner's second pass over the
+set, refuses the next AGE and gives its slot to the oldest EXPIRE, which removes a line that the
+clean design keeps while lookups fill the bank. A new phase of the aging run, after its dense
+sets, does this in every bank in turn. (It was first a run of its own, ``+test=marks``, but the
+sign-off bench takes at most 12 runs.) It installs two lines of timeout class 1 in one set a
+little ahead of the scanner and a class 0 line elsewhere in the bank, hammers the class 0 line
+from both ports, steps the epoch with the scanner off (``TIMEOUT`` 0xFF0F, so only class 1 can
+expire and no line left by the dense sets adds an entry, ``SCAN_INTERVAL`` 16), and then turns
+the scanner on (``CONTROL[0]``). Once
+``SCAN_STEPS`` shows the second pass over the set and two more steps, it checks that neither line
+has left an expiry record, hits both, and checks that both hits find their line and that no
+expiry record follows. ``ft_out`` stays open, because lookups alone keep the EXPIREs back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Run
+     - Result
+   * - clean
+     - ``+test=marks``, seeds 1 to 6 and 9
+     - BENCH PASS (seed 9: 36,990 cycles, 2.3 s)
+   * - bank 27 patch, every bank
+     - ``+test=marks +seed=9``
+     - BENCH FAIL, 18 errors, 3 in each bank
+   * - clean
+     - ``+test=aging +seed=6``, with the phase
+     - BENCH PASS, 69,466 cycles, 4.1 s (3.1 s without the phase)
+   * - bank 27 patch, every bank
+     - ``+test=aging +seed=6``, with the phase
+     - BENCH FAIL, 18 errors, 3 in each bank
+
+From the mutant's run of ``+test=marks`` in ``make mutant-bench`` (before the phase moved)::
+
+   ERROR at cycle 6623: bank 0: idle line 1b281d6bb7c1d3340ad9d387060466 expired with two expiry entries queued
+   ERROR at cycle 6824: bank 0: marked line 1b281d6bb7c1d3340ad9d387060466 missed (result 2) while the bank was saturated
+   ERROR at cycle 6824: bank 0: hit line 1b281d6bb7c1d3340ad9d387060466 left an expiry record
+
+The check rests on the bank taking a lookup
+in every slot that no AGE or EXPIRE takes, while two ports hammer one of its lines. A gap in
+the hammer would let the clean design run the EXPIRE too, and the run would then fail on clean
+RTL. It has not done so on the seven seeds tried.
+
+**Top 10** inverts the March C- data. March C- finds the bench's stuck-at fault in either
+polarity, and March C- with inverted data finds the same classes of fault (stuck-at, transition
+and coupling faults are each matched by their complement), so no fault of the model can tell
+the two apart. The specification fixes the data, though: the fifth element writes 0 to every
+word and the sixth reads it back, so every word of every macro holds 0 when the test is done.
+``make bench`` now binds a watcher to each macro model (``tb/ctc_tb_macro_watch.sv``), which
+keeps whether the last value written to each word was 0, and its mbist runs (``+macro_watch``)
+check all 36 macros once ``STATUS[2]`` is set, before the core leaves the mode. The sign-off
+bench may not reach into the design, and its design check failed on the ``bind`` lines
+(``fail bench/inside``), so the watcher is left out of its file list and its mbist runs skip the
+check. Top 10 therefore still survives the sign-off's mutants check, and only ``make bench``
+and ``make mutant-bench`` catch it. Nothing at the block's ports can, as the ports never show
+the content of a word that BIST wrote last.
+
+The table comes from the first version of the check, which ran in every mbist run. It is the
+same check that ``+macro_watch`` now turns on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``+test=mbist``
+     - with ``+fault_macro=15``
+     - with ``+fault_macro=28``
+   * - clean
+     - PASS, 0 words not zero
+     - PASS, 0 words not zero
+     - PASS
+   * - top 10 patch
+     - FAIL, 9,216 words not zero (36 x 256)
+     - FAIL, fail flags still right
+     - FAIL, fail flags still right
+
+**Top 110** makes ``c1_state`` load in every cycle, where the clean register loads only when
+an operation issues. Everything that reads it is qualified by the C1 operation bits, which are
+high only in the cycle after a real load. **Bank 103** drops the reset of ``issue_expire``. The
+first reset edge clears ``read_cycle`` but leaves ``issue_expire`` as it was if ``read_cycle``
+was high, and the second edge loads it from ``expire_take``, which is low while ``init_done`` is
+reset. So it is cleared by the second edge, not the first as we wrote before. After a reset of
+one cycle the mutant can issue a phantom EXPIRE that gives back an outbound entry it never
+reserved. The integration notes ask for ``rst_n`` low for at least 8 cycles, and the bank sees
+that as a reset of the same length.
+
+Both are proved with ``make mutant-proofs``, which runs ``tests/mutants/prove.sh``. Yosys builds a
+miter of the bank's scheduler and pipeline (``tests/mutants/bank_core.sv``, wired as in
+``ctc_bank``) from ``rtl/`` and from the patched copy, and yosys-abc runs ``&scorr`` and then
+PDR on it. The proof assumes the following.
+
+* Every other signal of the bank is a free input, shared by both copies: queue heads, room
+  flags, ``pending``, ``epoch``, ``timeout``, ``mbist_mode`` and the SRAM read data in every
+  cycle. Read data that no SRAM could return are included, so this covers more than the bank.
+* Each copy starts in its own arbitrary state (``write_aiger -zinit``).
+* The scheduler and pipeline reset is low for the first cycle and free after that (top 110),
+  or low for the first two cycles with every later reset lasting two cycles or more (bank 103).
+  Outputs are compared from the first edge on. A first bank 103 proof that let later resets last
+  one cycle found a difference at frame 516. We did not read its trace.
+* Strobes are compared in every cycle, and data only while the strobe that their receiver loads
+  them with is high: SRAM address, write data, verdict, record, pending key and expiry set, and
+  ``issue_key`` while a lookup or fill is in the issue register.
+* Undefined constants that synthesis leaves for out-of-range part-selects are set to 0 in both
+  copies.
+
+Each proof was also seen to fail on a bad input: bank 103 with a reset of one cycle, and
+``c1_state`` frozen (``patches/c1_state_frozen.patch``), which changes the verdict state. The
+four were run one by one with ``tests/mutants/prove.sh`` as ``make mutant-proofs`` calls it, not
+through the target in one go. ``c1_state_frozen`` ran before ``bank_core.sv`` learned to
+stretch later resets, a change that leaves a one-cycle reset as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Reset cycles
+     - Expected
+     - Result
+     - Time
+   * - ``top_110``
+     - 1
+     - equal
+     - Property proved
+     - 562 s
+   * - ``bank_103``
+     - 2
+     - equal
+     - Property proved
+     - 496 s
+   * - ``bank_103_short_reset``
+     - 1
+     - differ
+     - asserted in frame 2
+     - 0.8 s
+   * - ``c1_state_frozen``
+     - 1
+     - differ
+     - asserted in frame 516
+     - 205 s
+
+The bank 103 miter has 3,207 flops in Yosys and still 3,206 latches and 50,539 AND nodes after
+``&scorr``. Because the copies start in different states, ``&scorr`` can merge almost no
+register, and PDR does nearly all the work, which is why a proof takes minutes. The target gives PDR 1,800 s each (``PROOF_SECONDS``), twice the longest time
+seen, and an undecided proof fails it. The two proofs and the two bad inputs take about
+22 minutes of one core in all.
+
+``make mutant-bench`` builds the bench on the bank 27 and top 10 patches and requires
+``+test=aging +seed=6`` and ``+test=mbist +macro_watch`` to fail on them.
+
+With the phase and the zero check, ``make bench`` passes all 13 runs in 14.2 s of run time
+(commit 96fbe33, built with two threads in 6.7 minutes, on a machine shared with a sign-off
+run). The aging run grows by about 1 s to 2 s, so the sign-off bench list, which leaves out the
+sweep, takes about 11 s, and its ``seconds`` is 11. The sign-off bench passes with them::
+
+   signoff run signoff/ctc_bank.toml --only lock,design,bench --out build/so_bench -j 4
+
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  bench        15 of 15 items passed, 411 s
+   SIGNOFF PARTIAL ctc_bank (not signed off): 3 passed; not run: coverage, mutants, ...
+
+An earlier try of the same command, with the marks run separate and the watcher bound in the
+bench file, failed its design check::
+
+   fail bench/runs: 13 runs (at most 12)
+   fail bench/inside: 2 places where the bench reaches inside the design: tb/fernbird_ctc_tb.sv:2681 bind fakeram_256x128, tb/fernbird_ctc_tb.sv:2682 bind fakeram_256x64
+
 
 Run time
 --------
@@ -212,7 +375,16 @@ shorter build, or it has to move out of the per-landing run.
 Not checked
 -----------
 
-* The two remaining top-level survivors and the two of the bank are explained above, not caught.
+* The aging run's new phase relies on two ports hammering one line keeping a lookup ready in
+  every free slot of the bank. The bench does not measure this, and a gap would make the phase
+  fail on clean RTL.
+* The zero check after March C- runs in ``make bench`` only, so top 10 still survives the
+  sign-off's mutants check.
+* Top 110 and bank 103 are proved on the bank's scheduler and pipeline, not on the whole bank,
+  and bank 103 only for a reset of two cycles or more. The proofs do not check the rest of the
+  bank, which both mutants leave as it is.
+* The mutants check has not been run again with the new phase and checks. Its next run will
+  show whether the aging run catches bank 27 there too. Top 10 will still survive it.
 * The new checks were seen to fail on these mutants: the window limits on top 1 and 28, the
   flush-marker rule on top 11, the scanner stop and the expiry count of the idle sets on top 13
   and 95, and the scanner rate on bank 105. The outbound-entry checks of the back-pressure run

@@ -41,7 +41,7 @@ Nothing stands open: `signoff/pending` is empty. What the runs leave unjudged, a
 * DRC runs on samples of windows: the top's sign-off run on 402 of the die's 2,006, and a second draw on another 402 (both pass); the bank on 50 of 247 in its sign-off run and in two more draws (all pass). No run covered every window, and markers in the rules that the kit's stock blocks break too (16 at the top, 870,980 markers) are not judged (`runs/r13_top_density.rst`).
 * The SRAMs' timing views are typical only, so paths that touch them are estimates (sign-off note), and their power is what their Liberty states.
 * The congestion map (`make top-congestion-map`) routes the design again without the flow's repair, so its own report lists edges over that the flow's global route does not have; the flow's figures are the ones that count.
-* Four mutants survive the sign-off command's mutants check, which passes with them: top 10 (the March data inverted, invisible at the ports), top 110 and bank 103 (no output changes), and bank 27 (an output changes only after two scanner sweeps with EXPIREs held behind lookups, which no run reaches). `runs/r03_mutants.rst` gives each cause; none is caught.
+* Four mutants survived the sign-off command's last mutants check, which passes with them, and have been answered since without a new check: bank 27 (a line marked twice, which crowds the expiry queue) fails a new phase of the aging run, top 10 (the March data inverted) fails `make bench`'s check that every word holds zero after March C-, which the sign-off bench may not make, so it still survives there, and top 110 and bank 103 are proved to change no output of the bank's scheduler and pipeline (`make mutant-proofs`), bank 103 for resets of two cycles or more. `runs/r03_mutants.rst` gives each cause.
 * The block clock feed balances in whole delay buffers; in r13 one coarse step on the trunk left the whole tree 50 ps later than r12 (the hierarchy's insertion is 455 ps against 600 ps). A variant that takes such a step back was tried and not taken (`runs/r13_top_density.rst`).
 
 ## Use
