@@ -327,7 +327,13 @@ seen, and an undecided proof fails it. The two proofs and the two bad inputs tak
 22 minutes of one core in all.
 
 ``make mutant-bench`` builds the bench on the bank 27 and top 10 patches and requires
-``+test=aging +seed=6`` and ``+test=mbist +macro_watch`` to fail on them.
+``+test=aging +seed=6`` and ``+test=mbist +macro_watch`` to fail on them. At commit 6a5b1b0 it passed in
+14.8 minutes, most of it the two builds::
+
+   bank_27: 18 errors
+   PASS bank_27: +test=aging +seed=6 fails on the mutant
+   top_10: 1 errors
+   PASS top_10: +test=mbist +macro_watch fails on the mutant
 
 With the phase and the zero check, ``make bench`` passes all 13 runs in 14.2 s of run time
 (commit 96fbe33, built with two threads in 6.7 minutes, on a machine shared with a sign-off
