@@ -43,7 +43,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 9,
+    "seconds": 11,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency",

@@ -1073,6 +1073,75 @@ module fernbird_ctc_tb;
     end
   endtask
 
+  // Two idle lines in one set of each bank, marked by the scanner while both ports hammer a third
+  // flow of that bank. Their two entries leave room for two more in the expiry queue, so every AGE
+  // is taken, no EXPIRE gets an AGE slot, and the lookups hold every other slot. Both lines must
+  // outlive the scanner's next pass over their set, and a hit on each must find it. Only class 1
+  // can expire here, so lines left by earlier phases never add entries.
+  task automatic run_marked_sets();
+    ctc_tb_flow hot;
+    ctc_tb_flow idle [WAYS];
+    ctc_tb_request hits [WAYS];
+    ctc_tb_flow list [$];
+    int origin;
+    int offset;
+    int set;
+    int taken;
+    longint deadline;
+
+    ring_write(REG_TIMEOUT, 16'hff0f);
+    ring_write(REG_SCAN_INTERVAL, 16'h0010);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      ring_write(REG_CONTROL, 16'h0000);
+      read_steps(origin);
+      offset = 24;
+      while (set_load[b * SETS + (origin + offset) % SETS] != 0) offset++;
+      set = (origin + offset) % SETS;
+      list.delete();
+      for (int w = 0; w < WAYS; w++) begin
+        idle[w] = add_flow(keys.pick(b, set, w), w, 2'd1, 0);
+        list.push_back(idle[w]);
+      end
+      hot = add_flow(keys.pick(b, free_set(b), 0), 0, 2'd0, 0);
+      list.push_back(hot);
+      install(list, -1);
+
+      // The epoch steps with the scanner off, so the hot line is touched again before any AGE
+      streaming[0] = 1;
+      fork
+        hammer_both(hot);
+      join_none
+      step_epoch();
+      ring_write(REG_CONTROL, 16'h0001);
+      deadline = cycle + 2 * SETS * 16 + 4000;
+      taken = 0;
+      while (taken <= offset + SETS + 2 && cycle < deadline) steps_since(origin, taken);
+      if (taken <= offset + SETS + 2) fail($sformatf("bank %0d: scanner reached step %0d, not past its second pass", b, taken));
+
+      foreach (idle[w]) begin
+        if (records_of(FT_EXPIRY, idle[w].key) != 0) fail($sformatf("bank %0d: idle line %h expired with two expiry entries queued", b, idle[w].key));
+        hits[w] = idle[w].data(rng, 1'b0);
+        present(w, hits[w]);
+      end
+      foreach (hits[w]) wait_seen(hits[w], 2000);
+      streaming[0] = 0;
+      ring_write(REG_CONTROL, 16'h0000);
+      wait_quiet(6000);
+      foreach (idle[w]) begin
+        if (hits[w].seen && hits[w].result[1] !== 1'b0) begin
+          fail($sformatf("bank %0d: marked line %h missed (result %0d) while the bank was saturated", b, idle[w].key, hits[w].result));
+        end
+        if (records_of(FT_EXPIRY, idle[w].key) != 0) fail($sformatf("bank %0d: hit line %h left an expiry record", b, idle[w].key));
+      end
+      $display("bank %0d: lines of set %0d hit after %0d scanner steps", b, set, taken);
+    end
+    flows.delete();
+    for (int p = 0; p < 2; p++) begin
+      port_flows[p] = new();
+      for (int b = 0; b < NUM_BANKS; b++) bank_flows[p][b] = new();
+    end
+  endtask
+
   // Model self-test, registers, one connection from handshake to close, then single lookups in every bank
   task automatic run_latency();
     ctc_ref_self_test self_test;
@@ -2129,6 +2198,7 @@ module fernbird_ctc_tb;
     power_on(0);
     wait_core_ready();
     run_dense_regions();
+    run_marked_sets();
     poll_epochs = 1;
     fork
       epoch_poller();
@@ -2527,6 +2597,21 @@ module fernbird_ctc_tb;
     ring_read(REG_MBIST_FAIL2, flags[47:32]);
     $display("MBIST_FAIL %012h, expected %012h", flags, expected);
     if (flags !== expected) fail($sformatf("macro fail flags %012h, expected %012h", flags, expected));
+
+    // March C- writes 0 last, in its fifth element, so every word of every macro must hold zero.
+    // The macro watchers are bound in by make bench alone, since sign-off's bench may not reach
+    // into the design.
+    if ($test$plusargs("macro_watch")) begin
+      ctc_tb_score_pkg::macro_words_not_zero = 0;
+      ctc_tb_score_pkg::macro_check_count = 0;
+      ctc_tb_score_pkg::macro_check_round++;
+      repeat (4) @(negedge clk);
+      if (ctc_tb_score_pkg::macro_check_count != MACROS_PER_BANK * NUM_BANKS) begin
+        fail($sformatf("%0d macro watchers answered, not %0d", ctc_tb_score_pkg::macro_check_count, MACROS_PER_BANK * NUM_BANKS));
+      end
+      $display("macro words not zero after March C-: %0d", ctc_tb_score_pkg::macro_words_not_zero);
+      if (ctc_tb_score_pkg::macro_words_not_zero != 0) fail($sformatf("%0d macro words do not hold zero after March C-", ctc_tb_score_pkg::macro_words_not_zero));
+    end
     repeat (3000) @(negedge clk);
     if (lookup_ready[0] !== 1'b0 || lookup_ready[1] !== 1'b0 || ft_in_ready !== 1'b0) fail("a ready is high in memory BIST");
     if (with_fault) return;
