@@ -1,10 +1,10 @@
 name,figure,value
-ctc_bank,bench_cycles,10982
+ctc_bank,bench_cycles,10979
 ctc_bank,bench_latency_cycles,14
-ctc_bank,bench_lookups_per_cycle,2
-ctc_bank,bench_lookups_per_cycle_random,1.994
-ctc_bank,bench_slot_busy_pct,79.2
-ctc_bank,bench_slot_busy_pct_random,79
+ctc_bank,bench_lookups_per_cycle,1.995
+ctc_bank,bench_lookups_per_cycle_spread,2
+ctc_bank,bench_slot_busy_pct,79
+ctc_bank,bench_slot_busy_pct_spread,79.2
 ctc_bank,bench_window_end_ns,6384
 ctc_bank,bench_window_start_ns,2183
 ctc_bank,cell_area_um2,5442.73
@@ -14,17 +14,17 @@ ctc_bank,excepted_endpoints,0
 ctc_bank,exceptions,9
 ctc_bank,hold_slack_ns,0.00222
 ctc_bank,period_ns,1
-ctc_bank,power_mw,38.4307
+ctc_bank,power_mw,38.3554
 ctc_bank,setup_slack_ns,0.052782
 ctc_bank,synth_cells,25256
 ctc_bank,timed_endpoints,54455
 ctc_bank,wire_length_um,304269
-fernbird_ctc,bench_cycles,10982
+fernbird_ctc,bench_cycles,10979
 fernbird_ctc,bench_latency_cycles,14
-fernbird_ctc,bench_lookups_per_cycle,2
-fernbird_ctc,bench_lookups_per_cycle_random,1.994
-fernbird_ctc,bench_slot_busy_pct,79.2
-fernbird_ctc,bench_slot_busy_pct_random,79
+fernbird_ctc,bench_lookups_per_cycle,1.995
+fernbird_ctc,bench_lookups_per_cycle_spread,2
+fernbird_ctc,bench_slot_busy_pct,79
+fernbird_ctc,bench_slot_busy_pct_spread,79.2
 fernbird_ctc,bench_window_end_ns,6384
 fernbird_ctc,bench_window_start_ns,2183
 fernbird_ctc,cell_area_um2,8901.37
@@ -35,7 +35,7 @@ fernbird_ctc,exceptions,16
 fernbird_ctc,hold_slack_ns,0.009538
 fernbird_ctc,max_delays_ns,1
 fernbird_ctc,period_ns,1
-fernbird_ctc,power_mw,252.243
+fernbird_ctc,power_mw,251.715
 fernbird_ctc,setup_slack_ns,0.080258
 fernbird_ctc,synth_cells,26660
 fernbird_ctc,timed_endpoints,93515
