@@ -283,3 +283,14 @@ clocks. Each run's record is linked in the last column.
      - 
      - 1.995 lookups a cycle, slots 79.0% busy (banks 76.5% to 81.4%), the same on RTL and netlists; 203,464 of the top's pins annotated
      - ``r16_virus_activity.rst``
+   * - r17
+     - ``28d1b25`` (records ``b949388``)
+     - both levels, 6 banks, clean clone
+     - ``make signoff --record``, GDS and views, whole sign-off at both levels (SIGNOFF PASS, 28 and 29 checks), every own check; release runs
+     - bank +52.8, top +80.3 (sign-off); flat +53.1
+     - 0
+     - bank +2.2, top +9.5 (sign-off); flat +6.1
+     - none over the derated capacity
+     - 0 router violations; sign-off DRC passes on its windows
+     - layouts equal r12 and r13; IR 1.343% top at virus power, flat 2.011% at 1.25 times; 1.995 lookups a cycle on random flows
+     - ``r17_release.rst``

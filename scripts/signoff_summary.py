@@ -232,7 +232,7 @@ def write_summary(args, bank, top, level_slack, flat, clock, clock_levels, ir_sc
         ["Die area", f"{figure(bank, 'die_area_um2'):,.0f} um2", f"{figure(top, 'die_area_um2'):,.0f} um2"],
         ["Placed cells", f"{figure(bank, 'placed_cells'):,.0f}", f"{figure(top, 'placed_cells'):,.0f}"],
         ["SLVT share", f"{share['ctc_bank']:.1f}%", f"{share['fernbird_ctc']:.1f}% (flat {share['flat']:.1f}%)"],
-        ["Utilization", f"{util:.1f}%", "banks and spine (macros)"],
+        ["Utilization", f"{util:.1f}% (target 56%)", "not a target, the banks are macros"],
         ["Lookups a cycle, virus", "", f"{figure(top, 'bench_lookups_per_cycle'):.3f}"],
         ["Slots busy, virus", "", f"{figure(top, 'bench_slot_busy_pct'):.1f}%"],
         ["Latency, no contention", "", f"{figure(top, 'bench_latency_cycles'):.0f} cycles"],
