@@ -3,7 +3,7 @@ Integration notes
 
 fernbird_ctc is delivered as one hard block per packet-processing cluster: the top level with its six ``ctc_bank`` partitions placed in two rows about a central spine. The block is 587.112 x 338.56 um and each bank 187.704 x 125.28 um. Its lookup and verdict ports face the packet pipeline's parser on the west edge, its flow-table links face the flow-table engine on the east edge, and its ring, clocks, resets and test ports are on the north edge. The function, and every port, field and code, is defined in ``doc/interface.rst``.
 
-The figures below come from the signed-off layouts, bank r12 and top r13 at commit ``8f55f3d``, and their sign-off runs. A release run will replace them.
+The figures below come from release 1.0, run r17 (commit ``28d1b25``), whose layouts are the same as r12's bank and r13's top. The one-page sign-off summary (``doc/signoff_summary.rst``) gives the figures of every level and corner.
 
 Hand-off views
 --------------
@@ -85,7 +85,7 @@ The block has one supply, ``VDD`` and ``VSS``, with no power switches. M8 and M9
 
 Each bank has its supply pins on M6: straps 0.288 um wide, one VDD and one VSS every 5.4 um, over the whole bank. The top's M7 straps cross them and connect by vias, so a bank needs no other supply connection.
 
-The IR budget is 3% per rail at 1.25 times the power-virus power, which is 2.4% at the virus power, shared as 0.8% for a bank and 1.6% for the top. The sign-off run of the top measured 1.35% at the virus power with ideal supplies at the bumps, and the drop of the package and bumps is the chip's. Each SRAM is taken at 2.4 mW (256x128) or 1.4 mW (256x64) and accessed every cycle, 12.4 mW a bank.
+The IR budget is 3% per rail at 1.25 times the power-virus power, which is 2.4% at the virus power, shared as 0.8% for a bank and 1.6% for the top. The sign-off run of the top measured 1.34% at the virus power with ideal supplies at the bumps, and the drop of the package and bumps is the chip's. Each SRAM is taken at 2.4 mW (256x128) or 1.4 mW (256x64) and accessed every cycle, 12.4 mW a bank.
 
 The power-virus activity is a SAIF file of the judged window of the workload, simulated on the top's and the bank's final netlists together without timing (``make virus-activity``, which writes ``fernbird_ctc_virus.saif`` and a summary of the window, the slots busy in each bank and the netlists' checksums beside it). Its instances follow the final netlist, so a power tool reads it with the testbench's instance as scope, for example ``read_saif -scope fernbird_ctc_tb/dut``. Every cell and bank pin of the top's netlist then has an activity, and the banks' own cells can be annotated the same way with the bank's netlist read in place of its timing view.
 
