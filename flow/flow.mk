@@ -151,20 +151,21 @@ BANK_VIEW_CORNERS := slow typical fast
 BANK_ROUTED_IMAGE := $(BANK_BUILD)/ctc_bank_routed.png
 BANK_LATE_HOOKS = $(BANK_CONFIG) $(BANK_SDC) $(wildcard flow/ctc_bank/*_post.tcl flow/ctc_bank/*_pre.tcl) \
   $(wildcard flow/scripts/*.tcl)
+BANK_LATE_SETTINGS = $(strip $(PNR_FLOW_VARS) $(if $(filter 1,$(BANK_IR_FIX)),BANK_IR_FIX=1))
 
 .PHONY: bank-cts bank-global-route bank-route bank-final bank-views bank-routed-image
 
 $(BANK_STAMPS)/cts.hash: $(BANK_DETAILED_DEF) content-stamps
-	$(call content_stamp,$@,$(BANK_DETAILED_DEF) $(BANK_LATE_HOOKS),$(PNR_FLOW_VARS))
+	$(call content_stamp,$@,$(BANK_DETAILED_DEF) $(BANK_LATE_HOOKS),$(BANK_LATE_SETTINGS))
 
 $(BANK_STAMPS)/grt.hash: $(BANK_CTS_DEF) content-stamps
-	$(call content_stamp,$@,$(BANK_CTS_DEF) $(BANK_LATE_HOOKS),$(PNR_FLOW_VARS))
+	$(call content_stamp,$@,$(BANK_CTS_DEF) $(BANK_LATE_HOOKS),$(BANK_LATE_SETTINGS))
 
 $(BANK_STAMPS)/route.hash: $(BANK_GRT_DEF) content-stamps
-	$(call content_stamp,$@,$(BANK_GRT_DEF) $(BANK_LATE_HOOKS),$(PNR_FLOW_VARS))
+	$(call content_stamp,$@,$(BANK_GRT_DEF) $(BANK_LATE_HOOKS),$(BANK_LATE_SETTINGS))
 
 $(BANK_STAMPS)/final.hash: $(BANK_ROUTE_DEF) content-stamps
-	$(call content_stamp,$@,$(BANK_ROUTE_DEF) $(BANK_LATE_HOOKS),$(PNR_FLOW_VARS))
+	$(call content_stamp,$@,$(BANK_ROUTE_DEF) $(BANK_LATE_HOOKS),$(BANK_LATE_SETTINGS))
 
 $(BANK_STAMPS)/views.hash: $(BANK_FINAL_DEF) content-stamps
 	$(call content_stamp,$@,$(BANK_FINAL_DEF) constraints/ctc_bank/views.sdc $(BANK_SDC) flow/scripts/block_views.tcl,$(PNR_FLOW_VARS))

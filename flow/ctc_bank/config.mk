@@ -98,6 +98,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SPREAD_UM = 3.0
 export POST_CTS_TCL = $(BANK_FLOW_DIR)/cts_post.tcl
 
+# IR trial, off in the release flow: clock cells over the M5 via stacks (runs/r18)
+export BANK_IR_FIX ?= 0
+ifeq ($(BANK_IR_FIX),1)
+export CLOCK_STRAP_LAYER = M5
+endif
+
 # Timing repair after the tree and at global route
 # The hold margin covers the few picoseconds that flat timing at the top reads worse than the
 # bank alone. Each further 5 ps of margin costs about 1,000 hold cells, most on scan paths.

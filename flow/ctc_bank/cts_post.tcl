@@ -4,8 +4,13 @@ source $::env(SHARED_FLOW_DIR)/macro_clock_join.tcl
 
 # Clock cell spreading
 # Buffers after neighbouring clock gates landed in a cluster, under the worst supply drop of the
-# bank, so every clock cell gets a square of its own.
-source $::env(SHARED_FLOW_DIR)/spread_clock_cells.tcl
+# bank, so every clock cell gets a square of its own. The IR trial (BANK_IR_FIX=1) puts each one
+# over a strap pair's via stacks instead.
+if {$::env(BANK_IR_FIX) == 1} {
+  source $::env(SHARED_FLOW_DIR)/clock_cells_on_straps.tcl
+} else {
+  source $::env(SHARED_FLOW_DIR)/spread_clock_cells.tcl
+}
 detailed_placement
 source $::env(SHARED_FLOW_DIR)/tree_constraints.tcl
 estimate_parasitics -placement
