@@ -63,11 +63,14 @@ endef
 $(BANK_STAMPS)/synth.hash: content-stamps
 	$(call content_stamp,$@,$(BANK_RTL) $(BANK_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(BANK_LIBS) $(BANK_SYNTH_DONT_USE))
 
+# An IR trial (BANK_IR_FIX in the bank's config.mk) enters the stamps only when it is on.
+BANK_IR_SETTING = $(if $(filter-out 0,$(BANK_IR_FIX)),BANK_IR_FIX=$(BANK_IR_FIX))
+
 $(BANK_STAMPS)/place.hash: $(BANK_NETLIST) content-stamps
-	$(call content_stamp,$@,$(BANK_NETLIST) $(BANK_SDC) $(wildcard flow/ctc_bank/*) $(wildcard flow/scripts/*.tcl),$(BANK_DONT_USE) $(PNR_FLOW_VARS))
+	$(call content_stamp,$@,$(BANK_NETLIST) $(BANK_SDC) $(wildcard flow/ctc_bank/*) $(wildcard flow/scripts/*.tcl),$(strip $(BANK_DONT_USE) $(PNR_FLOW_VARS) $(BANK_IR_SETTING)))
 
 $(BANK_STAMPS)/detail.hash: $(BANK_PLACED_DEF) content-stamps
-	$(call content_stamp,$@,$(BANK_PLACED_DEF) $(wildcard flow/ctc_bank/*) $(wildcard flow/scripts/*.tcl),$(PNR_FLOW_VARS))
+	$(call content_stamp,$@,$(BANK_PLACED_DEF) $(wildcard flow/ctc_bank/*) $(wildcard flow/scripts/*.tcl),$(strip $(PNR_FLOW_VARS) $(BANK_IR_SETTING)))
 
 $(BANK_STAMPS)/equivalence.hash: $(BANK_PLACED_NETLIST) content-stamps
 	$(call content_stamp,$@,$(BANK_PLACED_NETLIST) $(BANK_RTL) $(EQUIVALENCE_INPUTS),$(BANK_LIBS))
@@ -151,7 +154,7 @@ BANK_VIEW_CORNERS := slow typical fast
 BANK_ROUTED_IMAGE := $(BANK_BUILD)/ctc_bank_routed.png
 BANK_LATE_HOOKS = $(BANK_CONFIG) $(BANK_SDC) $(wildcard flow/ctc_bank/*_post.tcl flow/ctc_bank/*_pre.tcl) \
   $(wildcard flow/scripts/*.tcl)
-BANK_LATE_SETTINGS = $(strip $(PNR_FLOW_VARS) $(if $(filter 1,$(BANK_IR_FIX)),BANK_IR_FIX=1))
+BANK_LATE_SETTINGS = $(strip $(PNR_FLOW_VARS) $(BANK_IR_SETTING))
 
 .PHONY: bank-cts bank-global-route bank-route bank-final bank-views bank-routed-image
 

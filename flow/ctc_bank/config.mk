@@ -98,7 +98,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SPREAD_UM = 3.0
 export POST_CTS_TCL = $(BANK_FLOW_DIR)/cts_post.tcl
 
-# IR trial, off in the release flow: clock cells over the M5 via stacks (runs/r18)
+# IR trials, off in the release flow (runs/r18): 1 puts the clock cells over the M5 via stacks,
+# 2 halves the M5 strap pitch (pdn.tcl)
 export BANK_IR_FIX ?= 0
 ifeq ($(BANK_IR_FIX),1)
 export CLOCK_STRAP_LAYER = M5

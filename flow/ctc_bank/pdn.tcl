@@ -8,11 +8,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell grid
 # M5 straps run north over the macro columns too, and the M6 straps above them are the pins
-# that the top's M7 straps land on.
+# that the top's M7 straps land on. The IR trial BANK_IR_FIX=2 adds an M5 strap pair halfway
+# between every two, and leaves the macros where the full pitch put them.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_STRAP_PITCH) -offset 0.3
+set m5_pitch $::env(PDN_STRAP_PITCH)
+if {$::env(BANK_IR_FIX) == 2} {
+  set m5_pitch [expr {$m5_pitch / 2.0}]
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
