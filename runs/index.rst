@@ -283,3 +283,14 @@ clocks. Each run's record is linked in the last column.
      - 
      - 1.995 lookups a cycle, slots 79.0% busy (banks 76.5% to 81.4%), the same on RTL and netlists; 203,464 of the top's pins annotated
      - ``r16_virus_activity.rst``
+   * - r18 (trials 1, 2)
+     - base and trial 1 ``c08e0e4``, trial 2 ``30f75d7``
+     - ``ctc_bank``
+     - GDS, views; sign-off power, IR, slack and routing on each
+     - base +17.3, trial 1 +16.0, trial 2 +20.2 (sign-off +52.8, +64.6, +63.6)
+     - 0
+     - +1.5, -1.3, +6.2 (sign-off +2.2, -1.0 fails, +5.8)
+     - 10, 10, 12 edges over after repair, none short of tracks
+     - 0 router violations
+     - IR 1.898, 1.890, 1.276 mV (worst rail); neither fix for the release
+     - ``r18_bank_ir_trial.rst``
