@@ -200,14 +200,14 @@ barely changed.
 Halving the strap pitch lowered the whole map, and every former spot with it: the worst fell by
 0.74 mV on VDD and 0.62 mV on VSS (40% and 33%), and the flat estimate by 0.11% to 0.13% of the
 supply. The worst now sits at the top edge of the channel beside ``g_way[1].u_key``, at the buffer
-that drives the macro's clock, and the old cluster of VDD peak 5 (``clkbuf_0_clk``, BUFx16f,
-32.3 uW, with three more buffers) still stands 34% to 39% over a window whose level is now low. Timing
-gained, but the clock tree came out with 39.1 ps of skew against the bound of 40 ps. The clock
-cells were spread by the release's own step, so that change comes from a different placement around
-the new stacks, and we have not traced it. The price is in the routing: the new straps and stacks
-take 10.3% of M5's global-route resource and about 4% of M3's and M4's, the first global route left
-640 more edges short of tracks (2,683 against 2,043), and 12 edges stay over after repair, against
-10. The detailed router still finished with no violation and with 0.45% less wire.
+that drives the macro's clock, and a group of four buffers around ``clkbuf_0_clk`` (BUFx16f, 32.3
+uW) at (88.5, 29.5) um still stands 34% to 39% over a window whose level is now low. Timing gained,
+but the clock tree came out with 39.1 ps of skew against the bound of 40 ps. The clock cells were
+spread by the release's own step, so that change comes from a different placement around the new
+stacks, and we have not traced it. The price is in the routing: the new straps and stacks take
+10.3% of M5's global-route resource and about 4% of M3's and M4's, the first global route left 640
+more edges short of tracks (2,683 against 2,043), and 12 edges stay over after repair, against 10.
+The detailed router still finished with no violation and with 0.45% less wire.
 
 Maps
 ----
