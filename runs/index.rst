@@ -294,3 +294,14 @@ clocks. Each run's record is linked in the last column.
      - 0 router violations; sign-off DRC passes on its windows
      - layouts equal r12 and r13; IR 1.343% top at virus power, flat 2.011% at 1.25 times; 1.995 lookups a cycle on random flows
      - ``r17_release.rst``
+   * - r18 (trials 1, 2)
+     - base and trial 1 ``c08e0e4``, trial 2 ``30f75d7``
+     - ``ctc_bank``
+     - GDS, views; sign-off power, IR, slack and routing on each
+     - base +17.3, trial 1 +16.0, trial 2 +20.2 (sign-off +52.8, +64.6, +63.6)
+     - 0
+     - +1.5, -1.3, +6.2 (sign-off +2.2, -1.0 fails, +5.8)
+     - 10, 10, 12 edges over after repair, none short of tracks
+     - 0 router violations
+     - IR 1.898, 1.890, 1.276 mV (worst rail); neither fix for the release
+     - ``r18_bank_ir_trial.rst``
