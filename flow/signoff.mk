@@ -162,6 +162,8 @@ VIRUS_NETLISTS = $(or $(NETLIST),$(TOP_FINAL)/fernbird_ctc.v $(BANK_FINAL)/ctc_b
 VIRUS_COPIES = $(abspath $(addprefix $(VIRUS_DIR)/netlist/,$(notdir $(VIRUS_NETLISTS))))
 VIRUS_BANK_LIB ?= $(TOP_BANK_LIB)
 VIRUS_SCOPE := fernbird_ctc_tb/dut
+# The SRAM watchers of make bench would put instances into the file that the netlist lacks
+VIRUS_BENCH = $(filter-out tb/ctc_tb_macro_watch.sv,$(SIM_BENCH))
 VIRUS_FILE := $(VIRUS_DIR)/fernbird_ctc_virus.saif
 VIRUS_TIME := /usr/bin/time -f '%e s, %M kB'
 
@@ -181,7 +183,7 @@ virus-activity: cell-models
 	rm -rf $(VIRUS_DIR) && mkdir -p $(VIRUS_DIR)/netlist
 	cp $(VIRUS_NETLISTS) $(VIRUS_DIR)/netlist/
 	printf '%s\n' $(abspath $(SIM_SOURCES)) '-v $(SIM_CELLS)' > $(VIRUS_DIR)/rtl.f
-	printf '%s\n' $(abspath rtl/ctc_pkg.sv) $(VIRUS_COPIES) $(abspath $(SIM_MODELS) $(SIM_BENCH)) > $(VIRUS_DIR)/netlist.f
+	printf '%s\n' $(abspath rtl/ctc_pkg.sv) $(VIRUS_COPIES) $(abspath $(SIM_MODELS) $(VIRUS_BENCH)) > $(VIRUS_DIR)/netlist.f
 	printf -- '-v %s\n' $(abspath $(CELL_MODELS)) >> $(VIRUS_DIR)/netlist.f
 	echo 'make virus-activity NETLIST="$(VIRUS_NETLISTS)" VIRUS_BANK_LIB=$(VIRUS_BANK_LIB)' > $(VIRUS_DIR)/commands.txt
 
