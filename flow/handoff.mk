@@ -7,7 +7,7 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.txt
 
 # Targets that add files of their own to the folder before the manifest is written, such as
 # the power-virus activity. Each writes into $(HANDOFF_DIR), outside the level folders.
-HANDOFF_EXTRA ?= handoff-activity
+HANDOFF_EXTRA ?= handoff-activity handoff-summary
 
 # Parasitics: the sign-off run's extraction of each corner, the one that its figures rest on.
 # The kit's rules hold one model, so the three files hold the same extraction.
@@ -80,6 +80,17 @@ handoff: bank-views top-views $(HANDOFF_SDCS) $(HANDOFF_EXTRA) $(SIGNOFF_BANK_RU
 handoff-activity: virus-activity
 	rm -rf $(HANDOFF_DIR)/activity && mkdir -p $(HANDOFF_DIR)/activity
 	cp $(VIRUS_FILE) $(VIRUS_DIR)/fernbird_ctc_virus.txt $(HANDOFF_DIR)/activity/
+
+# One-page summary of the sign-off runs and own checks that the views come from, with the IR maps
+HANDOFF_RUN ?= handoff
+
+.PHONY: handoff-summary
+
+handoff-summary:
+	$(MAKE) --no-print-directory ir-maps IR_MAPS_DIR=$(HANDOFF_DIR)/ir_maps
+	$(SIGNOFF_SUMMARY_PY) --bank $(SIGNOFF_BANK_RUN) --top $(SIGNOFF_TOP_RUN) --steps $(SIGNOFF_STEPS) \
+	  --summary $(SIGNOFF_SUMMARY) --run $(HANDOFF_RUN) --commit $(SUMMARY_COMMIT) --map ir_maps/flat_vdd.png \
+	  --out $(HANDOFF_DIR)/signoff_summary.rst --paths $(HANDOFF_DIR)/worst_paths.rst
 
 # The GDS check on a top whose bank cell has been emptied, on which it must fail
 handoff-gds-bad-case: $(TOP_FINAL)/fernbird_ctc.def $(BANK_FINAL_GDS)
