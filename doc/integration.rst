@@ -38,6 +38,9 @@ Hand-off views
    * - ``LEVEL_signoff.json``
      - Sign-off report of the level
      - Reference figures
+   * - ``signoff_summary.rst``, ``worst_paths.rst``, ``ir_maps/``
+     - One-page summary of the sign-off runs and own checks, the worst path of each level, mode and corner, and the IR maps of both levels and the flat estimate
+     - Reference figures
    * - ``activity/fernbird_ctc_virus.saif`` and ``.txt``
      - Power-virus activity of both final netlists over the judged window, with the window, lookups a cycle and slots busy per bank beside it
      - Chip power and IR analysis

@@ -38,7 +38,7 @@ Every figure in the table comes from run r17, the `make signoff` of the release.
 
 * Both levels, six banks, routed with GDS, LEF and a Liberty view for each corner, signed off by the sign-off command at one commit from a clean clone; every own check passes; `signoff/pending` is empty. RTL freeze stands at `2be5ab2`.
 * The power virus is judged on random flows, and its window feeds the power and IR checks (`doc/spec.rst`, throughput section).
-* The hand-off folder (`make handoff`, `doc/integration.rst`): GDS with the banks merged, the bank's LEF and Liberty views, netlists, SPEF for each corner, SDC for each mode and the virus activity (SAIF) of both final netlists with its window and slots busy per bank. `make integrator-trial` times the top from that folder alone and matches the sign-off slacks in every mode and corner, on the release build (`runs/r17_release.rst`, with the folder's manifest) as on r12 and r13 (`runs/r15_handoff_trial.rst`). The activity covers the judged window, 1.995 lookups a cycle with 76.5 to 81.4% of each bank's slots busy.
+* The hand-off folder (`make handoff`, `doc/integration.rst`): GDS with the banks merged, the bank's LEF and Liberty views, netlists, SPEF for each corner, SDC for each mode, the virus activity (SAIF) of both final netlists with its window and slots busy per bank, and the one-page summary with the IR maps of its runs. `make integrator-trial` times the top from that folder alone and matches the sign-off slacks in every mode and corner, on the release build (`runs/r17_release.rst`, with the folder's manifest) as on r12 and r13 (`runs/r15_handoff_trial.rst`). The activity covers the judged window, 1.995 lookups a cycle with 76.5 to 81.4% of each bank's slots busy.
 * IR maps of both levels and the flat estimate, with their peaks read (`runs/r14_ir_maps.rst`, and r17's maps in `runs/images/`). The bank's local peaks sit at leaf clock buffers far from a strap. Two trial fixes were built and judged (`runs/r18_bank_ir_trial.rst`): buffers moved over the straps cleared the peaks but failed hold by 1.0 ps, and M5 straps at half pitch cut the bank's worst drop from 1.898 to 1.276 mV for 10% of M5's routing resource and 13 ps more skew. Neither went into the release, since the bank uses a third of its 0.8% share; the second is ready behind `BANK_IR_FIX=2`.
 * The four mutants that survive the sign-off command's draw are answered since the release commit: bank 27 fails a phase of the aging run, top 10 fails `make bench`'s check that March C- leaves every word at zero, and top 110 and bank 103 are proved to change no output of the bank's scheduler and pipeline (`make mutant-proofs`, 19.5 minutes, both proofs and their two bad inputs as expected). `runs/r03_mutants.rst` has the details.
 
@@ -57,7 +57,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the equivalence proof of the placed bank and its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. It prints a pass and fail count. A trial from a clean clone of `c4595e4` with an empty environment and HOME passed all 19 steps in 1,539 s (26 minutes), with the bank's release run beside it.
+It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the equivalence proof of the placed bank and its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. It prints a pass and fail count. A trial from a clean clone of `efca791` with an empty environment and HOME passed all 19 steps in 1,346 s (22 minutes), with the hand-off run beside it.
 
 `make signoff` rebuilds both levels from the sources to GDS and views, runs the sign-off command at each level to its default folder (`build/signoff/ctc_bank`, then `build/signoff/fernbird_ctc`, whose power and IR checks read the bank's run), then the own checks on the final netlists and layouts: flat timing in every mode at SS and FF, the clock through the hierarchy, the flat IR estimate at 1.25 times virus power, partition targets, the four-state reset check, the scan shift through every chain, the SLVT share and March C- on both levels' netlists together. It writes one line per step to `build/signoff/summary.txt`. With `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv`; once that is committed, `make signoff-release` runs each level again with the release bars. `make signoff-summary SUMMARY_RUN=NAME` writes `doc/signoff_summary.rst` and the worst-path table from the run, and `make ir-maps` the IR maps. `make handoff` writes the hand-off folder `build/handoff` with its manifest, and `make integrator-trial` checks it.
 
