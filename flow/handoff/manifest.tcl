@@ -23,6 +23,10 @@ set purposes {
   *activity* "Switching activity of the power-virus workload"
   *.saif "Switching activity of the power-virus workload"
   *.vcd "Switching activity of the power-virus workload"
+  signoff_summary.rst "One-page summary of the sign-off runs and own checks"
+  worst_paths.rst "Worst setup and hold path of each level, mode and corner"
+  ir_maps/*.png "IR drop map with its scale and worst point (flat map an estimate)"
+  ir_maps/ir_maps.rpt "Peaks of the IR maps and the cells under them"
 }
 
 set files {}
