@@ -6,7 +6,10 @@ TOP_PACKAGE_BANKS := $(shell sed -n 's/^ *localparam int NUM_BANKS = \([0-9]*\);
 NUM_BANKS ?= $(TOP_PACKAGE_BANKS)
 TOP_THREADS ?= 8
 
-TOP_BUILD := $(BUILD)/fernbird_ctc
+# Each bank count is a level of its own: fernbird_ctc at the package's count, and a derivative
+# such as fernbird_ctc8 at any other, built into a folder of its own.
+TOP_LEVEL := fernbird_ctc$(if $(filter $(TOP_PACKAGE_BANKS),$(NUM_BANKS)),,$(NUM_BANKS))
+TOP_BUILD := $(BUILD)/$(TOP_LEVEL)
 TOP_VARIANT := banks$(NUM_BANKS)
 TOP_FLOW_DIR := $(abspath flow/fernbird_ctc)
 TOP_SDC ?= constraints/fernbird_ctc/flow.sdc
@@ -73,9 +76,8 @@ TOP_LAYOUT_SETTINGS = NUM_BANKS=$(NUM_BANKS) $(TOP_DONT_USE) OPENROAD_EXE=$(PNR_
 
 # Synthesis
 # The bank is the library cell of its view, so its RTL stays out. The bank count reaches the
-# package through CTC_NUM_BANKS, defined in a file read ahead of the sources. The netlist of
-# the package's own count is the one that the early sign-off reads.
-TOP_SYNTH_DIR := $(TOP_BUILD)/synth$(if $(filter $(TOP_PACKAGE_BANKS),$(NUM_BANKS)),,_$(TOP_VARIANT))
+# package through CTC_NUM_BANKS, defined in a file read ahead of the sources.
+TOP_SYNTH_DIR := $(TOP_BUILD)/synth
 TOP_SYNTH_NETLIST := $(TOP_SYNTH_DIR)/fernbird_ctc.v
 TOP_RTL := rtl/ctc_pkg.sv $(filter-out rtl/ctc_pkg.sv rtl/ctc_bank%.sv,$(wildcard rtl/*.sv))
 

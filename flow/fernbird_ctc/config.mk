@@ -47,7 +47,7 @@ export MACRO_PLACE_HALO = 2 2
 # Scan
 # Flops become scan flops once the floorplan stands, all but the synchronizers' stages, and are
 # stitched after the first global placement. The top's chains follow the banks' on the scan
-# ports: 55 for clk and the last one for ring_clk.
+# ports, the last one for ring_clk and the rest for clk (55 at six banks, 71 at eight).
 export SHARED_FLOW_DIR = $(abspath $(TOP_FLOW_DIR)/../scripts)
 export POST_FLOORPLAN_TCL = $(SHARED_FLOW_DIR)/scan_swap.tcl
 export SCAN_CELL_MAP = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
@@ -62,7 +62,8 @@ export SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_R
 export SCAN_OUT_GATE_PORT = test_mode
 export SCAN_SKIP_INSTANCES = *.meta* *.stable*
 export SCAN_FIRST_CHAIN := $(shell grep -c 'PIN scan_in\[' $(TOP_BANK_LEF) | awk -v n=$(NUM_BANKS) '{ print $$1 * n }')
-export SCAN_CLOCK_CHAINS = clk 55 ring_clk 1
+SCAN_WIDTH := $(shell sed -n 's/^ *input *\[\([0-9]*\):0\] *scan_in *;.*/\1/p' $(TOP_NETLIST) | head -n 1)
+export SCAN_CLOCK_CHAINS := clk $(shell echo $$(( $(SCAN_WIDTH) - $(SCAN_FIRST_CHAIN) ))) ring_clk 1
 export SCAN_MAX_LENGTH = 280
 
 # Power grid
