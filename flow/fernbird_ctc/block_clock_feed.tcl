@@ -101,17 +101,63 @@ foreach side {west east} {
   [output_of $trunk] connect $trunk_net($side)
 }
 
+# Repeaters at the bank columns
+# A trunk buffer reaches the drivers of three banks a side over about 196 um. Where the
+# farthest bank column lies further than BLOCK_CLOCK_TRUNK_REACH from the port (four columns a
+# side, 294 um), each column gets a repeater in the middle of the spine, chained outward from
+# the trunk, so that no trunk net is longer than one column pitch and the drivers hang on their
+# own column's repeater.
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend columns [[$inst getBBox] xCenter]
+  }
+}
+set columns [lsort -integer -unique $columns]
+set reach [tcl::mathfunc::max {*}[lmap x $columns {expr {abs($x - $port_x)}}]]
+set column_repeaters [expr {$reach > $::env(BLOCK_CLOCK_TRUNK_REACH) * $dbu}]
+if {$column_repeaters} {
+  set spine_middle [expr {($spine_top + $spine_bottom) / 2}]
+  foreach side {west east} {
+    set side_columns {}
+    foreach x $columns {
+      if {($x < $port_x) == ($side eq "west")} {
+        lappend side_columns $x
+      }
+    }
+    set side_columns [lsort -integer [expr {$side eq "west" ? "-decreasing" : "-increasing"}] $side_columns]
+    set feed $trunk_net($side)
+    foreach x $side_columns {
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] block_clock_column_$x]
+      $repeater setLocation $x $spine_middle
+      $repeater setPlacementStatus PLACED
+      [input_of $repeater] connect $feed
+      set column_net($x) [odb::dbNet_create $block block_clock_column_net_$x]
+      $column_net($x) setSigType CLOCK
+      [output_of $repeater] connect $column_net($x)
+      set feed $column_net($x)
+    }
+  }
+  utl::info FLW 983 [format "Block clock feed: %d column repeaters, farthest column %.1f um from the port." \
+    [llength $columns] [expr {$reach / double($dbu)}]]
+}
+
 # A driver in front of each block pin
 set index 0
 foreach entry $::detached_macro_clocks {
   lassign $entry inst_name pin_name
-  set pin [[$block findInst $inst_name] findITerm $pin_name]
+  set bank [$block findInst $inst_name]
+  set pin [$bank findITerm $pin_name]
   set box [$pin getBBox]
   set y [expr {[$box yCenter] > ($spine_top + $spine_bottom) / 2 ? $spine_top - 2 * $row_height : $spine_bottom + $row_height}]
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster $driver_cell] "block_clock_driver_$index"]
   $driver setLocation [$box xCenter] $y
   $driver setPlacementStatus PLACED
-  [input_of $driver] connect $trunk_net([expr {[$box xCenter] < $port_x ? "west" : "east"}])
+  if {$column_repeaters} {
+    [input_of $driver] connect $column_net([[$bank getBBox] xCenter])
+  } else {
+    [input_of $driver] connect $trunk_net([expr {[$box xCenter] < $port_x ? "west" : "east"}])
+  }
   set net [odb::dbNet_create $block "block_clock_$index"]
   $net setSigType CLOCK
   [output_of $driver] connect $net

@@ -121,6 +121,7 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_
                   -root_buf BUFx16f_ASAP7_75t_SL -max_skew 40 -max_slew 70
 export SKIP_CTS_REPAIR_TIMING = 1
 export BLOCK_CLOCK_LATENCY = 181
+export BLOCK_CLOCK_TRUNK_REACH = 200
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 
 # Timing repair after the tree and at global route
