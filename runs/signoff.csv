@@ -4,7 +4,21 @@ ctc_bank,bench_latency_cycles,14
 ctc_bank,bench_lookups_per_cycle,1.995
 ctc_bank,bench_lookups_per_cycle_spread,2
 ctc_bank,bench_slot_busy_pct,79
+ctc_bank,bench_slot_busy_pct_bank0,79.9
+ctc_bank,bench_slot_busy_pct_bank1,76.5
+ctc_bank,bench_slot_busy_pct_bank2,79.2
+ctc_bank,bench_slot_busy_pct_bank3,77.9
+ctc_bank,bench_slot_busy_pct_bank4,81.4
+ctc_bank,bench_slot_busy_pct_bank5,79.3
 ctc_bank,bench_slot_busy_pct_spread,79.2
+ctc_bank,bench_slots_busy_bank0,1638
+ctc_bank,bench_slots_busy_bank1,1569
+ctc_bank,bench_slots_busy_bank2,1624
+ctc_bank,bench_slots_busy_bank3,1596
+ctc_bank,bench_slots_busy_bank4,1669
+ctc_bank,bench_slots_busy_bank5,1625
+ctc_bank,bench_slots_busy_total,9721
+ctc_bank,bench_slots_offered_total,12300
 ctc_bank,bench_window_end_ns,6384
 ctc_bank,bench_window_start_ns,2183
 ctc_bank,cell_area_um2,5442.73
@@ -24,7 +38,21 @@ fernbird_ctc,bench_latency_cycles,14
 fernbird_ctc,bench_lookups_per_cycle,1.995
 fernbird_ctc,bench_lookups_per_cycle_spread,2
 fernbird_ctc,bench_slot_busy_pct,79
+fernbird_ctc,bench_slot_busy_pct_bank0,79.9
+fernbird_ctc,bench_slot_busy_pct_bank1,76.5
+fernbird_ctc,bench_slot_busy_pct_bank2,79.2
+fernbird_ctc,bench_slot_busy_pct_bank3,77.9
+fernbird_ctc,bench_slot_busy_pct_bank4,81.4
+fernbird_ctc,bench_slot_busy_pct_bank5,79.3
 fernbird_ctc,bench_slot_busy_pct_spread,79.2
+fernbird_ctc,bench_slots_busy_bank0,1638
+fernbird_ctc,bench_slots_busy_bank1,1569
+fernbird_ctc,bench_slots_busy_bank2,1624
+fernbird_ctc,bench_slots_busy_bank3,1596
+fernbird_ctc,bench_slots_busy_bank4,1669
+fernbird_ctc,bench_slots_busy_bank5,1625
+fernbird_ctc,bench_slots_busy_total,9721
+fernbird_ctc,bench_slots_offered_total,12300
 fernbird_ctc,bench_window_end_ns,6384
 fernbird_ctc,bench_window_start_ns,2183
 fernbird_ctc,cell_area_um2,8901.37
