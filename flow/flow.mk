@@ -116,6 +116,34 @@ $(BANK_BUILD)/equivalence/pass: $(BANK_STAMPS)/equivalence.hash
 	$(call prove_equal,ctc_bank,$(BANK_RTL),$(BANK_PLACED_NETLIST),$(BANK_LIBS),$(BANK_SYNTH_DIR)/stages,scan_out,{scan_en: 0},clk,$(BANK_BUILD)/equivalence,{rst_n: 0})
 	touch $@
 
+# The bank under the derivative's bank count
+# The eight-bank top places the signed-off bank unchanged, so the bank's RTL elaborated with
+# CTC_NUM_BANKS at 8 must prove equal to that bank's netlist: the routed one once the bank has
+# been built to the end, else the placed one. The six-bank job is written for its reference
+# alone, which must be the same file as the eight-bank one, so that the proof stands for both
+# counts. On the placed netlist, bank-equivalence is the six-bank proof itself.
+DERIVATIVE_BANKS := 8
+BANK_DEFINE_NETLIST ?= $(firstword $(wildcard $(BANK_FINAL)/ctc_bank.v) $(BANK_PLACED_NETLIST))
+BANK_DEFINE_DIR ?= $(BANK_BUILD)/define_equivalence
+
+# $(call bank_define_jobs,SOURCES,DIR) writes the jobs of DIR/banks6 (no define) and DIR/banks8
+define bank_define_jobs
+rm -rf $(2) && mkdir -p $(2)
+echo '`define CTC_NUM_BANKS $(DERIVATIVE_BANKS)' > $(2)/banks.svh
+$(call equivalence_job,ctc_bank,$(1),$(BANK_DEFINE_NETLIST),$(BANK_LIBS),$(BANK_SYNTH_DIR)/stages,scan_out,{scan_en: 0},clk,$(2)/banks6,{rst_n: 0})
+$(call equivalence_job,ctc_bank,$(2)/banks.svh $(1),$(BANK_DEFINE_NETLIST),$(BANK_LIBS),$(BANK_SYNTH_DIR)/stages,scan_out,{scan_en: 0},clk,$(2)/banks$(DERIVATIVE_BANKS),{rst_n: 0})
+endef
+
+.PHONY: bank-define-equivalence
+bank-define-equivalence:
+	@test -f $(BANK_DEFINE_NETLIST) || { echo "FAIL: no bank netlist $(BANK_DEFINE_NETLIST)"; exit 1; }
+	@echo "netlist $(BANK_DEFINE_NETLIST)"
+	$(call bank_define_jobs,$(BANK_RTL),$(BANK_DEFINE_DIR))
+	$(call equivalence_run,$(BANK_DEFINE_DIR)/banks$(DERIVATIVE_BANKS),0)
+	cmp $(BANK_DEFINE_DIR)/banks6/in/ref.v $(BANK_DEFINE_DIR)/banks$(DERIVATIVE_BANKS)/in/ref.v \
+	  || { echo "FAIL: CTC_NUM_BANKS changes the bank's elaboration"; exit 1; }
+	@echo "PASS: the bank at $(DERIVATIVE_BANKS) banks is the bank of $(BANK_DEFINE_NETLIST)"
+
 # Floorplan and scan targets on the legalized bank, and the bad case on which that check must fail
 # Global placement leaves some cells over macros and keep-outs until they are legalized, so
 # the check reads the detailed placement.
