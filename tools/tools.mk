@@ -95,3 +95,25 @@ bank-equivalence-bad-case:
 	  [ $$changed -eq 1 ] || { echo "$(EQUIVALENCE_BAD_EDIT) changed $$changed lines, 1 expected"; exit 1; }
 	$(call equivalence_job,ctc_bank,$(BANK_RTL),$(EQUIVALENCE_BAD_DIR)/changed.v,$(BANK_LIBS),$(BANK_SYNTH_DIR)/stages,scan_out,{scan_en: 0},clk,$(EQUIVALENCE_BAD_DIR)/job,{rst_n: 0})
 	$(call equivalence_run,$(EQUIVALENCE_BAD_DIR)/job,1)
+
+# Bad case of the define proof: with the patch, the bank's BIST address takes one more register
+# at eight banks. The eight-bank proof must end as a difference (exit 1) at the macros' address
+# pins, and the references with and without the define must differ.
+DEFINE_BAD_PATCH := tests/cases/define_bank_reads_num_banks.patch
+DEFINE_BAD_DIR ?= $(BUILD)/ctc_bank/define_equivalence_bad
+DEFINE_BAD_REASON := Found difference for PO: g_way\[[01]\]\.u_(key|state_a|state_b)\.u_macro\.addr_in
+DEFINE_BAD_RTL = $(patsubst rtl/%,$(DEFINE_BAD_DIR)/rtl/%,$(BANK_RTL))
+
+.PHONY: bank-define-equivalence-bad-case
+bank-define-equivalence-bad-case:
+	@test -f $(BANK_DEFINE_NETLIST) || { echo "FAIL: no bank netlist $(BANK_DEFINE_NETLIST)"; exit 1; }
+	rm -rf $(DEFINE_BAD_DIR) && mkdir -p $(DEFINE_BAD_DIR)
+	cp -r rtl $(DEFINE_BAD_DIR)/
+	patch -d $(DEFINE_BAD_DIR) -p1 --no-backup-if-mismatch < $(DEFINE_BAD_PATCH)
+	$(call bank_define_jobs,$(DEFINE_BAD_RTL),$(DEFINE_BAD_DIR)/jobs)
+	$(call equivalence_run,$(DEFINE_BAD_DIR)/jobs/banks$(DERIVATIVE_BANKS),1)
+	grep -E '$(DEFINE_BAD_REASON)' $(DEFINE_BAD_DIR)/jobs/banks$(DERIVATIVE_BANKS)/run.log \
+	  || { echo "The proof did not fail at a macro's address pin."; exit 1; }
+	@if cmp -s $(DEFINE_BAD_DIR)/jobs/banks6/in/ref.v $(DEFINE_BAD_DIR)/jobs/banks$(DERIVATIVE_BANKS)/in/ref.v; then \
+	  echo "The references with and without the define are the same."; exit 1; fi
+	@echo "PASS: the define proof fails on its bad input"
