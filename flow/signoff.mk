@@ -74,6 +74,7 @@ $(call signoff_step,scan-shift-top,top-final,exit,$(SIGNOFF_MAKE) scan-shift NET
 $(call signoff_step,march-netlist,top-final bank-final,exit,$(SIGNOFF_MAKE) march-netlist NETLIST='$(SIGNOFF_TOP_FINAL_NETLISTS)' CHECKS_DIR=$(SIGNOFF_CHECKS_DIR)/march,march_netlist)
 $(call signoff_step,vt-share-bank,bank-final,exit,$(SIGNOFF_MAKE) vt-share DEF=$(BANK_FINAL_DEF),vt_share)
 $(call signoff_step,vt-share-top,top-final,exit,$(SIGNOFF_MAKE) vt-share DEF=$(TOP_FINAL)/fernbird_ctc.def,vt_share)
+$(call signoff_step,bank-define-equivalence,bank-final,exit,$(SIGNOFF_MAKE) bank-define-equivalence BANK_DEFINE_NETLIST=$(SIGNOFF_BANK_FINAL_NETLIST) BANK_DEFINE_DIR=$(SIGNOFF_CHECKS_DIR)/bank_define,bank_define_equivalence)
 endef
 
 # From the sources to GDS at both levels, the sign-off command at each, then the own checks.

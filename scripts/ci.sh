@@ -44,6 +44,10 @@ checks_group=$!
   run_step bank_floorplan make bank-check-floorplan
   run_step bank_equivalence make bank-equivalence
   run_step equivalence_fails make bank-equivalence-bad-case
+  run_step bank_define_equivalence make bank-define-equivalence \
+    BANK_DEFINE_NETLIST=build/ctc_bank/results/asap7/ctc_bank/base/3_3_place_gp.v
+  run_step define_equivalence_fails make bank-define-equivalence-bad-case \
+    BANK_DEFINE_NETLIST=build/ctc_bank/results/asap7/ctc_bank/base/3_3_place_gp.v
   run_step floorplan_check_fails make check-floorplan-bad-case
   run_step scan_shift make scan-shift NETLIST=build/ctc_bank/results/asap7/ctc_bank/base/3_3_place_gp.v
   run_step vt_share make vt-share DEF=build/ctc_bank/results/asap7/ctc_bank/base/3_5_place_dp.def

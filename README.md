@@ -57,11 +57,11 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the equivalence proof of the placed bank and its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. It prints a pass and fail count. A trial from a clean clone of `14a1ac3` with an empty environment and HOME passed all 19 steps in 1,306 s (22 minutes) on an otherwise idle machine.
+It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the equivalence proofs of the placed bank without and with the eight-bank define, each with its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. It prints a pass and fail count. A trial from a clean clone of `14a1ac3` with an empty environment and HOME passed all 19 steps in 1,306 s (22 minutes) on an otherwise idle machine.
 
-`make signoff` rebuilds both levels from the sources to GDS and views, runs the sign-off command at each level to its default folder (`build/signoff/ctc_bank`, then `build/signoff/fernbird_ctc`, whose power and IR checks read the bank's run), then the own checks on the final netlists and layouts: flat timing in every mode at SS and FF, the clock through the hierarchy, the flat IR estimate at 1.25 times virus power, partition targets, the four-state reset check, the scan shift through every chain, the SLVT share and March C- on both levels' netlists together. It writes one line per step to `build/signoff/summary.txt`. With `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv`; once that is committed, `make signoff-release` runs each level again with the release bars. `make signoff-summary SUMMARY_RUN=NAME` writes `doc/signoff_summary.rst` and the worst-path table from the run, and `make ir-maps` the IR maps. `make handoff` writes the hand-off folder `build/handoff` with its manifest, and `make integrator-trial` checks it.
+`make signoff` rebuilds both levels from the sources to GDS and views, runs the sign-off command at each level to its default folder (`build/signoff/ctc_bank`, then `build/signoff/fernbird_ctc`, whose power and IR checks read the bank's run), then the own checks on the final netlists and layouts: flat timing in every mode at SS and FF, the clock through the hierarchy, the flat IR estimate at 1.25 times virus power, partition targets, the four-state reset check, the scan shift through every chain, the SLVT share, March C- on both levels' netlists together, and the proof of the bank's final netlist under the eight-bank define. It writes one line per step to `build/signoff/summary.txt`. With `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv`; once that is committed, `make signoff-release` runs each level again with the release bars. `make signoff-summary SUMMARY_RUN=NAME` writes `doc/signoff_summary.rst` and the worst-path table from the run, and `make ir-maps` the IR maps. `make handoff` writes the hand-off folder `build/handoff` with its manifest, and `make integrator-trial` checks it.
 
-Other targets: `make model` (the protocol models, about 10 minutes, outside CI), `make bench`, `make sim TEST=name`, `make throughput`, `make mutant-proofs` and `make mutant-bench` (outside CI), `make virus-activity`, `make bank-final` and `make top-final` (each level to GDS), `make hier-checks`, `make bank-equivalence`, `make top-congestion-map` and `make readme-image`. In r17, with 8 flow threads, the bank took 3 minutes from RTL to its views and the top 5, the bank's whole sign-off 35 minutes at 10 jobs and the top's 93 minutes, most of it the DRC deck.
+Other targets: `make model` (the protocol models, about 10 minutes, outside CI), `make bench`, `make sim TEST=name`, `make throughput`, `make mutant-proofs` and `make mutant-bench` (outside CI), `make virus-activity`, `make bank-final` and `make top-final` (each level to GDS), `make hier-checks`, `make bank-equivalence`, `make bank-define-equivalence`, `make top-congestion-map` and `make readme-image`. In r17, with 8 flow threads, the bank took 3 minutes from RTL to its views and the top 5, the bank's whole sign-off 35 minutes at 10 jobs and the top's 93 minutes, most of it the DRC deck.
 
 ## Tools
 
