@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work, the plan was reviewed against the requirements alone by reviewers who had no part in writing it. Each finding is a concrete case worked through the plan until it fails. The plan was then fixed, and the specification (``doc/spec.rst``) and the interface contract (``doc/interface.rst``) state the result. A second reading of the revised plan found DR-13 to DR-17, and DR-16 replaces the fix of DR-7. DR-18 came from bring-up, and DR-19 and DR-20 from the throughput runs.
+Before any design work, the plan was reviewed against the requirements alone by reviewers who had no part in writing it. Each finding is a concrete case worked through the plan until it fails. The plan was then fixed, and the specification (``doc/spec.rst``) and the interface contract (``doc/interface.rst``) state the result. A second reading of the revised plan found DR-13 to DR-17, and DR-16 replaces the fix of DR-7. DR-18 came from bring-up, and DR-19 and DR-20 from the throughput runs. DR-21 to DR-25 come from the review of the eight-bank derivative (Eight-bank derivative, below).
 
 The last column names the run that covers each finding. Bench runs are named by their plusargs as ``designs/fernbird_ctc.json`` lists them (``make sim TEST=name`` runs one), and a run passes when it ends with ``BENCH PASS``. Protocol-model runs are those of ``make model`` (``model/ctc_messages.m``, ``model/ctc_pipeline.m`` and the broken copies in ``model/bad/``). Layout runs are recorded in ``runs/`` and listed in ``runs/index.rst``. Where nothing covers a finding yet, the column says so and names the run that will.
 
@@ -114,6 +114,46 @@ The last column names the run that covers each finding. Bench runs are named by 
      - moderate
      - ``REQ_QUEUE_DEPTH`` grows from 8 to 12, and the queue's pointers wrap by compare. A depth of 16 gave 1.997 to 2.000 but cost about 940 more flops per bank.
      - Bench run ``+test=workload +seed=1``: the random-bank window reads 1.994 and fails below 1.98. Seeds 2 to 7 read 1.985 to 1.998 (``runs/r07_queue_depths.rst``). The input queue's overflow assertion and the credit stage's overflow assertion hold in every bench run.
+
+Eight-bank derivative
+---------------------
+
+The derivative's part of the plan and its locked limits were reviewed once more before its layout, against the budgets, with the released block's scripts and run records as the facts. The plan and the limits were fixed as stated below, and the specification's section Eight-bank derivative gives the result. The derivative has no layout yet, so most rows name the run that will cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-21
+     - The derivative's limits carried the base's targets but no die-area goal and no outline. A top with channels at the 10 um limit would be 788.8 um wide (267,061 um2), and one with a 90 um spine 348.56 um high (272,858 um2). Either would pass every check.
+     - serious
+     - The limits hold the planned outline, 782.816 x 338.56 um (265,030 um2), as a goal of at most 265,100 um2 on the die area.
+     - The sign-off goals check of ``fernbird_ctc8`` (``die_area_um2``), and ``make partition-targets`` on its routed top for the channel width. Not covered yet, because the derivative has no layout.
+   * - DR-22
+     - The base's trunk buffers below the clock port each drive the bank clock drivers of one half of the spine, over up to 196 um, and the worst slew at SS is 216 ps at a bank clock driver. With four banks a half, the net from the port to the outer column runs 294 um. That fails the slew limit of 320 ps, and the outer banks' pins arrive about 100 ps after the inner ones'.
+     - serious
+     - A buffer at each bank column drives that column's two bank clock drivers. The outer column's buffer hangs on the inner one's, so no net of the feed is longer than the base's 196 um, and the feed's delay buffers even out the extra buffer level.
+     - The sign-off electrical check of ``fernbird_ctc8`` (slew at SS and FF), and ``make hier-clock`` on its routed top with the bank, for skew of at most 100 ps and insertion of at most 600 ps at SS and FF. Not covered yet.
+   * - DR-23
+     - ``TOP_SCAN_CHAINS`` was fixed at 56, which gives 55 ``clk`` chains with room for 15,400 flops at 280 a chain. At eight banks the buffers beside the banks and at the west end bring the top to about 15,400 ``clk`` flops, and a spine stage each way adds about 700. The stitch then stops, or the chains grow past 280.
+     - serious
+     - The top's chain count follows the bank count as 8 x ``NUM_BANKS`` + 8, which is the released 56 at six banks and 72 at eight (71 ``clk`` chains, room for 19,880 flops). The flow reads the number of ``clk`` chains from the netlist's scan ports.
+     - ``make scan-shift`` through every chain of the derivative's final netlists, which fails on a broken chain or one over 300 flops. The stitch stops when the ``clk`` flops do not fit their chains at 280. Not covered yet. The floorplan and scan check (``make bank-check-floorplan``) reads the bank alone, and ``make partition-targets`` checks no chains, so no landing check holds the top's chain lengths.
+   * - DR-24
+     - At eight banks the hop from the request crossbar's midpoint register to the farthest bank's edge registers grows from about 260 to about 360 um. At six banks a 300 um path of that hop already missed by 37.2 ps at placement and needed repair (run r05c). If the derivative is taken as the same RTL, it may not close, and a stage added in a file that the bank reads leaves the bank's sign-off run stale at both tops.
+     - serious
+     - Spine stages are placed by distance. A stage is added where the placed timing at SS needs one, at most one on the way to the banks and one on the way back, which brings the testbench's latency to 16 at most. The stages are generated on ``NUM_BANKS`` in the top's own modules and elaborate to the released logic at six banks. No bank source reads ``NUM_BANKS``, and the bank built under the derivative's define is proved equal to the signed-off bank.
+     - Placed timing of ``fernbird_ctc8`` at SS, hop by hop. Bench run ``+test=latency`` at eight banks, which fails above 16 (14 at commit ``7feabbe``, before any added stage), and the derivative's sign-off goal on latency. ``make bank-define-equivalence`` for the bank under both defines. Not covered yet: the placement and the proof, and no target compares the rebuilt six-bank netlists with release 1.0's.
+   * - DR-25
+     - The limits' comment read the cell setting of 36,000 as a ceiling. The sign-off size check allows 1.5 times the setting, so the top's real bar is 54,000 cells, three times the planned 18,000.
+     - minor
+     - The comment states the check's rule. The setting stays at twice the planned 18,000, as for the base, because synthesis settings alone move the count by half.
+     - The sign-off size check of ``fernbird_ctc8``, with the synthesized count recorded in ``runs/``. The six-bank top synthesized to 24,329 cells (run r05). Not covered yet at eight banks.
 
 Protocol models
 ---------------

@@ -537,7 +537,7 @@ Ring reset
 Scan
 ~~~~
 
-Scan is full and muxed. Chains hold at most 280 flops, against the specification's limit of 300, and never mix clocks. Each bank has 32 chains of its own. The plan's 6,500 flops would have given about 200 a chain, and the placed bank's 7,595 scan flops give chains of 237 or 238. The top has 56 chains: 55 for its ``clk`` flops, which hold up to 15,400, and one for its ``ring_clk`` flops. The first placement gave the top about 14,400 ``clk`` flops at six banks, about 262 a chain and too many for the 48 chains first planned. Since the spine copies were removed the top synthesizes to 11,533 flops at six banks, about 210 a chain (estimate). The constants are ``BANK_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``rtl/ctc_pkg.sv``, and ``scan_in`` and ``scan_out`` are 32 x ``NUM_BANKS`` + 56 bits wide, 248 at six banks (280 at seven, 312 at eight). The synchronizers stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. In shift both clocks run at 100 MHz, so one load of 280 flops takes 2.8 us.
+Scan is full and muxed. Chains hold at most 280 flops, against the specification's limit of 300, and never mix clocks. Each bank has 32 chains of its own. The plan's 6,500 flops would have given about 200 a chain, and the placed bank's 7,595 scan flops give chains of 237 or 238. At six banks the top has 56 chains: 55 for its ``clk`` flops, which hold up to 15,400, and one for its ``ring_clk`` flops. The first placement gave the top about 14,400 ``clk`` flops at six banks, about 262 a chain and too many for the 48 chains first planned. Since the spine copies were removed the top synthesizes to 11,533 flops at six banks, about 210 a chain (estimate). The constants are ``BANK_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``rtl/ctc_pkg.sv``. The top's count follows the bank count as 8 x ``NUM_BANKS`` + 8 (Eight-bank derivative), so ``scan_in`` and ``scan_out`` are 40 x ``NUM_BANKS`` + 8 bits wide, 248 at six banks (288 at seven, 328 at eight). The synchronizers stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. In shift both clocks run at 100 MHz, so one load of 280 flops takes 2.8 us.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -678,7 +678,7 @@ The insertion delay from ``clk`` to any register must stay at or below 600 ps, a
 
 ``clk`` enters at the middle of the north edge (x = 282.05 um at six banks), which lies over bank 1, and comes down over that bank on M7 to the middle of the spine (y = 163.88 um). There it feeds a balanced trunk that runs 188 um east and west to the middle of the outer bank columns, and each column's branch feeds the clock pins of its north and south banks 40 um away. An outer bank's pin is then 164 + 188 + 40 = 392 um of wire from the port. The middle column's pins are only 164 + 40 = 204 um away, so their branch is delayed to match. This is the plan for the tree, and the top's tree has not been built yet.
 
-At seven and eight banks the middle of the north edge (x = 376 um) lies over the channel between banks 1 and 2. The clock runs down that channel, and the trunk splits 188 um east and west and again 94 um each way to the middle of each of the four columns, which puts every bank pin 164 + 188 + 94 + 40 = 486 um from the port.
+At seven and eight banks the middle of the north edge (x = 391.4 um) lies over the channel between banks 1 and 2, and the clock runs down that channel to the spine. The feed to the bank pins at eight banks is described under Eight-bank derivative.
 
 The top's own registers are balanced to the banks' registers, not to the bank pins. Their branches therefore carry the bank's internal latency as well, taken from its timing view. With a single trunk feeding both, the spine registers would clock about 220 ps before the bank registers, and most of the about 6,700 bits from the top to the banks would miss hold at FF. SRAM clock pins join the register tree, not a separate macro tree. ``ring_clk`` has a small tree of its own from the north edge to the ring node in the spine.
 
@@ -764,3 +764,154 @@ Targets
    * - Power layers
      - M8 and M9, bumps at 48 um
      - 12 x 7 bumps at six banks
+
+Eight-bank derivative
+---------------------
+
+The DPU's plan calls for eight banks, 4,096 contexts in 48 SRAMs, and that block is the first derivative, ``fernbird_ctc8``. It reuses the signed-off ``ctc_bank`` as it stands, with its GDS, abstract, timing views and sign-off run, and builds a new top from the same sources with ``CTC_NUM_BANKS`` defined as 8. The derivative is a sign-off level of its own (``signoff/fernbird_ctc8.toml``, which includes the locked ``signoff/fernbird_ctc8.limits.toml``), and the flow builds it into ``build/fernbird_ctc8``, so the six-bank release keeps its own netlists, layouts and views. Clocks, modes, port prefixes and supplies are those of the base, and every target in the table above holds for the derivative as it does for the base.
+
+.. list-table:: The derivative beside the release
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release, six banks
+     - Derivative, eight banks
+   * - Banks, contexts, SRAMs
+     - 6, 3,072, 36
+     - 8, 4,096, 48
+   * - Die (um)
+     - 587.112 x 338.56
+     - 782.816 x 338.56
+   * - Die area goal (um2)
+     - at most 198,800
+     - at most 265,100
+   * - Bumps
+     - 12 x 7
+     - 16 x 7
+   * - Top scan chains (``clk`` and ``ring_clk``)
+     - 56 (55 and 1)
+     - 72 (71 and 1)
+   * - ``scan_in`` and ``scan_out`` width
+     - 248
+     - 328
+   * - Bank slots a cycle
+     - 3.0
+     - 4.0
+   * - Spine registers on a lookup's path, each way
+     - 2
+     - 2, or 3 where the placed timing needs it
+
+Bank reuse
+~~~~~~~~~~
+
+No bank source reads ``NUM_BANKS``, and it must stay so, because the bank elaborated under the derivative's define has to be the signed-off bank. Everything that changes with the bank count is generated on ``NUM_BANKS`` in the top's own modules (the front ends and hash, ``ctc_req_credit``, ``ctc_req_xbar``, ``ctc_rsp_xbar``, ``ctc_ft_link``, ``ctc_ager``, ``ctc_mbist``, ``ctc_regs`` and ``fernbird_ctc``) and in the top's scan count, and at six banks it elaborates to the released logic. The bank still reads ``ctc_pkg``, where the define is taken, so the equivalence checker proves the bank built with ``CTC_NUM_BANKS`` at 8 equal to the bank built without it (``make bank-define-equivalence``). An edit to any file that the bank reads is a change to the released bank and makes its sign-off run stale for both tops.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's floorplan is the base's with a fourth column of banks. With the bank's outline of 187.704 x 125.28 um, 8 um channels, the 80 um spine and 4 um from the banks to the die edge, the die is
+
+* 4 x 187.704 + 3 x 8 + 2 x 4 = 782.816 um wide,
+* 2 x 125.28 + 80 + 2 x 4 = 338.56 um high,
+
+which is 265,030 um2. Banks 0 to 3 form the north row and banks 4 to 7 the south row, each from west to east, and the south row is mirrored (MX) as before. The rows and the spine keep the base's heights (south row y = 4 to 129.28 um, spine 129.28 to 209.28 um, north row 209.28 to 334.56 um), and the columns start at x = 4, 199.704, 395.408 and 591.112 um. The middle of the die, x = 391.408 um, falls in the channel between the second and third columns, and the clock enters there. The floorplan scripts compute the die from the bank's abstract and the bank count, so none of their settings is specific to eight banks.
+
+The sign-off limits hold the die to at most 265,100 um2. That leaves 70 um2, about 0.2 um of width, so a wider channel or a taller spine fails the goal. With channels at the limit of 10 um, for example, the die would be 788.8 um wide and 267,061 um2.
+
+The spine keeps its height and its 2,900 horizontal tracks on M4 and M6. Its busiest cut, toward the west mouth, carries about 1,450 through-wires at eight banks (Floorplan, Top), 72 more than at six for the two added verdict streams. That leaves about 600 of the 70% routable tracks for the spine's own cells, repeaters and hold buffers. The placed six-bank top counted 1,694 nets at its busiest cut, 58% of the tracks, and the same 72 wires would raise that to about 1,770, or 61%. This is an estimate from the base's placement.
+
+The lookup and verdict ports keep the west mouth and the flow-table ports the east mouth, with the base's 502 and 636 pins. The north edge carries the clock at its middle, the ring, reset and test inputs, and the scan pins of the north row's 128 chains and the top's 72 chains, 400 scan pins over 783 um. The south edge carries the 256 scan pins of the south row's chains.
+
+Spine register stages
+~~~~~~~~~~~~~~~~~~~~~
+
+The spine is a third longer than the base's. A request runs from the west mouth to the middle of the farthest bank's port edge, 685 um at eight banks against 489 um at six, and then about 40 um across half the spine to the bank's edge. The launch and midpoint registers split that run into two hops, so the hop from the midpoint register to the farthest bank's edge registers grows from about 260 to about 360 um. The verdict streams, the fills and the outbound records cover the same distances. At six banks this hop was already the worst placed path of the top. The midpoint register fed the request pins of both east banks over about 300 um of spine with nine repeaters and missed by 37.2 ps before repair (run r05c).
+
+The stages are therefore placed by distance. At eight banks every spine bus starts with the base's registers, and a register is added to a hop only where the placed timing of that hop at SS needs one. At most one stage is added on the way to the banks (requests) and at most one on the way back (verdicts). The added stages are generated on ``NUM_BANKS`` in the top's modules and are absent at six banks, and each one sits near the middle of the hop that it splits.
+
+An added request stage lengthens the request credit loop from 6 or 7 cycles to 7 or 8, which the 12 credits still cover. An added verdict stage lengthens the verdict credit loop to 8 cycles, and the 4 credits per port then cover a bank's full rate toward one port with nothing to spare (Credits and buffers). The fills and the outbound records may take a stage on the same rule. It costs them no latency, and their credit loops have room for one more cycle.
+
+.. note::
+
+   Measured outcome at SS, entered from the derivative's first placed timing: not yet measured. This note will name the hops that took a stage and give the worst slack of each spine hop before and after.
+
+Latency at eight banks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Without an added stage the derivative has the base's registers on the lookup path, because none of the stages counted under Latency depends on the bank count. The verdict is then valid at edge 12 or 13, and the testbench, which counts one edge further to the verdict's transfer, reads 14 at eight banks as at six (``+test=latency`` on the eight-bank build of ``make throughput`` at commit ``7feabbe``). Each added stage costs one cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Added stages
+     - Verdict valid at edge
+     - Testbench count
+   * - None
+     - 12 or 13
+     - 14
+   * - One, on requests or on verdicts
+     - 13 or 14
+     - 15
+   * - One each way
+     - 14 or 15
+     - 16
+
+The limit of 16 applies to the testbench's count. One stage each way is therefore the most that the derivative can take, and it leaves no margin. A second stage on either way, or a stage anywhere else on the lookup path, is not allowed.
+
+Block clock feed
+~~~~~~~~~~~~~~~~
+
+In the base, the clock tree is built for the top's registers alone, and each bank clock pin then gets a driver in front of it in the spine. Two trunk buffers below the clock port drive these drivers, one for each half of the spine. Delay buffers even out the bank pins and set the offset at which the top's registers clock after them, the bank's mean internal latency (264 ps at SS), so that the top's registers are balanced to the banks' registers. The longest trunk net runs from the port to the outer column, about 196 um, and the worst slew at SS in the released top is 216 ps, at a bank clock driver, against a limit of 320 ps.
+
+At eight banks the same feed would run 294 um from the port at x = 391.4 um to each outer column, fail the slew limit, and bring the outer banks' pins about 100 ps after the inner ones'. The derivative's feed therefore has a buffer at each bank column in the spine, which drives the clock drivers of the column's north and south banks. The inner columns' buffers hang on the trunk buffers 98 um away, and each outer column's buffer hangs on the inner one beside it, one column pitch (196 um) further out, so no net of the feed is longer than the base's longest. The outer columns sit one buffer deeper, and the feed's delay buffers even them out in front of the inner columns' drivers, as they even out the pins in the base.
+
+The targets are the base's: at most 100 ps of skew and 600 ps of insertion delay through the hierarchy at SS and FF, shared as under Clock tree. The released block measured 455.0 ps of insertion and 44.8 ps of skew at SS, and 59.3 ps of skew at FF (run r17). The column buffers add one buffer level, and the longer spine adds wire to the register tree, so we expect the insertion to grow by about one buffer delay. The derivative's routed layout must confirm the skew and the insertion.
+
+Scan and memory BIST
+~~~~~~~~~~~~~~~~~~~~
+
+The top's flops grow with the bank count, mostly in the buffers beside each bank and the west buffers, and with any added spine stage. The released top holds 12,701 ``clk`` flops at six banks (63,995 scan flops in run r10, less 8,534 in each bank and 90 on ``ring_clk``). A count of the top's RTL registers grows by about 2,700 from six banks to eight, so the eight-bank top holds about 15,400 ``clk`` flops, and about 700 more with a stage each way. That is all that the base's 55 ``clk`` chains hold at 280 flops a chain, with no room for the added stages. The top's chain count therefore follows the bank count as ``TOP_SCAN_CHAINS`` = 8 x ``NUM_BANKS`` + 8 in ``ctc_pkg``. That gives the released 56 chains at six banks and 72 at eight, of which 71 hold ``clk`` flops, up to 19,880, and one the ``ring_clk`` flops. The flow reads the number of ``clk`` chains from the width of the netlist's scan ports. With 32 chains in each bank, ``scan_in`` and ``scan_out`` are 8 x 32 + 72 = 328 bits wide. The bank chains take bits 0 to 255, the top's ``clk`` chains bits 256 to 326 and its ``ring_clk`` chain bit 327.
+
+March C- runs on all 48 SRAMs in parallel, and the 48 fail flags fill ``MBIST_FAIL0`` to ``MBIST_FAIL2``. An added spine stage delays the last compares by a cycle or two, well inside the controller's wait of 32 cycles, so the run still takes 2,592 cycles.
+
+Power grid
+~~~~~~~~~~
+
+The top's grid keeps the base's structure and pitches: M7 straps every 2.7 um over the banks, an M8 and M9 mesh with six strap pairs in each bump pitch, and bumps at 48 um with 16 um pads, VDD and VSS alternating. On the wider die the bump array is 16 x 7, 112 bumps against 84 at six banks. The grid is sized for the current of eight banks at the top's share of the drop, 1.6% at virus power. Each bank draws 38.3 mW at virus power in the top's analysis (run r10), about 306 mW for the eight banks, of which the 48 SRAMs take 99.2 mW. The bank current grows by 8/6 and so does the number of bump columns, so each bump feeds about the same current as in the base. We therefore expect the top's drop to stay near the base's 1.34% at virus power (run r17), an estimate that the derivative's sign-off IR analysis must confirm.
+
+Slots and throughput at eight banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight banks give 4 slots a cycle. Two lookups a cycle take half of them and the scanner's AGE an eighth, which leaves 1.5 slots a cycle (37.5%) for FILL and EXPIRE. The slots would then allow 37.5% new flows, so the flow-table link's 25% is the bound (Bank slots and throughput). The power-virus run has no new flows and keeps 2.5 of 4 slots busy, 62.5%, above the limit of 50%.
+
+A sweep in which every line expires needs 2 EXPIRE slots in every 8 of a bank. At eight banks 3 are left after lookups and AGE, so the slots cover it and lookups should keep their full rate, unlike at six banks. The link has less room. Each bank can then make two expiry records every 16 cycles, up to 1.0 record a cycle for eight banks, which is all that ``ft_out`` can carry. In the bench's sweep the flows kept alive by the workload leave some lines unexpired, and ``ft_out`` carried 0.81 records a cycle while lookups held 2.000 a cycle.
+
+.. list-table:: Bench runs at eight banks
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Run
+     - Lookups a cycle
+     - Slots busy
+     - Source
+   * - Workload, random flows
+     - 2.000
+     - 62.5%
+     - ``make throughput``, run r17 (commit ``216da6f``) and again at ``7feabbe``
+   * - Workload, banks in rounds
+     - 2.000
+     - 62.5%
+     - the same runs
+   * - Expiry sweep, every line idle
+     - 2.000
+     - 82.8%
+     - ``+test=sweep +seed=1`` on the eight-bank build at ``7feabbe``, 3,326 records on ``ft_out`` in 4,100 cycles
+
+The judged figures on random flows come from the derivative's own sign-off bench, whose goals are the base's: at least 1.98 lookups a cycle, at least 50% of the slots busy and at most 16 cycles of latency.
+
+Not yet run at eight banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the bench runs above have been made at eight banks. The derivative has not been synthesized or laid out, and the bank's equivalence under both defines has not been proved. The hop lengths, the clock feed, the flop count, the track use and the drop above are plans or estimates until the derivative's placement, routing and sign-off runs give them.
