@@ -89,8 +89,10 @@ export IO_PLACER_V = M7
 # the overflow from 39 edges to 27 and setup at SS from +35.8 to +47.2 ps. The last edge over
 # (r12, one track) lay in the spine's densest cluster, at 46 to 52% of each 10 x 4 um bin while
 # the spine beside it stood at a few percent; a target density of 0.35 in place of 0.40 spreads
-# the clusters into that room, and global route then ends with no edge over (r13).
-export PLACE_DENSITY = 0.35
+# the clusters into that room, and global route then ends with no edge over (r13). At eight
+# banks the east cluster, where the flow-table link buffers the records of eight banks, left 35
+# edges one track over at 0.35, and 1 at 0.30 (r20).
+export PLACE_DENSITY = $(if $(filter 6,$(NUM_BANKS)),0.35,0.30)
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
