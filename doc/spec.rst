@@ -834,7 +834,7 @@ An added request stage lengthens the request credit loop from 6 or 7 cycles to 7
 
 .. note::
 
-   Measured outcome at SS, entered from the derivative's first placed timing: not yet measured. This note will name the hops that took a stage and give the worst slack of each spine hop before and after.
+   No hop took a stage. Before repair, with ideal clocks and global-route parasitics, the derivative's worst paths at SS were the core reset's fan-out to ``u_ft_link`` (-134.8 ps), the request pins of bank 3 (-113.9 ps), ``verdict0_valid`` (-107.9 ps) and the fill pins of bank 0 (-105.8 ps). All of them met after the clock tree and repair, and the routed derivative has +35.9 ps of setup at SS (run r20).
 
 Latency at eight banks
 ~~~~~~~~~~~~~~~~~~~~~~
