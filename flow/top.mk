@@ -64,6 +64,18 @@ $(TOP_PLACEHOLDER_DIR)/ctc_bank.lef $(TOP_PLACEHOLDER_DIR)/ctc_bank.lib &: $(TOP
 	tclsh flow/fernbird_ctc/bank_placeholder.tcl $< $(TOP_PLACEHOLDER_DIR)/ctc_bank.lef \
 	  $(TOP_PLACEHOLDER_DIR)/ctc_bank.lib 180 120
 
+# The bank's GDS for the top's merge
+# The bank's GDS holds its own copy of every kit cell that it places, and the merge adds a file's
+# cell to the cell of that name that it already holds, so each of those cells would carry every
+# shape twice. The merge reads a copy in which the kit's cells are empty and the bank's vias carry
+# the bank's name, and the kit's GDS alone defines the cells. TOP_KIT_GDS lists the files that the
+# platform merges for the Vts of config.mk.
+TOP_KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_BANK_MERGE_GDS := $(TOP_VIEW_DIR)/ctc_bank_merge.gds
+
+$(TOP_BANK_MERGE_GDS): $(TOP_BANK_GDS) flow/fernbird_ctc/bank_gds.py
+	$(PYTHON) flow/fernbird_ctc/bank_gds.py --bank $(TOP_BANK_GDS) --cell ctc_bank --kit $(TOP_KIT_GDS) --out $@
+
 # Content stamps
 # Each stage depends on a stamp of its inputs' content and its settings (content_stamp of
 # flow/flow.mk), so that it reruns on new content and not on a new date alone. Each bank count
@@ -111,7 +123,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
   NUM_BANKS=$(NUM_BANKS) TOP_FLOW_DIR=$(TOP_FLOW_DIR) \
   TOP_NETLIST=$(abspath $(TOP_SYNTH_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
   TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) TOP_BANK_LIB=$(abspath $(TOP_BANK_LIB)) \
-  TOP_BANK_FAST_LIB=$(abspath $(TOP_BANK_FAST_LIB)) TOP_BANK_GDS=$(abspath $(TOP_BANK_GDS)) \
+  TOP_BANK_FAST_LIB=$(abspath $(TOP_BANK_FAST_LIB)) TOP_BANK_MERGE_GDS=$(abspath $(TOP_BANK_MERGE_GDS)) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS)
 
 .PHONY: top-floorplan top-place top-congestion top-picture
@@ -183,8 +195,8 @@ $(TOP_STAMPS)/grt.hash: $(TOP_RESULTS)/4_cts.odb $(TOP_LATE_PREREQUISITES)
 $(TOP_STAMPS)/route.hash: $(TOP_RESULTS)/5_1_grt.odb $(TOP_LATE_PREREQUISITES)
 	$(call content_stamp,$@,$(TOP_RESULTS_RELATIVE)/5_1_grt.odb $(TOP_LATE_COMMON) $(TOP_ROUTE_SCRIPTS),$(TOP_LAYOUT_SETTINGS) $(TOP_ROUTED_REPAIR))
 
-$(TOP_STAMPS)/final.hash: $(TOP_RESULTS)/5_route.odb $(TOP_BANK_GDS) $(TOP_LATE_PREREQUISITES)
-	$(call content_stamp,$@,$(TOP_RESULTS_RELATIVE)/5_route.odb $(TOP_BANK_GDS) $(TOP_LATE_COMMON) $(TOP_FINAL_SCRIPTS),$(TOP_LAYOUT_SETTINGS))
+$(TOP_STAMPS)/final.hash: $(TOP_RESULTS)/5_route.odb $(TOP_BANK_MERGE_GDS) $(TOP_LATE_PREREQUISITES)
+	$(call content_stamp,$@,$(TOP_RESULTS_RELATIVE)/5_route.odb $(TOP_BANK_MERGE_GDS) $(TOP_LATE_COMMON) $(TOP_FINAL_SCRIPTS),$(TOP_LAYOUT_SETTINGS))
 
 .PHONY: top-cts top-global-route top-route top-final top-routed-image top-congestion-map
 

@@ -136,6 +136,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/detail_route_post.tcl
 
-# Final report and GDS, with the bank's own GDS merged in
+# Final report and GDS, with the bank's GDS merged in from the copy that leaves the kit's cells
+# to the kit
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_post.tcl
-export ADDITIONAL_GDS = $(TOP_BANK_GDS)
+export ADDITIONAL_GDS = $(TOP_BANK_MERGE_GDS)
