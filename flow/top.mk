@@ -67,9 +67,10 @@ $(TOP_PLACEHOLDER_DIR)/ctc_bank.lef $(TOP_PLACEHOLDER_DIR)/ctc_bank.lib &: $(TOP
 # The bank's GDS for the top's merge
 # The bank's GDS holds its own copy of every kit cell that it places, and the merge adds a file's
 # cell to the cell of that name that it already holds, so each of those cells would carry every
-# shape twice. The merge reads a copy in which the kit's cells are empty and the bank's vias carry
-# the bank's name, and the kit's GDS alone defines the cells. TOP_KIT_GDS lists the files that the
-# platform merges for the Vts of config.mk.
+# shape twice. The merge reads a copy in which the kit's cells are empty, the bank's vias carry
+# the bank's name and the SRAMs are empty structures, so the kit's GDS alone defines the standard
+# cells and the copy the SRAMs. TOP_KIT_GDS lists the files that the platform merges for the Vts
+# of config.mk.
 TOP_KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_BANK_MERGE_GDS := $(TOP_VIEW_DIR)/ctc_bank_merge.gds
 

@@ -34,6 +34,7 @@ def main():
     # kit's GDS alone gives their shapes. The merge adds a file's cell to the one of the same name.
     emptied = []
     renamed = []
+    defined = []
     for index in bank.called_cells():
         cell = layout.cell(index)
         if cell.name in kit:
@@ -47,15 +48,19 @@ def main():
             renamed.append(cell.name)
             cell.name = f"{args.cell}_{cell.name}"
 
+        # The SRAMs have no layout in the kit, and the bank's GDS only refers to them. Written as
+        # empty structures here, they are defined once in the top's GDS too.
+        elif cell.is_ghost_cell():
+            cell.ghost_cell = False
+            defined.append(cell.name)
+
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
     options.gds2_write_timestamps = False
     layout.write(args.out, options)
 
-    kept = sorted(layout.cell(index).name for index in bank.called_cells()
-                  if layout.cell(index).name not in kit and not layout.cell(index).name.startswith(f"{args.cell}_VIA_"))
-    print(f"{len(emptied)} kit cells left empty, {len(renamed)} vias renamed {args.cell}_VIA_*")
-    print(f"other cells under {args.cell}: {' '.join(kept) or 'none'}")
+    print(f"{len(emptied)} kit cells left empty, {len(renamed)} vias renamed {args.cell}_VIA_*, "
+          f"empty structures for {' '.join(sorted(defined)) or 'no cell'}")
 
 
 if __name__ == "__main__":
