@@ -48,11 +48,15 @@ $(HANDOFF_SDC_DIR)/fernbird_ctc_%.sdc: constraints/fernbird_ctc/%.sdc constraint
 
 # The folder
 # The top's final GDS already holds the bank's layout, which the flow merges in at its last
-# step. The check confirms that before the file leaves.
+# step. The check confirms that before the file leaves, and that the kit's cells and the bank's
+# are each defined once, with the shapes of the kit's GDS and the bank's own.
 .PHONY: handoff handoff-gds-check handoff-gds-bad-case integrator-trial
 
+HANDOFF_GDS_CHECK = $(PYTHON) scripts/check_handoff_gds.py --bank $(BANK_FINAL_GDS) --bank-cell ctc_bank \
+  --banks $(NUM_BANKS) --kit $(TOP_KIT_GDS) --srams 'fakeram_.*'
+
 handoff-gds-check: $(TOP_FINAL)/fernbird_ctc.def $(BANK_FINAL_GDS)
-	$(PYTHON) scripts/check_handoff_gds.py $(TOP_FINAL)/fernbird_ctc.gds $(BANK_FINAL_GDS) ctc_bank $(NUM_BANKS) 'fakeram_.*'
+	$(HANDOFF_GDS_CHECK) $(TOP_FINAL)/fernbird_ctc.gds
 
 # $(call handoff_level,LEVEL,FINAL,VIEWS,RUN)
 define handoff_level
@@ -92,15 +96,30 @@ handoff-summary:
 	  --summary $(SIGNOFF_SUMMARY) --run $(HANDOFF_RUN) --commit $(SUMMARY_COMMIT) --map ir_maps/flat_vdd.png \
 	  --out $(HANDOFF_DIR)/signoff_summary.rst --paths $(HANDOFF_DIR)/worst_paths.rst
 
-# The GDS check on a top whose bank cell has been emptied, on which it must fail
+# The GDS check on bad copies of the top's GDS, on each of which it must fail with the failure
+# named: the bank cell without its own shapes, the standard cells doubled as the merge left them
+# while it read the bank's GDS whole, and an SRAM cell defined twice or not at all
+HANDOFF_BAD_DIR := $(BUILD)/handoff_bad
+
 handoff-gds-bad-case: $(TOP_FINAL)/fernbird_ctc.def $(BANK_FINAL_GDS)
-	mkdir -p $(BUILD)/handoff_bad
-	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  layout.cell("ctc_bank").clear_shapes(); layout.write(sys.argv[2])' \
-	  $(TOP_FINAL)/fernbird_ctc.gds $(BUILD)/handoff_bad/fernbird_ctc.gds
-	if $(PYTHON) scripts/check_handoff_gds.py $(BUILD)/handoff_bad/fernbird_ctc.gds $(BANK_FINAL_GDS) ctc_bank $(NUM_BANKS) \
-	  'fakeram_.*' > $(BUILD)/handoff_bad/check.log; then echo "The GDS check passed a top without the bank's wires."; exit 1; fi
-	grep -E '^(FAIL|PASS)' $(BUILD)/handoff_bad/check.log
+	rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
+	for case in empty-bank doubled-cells twice-defined undefined-cell; do \
+	  case $$case in \
+	    empty-bank) cell=ctc_bank; expected='^FAIL ctc_bank: ';; \
+	    doubled-cells) cell=ctc_bank; expected='^FAIL [A-Za-z0-9]*_ASAP7_75t_[LRS]*: .* in the kit.s GDS';; \
+	    twice-defined) cell=fakeram_256x64; expected='^FAIL structure fakeram_256x64 is defined 2 times';; \
+	    undefined-cell) cell=fakeram_256x128; expected='^FAIL cell fakeram_256x128 is referred to but never defined';; \
+	  esac; \
+	  $(PYTHON) tests/cases/handoff_gds_bad.py $$case $(TOP_FINAL)/fernbird_ctc.gds $(BANK_FINAL_GDS) $$cell \
+	    $(HANDOFF_BAD_DIR)/$$case.gds || exit 1; \
+	  if $(HANDOFF_GDS_CHECK) $(HANDOFF_BAD_DIR)/$$case.gds > $(HANDOFF_BAD_DIR)/$$case.log; then \
+	    echo "The GDS check passed the bad case $$case."; exit 1; fi; \
+	  grep -q "$$expected" $(HANDOFF_BAD_DIR)/$$case.log || { echo "The bad case $$case failed otherwise:"; \
+	    cat $(HANDOFF_BAD_DIR)/$$case.log; exit 1; }; \
+	  echo "$$case: $$(grep -c '^FAIL' $(HANDOFF_BAD_DIR)/$$case.log) failures, the first:"; \
+	  grep -m 1 "$$expected" $(HANDOFF_BAD_DIR)/$$case.log; \
+	  rm $(HANDOFF_BAD_DIR)/$$case.gds; \
+	done
 
 # Timing of the top from the hand-off folder alone, as an integrator would, against the
 # sign-off figures that the folder carries
