@@ -18,7 +18,7 @@ Hand-off views
      - Content
      - Use
    * - ``LEVEL.gds``
-     - Layout. The top's holds the bank's layout, merged in by the flow and checked by ``make handoff``
+     - Layout. The top's holds the bank's layout and defines every cell once (see GDS below)
      - Chip assembly
    * - ``LEVEL.lef``
      - Abstract: outline, signal pins and routing blockages
@@ -50,6 +50,46 @@ Every view comes from the routed layout of its level. The Liberty views are timi
 The constraints of each mode are the block's own (``constraints/``), written out again by the timer after it has read them on the routed layout. The port budgets in the sources count from the mean clock arrival at the block's registers, through SDC procedures of the sign-off command. In the written files each budget names the register nearest that mean at all three corners as its ``-reference_pin``, so they need neither those procedures nor the layout. They begin with ``set_units -time ps -capacitance fF`` and hold the block's 5% derates, its case analysis and the input drivers of the sign-off.
 
 The SPEF files are the sign-off run's own extraction. The kit's extraction rules hold one model, so the three files hold the same extraction, and the sign-off sets the via resistances itself. The flow's own SPEF (``build/*/final``) is a separate extraction, made before sign-off, and is not handed off.
+
+GDS
+---
+
+The top's GDS comes from the flow's last stage, which streams the routed top and merges in the kit's standard-cell GDS of the three Vts and the bank's GDS. It defines every cell exactly once:
+
+* Each standard cell has the kit's shapes and no others, at the top and inside the banks, so a chip merge with the kit's library meets the cells that it already has.
+* ``ctc_bank`` holds the bank's wires and cell placements as the bank's own GDS has them. The bank's vias carry the prefix ``ctc_bank_`` (for example ``ctc_bank_VIA_VIA12``), because the top's own vias have the same names (``VIA_VIA12``) and a merge by name would add the two together.
+* The SRAM cells ``fakeram_256x128`` and ``fakeram_256x64`` are empty structures, because the kit has no layout for them. The chip replaces them with the memories' layout.
+
+The bank's GDS holds its own copy of every standard cell that it places, and the merge adds a file's cell to the cell of that name that it already holds. Merged as it is, the bank's GDS would double every shape of those cells, which is what release 1.0's GDS carries (``INVx1_ASAP7_75t_R`` with 102 shapes against the kit's 51). The flow therefore merges a copy of the bank's GDS in which the kit's cells are empty, the vias renamed and the SRAMs defined (``flow/fernbird_ctc/bank_gds.py``). The copy is written without time stamps, so it changes only when the bank's layout does, and the same copy serves any bank count.
+
+``make handoff`` runs ``make handoff-gds-check`` before it copies the file. The check fails on a structure defined twice or referred to but never defined, on a standard cell whose shapes differ from the kit's on any layer, on a bank cell, via or SRAM that differs from the bank's GDS, on a via outside the kit that holds a shape twice, and on a count of banks or SRAM placements that does not fit the bank count. ``make handoff-gds-bad-case`` shows it failing on four bad copies of the top's GDS. Run r19 rebuilt both levels from the sources and got the release's DEFs and netlists byte for byte, and only the GDS changed. Release 1.0's GDS fails the check with 239 failures, and the rebuilt one passes, as does the sign-off's LVS of the top on it. The sign-off DRC has not yet run on the rebuilt file.
+
+Six and eight banks
+-------------------
+
+The block is built with six banks, which is release 1.0, or with eight as the derivative ``fernbird_ctc8`` (``NUM_BANKS=8`` on the make command line). Both place the same signed-off ``ctc_bank``, whose views serve both. Both also name their top cell ``fernbird_ctc`` in the LEF, the Liberty views, the netlist and the GDS, and their files carry the same names. Only the outline and the width of the scan ports tell them apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 24 24 24
+
+   * - Build
+     - Banks
+     - Outline (um)
+     - ``scan_in``, ``scan_out``
+     - Build folder
+   * - ``fernbird_ctc``
+     - 6
+     - 587.112 x 338.56
+     - 248 bits (192 bank chains, 56 top)
+     - ``build/fernbird_ctc``
+   * - ``fernbird_ctc8``
+     - 8
+     - 782.816 x 338.56
+     - 328 bits (256 bank chains, 72 top)
+     - ``build/fernbird_ctc8``
+
+A chip must take every view of the top from one build and never mix the two. A LEF of one with the netlist, Liberty view or GDS of the other names the same cell but disagrees on the outline and the scan pins. To see which build a file belongs to, read the ``SIZE`` line of the LEF, the extent of the top cell in the GDS, or the highest bit of ``scan_in`` in the LEF, netlist or Liberty view (247 at six banks, 327 at eight). Everything else in these notes describes the six-bank release unless it names the bank count.
 
 Pins and layers
 ---------------
@@ -180,7 +220,7 @@ The block takes at most one fill every two cycles. It holds ``ft_in_ready`` low 
 Scan
 ----
 
-Scan is full and muxed, with every chain on one clock and at most 300 flops long. ``scan_in`` and ``scan_out`` have 32 chains per bank and 56 for the top, 32 x ``NUM_BANKS`` + 56 bits in all, 248 at six banks. The top's last chain holds its ``ring_clk`` flops and the other 55 its ``clk`` flops. ``test_mode`` and ``scan_en`` are low in operation. During scan test, hold ``rst_n`` and ``ring_rst_n`` high and ``mbist_mode`` low, and shift both clocks at 100 MHz.
+Scan is full and muxed, with every chain on one clock and at most 300 flops long. ``scan_in`` and ``scan_out`` have 32 chains per bank and 8 x ``NUM_BANKS`` + 8 for the top, 248 bits in all at six banks and 328 at eight. The top's last chain holds its ``ring_clk`` flops and the others its ``clk`` flops. ``test_mode`` and ``scan_en`` are low in operation. During scan test, hold ``rst_n`` and ``ring_rst_n`` high and ``mbist_mode`` low, and shift both clocks at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -195,12 +235,12 @@ Scan is full and muxed, with every chain on one clock and at most 300 flops long
      - banks 0 to 2 (0 to 95), top (192 to 247, ``ring_clk`` on 247)
      - banks 3 to 5 (96 to 191)
    * - 7
-     - 280
-     - banks 0 to 3 (0 to 127), top (224 to 279)
+     - 288
+     - banks 0 to 3 (0 to 127), top (224 to 287, ``ring_clk`` on 287)
      - banks 4 to 6 (128 to 223)
    * - 8
-     - 312
-     - banks 0 to 3 (0 to 127), top (256 to 311)
+     - 328
+     - banks 0 to 3 (0 to 127), top (256 to 327, ``ring_clk`` on 327)
      - banks 4 to 7 (128 to 255)
 
 Bank ``b`` has bits ``32b`` to ``32b+31``, and its pins lie on the outer edge beside it. The top's chains lie on the north edge within 180 um of its middle. In the r12 bank and r13 top layouts the longest chain holds 267 flops in a bank and 231 at the top.
@@ -209,11 +249,10 @@ What the views leave out
 ------------------------
 
 * The SRAMs have typical timing views only. Their arcs and checks take a 10% derate each way instead of 5%, and every timing figure on a path through an SRAM is an estimate, at every level and corner.
-* The SRAM cells in both GDS files are empty, as in the kit, so the chip's DRC, LVS and fill see only their abstracts.
+* The SRAM cells have no layout, as in the kit. The top's GDS defines them as empty structures and the bank's GDS only refers to them, so the chip's DRC, LVS and fill see only their abstracts until the memories' layout is merged in.
 * The Liberty views model the functional mode only. Memory BIST and scan shift are timed with the netlist, the SPEF and the mode's SDC.
 * One extraction serves all three corners, so the views carry no spread of wire resistance and capacitance between slow and fast.
 * The abstracts hold no supply pins beyond one corner of the grid (see Power), and no antenna data, because the kit has no antenna rules.
-* The top's GDS carries the shapes of each standard cell twice inside the banks, because the flow merges the bank's cells with the kit's cells of the same name. The shapes coincide, and the sign-off DRC and LVS passed on that file.
 
 Checking the folder
 -------------------
