@@ -305,3 +305,14 @@ clocks. Each run's record is linked in the last column.
      - 0 router violations
      - IR 1.898, 1.890, 1.276 mV (worst rail); neither fix for the release
      - ``r18_bank_ir_trial.rst``
+   * - r19
+     - ``c0f671c`` (check ``d5ee403``)
+     - both levels, 6 banks, rebuilt from RTL
+     - GDS with each cell defined once, the hand-off GDS check and its bad cases, sign-off LVS of the top
+     - +68.1 (flow, as r17)
+     - 0
+     - +9.6 (flow, as r17)
+     - as r17
+     - sign-off DRC not run
+     - DEFs and netlists equal r17's; GDS 282 structures, standard cells as the kit's
+     - ``r19_handoff_gds.rst``

@@ -49,7 +49,7 @@ Every figure in the table comes from run r17, the `make signoff` of the release.
 * The flat IR figure is an estimate, because the top's analysis draws each bank's current at one node. The bank's own maps hold small peaks under clusters of SLVT leaf clock buffers, 19 to 26% over their surroundings but at 0.27% of the supply against 0.8% (`runs/r17_release.rst`, and the trial in `runs/r18_bank_ir_trial.rst`).
 * Top 10 is caught only by `make bench`, whose check looks inside the SRAM models, which the sign-off bench may not do, so the sign-off mutants check still lists it. The proofs for top 110 and bank 103 cover the bank's scheduler and pipeline with the rest of the bank as free inputs, and bank 103's holds for resets of two cycles or more (the integration notes ask for eight).
 * The block clock feed balances in whole delay buffers, which left the tree 50 ps later than r12's (455 ps against the 600 ps limit, `runs/r13_top_density.rst`).
-* The top's GDS carries the shapes of each standard cell twice inside the banks, coincident, as the flow merges the bank's cells with the kit's of the same name (`doc/integration.rst`).
+* Release 1.0's GDS carries the shapes of each standard cell twice inside the banks, coincident, as the flow merged the bank's cells with the kit's of the same name. The flow now defines every cell once, and the rebuilt GDS passes the hand-off GDS check and the sign-off LVS, but the sign-off DRC has not run on it (run r19).
 
 ## Use
 
