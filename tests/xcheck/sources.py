@@ -8,12 +8,29 @@ from pathlib import Path
 
 MODULE = re.compile(r"^\s*module\s+(\\\S+|\w+)", re.MULTILINE)
 TOP_SCAN_INPUT = re.compile(r"module\s+fernbird_ctc\b.*?\binput\s*\[(\d+)\s*:\s*0\]\s*scan_in\s*;", re.DOTALL)
-BANK_SCAN_CHAINS = 32
-TOP_SCAN_CHAINS = 56
+SCAN_WIDTH = re.compile(r"localparam\s+int\s+SCAN_W\s*=\s*([^;]+);")
+CHAIN_COUNT = re.compile(r"localparam\s+int\s+(BANK_SCAN_CHAINS|TOP_SCAN_CHAINS)\s*=\s*([^;]+);")
+MAX_BANKS = 16
 
 
 def modules_of(path):
     return set(MODULE.findall(Path(path).read_text(errors="replace")))
+
+
+def scan_width(package, banks):
+    """SCAN_W of the package at a bank count, from the package's own expressions."""
+    text = Path(package).read_text(errors="replace")
+    chains = dict(CHAIN_COUNT.findall(text))
+    width = SCAN_WIDTH.search(text)
+    if not width or len(chains) != 2:
+        sys.exit(f"{package}: no SCAN_W, BANK_SCAN_CHAINS or TOP_SCAN_CHAINS")
+    expression = width.group(1)
+    for name, value in chains.items():
+        expression = expression.replace(name, f"({value})")
+    expression = expression.replace("NUM_BANKS", str(banks))
+    if not re.fullmatch(r"[0-9+*() ]+", expression):
+        sys.exit(f"{package}: cannot evaluate SCAN_W as {expression}")
+    return eval(expression)
 
 
 def main():
@@ -53,9 +70,10 @@ def main():
         match = TOP_SCAN_INPUT.search(Path(path).read_text(errors="replace"))
         if match:
             chains = int(match.group(1)) + 1
-            banks, rest = divmod(chains - TOP_SCAN_CHAINS, BANK_SCAN_CHAINS)
-            if rest or banks < 1:
+            fitting = [banks for banks in range(1, MAX_BANKS + 1) if scan_width(args.rtl[0], banks) == chains]
+            if len(fitting) != 1:
                 sys.exit(f"{path}: {chains} scan chains fit no bank count")
+            banks = fitting[0]
             print(f"{banks} banks in {Path(path).name}", file=sys.stderr)
             defines.append(f"+define+CTC_NUM_BANKS={banks}")
 
