@@ -1,8 +1,8 @@
-# IR maps of both levels and the flat estimate, from the sign-off runs
+# IR maps of the bank, the top that NUM_BANKS selects and the flat estimate, from the sign-off runs
 
 IR_BANK_RUN ?= $(BUILD)/signoff/ctc_bank
-IR_TOP_RUN ?= $(BUILD)/signoff/fernbird_ctc
-IR_MAPS_DIR ?= $(BUILD)/ir_maps
+IR_TOP_RUN ?= $(BUILD)/signoff/$(TOP_LEVEL)
+IR_MAPS_DIR ?= $(BUILD)/ir_maps$(TOP_SUFFIX)
 IR_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 IR_MAPS = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 $(PYTHON) scripts/ir_maps.py --lef $(IR_MACRO_LEFS)
@@ -10,7 +10,7 @@ IR_MAPS = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 $(PYTHON) scripts/ir_maps.py 
 .PHONY: ir-maps ir-maps-bad-case
 
 ir-maps:
-	$(IR_MAPS) --bank $(IR_BANK_RUN) --top $(IR_TOP_RUN) --out $(IR_MAPS_DIR)
+	$(IR_MAPS) --bank $(IR_BANK_RUN) --top $(IR_TOP_RUN) --level $(TOP_LEVEL) --out $(IR_MAPS_DIR)
 
 # The small case passes as it stands, then fails with a voltage file cut inside a line, cut at a
 # line boundary and removed.

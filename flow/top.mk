@@ -7,8 +7,12 @@ NUM_BANKS ?= $(TOP_PACKAGE_BANKS)
 TOP_THREADS ?= 8
 
 # Each bank count is a level of its own: fernbird_ctc at the package's count, and a derivative
-# such as fernbird_ctc8 at any other, built into a folder of its own.
-TOP_LEVEL := fernbird_ctc$(if $(filter $(TOP_PACKAGE_BANKS),$(NUM_BANKS)),,$(NUM_BANKS))
+# such as fernbird_ctc8 at any other, built into a folder of its own. The own checks and the
+# hand-off of a derivative write to folders that end in _LEVEL, so that the base's keep their
+# names.
+top_level = fernbird_ctc$(if $(filter $(TOP_PACKAGE_BANKS),$(1)),,$(1))
+TOP_LEVEL := $(call top_level,$(NUM_BANKS))
+TOP_SUFFIX := $(if $(filter $(TOP_PACKAGE_BANKS),$(NUM_BANKS)),,_$(TOP_LEVEL))
 TOP_BUILD := $(BUILD)/$(TOP_LEVEL)
 TOP_VARIANT := banks$(NUM_BANKS)
 TOP_FLOW_DIR := $(abspath flow/fernbird_ctc)

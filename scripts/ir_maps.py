@@ -15,7 +15,7 @@ import numpy as np
 RAILS = ("VDD", "VSS")
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 BANK_INSTANCE = re.compile(r"^g_bank\\?\[(\d+)\\?\]\.u_bank$")
-LIMIT_PCT = {"ctc_bank": 0.8, "fernbird_ctc": 1.6, "flat": 3.0}
+LIMIT_PCT = {"ctc_bank": 0.8, "fernbird_ctc": 1.6, "fernbird_ctc8": 1.6, "flat": 3.0}
 DRIVER_PINS = {"Y", "GCLK", "Q", "QN", "CON", "SN"}
 PEAK_COUNT = 5
 WINDOW_UM = 20
@@ -550,7 +550,9 @@ def map_level(out, label, limit_pct, grid, nodes, layout, macro_pins, outlines, 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bank", type=Path, required=True, help="sign-off output folder of ctc_bank")
-    parser.add_argument("--top", type=Path, required=True, help="sign-off output folder of fernbird_ctc")
+    parser.add_argument("--top", type=Path, required=True, help="sign-off output folder of the top")
+    parser.add_argument("--level", default="fernbird_ctc", choices=("fernbird_ctc", "fernbird_ctc8"),
+                        help="the top's level")
     parser.add_argument("--lef", type=Path, nargs="+", required=True, help="macro LEF files")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--virus-scale", type=float, default=1.25)
@@ -584,11 +586,11 @@ def main():
             spine = {key: value[~is_bank] for key, value in nodes.items()}
             grid = bin_worst(spine["x"], spine["y"], spine["drop"], top["layout"]["die"])
             points = list(zip(nodes["x"][is_bank], nodes["y"][is_bank], nodes["drop"][is_bank]))
-            map_level(args.out, f"fernbird_ctc_{rail.lower()}", LIMIT_PCT["fernbird_ctc"], grid, nodes,
+            map_level(args.out, f"{args.level}_{rail.lower()}", LIMIT_PCT[args.level], grid, nodes,
                       top["layout"], [], bank_outlines, points, top["supply"], 2,
-                      [f"fernbird_ctc {rail} static drop at virus power, sign-off run {top_run}",
+                      [f"{args.level} {rail} static drop at virus power, sign-off run {top_run}",
                        "each bank draws its current at one node (squares), peaks sought in the spine"], report)
-            report.append(f"fernbird_ctc_{rail.lower()}: drop at the bank nodes")
+            report.append(f"{args.level}_{rail.lower()}: drop at the bank nodes")
             for number, (name, _, origin, orient) in sorted(banks.items()):
                 index = int(np.nonzero(nodes["names"] == name)[0][0])
                 report.append(f"  bank {number} {orient:<2} node ({nodes['x'][index]:.3f}, {nodes['y'][index]:.3f}) "
