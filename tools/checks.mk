@@ -74,7 +74,7 @@ xcheck-rtl:
 	@$(call xcheck,$(XCHECK_RTL_DIR),)
 
 # NETLIST may list the top's netlist and the bank's; RTL stands in for any module they leave out
-XCHECK_NETLIST_DIR := $(CHECKS_DIR)/xcheck_netlist
+XCHECK_NETLIST_DIR = $(CHECKS_DIR)/xcheck_netlist$(TOP_SUFFIX)
 
 xcheck-netlist: cell-models
 	@test -n "$(NETLIST)" || { echo "FAIL: give NETLIST=FILE..."; exit 1; }
@@ -133,7 +133,7 @@ if [ $$status -eq 0 ]; then echo "PASS scan shift ($$seconds s)"; else echo "FAI
 exit $$status
 endef
 
-SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_DIR = $(CHECKS_DIR)/scan$(TOP_SUFFIX)
 
 scan-shift: cell-models
 	@test -n "$(NETLIST)" || { echo "FAIL: give NETLIST=FILE..."; exit 1; }
@@ -182,7 +182,8 @@ vt-share-bad-case:
 # $(call march,DIR,NETLIST FILES,RUNS) runs the bench's memory BIST test on copies of the top's
 # and the bank's netlists, with the bank's netlist in every bank and no RTL of either level. Each
 # word of RUNS is NAME:PLUSARGS, with ':' between plusargs. A run passes on exit 0 with BENCH
-# PASS as its last verdict line, and a run that could not start fails.
+# PASS as its last verdict line, and a run that could not start fails. The bench is built for
+# NUM_BANKS, and the top's netlist, the first, must place that many banks.
 # The first run fills the simulator's cache alone, and the others then share it two at a time.
 # Globbing is turned off before the runs, because their plusargs hold brackets.
 MARCH_TIMEOUT ?= 600
@@ -194,7 +195,10 @@ netlists=$$(index=0; for file in $(2); do \
   index=$$((index + 1)); copy=$(abspath $(1))/netlist/$$index-$$(basename $$file); \
   cp "$$file" "$$copy" || exit 1; echo "$$copy"; done) && \
 ( cd $(1)/netlist && md5sum * ) > $(1)/netlists.md5 && \
-printf '%s\n' $(abspath rtl/ctc_pkg.sv) $$netlists $(abspath $(MEMORY_MODELS) $(SIM_BENCH)) > $(1)/sources.f && \
+placed=$$(grep -c '^ *ctc_bank ' "$$(echo "$$netlists" | head -n 1)" || true) && \
+{ [ "$$placed" = $(NUM_BANKS) ] || { echo "FAIL: the top's netlist places $$placed banks, NUM_BANKS is $(NUM_BANKS)"; false; }; } && \
+printf '%s\n' +define+CTC_NUM_BANKS=$(NUM_BANKS) $(abspath rtl/ctc_pkg.sv) $$netlists $(abspath $(MEMORY_MODELS) $(SIM_BENCH)) \
+  > $(1)/sources.f && \
 printf -- '-v %s\n' $(abspath $(CELL_MODELS)) >> $(1)/sources.f && \
 prepared=yes; \
 set -f; \
@@ -235,24 +239,33 @@ done; \
 exit $$status
 endef
 
-MARCH_DIR := $(CHECKS_DIR)/march
-MARCH_RUNS := clean:test=mbist \
-              fault15:test=mbist:sram_fault=g_bank[2].u_bank.g_way[1].u_state_a:fault_macro=15 \
-              fault28:test=mbist:sram_fault=g_bank[4].u_bank.g_way[0].u_state_b:fault_macro=28
+MARCH_DIR = $(CHECKS_DIR)/march$(TOP_SUFFIX)
+
+# A macro's flag is bit 6 * bank + way, plus 2 for state A and 4 for state B. The eight-bank
+# derivative's faults sit in banks 6 and 7, whose flags the base does not have.
+MARCH_RUNS_BASE := clean:test=mbist \
+                   fault15:test=mbist:sram_fault=g_bank[2].u_bank.g_way[1].u_state_a:fault_macro=15 \
+                   fault28:test=mbist:sram_fault=g_bank[4].u_bank.g_way[0].u_state_b:fault_macro=28
+MARCH_RUNS_DERIVATIVE := clean:test=mbist \
+                         fault39:test=mbist:sram_fault=g_bank[6].u_bank.g_way[1].u_state_a:fault_macro=39 \
+                         fault46:test=mbist:sram_fault=g_bank[7].u_bank.g_way[0].u_state_b:fault_macro=46
+MARCH_RUNS = $(if $(TOP_SUFFIX),$(MARCH_RUNS_DERIVATIVE),$(MARCH_RUNS_BASE))
 
 .PHONY: march-netlist march-netlist-bad-case
 
+# NETLIST defaults to the final netlists of the top that NUM_BANKS selects and of the bank
 march-netlist: cell-models
-	@test -n "$(NETLIST)" || { echo "FAIL: give NETLIST='TOP.v BANK.v'"; exit 1; }
-	@$(call march,$(MARCH_DIR),$(NETLIST),$(MARCH_RUNS))
+	@$(call march,$(MARCH_DIR),$(or $(NETLIST),$(MARCH_FINAL_NETLISTS)),$(MARCH_RUNS))
 
-# The bad input is the state A macro of bank 2, way 1 (macro 15) made faulty while the bench is
-# told to expect no fault. It runs on the final netlists unless NETLIST names others, so it is
-# left out of checks-bad-cases, whose landing run has no final netlists.
+# The bad inputs are the state A macro of bank 2, way 1 (macro 15) made faulty while the bench
+# is told to expect no fault, and a bench built for two banks more than the netlists place. They
+# run on the final netlists unless NETLIST names others, so they are left out of checks-bad-cases,
+# whose landing run has no final netlists.
 MARCH_BAD_DIR := $(CHECKS_DIR)/march_bad
 MARCH_BAD_RUNS := undeclared_fault:test=mbist:sram_fault=g_bank[2].u_bank.g_way[1].u_state_a
 MARCH_BAD_REASON := macro fail flags 000000008000, expected 000000000000
 MARCH_FINAL_NETLISTS = $(TOP_FINAL)/fernbird_ctc.v $(BANK_FINAL)/ctc_bank.v
+MARCH_OTHER_BANKS = $(shell echo $$(($(NUM_BANKS) + 2)))
 
 march-netlist-bad-case: cell-models
 	@mkdir -p $(CHECKS_DIR)
@@ -262,4 +275,9 @@ march-netlist-bad-case: cell-models
 	fi
 	@cat $(CHECKS_DIR)/march_bad.log
 	@grep -qF '$(MARCH_BAD_REASON)' $(CHECKS_DIR)/march_bad.log || { echo "Expected: $(MARCH_BAD_REASON)"; exit 1; }
-	@echo "PASS: the March check fails on its bad input"
+	@if $(MAKE) --no-print-directory march-netlist NUM_BANKS=$(MARCH_OTHER_BANKS) CHECKS_DIR=$(CHECKS_DIR)/march_bad_count \
+	  NETLIST='$(or $(NETLIST),$(MARCH_FINAL_NETLISTS))' > $(CHECKS_DIR)/march_bad_count.log 2>&1; then \
+	  cat $(CHECKS_DIR)/march_bad_count.log; echo "The March check passed a bench built for $(MARCH_OTHER_BANKS) banks."; exit 1; \
+	fi
+	@grep "^FAIL: the top's netlist places $(NUM_BANKS) banks" $(CHECKS_DIR)/march_bad_count.log
+	@echo "PASS: the March check fails on its bad inputs"

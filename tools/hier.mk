@@ -7,9 +7,11 @@ HIER_DIR := $(BUILD)/hier
 HIER_THREADS ?= 4
 HIER_PNR = laypnr -threads $(HIER_THREADS) -exit
 
-# Sign-off outputs of each level
+# Sign-off outputs of each level, the top chosen by NUM_BANKS. A derivative's results go to a
+# folder of its own beside the base's.
 HIER_SIGNOFF ?= $(BUILD)/signoff
-HIER_TOP ?= $(HIER_SIGNOFF)/fernbird_ctc
+HIER_TOP ?= $(HIER_SIGNOFF)/$(TOP_LEVEL)
+HIER_OUT = $(HIER_DIR)$(TOP_SUFFIX)
 HIER_BANK ?= $(HIER_SIGNOFF)/ctc_bank
 TOP_NETLIST ?= $(HIER_TOP)/layout/final.v
 HIER_BANK_NETLIST ?= $(HIER_BANK)/layout/final.v
@@ -44,13 +46,13 @@ endef
 # Flat timing
 # Every mode and corner runs, and the target fails after them on any failure.
 flat-timing:
-	@mkdir -p $(HIER_DIR)/flat_timing
+	@mkdir -p $(HIER_OUT)/flat_timing
 	@status=0; \
 	for mode in $(HIER_MODES); do \
 	  for corner in $(HIER_CORNERS); do \
-	    $(call flat_timing,$${mode},$${corner},constraints/fernbird_ctc/$$mode.sdc,$(HIER_TOP)/parasitics/$$corner.spef,$(HIER_BANK)/parasitics/$$corner.spef,$(TOP_NETLIST),$(HIER_BANK_NETLIST),$(HIER_DIR)/flat_timing) \
+	    $(call flat_timing,$${mode},$${corner},constraints/fernbird_ctc/$$mode.sdc,$(HIER_TOP)/parasitics/$$corner.spef,$(HIER_BANK)/parasitics/$$corner.spef,$(TOP_NETLIST),$(HIER_BANK_NETLIST),$(HIER_OUT)/flat_timing) \
 	      || status=1; \
-	    grep -E '^(flat_timing|boundary|PASS|FAIL)' $(HIER_DIR)/flat_timing/$${mode}_$$corner.log \
+	    grep -E '^(flat_timing|boundary|PASS|FAIL)' $(HIER_OUT)/flat_timing/$${mode}_$$corner.log \
 	      || echo "FAIL flat_timing: $$mode $$corner ended without a result"; \
 	  done; \
 	done; \
@@ -84,13 +86,13 @@ endef
 
 # Clock tree through the hierarchy, timed in the functional mode
 hier-clock:
-	@mkdir -p $(HIER_DIR)/hier_clock
+	@mkdir -p $(HIER_OUT)/hier_clock
 	@status=0; \
 	for corner in $(HIER_CORNERS); do \
-	  $(call hier_clock,$${corner},constraints/fernbird_ctc/func.sdc,$(HIER_TOP)/parasitics/$$corner.spef,$(HIER_BANK)/parasitics/$$corner.spef,$(TOP_NETLIST),$(HIER_BANK_NETLIST),$(HIER_DIR)/hier_clock) \
+	  $(call hier_clock,$${corner},constraints/fernbird_ctc/func.sdc,$(HIER_TOP)/parasitics/$$corner.spef,$(HIER_BANK)/parasitics/$$corner.spef,$(TOP_NETLIST),$(HIER_BANK_NETLIST),$(HIER_OUT)/hier_clock) \
 	    || status=1; \
-	  sed -n '/^level/,$$p' $(HIER_DIR)/hier_clock/clock_$$corner.log; \
-	  grep -q '^\(PASS\|FAIL\) hier_clock' $(HIER_DIR)/hier_clock/clock_$$corner.log \
+	  sed -n '/^level/,$$p' $(HIER_OUT)/hier_clock/clock_$$corner.log; \
+	  grep -q '^\(PASS\|FAIL\) hier_clock' $(HIER_OUT)/hier_clock/clock_$$corner.log \
 	    || { echo "FAIL hier_clock: $$corner ended without a result"; status=1; }; \
 	done; \
 	exit $$status
@@ -108,8 +110,8 @@ hier-clock-bad-case:
 
 # Flat static IR estimate from both levels' sign-off results
 ir-flat:
-	@mkdir -p $(HIER_DIR)/ir_flat
-	$(PYTHON) scripts/ir_flat.py --top $(HIER_TOP) --bank $(HIER_BANK) --report $(HIER_DIR)/ir_flat/ir_flat.rpt
+	@mkdir -p $(HIER_OUT)/ir_flat
+	$(PYTHON) scripts/ir_flat.py --top $(HIER_TOP) --bank $(HIER_BANK) --report $(HIER_OUT)/ir_flat/ir_flat.rpt
 
 IR_BAD := tests/cases/ir_hot_bank
 
@@ -144,9 +146,9 @@ $(HIER_PNR) scripts/check_partition_targets.tcl > $(4) 2>&1
 endef
 
 partition-targets:
-	@mkdir -p $(HIER_DIR)/partition
-	@$(call partition_targets,$(TOP_DEF),$(BANK_DEF),$(BANK_LEF),$(HIER_DIR)/partition/targets.log); \
-	status=$$?; grep -E '^(PASS|FAIL|bank|channel|vt)' $(HIER_DIR)/partition/targets.log; exit $$status
+	@mkdir -p $(HIER_OUT)/partition
+	@$(call partition_targets,$(TOP_DEF),$(BANK_DEF),$(BANK_LEF),$(HIER_OUT)/partition/targets.log); \
+	status=$$?; grep -E '^(PASS|FAIL|bank|channel|vt)' $(HIER_OUT)/partition/targets.log; exit $$status
 
 PARTITION_BAD := tests/cases/partition_wide_channel
 
