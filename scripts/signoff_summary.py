@@ -78,57 +78,60 @@ def sram_touch(level, start, end):
     pins = (start, end)
     if any(".u_macro/" in pin for pin in pins):
         return "yes, SRAM pin"
-    if level == "fernbird_ctc" and any(pin.startswith("g_bank[") and ".u_bank/" in pin for pin in pins):
+    if level != "ctc_bank" and any(pin.startswith("g_bank[") and ".u_bank/" in pin for pin in pins):
         return "bank view"
     return "no"
 
 
-# Own checks
-def flat_timing(steps):
-    text = read_log(steps, "flat-timing")
-    rows = match_all(r"^flat_timing (\w+) (\w+) setup_wns (-?[0-9.]+) setup_tns \S+ hold_wns (-?[0-9.]+)", text,
-                     "flat-timing", 6)
+# Own checks, from the step logs of make signoff. A derivative's steps end in -TAG.
+def flat_timing(steps, step):
+    text = read_log(steps, step)
+    rows = match_all(r"^flat_timing (\w+) (\w+) setup_wns (-?[0-9.]+) setup_tns \S+ hold_wns (-?[0-9.]+)", text, step, 6)
     return {(mode, corner): (float(setup), float(hold)) for mode, corner, setup, hold in rows}
 
 
-def hier_clock(steps):
-    text = read_log(steps, "hier-clock")
-    totals = match_all(r"^hier_clock (\w+) sinks (\d+) insertion_ps ([0-9.]+) skew_ps ([0-9.]+)", text,
-                       "hier-clock", 2)
+def hier_clock(steps, step):
+    text = read_log(steps, step)
+    totals = match_all(r"^hier_clock (\w+) sinks (\d+) insertion_ps ([0-9.]+) skew_ps ([0-9.]+)", text, step, 2)
     result = {corner: (float(insertion), float(skew)) for corner, _, insertion, skew in totals}
     levels = {}
+    banks = set()
     for block in text.split("level ")[1:]:
-        rows = re.findall(r"^(top|g_bank\[\d\]\.u_bank)\s+\d+\s+[0-9.]+\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)", block, re.M)
+        rows = re.findall(r"^(top|g_bank\[\d+\]\.u_bank)\s+\d+\s+[0-9.]+\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)", block,
+                          re.M)
         corner = re.search(r"^hier_clock (\w+)", block, re.M)
         if not rows or not corner:
-            raise Missing("hier-clock: a level table is unparsed")
+            raise Missing(f"{step}: a level table is unparsed")
         top = [r for r in rows if r[0] == "top"]
-        banks = [r for r in rows if r[0] != "top"]
+        bank_rows = [r for r in rows if r[0] != "top"]
+        if not top or not bank_rows:
+            raise Missing(f"{step}: a level table lacks the top or the banks")
+        banks.update(r[0] for r in bank_rows)
         levels[corner.group(1)] = {
             "top": (float(top[0][2]), float(top[0][3])),
-            "bank": (max(float(r[2]) for r in banks), max(float(r[3]) for r in banks)),
+            "bank": (max(float(r[2]) for r in bank_rows), max(float(r[3]) for r in bank_rows)),
         }
-    return result, levels
+    return result, levels, len(banks)
 
 
-def ir_flat(steps):
-    text = read_log(steps, "ir-flat")
-    rows = match_all(r"^(VDD|VSS)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)", text, "ir-flat", 2)
+def ir_flat(steps, step):
+    text = read_log(steps, step)
+    rows = match_all(r"^(VDD|VSS)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)", text, step, 2)
     return {rail: float(scaled) for rail, _, _, _, scaled, _ in rows}
 
 
-def vt_share(steps):
-    text = read_log(steps, "partition-targets")
-    rows = match_all(r"^PASS vt_share (\S+): SLVT ([0-9.]+)% of (\d+) cells", text, "SLVT share", 3)
-    share = {name: float(pct) for name, pct, _ in rows}
-    util = match_all(r"^PASS utilization: ctc_bank ([0-9.]+)%", text, "utilization", 1)
+def vt_share(steps, step):
+    """SLVT share of the bank, the top alone and the flat design, and the bank's utilization."""
+    text = read_log(steps, step)
+    rows = match_all(r"^PASS vt_share (\S+): SLVT ([0-9.]+)% of (\d+) cells", text, f"{step}, SLVT share", 3)
+    share = {("top" if name not in ("ctc_bank", "flat") else name): float(pct) for name, pct, _ in rows}
+    util = match_all(r"^PASS utilization: ctc_bank ([0-9.]+)%", text, f"{step}, utilization", 1)
     return share, float(util[0])
 
 
-def march(steps):
-    text = read_log(steps, "march-netlist")
-    rows = match_all(r"^(PASS|FAIL) march (\w+)", text, "march-netlist")
-    return rows
+def march(steps, step):
+    text = read_log(steps, step)
+    return match_all(r"^(PASS|FAIL) march (\w+)", text, step)
 
 
 def summary_status(summary):
@@ -141,8 +144,26 @@ def summary_status(summary):
     return rows
 
 
+def load_top(run, tag, steps):
+    """A top's sign-off report and the own checks of make signoff on it."""
+    def step(name):
+        return f"{name}-{tag}" if tag else name
+
+    report = load_report(run)
+    clock, clock_levels, banks = hier_clock(steps, step("hier-clock"))
+    share, util = vt_share(steps, step("partition-targets"))
+    return {"level": report["name"], "report": report, "slack": level_paths(report),
+            "flat": flat_timing(steps, step("flat-timing")), "clock": clock, "clock_levels": clock_levels,
+            "banks": banks, "ir_scaled": ir_flat(steps, step("ir-flat")), "share": share, "util": util,
+            "march": march(steps, step("march-netlist"))}
+
+
 def ps(value):
     return f"{value:+.1f}"
+
+
+def pair(setup, hold):
+    return f"{ps(setup)} / {ps(hold)}"
 
 
 def table(header, rows, widths=None):
@@ -156,21 +177,24 @@ def table(header, rows, widths=None):
     return "\n".join(lines)
 
 
-def write_summary(args, bank, top, level_slack, flat, clock, clock_levels, ir_scaled, share, util, march_rows,
-                  steps):
+def write_summary(args, bank, tops, steps):
     run = f"{args.run} (commit {args.commit})"
+    names = [f"``{top['level']}``" for top in tops]
     out = []
     out.append("Sign-off summary")
     out.append("================")
     out.append("")
     out.append(f".. Generated by scripts/signoff_summary.py from the make signoff run {run}; do not edit.")
     out.append("")
-    verdicts = f"``ctc_bank`` {bank['verdict'].upper()}, ``fernbird_ctc`` {top['verdict'].upper()}"
+    verdicts = ", ".join([f"``ctc_bank`` {bank['report']['verdict'].upper()}"] +
+                         [f"{name} {top['report']['verdict'].upper()}" for name, top in zip(names, tops)])
     failed = [name for status, name in steps if status == "FAIL"]
+    counts = " and ".join(f"{name} places {top['banks']}" for name, top in zip(names, tops))
     out.append(f"Every figure below comes from run {run}: the whole sign-off command at each level "
                f"({verdicts}) and the own checks of ``make signoff`` "
-               f"({'all passed' if not failed else 'failed: ' + ', '.join(failed)}). Slack is in ps. "
-               "Flat figures read both final netlists and parasitics together and are the project's own checks.")
+               f"({'all passed' if not failed else 'failed: ' + ', '.join(failed)}). Slack is in ps, setup / hold. "
+               "Flat figures read a top's and the bank's final netlists and parasitics together and are the "
+               f"project's own checks. The bank is the same signed-off ``ctc_bank``, of which {counts} copies.")
     out.append("")
 
     out.append("Timing")
@@ -179,81 +203,93 @@ def write_summary(args, bank, top, level_slack, flat, clock, clock_levels, ir_sc
     rows = []
     for mode in MODES:
         for corner in CORNERS:
-            row = [f"``{mode}`` {corner}"]
-            for level in ("ctc_bank", "fernbird_ctc"):
-                setup = level_slack[level][("setup", mode, corner)][0]
-                hold = level_slack[level][("hold", mode, corner)][0]
-                row += [ps(setup), ps(hold)]
-            row += [ps(flat[(mode, corner)][0]), ps(flat[(mode, corner)][1])]
+            row = [f"``{mode}`` {corner}",
+                   pair(bank["slack"][("setup", mode, corner)][0], bank["slack"][("hold", mode, corner)][0])]
+            for top in tops:
+                row.append(pair(top["slack"][("setup", mode, corner)][0], top["slack"][("hold", mode, corner)][0]))
+                row.append(pair(*top["flat"][(mode, corner)]))
             rows.append(row)
-    out.append(table(["Mode, corner", "Bank setup", "Bank hold", "Top setup", "Top hold", "Flat setup",
-                      "Flat hold"], rows))
+    header = ["Mode, corner", "Bank"]
+    for name in names:
+        header += [f"Top {name}", "Flat"]
+    out.append(table(header, rows))
     out.append("")
     rows = []
-    for corner in CORNERS:
-        insertion, skew = clock[corner]
-        levels = clock_levels[corner]
-        rows.append([corner, f"{levels['bank'][0]:.1f} / {levels['bank'][1]:.1f}",
-                     f"{levels['top'][0]:.1f} / {levels['top'][1]:.1f}", f"{insertion:.1f} / {skew:.1f}"])
-    out.append("Clock ``clk`` through the hierarchy, latest insertion and spread of register clock pins in ps "
-               "(bank: worst of the six copies, measured from the top's clock port):")
+    for name, top in zip(names, tops):
+        for corner in CORNERS:
+            insertion, skew = top["clock"][corner]
+            levels = top["clock_levels"][corner]
+            rows.append([name, corner, f"{levels['bank'][0]:.1f} / {levels['bank'][1]:.1f}",
+                         f"{levels['top'][0]:.1f} / {levels['top'][1]:.1f}", f"{insertion:.1f} / {skew:.1f}"])
+    out.append("Clock ``clk`` through the hierarchy, latest insertion / spread of register clock pins in ps "
+               "(bank: worst of the top's copies, measured from the top's clock port):")
     out.append("")
-    out.append(table(["Corner", "Bank", "Top", "Flat"], rows))
+    out.append(table(["Top", "Corner", "Bank", "Top", "Flat"], rows))
     out.append("")
 
     out.append("Power and IR drop")
     out.append("-----------------")
     out.append("")
-    bank_ir = check_items(bank, "ir")
-    top_ir = check_items(top, "ir")
+    bank_ir = check_items(bank["report"], "ir")
+    top_ir = [check_items(top["report"], "ir") for top in tops]
     rows = []
     for rail in RAILS:
-        b = bank_ir[f"drop/{rail}"]["text"].split(" %")[0]
-        t = top_ir[f"drop/{rail}"]["text"].split(" %")[0]
-        rows.append([rail, f"{float(b):.2f}%", f"{float(t):.2f}%", f"{ir_scaled[rail]:.2f}% (estimate)"])
-    out.append(table(["Rail", "Bank, virus power", "Top, virus power", "Flat, 1.25 times virus power"], rows))
+        row = [rail, f"{float(bank_ir[f'drop/{rail}']['text'].split(' %')[0]):.2f}%"]
+        for items, top in zip(top_ir, tops):
+            row.append(f"{float(items[f'drop/{rail}']['text'].split(' %')[0]):.2f}%")
+            row.append(f"{top['ir_scaled'][rail]:.2f}% (estimate)")
+        rows.append(row)
+    header = ["Rail", "Bank, virus power"]
+    for name in names:
+        header += [f"Top {name}, virus power", "Flat, 1.25 times virus power"]
+    out.append(table(header, rows))
     out.append("")
-    out.append(f"Power at virus activity (TT): bank {figure(bank, 'power_mw'):.1f} mW, whole block "
-               f"{figure(top, 'power_mw'):.1f} mW, with the SRAMs at their configured power, so power and drop "
-               "are estimates. The flat figure adds each bank's own drop to the top's drop at that bank's "
-               "supply node.")
+    powers = ", ".join(f"{name} {figure(top['report'], 'power_mw'):.1f} mW" for name, top in zip(names, tops))
+    out.append(f"Power at virus activity (TT): bank {figure(bank['report'], 'power_mw'):.1f} mW, whole block {powers}, "
+               "with the SRAMs at their configured power, so power and drop are estimates. The flat figure adds "
+               "each bank's own drop to the top's drop at that bank's supply node.")
     if args.map:
         out.append("")
         out.append(f".. image:: {args.map}")
         out.append("   :width: 60%")
         out.append("")
-        out.append(f"Flat VDD drop at 1.25 times virus power, run {args.run} (estimate).")
+        out.append(f"Flat VDD drop of {names[0]} at 1.25 times virus power, run {args.run} (estimate).")
     out.append("")
 
     out.append("Implementation and throughput")
     out.append("-----------------------------")
     out.append("")
+    util = tops[0]["util"]
     rows = [
-        ["Die area", f"{figure(bank, 'die_area_um2'):,.0f} um2", f"{figure(top, 'die_area_um2'):,.0f} um2"],
-        ["Placed cells", f"{figure(bank, 'placed_cells'):,.0f}", f"{figure(top, 'placed_cells'):,.0f}"],
-        ["SLVT share", f"{share['ctc_bank']:.1f}%", f"{share['fernbird_ctc']:.1f}% (flat {share['flat']:.1f}%)"],
-        ["Utilization", f"{util:.1f}% (target 56%)", "not a target, the banks are macros"],
-        ["Lookups a cycle, virus", "", f"{figure(top, 'bench_lookups_per_cycle'):.3f}"],
-        ["Slots busy, virus", "", f"{figure(top, 'bench_slot_busy_pct'):.1f}%"],
-        ["Latency, no contention", "", f"{figure(top, 'bench_latency_cycles'):.0f} cycles"],
+        ["Die area", f"{figure(bank['report'], 'die_area_um2'):,.0f} um2"] +
+        [f"{figure(top['report'], 'die_area_um2'):,.0f} um2" for top in tops],
+        ["Placed cells", f"{figure(bank['report'], 'placed_cells'):,.0f}"] +
+        [f"{figure(top['report'], 'placed_cells'):,.0f}" for top in tops],
+        ["SLVT share", f"{tops[0]['share']['ctc_bank']:.1f}%"] +
+        [f"{top['share']['top']:.1f}% (flat {top['share']['flat']:.1f}%)" for top in tops],
+        ["Utilization", f"{util:.1f}% (target 56%)"] + ["not a target, the banks are macros" for _ in tops],
+        ["Lookups a cycle, virus", ""] + [f"{figure(top['report'], 'bench_lookups_per_cycle'):.3f}" for top in tops],
+        ["Slots busy, virus", ""] + [f"{figure(top['report'], 'bench_slot_busy_pct'):.1f}%" for top in tops],
+        ["Latency, no contention", ""] + [f"{figure(top['report'], 'bench_latency_cycles'):.0f} cycles" for top in tops],
     ]
-    out.append(table(["Figure", "Bank", "Top"], rows))
+    out.append(table(["Figure", "Bank"] + [f"Top {name}" for name in names], rows))
     out.append("")
-    results = ", ".join(f"{name} {status}" for status, name in march_rows)
-    out.append(f"March C- on both levels' final netlists together: {results}.")
+    results = "; ".join(f"{name} " + ", ".join(f"{march_name} {status}" for status, march_name in top["march"])
+                        for name, top in zip(names, tops))
+    out.append(f"March C- on each top's final netlist with the bank's: {results}.")
     out.append("")
     Path(args.out).write_text("\n".join(out))
 
 
-def write_paths(args, level_slack):
+def write_paths(args, bank, tops):
     out = [f".. Generated by scripts/signoff_summary.py from run {args.run} (commit {args.commit}).", ""]
     rows = []
-    for level in ("ctc_bank", "fernbird_ctc"):
+    for level, slack in [("ctc_bank", bank["slack"])] + [(top["level"], top["slack"]) for top in tops]:
         for mode in MODES:
             for kind in ("setup", "hold"):
                 for corner in ("SS", "FF"):
-                    slack, start, end, _ = level_slack[level][(kind, mode, corner)]
-                    rows.append([f"``{level}``", mode, f"{kind} {corner}", ps(slack), f"``{start}``", f"``{end}``",
+                    value, start, end, _ = slack[(kind, mode, corner)]
+                    rows.append([f"``{level}``", mode, f"{kind} {corner}", ps(value), f"``{start}``", f"``{end}``",
                                  sram_touch(level, start, end)])
     out.append(table(["Level", "Mode", "Check", "Slack (ps)", "Start", "End", "SRAM view"], rows,
                      [10, 7, 8, 7, 30, 30, 8]))
@@ -264,28 +300,26 @@ def write_paths(args, level_slack):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bank", required=True, help="bank sign-off run folder")
-    parser.add_argument("--top", required=True, help="top sign-off run folder")
+    parser.add_argument("--top", required=True, nargs="+", action="append", metavar=("RUN", "TAG"),
+                        help="a top's sign-off run folder, and for a derivative the tag that ends its step names "
+                             "(top8 for flat-timing-top8); once for each top")
     parser.add_argument("--steps", required=True, help="make signoff step logs")
     parser.add_argument("--summary", required=True, help="make signoff summary")
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
-    parser.add_argument("--map", help="small flat IR map, relative to the summary")
+    parser.add_argument("--map", help="small flat IR map of the first top, relative to the summary")
     parser.add_argument("--out", required=True)
     parser.add_argument("--paths", required=True)
     args = parser.parse_args()
+    if any(len(top) > 2 for top in args.top):
+        parser.error("--top takes a run folder and at most one tag")
     try:
-        bank = load_report(args.bank)
-        top = load_report(args.top)
-        level_slack = {"ctc_bank": level_paths(bank), "fernbird_ctc": level_paths(top)}
-        flat = flat_timing(args.steps)
-        clock, clock_levels = hier_clock(args.steps)
-        ir_scaled = ir_flat(args.steps)
-        share, util = vt_share(args.steps)
-        march_rows = march(args.steps)
+        bank_report = load_report(args.bank)
+        bank = {"report": bank_report, "slack": level_paths(bank_report)}
+        tops = [load_top(top[0], top[1] if len(top) > 1 else "", args.steps) for top in args.top]
         steps = summary_status(args.summary)
-        write_summary(args, bank, top, level_slack, flat, clock, clock_levels, ir_scaled, share, util,
-                      march_rows, steps)
-        write_paths(args, level_slack)
+        write_summary(args, bank, tops, steps)
+        write_paths(args, bank, tops)
     except (Missing, KeyError, ValueError) as error:
         print(f"FAIL signoff_summary: {error}")
         return 1
