@@ -1,9 +1,13 @@
-# Hand-off folder: views of both levels with a manifest, and the integrator's trial on it
+# Hand-off folders: the views of the bank and of one top with a manifest, and the integrator's
+# trial on them
 
-HANDOFF_DIR ?= $(BUILD)/handoff
+# Each top has a folder of its own, with the bank's views beside its own. The base's is
+# build/handoff, and a derivative's is named after its level (build/handoff_fernbird_ctc8), where
+# the top's files carry the level's name as well, so that the two are not mixed up.
+HANDOFF_DIR ?= $(BUILD)/handoff$(TOP_SUFFIX)
 HANDOFF_MODES := func mbist shift
-HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
-HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.txt
+HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc$(TOP_SUFFIX)
+HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST.txt
 
 # Targets that add files of their own to the folder before the manifest is written, such as
 # the power-virus activity. Each writes into $(HANDOFF_DIR), outside the level folders.
@@ -54,23 +58,39 @@ $(HANDOFF_SDC_DIR)/fernbird_ctc_%.sdc: constraints/fernbird_ctc/%.sdc constraint
 handoff-gds-check: $(TOP_FINAL)/fernbird_ctc.def $(BANK_FINAL_GDS)
 	$(PYTHON) scripts/check_handoff_gds.py $(TOP_FINAL)/fernbird_ctc.gds $(BANK_FINAL_GDS) ctc_bank $(NUM_BANKS) 'fakeram_.*'
 
-# $(call handoff_level,LEVEL,FINAL,VIEWS,RUN)
+# $(call handoff_level,MODULE,FINAL,VIEWS,RUN,NAME) copies a level's views into the folder NAME,
+# each file named after NAME
 define handoff_level
-rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
-cp $(2)/$(1).gds $(2)/$(1).v $(3)/$(1).lef $(HANDOFF_DIR)/$(1)/
-for corner in slow typical fast; do cp $(3)/$(1)_$$corner.lib $(HANDOFF_DIR)/$(1)/; done
-cp $(call handoff_spef,$(4),slow) $(HANDOFF_DIR)/$(1)/$(1)_slow.spef
-cp $(call handoff_spef,$(4),typical) $(HANDOFF_DIR)/$(1)/$(1)_typical.spef
-cp $(call handoff_spef,$(4),fast) $(HANDOFF_DIR)/$(1)/$(1)_fast.spef
-cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(1)_$(mode).sdc) $(HANDOFF_DIR)/$(1)/
-cp $(4)/report.json $(HANDOFF_DIR)/$(1)/$(1)_signoff.json
+rm -rf $(HANDOFF_DIR)/$(5) && mkdir -p $(HANDOFF_DIR)/$(5)
+cp $(2)/$(1).gds $(HANDOFF_DIR)/$(5)/$(5).gds
+cp $(2)/$(1).v $(HANDOFF_DIR)/$(5)/$(5).v
+cp $(3)/$(1).lef $(HANDOFF_DIR)/$(5)/$(5).lef
+for corner in slow typical fast; do cp $(3)/$(1)_$$corner.lib $(HANDOFF_DIR)/$(5)/$(5)_$$corner.lib; done
+cp $(call handoff_spef,$(4),slow) $(HANDOFF_DIR)/$(5)/$(5)_slow.spef
+cp $(call handoff_spef,$(4),typical) $(HANDOFF_DIR)/$(5)/$(5)_typical.spef
+cp $(call handoff_spef,$(4),fast) $(HANDOFF_DIR)/$(5)/$(5)_fast.spef
+for mode in $(HANDOFF_MODES); do cp $(HANDOFF_SDC_DIR)/$(1)_$$mode.sdc $(HANDOFF_DIR)/$(5)/$(5)_$$mode.sdc; done
+cp $(4)/report.json $(HANDOFF_DIR)/$(5)/$(5)_signoff.json
 endef
 
-handoff: bank-views top-views $(HANDOFF_SDCS) $(HANDOFF_EXTRA) $(SIGNOFF_BANK_RUN)/report.json $(SIGNOFF_TOP_RUN)/report.json
+# Both tops' folders, each written and checked by a make of its own, the base's first
+HANDOFF_TOPS := $(TOP_PACKAGE_BANKS) $(DERIVATIVE_BANKS)
+
+.PHONY: handoff-top integrator-trial-top
+
+handoff:
+	@status=0; \
+	for banks in $(HANDOFF_TOPS); do \
+	  $(MAKE) --no-print-directory handoff-top NUM_BANKS=$$banks || status=1; \
+	done; \
+	exit $$status
+
+# The folder of the top that NUM_BANKS selects
+handoff-top: bank-views top-views $(HANDOFF_SDCS) $(HANDOFF_EXTRA) $(SIGNOFF_BANK_RUN)/report.json $(SIGNOFF_TOP_RUN)/report.json
 	$(MAKE) --no-print-directory handoff-gds-check
 	rm -f $(HANDOFF_MANIFEST)
-	$(call handoff_level,ctc_bank,$(BANK_FINAL),$(BANK_VIEWS),$(SIGNOFF_BANK_RUN))
-	$(call handoff_level,fernbird_ctc,$(TOP_FINAL),$(TOP_VIEWS),$(SIGNOFF_TOP_RUN))
+	$(call handoff_level,ctc_bank,$(BANK_FINAL),$(BANK_VIEWS),$(SIGNOFF_BANK_RUN),ctc_bank)
+	$(call handoff_level,fernbird_ctc,$(TOP_FINAL),$(TOP_VIEWS),$(SIGNOFF_TOP_RUN),$(TOP_LEVEL))
 	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $(HANDOFF_MANIFEST)
 	cat $(HANDOFF_MANIFEST)
 
@@ -79,7 +99,7 @@ handoff: bank-views top-views $(HANDOFF_SDCS) $(HANDOFF_EXTRA) $(SIGNOFF_BANK_RU
 
 handoff-activity: virus-activity
 	rm -rf $(HANDOFF_DIR)/activity && mkdir -p $(HANDOFF_DIR)/activity
-	cp $(VIRUS_FILE) $(VIRUS_DIR)/fernbird_ctc_virus.txt $(HANDOFF_DIR)/activity/
+	cp $(VIRUS_FILE) $(VIRUS_DIR)/$(VIRUS_NAME).txt $(HANDOFF_DIR)/activity/
 
 # One-page summary of the sign-off runs and own checks that the views come from, with the IR maps
 HANDOFF_RUN ?= handoff
@@ -87,8 +107,8 @@ HANDOFF_RUN ?= handoff
 .PHONY: handoff-summary
 
 handoff-summary:
-	$(MAKE) --no-print-directory ir-maps IR_MAPS_DIR=$(HANDOFF_DIR)/ir_maps
-	$(SIGNOFF_SUMMARY_PY) --bank $(SIGNOFF_BANK_RUN) --top $(SIGNOFF_TOP_RUN) --steps $(SIGNOFF_STEPS) \
+	$(MAKE) --no-print-directory ir-maps NUM_BANKS=$(NUM_BANKS) IR_MAPS_DIR=$(HANDOFF_DIR)/ir_maps
+	$(SIGNOFF_SUMMARY_PY) --bank $(SIGNOFF_BANK_RUN) --top $(SIGNOFF_TOP_RUN) $(SIGNOFF_TOP_TAG) --steps $(SIGNOFF_STEPS) \
 	  --summary $(SIGNOFF_SUMMARY) --run $(HANDOFF_RUN) --commit $(SUMMARY_COMMIT) --map ir_maps/flat_vdd.png \
 	  --out $(HANDOFF_DIR)/signoff_summary.rst --paths $(HANDOFF_DIR)/worst_paths.rst
 
@@ -103,12 +123,19 @@ handoff-gds-bad-case: $(TOP_FINAL)/fernbird_ctc.def $(BANK_FINAL_GDS)
 	grep -E '^(FAIL|PASS)' $(BUILD)/handoff_bad/check.log
 
 # Timing of the top from the hand-off folder alone, as an integrator would, against the
-# sign-off figures that the folder carries
-TRIAL_DIR ?= $(BUILD)/integrator_trial
+# sign-off figures that the folder carries, for both tops or for the one that NUM_BANKS selects
+TRIAL_DIR ?= $(BUILD)/integrator_trial$(TOP_SUFFIX)
 TRIAL_JOBS ?= 3
 
 integrator-trial:
+	@status=0; \
+	for banks in $(HANDOFF_TOPS); do \
+	  $(MAKE) --no-print-directory integrator-trial-top NUM_BANKS=$$banks || status=1; \
+	done; \
+	exit $$status
+
+integrator-trial-top:
 	rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)
-	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TRIAL_DIR=$(abspath $(TRIAL_DIR)) \
-	  TRIAL_JOBS=$(TRIAL_JOBS) $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/integrator_trial.tcl \
+	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) TRIAL_LEVEL=$(TOP_LEVEL) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  TRIAL_DIR=$(abspath $(TRIAL_DIR)) TRIAL_JOBS=$(TRIAL_JOBS) $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/integrator_trial.tcl \
 	  > $(TRIAL_DIR)/trial.log 2>&1; status=$$?; cat $(TRIAL_DIR)/trial.log; exit $$status

@@ -1,7 +1,9 @@
 # Timing of the top from its hand-off folder alone, compared with the sign-off figures
 # Run by openroad. HANDOFF_DIR is the hand-off folder, PLATFORM_DIR the kit's ASAP7 platform
-# and TRIAL_DIR a folder for logs. Without TRIAL_MODE the script starts one session of itself
-# for each mode and corner, TRIAL_JOBS at a time, and then compares.
+# and TRIAL_DIR a folder for logs. TRIAL_LEVEL names the top's folder and files (fernbird_ctc8
+# for the eight-bank derivative), whose module is fernbird_ctc either way. Without TRIAL_MODE the
+# script starts one session of itself for each mode and corner, TRIAL_JOBS at a time, and then
+# compares.
 
 package require json
 
@@ -10,6 +12,7 @@ set handoff [file normalize $::env(HANDOFF_DIR)]
 set platform $::env(PLATFORM_DIR)
 set work [file normalize $::env(TRIAL_DIR)]
 set design fernbird_ctc
+set level [expr {[info exists ::env(TRIAL_LEVEL)] ? $::env(TRIAL_LEVEL) : $design}]
 set bank ctc_bank
 set modes {func mbist shift}
 set signoff_corners {slow SS fast FF}
@@ -44,10 +47,10 @@ if {[info exists ::env(TRIAL_MODE)]} {
     read_liberty $lib
   }
   read_liberty $handoff/$bank/${bank}_$corner.lib
-  read_verilog $handoff/$design/$design.v
+  read_verilog $handoff/$level/$level.v
   link_design $design
-  read_spef $handoff/$design/${design}_$corner.spef
-  read_sdc $handoff/$design/${design}_$mode.sdc
+  read_spef $handoff/$level/${level}_$corner.spef
+  read_sdc $handoff/$level/${level}_$mode.sdc
 
   # Worst path of every group, gathered by capture clock
   set out [open $work/${mode}_$corner.tsv w]
@@ -71,13 +74,13 @@ if {[info exists ::env(TRIAL_MODE)]} {
 }
 
 # Inputs
-set needed [concat $kit_lefs [kit_libraries slow] [kit_libraries fast] [list $handoff/$bank/$bank.lef $handoff/$design/$design.v \
-  $handoff/$design/${design}_signoff.json]]
+set needed [concat $kit_lefs [kit_libraries slow] [kit_libraries fast] [list $handoff/$bank/$bank.lef $handoff/$level/$level.v \
+  $handoff/$level/${level}_signoff.json]]
 foreach corner {slow fast} {
-  lappend needed $handoff/$bank/${bank}_$corner.lib $handoff/$design/${design}_$corner.spef
+  lappend needed $handoff/$bank/${bank}_$corner.lib $handoff/$level/${level}_$corner.spef
 }
 foreach mode $modes {
-  lappend needed $handoff/$design/${design}_$mode.sdc
+  lappend needed $handoff/$level/${level}_$mode.sdc
 }
 set missing [lmap file $needed { expr {[file exists $file] ? [continue] : $file} }]
 if {[llength $missing]} {
@@ -86,7 +89,7 @@ if {[llength $missing]} {
 }
 
 # Sign-off figures, in ns
-set report [json::json2dict [read [set channel [open $handoff/$design/${design}_signoff.json]]]]
+set report [json::json2dict [read [set channel [open $handoff/$level/${level}_signoff.json]]]]
 close $channel
 set failures {}
 foreach section {figures checks} {

@@ -5,6 +5,8 @@ set manifest [lindex $argv 1]
 
 # Purpose by file name, first match wins
 set purposes {
+  fernbird_ctc8/fernbird_ctc8.gds "Layout of the eight-bank top with the eight bank layouts merged in (SRAM cells empty, as in the kit)"
+  fernbird_ctc8/*.v "Netlist of the routed eight-bank top, the banks as ctc_bank cells"
   fernbird_ctc/fernbird_ctc.gds "Layout of the top with the six bank layouts merged in (SRAM cells empty, as in the kit)"
   ctc_bank/ctc_bank.gds "Layout of the bank partition (SRAM cells empty, as in the kit)"
   */*.lef "Abstract: outline, signal pins and routing blockages"
