@@ -29,11 +29,14 @@ help:
 	@echo "make mutant-proofs  survivor proofs on patched copies of the bank core (outside CI)"
 	@echo "make sim TEST=name  one testbench run in the simulator"
 	@echo "make bank-place     bank from RTL through global placement"
-	@echo "make signoff        both levels rebuilt to GDS, the sign-off command and the own checks"
-	@echo "make ir-maps        IR maps of both levels and the flat estimate from the sign-off runs"
-	@echo "make handoff        hand-off folder: GDS, LEF, Liberty, netlist, SPEF, SDC and virus activity"
-	@echo "make integrator-trial  timing of the top from the hand-off folder alone"
+	@echo "make signoff        bank, top and eight-bank top rebuilt to GDS, the sign-off command and the own checks"
+	@echo "make signoff-derivative  the eight-bank top's part of make signoff alone"
+	@echo "make ir-maps        IR maps of the bank, the top and the flat estimate from the sign-off runs"
+	@echo "make handoff        hand-off folders of both tops: GDS, LEF, Liberty, netlist, SPEF, SDC and virus activity"
+	@echo "make integrator-trial  timing of each top from its hand-off folder alone"
 	@echo "make virus-activity power-virus activity (SAIF) of the final netlists, NETLIST='TOP.v BANK.v'"
+	@echo "NUM_BANKS=8 takes the eight-bank top in the own checks, ir-maps, virus-activity, handoff-top"
+	@echo "and integrator-trial-top"
 
 # Checks run on every landing
 ci:

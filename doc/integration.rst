@@ -8,13 +8,13 @@ The figures below come from release 1.0, run r17 (commit ``28d1b25``), whose lay
 Hand-off views
 --------------
 
-``make handoff`` writes ``build/handoff`` from the final layouts of both levels and their sign-off runs (``make signoff`` first). It holds one folder for each level and ``MANIFEST.txt``, which lists every file with its size, SHA-256 and purpose. The chip needs the top's views. The bank's views serve a chip that times or checks the block flat.
+``make handoff`` writes a folder for each top from the final layouts and the sign-off runs (``make signoff`` first): ``build/handoff`` for the six-bank block and ``build/handoff_fernbird_ctc8`` for the eight-bank derivative. Each holds one folder for the bank, one for its top and ``MANIFEST.txt``, which lists every file with its size, SHA-256 and purpose. The bank's files are the same in both. The chip needs the top's views. The bank's views serve a chip that times or checks the block flat. In the derivative's folder the top's files are named ``fernbird_ctc8``, although the cell in them is ``fernbird_ctc`` as in the base's.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 36 34
 
-   * - File (``LEVEL`` is ``fernbird_ctc`` or ``ctc_bank``)
+   * - File (``LEVEL`` is ``ctc_bank``, ``fernbird_ctc``, or ``fernbird_ctc8`` in the derivative's folder)
      - Content
      - Use
    * - ``LEVEL.gds``
@@ -41,7 +41,7 @@ Hand-off views
    * - ``signoff_summary.rst``, ``worst_paths.rst``, ``ir_maps/``
      - One-page summary of the sign-off runs and own checks, the worst path of each level, mode and corner, and the IR maps of both levels and the flat estimate
      - Reference figures
-   * - ``activity/fernbird_ctc_virus.saif`` and ``.txt``
+   * - ``activity/LEVEL_virus.saif`` and ``.txt``, for the top's level
      - Power-virus activity of both final netlists over the judged window, with the window, lookups a cycle and slots busy per bank beside it
      - Chip power and IR analysis
 
@@ -218,4 +218,4 @@ What the views leave out
 Checking the folder
 -------------------
 
-``make integrator-trial`` times the top from the hand-off folder alone, as a chip team would. It reads the kit's technology and cell views, the bank's LEF and Liberty views, and the top's netlist, SPEF and SDC, one fresh session for each mode at SS and at FF. It prints the worst setup and hold slack of each clock and compares the worst of each mode and corner with the sign-off report in the folder. It fails when a file or a report figure is missing, or when a slack differs from sign-off by more than 1 ps. The trial reads the same netlist, parasitics, views and constraints as the sign-off, so only the choice of reference register and the kit's Liberty as shipped can move a slack, and a larger difference means that a view or a constraint is not the one signed off. The run record r15 gives the result on the r12 and r13 views: every slack agreed within 0.003 ps. Only the worst slack of each mode and corner is compared, and it lies in the top's own logic, so a wrong bank view shows only where it moves a path by more than the tolerance (the bank's typical view given as its fast one failed by 0.1 ps over it).
+``make integrator-trial`` times each top from its hand-off folder alone, as a chip team would (``make integrator-trial-top NUM_BANKS=8`` the derivative alone). It reads the kit's technology and cell views, the bank's LEF and Liberty views, and the top's netlist, SPEF and SDC, one fresh session for each mode at SS and at FF. It prints the worst setup and hold slack of each clock and compares the worst of each mode and corner with the sign-off report in the folder. It fails when a file or a report figure is missing, or when a slack differs from sign-off by more than 1 ps. The trial reads the same netlist, parasitics, views and constraints as the sign-off, so only the choice of reference register and the kit's Liberty as shipped can move a slack, and a larger difference means that a view or a constraint is not the one signed off. The run record r15 gives the result on the r12 and r13 views: every slack agreed within 0.003 ps. Only the worst slack of each mode and corner is compared, and it lies in the top's own logic, so a wrong bank view shows only where it moves a path by more than the tolerance (the bank's typical view given as its fast one failed by 0.1 ps over it).
