@@ -86,7 +86,8 @@ def sram_touch(level, start, end):
 # Own checks, from the step logs of make signoff. A derivative's steps end in -TAG.
 def flat_timing(steps, step):
     text = read_log(steps, step)
-    rows = match_all(r"^flat_timing (\w+) (\w+) setup_wns (-?[0-9.]+) setup_tns \S+ hold_wns (-?[0-9.]+)", text, step, 6)
+    rows = match_all(r"^flat_timing (\w+) (\w+) setup_wns (-?[0-9.]+) setup_tns \S+ hold_wns (-?[0-9.]+)", text,
+                     step, 6)
     return {(mode, corner): (float(setup), float(hold)) for mode, corner, setup, hold in rows}
 
 
@@ -270,7 +271,8 @@ def write_summary(args, bank, tops, steps):
         ["Utilization", f"{util:.1f}% (target 56%)"] + ["not a target, the banks are macros" for _ in tops],
         ["Lookups a cycle, virus", ""] + [f"{figure(top['report'], 'bench_lookups_per_cycle'):.3f}" for top in tops],
         ["Slots busy, virus", ""] + [f"{figure(top['report'], 'bench_slot_busy_pct'):.1f}%" for top in tops],
-        ["Latency, no contention", ""] + [f"{figure(top['report'], 'bench_latency_cycles'):.0f} cycles" for top in tops],
+        ["Latency, no contention", ""] +
+        [f"{figure(top['report'], 'bench_latency_cycles'):.0f} cycles" for top in tops],
     ]
     out.append(table(["Figure", "Bank"] + [f"Top {name}" for name in names], rows))
     out.append("")
