@@ -13,10 +13,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1 THREADS=$(THREADS) TOP_THREADS=$(TOP_THREADS) \
   PNR_THREADS=$(THREADS) SYNTH_THREADS=$(THREADS)
 
-# The two tops' layouts run side by side, each on its own share of the cores
-SIGNOFF_LAYOUT_THREADS ?= 7
-SIGNOFF_LAYOUT_MAKE = $(MAKE) --no-print-directory -j1 THREADS=$(SIGNOFF_LAYOUT_THREADS) \
-  TOP_THREADS=$(SIGNOFF_LAYOUT_THREADS) PNR_THREADS=$(SIGNOFF_LAYOUT_THREADS) SYNTH_THREADS=$(SIGNOFF_LAYOUT_THREADS)
+# The two tops' layouts run side by side, every tool of each at TOP_THREADS
+SIGNOFF_LAYOUT_MAKE = $(SIGNOFF_MAKE) PNR_THREADS=$(TOP_THREADS) SYNTH_THREADS=$(TOP_THREADS)
 
 # The sign-off command writes each level's run to its default folder, where the top's power and
 # levels checks look for the bank's run. The checks across the hierarchy read both runs. The top
@@ -147,9 +145,9 @@ define signoff_derivative_run
 $(call signoff_step,signoff-$(DERIVATIVE_LEVEL),$(DERIVATIVE_TAG)-final,verdict,$(SIGNOFF_RUN) signoff/$(DERIVATIVE_LEVEL).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS))
 endef
 
-# From the sources to GDS at every level, the two tops side by side, then the sign-off command
-# at each level in turn and the own checks of both tops. Every step runs whatever verdict an
-# earlier one gave, and the summary lists them in order.
+# From the sources to GDS at every level, the two tops side by side at TOP_THREADS each, then the
+# sign-off command at each level in turn and the own checks of both tops. Every step runs whatever
+# verdict an earlier one gave, and the summary lists them in order.
 signoff:
 	$(signoff_start)
 	$(call signoff_step,bank-final,,exit,$(SIGNOFF_MAKE) bank-final)

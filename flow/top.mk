@@ -4,7 +4,10 @@ BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 TOP_PACKAGE_BANKS := $(shell sed -n 's/^ *localparam int NUM_BANKS = \([0-9]*\);/\1/p' rtl/ctc_pkg.sv)
 NUM_BANKS ?= $(TOP_PACKAGE_BANKS)
-TOP_THREADS ?= 8
+
+# make signoff lays out both tops side by side, so each takes 7 of the 15 cores. The layout
+# stamps hold the count, and a make of the top with another count lays it out again.
+TOP_THREADS ?= 7
 
 # Each bank count is a level of its own: fernbird_ctc at the package's count, and a derivative
 # such as fernbird_ctc8 at any other, built into a folder of its own. The own checks and the
