@@ -108,8 +108,8 @@ HANDOFF_RUN ?= handoff
 
 handoff-summary:
 	$(MAKE) --no-print-directory ir-maps NUM_BANKS=$(NUM_BANKS) IR_MAPS_DIR=$(HANDOFF_DIR)/ir_maps
-	$(SIGNOFF_SUMMARY_PY) --bank $(SIGNOFF_BANK_RUN) --top $(SIGNOFF_TOP_RUN) $(SIGNOFF_TOP_TAG) --steps $(SIGNOFF_STEPS) \
-	  --summary $(SIGNOFF_SUMMARY) --run $(HANDOFF_RUN) --commit $(SUMMARY_COMMIT) --map ir_maps/flat_vdd.png \
+	$(SIGNOFF_SUMMARY_PY) --bank $(SIGNOFF_BANK_RUN) --top $(SIGNOFF_TOP_RUN) $(SIGNOFF_TOP_TAG) \
+	  --steps $(SIGNOFF_STEPS) --summary $(SIGNOFF_SUMMARY) --run $(HANDOFF_RUN) --commit $(SUMMARY_COMMIT) --map ir_maps/flat_vdd.png \
 	  --out $(HANDOFF_DIR)/signoff_summary.rst --paths $(HANDOFF_DIR)/worst_paths.rst
 
 # The GDS check on a top whose bank cell has been emptied, on which it must fail
@@ -137,5 +137,5 @@ integrator-trial:
 integrator-trial-top:
 	rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)
 	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) TRIAL_LEVEL=$(TOP_LEVEL) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  TRIAL_DIR=$(abspath $(TRIAL_DIR)) TRIAL_JOBS=$(TRIAL_JOBS) $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/integrator_trial.tcl \
-	  > $(TRIAL_DIR)/trial.log 2>&1; status=$$?; cat $(TRIAL_DIR)/trial.log; exit $$status
+	  TRIAL_DIR=$(abspath $(TRIAL_DIR)) TRIAL_JOBS=$(TRIAL_JOBS) \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/integrator_trial.tcl > $(TRIAL_DIR)/trial.log 2>&1; status=$$?; cat $(TRIAL_DIR)/trial.log; exit $$status
