@@ -4,11 +4,18 @@ BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 TOP_PACKAGE_BANKS := $(shell sed -n 's/^ *localparam int NUM_BANKS = \([0-9]*\);/\1/p' rtl/ctc_pkg.sv)
 NUM_BANKS ?= $(TOP_PACKAGE_BANKS)
-TOP_THREADS ?= 8
+
+# make signoff lays out both tops side by side, so each takes 7 of the 15 cores. The layout
+# stamps hold the count, and a make of the top with another count lays it out again.
+TOP_THREADS ?= 7
 
 # Each bank count is a level of its own: fernbird_ctc at the package's count, and a derivative
-# such as fernbird_ctc8 at any other, built into a folder of its own.
-TOP_LEVEL := fernbird_ctc$(if $(filter $(TOP_PACKAGE_BANKS),$(NUM_BANKS)),,$(NUM_BANKS))
+# such as fernbird_ctc8 at any other, built into a folder of its own. The own checks and the
+# hand-off of a derivative write to folders that end in _LEVEL, so that the base's keep their
+# names.
+top_level = fernbird_ctc$(if $(filter $(TOP_PACKAGE_BANKS),$(1)),,$(1))
+TOP_LEVEL := $(call top_level,$(NUM_BANKS))
+TOP_SUFFIX := $(if $(filter $(TOP_PACKAGE_BANKS),$(NUM_BANKS)),,_$(TOP_LEVEL))
 TOP_BUILD := $(BUILD)/$(TOP_LEVEL)
 TOP_VARIANT := banks$(NUM_BANKS)
 TOP_FLOW_DIR := $(abspath flow/fernbird_ctc)
