@@ -316,3 +316,14 @@ clocks. Each run's record is linked in the last column.
      - sign-off DRC not run
      - DEFs and netlists equal r17's; GDS 282 structures, standard cells as the kit's
      - ``r19_handoff_gds.rst``
+   * - r20a to r20c
+     - ``0f2ecbf`` (r20a and r20c as trials of its density)
+     - ``fernbird_ctc8``, 8 banks
+     - r20b routed to GDS and views; r20a routed; r20c global route
+     - r20b +35.9 routed (+34.4 at global route); r20a +42.3 routed
+     - 0
+     - r20b +8.8; r20a +7.0
+     - r20b 1 edge one track over; r20a 35; r20c 12
+     - 0 router violations
+     - 74,514 cells, 16.1% SLVT; no spine stage, latency 14
+     - ``r20_derivative_layout.rst``
