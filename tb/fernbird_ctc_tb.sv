@@ -2035,12 +2035,18 @@ module fernbird_ctc_tb;
   // is held and outbound entries are still free. With ft_out held the bank's records and then its
   // expire queue fill up, it refuses AGE, and the scanner must wait inside the bank's sets. With ft_out open and the bank hammered by lookups, its EXPIREs must
   // take the AGE slots so the scanner gets through. Every idle line must expire exactly once.
+  // One bank's sets and the scanner's overrun past them take up to 34 steps, so a sweep of the
+  // 256 sets holds six banks. Further banks take another pass, installed ahead of where the
+  // scanner stopped and made idle by a new epoch step. Each pass checks its expiries before that
+  // step, which makes the lines that survived the earlier pass idle again.
   localparam int DENSE_SETS = 16;
   localparam int DENSE_GAP = 36;
   localparam int PROBE_GAP = 9;
+  localparam int DENSE_BANKS = (SETS - 8) / DENSE_GAP;
 
   task automatic run_dense_regions();
     ctc_tb_flow dense [$];
+    ctc_tb_flow fresh [$];
     int dense_step [$];
     ctc_tb_flow hot [NUM_BANKS];
     ctc_tb_request stale_hit [$];
@@ -2056,126 +2062,137 @@ module fernbird_ctc_tb;
     int stall_at;
     int set;
     int index;
+    int pass_last;
     bit probe_sent;
     bit stale_sent;
     longint deadline;
 
     ring_write(REG_CONTROL, 16'h0000);
-    read_steps(origin);
     ring_write(REG_TIMEOUT, 16'h0fff);
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      hot[b] = add_flow(keys.pick(b, free_set(b), 0), b % 2, 2'd0, 0);
-      offset = 8 + DENSE_GAP * b;
-      for (int i = 0; i < DENSE_SETS; i++) begin
-        while (set_load[b * SETS + ((origin + offset) % SETS)] != 0) offset++;
-        set = (origin + offset) % SETS;
-        for (int w = 0; w < WAYS; w++) begin
-          dense.push_back(add_flow(keys.pick(b, set, w), w, 2'd3, 0));
-          dense_step.push_back(offset);
-        end
-        offset = offset + ((i == 0) ? PROBE_GAP : 1);
-      end
-    end
-    install(flows, -1);
-    step_epoch();
-
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      first = 2 * DENSE_SETS * b;
-
-      // ft_out held: the scanner must stop inside the bank's sets
-      ft_out_pattern.always_high();
-      ft_out_pattern.forced_low = 1;
-      ring_write(REG_CONTROL, 16'h0001);
-      probe_sent = 0;
-      stall_at = -1;
-      previous = -1;
-      deadline = cycle + 8000;
-      while (!probe_sent && cycle < deadline) begin
-        steps_since(origin, taken);
-        if (taken > dense_step[first]) begin
-          repeat (30) @(negedge clk);
-          probe = dense[first].data(rng, 1'b0);
-          present(0, probe);
-          probe_sent = 1;
-        end
-      end
-      while (stall_at < 0 && cycle < deadline) begin
-        steps_since(origin, taken);
-        if (taken == previous) stall_at = taken;
-        previous = taken;
-        if (taken > dense_step[first + 2 * DENSE_SETS - 1]) break;
-        repeat (200) @(negedge clk);
-      end
-      if (stall_at < 0) begin
-        fail($sformatf("scanner reached step %0d, past bank %0d's idle sets, while the bank's AGE had to wait", taken, b));
-      end else if (stall_at <= dense_step[first]) begin
-        fail($sformatf("scanner stopped at step %0d, before bank %0d's idle sets", stall_at, b));
-      end
-      if (probe_sent) begin
-        wait_seen(probe, 400);
-        if (probe.result !== RES_MISS) fail($sformatf("expired line of bank %0d looked up with ft_out held: result %0d, not 2", b, probe.result));
-      end else begin
-        fail($sformatf("bank %0d's first idle set was never aged", b));
-      end
-
-      // ft_out open and the bank hammered: EXPIREs take the AGE slots and the scanner goes on.
-      // Both lines of the last set are hit once the scanner has marked them. No AGE after it
-      // marks anything, so its EXPIREs stay queued behind the lookups and the hits leave stale
-      // entries.
-      ft_out_pattern.forced_low = 0;
-      streaming[0] = 1;
-      fork
-        hammer_both(hot[b]);
-      join_none
-      index = first + 2 * (DENSE_SETS - 1);
-      stale_sent = 0;
-      deadline = cycle + 16000;
-      taken = 0;
-      while (taken <= dense_step[first + 2 * DENSE_SETS - 1] + 1 && cycle < deadline) begin
-        steps_since(origin, taken);
-        if (!stale_sent && taken > dense_step[index]) begin
+    for (int pass_first = 0; pass_first < NUM_BANKS; pass_first += DENSE_BANKS) begin
+      pass_last = (pass_first + DENSE_BANKS < NUM_BANKS) ? pass_first + DENSE_BANKS - 1 : NUM_BANKS - 1;
+      dense.delete();
+      dense_step.delete();
+      stale_flow.delete();
+      stale_hit.delete();
+      fresh.delete();
+      read_steps(origin);
+      for (int b = pass_first; b <= pass_last; b++) begin
+        hot[b] = add_flow(keys.pick(b, free_set(b), 0), b % 2, 2'd0, 0);
+        fresh.push_back(hot[b]);
+        offset = 8 + DENSE_GAP * (b - pass_first);
+        for (int i = 0; i < DENSE_SETS; i++) begin
+          while (set_load[b * SETS + ((origin + offset) % SETS)] != 0) offset++;
+          set = (origin + offset) % SETS;
           for (int w = 0; w < WAYS; w++) begin
-            stale_flow.push_back(dense[index + w]);
-            stale_hit.push_back(dense[index + w].data(rng, 1'b0));
-            present(w, stale_hit[$]);
+            dense.push_back(add_flow(keys.pick(b, set, w), w, 2'd3, 0));
+            dense_step.push_back(offset);
+            fresh.push_back(dense[$]);
           end
-          stale_sent = 1;
+          offset = offset + ((i == 0) ? PROBE_GAP : 1);
         end
       end
-      if (taken <= dense_step[first + 2 * DENSE_SETS - 1] + 1) fail($sformatf("scanner stuck at step %0d with bank %0d hammered", taken, b));
-      ring_write(REG_CONTROL, 16'h0000);
-      if (stale_sent) begin
-        wait_seen(stale_hit[$ - 1], 2000);
-        wait_seen(stale_hit[$], 2000);
-      end
-      streaming[0] = 0;
-      wait_quiet(6000);
+      install(fresh, -1);
+      step_epoch();
 
-      // The probe's miss leaves behind the expiry of its line, and the other way misses too
-      if (record_index(FT_EXPIRY, dense[first].key, 0) < 0 ||
-          record_index(FT_EXPIRY, dense[first].key, 0) > record_index(FT_MISS, dense[first].key, records_of(FT_MISS, dense[first].key) - 1)) begin
-        fail($sformatf("bank %0d: miss record of an expired line left ahead of its expiry record", b));
-      end
-      removed = dense[first + 1].data(rng, 1'b0);
-      present(1, removed);
-      wait_seen(removed, 400);
-      if (removed.result !== RES_MISS) fail($sformatf("bank %0d: expired line looked up, result %0d, not 2", b, removed.result));
-      wait_quiet(2000);
-    end
+      for (int b = pass_first; b <= pass_last; b++) begin
+        first = 2 * DENSE_SETS * (b - pass_first);
 
-    // Every idle line expired exactly once, but a line hit after its mark and before its EXPIRE
-    foreach (dense[i]) begin
-      index = -1;
-      foreach (stale_flow[k]) if (stale_flow[k] == dense[i]) index = k;
-      if (index >= 0 && stale_hit[index].result === RES_ACCEPT) begin
-        if (records_of(FT_EXPIRY, dense[i].key) != 0) fail($sformatf("line %h expired after a hit cleared its mark", dense[i].key));
-      end else if (records_of(FT_EXPIRY, dense[i].key) != 1) begin
-        fail($sformatf("idle line %h of bank %0d left %0d expiry records, not one", dense[i].key, dense[i].bank, records_of(FT_EXPIRY, dense[i].key)));
+        // ft_out held: the scanner must stop inside the bank's sets
+        ft_out_pattern.always_high();
+        ft_out_pattern.forced_low = 1;
+        ring_write(REG_CONTROL, 16'h0001);
+        probe_sent = 0;
+        stall_at = -1;
+        previous = -1;
+        deadline = cycle + 8000;
+        while (!probe_sent && cycle < deadline) begin
+          steps_since(origin, taken);
+          if (taken > dense_step[first]) begin
+            repeat (30) @(negedge clk);
+            probe = dense[first].data(rng, 1'b0);
+            present(0, probe);
+            probe_sent = 1;
+          end
+        end
+        while (stall_at < 0 && cycle < deadline) begin
+          steps_since(origin, taken);
+          if (taken == previous) stall_at = taken;
+          previous = taken;
+          if (taken > dense_step[first + 2 * DENSE_SETS - 1]) break;
+          repeat (200) @(negedge clk);
+        end
+        if (stall_at < 0) begin
+          fail($sformatf("scanner reached step %0d, past bank %0d's idle sets, while the bank's AGE had to wait", taken, b));
+        end else if (stall_at <= dense_step[first]) begin
+          fail($sformatf("scanner stopped at step %0d, before bank %0d's idle sets", stall_at, b));
+        end
+        if (probe_sent) begin
+          wait_seen(probe, 400);
+          if (probe.result !== RES_MISS) fail($sformatf("expired line of bank %0d looked up with ft_out held: result %0d, not 2", b, probe.result));
+        end else begin
+          fail($sformatf("bank %0d's first idle set was never aged", b));
+        end
+
+        // ft_out open and the bank hammered: EXPIREs take the AGE slots and the scanner goes on.
+        // Both lines of the last set are hit once the scanner has marked them. No AGE after it
+        // marks anything, so its EXPIREs stay queued behind the lookups and the hits leave stale
+        // entries.
+        ft_out_pattern.forced_low = 0;
+        streaming[0] = 1;
+        fork
+          hammer_both(hot[b]);
+        join_none
+        index = first + 2 * (DENSE_SETS - 1);
+        stale_sent = 0;
+        deadline = cycle + 16000;
+        taken = 0;
+        while (taken <= dense_step[first + 2 * DENSE_SETS - 1] + 1 && cycle < deadline) begin
+          steps_since(origin, taken);
+          if (!stale_sent && taken > dense_step[index]) begin
+            for (int w = 0; w < WAYS; w++) begin
+              stale_flow.push_back(dense[index + w]);
+              stale_hit.push_back(dense[index + w].data(rng, 1'b0));
+              present(w, stale_hit[$]);
+            end
+            stale_sent = 1;
+          end
+        end
+        if (taken <= dense_step[first + 2 * DENSE_SETS - 1] + 1) fail($sformatf("scanner stuck at step %0d with bank %0d hammered", taken, b));
+        ring_write(REG_CONTROL, 16'h0000);
+        if (stale_sent) begin
+          wait_seen(stale_hit[$ - 1], 2000);
+          wait_seen(stale_hit[$], 2000);
+        end
+        streaming[0] = 0;
+        wait_quiet(6000);
+
+        // The probe's miss leaves behind the expiry of its line, and the other way misses too
+        if (record_index(FT_EXPIRY, dense[first].key, 0) < 0 ||
+            record_index(FT_EXPIRY, dense[first].key, 0) > record_index(FT_MISS, dense[first].key, records_of(FT_MISS, dense[first].key) - 1)) begin
+          fail($sformatf("bank %0d: miss record of an expired line left ahead of its expiry record", b));
+        end
+        removed = dense[first + 1].data(rng, 1'b0);
+        present(1, removed);
+        wait_seen(removed, 400);
+        if (removed.result !== RES_MISS) fail($sformatf("bank %0d: expired line looked up, result %0d, not 2", b, removed.result));
+        wait_quiet(2000);
       end
+
+      // Every idle line expired exactly once, but a line hit after its mark and before its EXPIRE
+      foreach (dense[i]) begin
+        index = -1;
+        foreach (stale_flow[k]) if (stale_flow[k] == dense[i]) index = k;
+        if (index >= 0 && stale_hit[index].result === RES_ACCEPT) begin
+          if (records_of(FT_EXPIRY, dense[i].key) != 0) fail($sformatf("line %h expired after a hit cleared its mark", dense[i].key));
+        end else if (records_of(FT_EXPIRY, dense[i].key) != 1) begin
+          fail($sformatf("idle line %h of bank %0d left %0d expiry records, not one", dense[i].key, dense[i].bank, records_of(FT_EXPIRY, dense[i].key)));
+        end
+      end
+      index = 0;
+      foreach (stale_hit[i]) if (stale_hit[i].result === RES_ACCEPT) index++;
+      $display("dense sets: %0d idle lines, %0d of %0d late hits came before the EXPIRE", dense.size(), index, stale_hit.size());
     end
-    index = 0;
-    foreach (stale_hit[i]) if (stale_hit[i].result === RES_ACCEPT) index++;
-    $display("dense sets: %0d idle lines, %0d of %0d late hits came before the EXPIRE", dense.size(), index, stale_hit.size());
 
     // The rest of the run works on flows of its own
     flows.delete();
