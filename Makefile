@@ -21,7 +21,7 @@ include flow/handoff.mk
 include model/model.mk
 include tests/mutants/mutants.mk
 
-.PHONY: help ci function-top function-bank early-top early-bank
+.PHONY: help ci function-top function-top8 function-bank early-top early-bank
 
 help:
 	@echo "make ci             checks run on every landing (the test command)"
@@ -46,12 +46,17 @@ function-top:
 function-bank:
 	signoff run signoff/ctc_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/function_bank
 
+# The eight-bank derivative's bench, with coverage and mutants left to its sign-off run
+function-top8:
+	signoff run signoff/fernbird_ctc8.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/function_top8
+
 # Constraints and taps before routing
 early-bank: $(BANK_PLACED_DEF)
 	signoff run signoff/ctc_bank.toml --early $(BANK_PLACED_DEF) --out $(BUILD)/ci/early_bank
 
+# NUM_BANKS=8 checks the derivative fernbird_ctc8 on its own netlist
 early-top: $(TOP_SYNTH_NETLIST)
-	signoff run signoff/fernbird_ctc.toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/ci/early_top
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/ci/early_$(TOP_LEVEL:fernbird_ctc%=top%)
 
 # Picture for the README, drawn from the routed bank
 .PHONY: readme-image

@@ -35,6 +35,9 @@ function_bank=$!
   run_step activity_check_fails_on_bad_cases make virus-activity-bad-case
   run_step xcheck_rtl make xcheck-rtl
   run_step bench_with_sweep make bench
+
+  # The eight-bank derivative's bench starts once the short checks are done, to spread the load
+  run_step function_top8 make function-top8
 ) &
 checks_group=$!
 
@@ -50,6 +53,8 @@ checks_group=$!
   run_step early_bank make early-bank
   run_step top_synth make top-synth
   run_step early_top make early-top
+  run_step top8_synth make top-synth NUM_BANKS=8
+  run_step early_top8 make early-top NUM_BANKS=8
 ) &
 layout_group=$!
 
