@@ -102,6 +102,14 @@ base in r13. A target density of 0.30 at eight banks (r20b) left one edge one tr
 (579.7, 175.6) um, and setup at global route rose to +34.4 ps. A trial at 0.28 (r20c) left 12
 edges, so 0.30 was kept. The six-bank top keeps 0.35 and its released layout.
 
+Picture
+-------
+
+``runs/images/r20_fernbird_ctc8_routed.png`` shows r20b routed, drawn by
+``flow/scripts/small_image.tcl`` from its final DEF (SHA-256 ``4d2f9fc4...``). The clean-clone
+build of commit ``622e31a`` at 7 flow threads gave the same DEF, and the bank and the six-bank
+top of that build equal release 1.0's byte for byte.
+
 What is open
 ------------
 
