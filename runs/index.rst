@@ -305,3 +305,14 @@ clocks. Each run's record is linked in the last column.
      - 0 router violations
      - IR 1.898, 1.890, 1.276 mV (worst rail); neither fix for the release
      - ``r18_bank_ir_trial.rst``
+   * - r19
+     - ``dca82a3``, ``d295251``
+     - ``fernbird_ctc``, 8 banks (``fernbird_ctc8``)
+     - sign-off lock, design, bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2.000 lookups a cycle, slots 62.5% busy, latency 14; mutants 28 of 30 and 20 of 20
+     - ``r19_derivative_function.rst``

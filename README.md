@@ -57,7 +57,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the equivalence proof of the placed bank and its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. It prints a pass and fail count. A trial from a clean clone of `14a1ac3` with an empty environment and HOME passed all 19 steps in 1,306 s (22 minutes) on an otherwise idle machine.
+It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the equivalence proof of the placed bank and its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. For the eight-bank derivative `fernbird_ctc8` it runs the lock, design and bench checks (`make function-top8`), the eight-bank synthesis and the early check on its netlist (`make early-top NUM_BANKS=8`). CI leaves out the derivative's coverage and mutants (`runs/r19_derivative_function.rst` has both), the sweep and SRAM watchers of `make bench` at eight banks, and its floorplan, placement and their checks. It prints a pass and fail count. A trial from a clean clone of `14a1ac3` with an empty environment and HOME passed all 19 steps in 1,306 s (22 minutes) on an otherwise idle machine. A trial of `2b84fc3`, with the derivative's steps, passed all 22 in 1,474 s while other jobs loaded the machine. Its derivative steps ended within 16 minutes, and the bank's function checks (1,473 s) set the time.
 
 `make signoff` rebuilds both levels from the sources to GDS and views, runs the sign-off command at each level to its default folder (`build/signoff/ctc_bank`, then `build/signoff/fernbird_ctc`, whose power and IR checks read the bank's run), then the own checks on the final netlists and layouts: flat timing in every mode at SS and FF, the clock through the hierarchy, the flat IR estimate at 1.25 times virus power, partition targets, the four-state reset check, the scan shift through every chain, the SLVT share and March C- on both levels' netlists together. It writes one line per step to `build/signoff/summary.txt`. With `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv`; once that is committed, `make signoff-release` runs each level again with the release bars. `make signoff-summary SUMMARY_RUN=NAME` writes `doc/signoff_summary.rst` and the worst-path table from the run, and `make ir-maps` the IR maps. `make handoff` writes the hand-off folder `build/handoff` with its manifest, and `make integrator-trial` checks it.
 
