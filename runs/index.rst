@@ -327,3 +327,14 @@ clocks. Each run's record is linked in the last column.
      - 0 router violations
      - 74,514 cells, 16.1% SLVT; no spine stage, latency 14
      - ``r20_derivative_layout.rst``
+   * - r21
+     - ``dca82a3``, ``d295251``
+     - ``fernbird_ctc``, 8 banks (``fernbird_ctc8``)
+     - sign-off lock, design, bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2.000 lookups a cycle, slots 62.5% busy, latency 14; mutants 28 of 30 and 20 of 20
+     - ``r21_derivative_function.rst``
