@@ -57,7 +57,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the equivalence proofs of the placed bank without and with the eight-bank define, each with its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. For the eight-bank derivative `fernbird_ctc8` it runs the lock, design and bench checks (`make function-top8`), the eight-bank synthesis and the early check on its netlist (`make early-top NUM_BANKS=8`). CI leaves out the derivative's coverage and mutants (`runs/r21_derivative_function.rst` has both), the sweep and SRAM watchers of `make bench` at eight banks, and its floorplan, placement and their checks. It prints a pass and fail count. A trial from a clean clone of `14a1ac3` with an empty environment and HOME passed all 19 steps in 1,306 s (22 minutes) on an otherwise idle machine. A trial of `2b84fc3`, with the derivative's steps, passed all 22 in 1,474 s while other jobs loaded the machine. Its derivative steps ended within 16 minutes, and the bank's function checks (1,473 s) set the time.
+It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the equivalence proofs of the placed bank without and with the eight-bank define, each with its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. For the eight-bank derivative `fernbird_ctc8` it runs the lock, design and bench checks (`make function-top8`), the eight-bank synthesis and the early check on its netlist (`make early-top NUM_BANKS=8`). CI leaves out the derivative's coverage and mutants (`runs/r21_derivative_function.rst` has both), the sweep and SRAM watchers of `make bench` at eight banks, and its floorplan, placement and their checks. It prints a pass and fail count. A trial from a clean clone of `14a1ac3` with an empty environment and HOME passed all 19 steps in 1,306 s (22 minutes) on an otherwise idle machine. A trial of `2b52f8f`, with the derivative's steps and the bank's proofs under the eight-bank define, passed all 24 steps in 1,721 s (29 minutes), run at low priority beside a whole sign-off run. The bank's function checks set the time, and the derivative's steps ended within 11 minutes.
 
 `make signoff` rebuilds the bank from the sources to GDS and views, then the six-bank top and the eight-bank derivative `fernbird_ctc8` side by side (7 flow threads each, `TOP_THREADS`, which every later make of a top must keep, since the layout stamps hold it). It runs the sign-off command at each level in turn to its default folder (`build/signoff/ctc_bank`, `build/signoff/fernbird_ctc`, then `build/signoff/fernbird_ctc8`, whose power and IR checks read the bank's run), then the own checks on each top's final netlists and layouts: flat timing in every mode at SS and FF, the clock through the hierarchy, the flat IR estimate at 1.25 times virus power, partition targets, the four-state reset check, the scan shift through every chain, the SLVT share, March C- on the top's and the bank's netlists together, and the proof of the bank's final netlist under the eight-bank define. It writes one line per step to `build/signoff/summary.txt`, where the derivative's steps end in `-top8`. `make signoff-derivative` runs the derivative's part alone. With `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv`; once that is committed, `make signoff-release` runs each of the three levels again with the release bars. `make signoff-summary SUMMARY_RUN=NAME` writes `doc/signoff_summary.rst`, one page for both tops, and the worst-path table from the run, and `make ir-maps` the IR maps. `make handoff` writes the hand-off folders `build/handoff` and `build/handoff_fernbird_ctc8`, each with its manifest, and `make integrator-trial` checks both. The own checks, `make ir-maps`, `make virus-activity`, `make handoff-top` and `make integrator-trial-top` take the derivative with `NUM_BANKS=8` and then write to folders whose names end in `_fernbird_ctc8`.
 
