@@ -1,6 +1,6 @@
 # Mutant proofs and bench runs on patched copies of the RTL, outside CI
 #
-#   make mutant-proofs     the bank core against the top 110 and bank 103 mutants, and two bad inputs
+#   make mutant-proofs     the bank core against the top 110, bank 103 and top8 2 mutants, and three bad inputs
 #   make mutant-bench      the bench built on the bank 27 and top 10 mutants, each run must fail
 
 MUTANT_DIR := $(BUILD)/mutants
@@ -13,6 +13,8 @@ mutant-proofs:
 	tests/mutants/prove.sh bank_103 $(MUTANT_PATCHES)/bank_103.patch 2 equal $(MUTANT_DIR)
 	tests/mutants/prove.sh bank_103_short_reset $(MUTANT_PATCHES)/bank_103.patch 1 differ $(MUTANT_DIR)
 	tests/mutants/prove.sh c1_state_frozen $(MUTANT_PATCHES)/c1_state_frozen.patch 1 differ $(MUTANT_DIR)
+	tests/mutants/prove.sh top8_2 $(MUTANT_PATCHES)/top8_2.patch 1 equal $(MUTANT_DIR)
+	tests/mutants/prove.sh c1_resync_r_enable_inverted tests/cases/c1_resync_r_enable_inverted.patch 1 differ $(MUTANT_DIR)
 
 # Each entry is patch:run, with ':' between plusargs as in SIM_RUNS
 MUTANT_BENCH_RUNS := bank_27:test=aging:seed=6 top_10:test=mbist:macro_watch
