@@ -131,6 +131,12 @@ Survivors
      - survived
      - caught
      - ``test=random``
+   * - top8 2
+     - ``ctc_bank_pipe`` (bank 7, eight banks)
+     - ``c1_resync_r`` inverted while it holds
+     - survived
+     - not run again
+     - proved equivalent, ``make mutant-proofs``
 
 Causes and the runs that catch them
 -----------------------------------
@@ -319,12 +325,22 @@ stretch later resets, a change that leaves a one-cycle reset as it was.
      - differ
      - asserted in frame 516
      - 205 s
+   * - ``top8_2``
+     - 1
+     - equal
+     - Property proved
+     - 602 s
+   * - ``c1_resync_r_enable_inverted``
+     - 1
+     - differ
+     - asserted in frame 516
+     - 60 s
 
 The bank 103 miter has 3,207 flops in Yosys and still 3,206 latches and 50,539 AND nodes after
 ``&scorr``. Because the copies start in different states, ``&scorr`` can merge almost no
 register, and PDR does nearly all the work, which is why a proof takes minutes. The target gives PDR 1,800 s each (``PROOF_SECONDS``), twice the longest time
-seen, and an undecided proof fails it. The two proofs and the two bad inputs take about
-22 minutes of one core in all.
+seen, and an undecided proof fails it. The three proofs and the three bad inputs take about
+34 minutes of one core in all.
 
 ``make mutant-bench`` builds the bench on the bank 27 and top 10 patches and requires
 ``+test=aging +seed=6`` and ``+test=mbist +macro_watch`` to fail on them. At commit 6a5b1b0 it passed in
@@ -352,6 +368,43 @@ bench file, failed its design check::
    fail bench/runs: 13 runs (at most 12)
    fail bench/inside: 2 places where the bench reaches inside the design: tb/fernbird_ctc_tb.sv:2681 bind fakeram_256x128, tb/fernbird_ctc_tb.sv:2682 bind fakeram_256x64
 
+
+The eight-bank top's survivor
+-----------------------------
+
+The mutants check of ``fernbird_ctc8`` (Function checks of the eight-bank derivative, section
+"Figures at d295251") left one survivor of its own, number 2 of the draw over all modules::
+
+   2,all,survived,,"rtl/ctc_bank_pipe.sv:239: g_bank[7].u_bank.u_pipe.c1_resync_r inverted in
+   'if (!read_cycle & issue_any) begin', in the logic of g_bank[7].u_bank.u_pipe.c1_resync_r"
+
+We first read this as a register that loads on the inverse of its enable. The mutated netlist
+says otherwise. Its mux for the register keeps the load path and inverts the held value, so
+bank 7's ``c1_resync_r`` toggles in every cycle in which it does not load, and loads as before.
+
+This cannot reach an output. The register loads at the same edge as ``c1_lookup``,
+``c1_fill``, ``c1_age`` and ``c1_expire``, and from the same condition, and those bits are high
+for the one cycle after it. Stage C2 reads ``c1_resync_r`` (the window check, the resync bits
+written back and the context of an eviction or expiry record) only through ``update``, the
+verdict, the record strobe and the load of the C2 result register, all of which wait for those
+bits, and the output queues load an entry only on its strobe. The toggles come in the cycles
+after, when nothing reads the register. It is the argument of top 110 again.
+
+``patches/top8_2.patch`` makes the change in the bank's pipeline, so in every bank, and ``make
+mutant-proofs`` proves it equal on the bank core with a reset of one cycle. Its bad input,
+``tests/cases/c1_resync_r_enable_inverted.patch``, is our first reading, and the proof finds the
+difference at frame 516, the first slot after the init sweep. Both ran with
+``tests/mutants/prove.sh`` as the target calls it: 611 s and 68 s in all, on a machine with a
+load near 19.
+
+To see that the patch matches the draw, we also built the bench by hand at eight banks with each
+change limited to bank 7, with Verilator's ``--x-assign unique --x-initial unique`` as the sign-off
+command builds it. We ran the twelve runs of the derivative's design file with
+``+verilator+rand+reset+0`` and ``+1``. The toggling copy passed all 24 runs, as in the sign-off
+check. The enable-inverted copy failed the latency run in bank 7 under both settings, with 20
+errors, the first at a window limit::
+
+   ERROR at cycle 12402: sequence one past its maximum end: verdict result 0 state 3, expected result 1 state 3
 
 Run time
 --------
@@ -389,6 +442,9 @@ Not checked
 * Top 110 and bank 103 are proved on the bank's scheduler and pipeline, not on the whole bank,
   and bank 103 only for a reset of two cycles or more. The proofs do not check the rest of the
   bank, which both mutants leave as it is.
+* Top8 2 is proved on the bank core, like top 110. The derivative's mutants check has not been
+  run again, and the sign-off command's own proof did not replace this mutant, so the check
+  will still count it as a survivor.
 * The mutants check has not been run again with the new phase and checks. Its next run will
   show whether the aging run catches bank 27 there too. Top 10 will still survive it.
 * The new checks were seen to fail on these mutants: the window limits on top 1 and 28, the

@@ -79,8 +79,10 @@ bench runs took 10.1 s together, one after another on the command's build, the a
 
 Two mutants survived. ``u_mbist.op_data`` inverted (``rtl/ctc_mbist.sv`` line 97) is the
 six-bank top's survivor 10, which only ``make bench``'s check that March C- leaves every word at
-zero catches. The other inverts the load enable of ``c1_resync_r`` in bank 7's pipeline
-(``rtl/ctc_bank_pipe.sv`` line 239). No run has answered it yet.
+zero catches. The other inverts the value that ``c1_resync_r`` in bank 7's pipeline holds
+between its loads (``rtl/ctc_bank_pipe.sv`` line 239). It changes no output, and a proof on the
+bank core shows it (Mutants of the top level and the bank, section "The eight-bank top's
+survivor").
 
 Not run
 -------
