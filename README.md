@@ -40,7 +40,7 @@ Every figure in the table comes from run r17, the `make signoff` of the release.
 * The power virus is judged on random flows, and its window feeds the power and IR checks (`doc/spec.rst`, throughput section).
 * The hand-off folder (`make handoff`, `doc/integration.rst`): GDS with the banks merged, the bank's LEF and Liberty views, netlists, SPEF for each corner, SDC for each mode, the virus activity (SAIF) of both final netlists with its window and slots busy per bank, and the one-page summary with the IR maps of its runs. `make integrator-trial` times the top from that folder alone and matches the sign-off slacks in every mode and corner, on the release build (`runs/r17_release.rst`, with the folder's manifest) as on r12 and r13 (`runs/r15_handoff_trial.rst`). The activity covers the judged window, 1.995 lookups a cycle with 76.5 to 81.4% of each bank's slots busy.
 * IR maps of both levels and the flat estimate, with their peaks read (`runs/r14_ir_maps.rst`, and r17's maps in `runs/images/`). The bank's local peaks sit at leaf clock buffers far from a strap. Two trial fixes were built and judged (`runs/r18_bank_ir_trial.rst`): buffers moved over the straps cleared the peaks but failed hold by 1.0 ps, and M5 straps at half pitch cut the bank's worst drop from 1.898 to 1.276 mV for 10% of M5's routing resource and 13 ps more skew. Neither went into the release, since the bank uses a third of its 0.8% share; the second is ready behind `BANK_IR_FIX=2`.
-* The four mutants that survive the sign-off command's draw are answered since the release commit: bank 27 fails a phase of the aging run, top 10 fails `make bench`'s check that March C- leaves every word at zero, and top 110 and bank 103 are proved to change no output of the bank's scheduler and pipeline (`make mutant-proofs`, 19.5 minutes, both proofs and their two bad inputs as expected). `runs/r03_mutants.rst` has the details.
+* The four mutants that survive the sign-off command's draw are answered since the release commit: bank 27 fails a phase of the aging run, top 10 fails `make bench`'s check that March C- leaves every word at zero, and top 110 and bank 103 are proved to change no output of the bank's scheduler and pipeline (`make mutant-proofs`, 19.5 minutes, both proofs and their two bad inputs as expected). The eight-bank top's own survivor, bank 7's `c1_resync_r` inverted between its loads, is proved in the same target in about 11 more minutes, and its bad input differs as expected. `runs/r03_mutants.rst` has the details.
 
 ### Open and known weaknesses
 
