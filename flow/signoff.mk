@@ -33,7 +33,7 @@ SIGNOFF_DERIVATIVE_RUN := build/signoff/$(DERIVATIVE_LEVEL)
 SIGNOFF_BASE_RUN := build/signoff/$(call top_level,$(TOP_PACKAGE_BANKS))
 SIGNOFF_TOP_TAG = $(if $(TOP_SUFFIX),top$(NUM_BANKS))
 
-.PHONY: signoff signoff-checks signoff-derivative signoff-derivative-checks signoff-record signoff-release
+.PHONY: signoff signoff-build signoff-checks signoff-derivative signoff-derivative-checks signoff-record signoff-release
 
 # Steps
 # $(call signoff_step,NAME,NEEDS,KIND,COMMAND,PENDING_KEY) runs COMMAND into the step's log and
@@ -164,6 +164,17 @@ signoff:
 	$(signoff_derivative_checks)
 	$(signoff_end)
 
+# The layouts and views of make signoff alone, for a release run on a build that a record run
+# left on another machine: the layouts repeat byte for byte from the same commit
+signoff-build:
+	$(signoff_start)
+	$(call signoff_step,bank-final,,exit,$(SIGNOFF_MAKE) bank-final)
+	$(call signoff_step,bank-views,bank-final,exit,$(SIGNOFF_MAKE) bank-views)
+	$(call signoff_step_pair,top-final,bank-views,exit,$(SIGNOFF_LAYOUT_MAKE) top-final,,$(DERIVATIVE_TAG)-final,bank-views,exit,$(SIGNOFF_LAYOUT_MAKE) NUM_BANKS=$(DERIVATIVE_BANKS) top-final,)
+	$(call signoff_step,top-views,top-final,exit,$(SIGNOFF_MAKE) top-views)
+	$(signoff_derivative_views)
+	$(signoff_end)
+
 # The derivative alone, on the bank's final layout and sign-off run as they stand
 signoff-derivative:
 	$(signoff_start_derivative)
@@ -198,13 +209,16 @@ signoff-record:
 
 # Release runs of every level on the layouts that make signoff built, after its figures have
 # been recorded and committed. Each level runs to its default folder, bank first, so the record
-# run's reports are kept beside them.
+# run's reports are kept beside them where the build holds them (a build that make signoff-build
+# laid out again from the record's commit holds none).
 SIGNOFF_RECORD_KEPT := $(SIGNOFF_DIR)/record_run
 
 signoff-release:
 	rm -rf $(SIGNOFF_RECORD_KEPT) && mkdir -p $(SIGNOFF_RECORD_KEPT)
 	for level in $(SIGNOFF_LEVELS); do \
-	  mkdir -p $(SIGNOFF_RECORD_KEPT)/$$level && cp build/signoff/$$level/report.json $(SIGNOFF_RECORD_KEPT)/$$level/; \
+	  if [ -f build/signoff/$$level/report.json ]; then \
+	    mkdir -p $(SIGNOFF_RECORD_KEPT)/$$level && cp build/signoff/$$level/report.json $(SIGNOFF_RECORD_KEPT)/$$level/; \
+	  else echo "no record run of $$level in this build: its release run stands alone"; fi; \
 	done
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF_RUN) signoff/$$level.toml --release -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_DIR)/release_$$level.log; \
