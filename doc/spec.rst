@@ -911,7 +911,7 @@ A sweep in which every line expires needs 2 EXPIRE slots in every 8 of a bank. A
 
 The judged figures on random flows come from the derivative's own sign-off bench, whose goals are the base's: at least 1.98 lookups a cycle, at least 50% of the slots busy and at most 16 cycles of latency.
 
-Not yet run at eight banks
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results at eight banks
+~~~~~~~~~~~~~~~~~~~~~~
 
-Only the bench runs above have been made at eight banks. The derivative has not been synthesized or laid out, and the bank's equivalence under both defines has not been proved. The hop lengths, the clock feed, the flop count, the track use and the drop above are plans or estimates until the derivative's placement, routing and sign-off runs give them.
+The plan above was written before the derivative was synthesized or laid out, with only the bench runs at eight banks in hand. The layout (run r20) and the recorded sign-off of all three levels (run r22, commit ``bd5272d``) then gave: no spine stage and a latency of 14; +36.0 ps of setup at SS and +8.2 ps of hold at FF in every mode (flat +49.9 and +6.1 ps); 520.7 ps of insertion and 46.3 ps of skew at SS through the hierarchy; 1.386% of top drop at virus power against the base's 1.343%, and 2.065% flat at 1.25 times virus power (estimate); 333.5 mW; 328 chains of at most 267 flops; 2.000 lookups a cycle with 62.5% of the slots busy; a die of 265,030 um2. The bank's equivalence under both defines is proved by ``make bank-define-equivalence``.

@@ -338,3 +338,14 @@ clocks. Each run's record is linked in the last column.
      - 
      - 2.000 lookups a cycle, slots 62.5% busy, latency 14; mutants 28 of 30 and 20 of 20
      - ``r21_derivative_function.rst``
+   * - r22
+     - ``bd5272d``
+     - ``ctc_bank``, ``fernbird_ctc`` and ``fernbird_ctc8``, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--record``: all three levels to GDS, sign-off at each, every own check
+     - bank +52.8, top +80.3, derivative +36.0
+     - 0
+     - bank +2.2, top +9.5, derivative +8.2
+     - as r17 and r20b
+     - sign-off DRC on samples, no violation
+     - SIGNOFF PASS at all three levels, all 20 own-check steps passed; layouts equal r17's and r20b's
+     - ``r22_release11_record.rst``

@@ -68,3 +68,42 @@ fernbird_ctc,setup_slack_ns,0.080258
 fernbird_ctc,synth_cells,26660
 fernbird_ctc,timed_endpoints,93515
 fernbird_ctc,wire_length_um,1.21554e+06
+fernbird_ctc8,bench_cycles,11196
+fernbird_ctc8,bench_latency_cycles,14
+fernbird_ctc8,bench_lookups_per_cycle,2
+fernbird_ctc8,bench_lookups_per_cycle_spread,2
+fernbird_ctc8,bench_slot_busy_pct,62.5
+fernbird_ctc8,bench_slot_busy_pct_bank0,63.9
+fernbird_ctc8,bench_slot_busy_pct_bank1,64.5
+fernbird_ctc8,bench_slot_busy_pct_bank2,62.2
+fernbird_ctc8,bench_slot_busy_pct_bank3,63.3
+fernbird_ctc8,bench_slot_busy_pct_bank4,61.4
+fernbird_ctc8,bench_slot_busy_pct_bank5,61.9
+fernbird_ctc8,bench_slot_busy_pct_bank6,58.8
+fernbird_ctc8,bench_slot_busy_pct_bank7,64.3
+fernbird_ctc8,bench_slot_busy_pct_spread,62.5
+fernbird_ctc8,bench_slots_busy_bank0,1310
+fernbird_ctc8,bench_slots_busy_bank1,1322
+fernbird_ctc8,bench_slots_busy_bank2,1275
+fernbird_ctc8,bench_slots_busy_bank3,1297
+fernbird_ctc8,bench_slots_busy_bank4,1259
+fernbird_ctc8,bench_slots_busy_bank5,1269
+fernbird_ctc8,bench_slots_busy_bank6,1205
+fernbird_ctc8,bench_slots_busy_bank7,1319
+fernbird_ctc8,bench_slots_busy_total,10256
+fernbird_ctc8,bench_slots_offered_total,16400
+fernbird_ctc8,bench_window_end_ns,6604
+fernbird_ctc8,bench_window_start_ns,2403
+fernbird_ctc8,cell_area_um2,10717
+fernbird_ctc8,core_area_um2,62236.4
+fernbird_ctc8,die_area_um2,265030
+fernbird_ctc8,excepted_endpoints,792
+fernbird_ctc8,exceptions,16
+fernbird_ctc8,hold_slack_ns,0.008218
+fernbird_ctc8,max_delays_ns,1
+fernbird_ctc8,period_ns,1
+fernbird_ctc8,power_mw,333.547
+fernbird_ctc8,setup_slack_ns,0.035998
+fernbird_ctc8,synth_cells,28857
+fernbird_ctc8,timed_endpoints,109503
+fernbird_ctc8,wire_length_um,1.72246e+06

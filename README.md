@@ -4,6 +4,48 @@ fernbird-ctc is the connection cache of a DPU's stateful firewall, built in ASAP
 
 ![Routed top level with its six banks, drawn by make top-routed-image](doc/images/fernbird_ctc.png)
 
+## Release 1.1 candidate
+
+Release 1.1 adds the eight-bank derivative `fernbird_ctc8`, the DPU's planned configuration of eight bank partitions in two rows of four about the spine (48 SRAMs), built from the same sources with `CTC_NUM_BANKS = 8` around the same signed-off `ctc_bank`, and a hand-off GDS that defines each standard cell once. Its candidate is commit `bd5272d`. A clean clone of that commit with an empty build folder ran `make signoff SIGNOFF_FLAGS=--record` (run r22, `runs/r22_release11_record.rst`): it rebuilt the bank, the six-bank top and the derivative to GDS and views, the sign-off command gave SIGNOFF PASS at all three levels, and every own check of both tops passed. The recorded figures are in `runs/signoff.csv`, committed after the run; the bank's and the six-bank top's rows came out unchanged. Every layout repeated an earlier one byte for byte: the bank's and the six-bank top's DEFs and netlists are release 1.0's, so the base's sign-off stands on its release layout, and only its GDS differs by the merge. The release runs (`signoff run --release`, `make signoff-release`) have not yet been made on this build, so the release is not yet cut.
+
+| Target | Limit | `ctc_bank` | `fernbird_ctc`, 6 banks | `fernbird_ctc8`, 8 banks | Check |
+|---|---|---|---|---|---|
+| Setup at SS, every mode | 0 ps | +52.8 ps | +80.3 ps; flat +53.1 ps | +36.0 ps; flat +49.9 ps | sign-off slack, `make flat-timing` |
+| Hold at FF (and SS), every mode | 0 ps | +2.2 ps | +9.5 ps; flat +6.1 ps | +8.2 ps; flat +6.1 ps | sign-off slack, `make flat-timing` |
+| Skew through the hierarchy, SS / FF | 100 ps | | 44.8 / 59.3 ps | 46.3 / 51.2 ps | `make hier-clock` |
+| Insertion delay at SS | 600 ps | | 455.0 ps | 520.7 ps | `make hier-clock` |
+| Static IR at virus power, VDD / VSS | bank 0.8%, top 1.6% | 0.265% / 0.271% | 1.343% / 1.325% | 1.386% / 1.372% | sign-off ir |
+| Static IR at 1.25 times virus power | 3% | | 2.011% (estimate) | 2.065% (estimate) | `make ir-flat`, `make ir-maps` |
+| Power at virus activity, TT | | 38.4 mW | 251.7 mW | 333.5 mW | sign-off power |
+| Lookups a cycle, virus on random flows | at least 1.98 | 1.995 | 1.995 | 2.000 | sign-off bench |
+| Bank slots busy, virus | at least 50% | 79.0% | 79.0% | 62.5% | sign-off bench |
+| Uncontended latency | at most 16 cycles | 14 | 14 | 14 | sign-off bench |
+| Die area | goal | 23,516 um2 (23,520) | 198,773 um2 (198,800) | 265,030 um2 (265,100) | sign-off goals |
+| Channels | at most 10 um | | 7.99 um | 7.99 um | `make partition-targets` |
+| SLVT share, top / flat | at most 35% | 6.5% | 12.6% / 8.0% | 16.1% / 8.7% | `make partition-targets` |
+| Scan chains | at most 300 flops | 32 chains | 248 chains | 328 chains, 90 to 267 flops; every chain shifts | `make scan-shift` |
+| Outputs after reset | never unknown | known | known | known | `make xcheck-netlist` |
+| March C- on the final netlists | pass | | clean, and faults at macros 15 and 28 | clean, and faults at macros 39 and 46, read among 48 flags | `make march-netlist` |
+| Coverage, lines / branches | at least 90% | 100% / 100% | 99.7% / 98.9% | 99.7% / 98.9% | sign-off coverage |
+| Mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 28 of 30 / 20 of 20 | sign-off mutants |
+| DRC and LVS | clean | pass (50 of 247 windows) | pass (402 of 2,006 windows) | pass (538 of 2,686 windows) | sign-off drc, lvs |
+
+Every figure in the table comes from run r22 at `bd5272d`. The one-page summary `doc/signoff_summary.rst` covers both tops from the same run, and the IR maps of both tops and their flat estimates are `runs/images/r22_*`. `make handoff` wrote both hand-off folders from this build and `make integrator-trial` passed on both, within 0.3 ps of the sign-off slacks at eight banks.
+
+### Closed in 1.1
+
+* `fernbird_ctc8` signed off with the bank of release 1.0 unchanged; the bank elaborated under the eight-bank define is proved equal to the signed-off bank netlist (`make bank-define-equivalence`, with its bad input). No spine hop needed a register stage (run r20), so the RTL is the release's and the latency stays 14.
+* The top's own scan chain count follows the bank count, 8 x `NUM_BANKS` + 8 (56 at six banks, 72 at eight; with the banks' chains, 248 and 328 chains), and the block clock feed has a buffer at each bank column (run r20).
+* The hand-off GDS defines each standard cell once at both tops, and the hand-off GDS check fails on the old merge (run r19). The sign-off DRC ran on the new GDS at both tops in r22.
+* `make signoff` passes again since the bench's per-bank figures were recorded (it had failed `record` from `b0b0d63` until `1043a58`).
+
+### Open in 1.1
+
+* The release runs at each level on the r22 build: not run yet (about 3 hours 15 minutes one level after another). `make signoff-build` lays the three levels out again from `bd5272d` where that build is gone.
+* The derivative's global route left one gcell edge one track over its derated capacity (run r20b); detailed routing was clean.
+* The derivative's mutant survivor 9 is the base's top 10 (`u_mbist.op_data` inverted), caught only by `make bench`; its survivor 2 is proved to change no output.
+* The weaknesses listed under release 1.0 below hold for the derivative too: DRC on samples of windows, typical-only SRAM views, a flat IR estimate and a clock feed balanced in whole buffers.
+
 ## Release 1.0
 
 Release 1.0 is commit `b949388`. It holds the design, the bench and the sign-off configuration of commit `28d1b25` and the figures that `make signoff` recorded from a clean clone of that commit (`runs/signoff.csv`). On that build the sign-off command gives SIGNOFF PASS at both levels, in the recorded run and again in a release run (`signoff run --release`), and every own check passes. The run record is `runs/r17_release.rst`, the one-page summary `doc/signoff_summary.rst`, and the hand-off views and their use are described in `doc/integration.rst`. Commits after the release add tests, hand-off targets and records. None changes the RTL or the constraints, and the flow's one new setting (`BANK_IR_FIX`, for the IR trials) is off by default: a rebuild at `7dec9e5` gave the release layouts byte for byte.
@@ -57,7 +99,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the equivalence proofs of the placed bank without and with the eight-bank define, each with its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. For the eight-bank derivative `fernbird_ctc8` it runs the lock, design and bench checks (`make function-top8`), the eight-bank synthesis and the early check on its netlist (`make early-top NUM_BANKS=8`). CI leaves out the derivative's coverage and mutants (`runs/r21_derivative_function.rst` has both), the sweep and SRAM watchers of `make bench` at eight banks, and its floorplan, placement and their checks. It prints a pass and fail count. A trial from a clean clone of `14a1ac3` with an empty environment and HOME passed all 19 steps in 1,306 s (22 minutes) on an otherwise idle machine. A trial of `2b52f8f`, with the derivative's steps and the bank's proofs under the eight-bank define, passed all 24 steps in 1,721 s (29 minutes), run at low priority beside a whole sign-off run. The bank's function checks set the time, and the derivative's steps ended within 11 minutes.
+It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the equivalence proofs of the placed bank without and with the eight-bank define, each with its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. For the eight-bank derivative `fernbird_ctc8` it runs the lock, design and bench checks (`make function-top8`), the eight-bank synthesis and the early check on its netlist (`make early-top NUM_BANKS=8`). CI leaves out the derivative's coverage and mutants (`runs/r21_derivative_function.rst` has both), the sweep and SRAM watchers of `make bench` at eight banks, and its floorplan, placement and their checks. It prints a pass and fail count. A trial from a clean clone of `14a1ac3` with an empty environment and HOME passed all 19 steps in 1,306 s (22 minutes) on an otherwise idle machine. A trial of `2b52f8f`, with the derivative's steps and the bank's proofs under the eight-bank define, passed all 24 steps in 1,721 s (29 minutes), run at low priority beside a whole sign-off run. The bank's function checks set the time, and the derivative's steps ended within 11 minutes. A trial of `bd5272d`, the commit of run r22, passed all 24 steps in 1,618 s (27 minutes), at low priority beside that run.
 
 `make signoff` rebuilds the bank from the sources to GDS and views, then the six-bank top and the eight-bank derivative `fernbird_ctc8` side by side (7 flow threads each, `TOP_THREADS`, which every later make of a top must keep, since the layout stamps hold it). It runs the sign-off command at each level in turn to its default folder (`build/signoff/ctc_bank`, `build/signoff/fernbird_ctc`, then `build/signoff/fernbird_ctc8`, whose power and IR checks read the bank's run), then the own checks on each top's final netlists and layouts: flat timing in every mode at SS and FF, the clock through the hierarchy, the flat IR estimate at 1.25 times virus power, partition targets, the four-state reset check, the scan shift through every chain, the SLVT share, March C- on the top's and the bank's netlists together, and the proof of the bank's final netlist under the eight-bank define. It writes one line per step to `build/signoff/summary.txt`, where the derivative's steps end in `-top8`. `make signoff-derivative` runs the derivative's part alone. With `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv`; once that is committed, `make signoff-release` runs each of the three levels again with the release bars. `make signoff-summary SUMMARY_RUN=NAME` writes `doc/signoff_summary.rst`, one page for both tops, and the worst-path table from the run, and `make ir-maps` the IR maps. `make handoff` writes the hand-off folders `build/handoff` and `build/handoff_fernbird_ctc8`, each with its manifest, and `make integrator-trial` checks both. The own checks, `make ir-maps`, `make virus-activity`, `make handoff-top` and `make integrator-trial-top` take the derivative with `NUM_BANKS=8` and then write to folders whose names end in `_fernbird_ctc8`.
 
