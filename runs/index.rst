@@ -349,3 +349,14 @@ clocks. Each run's record is linked in the last column.
      - sign-off DRC on samples, no violation
      - SIGNOFF PASS at all three levels, all 20 own-check steps passed; layouts equal r17's and r20b's
      - ``r22_release11_record.rst``
+   * - r23
+     - ``1ab0731``
+     - ``ctc_bank``, ``fernbird_ctc`` and ``fernbird_ctc8``, clean clone
+     - ``make signoff-build`` then ``make signoff-release``: release run at each level
+     - bank +52.8, top +80.3, derivative +36.0
+     - 0
+     - bank +2.2, top +9.5, derivative +8.2
+     - as r22
+     - sign-off DRC on samples, no violation
+     - release 1.1: SIGNOFF PASS at all three levels with ``--release``; layouts equal r22's byte for byte
+     - ``r23_release11.rst``

@@ -4,9 +4,9 @@ fernbird-ctc is the connection cache of a DPU's stateful firewall, built in ASAP
 
 ![Routed top level with its six banks, drawn by make top-routed-image](doc/images/fernbird_ctc.png)
 
-## Release 1.1 candidate
+## Release 1.1
 
-Release 1.1 adds the eight-bank derivative `fernbird_ctc8`, the DPU's planned configuration of eight bank partitions in two rows of four about the spine (48 SRAMs), built from the same sources with `CTC_NUM_BANKS = 8` around the same signed-off `ctc_bank`, and a hand-off GDS that defines each standard cell once. Its candidate is commit `bd5272d`. A clean clone of that commit with an empty build folder ran `make signoff SIGNOFF_FLAGS=--record` (run r22, `runs/r22_release11_record.rst`): it rebuilt the bank, the six-bank top and the derivative to GDS and views, the sign-off command gave SIGNOFF PASS at all three levels, and every own check of both tops passed. The recorded figures are in `runs/signoff.csv`, committed after the run; the bank's and the six-bank top's rows came out unchanged. Every layout repeated an earlier one byte for byte: the bank's and the six-bank top's DEFs and netlists are release 1.0's, so the base's sign-off stands on its release layout, and only its GDS differs by the merge. The release runs (`signoff run --release`, `make signoff-release`) have not yet been made on this build, so the release is not yet cut.
+Release 1.1 is commit `1ab0731`. It adds the eight-bank derivative `fernbird_ctc8`, the DPU's planned configuration of eight bank partitions in two rows of four about the spine (48 SRAMs), built from the same sources with `CTC_NUM_BANKS = 8` around the same signed-off `ctc_bank`, and a hand-off GDS that defines each standard cell once. A clean clone of `bd5272d` with an empty build folder ran `make signoff SIGNOFF_FLAGS=--record` (run r22, `runs/r22_release11_record.rst`): it rebuilt the bank, the six-bank top and the derivative to GDS and views, the sign-off command gave SIGNOFF PASS at all three levels, and every own check of both tops passed. Commit `1ab0731` adds the recorded figures (`runs/signoff.csv`; the bank's and the six-bank top's rows came out unchanged), the records, and the `make signoff-build` target; no RTL, constraint, bench or layout script differs. A clean clone of `1ab0731` with an empty build folder then laid the three levels out again (`make signoff-build`), byte for byte as r22, and ran `signoff run --release` at each level on that build (`make signoff-release`, run r23, `runs/r23_release11.rst`): SIGNOFF PASS at all three levels, every figure as recorded. Every layout repeats an earlier one byte for byte: the bank's and the six-bank top's DEFs and netlists are release 1.0's, so the base's sign-off stands on its release layout, and only its GDS differs by the merge.
 
 | Target | Limit | `ctc_bank` | `fernbird_ctc`, 6 banks | `fernbird_ctc8`, 8 banks | Check |
 |---|---|---|---|---|---|
@@ -30,10 +30,11 @@ Release 1.1 adds the eight-bank derivative `fernbird_ctc8`, the DPU's planned co
 | Mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 28 of 30 / 20 of 20 | sign-off mutants |
 | DRC and LVS | clean | pass (50 of 247 windows) | pass (402 of 2,006 windows) | pass (538 of 2,686 windows) | sign-off drc, lvs |
 
-Every figure in the table comes from run r22 at `bd5272d`. The one-page summary `doc/signoff_summary.rst` covers both tops from the same run, and the IR maps of both tops and their flat estimates are `runs/images/r22_*`. `make handoff` wrote both hand-off folders from this build and `make integrator-trial` passed on both, within 0.3 ps of the sign-off slacks at eight banks.
+The sign-off command's figures in the table (slack, IR at the top's share, power, bench, area, coverage, mutants, DRC) are the release run r23's at `1ab0731` and equal r22's; the own checks' figures (flat timing, the hierarchy's clock, flat IR, channels, SLVT share, scan chains, reset, March C-) are r22's at `bd5272d`, on the same layouts, and were not run again in r23. The one-page summary `doc/signoff_summary.rst` covers both tops from run r22, and the IR maps of both tops and their flat estimates are `runs/images/r22_*`. `make handoff` wrote both hand-off folders from r22's build and `make integrator-trial` passed on both, within 0.3 ps of the sign-off slacks at eight banks.
 
 ### Closed in 1.1
 
+* Release runs (`signoff run --release`) at the bank, the six-bank top and `fernbird_ctc8`: SIGNOFF PASS at each, on a rebuild of the release commit from a clean clone (run r23).
 * `fernbird_ctc8` signed off with the bank of release 1.0 unchanged; the bank elaborated under the eight-bank define is proved equal to the signed-off bank netlist (`make bank-define-equivalence`, with its bad input). No spine hop needed a register stage (run r20), so the RTL is the release's and the latency stays 14.
 * The top's own scan chain count follows the bank count, 8 x `NUM_BANKS` + 8 (56 at six banks, 72 at eight; with the banks' chains, 248 and 328 chains), and the block clock feed has a buffer at each bank column (run r20).
 * The hand-off GDS defines each standard cell once at both tops, and the hand-off GDS check fails on the old merge (run r19). The sign-off DRC ran on the new GDS at both tops in r22.
@@ -41,7 +42,7 @@ Every figure in the table comes from run r22 at `bd5272d`. The one-page summary 
 
 ### Open in 1.1
 
-* The release runs at each level on the r22 build: not run yet (about 3 hours 15 minutes one level after another). `make signoff-build` lays the three levels out again from `bd5272d` where that build is gone.
+* The own checks of both tops and the hand-off folders were not run again on the release run's build; they passed in r22 on the same layouts, byte for byte.
 * The derivative's global route left one gcell edge one track over its derated capacity (run r20b); detailed routing was clean.
 * The derivative's mutant survivor 9 is the base's top 10 (`u_mbist.op_data` inverted), caught only by `make bench`; its survivor 2 is proved to change no output.
 * The weaknesses listed under release 1.0 below hold for the derivative too: DRC on samples of windows, typical-only SRAM views, a flat IR estimate and a clock feed balanced in whole buffers.
@@ -99,7 +100,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the equivalence proofs of the placed bank without and with the eight-bank define, each with its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. For the eight-bank derivative `fernbird_ctc8` it runs the lock, design and bench checks (`make function-top8`), the eight-bank synthesis and the early check on its netlist (`make early-top NUM_BANKS=8`). CI leaves out the derivative's coverage and mutants (`runs/r21_derivative_function.rst` has both), the sweep and SRAM watchers of `make bench` at eight banks, and its floorplan, placement and their checks. It prints a pass and fail count. A trial from a clean clone of `14a1ac3` with an empty environment and HOME passed all 19 steps in 1,306 s (22 minutes) on an otherwise idle machine. A trial of `2b52f8f`, with the derivative's steps and the bank's proofs under the eight-bank define, passed all 24 steps in 1,721 s (29 minutes), run at low priority beside a whole sign-off run. The bank's function checks set the time, and the derivative's steps ended within 11 minutes. A trial of `bd5272d`, the commit of run r22, passed all 24 steps in 1,618 s (27 minutes), at low priority beside that run.
+It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the equivalence proofs of the placed bank without and with the eight-bank define, each with its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. For the eight-bank derivative `fernbird_ctc8` it runs the lock, design and bench checks (`make function-top8`), the eight-bank synthesis and the early check on its netlist (`make early-top NUM_BANKS=8`). CI leaves out the derivative's coverage and mutants (`runs/r21_derivative_function.rst` has both), the sweep and SRAM watchers of `make bench` at eight banks, and its floorplan, placement and their checks. It prints a pass and fail count. A trial from a clean clone of `14a1ac3` with an empty environment and HOME passed all 19 steps in 1,306 s (22 minutes) on an otherwise idle machine. A trial of `2b52f8f`, with the derivative's steps and the bank's proofs under the eight-bank define, passed all 24 steps in 1,721 s (29 minutes), run at low priority beside a whole sign-off run. The bank's function checks set the time, and the derivative's steps ended within 11 minutes. A trial of `bd5272d`, the commit of run r22, passed all 24 steps in 1,618 s (27 minutes), at low priority beside that run. A trial of `1ab0731`, the commit of release 1.1, passed all 24 steps in 2,030 s (34 minutes), beside the layouts of run r23.
 
 `make signoff` rebuilds the bank from the sources to GDS and views, then the six-bank top and the eight-bank derivative `fernbird_ctc8` side by side (7 flow threads each, `TOP_THREADS`, which every later make of a top must keep, since the layout stamps hold it). It runs the sign-off command at each level in turn to its default folder (`build/signoff/ctc_bank`, `build/signoff/fernbird_ctc`, then `build/signoff/fernbird_ctc8`, whose power and IR checks read the bank's run), then the own checks on each top's final netlists and layouts: flat timing in every mode at SS and FF, the clock through the hierarchy, the flat IR estimate at 1.25 times virus power, partition targets, the four-state reset check, the scan shift through every chain, the SLVT share, March C- on the top's and the bank's netlists together, and the proof of the bank's final netlist under the eight-bank define. It writes one line per step to `build/signoff/summary.txt`, where the derivative's steps end in `-top8`. `make signoff-derivative` runs the derivative's part alone. With `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv`; once that is committed, `make signoff-release` runs each of the three levels again with the release bars. `make signoff-summary SUMMARY_RUN=NAME` writes `doc/signoff_summary.rst`, one page for both tops, and the worst-path table from the run, and `make ir-maps` the IR maps. `make handoff` writes the hand-off folders `build/handoff` and `build/handoff_fernbird_ctc8`, each with its manifest, and `make integrator-trial` checks both. The own checks, `make ir-maps`, `make virus-activity`, `make handoff-top` and `make integrator-trial-top` take the derivative with `NUM_BANKS=8` and then write to folders whose names end in `_fernbird_ctc8`.
 
