@@ -14,7 +14,8 @@ CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS_RVT := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(wildcard $(CELL_MODEL_DIR)/empty.v)
 CELL_MODEL_COPIES := $(CHECKS_DIR)/cells
 CELL_FLAVOURS := L SL SRAM
-ICG_MODEL := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The RTL instantiates the ICG and tie cells
+RTL_CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 MEMORY_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 
 CHECKS_RTL := rtl/ctc_pkg.sv $(filter-out rtl/ctc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -69,7 +70,7 @@ XCHECK_RTL_DIR := $(CHECKS_DIR)/xcheck_rtl
 
 xcheck-rtl:
 	mkdir -p $(XCHECK_RTL_DIR)
-	$(PYTHON) tests/xcheck/sources.py --rtl $(CHECKS_RTL) --model $(MEMORY_MODELS) --cells $(ICG_MODEL) \
+	$(PYTHON) tests/xcheck/sources.py --rtl $(CHECKS_RTL) --model $(MEMORY_MODELS) --cells $(RTL_CELL_MODELS) \
 	  --bench $(XCHECK_BENCH) > $(XCHECK_RTL_DIR)/sources.f
 	@$(call xcheck,$(XCHECK_RTL_DIR),)
 

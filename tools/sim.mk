@@ -17,8 +17,10 @@ PLUSARGS ?=
 
 SIM_RTL := rtl/ctc_pkg.sv $(filter-out rtl/ctc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
-# The clock-gate wrapper instantiates the kit's ICG cell, whose model lies in the flow's platform
-SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The clock-gate and revision wrappers instantiate the kit's ICG and tie cells, whose models lie
+# in the flow's platform
+SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+             $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 SIM_BENCH := tb/ctc_ref_pkg.sv tb/ctc_tb_flow_pkg.sv tb/ctc_tb_keys_pkg.sv tb/ctc_tb_score_pkg.sv \
              tb/ctc_tb_macro_watch.sv tb/fernbird_ctc_tb.sv
 SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
@@ -43,7 +45,7 @@ SIM_RUNS := test=latency \
 
 $(SIM_DIR)/sources.f: $(SIM_SOURCES) | $(SIM_DIR)/.
 	printf '%s\n' $(abspath $(SIM_SOURCES)) > $@
-	echo '-v $(SIM_CELLS)' >> $@
+	printf -- '-v %s\n' $(SIM_CELLS) >> $@
 
 $(SIM_DIR)/.:
 	mkdir -p $@
@@ -56,7 +58,7 @@ sim: $(SIM_DIR)/sources.f
 
 $(SIM_DIR)/verilator/fernbird_ctc_tb: $(SIM_SOURCES) | $(SIM_DIR)/.
 	verilator --binary --timing -j $(SIM_BUILD_THREADS) -Wno-fatal --top-module fernbird_ctc_tb \
-	  --Mdir $(SIM_DIR)/verilator -o fernbird_ctc_tb $(SIM_SOURCES) -v $(SIM_CELLS) > $(SIM_DIR)/verilator_build.log 2>&1 \
+	  --Mdir $(SIM_DIR)/verilator -o fernbird_ctc_tb $(SIM_SOURCES) $(addprefix -v ,$(SIM_CELLS)) > $(SIM_DIR)/verilator_build.log 2>&1 \
 	  || { tail -n 40 $(SIM_DIR)/verilator_build.log; exit 1; }
 
 bench-build: $(SIM_DIR)/verilator/fernbird_ctc_tb
@@ -87,7 +89,7 @@ THROUGHPUT_BANKS := 6 7 8
 
 $(SIM_DIR)/banks_%/fernbird_ctc_tb: $(SIM_SOURCES) | $(SIM_DIR)/.
 	verilator --binary --timing -j $(SIM_BUILD_THREADS) -Wno-fatal --top-module fernbird_ctc_tb +define+CTC_NUM_BANKS=$* \
-	  --Mdir $(SIM_DIR)/banks_$* -o fernbird_ctc_tb $(SIM_SOURCES) -v $(SIM_CELLS) > $(SIM_DIR)/banks_$*.log 2>&1 \
+	  --Mdir $(SIM_DIR)/banks_$* -o fernbird_ctc_tb $(SIM_SOURCES) $(addprefix -v ,$(SIM_CELLS)) > $(SIM_DIR)/banks_$*.log 2>&1 \
 	  || { tail -n 40 $(SIM_DIR)/banks_$*.log; exit 1; }
 
 throughput: $(foreach n,$(THROUGHPUT_BANKS),$(SIM_DIR)/banks_$(n)/fernbird_ctc_tb)

@@ -30,7 +30,7 @@ mutant-bench:
 	  patch -s -p1 -d $$dir < $(MUTANT_PATCHES)/$$name.patch; \
 	  verilator --binary --timing -j $(SIM_BUILD_THREADS) -Wno-fatal --top-module fernbird_ctc_tb \
 	    --Mdir $$dir/verilator -o fernbird_ctc_tb $(patsubst rtl/%,$$dir/rtl/%,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH) \
-	    -v $(SIM_CELLS) > $$dir/build.log 2>&1 || { tail -n 40 $$dir/build.log; exit 1; }; \
+	    $(addprefix -v ,$(SIM_CELLS)) > $$dir/build.log 2>&1 || { tail -n 40 $$dir/build.log; exit 1; }; \
 	  args="+$$(echo "$$run" | sed 's/:/ +/g')"; \
 	  $$dir/verilator/fernbird_ctc_tb $$args +verilator+error+limit+50 > $$dir/run.log 2>&1 || true; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$dir/run.log | tail -n 1); \
