@@ -306,7 +306,7 @@ virus-activity: cell-models
 	@test -f $(VIRUS_BANK_LIB) || { echo "FAIL: no bank timing view $(VIRUS_BANK_LIB)"; exit 1; }
 	rm -rf $(VIRUS_DIR) && mkdir -p $(VIRUS_DIR)/netlist
 	cp $(VIRUS_NETLISTS) $(VIRUS_DIR)/netlist/
-	printf '%s\n' $(VIRUS_DEFINE) $(abspath $(SIM_SOURCES)) '-v $(SIM_CELLS)' > $(VIRUS_DIR)/rtl.f
+	printf '%s\n' $(VIRUS_DEFINE) $(abspath $(SIM_SOURCES)) $(addprefix '-v ',$(SIM_CELLS)) > $(VIRUS_DIR)/rtl.f
 	printf '%s\n' $(VIRUS_DEFINE) $(abspath rtl/ctc_pkg.sv) $(VIRUS_COPIES) $(abspath $(SIM_MODELS) $(VIRUS_BENCH)) \
 	  > $(VIRUS_DIR)/netlist.f
 	printf -- '-v %s\n' $(abspath $(CELL_MODELS)) >> $(VIRUS_DIR)/netlist.f

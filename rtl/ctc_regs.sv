@@ -41,6 +41,7 @@ module ctc_regs
   logic [15:0] read_value;
   logic        readable;
   logic        writable;
+  logic [15:0] revision;
 
   ctc_sync u_request_sync (
     .clk   (clk),
@@ -51,6 +52,16 @@ module ctc_regs
 
   assign busy = !swept && !mbist_mode;
   assign fail_words = 48'(bist_fail);
+
+  // Revision bits
+  // Each bit comes from a tie cell of its own, so that a metal-only change can set it.
+  for (genvar i = 0; i < 16; i++) begin : g_revision
+    ctc_revision_bit #(
+      .VALUE (REVISION[i])
+    ) u_bit (
+      .value (revision[i])
+    );
+  end
 
   // Address decode
   always_comb begin
@@ -95,6 +106,9 @@ module ctc_regs
       end
       REG_MBIST_FAIL2: begin
         read_value = fail_words[47:32];
+      end
+      REG_REVISION: begin
+        read_value = revision;
       end
       default: begin
         readable = 1'b0;
