@@ -122,9 +122,10 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/fernbird_ctc/$(TOP_VARIANT)
 TOP_RESULTS_RELATIVE := $(TOP_BUILD)/orfs/results/asap7/fernbird_ctc/$(TOP_VARIANT)
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/fernbird_ctc/$(TOP_VARIANT)
 TOP_LOGS := $(TOP_WORK)/logs/asap7/fernbird_ctc/$(TOP_VARIANT)
-TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/fernbird_ctc/,banks.tcl spine.tcl pdn.tcl bumps.tcl) flow/scripts/scan_swap.tcl
+TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/fernbird_ctc/,banks.tcl spine.tcl pdn.tcl bumps.tcl) \
+  $(addprefix flow/scripts/,scan_swap.tcl revision_ties.tcl)
 TOP_PLACE_SCRIPTS := $(addprefix flow/fernbird_ctc/,pins.tcl global_place_post.tcl scan_stitch.tcl detail_place_post.tcl) \
-  flow/scripts/timing_summary.tcl
+  $(addprefix flow/scripts/,timing_summary.tcl revision_ties.tcl spare_cells.tcl)
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
@@ -154,6 +155,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.hash
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) do-1_synth do-floorplan
 	grep -h 'Elapsed time' $(TOP_LOGS)/[12]_*.log | sed 's/^/  /'
+	$(PYTHON) scripts/check_bump_sources.py --config signoff/$(TOP_LEVEL).toml --bumps $(TOP_RESULTS)/bump_sources.toml
 
 # Global placement, pins, repair of slew and load, detailed placement
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.hash

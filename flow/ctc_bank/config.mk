@@ -67,6 +67,27 @@ export SCAN_CLOCKS = clk
 export SCAN_CHAINS = 32
 export SCAN_MAX_LENGTH = 280
 
+# Spare cells, inserted after global placement (doc/spec.rst, "Spare cells")
+# A cluster of 13 gates and a flop goes to every 24 um bin of the standard-cell area, and to every
+# 8 um bin over the tracker's registers (the state A channel for the ends, the state B channel for
+# the windows). Cells farther than SPARE_REACH (Manhattan) from every cluster, in the channels
+# and corners, get clusters of their own. Each cluster holds two XOR and two XNOR, so that a
+# 32-bit compare finds enough of them within a few clusters. The spare flops add at most two
+# flops to a chain.
+export SPARE_PITCH = 24 24
+export SPARE_DENSE_PITCH = 8 8
+export SPARE_DENSE_GROUPS = u_pipe.c1_end_* u_pipe.c1_maxend_* u_pipe.c1_mw*
+export SPARE_MIN_CELLS = 200
+export SPARE_MIX = INVx1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 \
+                   NOR2x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 2 XNOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 \
+                   OAI21x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1
+export SPARE_FLOP = SDFHx1_ASAP7_75t_L
+export SPARE_FLOP_DATA_PIN = D
+export SPARE_CLOCK_PORT = clk
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_FANOUT = 12
+export SPARE_REACH = 28
+
 # Synchronizer flops stay off the chains. The bank has none, and these names catch any that a
 # ctc_sync instance would bring.
 export SCAN_SKIP_INSTANCES = *sync*.meta* *sync*.stable*
@@ -112,6 +133,8 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
 # Global route, antennas
+# The spine inputs' hold is repaired once more after global route, 8 ps early (global_route_post.tcl)
+export PORT_HOLD_MARGIN = 8
 export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/global_route_post.tcl
 
 # Detailed route and fill

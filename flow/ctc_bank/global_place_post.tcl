@@ -1,5 +1,6 @@
-# After the first global placement: stitch the chains, check, and write the placed layout
+# After the first global placement: spare cells, stitch the chains, check, and write the placed layout
 
+source $::env(SHARED_FLOW_DIR)/spare_cells.tcl
 source $::env(SHARED_FLOW_DIR)/scan_stitch.tcl
 source $::env(SHARED_FLOW_DIR)/check_placed.tcl
 

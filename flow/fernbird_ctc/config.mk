@@ -66,6 +66,29 @@ SCAN_WIDTH := $(shell sed -n 's/^ *input *\[\([0-9]*\):0\] *scan_in *;.*/\1/p' $
 export SCAN_CLOCK_CHAINS := clk $(shell echo $$(( $(SCAN_WIDTH) - $(SCAN_FIRST_CHAIN) ))) ring_clk 1
 export SCAN_MAX_LENGTH = 280
 
+# Revision tie cells, kept from the floorplan on and paired after global placement
+export PRE_FLOORPLAN_TCL = $(SHARED_FLOW_DIR)/revision_ties.tcl
+export REVISION_TIE_PATTERN = u_regs.g_revision*
+export REVISION_TIE_PAIRS = 16
+
+# Spare cells, inserted after global placement (doc/spec.rst, "Spare cells")
+# The bank's cluster goes to every 48 x 40 um bin of the spine and the mouths (two rows of bins
+# along the spine), and to every 20 um bin over the ring registers. Cells farther than
+# SPARE_REACH from every cluster get clusters of their own. The spare flops join the clk chains.
+export SPARE_PITCH = 48 40
+export SPARE_DENSE_PITCH = 20 20
+export SPARE_DENSE_GROUPS = u_regs.* u_ring.*
+export SPARE_MIN_CELLS = 300
+export SPARE_MIX = INVx1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 \
+                   NOR2x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 2 XNOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 \
+                   OAI21x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1
+export SPARE_FLOP = SDFHx1_ASAP7_75t_L
+export SPARE_FLOP_DATA_PIN = D
+export SPARE_CLOCK_PORT = clk
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_FANOUT = 12
+export SPARE_REACH = 48
+
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
