@@ -59,6 +59,11 @@ set spine_outputs [get_ports {
 }]
 set_input_delay {*}$core_clock -max $spine_budget $spine_inputs
 set_input_delay {*}$core_clock -min 0 $spine_inputs
+
+# Extra hold margin at the spine inputs, set by the flow for one repair after global route
+if {[info exists port_hold_margin]} {
+  set_input_delay {*}$core_clock -min [expr {-$port_hold_margin}] $spine_inputs
+}
 set_output_delay {*}$core_clock -max $spine_budget $spine_outputs
 set_output_delay {*}$core_clock -min 0 $spine_outputs
 
