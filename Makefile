@@ -18,6 +18,7 @@ include flow/top.mk
 include flow/signoff.mk
 include flow/ir_maps.mk
 include flow/handoff.mk
+include flow/spares.mk
 include model/model.mk
 include tests/mutants/mutants.mk
 
