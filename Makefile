@@ -13,6 +13,7 @@ include tools/top.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/hier.mk
+include tools/eco.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/signoff.mk
@@ -20,6 +21,7 @@ include flow/ir_maps.mk
 include flow/handoff.mk
 include model/model.mk
 include tests/mutants/mutants.mk
+include eco/eco.mk
 
 .PHONY: help ci function-top function-top8 function-bank early-top early-bank
 
@@ -28,6 +30,8 @@ help:
 	@echo "make model          protocol models (outside CI)"
 	@echo "make mutant-proofs  survivor proofs on patched copies of the bank core (outside CI)"
 	@echo "make sim TEST=name  one testbench run in the simulator"
+	@echo "make eco-source     the release's sources with eco/eco1's patches, in build/eco1/src"
+	@echo "make eco-sim TEST=name  one testbench run on that copy"
 	@echo "make bank-place     bank from RTL through global placement"
 	@echo "make signoff        bank, top and eight-bank top rebuilt to GDS, the sign-off command and the own checks"
 	@echo "make signoff-derivative  the eight-bank top's part of make signoff alone"
