@@ -36,6 +36,7 @@
       "rtl/ctc_ager.sv",
       "rtl/ctc_mbist.sv",
       "rtl/ctc_regs.sv",
+      "tb/models/ctc_revision_bit.v",
       "rtl/ctc_ring.sv",
       "rtl/fernbird_ctc.sv",
       "tb/models/fakeram_256x128.v",

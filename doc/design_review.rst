@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work, the plan was reviewed against the requirements alone by reviewers who had no part in writing it. Each finding is a concrete case worked through the plan until it fails. The plan was then fixed, and the specification (``doc/spec.rst``) and the interface contract (``doc/interface.rst``) state the result. A second reading of the revised plan found DR-13 to DR-17, and DR-16 replaces the fix of DR-7. DR-18 came from bring-up, and DR-19 and DR-20 from the throughput runs. DR-21 to DR-25 come from the review of the eight-bank derivative (Eight-bank derivative, below).
+Before any design work, the plan was reviewed against the requirements alone by reviewers who had no part in writing it. Each finding is a concrete case worked through the plan until it fails. The plan was then fixed, and the specification (``doc/spec.rst``) and the interface contract (``doc/interface.rst``) state the result. A second reading of the revised plan found DR-13 to DR-17, and DR-16 replaces the fix of DR-7. DR-18 came from bring-up, and DR-19 and DR-20 from the throughput runs. DR-21 to DR-25 come from the review of the eight-bank derivative (Eight-bank derivative, below), and DR-26 to DR-30 from the review of the spare cells and the first metal-only change.
 
 The last column names the run that covers each finding. Bench runs are named by their plusargs as ``designs/fernbird_ctc.json`` lists them (``make sim TEST=name`` runs one), and a run passes when it ends with ``BENCH PASS``. Protocol-model runs are those of ``make model`` (``model/ctc_messages.m``, ``model/ctc_pipeline.m`` and the broken copies in ``model/bad/``). Layout runs are recorded in ``runs/`` and listed in ``runs/index.rst``. Where nothing covers a finding yet, the column says so and names the run that will.
 
@@ -154,6 +154,31 @@ The derivative's part of the plan and its locked limits were reviewed once more 
      - minor
      - The comment states the check's rule. The setting stays at twice the planned 18,000, as for the base, because synthesis settings alone move the count by half.
      - The sign-off size check of ``fernbird_ctc8``, with the synthesized count recorded in ``runs/``. The six-bank top synthesized to 24,329 cells (run r05). Not covered yet at eight banks.
+   * - DR-26
+     - Spare flops kept by dont-touch stop the clock tree builder (ODB-0370) at every level. Left off the chains instead, they fail the floorplan and scan check's full-scan rule, whose skip list holds only the synchronizers.
+     - serious
+     - Spare flops are not dont-touch. The tree clocks them and the stitch puts them on the chains, with their data tied, about two more flops on a bank chain (267 in release 1.1, 280 allowed). The revision register that the change plan needs came in after RTL freeze for this review.
+     - The clock tree stage of every level in release 1.2. ``make bank-check-floorplan`` (full scan, chains of at most 280: 269 in run r24) and ``make scan-shift`` through every chain of the final netlists.
+   * - DR-27
+     - Mapping the whole fan-in cones of every register whose next state the change moves (state A result, windows, state, resync, verdict state) onto spares takes well over a thousand cells, adders and muxes among them, against about 640 bank spares of which half are to stay free.
+     - serious
+     - The patch is the smallest gate-level difference on the base netlist's nets, about a hundred cells (the compare and two hold terms), proved by the sign-off equivalence against the patched RTL's synthesis. The clusters near every pipeline stage hold enough XOR and XNOR cells for a 32-bit compare.
+     - The spare census of each level (``make spare-census-bank``, ``make spare-census-top``): the 32nd nearest XOR or XNOR within 60 um of each bank stage and 100 um of each top stage, and at least half of each kind free after the change. The change's equivalence and frozen checks. Not covered yet for the change, which has no layout.
+   * - DR-28
+     - ``end[s]`` is the later of the direction's highest sequence number and the peer's highest acknowledgement, not the receiver's next expected number. A server RST at S + 1 after its SYN-ACK at S would not be exact if the rule read ``end[s]`` alone, the context would stay in SYN received, and the client's next SYN on that key would be invalid. With ``TIMEOUT`` at 0xFFFF the line would never expire.
+     - serious
+     - An RST at ``end[s]`` or ``end[s] + 1`` is exact. The change's specification, model and bench state that an RST behind unacknowledged data leaves the context to the challenge ACK's answering RST, or to aging.
+     - The change's bench cases: RST at ``end[s]``, ``end[s] + 1``, one below and one above, in each state and direction, SYN-ACK then RST, RST behind unacknowledged data, challenge ACK then RST (``eco/``). Not covered yet in this release.
+   * - DR-29
+     - The ECO's router moves neighbouring wires and the clock trunks, and FIXED or dont-touch do not stop it. The bank held 2.2 ps of hold at FF in release 1.1, so a few picoseconds of clock shift fail many endpoints, and no cell may be added to repair them.
+     - serious
+     - Only the patch's nets are routed, with every other net held as special wiring, and the clock nets' wires are compared with the start database. Delay cells join the spare mix. The bank's spine inputs are repaired once more after global route with 8 ps of extra margin, which leaves release 1.2's bank at +4.8 ps of hold at FF (run r24).
+     - Hold at FF in every mode of the change's levels, and the clock-wire comparison with its bad input. Not covered yet for the change. The bank's hold at FF in the sign-off slack check of release 1.2.
+   * - DR-30
+     - CI took 34 minutes at the release 1.1 commit against a 20-minute aim, with the bank's function checks setting the time, and three more levels would push it further.
+     - moderate
+     - CI runs the product's function checks (the change's levels once they exist) on every landing, and the README lists what it leaves to ``make signoff``.
+     - A CI trial from a clean clone, timed in the README.
 
 Protocol models
 ---------------

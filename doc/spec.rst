@@ -691,6 +691,103 @@ The static drop may reach 3% per rail at 1.25 times the virus power. The drops o
 
 The grid of the top has vertical M7 straps that meet the banks' M6 pins, and M8 and M9 carrying power from bumps at a 48 um pitch over the whole block, VDD and VSS alternating. The bump array is centred on the die with 16 um pads kept inside it, which gives 12 x 7 bumps at six banks and 16 x 7 at seven and eight. The M8 and M9 straps repeat every 8 um, a sixth of the bump pitch, and are offset so that every pad covers exactly two M9 straps of its own net. The floorplan writes the feed points under each pad for the IR analysis. The hot spots are expected at the macro pins, where the read data, the 120-bit compares, the 192-bit write-back and the clock buffers crowd. They are cleared with local straps and vias and by spreading clock buffers, never by lowering activity or frequency, and the IR maps from before and after each fix are kept with the run records.
 
+Spare cells and the revision register
+-------------------------------------
+
+A change after tape-out is made in the metal layers alone, so every level carries spare cells that a later change can wire up, and the top carries a revision register whose value such a change can set. Release 1.2 adds both to release 1.1, which had neither. The first change made this way is planned as ``eco1`` (``eco/README.rst``).
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+``REVISION`` (ring address 0x0B, read-only) holds the base-layer revision in bits 15:8 and the metal revision in bits 7:0. Release 1.2 reads 0x0100 at both tops. Each of its 16 bits comes from a tie cell of its own in ``ctc_revision_bit``, which also holds a tie of the other polarity whose output is left open. Synthesis keeps both, the flow sets them and their nets dont-touch before the floorplan's tie repair, and after global placement the unused tie is put beside the used one (``flow/scripts/revision_ties.tcl``). A metal change then moves the register's read input from one tie to the other. The register came in after RTL freeze, for the review of the spare cells and the first metal-only change (DR-26 to DR-30 in ``doc/design_review.rst``), and the bank's RTL is unchanged by it.
+
+Spare plan
+~~~~~~~~~~
+
+Every level uses one cluster, in LVT, the levels' first flavour, so that a change can use a spare without a swap, which would be a base-layer change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1``, ``BUFx2``
+     - 1 each
+     - inversion, repeaters
+   * - ``HB1xp67``
+     - 1
+     - delay cell, for hold after a change
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - small logic and the reduction of a compare
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 2 each
+     - bit compares
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - muxes and hold terms
+   * - ``SDFHx1``
+     - 1
+     - a register
+   * - ``TIELOx1``
+     - 3
+     - tie-offs, each feeding at most 12 of the cluster's inputs
+
+The 13 gates have their inputs on the cluster's ties, their outputs open, and dont-touch. The flop is not dont-touch, because the clock tree builder stops on a dont-touch flop. Its data input is tied, its clock is ``clk`` from the port and its scan enable ``scan_en``, so the tree clocks it and the stitch puts it on a chain like any other flop. It is tested by scan, and a change that uses it needs no clock or chain work.
+
+``flow/scripts/spare_cells.tcl`` inserts the clusters after the first global placement, before the chains are stitched, and detailed placement legalizes them. It cuts the core into bins of a regular grid and puts a cluster at the centre of the placed cells of each bin that holds enough of them. Over the regions where a change is likeliest, which it finds from the registers that the level names, the grid is finer. It then adds a cluster at the centre of the cells around the cell farthest from any cluster, until every placed cell lies within the reach target (Manhattan distance), which catches the channels and corners that the grid skips.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Setting
+     - ``ctc_bank``
+     - ``fernbird_ctc``, ``fernbird_ctc8``
+   * - Regular grid
+     - 24 x 24 um, at least 200 cells a bin
+     - 48 x 40 um (two bins across the spine), at least 300 cells a bin
+   * - Finer grid
+     - 8 x 8 um over the tracker's registers: the ends (``u_pipe.c1_end_*``, ``c1_maxend_*``) in the state A channel and the window scales (``c1_mw*``) in the state B channel
+     - 32 x 32 um over the front ends and the ring registers (``u_front0``, ``u_front1``, ``u_regs``, ``u_ring``)
+   * - Reach target
+     - 28 um
+     - 48 um
+   * - Plan
+     - about 2% of the logic cells
+     - about 1%
+
+The bank's clusters count in its utilization, and the bank keeps its outline. Its 50 clusters (25 on the regular grid, 19 on the finer one and 6 fill-ins) hold 700 spare gates and flops and 150 ties, 2.1% of its 33,000 routed logic cells. They cover about 100 um2, 0.45% of the core, and the routed bank fills 56% of its core (run r24). Its chains grow from 8,534 to 8,584 flops, the longest from 267 to 269 of the 280 allowed. A 32-bit compare needs 32 XOR or XNOR cells and about 31 gates for the reduction. In the state A channel, where the tracker compares sequence numbers with the ends, the 32nd nearest XOR or XNOR spare lies 15 um from the middle of the compare's registers.
+
+Census
+~~~~~~
+
+``make spare-census-bank`` and ``make spare-census-top`` (with ``NUM_BANKS`` for the top) read a level's final layout, or its detailed placement before there is one, and pass only if every rule below holds. A logic cell is a standard cell outside the clock tree, the taps, the fill and the spares. The reach limits are above the insertion targets because the clock tree and timing repair add cells after the spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Rule
+     - ``ctc_bank``
+     - tops
+   * - Spare gates and flops over logic cells
+     - 1.5 to 3%
+     - 0.7 to 1.5%
+   * - Farthest logic cell from the nearest spare of each kind
+     - 40 um
+     - 64 um
+   * - 32nd nearest XOR or XNOR from each pipeline stage (the median of its registers)
+     - 60 um
+     - 100 um
+   * - Free spares of each kind (output open, inputs on the cluster's ties)
+     - all in release 1.2, at least half after a change
+     - the same
+
+The census is seen to fail on the bank's layout with the west half's XOR and XNOR spares taken out (``make spare-census-bad-case``).
+
 Targets
 -------
 

@@ -111,6 +111,9 @@ $(call signoff_step,march-netlist,top-final bank-final,exit,$(SIGNOFF_MAKE) marc
 $(call signoff_step,vt-share-bank,bank-final,exit,$(SIGNOFF_MAKE) vt-share DEF=$(BANK_FINAL_DEF),vt_share)
 $(call signoff_step,vt-share-top,top-final,exit,$(SIGNOFF_MAKE) vt-share DEF=$(TOP_FINAL)/fernbird_ctc.def,vt_share)
 $(call signoff_step,bank-define-equivalence,bank-final,exit,$(SIGNOFF_MAKE) bank-define-equivalence BANK_DEFINE_NETLIST=$(SIGNOFF_BANK_FINAL_NETLIST) BANK_DEFINE_DIR=$(SIGNOFF_CHECKS_DIR)/bank_define,bank_define_equivalence)
+$(call signoff_step,spare-census-bank,bank-final,exit,$(SIGNOFF_MAKE) spare-census-bank SPARE_DIR=$(SIGNOFF_CHECKS_DIR)/spares,spare_census)
+$(call signoff_step,spare-census-top,top-final,exit,$(SIGNOFF_MAKE) spare-census-top SPARE_DIR=$(SIGNOFF_CHECKS_DIR)/spares,spare_census)
+$(call signoff_step,bump-sources-top,top-final,exit,$(SIGNOFF_MAKE) bump-sources,bump_sources)
 endef
 
 # Own checks of the derivative
@@ -130,6 +133,8 @@ $(call derivative_step,xcheck-netlist,$(DERIVATIVE_TAG)-final,xcheck-netlist NET
 $(call derivative_step,scan-shift,$(DERIVATIVE_TAG)-final,scan-shift NETLIST='$(SIGNOFF_DERIVATIVE_NETLISTS)' CHECKS_DIR=$(SIGNOFF_CHECKS_DIR)/scan_$(DERIVATIVE_TAG),scan_shift)
 $(call derivative_step,march-netlist,$(DERIVATIVE_TAG)-final bank-final,march-netlist NETLIST='$(SIGNOFF_DERIVATIVE_NETLISTS)' CHECKS_DIR=$(SIGNOFF_CHECKS_DIR)/march_$(DERIVATIVE_TAG),march_netlist)
 $(call derivative_step,vt-share,$(DERIVATIVE_TAG)-final,vt-share DEF=$(DERIVATIVE_FINAL)/fernbird_ctc.def,vt_share)
+$(call derivative_step,spare-census,$(DERIVATIVE_TAG)-final,spare-census-top SPARE_DIR=$(SIGNOFF_CHECKS_DIR)/spares,spare_census)
+$(call derivative_step,bump-sources,$(DERIVATIVE_TAG)-final,bump-sources,bump_sources)
 endef
 
 # The derivative's layout, views and sign-off run

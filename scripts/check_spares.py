@@ -72,6 +72,11 @@ def read_def(path):
     return components, pins, clock_cells
 
 
+def ordinal(number):
+    suffix = "th" if 10 <= number % 100 <= 20 else {1: "st", 2: "nd", 3: "rd"}.get(number % 10, "th")
+    return f"{number}{suffix}"
+
+
 def nearest(points, targets, rank=1):
     """Largest, over points, of the Manhattan distance to the rank-th nearest target."""
     if len(targets) < rank:
@@ -124,7 +129,7 @@ def main():
     # A spare is free while its output drives nothing and every input stays on its cluster's ties
     def is_free(name):
         cluster = SPARE.match(name).group(1)
-        tie_prefix = f"spare_{cluster}_tie_"
+        tie_prefix = f"spare_{cluster}_tielo_"
         for pin, net in pins.get(name, {}).items():
             if pin in ("CLK", "SE", "SI", "QN", "VDD", "VSS"):
                 continue
@@ -176,7 +181,7 @@ def main():
         place = (xs[len(xs) // 2], ys[len(ys) // 2])
         reach = nearest([place], targets, count)
         rule(f"compare_{stage}", reach <= args.compare_reach,
-             f"{len(members)} registers about ({place[0]:.0f}, {place[1]:.0f}) um: the {count}th "
+             f"{len(members)} registers about ({place[0]:.0f}, {place[1]:.0f}) um: the {ordinal(count)} "
              f"nearest {compare_kinds.replace('+', ' or ')} spare is {reach:.1f} um away "
              f"(limit {args.compare_reach:g})")
 

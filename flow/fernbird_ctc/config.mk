@@ -73,11 +73,12 @@ export REVISION_TIE_PAIRS = 16
 
 # Spare cells, inserted after global placement (doc/spec.rst, "Spare cells")
 # The bank's cluster goes to every 48 x 40 um bin of the spine and the mouths (two rows of bins
-# along the spine), and to every 20 um bin over the ring registers. Cells farther than
-# SPARE_REACH from every cluster get clusters of their own. The spare flops join the clk chains.
+# along the spine), and to every 32 um bin over the front ends and the ring registers. Cells
+# farther than SPARE_REACH from every cluster get clusters of their own. The spare flops join the
+# clk chains.
 export SPARE_PITCH = 48 40
-export SPARE_DENSE_PITCH = 20 20
-export SPARE_DENSE_GROUPS = u_regs.* u_ring.*
+export SPARE_DENSE_PITCH = 32 32
+export SPARE_DENSE_GROUPS = u_front0.* u_front1.* u_regs.* u_ring.*
 export SPARE_MIN_CELLS = 300
 export SPARE_MIX = INVx1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 \
                    NOR2x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 2 XNOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 \

@@ -289,7 +289,7 @@ foreach site $sites {
   set ties [expr {([llength $inputs] + $tie_fanout - 1) / $tie_fanout}]
   for {set t 0} {$t < $ties} {incr t} {
     set tie [odb::dbInst_create $block $tie_master "${prefix}_tie_$t"]
-    set net [odb::dbNet_create $block "${prefix}_tie_$t"]
+    set net [odb::dbNet_create $block "${prefix}_tielo_$t"]
     [$tie findITerm $tie_pin] connect $net
     foreach iterm [lrange $inputs [expr {$t * $tie_fanout}] [expr {($t + 1) * $tie_fanout - 1}]] {
       $iterm connect $net
