@@ -419,6 +419,13 @@ A request whose node number equals ``ring_node_id`` is taken off the ring and re
      - read
      - 0x0000
      - Fail flag of macro ``16w + i`` in bit ``i`` of word ``w``
+   * - 0x0B
+     - REVISION
+     - read
+     - 0x0100
+     - Base-layer revision in bits 15:8, metal revision in bits 7:0
+
+Addresses 0x0C to 0xFF are unused. REVISION is a constant of each release and no reset changes it. Release 1.2 reads 0x0100, and a metal-only change raises the low byte.
 
 Latency and throughput
 ----------------------

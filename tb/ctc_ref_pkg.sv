@@ -5,6 +5,9 @@ package ctc_ref_pkg;
   typedef logic [KEY_W-1:0] key_t;
   typedef logic [CTX_W-1:0] ctx_t;
 
+  // REVISION as this release reads it: base layers 15:8, metal layers 7:0
+  localparam logic [15:0] REVISION_EXPECTED = 16'h0100;
+
   // A lookup as a bank sees it: canonical key, direction and the TCP fields
   typedef struct packed {
     logic [KEY_W-1:0]   key;

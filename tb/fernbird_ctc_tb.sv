@@ -1175,6 +1175,7 @@ module fernbird_ctc_tb;
     ring_expect(REG_MBIST_FAIL0, 16'h0000, 16'hffff);
     ring_expect(REG_MBIST_FAIL1, 16'h0000, 16'hffff);
     ring_expect(REG_MBIST_FAIL2, 16'h0000, 16'hffff);
+    ring_expect(REG_REVISION, REVISION_EXPECTED, 16'hffff);
 
     // Writes and read-back; the prescaler stays near a million cycles so the epoch holds still
     ring_write(REG_CONTROL, 16'h0001);
@@ -1198,8 +1199,11 @@ module fernbird_ctc_tb;
     ring_expect_error(RING_WRITE, REG_EPOCH);
     ring_expect_error(RING_WRITE, REG_SCAN_STEPS);
     ring_expect_error(RING_WRITE, REG_MBIST_FAIL1);
+    ring_expect_error(RING_WRITE, REG_REVISION);
     ring_expect_error(RING_WRITE, 8'h40);
-    ring_expect_error(RING_READ, 8'h0b);
+    ring_expect_error(RING_READ, 8'h0c);
+    ring_expect_error(RING_READ, 8'h1b);
+    ring_expect_error(RING_READ, 8'h8b);
     ring_expect_error(RING_READ, 8'hff);
 
     // Packets for other nodes, and answers, pass unchanged
@@ -2474,6 +2478,7 @@ module fernbird_ctc_tb;
     ring_expect(REG_CONTROL, 16'h0000, 16'hffff);
     ring_expect(REG_TIMEOUT, 16'hffff, 16'hffff);
     ring_expect(REG_SCAN_INTERVAL, 16'h0010, 16'hffff);
+    ring_expect(REG_REVISION, REVISION_EXPECTED, 16'hffff);
 
     // Keys whose fills were thrown away must miss again
     foreach (discarded_keys[i]) begin
@@ -2556,6 +2561,7 @@ module fernbird_ctc_tb;
     ring_expect(REG_TIMEOUT, 16'h4321, 16'hffff);
     ring_expect(REG_SCAN_INTERVAL, 16'h0030, 16'hffff);
     ring_expect(REG_STATUS, {8'h00, 4'(NUM_BANKS), 4'b0001}, 16'h00fb);
+    ring_expect(REG_REVISION, REVISION_EXPECTED, 16'hffff);
     repeat (1000) @(negedge clk);
     drain(20000);
   endtask
@@ -2614,6 +2620,7 @@ module fernbird_ctc_tb;
     ring_read(REG_MBIST_FAIL2, flags[47:32]);
     $display("MBIST_FAIL %012h, expected %012h", flags, expected);
     if (flags !== expected) fail($sformatf("macro fail flags %012h, expected %012h", flags, expected));
+    ring_expect(REG_REVISION, REVISION_EXPECTED, 16'hffff);
 
     // March C- writes 0 last, in its fifth element, so every word of every macro must hold zero.
     // The macro watchers are bound in by make bench alone, since sign-off's bench may not reach
