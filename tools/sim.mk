@@ -56,27 +56,39 @@ sim: $(SIM_DIR)/sources.f
 	  +test=$(TEST) +seed=$(SEED) $(PLUSARGS) +period_ns=$(PERIOD_NS) 2>&1 | tee $(SIM_DIR)/poppy_$(TEST)_$(SEED).log
 	tail -n 1 $(SIM_DIR)/poppy_$(TEST)_$(SEED).log | grep -qx 'BENCH PASS'
 
+# $(call bench_build,DIR,SOURCES,CELLS,OPTIONS) builds the bench as DIR/fernbird_ctc_tb, with its
+# log beside DIR
+bench_build = verilator --binary --timing -j $(SIM_BUILD_THREADS) -Wno-fatal --top-module fernbird_ctc_tb $(4) \
+  --Mdir $(1) -o fernbird_ctc_tb $(2) $(addprefix -v ,$(3)) > $(1).log 2>&1 \
+  || { tail -n 40 $(1).log; exit 1; }
+
+# $(call bench_run,BINARY,PLUSARGS,LOG) runs that build once. The first $error stops a Verilator
+# run, so the error limit is raised to see more than one.
+bench_run = $(1) $(2) +verilator+error+limit+50 +period_ns=$(PERIOD_NS) > $(3) 2>&1
+
+# $(call bench_runs,BINARY,RUNS,DIR) runs each of RUNS into DIR/run_*.log, with each run's last
+# line and seconds in DIR/bench.txt
+define bench_runs
+rm -f $(3)/bench.txt; \
+for run in $(2); do \
+  args="+$$(echo "$$run" | sed 's/:/ +/g')"; \
+  log=$(3)/run_$$(echo "$$run" | tr -c 'a-zA-Z0-9=\n' '_').log; \
+  start=$$(date +%s.%N); \
+  $(call bench_run,$(1),$$args,$$log); \
+  seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "%.2f", b - a }'); \
+  printf '%-70s %-12s %6s s\n' "$$args" "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1)" $$seconds \
+    | tee -a $(3)/bench.txt; \
+done; \
+awk '{ total += $$(NF - 1) } END { printf "%d runs, %.1f s\n", NR, total }' $(3)/bench.txt
+endef
+
 $(SIM_DIR)/verilator/fernbird_ctc_tb: $(SIM_SOURCES) | $(SIM_DIR)/.
-	verilator --binary --timing -j $(SIM_BUILD_THREADS) -Wno-fatal --top-module fernbird_ctc_tb \
-	  --Mdir $(SIM_DIR)/verilator -o fernbird_ctc_tb $(SIM_SOURCES) $(addprefix -v ,$(SIM_CELLS)) > $(SIM_DIR)/verilator_build.log 2>&1 \
-	  || { tail -n 40 $(SIM_DIR)/verilator_build.log; exit 1; }
+	$(call bench_build,$(SIM_DIR)/verilator,$(SIM_SOURCES),$(SIM_CELLS),)
 
 bench-build: $(SIM_DIR)/verilator/fernbird_ctc_tb
 
-# Each run's last line and seconds go to bench.txt; the first $error stops a Verilator run, so the
-# error limit is raised to see more than one
 bench: bench-build
-	@rm -f $(SIM_DIR)/bench.txt
-	@for run in $(SIM_RUNS); do \
-	  args="+$$(echo "$$run" | sed 's/:/ +/g')"; \
-	  log=$(SIM_DIR)/run_$$(echo "$$run" | tr -c 'a-zA-Z0-9=\n' '_').log; \
-	  start=$$(date +%s.%N); \
-	  $(SIM_DIR)/verilator/fernbird_ctc_tb $$args +verilator+error+limit+50 +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	  seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "%.2f", b - a }'); \
-	  printf '%-70s %-12s %6s s\n' "$$args" "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1)" $$seconds \
-	    | tee -a $(SIM_DIR)/bench.txt; \
-	done
-	@awk '{ total += $$(NF - 1) } END { printf "%d runs, %.1f s\n", NR, total }' $(SIM_DIR)/bench.txt
+	@$(call bench_runs,$(SIM_DIR)/verilator/fernbird_ctc_tb,$(SIM_RUNS),$(SIM_DIR))
 	@! grep -v 'BENCH PASS' $(SIM_DIR)/bench.txt > /dev/null
 
 bench-one: bench-build
@@ -88,9 +100,7 @@ bench-one: bench-build
 THROUGHPUT_BANKS := 6 7 8
 
 $(SIM_DIR)/banks_%/fernbird_ctc_tb: $(SIM_SOURCES) | $(SIM_DIR)/.
-	verilator --binary --timing -j $(SIM_BUILD_THREADS) -Wno-fatal --top-module fernbird_ctc_tb +define+CTC_NUM_BANKS=$* \
-	  --Mdir $(SIM_DIR)/banks_$* -o fernbird_ctc_tb $(SIM_SOURCES) $(addprefix -v ,$(SIM_CELLS)) > $(SIM_DIR)/banks_$*.log 2>&1 \
-	  || { tail -n 40 $(SIM_DIR)/banks_$*.log; exit 1; }
+	$(call bench_build,$(SIM_DIR)/banks_$*,$(SIM_SOURCES),$(SIM_CELLS),+define+CTC_NUM_BANKS=$*)
 
 throughput: $(foreach n,$(THROUGHPUT_BANKS),$(SIM_DIR)/banks_$(n)/fernbird_ctc_tb)
 	@rm -f $(SIM_DIR)/throughput.txt
