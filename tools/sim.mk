@@ -62,6 +62,9 @@ bench_build = verilator --binary --timing -j $(SIM_BUILD_THREADS) -Wno-fatal --t
   --Mdir $(1) -o fernbird_ctc_tb $(2) $(addprefix -v ,$(3)) > $(1).log 2>&1 \
   || { tail -n 40 $(1).log; exit 1; }
 
+# $(call bench_define,NAME=VALUE) is the build option that sets a define
+bench_define = +define+$(1)
+
 # $(call bench_run,BINARY,PLUSARGS,LOG) runs that build once. The first $error stops a Verilator
 # run, so the error limit is raised to see more than one.
 bench_run = $(1) $(2) +verilator+error+limit+50 +period_ns=$(PERIOD_NS) > $(3) 2>&1
