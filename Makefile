@@ -19,6 +19,7 @@ include flow/signoff.mk
 include flow/ir_maps.mk
 include flow/handoff.mk
 include model/model.mk
+include eco/bench.mk
 include tests/mutants/mutants.mk
 
 .PHONY: help ci function-top function-top8 function-bank early-top early-bank
@@ -35,6 +36,7 @@ help:
 	@echo "make handoff        hand-off folders of both tops: GDS, LEF, Liberty, netlist, SPEF, SDC and virus activity"
 	@echo "make integrator-trial  timing of each top from its hand-off folder alone"
 	@echo "make virus-activity power-virus activity (SAIF) of the final netlists, NETLIST='TOP.v BANK.v'"
+	@echo "make eco-bench     the patched bench on eco1's patched copy; make eco-bench-base on the release's RTL"
 	@echo "NUM_BANKS=8 takes the eight-bank top in the own checks, ir-maps, virus-activity, handoff-top"
 	@echo "and integrator-trial-top"
 
