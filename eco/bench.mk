@@ -17,9 +17,11 @@ ECO_BENCH_BASE_FAILURES := tests/cases/eco1_bench_base_failures.txt
 # Builds from a copy's file list, six banks and eight. The copy's folder is the stem, so these
 # rules serve eco-source's copy and the bench-only copy alike.
 %/bench/six/fernbird_ctc_tb: %/tb/sources.f
+	@mkdir -p $(dir $(@D))
 	$(call bench_build,$(@D),-f $(abspath $<),,)
 
 %/bench/eight/fernbird_ctc_tb: %/tb/sources.f
+	@mkdir -p $(dir $(@D))
 	$(call bench_build,$(@D),-f $(abspath $<),,$(call bench_define,CTC_NUM_BANKS=8))
 
 eco-bench:

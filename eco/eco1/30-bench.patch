@@ -18,13 +18,14 @@ diff -ruN a/tb/ctc_ref_pkg.sv b/tb/ctc_ref_pkg.sv
      logic [3:0] state;
      logic [3:0] next;
      logic [31:0] end_s;
-@@ -323,6 +324,14 @@
+@@ -323,6 +324,15 @@
        return result;
      end
  
 +    // Once its sender has left resync, an RST closes only at end[s] or end[s] + 1. Any other
 +    // in-window RST is accepted, so that the receiver can send its challenge ACK, and leaves the
-+    // line as it was (Improving TCP's Robustness to Blind In-Window Attacks, section 3.2).
++    // line as it was ("Improving TCP's Robustness to Blind In-Window Attacks" (RFC 5961),
++    // section 3.2).
 +    rst_exact = seg.seq == end_s || seg.seq == end_s + 32'd1;
 +    if (classify(seg.flags) == SEG_RST && !resync_sender && !rst_exact) begin
 +      return result;
@@ -33,7 +34,7 @@ diff -ruN a/tb/ctc_ref_pkg.sv b/tb/ctc_ref_pkg.sv
      // Updates
      new_end_s = resync_sender ? seg.seq : later(end_s, seg.seq);
      new_maxwin_s = resync_sender ? seg.window :
-@@ -934,6 +943,22 @@
+@@ -934,6 +944,22 @@
        void'(send(make_segment(key, 1'b0, client + 100000, 32'd0, 16'd64240, F_SYN), RES_ACCEPT, TCP_SYN_SENT, "new SYN from time wait"));
        void'(send(make_segment(key, 1'b1, server, client, 16'd0, F_RST), RES_ACCEPT, TCP_CLOSE, "RST"));
  
@@ -103,15 +104,6 @@ diff -ruN a/tb/ctc_tb_flow_pkg.sv b/tb/ctc_tb_flow_pkg.sv
 diff -ruN a/tb/fernbird_ctc_tb.sv b/tb/fernbird_ctc_tb.sv
 --- a/tb/fernbird_ctc_tb.sv
 +++ b/tb/fernbird_ctc_tb.sv
-@@ -1089,7 +1089,7 @@
-     int taken;
-     longint deadline;
- 
--    ring_write(REG_TIMEOUT, 16'hff0f);
-+    ring_write(REG_TIMEOUT, 16'h0fff);
-     ring_write(REG_SCAN_INTERVAL, 16'h0010);
-     for (int b = 0; b < NUM_BANKS; b++) begin
-       ring_write(REG_CONTROL, 16'h0000);
 @@ -1271,6 +1271,7 @@
      drain(4000);
      $display("FIGURE latency_cycles %0d", board.latency_max);
@@ -120,7 +112,7 @@ diff -ruN a/tb/fernbird_ctc_tb.sv b/tb/fernbird_ctc_tb.sv
    endtask
  
    // Power virus: both ports at full rate, hits in alternating directions, scanner at its fastest
-@@ -2664,6 +2665,503 @@
+@@ -2664,6 +2665,554 @@
      drain(20000);
    endtask
  
@@ -465,6 +457,18 @@ diff -ruN a/tb/fernbird_ctc_tb.sv b/tb/fernbird_ctc_tb.sv
 +    end
 +  endtask
 +
++  // EPOCH, with the scoreboard told of the read
++  task automatic read_epoch(output int epoch);
++    logic [15:0] value;
++    logic [1:0] status;
++    longint start;
++    longint finish;
++    ring_access(RING_READ, REG_EPOCH, 16'h0, value, status, start, finish);
++    if (status != RING_OK) fail($sformatf("ring read of EPOCH answered status %0d", status));
++    board.epochs.add_read(start, finish, int'(value[3:0]));
++    epoch = int'(value[3:0]);
++  endtask
++
 +  // Waits until the scoreboard has checked a lookup's verdict, which under load can come after
 +  // the verdict itself
 +  task automatic wait_scored(int port, ctc_tb_request request, int limit);
@@ -503,16 +507,19 @@ diff -ruN a/tb/fernbird_ctc_tb.sv b/tb/fernbird_ctc_tb.sv
 +    int taken;
 +    int errors_before;
 +    int port;
++    int opened;
++    int epoch;
 +    longint deadline;
 +    string name [WAYS];
 +
 +    ring_write(REG_CONTROL, 16'h0000);
-+    ring_write(REG_TIMEOUT, 16'hff0f);
++    ring_write(REG_TIMEOUT, 16'h0fff);
 +    ring_write(REG_SCAN_INTERVAL, 16'h0010);
 +    read_steps(origin);
 +    offset = 12;
 +    while (set_load[bank * SETS + (origin + offset) % SETS] != 0) offset++;
 +    set = (origin + offset) % SETS;
++    read_epoch(opened);
 +    for (int w = 0; w < WAYS; w++) begin
 +      key = keys.pick(bank, set, w);
 +      void'(add_flow(key, w, 2'd3, 0));
@@ -522,6 +529,8 @@ diff -ruN a/tb/fernbird_ctc_tb.sv b/tb/fernbird_ctc_tb.sv
 +      open_flow(port, key, client, server);
 +      lines[w] = new(key, client, server);
 +    end
++    read_epoch(epoch);
++    if (epoch != opened) fail("expiry in flight: the epoch moved while the lines were opened");
 +    hot = add_flow(keys.pick(bank, free_set(bank), 0), 0, 2'd0, 0);
 +    hot_list.push_back(hot);
 +    install(hot_list, -1);
@@ -541,8 +550,10 @@ diff -ruN a/tb/fernbird_ctc_tb.sv b/tb/fernbird_ctc_tb.sv
 +    name[1] = "expiry in flight: RST at end+2";
 +    request[0] = segment(lines[0].key, 1'b0, lines[0].end_at(0), 32'h0, lines[0].window[0], F_RST);
 +    request[1] = segment(lines[1].key, 1'b1, lines[1].end_at(1) + 2, 32'h0, lines[1].window[1], F_RST);
++    read_epoch(epoch);
 +    for (int w = 0; w < WAYS; w++) begin
 +      errors_before = board.errors;
++      if (epoch == opened) fail($sformatf("%s: the epoch is still %0d, so the line is not idle", name[w], epoch));
 +      present(w, request[w]);
 +      wait_seen(request[w], 2000);
 +      wait_scored(w, request[w], 2000);
@@ -565,6 +576,38 @@ diff -ruN a/tb/fernbird_ctc_tb.sv b/tb/fernbird_ctc_tb.sv
 +    rst_agree(lines[1], name[1]);
 +    rst_at(lines[0], "expiry in flight: RST at end again", 1'b0, lines[0].end_at(0), RES_ACCEPT, TCP_CLOSE, 1);
 +    rst_at(lines[1], "expiry in flight: RST at end after the held one", 1'b1, lines[1].end_at(1), RES_ACCEPT, TCP_CLOSE, 1);
++
++    // Idle again and not hit, the same lines expire on the scanner's next visit, which shows that
++    // the first visit marked them
++    errors_before = board.errors;
++    read_steps(origin);
++    step_epoch();
++    ring_write(REG_CONTROL, 16'h0001);
++    offset = (set - origin) & (SETS - 1);
++    deadline = cycle + 16 * SETS + 4000;
++    taken = 0;
++    while (taken <= offset + 1 && cycle < deadline) steps_since(origin, taken);
++    ring_write(REG_CONTROL, 16'h0000);
++    wait_quiet(6000);
++    for (int w = 0; w < WAYS; w++) begin
++      ctx_t ctx;
++      if (records_of(FT_EXPIRY, lines[w].key) != 1) begin
++        fail($sformatf("expiry in flight: line %0d left %0d expiry records once idle again, not one", w,
++                       records_of(FT_EXPIRY, lines[w].key)));
++        continue;
++      end
++
++      // The record carries the line as the bench counted it: closed, with every end in place
++      ctx = sent_ctx[record_index(FT_EXPIRY, lines[w].key, 0)];
++      if (state_of(ctx[CTX_B_LSB +: 64]) !== TCP_CLOSE) fail($sformatf("expiry in flight: line %0d expired in state %0d, not close", w, state_of(ctx[CTX_B_LSB +: 64])));
++      for (int d = 0; d < 2; d++) begin
++        if (end_of(ctx[CTX_A_LSB +: 128], 1'(d)) !== lines[w].end_at(1'(d))) begin
++          fail($sformatf("expiry in flight: line %0d expired with end[%0d] %08h, not %08h", w, d,
++                         end_of(ctx[CTX_A_LSB +: 128], 1'(d)), lines[w].end_at(1'(d))));
++        end
++      end
++    end
++    rst_note("expiry in flight: the lines expire once idle again", board.errors - errors_before);
 +    ring_write(REG_TIMEOUT, 16'hffff);
 +  endtask
 +
@@ -624,7 +667,7 @@ diff -ruN a/tb/fernbird_ctc_tb.sv b/tb/fernbird_ctc_tb.sv
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "latency";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -2702,6 +3200,7 @@
+@@ -2702,6 +3251,7 @@
        "core_reset": run_core_reset();
        "ring_reset": run_ring_reset();
        "mbist": run_mbist();
