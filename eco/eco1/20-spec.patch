@@ -36,15 +36,16 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Fills
  -----
-@@ -419,6 +425,11 @@
+@@ -422,10 +428,10 @@
+    * - 0x0B
+      - REVISION
       - read
-      - 0x0000
-      - Fail flag of macro ``16w + i`` in bit ``i`` of word ``w``
-+   * - 0x0B
-+     - REVISION
-+     - read
+-     - 0x0100
 +     - 0x0101
-+     - Base-layer revision in bits 15:8, metal revision in bits 7:0
+      - Base-layer revision in bits 15:8, metal revision in bits 7:0
+ 
+-Addresses 0x0C to 0xFF are unused. REVISION is a constant of each release and no reset changes it. Release 1.2 reads 0x0100, and a metal-only change raises the low byte.
++Addresses 0x0C to 0xFF are unused. REVISION is a constant of each release and no reset changes it. Release 1.2 read 0x0100; ``eco1``, the first metal-only change, raises the low byte and reads 0x0101.
  
  Latency and throughput
  ----------------------
