@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks, two groups side by side: function checks, and the bank flow
-# through global placement with its own checks. Each step's log is in build/ci/.
+# Landing checks, groups side by side: function checks, eco1 on its patched copy, and the bank
+# flow through detailed placement with its own checks. Each step's log is in build/ci/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -33,6 +33,7 @@ function_bank=$!
   run_step ir_maps_fail_on_bad_cases make ir-maps-bad-case
   run_step signoff_summary_fails_on_bad_cases make signoff-summary-bad-case
   run_step activity_check_fails_on_bad_cases make virus-activity-bad-case
+  run_step bump_sources_fails make bump-sources-bad-case
   run_step xcheck_rtl make xcheck-rtl
   run_step bench_with_sweep make bench
 
@@ -40,6 +41,18 @@ function_bank=$!
   run_step function_top8 make function-top8
 ) &
 checks_group=$!
+
+# eco1 on a patched copy: its patches apply exactly, its RTL lints with the release's warnings
+# alone, its bench passes on it at six and eight banks and fails on the release's RTL in exactly
+# the listed steps
+(
+  run_step eco_source_fails make eco-source-bad-case
+  run_step eco_lint make eco-lint
+  run_step eco_lint_fails make eco-lint-bad-case
+  run_step eco_bench_on_release_fails make eco-bench-base
+  run_step eco_bench make eco-bench
+) &
+eco_group=$!
 
 # Layout group
 (
@@ -52,6 +65,8 @@ checks_group=$!
   run_step define_equivalence_fails make bank-define-equivalence-bad-case \
     BANK_DEFINE_NETLIST=build/ctc_bank/results/asap7/ctc_bank/base/3_3_place_gp.v
   run_step floorplan_check_fails make check-floorplan-bad-case
+  run_step spare_census_bank make spare-census-bank
+  run_step spare_census_fails make spare-census-bad-case
   run_step scan_shift make scan-shift NETLIST=build/ctc_bank/results/asap7/ctc_bank/base/3_3_place_gp.v
   run_step vt_share make vt-share DEF=build/ctc_bank/results/asap7/ctc_bank/base/3_5_place_dp.def
   run_step early_bank make early-bank
@@ -65,6 +80,7 @@ layout_group=$!
 wait $function_top
 wait $function_bank
 wait $checks_group
+wait $eco_group
 wait $layout_group
 
 cat "$log/results.txt"
