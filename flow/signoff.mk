@@ -85,8 +85,11 @@ define signoff_start_derivative
 @rm -f $(SIGNOFF_STEPS)/*-$(DERIVATIVE_TAG).* $(SIGNOFF_STEPS)/$(DERIVATIVE_TAG)-* $(SIGNOFF_STEPS)/signoff-$(DERIVATIVE_LEVEL).*
 endef
 
+# Each step's line is printed as it ends, and the whole summary again at the end under a
+# heading of its own: without the heading, the last steps' lines read as printed twice.
 define signoff_end
 @echo
+@echo "Summary of all steps ($(SIGNOFF_SUMMARY)):"
 @cat $(SIGNOFF_SUMMARY)
 @if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then echo "$$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)) steps failed"; exit 1; fi
 endef
