@@ -118,7 +118,7 @@ The last column names the run that covers each finding. Bench runs are named by 
 Eight-bank derivative
 ---------------------
 
-The derivative's part of the plan and its locked limits were reviewed once more before its layout, against the budgets, with the released block's scripts and run records as the facts. The plan and the limits were fixed as stated below, and the specification's section Eight-bank derivative gives the result. The derivative has no layout yet, so most rows name the run that will cover them.
+The derivative's part of the plan and its locked limits were reviewed once more before its layout, against the budgets, with the released block's scripts and run records as the facts. The plan and the limits were fixed as stated below, and the specification's section Eight-bank derivative gives the result. When this review was held the derivative had no layout, so the rows name the runs that covered them since.
 
 .. list-table::
    :header-rows: 1
@@ -133,27 +133,27 @@ The derivative's part of the plan and its locked limits were reviewed once more 
      - The derivative's limits carried the base's targets but no die-area goal and no outline. A top with channels at the 10 um limit would be 788.8 um wide (267,061 um2), and one with a 90 um spine 348.56 um high (272,858 um2). Either would pass every check.
      - serious
      - The limits hold the planned outline, 782.816 x 338.56 um (265,030 um2), as a goal of at most 265,100 um2 on the die area.
-     - The sign-off goals check of ``fernbird_ctc8`` (``die_area_um2``), and ``make partition-targets`` on its routed top for the channel width. Not covered yet, because the derivative has no layout.
+     - The sign-off goals check of ``fernbird_ctc8`` (``die_area_um2``), and ``make partition-targets`` on its routed top for the channel width. Run r22: 265,030 um2 against the goal of 265,100, channels 7.99 um, both passed.
    * - DR-22
      - The base's trunk buffers below the clock port each drive the bank clock drivers of one half of the spine, over up to 196 um, and the worst slew at SS is 216 ps at a bank clock driver. With four banks a half, the net from the port to the outer column runs 294 um. That fails the slew limit of 320 ps, and the outer banks' pins arrive about 100 ps after the inner ones'.
      - serious
      - A buffer at each bank column drives that column's two bank clock drivers. The outer column's buffer hangs on the inner one's, so no net of the feed is longer than the base's 196 um, and the feed's delay buffers even out the extra buffer level.
-     - The sign-off electrical check of ``fernbird_ctc8`` (slew at SS and FF), and ``make hier-clock`` on its routed top with the bank, for skew of at most 100 ps and insertion of at most 600 ps at SS and FF. Not covered yet.
+     - The sign-off electrical check of ``fernbird_ctc8`` (slew at SS and FF), and ``make hier-clock`` on its routed top with the bank, for skew of at most 100 ps and insertion of at most 600 ps at SS and FF. Run r22: the electrical check passed, and insertion and skew were 520.7 and 46.3 ps at SS, 327.6 and 51.2 ps at FF.
    * - DR-23
      - ``TOP_SCAN_CHAINS`` was fixed at 56, which gives 55 ``clk`` chains with room for 15,400 flops at 280 a chain. At eight banks the buffers beside the banks and at the west end bring the top to about 15,400 ``clk`` flops, and a spine stage each way adds about 700. The stitch then stops, or the chains grow past 280.
      - serious
      - The top's chain count follows the bank count as 8 x ``NUM_BANKS`` + 8, which is the released 56 at six banks and 72 at eight (71 ``clk`` chains, room for 19,880 flops). The flow reads the number of ``clk`` chains from the netlist's scan ports.
-     - ``make scan-shift`` through every chain of the derivative's final netlists, which fails on a broken chain or one over 300 flops. The stitch stops when the ``clk`` flops do not fit their chains at 280. Not covered yet. The floorplan and scan check (``make bank-check-floorplan``) reads the bank alone, and ``make partition-targets`` checks no chains, so no landing check holds the top's chain lengths.
+     - ``make scan-shift`` through every chain of the derivative's final netlists, which fails on a broken chain or one over 300 flops. The stitch stops when the ``clk`` flops do not fit their chains at 280. Run r22: 328 chains of 90 to 267 flops, every one shifts. The floorplan and scan check (``make bank-check-floorplan``) reads the bank alone, and ``make partition-targets`` checks no chains, so no landing check holds the top's chain lengths.
    * - DR-24
      - At eight banks the hop from the request crossbar's midpoint register to the farthest bank's edge registers grows from about 260 to about 360 um. At six banks a 300 um path of that hop already missed by 37.2 ps at placement and needed repair (run r05c). If the derivative is taken as the same RTL, it may not close, and a stage added in a file that the bank reads leaves the bank's sign-off run stale at both tops.
      - serious
      - Spine stages are placed by distance. A stage is added where the placed timing at SS needs one, at most one on the way to the banks and one on the way back, which brings the testbench's latency to 16 at most. The stages are generated on ``NUM_BANKS`` in the top's own modules and elaborate to the released logic at six banks. No bank source reads ``NUM_BANKS``, and the bank built under the derivative's define is proved equal to the signed-off bank.
-     - Placed timing of ``fernbird_ctc8`` at SS, hop by hop. Bench run ``+test=latency`` at eight banks, which fails above 16 (14 at commit ``7feabbe``, before any added stage), and the derivative's sign-off goal on latency. ``make bank-define-equivalence`` for the bank under both defines. Not covered yet: the placement and the proof, and no target compares the rebuilt six-bank netlists with release 1.0's.
+     - Placed timing of ``fernbird_ctc8`` at SS, hop by hop. Bench run ``+test=latency`` at eight banks, which fails above 16 (14 at commit ``7feabbe``, before any added stage), and the derivative's sign-off goal on latency. ``make bank-define-equivalence`` for the bank under both defines. Run r20: no hop needed a stage, so the latency stays 14; run r22: the proof passed on the final bank netlist, and the rebuilt six-bank layouts equalled release 1.0's byte for byte, which no target checks by itself.
    * - DR-25
      - The limits' comment read the cell setting of 36,000 as a ceiling. The sign-off size check allows 1.5 times the setting, so the top's real bar is 54,000 cells, three times the planned 18,000.
      - minor
      - The comment states the check's rule. The setting stays at twice the planned 18,000, as for the base, because synthesis settings alone move the count by half.
-     - The sign-off size check of ``fernbird_ctc8``, with the synthesized count recorded in ``runs/``. The six-bank top synthesized to 24,329 cells (run r05). Not covered yet at eight banks.
+     - The sign-off size check of ``fernbird_ctc8``, with the synthesized count recorded in ``runs/``. The six-bank top synthesized to 24,329 cells (run r05). The size check of ``fernbird_ctc8`` passed in run r22.
    * - DR-26
      - Spare flops kept by dont-touch stop the clock tree builder (ODB-0370) at every level. Left off the chains instead, they fail the floorplan and scan check's full-scan rule, whose skip list holds only the synchronizers.
      - serious
