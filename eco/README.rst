@@ -141,7 +141,7 @@ written bit by bit instead. Both forms were proved equal by a SAT check of the t
 ``make eco-source-bad-case`` and ``make eco-lint-bad-case`` pass.
 
 The release's bench (without ``30-bench.patch``) was run on the patched RTL and on the release's
-RTL for each run of ``SIM_RUNS`` in ``tools/sim.mk``: in Poppy with ``make eco-sim`` and
+RTL for each run of ``SIM_RUNS`` in ``tools/sim.mk``: in the project's simulator with ``make eco-sim`` and
 ``make sim``, and in Verilator with a build of each copy as ``make bench`` builds it. The release
 gives the same results in both simulators. The two simulators draw different traffic from one
 seed, so a held RST turns up in different runs.
@@ -152,7 +152,7 @@ seed, so a held RST turns up in different runs.
 
    * - Run
      - Release
-     - ``eco1``, Poppy
+     - ``eco1``, ``make eco-sim``
      - ``eco1``, Verilator
      - Cause of a failure
    * - ``latency``
@@ -186,7 +186,7 @@ seed, so a held RST turns up in different runs.
      - pass
      - fail
      - fail
-     - One RST (1,429 above ``end[s]`` in Poppy) is held, and 19 later verdicts of that bank
+     - One RST (1,429 above ``end[s]`` under ``make eco-sim``) is held, and 19 later verdicts of that bank
        differ because the model has closed the context. The bench stops at 20 errors.
    * - ``aging`` seed 6, ``core_reset`` seed 7, ``ring_reset`` seed 8, ``sweep`` seed 1
      - pass
@@ -202,7 +202,7 @@ seed, so a held RST turns up in different runs.
 Every failure but ``latency`` starts at an RST that the patched RTL holds and the release's model
 closes. A copy of the model with the new rule, which was not committed, passed every run but
 ``latency`` on the patched RTL in both simulators (the runs with SRAM faults were left out), so
-these failures come from the model's old rule alone. In the Poppy runs that we traced, the other
+these failures come from the model's old rule alone. In the ``make eco-sim`` runs that we traced, the other
 RSTs on a hit were exact, came from a direction in resync, or lay outside the window, and the
 RTL and the model agree on them.
 
@@ -214,6 +214,6 @@ gate-level patch from spare cells on the release netlist's own nets, proves it e
 ``eco-bank-synth``'s netlist and to the patched RTL, and routes the patch's nets alone, with
 every other net and the clock wires held. It then moves the ``REVISION`` tie at both tops and
 writes the views and GDS. That script, the sign-off configurations of ``ctc_bank_eco1``,
-``fernbird_ctc_eco1`` and ``fernbird_ctc8_eco1``, the bench runs with ``30-bench.patch``, the
-eight-bank bench, equivalence, timing and every sign-off check of the ECO levels were not run
-here.
+``fernbird_ctc_eco1`` and ``fernbird_ctc8_eco1``, equivalence, timing and every sign-off check
+of the ECO levels were not run here. The bench with ``30-bench.patch`` runs in ``make eco-bench``
+and ``make eco-bench-base`` (``eco/bench.rst``), both in CI.

@@ -77,6 +77,8 @@ fault in the RTL.
    * - ``REVISION``
      - Reads 0x0101.
 
+The simulator that the sign-off command uses copies a task's body into each place that calls it, so the cases have one caller, after the test's own task, for both ``rst_exact`` and ``latency``. Called from both tasks, they tripled the bench's largest generated function and its build took over 20 minutes, against 4 now. Names that pick between two words use a function on strings, since the conditional operator between two string literals gives a packed value that this simulator prints with leading spaces.
+
 A run of ``rst_exact`` takes about 18,200 cycles for 333 steps. It ends with a line
 ``RST CASES n steps, m failed, k errors outside them`` and a line ``RST CASE FAIL name`` for each
 step that failed, whichever way it failed.

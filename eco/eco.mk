@@ -41,7 +41,7 @@ $(ECO_SIM_DIR)/sources.f: $(ECO_SOURCE_DONE)
 	printf -- '-v %s\n' $(SIM_CELLS) >> $@
 
 eco-sim: $(ECO_SIM_DIR)/sources.f
-	$(call eco_sim,$(ECO_SIM_DIR)/sources.f,$(ECO_SIM_DIR)/poppy,$(ECO_SIM_DIR)/poppy_$(TEST)_$(SEED).log)
+	$(call eco_sim,$(ECO_SIM_DIR)/sources.f,$(ECO_SIM_DIR)/sim_cache,$(ECO_SIM_DIR)/sim_$(TEST)_$(SEED).log)
 
 # Lint against the release
 # The release's own warnings are allowed, and any other fails.

@@ -104,15 +104,7 @@ diff -ruN a/tb/ctc_tb_flow_pkg.sv b/tb/ctc_tb_flow_pkg.sv
 diff -ruN a/tb/fernbird_ctc_tb.sv b/tb/fernbird_ctc_tb.sv
 --- a/tb/fernbird_ctc_tb.sv
 +++ b/tb/fernbird_ctc_tb.sv
-@@ -1271,6 +1271,7 @@
-     drain(4000);
-     $display("FIGURE latency_cycles %0d", board.latency_max);
-     if (board.latency_max > 16) fail($sformatf("uncontended latency %0d cycles, over 16", board.latency_max));
-+    run_rst_cases();
-   endtask
- 
-   // Power virus: both ports at full rate, hits in alternating directions, scanner at its fastest
-@@ -2664,6 +2665,554 @@
+@@ -2664,6 +2664,562 @@
      drain(20000);
    endtask
  
@@ -144,6 +136,13 @@ diff -ruN a/tb/fernbird_ctc_tb.sv b/tb/fernbird_ctc_tb.sv
 +    end
 +    if (errors > 0) rst_failed[name] = 1;
 +    rst_errors += errors;
++  endfunction
++
++  // One of two names. Between two string literals the conditional operator gives a packed
++  // value as wide as the longer one, which one simulator prints with leading spaces; between
++  // strings it gives the string itself.
++  function automatic string choose(bit condition, string when_true, string when_false);
++    return condition ? when_true : when_false;
 +  endfunction
 +
 +  function automatic string state_name(logic [3:0] state);
@@ -260,7 +259,7 @@ diff -ruN a/tb/fernbird_ctc_tb.sv b/tb/fernbird_ctc_tb.sv
 +  task automatic rst_visit(int bank, logic [3:0] target, logic dir, bit plus_one);
 +    ctc_tb_edges flow;
 +    string prefix;
-+    prefix = $sformatf("%s dir%0d %s", state_name(target), dir, plus_one ? "end+1" : "end");
++    prefix = $sformatf("%s dir%0d %s", state_name(target), dir, choose(plus_one, "end+1", "end"));
 +    rst_open(bank, flow);
 +    rst_path(flow, prefix, target);
 +    rst_at(flow, {prefix, ": RST above the window"}, dir, flow.end_at(dir) + 32'h6000_0000, RES_INVALID, target, 0);
@@ -276,7 +275,7 @@ diff -ruN a/tb/fernbird_ctc_tb.sv b/tb/fernbird_ctc_tb.sv
 +      rst_at(flow, $sformatf("%s: RST at the bottom of the window of dir%0d", prefix, e), 1'(e), flow.bottom(1'(e)),
 +             RES_ACCEPT, target, 0);
 +    end
-+    rst_at(flow, {prefix, plus_one ? ": RST at end+1" : ": RST at end"}, dir, flow.end_at(dir) + 32'(plus_one),
++    rst_at(flow, {prefix, choose(plus_one, ": RST at end+1", ": RST at end")}, dir, flow.end_at(dir) + 32'(plus_one),
 +           RES_ACCEPT, TCP_CLOSE, 1);
 +  endtask
 +
@@ -300,7 +299,7 @@ diff -ruN a/tb/fernbird_ctc_tb.sv b/tb/fernbird_ctc_tb.sv
 +    ctc_tb_edges flow;
 +    string prefix;
 +    logic [31:0] data_end;
-+    prefix = $sformatf("%s dir%0d", challenge ? "challenge ACK" : "RST behind unacknowledged data", dir);
++    prefix = $sformatf("%s dir%0d", choose(challenge, "challenge ACK", "RST behind unacknowledged data"), dir);
 +    rst_open(bank, flow);
 +    rst_step(flow, {prefix, ": data"}, dir, flow.end_at(dir), flow.end_at(!dir), F_ACK | F_PSH, flow.window[dir],
 +             RES_ACCEPT, TCP_ESTABLISHED, 1);
@@ -424,8 +423,8 @@ diff -ruN a/tb/fernbird_ctc_tb.sv b/tb/fernbird_ctc_tb.sv
 +    logic peer;
 +    peer = !dir;
 +    for (int variant = 0; variant < 4; variant++) begin
-+      prefix = $sformatf("pair dir%0d %s", dir, (variant == 0) ? "challenge ACK then RST" :
-+                         (variant == 1) ? "held RST-ACK then RST" : (variant == 2) ? "RST then ACK" : "held RST then RST");
++      prefix = $sformatf("pair dir%0d %s", dir, choose(variant == 0, "challenge ACK then RST",
++                         choose(variant == 1, "held RST-ACK then RST", choose(variant == 2, "RST then ACK", "held RST then RST"))));
 +      rst_open(bank, flow);
 +      case (variant)
 +        0: begin
@@ -657,21 +656,25 @@ diff -ruN a/tb/fernbird_ctc_tb.sv b/tb/fernbird_ctc_tb.sv
 +             board.errors - errors_start - rst_errors);
 +  endtask
 +
++  // The RST cases run alone after a power-on, or at the end of the latency run. The simulator
++  // copies a task's body into every place that calls it, so the cases have this one caller.
 +  task automatic run_rst_exact();
 +    watchdog_cycles = 80000;
 +    power_on(0);
 +    wait_core_ready();
-+    run_rst_cases();
 +  endtask
 +
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "latency";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -2702,6 +3251,7 @@
+@@ -2702,8 +3258,10 @@
        "core_reset": run_core_reset();
        "ring_reset": run_ring_reset();
        "mbist": run_mbist();
 +      "rst_exact": run_rst_exact();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
++    if (test_name == "latency" || test_name == "rst_exact") run_rst_cases();
      report();
+   end
+ 
