@@ -475,7 +475,7 @@ diff -ruN a/tb/fernbird_ctc_tb.sv b/tb/fernbird_ctc_tb.sv
 +    int bank;
 +    bit waiting;
 +    bank = bank_of_raw(request.raw);
-+    deadline = cycle + limit;
++    deadline = cycle + longint'(limit);
 +    waiting = 1;
 +    while (waiting && cycle < deadline) begin
 +      waiting = 0;
