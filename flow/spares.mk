@@ -49,3 +49,19 @@ bump-sources-bad-case:
 	  --bumps $(SPARE_DIR)/bump_sources_moved.toml > $(SPARE_DIR)/bump_sources_moved.log
 	grep -q '^FAIL bump_sources VSS' $(SPARE_DIR)/bump_sources_moved.log
 	@echo "PASS: the comparison fails on a moved feed point"
+
+# Pictures of the spare clusters (red) and the top's revision ties (blue) of every level's final
+# layout, drawn from the DEFs
+SPARE_PICTURE_CELL_LEFS := $(foreach vt,R L SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_PICTURE = $(PYTHON) scripts/spare_picture.py
+
+.PHONY: spare-pictures
+
+spare-pictures:
+	mkdir -p $(SPARE_DIR)
+	$(SPARE_PICTURE) --def $(BANK_FINAL_DEF) --png $(SPARE_DIR)/ctc_bank_spares.png \
+	  --lef $(SPARE_PICTURE_CELL_LEFS) $(ASAP7_LEF_DIR)/fakeram_256x128.lef $(ASAP7_LEF_DIR)/fakeram_256x64.lef
+	$(SPARE_PICTURE) --def $(BUILD)/fernbird_ctc/final/fernbird_ctc.def --png $(SPARE_DIR)/fernbird_ctc_spares.png \
+	  --lef $(SPARE_PICTURE_CELL_LEFS) $(BANK_VIEWS)/ctc_bank.lef
+	$(SPARE_PICTURE) --def $(DERIVATIVE_FINAL)/fernbird_ctc.def --png $(SPARE_DIR)/fernbird_ctc8_spares.png \
+	  --lef $(SPARE_PICTURE_CELL_LEFS) $(BANK_VIEWS)/ctc_bank.lef
