@@ -185,7 +185,7 @@ TOP_FINAL := $(TOP_BUILD)/final
 TOP_CTS_SCRIPTS := $(addprefix flow/fernbird_ctc/,cts_pre.tcl cts_post.tcl block_clock_feed.tcl) \
   $(addprefix flow/scripts/,port_buffers.tcl macro_clock_detach.tcl tree_constraints.tcl stage_report.tcl timing_summary.tcl)
 TOP_GRT_SCRIPTS := flow/fernbird_ctc/global_route_pre.tcl flow/fernbird_ctc/global_route_post.tcl \
-  $(addprefix flow/scripts/,tree_constraints.tcl stage_report.tcl timing_summary.tcl)
+  $(addprefix flow/scripts/,input_port_buffers.tcl tree_constraints.tcl stage_report.tcl timing_summary.tcl)
 TOP_ROUTE_SCRIPTS := flow/fernbird_ctc/detail_route_post.tcl
 TOP_FINAL_SCRIPTS := $(addprefix flow/fernbird_ctc/,final_post.tcl block_clock_report.tcl) \
   $(addprefix flow/scripts/,stage_report.tcl timing_summary.tcl)

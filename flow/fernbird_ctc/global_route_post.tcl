@@ -1,5 +1,7 @@
 # After global route, antenna repair and timing repair: figures and the layout
 
+source $::env(SHARED_FLOW_DIR)/input_port_buffers.tcl
+
 # The flow's reference-period report redefines the clock, so the constraints are read again.
 source $::env(SHARED_FLOW_DIR)/tree_constraints.tcl
 estimate_parasitics -global_routing
