@@ -10,7 +10,8 @@ ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f | LC_ALL=C sort)
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_SOURCE_DONE := $(ECO_DIR)/source.done
 
-.PHONY: eco-source eco-sim eco-lint eco-bank-synth eco-source-bad-case eco-lint-bad-case
+.PHONY: eco-source eco-sim eco-lint eco-bank-synth eco-source-bad-case eco-lint-bad-case eco-bank-patch \
+  eco-bank-patch-proof
 
 # Patched copy
 # The copy is made afresh beside the old one and replaces it only when every patch applied.
@@ -81,6 +82,65 @@ eco-bank-synth: $(ECO_BANK_NETLIST)
 	  echo "release: not synthesized in this build folder (make bank-synth)"; \
 	fi
 
+# Gate-level patch of the routed bank
+# The script reads the release's final DEF and netlist and flat elaborations of the release's RTL
+# and of the patched copy, finds the nets to cut and the nets that carry the compare's inputs by
+# simulation, and maps the new logic onto the bank's spare cells. It writes the connection
+# changes, the patched netlist and a summary.
+ECO_PATCH_DIR := $(ECO_DIR)/ctc_bank/patch
+ECO_PATCH_CONNECTIONS := $(ECO_PATCH_DIR)/connections.tsv
+ECO_PATCH_NETLIST := $(ECO_PATCH_DIR)/ctc_bank.v
+ECO_RTL_MODELS := $(ECO_DIR)/ctc_bank/rtl_models
+ECO_MODEL_LIBS := $(filter %/fakeram_256x128.lib %/fakeram_256x64.lib %_SEQ_RVT_SS_nldm_220123.lib,$(BANK_LIBS))
+ECO_PATCH_SIGNALS := --top ctc_bank --seq u_pipe.u_track.seq --end u_pipe.u_track.end_s \
+  --rst u_pipe.u_track.class_rst --resync u_pipe.u_track.resync_s --hold u_pipe.u_track.hold --constant scan_en=0
+
+# $(call eco_rtl_model,SOURCES,JSON) elaborates the bank flat, in single-bit gates, with the
+# macros and clock gates as boxes
+define eco_rtl_model
+yosys -q -l $(basename $(2)).log -p '$(foreach lib,$(ECO_MODEL_LIBS),read_liberty -lib $(lib);) \
+  read_slang --ignore-assertions -I $(abspath rtl) $(abspath $(1)) --top ctc_bank; hierarchy -top ctc_bank; \
+  proc; flatten; opt_clean; memory -nomap; memory_map; opt_clean; techmap; opt_clean; write_json $(2)'
+endef
+
+$(ECO_STAMPS)/bank_patch.hash: $(BANK_FINAL_DEF) $(ECO_SOURCE_DONE) content-stamps
+	$(call content_stamp,$@,$(BANK_FINAL_DEF) $(BANK_FINAL)/ctc_bank.v $(BANK_RTL) $(ECO_BANK_RTL) scripts/eco_patch.py,$(BANK_LIBS) $(BANK_LEFS) $(ECO_PATCH_SIGNALS))
+
+eco-bank-patch: $(ECO_PATCH_NETLIST)
+
+$(ECO_PATCH_NETLIST) $(ECO_PATCH_CONNECTIONS) &: $(ECO_STAMPS)/bank_patch.hash
+	rm -rf $(ECO_PATCH_DIR) && mkdir -p $(ECO_PATCH_DIR) $(ECO_RTL_MODELS)
+	$(call eco_rtl_model,$(BANK_RTL),$(ECO_RTL_MODELS)/release.json)
+	$(call eco_rtl_model,$(ECO_BANK_RTL),$(ECO_RTL_MODELS)/$(ECO_NAME).json)
+	$(PYTHON) scripts/eco_patch.py build --def $(BANK_FINAL_DEF) --netlist $(BANK_FINAL)/ctc_bank.v \
+	  --liberty $(BANK_LIBS) --lef $(BANK_LEFS) --release-rtl $(ECO_RTL_MODELS)/release.json \
+	  --patched-rtl $(ECO_RTL_MODELS)/$(ECO_NAME).json $(ECO_PATCH_SIGNALS) --out $(ECO_PATCH_DIR) \
+	  > $(ECO_PATCH_DIR)/patch.log 2>&1 || { tail -n 20 $(ECO_PATCH_DIR)/patch.log; exit 1; }
+	grep -E '^(cut|PASS|Gates:|New nets|Pin changes|Spare gates|Longest)' $(ECO_PATCH_DIR)/patch.log
+
+# Proofs of the patch
+# The patched netlist must equal the patched RTL's synthesis and the patched RTL. Compared register
+# by register with the release's routed netlist, it must differ, and only at the registers whose
+# next state the ECO changes (the README's table).
+ECO_PROOF_DIR := $(ECO_DIR)/ctc_bank/proof
+ECO_CHANGED_REGISTERS := u_pipe\.result_state_[ab]\[[0-9]+\]|u_pipe\.result_state_write|u_out\.g_verdict_entry\[[0-3]\]\.entry\[[1-4]\]
+
+$(ECO_STAMPS)/patch_proof.hash: $(ECO_PATCH_NETLIST) $(ECO_BANK_NETLIST) content-stamps
+	$(call content_stamp,$@,$(ECO_PATCH_NETLIST) $(ECO_BANK_NETLIST) $(BANK_FINAL)/ctc_bank.v $(ECO_BANK_RTL) $(EQUIVALENCE_INPUTS) $(TOOLS_DIR)/eco_patch.mk,$(BANK_LIBS))
+
+eco-bank-patch-proof: $(ECO_PROOF_DIR)/pass
+
+$(ECO_PROOF_DIR)/pass: $(ECO_STAMPS)/patch_proof.hash
+	rm -f $@
+	$(call netlist_equivalence_job,ctc_bank,$(ECO_BANK_NETLIST),$(ECO_PATCH_NETLIST),$(BANK_LIBS),$(ECO_BANK_SYNTH_DIR)/stages,$(BANK_SYNTH_DIR)/stages,scan_out,{scan_en: 0},clk,$(ECO_PROOF_DIR)/synthesis)
+	$(call equivalence_run,$(ECO_PROOF_DIR)/synthesis,0)
+	$(call rtl_equivalence_job,ctc_bank,$(ECO_BANK_RTL),$(ECO_PATCH_NETLIST),$(BANK_LIBS),$(BANK_SYNTH_DIR)/stages,$(ECO_BANK_SYNTH_DIR)/stages,scan_out,{scan_en: 0},clk,$(ECO_PROOF_DIR)/rtl)
+	$(call equivalence_run,$(ECO_PROOF_DIR)/rtl,0)
+	$(call paired_equivalence_job,ctc_bank,$(BANK_FINAL)/ctc_bank.v,$(ECO_PATCH_NETLIST),$(BANK_LIBS),scan_out,{scan_en: 0},clk,$(ECO_PROOF_DIR)/release)
+	$(call differs_only_at,$(ECO_PROOF_DIR)/release,$(ECO_CHANGED_REGISTERS))
+	@echo "PASS: the patched netlist equals $(ECO_NAME)'s synthesis and RTL, and differs from the release's at the ECO's registers alone"
+	touch $@
+
 # Bad cases
 # Each passes only when its target, run on a copy of its own, fails on its bad input for the
 # expected reason.
@@ -110,3 +170,6 @@ eco-lint-bad-case:
 	grep -q '^FAIL: lint warnings' $$log || { tail -n 20 $$log; echo "FAIL: eco-lint stopped for another reason"; exit 1; }; \
 	grep -A1 '^FAIL: lint warnings' $$log; \
 	echo "PASS: eco-lint refuses $(ECO_LINT_BAD_PATCH)"
+
+# The patch proof's bad case names the equivalence checker's messages
+include tools/eco_patch.mk
