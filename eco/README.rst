@@ -71,6 +71,18 @@ Targets
    * - ``eco-lint-bad-case``
      - Passes only when ``eco-lint`` fails on a patch that truncates the tracker's FIN flag
        (``tests/cases/eco_lint_width.patch``)
+   * - ``eco-bank-patch``
+     - The gate-level patch on the release's routed bank, in ``build/eco1/ctc_bank/patch``
+       (section "Gate-level patch")
+   * - ``eco-bank-patch-timing``
+     - Setup through the patch's moved pins before and after it, with wires estimated from
+       placement
+   * - ``eco-bank-patch-proof``
+     - The patched netlist against the patched RTL's synthesis and RTL, and against the release's
+       netlist register by register
+   * - ``eco-bank-patch-bad-case``
+     - Passes only when the proof fails on the patch with two connections swapped
+       (``tests/cases/eco_patch_swap.py``)
 
 What the change touches in the bank
 -----------------------------------
@@ -498,13 +510,20 @@ on 4,096 patterns that it did not search with.
 Weaknesses
 ~~~~~~~~~~
 
-* Timing was not run on the patched netlist. The hold enters the accept path at
-  ``change_valid``, so the OAI21x1 that now drives ``_33421_`` (an OR2x6) and ``_39714_`` in
-  place of an INVx5, and the 43 um branch on ``_15170_``, lie on the bank's state-line path,
-  which had 14.9 ps of setup slack at SS in the release's final report. The compare puts up to
-  eight levels of x1 spares (two XOR levels, five reduction levels and the OAI21) between the
-  ``c1`` registers and the cut. Timing is closed by the layout stage with the choice of spares
-  and routing, and the script picks spares by wire length alone.
+* Routed timing and hold were not run on the patched netlist. The hold enters the accept path at
+  ``change_valid``: an OAI21x1 now drives ``_33421_`` (an OR2x6) and ``_39714_`` in place of an
+  INVx5, ``_15170_`` gets a 43 um branch, and up to eight levels of x1 spares (two XOR levels,
+  five reduction levels and the OAI21) lie between the ``c1`` registers and the cut.
+  ``make eco-bank-patch-timing`` estimates setup at SS with wires from placement, on the final
+  database with and without the patch. The slowest path through the moved pins' cells falls from
+  278.4 to 107.1 ps of slack at ``_33421_`` (from ``c1_payload[7]`` through the compare to
+  ``result_state_a[0]``), from 182.3 to 137.0 ps at ``_39714_`` and from 193.4 to 117.1 ps at
+  ``_39718_``. The bank's worst slack stays at 14.4 ps, on the scan outputs. Timing is closed
+  by the layout stage with the choice of spares and routing, and the script picks spares by wire
+  length alone.
+* The spares and their tie nets are dont-touch in the routed database (ODB-0370 on a disconnect),
+  so the layout stage must free each cell and net that the patch touches, as
+  ``scripts/eco_patch_timing.tcl`` does.
 * The compare taps 19 OR2 outputs and two nets of the tracker's own compare and window check, so
   those nets get one more load each. A patch that taps only register outputs needs 21 more
   gates.

@@ -11,7 +11,7 @@ ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_SOURCE_DONE := $(ECO_DIR)/source.done
 
 .PHONY: eco-source eco-sim eco-lint eco-bank-synth eco-source-bad-case eco-lint-bad-case eco-bank-patch \
-  eco-bank-patch-proof
+  eco-bank-patch-timing eco-bank-patch-proof
 
 # Patched copy
 # The copy is made afresh beside the old one and replaces it only when every patch applied.
@@ -117,6 +117,16 @@ $(ECO_PATCH_NETLIST) $(ECO_PATCH_CONNECTIONS) &: $(ECO_STAMPS)/bank_patch.hash
 	  --patched-rtl $(ECO_RTL_MODELS)/$(ECO_NAME).json $(ECO_PATCH_SIGNALS) --out $(ECO_PATCH_DIR) \
 	  > $(ECO_PATCH_DIR)/patch.log 2>&1 || { tail -n 20 $(ECO_PATCH_DIR)/patch.log; exit 1; }
 	grep -E '^(cut|PASS|Gates:|New nets|Pin changes|Spare gates|Longest)' $(ECO_PATCH_DIR)/patch.log
+
+# Setup estimate of the patch, before and after, with wires estimated from placement at the slow corner
+ECO_PATCH_TIMING := $(ECO_PATCH_DIR)/timing.tsv
+
+eco-bank-patch-timing: $(ECO_PATCH_CONNECTIONS)
+	TIMING_LIBS='$(BANK_LIBS)' TIMING_DB=$(abspath $(BANK_FINAL))/ctc_bank.odb \
+	  TIMING_SDC=$(abspath $(BANK_FINAL))/ctc_bank.sdc TIMING_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  PATCH_FILE=$(abspath $(ECO_PATCH_CONNECTIONS)) TIMING_REPORT=$(abspath $(ECO_PATCH_TIMING)) \
+	  $(call pnr_script,$(abspath scripts/eco_patch_timing.tcl),$(abspath $(ECO_PATCH_DIR))/timing.log)
+	cat $(ECO_PATCH_TIMING)
 
 # Proofs of the patch
 # The patched netlist must equal the patched RTL's synthesis and the patched RTL. Compared register
