@@ -6,6 +6,15 @@
 # state lines change only deep in a run. Differences are shown instead by comparing two netlists
 # of the same layout register by register, from any state.
 
+# $(call eco_pnr_script,SCRIPT,LOG) runs a Tcl script in the router at ECO_PNR_THREADS. The
+# layout's content stamps read PNR_THREADS, so a report on the final database that changed it
+# would rebuild the bank at another thread count.
+ECO_PNR_THREADS ?= 4
+
+define eco_pnr_script
+$(PNR_EXE) -no_init -threads $(ECO_PNR_THREADS) -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+endef
+
 # $(call netlist_equivalence_job,TOP,GOLDEN,NETLIST,LIBRARIES,GOLDEN_STAGES,NETLIST_STAGES,REMOVED_OUTPUTS,CONSTANTS,CLOCKS,DIR)
 # The golden is a synthesized netlist, so it needs no reference from gatesyn ref. Each
 # synthesis's stages guide the search on its own side.
