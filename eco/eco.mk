@@ -125,7 +125,7 @@ eco-bank-patch-timing: $(ECO_PATCH_CONNECTIONS)
 	TIMING_LIBS='$(BANK_LIBS)' TIMING_DB=$(abspath $(BANK_FINAL))/ctc_bank.odb \
 	  TIMING_SDC=$(abspath $(BANK_FINAL))/ctc_bank.sdc TIMING_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	  PATCH_FILE=$(abspath $(ECO_PATCH_CONNECTIONS)) TIMING_REPORT=$(abspath $(ECO_PATCH_TIMING)) \
-	  $(call pnr_script,$(abspath scripts/eco_patch_timing.tcl),$(abspath $(ECO_PATCH_DIR))/timing.log)
+	  $(call eco_pnr_script,$(abspath scripts/eco_patch_timing.tcl),$(abspath $(ECO_PATCH_DIR))/timing.log)
 	cat $(ECO_PATCH_TIMING)
 
 # Proofs of the patch
