@@ -247,7 +247,9 @@ and netlist. The script writes into ``build/eco1/ctc_bank/patch``:
      - The script's output
 
 ``scripts/eco_patch.py apply`` writes the netlist of any patch file, which the bad case below
-uses.
+uses. The patch targets depend on the bank's final layout, so they must run at the project's
+``THREADS`` (8). At another thread count the layout's stamps change, and make rebuilds the bank,
+which then need not reproduce release 1.2.
 
 How the patch is found
 ~~~~~~~~~~~~~~~~~~~~~~
