@@ -473,7 +473,8 @@ Proofs
 ``make eco-bank-patch-proof`` runs three jobs of the equivalence checker with ``scan_en`` held at
 0 and the scan outputs taken off (``tools/README.rst`` gives the jobs). The proofs have no reset
 let-off, so each power-up of the patched netlist must act as one of the golden's. We ran them at
-commit 9961602, 4 threads each:
+commit 9961602 and again at f9cd608 with the same results, 4 threads each (times of the first
+run):
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +504,9 @@ that tap design nets on different cells (``tests/cases/eco_patch_swap.py``), so 
 gates of bits 1 and 10 swap one input bit, and applies the file to the release's netlist. The
 proof against the patched RTL's synthesis does not pass on it (exit 2 after 76 s, no relation
 found between the registers), and compared register by register with the good patch it differs
-at 106 of the ECO's registers and nowhere else (exit 1). Both targets pass.
+at the ECO's registers and nowhere else (exit 1). The checker listed 106 of them in one run and
+all 183 in a second run at commit f9cd608, so the count of registers listed is not a figure to
+hold it to. Both targets passed in both runs.
 
 The script also checks its own result before it writes anything. It applies the connections to
 its model of the layout and compares the next state of all 8,534 registers with the patched RTL
