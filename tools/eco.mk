@@ -20,3 +20,15 @@ verilator --lint-only --timing -Wno-fatal --top-module fernbird_ctc_tb -f $(1) >
 grep '^%Warning' $(2).raw | sed -E 's|^(%Warning-[A-Za-z0-9_]+): ([^:]*/)?([^/:]+):[0-9]+:[0-9]+:|\1: \3:|' \
   | LC_ALL=C sort > $(2)
 endef
+
+# Layout ECO
+# The router's options for the route of an ECO's nets: antenna violations are cured with metal
+# alone, since a diode or repeater would be a base-layer change. Every session of the ECO's layout
+# runs at ECO_PNR_THREADS, because it repeats no layout of the release.
+ECO_ROUTE_ARGS := -bridge_antennas
+ECO_PNR_THREADS ?= 4
+
+# $(call eco_pnr_script,SCRIPT,LOG)
+define eco_pnr_script
+$(PNR_EXE) -no_init -threads $(ECO_PNR_THREADS) -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+endef
