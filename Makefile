@@ -24,6 +24,7 @@ include model/model.mk
 include eco/bench.mk
 include tests/mutants/mutants.mk
 include eco/eco.mk
+include flow/eco_layout.mk
 
 .PHONY: help ci function-top function-top8 function-bank early-top early-bank
 

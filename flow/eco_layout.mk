@@ -1,0 +1,136 @@
+# Metal-only ECO on the release's routed layouts
+# A level's ECO starts from its release final DEF, changes pins alone, routes only the nets whose
+# pins changed and writes the same files as the release's final folder, under build/eco1/LEVEL.
+# ECO_PATCH names the bank's connections file, and ECO_TOP_PATCH a top's, which by default is
+# the metal revision's written by eco-top-patch.
+
+ECO_SCRIPTS := $(wildcard flow/eco/*)
+ECO_LAYOUT_STAMPS := $(ECO_DIR)/stamps
+ECO_RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+ECO_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+  DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+ECO_REPORT = $(PYTHON) scripts/eco_report.py
+
+# $(call eco_layout,DIR,DESIGN,START_DEF,LEFS,LAYERS,PATCH) writes DIR/final from START_DEF with
+# the pin changes of PATCH. The scratch session holds every other net as special wiring while it
+# routes, and only the changed nets' wiring goes back into the start's DEF.
+define eco_layout
+rm -rf $(1)/work $(1)/final && mkdir -p $(1)/work $(1)/final
+ECO_LEFS='$(4)' ECO_START_DEF=$(abspath $(3)) ECO_PATCH=$(abspath $(6)) ECO_WORK=$(abspath $(1))/work \
+  ECO_LAYERS=$(5) ECO_ROUTE_ARGS='$(ECO_ROUTE_ARGS)' \
+  $(call eco_pnr_script,$(abspath flow/eco/eco_route.tcl),$(1)/work/route.log)
+grep -E 'ECO-00(08|12|13)' $(1)/work/route.log
+@if [ -s $(1)/work/route_drc.rpt ]; then echo "FAIL: the route left violations, $(1)/work/route_drc.rpt"; exit 1; fi
+$(PYTHON) flow/eco/eco_splice.py --start $(3) --routed $(1)/work/routed.def --nets $(1)/work/changed_nets.txt \
+  --out $(1)/work/spliced.def
+ECO_LEFS='$(4)' ECO_SPLICED_DEF=$(abspath $(1))/work/spliced.def ECO_FINAL_DIR=$(abspath $(1))/final \
+  ECO_DESIGN=$(2) ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_RCX_RULES=$(ECO_RCX_RULES) \
+  $(call eco_pnr_script,$(abspath flow/eco/eco_final.tcl),$(1)/work/final.log)
+grep -E 'ECO-0021' $(1)/work/final.log
+endef
+
+# $(call eco_gds,ORFS,RESULTS,FINAL,DESIGN) streams the final DEF out through the flow's own merge,
+# from a results folder of the ECO's, so that the layer map and LEF paths are the release's
+define eco_gds
+rm -rf $(2) && mkdir -p $(2) $(subst /results/,/logs/,$(2))
+cp $(3)/$(4).def $(2)/6_final.def
+$(1) do-gds > $(2)/gds.log 2>&1 || { tail -n 40 $(2)/gds.log; exit 1; }
+cp $(2)/6_final.gds $(3)/$(4).gds
+endef
+
+.PHONY: eco-bank-layout eco-bank-views eco-top-patch eco-top-layout eco-clock-wires-bank eco-clock-wires-top \
+  eco-clock-wires-bad-case eco-spare-census-bank eco-spare-census-top eco-spare-census-bad-case
+
+# Bank
+ECO_BANK_DIR := $(ECO_DIR)/ctc_bank
+ECO_BANK_FINAL := $(ECO_BANK_DIR)/final
+ECO_BANK_VIEWS := $(ECO_BANK_DIR)/views
+ECO_BANK_RESULTS := $(abspath $(ECO_BANK_DIR))/orfs/results/asap7/ctc_bank/base
+ECO_PATCH ?= $(ECO_BANK_DIR)/patch/connections.tsv
+ECO_BANK_SETTINGS = $(BANK_LEFS) M2-M6 $(ECO_ROUTE_ARGS) $(ECO_FILL_CELLS) $(ECO_RCX_RULES)
+
+ECO_BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(abspath $(ECO_BANK_DIR))/orfs FLOW_HOME=$(FLOW_HOME) \
+  SDC_FILE=$(abspath $(BANK_SDC)) SYNTH_NETLIST_FILES=$(abspath $(BANK_NETLIST)) DONT_USE_CELLS='$(BANK_DONT_USE)' \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_PNR_THREADS)
+
+$(ECO_LAYOUT_STAMPS)/ctc_bank_layout.hash: $(BANK_FINAL_DEF) $(ECO_PATCH) content-stamps
+	$(call content_stamp,$@,$(BANK_FINAL_DEF) $(ECO_PATCH) $(ECO_SCRIPTS) scripts/eco_report.py,$(ECO_BANK_SETTINGS))
+
+eco-bank-layout: $(ECO_BANK_FINAL)/ctc_bank.def
+
+$(ECO_BANK_FINAL)/ctc_bank.def: $(ECO_LAYOUT_STAMPS)/ctc_bank_layout.hash
+	@echo "patch $(ECO_PATCH)"
+	$(call eco_layout,$(ECO_BANK_DIR),ctc_bank,$(BANK_FINAL_DEF),$(BANK_LEFS),M2-M6,$(ECO_PATCH))
+	cp $(BANK_FINAL)/ctc_bank.sdc $(ECO_BANK_FINAL)/
+	$(call eco_gds,$(ECO_BANK_ORFS),$(ECO_BANK_RESULTS),$(ECO_BANK_FINAL),ctc_bank)
+	$(ECO_REPORT) --start $(BANK_FINAL_DEF) --eco $@ --patch $(ECO_PATCH) --report $(ECO_BANK_DIR)/report.txt
+
+# Views, one corner a session as the release's bank-views writes them
+$(ECO_LAYOUT_STAMPS)/ctc_bank_views.hash: $(ECO_BANK_FINAL)/ctc_bank.def content-stamps
+	$(call content_stamp,$@,$(ECO_BANK_FINAL)/ctc_bank.def constraints/ctc_bank/views.sdc flow/scripts/block_views.tcl,$(BANK_VIEW_CORNERS))
+
+eco-bank-views: $(ECO_BANK_VIEWS)/ctc_bank.lef
+
+$(ECO_BANK_VIEWS)/ctc_bank.lef: $(ECO_LAYOUT_STAMPS)/ctc_bank_views.hash
+	rm -rf $(ECO_BANK_VIEWS) && mkdir -p $(ECO_BANK_VIEWS)
+	for corner in $(BANK_VIEW_CORNERS); do \
+	  case $$corner in slow) libs='$(BANK_VIEW_LIBS_slow)';; typical) libs='$(BANK_VIEW_LIBS_typical)';; \
+	    fast) libs='$(BANK_VIEW_LIBS_fast)';; esac; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(abspath $(ECO_BANK_FINAL))/ctc_bank.odb \
+	    VIEW_SPEF=$(abspath $(ECO_BANK_FINAL))/ctc_bank.spef VIEW_SDC=$(abspath constraints/ctc_bank/views.sdc) \
+	    VIEW_DIR=$(abspath $(ECO_BANK_VIEWS)) VIEW_DESIGN=ctc_bank \
+	    $(call eco_pnr_script,$(abspath flow/scripts/block_views.tcl),$(abspath $(ECO_BANK_VIEWS))/$$corner.log) || exit 1; \
+	  cp $(ECO_BANK_FINAL)/ctc_bank.spef $(ECO_BANK_VIEWS)/ctc_bank_$$corner.spef; \
+	done
+	cp $(ECO_BANK_FINAL)/ctc_bank.v $(ECO_BANK_FINAL)/ctc_bank.gds $(ECO_BANK_VIEWS)/
+	$(PYTHON) flow/eco/eco_abstract.py $(BANK_VIEWS)/ctc_bank.lef $@
+
+# Tops, the one that NUM_BANKS selects
+# The top's route reads the abstract of the release's bank, which the bank's ECO leaves as it was,
+# and its GDS takes in the bank's ECO GDS.
+ECO_TOP_DIR := $(ECO_DIR)/$(TOP_LEVEL)
+ECO_TOP_FINAL := $(ECO_TOP_DIR)/final
+ECO_TOP_RESULTS := $(abspath $(ECO_TOP_DIR))/orfs/results/asap7/fernbird_ctc/$(TOP_VARIANT)
+ECO_TOP_PATCH ?= $(ECO_TOP_DIR)/patch/connections.tsv
+ECO_TOP_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(TOP_BANK_LEF))
+ECO_TOP_SETTINGS = NUM_BANKS=$(NUM_BANKS) M2-M7 $(ECO_ROUTE_ARGS) $(ECO_FILL_CELLS) $(ECO_RCX_RULES)
+ECO_TOP_MERGE_GDS := $(ECO_TOP_DIR)/bank/ctc_bank_merge.gds
+ECO_REVISION_BIT := 0
+
+ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(abspath $(ECO_TOP_DIR))/orfs FLOW_HOME=$(FLOW_HOME) \
+  NUM_BANKS=$(NUM_BANKS) TOP_FLOW_DIR=$(TOP_FLOW_DIR) \
+  TOP_NETLIST=$(abspath $(TOP_SYNTH_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
+  TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) TOP_BANK_LIB=$(abspath $(TOP_BANK_LIB)) \
+  TOP_BANK_FAST_LIB=$(abspath $(TOP_BANK_FAST_LIB)) TOP_BANK_MERGE_GDS=$(abspath $(ECO_TOP_MERGE_GDS)) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_PNR_THREADS)
+
+# The metal revision, REVISION bit 0 from its tie-low cell to the tie-high beside it
+eco-top-patch: $(ECO_TOP_DIR)/patch/connections.tsv
+
+$(ECO_TOP_DIR)/patch/connections.tsv: $(TOP_FINAL)/fernbird_ctc.def flow/eco/eco_revision.tcl
+	mkdir -p $(dir $@)
+	ECO_START_DB=$(abspath $(TOP_FINAL))/fernbird_ctc.odb ECO_REVISION_BIT=$(ECO_REVISION_BIT) \
+	  ECO_REVISION_NET=eco1_revision_$(ECO_REVISION_BIT) ECO_PATCH=$(abspath $@) \
+	  $(call eco_pnr_script,$(abspath flow/eco/eco_revision.tcl),$(dir $@)revision.log)
+	grep 'ECO-0035' $(dir $@)revision.log
+	cat $@
+
+$(ECO_LAYOUT_STAMPS)/$(TOP_LEVEL)_layout.hash: $(TOP_FINAL)/fernbird_ctc.def $(ECO_TOP_PATCH) content-stamps
+	$(call content_stamp,$@,$(TOP_FINAL)/fernbird_ctc.def $(ECO_TOP_PATCH) $(TOP_BANK_LEF) $(ECO_SCRIPTS) scripts/eco_report.py,$(ECO_TOP_SETTINGS))
+
+$(ECO_TOP_MERGE_GDS): $(ECO_BANK_VIEWS)/ctc_bank.lef flow/fernbird_ctc/bank_gds.py
+	mkdir -p $(dir $@)
+	$(PYTHON) flow/fernbird_ctc/bank_gds.py --bank $(ECO_BANK_VIEWS)/ctc_bank.gds --cell ctc_bank --kit $(TOP_KIT_GDS) --out $@
+
+eco-top-layout: $(ECO_TOP_FINAL)/fernbird_ctc.def
+
+$(ECO_TOP_FINAL)/fernbird_ctc.def: $(ECO_LAYOUT_STAMPS)/$(TOP_LEVEL)_layout.hash $(ECO_TOP_MERGE_GDS)
+	@echo "patch $(ECO_TOP_PATCH)"
+	$(PYTHON) flow/eco/eco_abstract.py $(TOP_BANK_LEF) $(ECO_BANK_VIEWS)/ctc_bank.lef
+	$(call eco_layout,$(ECO_TOP_DIR),fernbird_ctc,$(TOP_FINAL)/fernbird_ctc.def,$(ECO_TOP_LEFS),M2-M7,$(ECO_TOP_PATCH))
+	cp $(TOP_FINAL)/fernbird_ctc.sdc $(TOP_FINAL)/bump_sources.toml $(ECO_TOP_FINAL)/
+	$(call eco_gds,$(ECO_TOP_ORFS),$(ECO_TOP_RESULTS),$(ECO_TOP_FINAL),fernbird_ctc)
+	$(ECO_REPORT) --start $(TOP_FINAL)/fernbird_ctc.def --eco $@ --patch $(ECO_TOP_PATCH) --report $(ECO_TOP_DIR)/report.txt
