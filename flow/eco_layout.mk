@@ -134,3 +134,45 @@ $(ECO_TOP_FINAL)/fernbird_ctc.def: $(ECO_LAYOUT_STAMPS)/$(TOP_LEVEL)_layout.hash
 	cp $(TOP_FINAL)/fernbird_ctc.sdc $(TOP_FINAL)/bump_sources.toml $(ECO_TOP_FINAL)/
 	$(call eco_gds,$(ECO_TOP_ORFS),$(ECO_TOP_RESULTS),$(ECO_TOP_FINAL),fernbird_ctc)
 	$(ECO_REPORT) --start $(TOP_FINAL)/fernbird_ctc.def --eco $@ --patch $(ECO_TOP_PATCH) --report $(ECO_TOP_DIR)/report.txt
+
+# Own checks on an ECO's layout
+# The clock nets keep every wire of the start, and at least half of each kind of spare stays free
+# for the next change. The layouts are no prerequisites, so that a check never starts the stage.
+ECO_SPARE_FREE := 50
+ECO_CLOCK_WIRES = $(PYTHON) scripts/check_clock_wires.py
+
+eco-clock-wires-bank:
+	$(ECO_CLOCK_WIRES) --start $(BANK_FINAL_DEF) --eco $(ECO_BANK_FINAL)/ctc_bank.def --level ctc_bank_eco1
+
+eco-clock-wires-top:
+	$(ECO_CLOCK_WIRES) --start $(TOP_FINAL)/fernbird_ctc.def --eco $(ECO_TOP_FINAL)/fernbird_ctc.def --level $(TOP_LEVEL)_eco1
+
+# The release's bank with one M4 wire of a clock net moved by a track must fail
+eco-clock-wires-bad-case:
+	mkdir -p $(ECO_DIR)/bad_cases
+	$(PYTHON) tests/cases/eco_clock_moved/make_bad.py $(BANK_FINAL_DEF) > $(ECO_DIR)/bad_cases/clock_moved.def
+	! $(ECO_CLOCK_WIRES) --start $(BANK_FINAL_DEF) --eco $(ECO_DIR)/bad_cases/clock_moved.def --level ctc_bank \
+	  > $(ECO_DIR)/bad_cases/clock_moved.log
+	cat $(ECO_DIR)/bad_cases/clock_moved.log
+	grep -q '^FAIL ctc_bank clock_wires: 1 faults' $(ECO_DIR)/bad_cases/clock_moved.log
+	@echo "PASS: the clock-wire check fails on a moved clock wire"
+
+eco-spare-census-bank:
+	mkdir -p $(SPARE_DIR)
+	$(SPARE_CENSUS) --def $(ECO_BANK_FINAL)/ctc_bank.def --level ctc_bank_eco1 $(BANK_SPARE_LIMITS) \
+	  --free $(ECO_SPARE_FREE) --report $(SPARE_DIR)/ctc_bank_eco1.tsv
+
+eco-spare-census-top:
+	mkdir -p $(SPARE_DIR)
+	$(SPARE_CENSUS) --def $(ECO_TOP_FINAL)/fernbird_ctc.def --level $(TOP_LEVEL)_eco1 $(TOP_SPARE_LIMITS) \
+	  --free $(ECO_SPARE_FREE) --report $(SPARE_DIR)/$(TOP_LEVEL)_eco1.tsv
+
+# The release's bank with three of every five XOR spares in use must fail on their free share
+eco-spare-census-bad-case:
+	mkdir -p $(SPARE_DIR)
+	$(PYTHON) tests/cases/spares_used/make_bad.py $(BANK_FINAL_DEF) > $(SPARE_DIR)/used.def
+	! $(SPARE_CENSUS) --def $(SPARE_DIR)/used.def --level ctc_bank $(BANK_SPARE_LIMITS) --free $(ECO_SPARE_FREE) \
+	  > $(SPARE_DIR)/used.log
+	grep '^FAIL' $(SPARE_DIR)/used.log
+	grep -q '^FAIL ctc_bank free_xor2: 40 of 100' $(SPARE_DIR)/used.log
+	@echo "PASS: the census fails with more than half of the XOR spares in use"
