@@ -176,3 +176,21 @@ eco-spare-census-bad-case:
 	grep '^FAIL' $(SPARE_DIR)/used.log
 	grep -q '^FAIL ctc_bank free_xor2: 40 of 100' $(SPARE_DIR)/used.log
 	@echo "PASS: the census fails with more than half of the XOR spares in use"
+
+# Synthesis of the patched top, which equivalence compares with the ECO's layout
+# The recipe is top-synth's on the patched copy's sources, at the ECO's thread count.
+ECO_TOP_SYNTH_DIR := $(ECO_TOP_DIR)/synth
+ECO_TOP_SYNTH_NETLIST := $(ECO_TOP_SYNTH_DIR)/fernbird_ctc.v
+ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+.PHONY: eco-top-synth
+eco-top-synth: $(ECO_TOP_SYNTH_NETLIST)
+
+$(ECO_LAYOUT_STAMPS)/$(TOP_LEVEL)_synth.hash: $(ECO_SOURCE_DONE) $(TOP_SYNTH_DIR)/banks.svh content-stamps
+	$(call content_stamp,$@,$(TOP_SYNTH_DIR)/banks.svh $(ECO_TOP_RTL) $(TOP_SDC) $(TOP_BANK_LIB) tools/synth.tcl tools/tools.mk,$(TOP_LIBS) $(TOP_SYNTH_DONT_USE))
+
+$(ECO_TOP_SYNTH_NETLIST): SYNTH_THREADS = $(ECO_SYNTH_THREADS)
+$(ECO_TOP_SYNTH_NETLIST): $(ECO_LAYOUT_STAMPS)/$(TOP_LEVEL)_synth.hash
+	@! grep -n '`include' $(ECO_TOP_RTL) || { echo "FAIL: a patched top source includes a file"; exit 1; }
+	$(call synthesize,fernbird_ctc,$(TOP_SYNTH_DIR)/banks.svh $(ECO_TOP_RTL),$(TOP_SDC),$(TOP_LIBS) $(abspath $(TOP_BANK_LIB)),$(TOP_SYNTH_DONT_USE),$(ECO_TOP_SYNTH_DIR))
+	grep -E '^(cells|registers|area)' $(ECO_TOP_SYNTH_DIR)/results.txt
