@@ -194,3 +194,18 @@ $(ECO_TOP_SYNTH_NETLIST): $(ECO_LAYOUT_STAMPS)/$(TOP_LEVEL)_synth.hash
 	@! grep -n '`include' $(ECO_TOP_RTL) || { echo "FAIL: a patched top source includes a file"; exit 1; }
 	$(call synthesize,fernbird_ctc,$(TOP_SYNTH_DIR)/banks.svh $(ECO_TOP_RTL),$(TOP_SDC),$(TOP_LIBS) $(abspath $(TOP_BANK_LIB)),$(TOP_SYNTH_DONT_USE),$(ECO_TOP_SYNTH_DIR))
 	grep -E '^(cells|registers|area)' $(ECO_TOP_SYNTH_DIR)/results.txt
+
+# Pictures of the changed nets at each level, before (light blue) and after (by layer)
+ECO_PICTURE = $(PYTHON_EXE) scripts/eco_picture.py
+ECO_PICTURE_CELL_LEFS := $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: eco-pictures
+eco-pictures:
+	$(ECO_PICTURE) --start $(BANK_FINAL_DEF) --eco $(ECO_BANK_FINAL)/ctc_bank.def \
+	  --nets $(ECO_BANK_DIR)/work/changed_nets.txt --png $(ECO_BANK_DIR)/patch.png --margin 1.5 \
+	  --lef $(ECO_PICTURE_CELL_LEFS) $(ASAP7_LEF_DIR)/fakeram_256x128.lef $(ASAP7_LEF_DIR)/fakeram_256x64.lef
+	for level in $(call top_level,$(TOP_PACKAGE_BANKS)) $(DERIVATIVE_LEVEL); do \
+	  $(ECO_PICTURE) --start $(BUILD)/$$level/final/fernbird_ctc.def --eco $(ECO_DIR)/$$level/final/fernbird_ctc.def \
+	    --nets $(ECO_DIR)/$$level/work/changed_nets.txt --png $(ECO_DIR)/$$level/patch.png --margin 3 \
+	    --lef $(ECO_PICTURE_CELL_LEFS) $(BANK_VIEWS)/ctc_bank.lef || exit 1; \
+	done
