@@ -209,3 +209,24 @@ eco-pictures:
 	    --nets $(ECO_DIR)/$$level/work/changed_nets.txt --png $(ECO_DIR)/$$level/patch.png --margin 3 \
 	    --lef $(ECO_PICTURE_CELL_LEFS) $(BANK_VIEWS)/ctc_bank.lef || exit 1; \
 	done
+
+# GDS against the release's, cell by cell: only metal, vias and their via cells may change
+ECO_GDS_LAYERS = $(PYTHON_EXE) scripts/check_gds_layers.py
+
+.PHONY: eco-gds-layers-bank eco-gds-layers-top eco-gds-layers-bad-case
+eco-gds-layers-bank:
+	$(ECO_GDS_LAYERS) --start $(BANK_FINAL_GDS) --eco $(ECO_BANK_FINAL)/ctc_bank.gds --level ctc_bank_eco1
+
+eco-gds-layers-top:
+	$(ECO_GDS_LAYERS) --start $(TOP_FINAL)/fernbird_ctc.gds --eco $(ECO_TOP_FINAL)/fernbird_ctc.gds --level $(TOP_LEVEL)_eco1
+
+# The release's bank with a gate shape added and an inverter moved by a site must fail
+eco-gds-layers-bad-case:
+	mkdir -p $(ECO_DIR)/bad_cases
+	$(PYTHON_EXE) tests/cases/eco_gds_base_changed/make_bad.py $(BANK_FINAL_GDS) $(ECO_DIR)/bad_cases/base_changed.gds
+	! $(ECO_GDS_LAYERS) --start $(BANK_FINAL_GDS) --eco $(ECO_DIR)/bad_cases/base_changed.gds --level ctc_bank \
+	  > $(ECO_DIR)/bad_cases/base_changed.log
+	cat $(ECO_DIR)/bad_cases/base_changed.log
+	grep -q '^FAIL ctc_bank base_layers: differ: 7/0' $(ECO_DIR)/bad_cases/base_changed.log
+	grep -q '^FAIL ctc_bank instances' $(ECO_DIR)/bad_cases/base_changed.log
+	@echo "PASS: the GDS layer check fails on a base-layer change"
