@@ -230,3 +230,29 @@ eco-gds-layers-bad-case:
 	grep -q '^FAIL ctc_bank base_layers: differ: 7/0' $(ECO_DIR)/bad_cases/base_changed.log
 	grep -q '^FAIL ctc_bank instances' $(ECO_DIR)/bad_cases/base_changed.log
 	@echo "PASS: the GDS layer check fails on a base-layer change"
+
+# Bad cases of the stage's own report and of the abstract comparison
+.PHONY: eco-report-bad-case eco-abstract-bad-case
+
+# The release's bank with a cell moved by a site and a signal wire by a track, against a patch that
+# it does not hold, must fail on the cells, the held nets and the rows
+eco-report-bad-case:
+	mkdir -p $(ECO_DIR)/bad_cases
+	$(PYTHON) tests/cases/eco_report_bad/make_bad.py $(BANK_FINAL_DEF) > $(ECO_DIR)/bad_cases/report_bad.def
+	! $(ECO_REPORT) --start $(BANK_FINAL_DEF) --eco $(ECO_DIR)/bad_cases/report_bad.def \
+	  --patch tests/cases/eco_bank_chain.tsv --report $(ECO_DIR)/bad_cases/report_bad.txt > $(ECO_DIR)/bad_cases/report_bad.log
+	grep '^FAIL' $(ECO_DIR)/bad_cases/report_bad.log
+	for rule in cells held_nets patch_rows; do \
+	  grep -q "^FAIL $$rule:" $(ECO_DIR)/bad_cases/report_bad.log || { echo "Rule $$rule did not fail."; exit 1; }; \
+	done
+	@echo "PASS: the ECO report fails on a moved cell, a moved held wire and rows that are not in the layout"
+
+# The release's abstract with one pin shape moved must fail
+eco-abstract-bad-case:
+	mkdir -p $(ECO_DIR)/bad_cases
+	$(PYTHON) tests/cases/eco_abstract_moved/make_bad.py $(BANK_VIEWS)/ctc_bank.lef > $(ECO_DIR)/bad_cases/abstract_moved.lef
+	! $(PYTHON) flow/eco/eco_abstract.py $(BANK_VIEWS)/ctc_bank.lef $(ECO_DIR)/bad_cases/abstract_moved.lef \
+	  > $(ECO_DIR)/bad_cases/abstract_moved.log
+	cat $(ECO_DIR)/bad_cases/abstract_moved.log
+	grep -q '^FAIL abstract: .* pins age_done' $(ECO_DIR)/bad_cases/abstract_moved.log
+	@echo "PASS: the abstract comparison fails on a moved pin shape"

@@ -51,6 +51,9 @@ while {[gets $stream line] >= 0} {
       if {$net_name ne "" && [find_object Net $net_name] != $present} {
         utl::error ECO 5 "Row $row: $inst_name/$pin_name is on [$present getName], not $net_name."
       }
+      if {[$present isSpecial] || [$present getSigType] in {POWER GROUND CLOCK}} {
+        utl::error ECO 14 "Row $row: [$present getName] is a supply or clock net."
+      }
       dict set changed [$present getName] 1
       $iterm disconnect
     }
@@ -133,6 +136,10 @@ set_routing_layers -signal $::env(ECO_LAYERS)
 global_route -guide_file $work/route.guide
 detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer [lindex [split $::env(ECO_LAYERS) -] 0] \
   -top_routing_layer [lindex [split $::env(ECO_LAYERS) -] 1] {*}$::env(ECO_ROUTE_ARGS)
+
+if {[llength [$block getInsts]] != $cell_count} {
+  utl::error ECO 15 "The route changed the cell count from $cell_count to [llength [$block getInsts]]."
+}
 
 write_def $work/routed.def
 set out [open $work/changed_nets.txt w]
