@@ -360,3 +360,25 @@ clocks. Each run's record is linked in the last column.
      - sign-off DRC on samples, no violation
      - release 1.1: SIGNOFF PASS at all three levels with ``--release``; layouts equal r22's byte for byte
      - ``r23_release11.rst``
+   * - r26
+     - ``2b416b6``, ``3412899``
+     - ``ctc_bank_eco1``, on release 1.2's routed bank
+     - ``eco1`` in metal alone: 245 nets rerouted, database, GDS and views; sign-off frozen, lock, design, slack, routing and LVS
+     - sign-off +59.0 (release +59.1)
+     - 0
+     - sign-off +4.4 (release +4.8)
+     - no global route of held nets
+     - 0 router violations; sign-off routing and LVS clean
+     - 0 cells changed, +969 um of wire (0.3%), 544 of 650 spare gates free
+     - ``r26_eco1_layout.rst``
+   * - r26
+     - ``2b416b6``, ``3412899``
+     - ``fernbird_ctc_eco1`` and ``fernbird_ctc8_eco1``, on release 1.2's routed tops
+     - metal revision (``REVISION`` 0x0101) and the bank ECO's GDS and views; sign-off frozen, lock, design and slack
+     - sign-off +77.9 and +39.4 (release +77.9 and +38.7)
+     - 0
+     - sign-off +10.1 and +8.4 (release +10.1 and +8.4)
+     - as release 1.2
+     - 0 router violations
+     - 0 cells changed, 2 nets rerouted at each top
+     - ``r26_eco1_layout.rst``
