@@ -256,3 +256,23 @@ eco-abstract-bad-case:
 	cat $(ECO_DIR)/bad_cases/abstract_moved.log
 	grep -q '^FAIL abstract: .* pins age_done' $(ECO_DIR)/bad_cases/abstract_moved.log
 	@echo "PASS: the abstract comparison fails on a moved pin shape"
+
+# The stage with no rows must give the release's DEF, and its netlist up to the order of lines
+.PHONY: eco-bank-noop
+eco-bank-noop:
+	$(call eco_layout,$(ECO_DIR)/noop,ctc_bank,$(BANK_FINAL_DEF),$(BANK_LEFS),M2-M6,tests/cases/eco_empty.tsv)
+	grep -v '^# generated-by' $(BANK_FINAL_DEF) | cmp - $(ECO_DIR)/noop/final/ctc_bank.def
+	cmp <(grep -v '^// generated-by' $(BANK_FINAL)/ctc_bank.v | LC_ALL=C sort) \
+	  <(grep -v '^// generated-by' $(ECO_DIR)/noop/final/ctc_bank.v | LC_ALL=C sort)
+	@echo "PASS: the stage with no rows gives the release's DEF and netlist"
+
+# Every own check of the ECO levels, and their bad cases
+.PHONY: eco-checks eco-bad-cases
+eco-checks:
+	$(MAKE) --no-print-directory eco-clock-wires-bank eco-spare-census-bank eco-gds-layers-bank
+	for banks in $(TOP_PACKAGE_BANKS) $(DERIVATIVE_BANKS); do \
+	  $(MAKE) --no-print-directory NUM_BANKS=$$banks eco-clock-wires-top eco-spare-census-top eco-gds-layers-top || exit 1; \
+	done
+
+eco-bad-cases: eco-clock-wires-bad-case eco-spare-census-bad-case eco-gds-layers-bad-case eco-report-bad-case \
+  eco-abstract-bad-case

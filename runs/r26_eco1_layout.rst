@@ -26,9 +26,9 @@ parasitics (the release's extraction rules). The GDS is streamed by the flow's o
 results folder of the ECO, and the bank's views are written one corner a session with the
 release's script. At the tops the GDS takes in the bank ECO's GDS.
 
-We first ran the stage with an empty connections file on the bank. It gave the release's DEF
-line for line (only the tool's header line differs), the same netlist up to the order of its
-wire declarations, and parasitics whose total capacitance per net equals the release's exactly on
+We first ran the stage with an empty connections file on the bank (now ``make eco-bank-noop``).
+It gave the release's DEF line for line (only the tool's header line differs), the same netlist
+up to the order of its wire declarations, and parasitics whose total capacitance per net equals the release's exactly on
 all but 636 of 35,223 nets, and on those to within 1e-9 pF, a rounding of another net order.
 
 The bank's ECO was proved first on a hand-written patch (``tests/cases/eco_bank_chain.tsv``, two
@@ -43,7 +43,7 @@ beside it, so ``REVISION`` reads 0x0101.
 
    make eco-bank-layout eco-bank-views          # ECO_PATCH names another connections file
    make eco-top-patch eco-top-layout            # and NUM_BANKS=8
-   make eco-clock-wires-bank eco-spare-census-bank eco-gds-layers-bank   # and the -top ones
+   make eco-checks eco-bad-cases                # clock wires, spare census and GDS at every level
 
 Results
 -------
