@@ -1,8 +1,4 @@
-# Metal-only ECO on the release's routed layouts
-# A level's ECO starts from its release final DEF, changes pins alone, routes only the nets whose
-# pins changed and writes the same files as the release's final folder, under build/eco1/LEVEL.
-# ECO_PATCH names the bank's connections file, and ECO_TOP_PATCH a top's, which by default is
-# the metal revision's written by eco-top-patch.
+# Metal-only ECO on the release's routed layouts, into build/eco1/LEVEL
 
 ECO_SCRIPTS := $(wildcard flow/eco/*)
 ECO_LAYOUT_STAMPS := $(ECO_DIR)/stamps
@@ -46,6 +42,7 @@ ECO_BANK_DIR := $(ECO_DIR)/ctc_bank
 ECO_BANK_FINAL := $(ECO_BANK_DIR)/final
 ECO_BANK_VIEWS := $(ECO_BANK_DIR)/views
 ECO_BANK_RESULTS := $(abspath $(ECO_BANK_DIR))/orfs/results/asap7/ctc_bank/base
+# The bank's connections file; the gate-level patch is copied to this default place
 ECO_PATCH ?= $(ECO_BANK_DIR)/patch/connections.tsv
 ECO_BANK_SETTINGS = $(BANK_LEFS) M2-M6 $(ECO_ROUTE_ARGS) $(ECO_FILL_CELLS) $(ECO_RCX_RULES)
 
@@ -92,6 +89,7 @@ $(ECO_BANK_VIEWS)/ctc_bank.lef: $(ECO_LAYOUT_STAMPS)/ctc_bank_views.hash
 ECO_TOP_DIR := $(ECO_DIR)/$(TOP_LEVEL)
 ECO_TOP_FINAL := $(ECO_TOP_DIR)/final
 ECO_TOP_RESULTS := $(abspath $(ECO_TOP_DIR))/orfs/results/asap7/fernbird_ctc/$(TOP_VARIANT)
+# A top's connections file, by default the metal revision's of eco-top-patch
 ECO_TOP_PATCH ?= $(ECO_TOP_DIR)/patch/connections.tsv
 ECO_TOP_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(TOP_BANK_LEF))
