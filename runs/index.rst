@@ -363,12 +363,12 @@ clocks. Each run's record is linked in the last column.
    * - r26
      - ``2b416b6``, ``3412899``
      - ``ctc_bank_eco1``, on release 1.2's routed bank
-     - ``eco1`` in metal alone: 245 nets rerouted, database, GDS and views; sign-off frozen, lock, design, slack, routing and LVS
+     - ``eco1`` in metal alone: 245 nets rerouted, database, GDS and views; sign-off frozen, lock, design, slack, routing, LVS and DRC
      - sign-off +59.0 (release +59.1)
      - 0
      - sign-off +4.4 (release +4.8)
      - no global route of held nets
-     - 0 router violations; sign-off routing and LVS clean
+     - 0 router violations; sign-off routing, LVS and DRC (50 windows) clean
      - 0 cells changed, +969 um of wire (0.3%), 544 of 650 spare gates free
      - ``r26_eco1_layout.rst``
    * - r26

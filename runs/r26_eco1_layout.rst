@@ -212,7 +212,10 @@ the hazard of DR-21 at its smallest, and hold at FF stays positive in every mode
 no short, no rule violation of the router's checker, and no wire above M6. Its wire length,
 307,362.621 um, is the stage report's to the last digit. ``--only lvs`` passed 7 of 7 items: the
 GDS holds every wire, via and pin of the database, and its metal traces to no short and no open
-over 35,341 nets (the kit has no LVS deck, so no device was extracted).
+over 35,341 nets (the kit has no LVS deck, so no device was extracted). ``--only drc`` passed 3
+of 3 items in 548 s. The deck ran on 50 of the bank's 247 windows of 10 um, seven of them over the
+patch's cells, and its 22,836 markers lie in the 11 rules that stock blocks break too, which are
+not judged.
 
 Timing of the tops, ``--only slack``, on the bank ECO's views:
 
@@ -248,6 +251,6 @@ Not run
 -------
 
 Equivalence and the RTL check of the ECO levels, the bench and gate simulation on their netlists,
-flat timing across the hierarchy, power and IR, LVS of the tops and DRC of any ECO GDS were not
-run here. The tops' routing was judged only by the router's own checker in the scratch session
+flat timing across the hierarchy, power and IR, DRC and LVS of the tops, and DRC of the bank's
+other 197 windows were not run here. The tops' routing was judged only by the router's own checker in the scratch session
 (0 violations) and by the GDS comparison.
