@@ -252,5 +252,7 @@ Not run
 
 Equivalence and the RTL check of the ECO levels, the bench and gate simulation on their netlists,
 flat timing across the hierarchy, power and IR, DRC and LVS of the tops, and DRC of the bank's
-other 197 windows were not run here. The tops' routing was judged only by the router's own checker in the scratch session
+other 197 windows were not run here. No whole sign-off of an ECO level was run, so the tops'
+``levels`` check, which reads the bank ECO's whole run (``build/signoff/ctc_bank_eco1/report.json``,
+the tops' ``report`` of ``ctc_bank``), fails for want of that file (tried with ``--only levels``). The tops' routing was judged only by the router's own checker in the scratch session
 (0 violations) and by the GDS comparison.
