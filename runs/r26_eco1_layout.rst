@@ -114,7 +114,10 @@ Wire change per layer (um), from ``build/eco1/LEVEL/report.txt``:
      - 0
      - 0
 
-The bank's 106 new nets and 139 existing ones were routed, and every existing net was routed
+The bank's final netlist equals the patched netlist that came with the gate-level patch (its
+``ctc_bank.v`` beside the connections file), instance by instance and pin by pin over 34,220
+instances, by a one-off comparison of the two files. The bank's 106 new
+nets and 139 existing ones were routed, and every existing net was routed
 anew as a whole, so a net that gained a spare input lost its old wire too: ``_15170_`` went from
 5.8 to 50.7 um. The revision's net is 89.9 um long at six banks and 155.5 um at eight, as long as
 the old tie-low net, because the tie pair sits away from its load.
