@@ -264,12 +264,18 @@ eco-bank-noop:
 	  <(grep -v '^// generated-by' $(ECO_DIR)/noop/final/ctc_bank.v | LC_ALL=C sort)
 	@echo "PASS: the stage with no rows gives the release's DEF and netlist"
 
+# The ECO top's configuration holds a copy of the base's feed points, which must match the grid
+.PHONY: eco-bump-sources-top
+eco-bump-sources-top:
+	$(PYTHON) scripts/check_bump_sources.py --config signoff/$(TOP_LEVEL)_eco1.toml --bumps $(ECO_TOP_FINAL)/bump_sources.toml
+
 # Every own check of the ECO levels, and their bad cases
 .PHONY: eco-checks eco-bad-cases
 eco-checks:
 	$(MAKE) --no-print-directory eco-clock-wires-bank eco-spare-census-bank eco-gds-layers-bank
 	for banks in $(TOP_PACKAGE_BANKS) $(DERIVATIVE_BANKS); do \
-	  $(MAKE) --no-print-directory NUM_BANKS=$$banks eco-clock-wires-top eco-spare-census-top eco-gds-layers-top || exit 1; \
+	  $(MAKE) --no-print-directory NUM_BANKS=$$banks eco-clock-wires-top eco-spare-census-top eco-gds-layers-top \
+	    eco-bump-sources-top || exit 1; \
 	done
 
 eco-bad-cases: eco-clock-wires-bad-case eco-spare-census-bad-case eco-gds-layers-bad-case eco-report-bad-case \
