@@ -363,7 +363,7 @@ clocks. Each run's record is linked in the last column.
    * - r26
      - ``2b416b6``, ``3412899``
      - ``ctc_bank_eco1``, on release 1.2's routed bank
-     - ``eco1`` in metal alone: 245 nets rerouted, database, GDS and views; sign-off frozen, lock, design, slack, routing, LVS and DRC
+     - ``eco1`` in metal alone: 245 nets rerouted, database, GDS and views; sign-off frozen, lock, design, equiv, rtl, slack, routing, LVS and DRC
      - sign-off +59.0 (release +59.1)
      - 0
      - sign-off +4.4 (release +4.8)
@@ -374,7 +374,7 @@ clocks. Each run's record is linked in the last column.
    * - r26
      - ``2b416b6``, ``3412899``
      - ``fernbird_ctc_eco1`` and ``fernbird_ctc8_eco1``, on release 1.2's routed tops
-     - metal revision (``REVISION`` 0x0101) and the bank ECO's GDS and views; sign-off frozen, lock, design and slack
+     - metal revision (``REVISION`` 0x0101) and the bank ECO's GDS and views; sign-off frozen, lock, design, equiv, rtl and slack
      - sign-off +77.9 and +39.4 (release +77.9 and +38.7)
      - 0
      - sign-off +10.1 and +8.4 (release +10.1 and +8.4)

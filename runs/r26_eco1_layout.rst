@@ -176,6 +176,14 @@ Sign-off
 base layers), with 0 cells added, removed, resized or moved, and ``nets_rerouted`` 245 at the
 bank and 2 at each top, the stage's own counts. ``--only lock,design`` passed at all three.
 
+``--only equiv`` passed at every level against the patched RTL's synthesis (``make
+eco-bank-synth``, ``make eco-top-synth``): at the bank all 352 outputs, 8,583 next states and 706
+macro inputs in 34 s, at the tops all 386 outputs and 12,839 and 14,658 next states, so the tops'
+layouts hold the revision that the patched RTL gives. ``--only rtl`` against the patched copy
+(``make eco-source``) passed too: fully proved at the bank (44 s), and at the tops with 112 and
+130 of 44,065 and 51,238 compare points (the front ends' queue entries) resting on random cycles,
+as the check notes.
+
 Timing of the bank, ``--only slack`` at SS, TT and FF in every mode:
 
 .. list-table::
@@ -253,8 +261,7 @@ little less there, and the worst path becomes ``ft_in_ctx[132]`` to ``u_ft_link.
 Not run
 -------
 
-Equivalence and the RTL check of the ECO levels, the bench and gate simulation on their netlists,
-flat timing across the hierarchy, power and IR, DRC and LVS of the tops, and DRC of the bank's
+The bench and gate simulation on the ECO levels' netlists, flat timing across the hierarchy, power and IR, DRC and LVS of the tops, and DRC of the bank's
 other 197 windows were not run here. No whole sign-off of an ECO level was run, so the tops'
 ``levels`` check, which reads the bank ECO's whole run (``build/signoff/ctc_bank_eco1/report.json``,
 the tops' ``report`` of ``ctc_bank``), fails for want of that file (tried with ``--only levels``). The tops' routing was judged only by the router's own checker in the scratch session
