@@ -43,6 +43,9 @@ help:
 	@echo "make integrator-trial  timing of each top from its hand-off folder alone"
 	@echo "make virus-activity power-virus activity (SAIF) of the final netlists, NETLIST='TOP.v BANK.v'"
 	@echo "make eco-bench     the patched bench on eco1's patched copy; make eco-bench-base on the release's RTL"
+	@echo "make eco-bank-layout eco-bank-views  eco1 in metal on the release's routed bank (ECO_PATCH=connections file)"
+	@echo "make eco-top-patch eco-top-layout    the tops' metal revision and their ECO layout (NUM_BANKS=8 too)"
+	@echo "make eco-checks eco-bad-cases        clock wires, spare census and GDS of the ECO levels, and their bad cases"
 	@echo "NUM_BANKS=8 takes the eight-bank top in the own checks, ir-maps, virus-activity, handoff-top"
 	@echo "and integrator-trial-top"
 
