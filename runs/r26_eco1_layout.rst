@@ -228,6 +228,11 @@ of 3 items in 548 s. The deck ran on 50 of the bank's 247 windows of 10 um, seve
 patch's cells, and its 22,836 markers lie in the 11 rules that stock blocks break too, which are
 not judged.
 
+At the tops, ``--only routing,lvs`` passed 5 of 5 and 7 of 7 items each: no open over 69,252 and
+81,469 signal nets, no short, no router marker, no wire above M7, the GDS holding every wire, via
+and pin of the database, and the traced metal without short or open (the banks traced to their
+pins). The routed wire length is the stage report's at both.
+
 Timing of the tops, ``--only slack``, on the bank ECO's views:
 
 .. list-table::
@@ -261,8 +266,8 @@ little less there, and the worst path becomes ``ft_in_ctx[132]`` to ``u_ft_link.
 Not run
 -------
 
-The bench and gate simulation on the ECO levels' netlists, flat timing across the hierarchy, power and IR, DRC and LVS of the tops, and DRC of the bank's
-other 197 windows were not run here. No whole sign-off of an ECO level was run, so the tops'
-``levels`` check, which reads the bank ECO's whole run (``build/signoff/ctc_bank_eco1/report.json``,
-the tops' ``report`` of ``ctc_bank``), fails for want of that file (tried with ``--only levels``). The tops' routing was judged only by the router's own checker in the scratch session
-(0 violations) and by the GDS comparison.
+The bench and gate simulation on the ECO levels' netlists, flat timing across the hierarchy,
+power and IR, DRC of the tops, and DRC of the bank's other 197 windows were not run here. No
+whole sign-off of an ECO level was run, so the tops' ``levels`` check, which reads the bank ECO's
+whole run (``build/signoff/ctc_bank_eco1/report.json``, the tops' ``report`` of ``ctc_bank``),
+fails for want of that file (tried with ``--only levels``).
