@@ -379,6 +379,6 @@ clocks. Each run's record is linked in the last column.
      - 0
      - sign-off +10.1 and +8.4 (release +10.1 and +8.4)
      - as release 1.2
-     - 0 router violations
+     - 0 router violations; sign-off routing and LVS clean
      - 0 cells changed, 2 nets rerouted at each top
      - ``r26_eco1_layout.rst``

@@ -2,13 +2,13 @@ Metal-only layout of eco1 at every level (r26)
 ==============================================
 
 Run r26 made ``eco1`` in metal alone on release 1.2's routed databases, at the bank and at both
-tops, with the layout ECO stage of ``flow/eco_layout.mk``. The sign-off runs below read the
-layouts of commit ``2b416b6``, and the stage at ``3412899``, which only adds checks to the scratch
-session, gave the same DEFs and views byte for byte. Release 1.2 was
-first rebuilt in an empty build folder with ``make bank-final bank-views THREADS=8`` and
-``make top-final top-views TOP_THREADS=7`` at six and eight banks, and gave the release's final
-DEFs (SHA-256 prefixes ``7f12bf1d`` for the bank, ``fe6b4d19`` for the six-bank top and
-``503f4417`` for ``fernbird_ctc8``).
+tops, with the layout ECO stage of ``flow/eco_layout.mk``. Release 1.2 was first rebuilt in an
+empty build folder with ``make bank-final bank-views THREADS=8`` and ``make top-final top-views
+TOP_THREADS=7`` at six and eight banks, and gave the release's final DEFs (SHA-256 prefixes
+``7f12bf1d`` for the bank, ``fe6b4d19`` for the six-bank top and ``503f4417`` for
+``fernbird_ctc8``). The sign-off runs below read the ECO layouts of commit ``2b416b6``. The stage
+at ``3412899``, which only adds checks to the scratch session, gave the same DEFs and views byte
+for byte.
 
 The stage
 ---------
