@@ -17,25 +17,26 @@ A level's ECO starts from its release final DEF and a connections file, whose ro
 its net or put it on one, in order. A scratch session reads the DEF, applies the rows, removes the
 wires of every net whose pins changed, and turns every other routed net into special wiring with
 its own shapes, so that the router sees the held wires as fixed and cannot push them aside. The
-changed nets are then routed globally and in detail on the level's layers (M2 to M6 at the bank,
-M2 to M7 at the tops), with antennas cured in metal only. Only the changed nets' entries are
-taken from that session's DEF and put into the release's DEF in place of their old ones, and new
-nets are added at the end. A second session reads the result, runs the release's filler placement
-(which must place nothing, because no cell moved), and writes the database, DEF, netlist and
-parasitics (the release's extraction rules). The GDS is streamed by the flow's own merge from a
-results folder of the ECO, and the bank's views are written one corner a session with the
-release's script. At the tops the GDS takes in the bank ECO's GDS.
+changed nets are then routed globally and in detail on the level's layers (M2 to M6 at the bank, M2
+to M7 at the tops), with antennas cured in metal only. Only the changed nets' entries are taken
+from that session's DEF and put into the release's DEF in place of their old ones, and new nets are
+added at the end. A second session reads the result, runs the release's filler placement (which
+must place nothing, because no cell moved), and writes the database, DEF, netlist and parasitics
+(the release's extraction rules). The GDS is streamed by the flow's own merge from a results folder
+of the ECO, and the bank's views are written one corner a session with the release's script. At the
+tops the GDS takes in the bank ECO's GDS.
 
-We first ran the stage with an empty connections file on the bank (now ``make eco-bank-noop``).
-It gave the release's DEF line for line (only the tool's header line differs), the same netlist
-up to the order of its wire declarations, and parasitics whose total capacitance per net equals the release's exactly on
-all but 636 of 35,223 nets, and on those to within 1e-9 pF, a rounding of another net order.
+We first ran the stage with an empty connections file on the bank (now ``make eco-bank-noop``). It
+gave the release's DEF line for line (only the tool's header line differs), the same netlist up to
+the order of its wire declarations, and parasitics whose total capacitance per net equals the
+release's exactly on all but 636 of 35,223 nets, and on those to within 1e-9 pF, a rounding of
+another net order.
 
-The bank's ECO was proved first on a hand-written patch (``tests/cases/eco_bank_chain.tsv``, two
-spares chained onto the net ``_23564_``: 3 nets, 1.8 um of wire, frozen 6 of 6, setup +59.1 ps
-and hold at FF +4.8 ps by sign-off). The run below is on the gate-level patch of ``eco1``
-(582 rows, SHA-256 ``8127ec07...``), copied into ``build/eco1/ctc_bank/patch``. At the tops the
-patch is the metal revision that ``make eco-top-patch`` writes from a query of the two ties of
+The bank's ECO was tried first on a hand-written patch (``tests/cases/eco_bank_chain.tsv``, two
+spares chained onto the net ``_23564_``: 3 nets, 1.8 um of wire, frozen 6 of 6, setup +59.1 ps and
+hold at FF +4.8 ps by sign-off). The run below is on the gate-level patch of ``eco1`` (582 rows,
+SHA-256 ``8127ec07...``), copied into ``build/eco1/ctc_bank/patch``. At the tops the patch is the
+metal revision that ``make eco-top-patch`` writes from a query of the two ties of
 ``u_regs.g_revision[0].u_bit``: the one load of the tie-low's net moves to the net of the tie-high
 beside it, so ``REVISION`` reads 0x0101.
 
@@ -116,11 +117,11 @@ Wire change per layer (um), from ``build/eco1/LEVEL/report.txt``:
 
 The bank's final netlist equals the patched netlist that came with the gate-level patch (its
 ``ctc_bank.v`` beside the connections file), instance by instance and pin by pin over 34,220
-instances, by a one-off comparison of the two files. The bank's 106 new
-nets and 139 existing ones were routed, and every existing net was routed
-anew as a whole, so a net that gained a spare input lost its old wire too: ``_15170_`` went from
-5.8 to 50.7 um. The revision's net is 89.9 um long at six banks and 155.5 um at eight, as long as
-the old tie-low net, because the tie pair sits away from its load.
+instances, by a one-off comparison of the two files. The bank's 106 new nets and 139 existing ones
+were routed, and every existing net was routed anew as a whole, so a net that gained a spare input
+lost its old wire too: ``_15170_`` went from 5.8 to 50.7 um. The revision's net is 89.9 um long at
+six banks and 155.5 um at eight, as long as the old tie-low net, because the tie pair sits away
+from its load.
 
 .. figure:: images/r26_ctc_bank_eco1_patch.png
    :width: 100%
@@ -128,8 +129,8 @@ the old tie-low net, because the tie pair sits away from its load.
    The bank's patch region in r26 (``make eco-pictures``): the changed nets' wires of release 1.2
    in light blue, the ECO's by layer (M2 green, M3 orange, M4 purple, M5 red, M6 blue), the cells
    on them in red and the other placed cells in grey. The patch lies in the channel between the two
-   ways' state A SRAMs (x from 89.5 to 126.3 um), and a few nets cross way 1's state A SRAM (the grey
-   block) on M5 and M6 to registers east of it.
+   ways' state A SRAMs (x from 89.5 to 126.3 um), and a few nets cross way 1's state A SRAM (the
+   grey block) on M5 and M6 to registers east of it.
 
 .. figure:: images/r26_fernbird_ctc_eco1_patch.png
    :width: 60%
@@ -165,24 +166,24 @@ The own checks passed at every level:
 
 Each check was seen to fail on its bad input: a clock wire moved by one M4 track
 (``tests/cases/eco_clock_moved``), three of every five XOR spares in use
-(``tests/cases/spares_used``, 40 of 100 free), and a gate shape added with an inverter moved by
-a site (``tests/cases/eco_gds_base_changed``).
+(``tests/cases/spares_used``, 40 of 100 free), and a gate shape added with an inverter moved by a
+site (``tests/cases/eco_gds_base_changed``).
 
 Sign-off
 --------
 
 ``signoff run signoff/LEVEL.toml --only frozen`` (each into ``build/eco1/signoff_frozen_LEVEL``,
-``-j 4``) passed 6 of 6 items at all three levels (ports, pins, pin order, outline, placement,
-base layers), with 0 cells added, removed, resized or moved, and ``nets_rerouted`` 245 at the
-bank and 2 at each top, the stage's own counts. ``--only lock,design`` passed at all three.
+``-j 4``) passed 6 of 6 items at all three levels (ports, pins, pin order, outline, placement, base
+layers), with 0 cells added, removed, resized or moved, and ``nets_rerouted`` 245 at the bank and 2
+at each top, the stage's own counts. ``--only lock,design`` passed at all three.
 
 ``--only equiv`` passed at every level against the patched RTL's synthesis (``make
 eco-bank-synth``, ``make eco-top-synth``): at the bank all 352 outputs, 8,583 next states and 706
 macro inputs in 34 s, at the tops all 386 outputs and 12,839 and 14,658 next states, so the tops'
 layouts hold the revision that the patched RTL gives. ``--only rtl`` against the patched copy
-(``make eco-source``) passed too: fully proved at the bank (44 s), and at the tops with 112 and
-130 of 44,065 and 51,238 compare points (the front ends' queue entries) resting on random cycles,
-as the check notes.
+(``make eco-source``) passed too: fully proved at the bank (44 s), and at the tops with 112 and 130
+of 44,065 and 51,238 compare points (the front ends' queue entries) resting on random cycles, as
+the check notes.
 
 Timing of the bank, ``--only slack`` at SS, TT and FF in every mode:
 
@@ -202,29 +203,28 @@ Timing of the bank, ``--only slack`` at SS, TT and FF in every mode:
      - +4.4
      - ``scan_in[2]`` to ``u_inq.in0_entry[162]`` SI
 
-The worst setup path (``g_way[1].u_key`` read data to ``u_pipe.c1_mwr[14]``) is the release's.
-The patch's paths come closer to it: over the 548 registers whose next state the patch changes
+The worst setup path (``g_way[1].u_key`` read data to ``u_pipe.c1_mwr[14]``) is the release's. The
+patch's paths come closer to it: over the 548 registers whose next state the patch changes
 (``u_pipe.result_state_a``, ``result_state_b``, ``result_state_write`` and the verdict entries),
-the worst setup at SS fell from +121.7 to +72.4 ps (``u_pipe.result_state_b[8]``), and the
-verdict entries' state bits lost up to 77 ps, so the patch leaves 13 ps to the bank's worst path.
-Their worst hold at FF stays at +10.4 ps. The bank's worst slew at SS moved to a spare's input,
+the worst setup at SS fell from +121.7 to +72.4 ps (``u_pipe.result_state_b[8]``), and the verdict
+entries' state bits lost up to 77 ps, so the patch leaves 13 ps to the bank's worst path. Their
+worst hold at FF stays at +10.4 ps. The bank's worst slew at SS moved to a spare's input,
 ``spare_039_xor2_0/A`` at 207 ps against the 320 ps limit (203 ps at ``_32089_/A`` before).
 
-The worst hold path is the release's too, with the same
-data delay (33.9 ps from ``scan_in[2]`` through ``hold5641``). The input budget counts from the
-mean clock arrival at the registers, taken at a reference register, and that register changed
-from ``u_inq.g_lookup_entry[10].entry[197]`` (clock at 104.8 ps) to
-``u_inq.g_lookup_entry[9].entry[133]`` (104.4 ps), which costs the 0.4 ps. The clock nets keep
-every wire, but not exactly their capacitance, because the new wires couple to some of them (the
-net of ``clkbuf_0__09178_`` went from 22.45 to 22.59 fF at FF), and so the mean can move. This is
-the hazard of DR-21 at its smallest, and hold at FF stays positive in every mode.
+The worst hold path is the release's too, with the same data delay (33.9 ps from ``scan_in[2]``
+through ``hold5641``). The input budget counts from the mean clock arrival at the registers, taken
+at a reference register, and that register changed from ``u_inq.g_lookup_entry[10].entry[197]``
+(clock at 104.8 ps) to ``u_inq.g_lookup_entry[9].entry[133]`` (104.4 ps), which costs the 0.4 ps.
+The clock nets keep every wire, but not exactly their capacitance, because the new wires couple to
+some of them (the net of ``clkbuf_0__09178_`` went from 22.45 to 22.59 fF at FF), and so the mean
+can move. This is the hazard of DR-21 at its smallest, and hold at FF stays positive in every mode.
 
-``--only routing`` on the bank's ECO passed 6 of 6 items: no open on any of 35,339 signal nets,
-no short, no rule violation of the router's checker, and no wire above M6. Its wire length,
+``--only routing`` on the bank's ECO passed 6 of 6 items: no open on any of 35,339 signal nets, no
+short, no rule violation of the router's checker, and no wire above M6. Its wire length,
 307,362.621 um, is the stage report's to the last digit. ``--only lvs`` passed 7 of 7 items: the
 GDS holds every wire, via and pin of the database, and its metal traces to no short and no open
-over 35,341 nets (the kit has no LVS deck, so no device was extracted). ``--only drc`` passed 3
-of 3 items in 548 s. The deck ran on 50 of the bank's 247 windows of 10 um, seven of them over the
+over 35,341 nets (the kit has no LVS deck, so no device was extracted). ``--only drc`` passed 3 of
+3 items in 548 s. The deck ran on 50 of the bank's 247 windows of 10 um, seven of them over the
 patch's cells, and its 22,836 markers lie in the 11 rules that stock blocks break too, which are
 not judged.
 
@@ -258,16 +258,16 @@ At six banks the worst setup and hold are the release's to the femtosecond, on t
 inside the top (setup from ``u_front1.port_key[115]`` to its queue, hold on the scan path from
 ``spare_031_sdfh_0`` to ``u_req_xbar.launch_request[342]``). What the bank's new views move is
 small and at the banks' clock pins: the minimum period that the slow view asks at ``clk`` leaves
-+51.8 ps in place of +55.6 ps, and the clock pulse width 2.3 ps less, at both tops. At eight banks the release's worst
-setup path ends at ``g_bank[0].u_bank/fill_key[94]`` (+38.7 ps); the bank ECO's slow view asks a
-little less there, and the worst path becomes ``ft_in_ctx[132]`` to ``u_ft_link.held_ctx[132]``
-(+39.4 ps). The revision's net is no timed path.
++51.8 ps in place of +55.6 ps, and the clock pulse width 2.3 ps less, at both tops. At eight banks
+the release's worst setup path ends at ``g_bank[0].u_bank/fill_key[94]`` (+38.7 ps); the bank ECO's
+slow view asks a little less there, and the worst path becomes ``ft_in_ctx[132]`` to
+``u_ft_link.held_ctx[132]`` (+39.4 ps). The revision's net is no timed path.
 
 Not run
 -------
 
-The bench and gate simulation on the ECO levels' netlists, flat timing across the hierarchy,
-power and IR, DRC of the tops, and DRC of the bank's other 197 windows were not run here. No
-whole sign-off of an ECO level was run, so the tops' ``levels`` check, which reads the bank ECO's
-whole run (``build/signoff/ctc_bank_eco1/report.json``, the tops' ``report`` of ``ctc_bank``),
-fails for want of that file (tried with ``--only levels``).
+The bench and gate simulation on the ECO levels' netlists, flat timing across the hierarchy, power
+and IR, DRC of the tops, and DRC of the bank's other 197 windows were not run here. No whole
+sign-off of an ECO level was run, so the tops' ``levels`` check, which reads the bank ECO's whole
+run (``build/signoff/ctc_bank_eco1/report.json``, the tops' ``report`` of ``ctc_bank``), fails for
+want of that file (tried with ``--only levels``).
