@@ -163,17 +163,17 @@ The derivative's part of the plan and its locked limits were reviewed once more 
      - Mapping the whole fan-in cones of every register whose next state the change moves (state A result, windows, state, resync, verdict state) onto spares takes well over a thousand cells, adders and muxes among them, against about 640 bank spares of which half are to stay free.
      - serious
      - The patch is the smallest gate-level difference on the base netlist's nets, about a hundred cells (the compare and two hold terms), proved by the sign-off equivalence against the patched RTL's synthesis. The clusters near every pipeline stage hold enough XOR and XNOR cells for a 32-bit compare.
-     - The spare census of each level (``make spare-census-bank``, ``make spare-census-top``): the 32nd nearest XOR or XNOR within 60 um of each bank stage and 100 um of each top stage, and at least half of each kind free after the change. The change's equivalence and frozen checks. Not covered yet for the change, which has no layout.
+     - The spare census of each level (``make spare-census-bank``, ``make spare-census-top``): the 32nd nearest XOR or XNOR within 60 um of each bank stage and 100 um of each top stage, and at least half of each kind free after the change. The change's equivalence and frozen checks. Run r26: the patch is 106 spare gates from 16 clusters, the census after the change leaves at least 70 of 100 XOR2 and XNOR2 and 36 of 50 NOR2 free, and the sign-off equivalence (against ``make eco-bank-synth``) and frozen checks of ``ctc_bank_eco1`` passed, run one by one.
    * - DR-28
      - ``end[s]`` is the later of the direction's highest sequence number and the peer's highest acknowledgement, not the receiver's next expected number. A server RST at S + 1 after its SYN-ACK at S would not be exact if the rule read ``end[s]`` alone, the context would stay in SYN received, and the client's next SYN on that key would be invalid. With ``TIMEOUT`` at 0xFFFF the line would never expire.
      - serious
      - An RST at ``end[s]`` or ``end[s] + 1`` is exact. The change's specification, model and bench state that an RST behind unacknowledged data leaves the context to the challenge ACK's answering RST, or to aging.
-     - The change's bench cases: RST at ``end[s]``, ``end[s] + 1``, one below and one above, in each state and direction, SYN-ACK then RST, RST behind unacknowledged data, challenge ACK then RST (``eco/``). Not covered yet in this release.
+     - The change's bench cases: RST at ``end[s]``, ``end[s] + 1``, one below and one above, in each state and direction, SYN-ACK then RST, RST behind unacknowledged data, challenge ACK then RST (``eco/``). ``make eco-bench`` passes on the patched RTL at six and eight banks, and ``make eco-bench-base`` fails on release 1.2's RTL in exactly the 167 listed steps of 333, both in CI (``eco/bench.rst``).
    * - DR-29
      - The ECO's router moves neighbouring wires and the clock trunks, and FIXED or dont-touch do not stop it. The bank held 2.2 ps of hold at FF in release 1.1, so a few picoseconds of clock shift fail many endpoints, and no cell may be added to repair them.
      - serious
      - Only the patch's nets are routed, with every other net held as special wiring, and the clock nets' wires are compared with the start database. Delay cells join the spare mix. The bank's spine inputs are repaired once more after global route with 8 ps of extra margin, which leaves release 1.2's bank at +4.8 ps of hold at FF (run r24).
-     - Hold at FF in every mode of the change's levels, and the clock-wire comparison with its bad input. Not covered yet for the change. The bank's hold at FF in the sign-off slack check of release 1.2.
+     - Hold at FF in every mode of the change's levels, and the clock-wire comparison with its bad input. The bank's hold at FF in the sign-off slack check of release 1.2 (+4.8 ps, run r24). Run r26: every clock net's wires equal the start's at all three levels (368 nets at the bank), and the bank's hold at FF is +4.4 ps in ``ctc_bank_eco1``'s slack check, run alone, because new wires couple to some clock nets.
    * - DR-30
      - CI took 34 minutes at the release 1.1 commit against a 20-minute aim, with the bank's function checks setting the time, and three more levels would push it further.
      - moderate

@@ -538,13 +538,15 @@ Weaknesses
   layout stage, the ECO levels' sign-off and the bench on the patched netlist were not run here.
   The patch needs the routed bank, so none of these targets is in CI.
 
-Left to the layout ECO
-----------------------
+Layout and sign-off
+-------------------
 
-The layout stage reads ``build/eco1/ctc_bank/patch/connections.tsv`` on the bank's routed
-database of release 1.2, connects the spares and routes the patch's nets alone, with every other
-net and the clock wires held. It then moves the ``REVISION`` tie at both tops and writes the
-views and GDS. The sign-off configurations of ``ctc_bank_eco1``, ``fernbird_ctc_eco1`` and
-``fernbird_ctc8_eco1``, timing and every sign-off check of the ECO levels were not run here. The
-bench with ``30-bench.patch`` runs in ``make eco-bench`` and ``make eco-bench-base``
-(``eco/bench.rst``), both in CI.
+The layout stage (``flow/eco_layout.mk``, scripts in ``flow/eco/``) reads the connections file on
+each level's routed database of release 1.2, routes the changed nets alone with every other net
+held as special wiring, and writes the ECO's database, netlist, parasitics, GDS and the bank's
+views under ``build/eco1/LEVEL/final``. At the tops it moves the load of ``REVISION`` bit 0 from
+its tie-low cell to the tie-high beside it. The sign-off configurations are
+``signoff/ctc_bank_eco1.toml``, ``signoff/fernbird_ctc_eco1.toml`` and
+``signoff/fernbird_ctc8_eco1.toml``, and ``make signoff-eco`` runs all three levels with the own
+checks of the ECO layouts. ``runs/r26_eco1_layout.rst`` records the stage and the sign-off
+checks that were run on it.

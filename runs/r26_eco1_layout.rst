@@ -10,6 +10,13 @@ TOP_THREADS=7`` at six and eight banks, and gave the release's final DEFs (SHA-2
 at ``3412899``, which only adds checks to the scratch session, gave the same DEFs and views byte
 for byte.
 
+Release 1.2's eight-bank layout changed after this run: ``985faa9`` puts a buffer back behind
+two input ports that the repairs had left bare (``runs/r24_release12_record.rst``), and its final
+DEF is now ``94377c60``. The eight-bank figures below are on the earlier layout. On the new one
+the stage ran again (``make eco-top-layout NUM_BANKS=8`` at ``31b76fc``): 2 nets rerouted,
+-2.9 um of wire, no cell changed, and every check of its report passed. Its sign-off checks were
+not repeated.
+
 The stage
 ---------
 
