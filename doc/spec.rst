@@ -761,7 +761,7 @@ The 13 gates have their inputs on the cluster's ties, their outputs open, and do
 
 The bank's clusters count in its utilization, and the bank keeps its outline. Its 50 clusters (25 on the regular grid, 19 on the finer one and 6 fill-ins) hold 700 spare gates and flops and 150 ties, 2.1% of its 33,000 routed logic cells. They cover about 100 um2, 0.45% of the core, and the routed bank fills 56% of its core (run r24). Its chains grow from 8,534 to 8,584 flops, the longest from 267 to 269 of the 280 allowed. A 32-bit compare needs 32 XOR or XNOR cells and about 31 gates for the reduction. In the state A channel, where the tracker compares sequence numbers with the ends, the 32nd nearest XOR or XNOR spare lies 15 um from the middle of the compare's registers.
 
-At the tops the clusters count in the spine's utilization, and the outlines stay. The six-bank top holds 40 clusters (23 on the regular grid, 13 on the finer one and 4 fill-ins), 560 spare gates and flops, 0.87% of its 64,582 logic cells; the eight-bank top holds 57 (32, 14 and 11), 798 spares, 1.05% of 75,968 (run r24). Every logic cell lies within 48.3 um of a spare of each kind at six banks and 49.0 um at eight. The 32nd nearest XOR or XNOR lies within 97 um of the middle of every top stage's registers. The flow-table link is the farthest, 96.6 um at six banks and 79.9 um at eight, because its registers run the length of the spine and their middle lies between two columns of clusters. The top's own chains hold 90 to 232 flops at six banks (56 chains) and 90 to 206 at eight (72).
+At the tops the clusters count in the spine's utilization, and the outlines stay. The six-bank top holds 40 clusters (23 on the regular grid, 13 on the finer one and 4 fill-ins), 560 spare gates and flops, 0.87% of its 64,582 logic cells; the eight-bank top holds 57 (32, 14 and 11), 798 spares, 1.05% of 75,913 (run r24). Every logic cell lies within 48.3 um of a spare of each kind at six banks and 49.0 um at eight. The 32nd nearest XOR or XNOR lies within 97 um of the middle of every top stage's registers. The flow-table link is the farthest, 96.6 um at six banks and 79.9 um at eight, because its registers run the length of the spine and their middle lies between two columns of clusters. The top's own chains hold 90 to 232 flops at six banks (56 chains) and 90 to 206 at eight (72).
 
 Census
 ~~~~~~

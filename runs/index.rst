@@ -360,6 +360,17 @@ clocks. Each run's record is linked in the last column.
      - sign-off DRC on samples, no violation
      - release 1.1: SIGNOFF PASS at all three levels with ``--release``; layouts equal r22's byte for byte
      - ``r23_release11.rst``
+   * - r24
+     - ``985faa9``
+     - ``ctc_bank``, ``fernbird_ctc`` and ``fernbird_ctc8``, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--record``: all three levels to GDS with spares and ``REVISION``, sign-off at each, every own check
+     - bank +59.1, top +77.9, derivative +39.6
+     - 0
+     - bank +4.8, top +10.1, derivative +8.4
+     - as r22
+     - sign-off DRC on samples, no violation
+     - SIGNOFF PASS at all three levels, all 35 steps passed; an attempt at ``ae516e2`` failed the derivative's port buffers
+     - ``r24_release12_record.rst``
    * - r26
      - ``2b416b6``, ``3412899``
      - ``ctc_bank_eco1``, on release 1.2's routed bank

@@ -21,18 +21,18 @@ ctc_bank,bench_slots_busy_total,9721
 ctc_bank,bench_slots_offered_total,12300
 ctc_bank,bench_window_end_ns,6384
 ctc_bank,bench_window_start_ns,2183
-ctc_bank,cell_area_um2,5442.73
+ctc_bank,cell_area_um2,5648.89
 ctc_bank,core_area_um2,22844.2
 ctc_bank,die_area_um2,23515.6
 ctc_bank,excepted_endpoints,0
 ctc_bank,exceptions,9
-ctc_bank,hold_slack_ns,0.00222
+ctc_bank,hold_slack_ns,0.004776
 ctc_bank,period_ns,1
-ctc_bank,power_mw,38.3554
-ctc_bank,setup_slack_ns,0.052782
+ctc_bank,power_mw,38.6363
+ctc_bank,setup_slack_ns,0.05908
 ctc_bank,synth_cells,25256
-ctc_bank,timed_endpoints,54455
-ctc_bank,wire_length_um,304269
+ctc_bank,timed_endpoints,54605
+ctc_bank,wire_length_um,306393
 fernbird_ctc,bench_cycles,10979
 fernbird_ctc,bench_latency_cycles,14
 fernbird_ctc,bench_lookups_per_cycle,1.995
@@ -55,19 +55,19 @@ fernbird_ctc,bench_slots_busy_total,9721
 fernbird_ctc,bench_slots_offered_total,12300
 fernbird_ctc,bench_window_end_ns,6384
 fernbird_ctc,bench_window_start_ns,2183
-fernbird_ctc,cell_area_um2,8901.37
+fernbird_ctc,cell_area_um2,9370.89
 fernbird_ctc,core_area_um2,46596.4
 fernbird_ctc,die_area_um2,198773
 fernbird_ctc,excepted_endpoints,792
 fernbird_ctc,exceptions,16
-fernbird_ctc,hold_slack_ns,0.009538
+fernbird_ctc,hold_slack_ns,0.010094
 fernbird_ctc,max_delays_ns,1
 fernbird_ctc,period_ns,1
-fernbird_ctc,power_mw,251.715
-fernbird_ctc,setup_slack_ns,0.080258
-fernbird_ctc,synth_cells,26660
-fernbird_ctc,timed_endpoints,93515
-fernbird_ctc,wire_length_um,1.21554e+06
+fernbird_ctc,power_mw,253.722
+fernbird_ctc,setup_slack_ns,0.07789
+fernbird_ctc,synth_cells,26373
+fernbird_ctc,timed_endpoints,93635
+fernbird_ctc,wire_length_um,1.21432e+06
 fernbird_ctc8,bench_cycles,11196
 fernbird_ctc8,bench_latency_cycles,14
 fernbird_ctc8,bench_lookups_per_cycle,2
@@ -94,16 +94,16 @@ fernbird_ctc8,bench_slots_busy_total,10256
 fernbird_ctc8,bench_slots_offered_total,16400
 fernbird_ctc8,bench_window_end_ns,6604
 fernbird_ctc8,bench_window_start_ns,2403
-fernbird_ctc8,cell_area_um2,10717
+fernbird_ctc8,cell_area_um2,11090.3
 fernbird_ctc8,core_area_um2,62236.4
 fernbird_ctc8,die_area_um2,265030
 fernbird_ctc8,excepted_endpoints,792
 fernbird_ctc8,exceptions,16
-fernbird_ctc8,hold_slack_ns,0.008218
+fernbird_ctc8,hold_slack_ns,0.008392
 fernbird_ctc8,max_delays_ns,1
 fernbird_ctc8,period_ns,1
-fernbird_ctc8,power_mw,333.547
-fernbird_ctc8,setup_slack_ns,0.035998
-fernbird_ctc8,synth_cells,28857
-fernbird_ctc8,timed_endpoints,109503
-fernbird_ctc8,wire_length_um,1.72246e+06
+fernbird_ctc8,power_mw,336.746
+fernbird_ctc8,setup_slack_ns,0.039643
+fernbird_ctc8,synth_cells,28598
+fernbird_ctc8,timed_endpoints,109674
+fernbird_ctc8,wire_length_um,1.74947e+06
