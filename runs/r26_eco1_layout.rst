@@ -270,11 +270,34 @@ the release's worst setup path ends at ``g_bank[0].u_bank/fill_key[94]`` (+38.7 
 slow view asks a little less there, and the worst path becomes ``ft_in_ctx[132]`` to
 ``u_ft_link.held_ctx[132]`` (+39.4 ps). The revision's net is no timed path.
 
+Whole run of the bank ECO
+-------------------------
+
+After the stage was merged, ``ctc_bank_eco1`` was laid out again in a working copy at ``d4bbf10``
+(the same DEF, SHA-256 prefix ``b832a973``) and the whole sign-off command ran on it at ``-j 4``,
+beside the record run r24, in 63 minutes. It ran the bench on the patched RTL and the gate-level
+simulation, coverage, mutants, power, IR and DRC that are left out above. Every check passed but
+``record``, which needs the ECO's rows in ``runs/signoff.csv`` from a run with ``--record``::
+
+   PASS  frozen       6 of 6 items passed, 135 s
+   PASS  equiv        6 of 6 items passed, 427 s
+   PASS  slack        54 of 54 items passed, 2178 s
+   PASS  rtl          6 of 6 items passed, 2505 s
+   PASS  bench        15 of 15 items passed, 3144 s
+   PASS  ir           2 of 2 items passed, 3200 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ctc_bank_eco1: run once with --record, and commit it
+   SIGNOFF FAIL ctc_bank_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Its figures: setup at SS +59.0 ps, hold at FF +4.4 ps, IR drop 0.388% and 0.408%, coverage 100%
+and 100%, mutants 30 of 30 and 19 of 20, power 38.66 mW, 1.995 lookups a cycle
+with 79% of the slots busy, latency 14, die area 23,516 um2, wire 307,360 um.
+
 Not run
 -------
 
 The bench and gate simulation on the ECO levels' netlists, flat timing across the hierarchy, power
-and IR, DRC of the tops, and DRC of the bank's other 197 windows were not run here. No whole
-sign-off of an ECO level was run, so the tops' ``levels`` check, which reads the bank ECO's whole
+and IR, DRC of the tops, and DRC of the bank's other 197 windows were not run in the checks above. Until the
+bank ECO's whole run above, the tops' ``levels`` check, which reads the bank ECO's whole
 run (``build/signoff/ctc_bank_eco1/report.json``, the tops' ``report`` of ``ctc_bank``), fails for
 want of that file (tried with ``--only levels``).
