@@ -293,6 +293,33 @@ Its figures: setup at SS +59.0 ps, hold at FF +4.4 ps, IR drop 0.388% and 0.408%
 and 100%, mutants 30 of 30 and 19 of 20, power 38.66 mW, 1.995 lookups a cycle
 with 79% of the slots busy, latency 14, die area 23,516 um2, wire 307,360 um.
 
+Whole run of the six-bank ECO top
+---------------------------------
+
+``fernbird_ctc_eco1`` ran whole at ``06e6945`` in the same working copy, on the bank ECO's views
+and run, at ``-j 12``, in about 42 minutes::
+
+   PASS  frozen       6 of 6 items passed, 261 s
+   PASS  slack        63 of 63 items passed
+   ERROR mutants      0 of 1 items passed, 426 s
+           error run: signoff itself failed (FileNotFoundError(2, 'No such file or directory'))
+   PASS  ir           2 of 2 items passed, 1776 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ctc_bank: build/signoff/ctc_bank_eco1/report.json says FAIL
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL fernbird_ctc_eco1 (not signed off): 28 passed; failed: mutants, levels, record
+
+Setup at SS is +77.9 ps and hold at FF +10.1 ps, IR drop 1.352% and 1.334%, power 253.9 mW, and
+DRC, LVS, equiv and rtl passed. ``levels`` fails because the bank ECO's run reads FAIL for want of
+its recorded row, and ``record`` for want of the top's own. The mutant job found
+``build/eco1/src/rtl/ctc_clock_gate.sv`` missing: ``make eco-source`` had replaced the patched
+copy in that minute in the same build folder, because a document that it copies had changed.
+``--only mutants`` run again alone (``--out build/trial/eco_top6_mutants``, ``-j 8``) passed in
+563 s, with 29 of 30 and 19 of 20 caught and the release's survivors 10 and 110. A whole run of
+``fernbird_ctc8_eco1`` on the new eight-bank base, started beside it at ``-j 5``, had passed
+frozen, equiv, slack, bench, IR, gate-level simulation and routing after 56 minutes, and did not
+end before this record was written.
+
 Not run
 -------
 

@@ -4,6 +4,61 @@ fernbird-ctc is the connection cache of a DPU's stateful firewall, built in ASAP
 
 ![Routed top level with its six banks, drawn by make top-routed-image](doc/images/fernbird_ctc.png)
 
+## Release 1.2
+
+Release 1.2 is commit `6e8dedd`. It gives every level spare cells, so that a later change can be made in the metal layers alone, and the top a read-only `REVISION` register at ring address 0x0B, which reads 0x0100 (base layers 0x01, metal 0x00) at both tops and whose bits a metal change can move from one tie cell to the other (`doc/spec.rst`, "Spare cells and the revision register"). The bank holds 50 spare clusters, 700 spare gates and flops (2.12% of its logic cells), the six-bank top 40 (560, 0.87%) and `fernbird_ctc8` 57 (798, 1.05%), each cluster with inverters, buffers, a delay cell, NAND2, NOR2, two XOR2, two XNOR2, AOI and OAI gates, a scan flop on the chains and its ties (pictures: `runs/images/r24_*_spares.png`). The bank repairs hold at its spine inputs 8 ps early, which takes its hold at FF from +2.2 to +4.8 ps, the top's repair on extracted wires aims at 10 ps of setup, and the top puts a buffer back behind any input port that the repairs left wired into logic. `make signoff` now also runs the spare census of each level and compares each top's IR feed points with its floorplan's bumps. A clean clone of `985faa9` with an empty build folder ran `make signoff SIGNOFF_FLAGS=--record` in 1 hour 55 minutes (run r24, `runs/r24_release12_record.rst`): the sign-off command gave SIGNOFF PASS at all three levels and all 35 steps passed. `95e548f` and `6e8dedd` add the recorded figures (`runs/signoff.csv`) and the records, and change no source, constraint or layout script. The release runs (`make signoff-release`) of these figures have not been run yet, so release 1.2 is recorded but not yet confirmed by `signoff run --release`.
+
+| Target | Limit | `ctc_bank` | `fernbird_ctc`, 6 banks | `fernbird_ctc8`, 8 banks | Check |
+|---|---|---|---|---|---|
+| Setup at SS, every mode | 0 ps | +59.1 ps | +77.9 ps; flat +55.0 ps | +39.6 ps; flat +43.1 ps | sign-off slack, `make flat-timing` |
+| Hold at FF (and SS), every mode | 0 ps | +4.8 ps | +10.1 ps; flat +5.0 ps | +8.4 ps; flat +5.0 ps | sign-off slack, `make flat-timing` |
+| Skew through the hierarchy, SS / FF | 100 ps | | 54.0 / 70.4 ps | 47.3 / 58.2 ps | `make hier-clock` |
+| Insertion delay at SS | 600 ps | | 413.7 ps | 452.2 ps | `make hier-clock` |
+| Static IR at virus power, VDD / VSS | bank 0.8%, top 1.6% | 0.388% / 0.408% | 1.352% / 1.333% | 1.398% / 1.383% | sign-off ir |
+| Static IR at 1.25 times virus power | 3% | | 2.177% (estimate) | 2.240% (estimate) | `make ir-flat` |
+| Power at virus activity, TT | | 38.6 mW | 253.7 mW | 336.7 mW | sign-off power |
+| Lookups a cycle, virus on random flows | at least 1.98 | 1.995 | 1.995 | 2.000 | sign-off bench |
+| Bank slots busy, virus | at least 50% | 79.0% | 79.0% | 62.5% | sign-off bench |
+| Uncontended latency | at most 16 cycles | 14 | 14 | 14 | sign-off bench |
+| Die area | goal | 23,516 um2 (23,520) | 198,773 um2 (198,800) | 265,030 um2 (265,100) | sign-off goals |
+| Channels | at most 10 um | | 7.99 um | 7.99 um | `make partition-targets` |
+| SLVT share, level / flat | at most 35% | 7.0% | 11.5% / 8.1% | 16.2% / 9.1% | `make partition-targets` |
+| Scan chains | at most 300 flops | 32 chains | 248 chains | 328 chains; every chain shifts | `make scan-shift` |
+| Outputs after reset | never unknown | known | known | known | `make xcheck-netlist` |
+| March C- on the final netlists | pass | | clean, and faults at macros 15 and 28 | clean, and faults at macros 39 and 46 | `make march-netlist` |
+| Spare share of logic cells | bank 1.5 to 3%, top 0.7 to 1.5% | 2.12% | 0.87% | 1.05% | spare census |
+| Farthest cell from a spare of each kind | bank 40 um, top 64 um | 35.0 um | 48.3 um | 49.0 um | spare census |
+| 32nd nearest XOR or XNOR from each stage | bank 60 um, top 100 um | 50.7 um | 96.6 um | 89.5 um | spare census |
+| Coverage, lines / branches | at least 90% | 100% / 100% | 99.7% / 98.9% | 99.7% / 98.9% | sign-off coverage |
+| Mutants, all / control | 85% / 70% | 30 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 28 of 30 / 20 of 20 | sign-off mutants |
+| DRC and LVS | clean | pass (50 of 247 windows) | pass (402 of 2,006 windows) | pass (538 of 2,686 windows) | sign-off drc, lvs |
+
+Every figure in the table is run r24's at `985faa9`. A first attempt of the record at `ae516e2` failed one item at eight banks, the sign-off port-buffer rule on `ft_out_ready` and `scan_in[327]`, whose input buffers the repairs had removed; `985faa9` puts them back, and the bank's and the six-bank top's layouts stayed byte for byte.
+
+### Closed in 1.2
+
+* Spare cells at every level, inserted after global placement by a script that finds the placed cells and the registers it densifies over by query, with enough XOR and XNOR near every pipeline stage for a 32-bit compare, and an own census per level with its bad input (`make spare-census-bank`, `make spare-census-top`, `make spare-census-bad-case`).
+* `REVISION` at both tops, each bit on a tie cell of its own with one of the other polarity beside it, kept by synthesis and placed by the flow.
+* Each top's IR feed points are compared with its floorplan's bumps wherever the floorplan is built and in `make signoff`, with a bad input (`make bump-sources-bad-case`).
+* The top's flow puts a buffer back beside any input port that the repairs after the tree and at global route left wired into logic (`flow/scripts/input_port_buffers.tcl`); at eight banks that was `ft_out_ready` and `scan_in[327]`, which failed the sign-off port-buffer rule in the first record attempt.
+* `eco1`'s RTL, specification and bench patches (`eco/`), applied by make to a copy: the patched bench passes on the patched RTL at six and eight banks and fails on release 1.2's RTL in exactly the 167 listed RST steps of 333, in CI.
+
+### Open in 1.2
+
+* The release runs, `make signoff-release` on the build of a clean clone of `6e8dedd` after `make signoff-build`, were not run.
+* The flow-table link's 32nd nearest XOR or XNOR spare lies 96.6 um from the middle of its registers at six banks, against the census limit of 100 um, because its registers run the length of the spine.
+* The hand-off folders and the integrator trial were not built again for release 1.2.
+
+## Release 1.2.1 (in progress)
+
+Release 1.2.1 is `eco1`, the exact-sequence RST rule ("Improving TCP's Robustness to Blind In-Window Attacks", section 3.2), made in metal alone on release 1.2. Its RTL, specification and bench are patches in `eco/eco1/` that make applies to a copy (`eco/README.rst`). The bank's gate-level patch is 106 spare gates from 16 clusters (30 XOR2, 30 XNOR2, 14 NOR2, 8 NAND2, 8 AOI22, 6 AOI21, 6 OAI21 and 4 OAI22) on two cut points of the release netlist, built by `scripts/eco_patch.py` and proved equal to the patched RTL and to its synthesis (`make eco-bank-patch-proof`). The layout stage routes only the changed nets, with every other net held as special wiring: 245 nets at the bank (+969 um of wire, 0.3%) and the two nets of `REVISION` bit 0 at each top, with no cell added, removed, moved or resized (run r26, `runs/r26_eco1_layout.rst`). On the layouts of run r26, the sign-off command's frozen, equiv and rtl checks passed at all three ECO levels, and its routing, LVS and slack checks at every level, run one by one.
+
+A whole sign-off run of `ctc_bank_eco1` on a rebuild at `d4bbf10` (the DEF of r26 byte for byte) passed 29 checks, frozen (6 of 6 items, 0 cells changed, 245 nets rerouted), equiv and rtl among them, with setup at SS +59.0 ps and hold at FF +4.4 ps. It failed only `record`, because `runs/signoff.csv` has no row for the ECO levels yet. A whole run of `fernbird_ctc_eco1` at `06e6945`, on the bank ECO's views and run, passed 28 checks, frozen (6 of 6), equiv, rtl, slack (+77.9 ps at SS, +10.1 ps at FF, the release's), IR (1.352% and 1.334%), DRC and LVS among them. It failed `record` for the same reason, `levels` because the bank ECO's run reads FAIL for want of its recorded row, and `mutants`, whose job found a file of the patched copy missing: `make eco-source` had replaced the copy in that minute, in the same build. `--only mutants` run again alone on the same layout passed (29 of 30 and 19 of 20, the release's survivors 10 and 110). A whole run of `fernbird_ctc8_eco1` on the new eight-bank base, started beside it at 5 jobs, had passed frozen, equiv, slack, bench, IR, gate-level simulation and routing when this was written, and its verdict is not recorded here.
+
+The equivalence of each ECO top with the patched RTL's synthesis shows that its final netlist reads `REVISION` as 0x0101, and the release's tops read 0x0100 by the same check against the release RTL. Known weaknesses of the change: the registers that the patch changes kept +72.4 ps of setup at SS, against +121.7 ps in the release and the bank's worst path of +59.0 ps, because an existing net that gains a spare input is routed again as a whole (`_15170_` from 5.8 to 50.7 um); the bank's worst slew is now at a spare's input (207 ps, limit 320 ps); the search for the patch's cut points is greedy, so 106 gates is the fewest it found, not a proven minimum; and the ECO's GDS does not repeat byte for byte, so it is compared with the release's cell by cell.
+
+Open in 1.2.1: the recorded run `make signoff-eco SIGNOFF_FLAGS=--record` from a clean clone, which has not been run as a whole, then the release runs of the three ECO levels, and a finished whole sign-off run of the eight-bank ECO top on the new base.
+
 ## Release 1.1
 
 Release 1.1 is commit `1ab0731`. It adds the eight-bank derivative `fernbird_ctc8`, the DPU's planned configuration of eight bank partitions in two rows of four about the spine (48 SRAMs), built from the same sources with `CTC_NUM_BANKS = 8` around the same signed-off `ctc_bank`, and a hand-off GDS that defines each standard cell once. A clean clone of `bd5272d` with an empty build folder ran `make signoff SIGNOFF_FLAGS=--record` (run r22, `runs/r22_release11_record.rst`): it rebuilt the bank, the six-bank top and the derivative to GDS and views, the sign-off command gave SIGNOFF PASS at all three levels, and every own check of both tops passed. Commit `1ab0731` adds the recorded figures (`runs/signoff.csv`; the bank's and the six-bank top's rows came out unchanged), the records, and the `make signoff-build` target; no RTL, constraint, bench or layout script differs. A clean clone of `1ab0731` with an empty build folder then laid the three levels out again (`make signoff-build`), byte for byte as r22, and ran `signoff run --release` at each level on that build (`make signoff-release`, run r23, `runs/r23_release11.rst`): SIGNOFF PASS at all three levels, every figure as recorded. Every layout repeats an earlier one byte for byte: the bank's and the six-bank top's DEFs and netlists are release 1.0's, so the base's sign-off stands on its release layout, and only its GDS differs by the merge.
@@ -100,9 +155,18 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs, side by side, the sign-off command's lock, design, bench, coverage and mutants checks at both levels; the bank from RTL through global placement, the floorplan and scan check and its bad case, the equivalence proofs of the placed bank without and with the eight-bank define, each with its bad case, the scan shift through every chain and the SLVT share; the sign-off command's early checks at both levels; the four-state reset check on the RTL; the whole bench with the expiry sweep (`make bench`); and every own check on its bad input. For the eight-bank derivative `fernbird_ctc8` it runs the lock, design and bench checks (`make function-top8`), the eight-bank synthesis and the early check on its netlist (`make early-top NUM_BANKS=8`). CI leaves out the derivative's coverage and mutants (`runs/r21_derivative_function.rst` has both), the sweep and SRAM watchers of `make bench` at eight banks, and its floorplan, placement and their checks. It prints a pass and fail count. A trial from a clean clone of `14a1ac3` with an empty environment and HOME passed all 19 steps in 1,306 s (22 minutes) on an otherwise idle machine. A trial of `2b52f8f`, with the derivative's steps and the bank's proofs under the eight-bank define, passed all 24 steps in 1,721 s (29 minutes), run at low priority beside a whole sign-off run. The bank's function checks set the time, and the derivative's steps ended within 11 minutes. A trial of `bd5272d`, the commit of run r22, passed all 24 steps in 1,618 s (27 minutes), at low priority beside that run. A trial of `1ab0731`, the commit of release 1.1, passed all 24 steps in 2,030 s (34 minutes), beside the layouts of run r23.
+It runs four groups side by side and prints a pass and fail count:
+
+* The function checks: the sign-off command's lock, design, bench, coverage and mutants checks at the bank and the six-bank top, and its lock, design and bench checks at eight banks (`make function-top8`); the whole bench with the expiry sweep (`make bench`); the four-state reset check on the RTL.
+* The bank from RTL through detailed placement, with the floorplan and scan check, the equivalence proofs of the placed bank without and with the eight-bank define, the scan shift through every chain, the SLVT share, the spare census on the detailed placement, and the sign-off command's early checks of the bank and of both tops' synthesized netlists.
+* `eco1` on a patched copy of the sources: its patches apply exactly, its RTL and bench lint with the release's warnings and no other (`make eco-lint`), its bench passes on the patched RTL at six and eight banks (`make eco-bench`) and fails on the release's RTL in exactly the listed steps (`make eco-bench-base`).
+* Every own check on its bad input, the spare census and the IR feed-point comparison among them.
+
+CI leaves to `make signoff`: every layout stage after detailed placement, and the tops' floorplans and placements; every sign-off check but lock, design, bench, coverage, mutants and the early checks; the derivative's coverage and mutants; and the own checks on the final layouts (flat timing, the clock through the hierarchy, flat IR, partition targets, the reset check and scan shift on the final netlists, March C-, the SLVT share, the tops' spare census and the feed-point comparison). The layout ECO of `eco1`, its gate-level patch and proof and the own checks of the ECO layouts need routed databases and are left to `make signoff-eco`. `make eco-bank-synth`, `make handoff`, `make integrator-trial`, `make model` and the mutant proofs run by hand. A trial of `cf8a72e` failed only at `make eco-lint`, on one new width warning of the patched bench, which `03b23f2` mends. A trial from a clean clone of `ae516e2` with an empty environment and HOME passed all 32 steps in 1,448 s (24 minutes), at low priority beside the sign-off run r24 and two layout jobs. A trial of `06e6945`, after which only records and documents change, passed all 32 steps in 2,085 s (35 minutes), at low priority beside two whole sign-off runs at 16 jobs together. The bank's function checks set the time in every trial, and they took 1,224 s on the quietest machine.
 
 `make signoff` rebuilds the bank from the sources to GDS and views, then the six-bank top and the eight-bank derivative `fernbird_ctc8` side by side (7 flow threads each, `TOP_THREADS`, which every later make of a top must keep, since the layout stamps hold it). It runs the sign-off command at each level in turn to its default folder (`build/signoff/ctc_bank`, `build/signoff/fernbird_ctc`, then `build/signoff/fernbird_ctc8`, whose power and IR checks read the bank's run), then the own checks on each top's final netlists and layouts: flat timing in every mode at SS and FF, the clock through the hierarchy, the flat IR estimate at 1.25 times virus power, partition targets, the four-state reset check, the scan shift through every chain, the SLVT share, March C- on the top's and the bank's netlists together, and the proof of the bank's final netlist under the eight-bank define. It writes one line per step to `build/signoff/summary.txt`, where the derivative's steps end in `-top8`. `make signoff-derivative` runs the derivative's part alone. With `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv`; once that is committed, `make signoff-release` runs each of the three levels again with the release bars. `make signoff-summary SUMMARY_RUN=NAME` writes `doc/signoff_summary.rst`, one page for both tops, and the worst-path table from the run, and `make ir-maps` the IR maps. `make handoff` writes the hand-off folders `build/handoff` and `build/handoff_fernbird_ctc8`, each with its manifest, and `make integrator-trial` checks both. The own checks, `make ir-maps`, `make virus-activity`, `make handoff-top` and `make integrator-trial-top` take the derivative with `NUM_BANKS=8` and then write to folders whose names end in `_fernbird_ctc8`.
+
+A `make signoff` of all six levels would take about five hours on this machine, so release 1.2.1 has a run of its own. `make signoff-eco` lays release 1.2 out again from the sources as `make signoff` does, builds `eco1`'s gate-level patch on the routed bank from its spare cells (`make eco-bank-patch`) and proves it equal to the patched RTL (`make eco-bank-patch-proof`), makes the change in metal alone on the three routed databases (`make eco-bank-layout eco-bank-views`, `make eco-top-layout` at six and eight banks), runs the sign-off command at `ctc_bank_eco1`, `fernbird_ctc_eco1` and `fernbird_ctc8_eco1` in turn, and then the own checks of the ECO layouts (`make eco-checks`: clock wires against the start, spare census with half of each kind free, the GDS below M2, the feed points) and of both ECO tops (flat timing, the clock through the hierarchy, flat IR, the reset check, scan shift and March C-). Its summary is `build/signoff/summary_eco1.txt`. Each of the two runs starts from a clean clone, and `make signoff` took about two hours (run r24). `make signoff-eco` has not yet been run as a whole (release 1.2.1 below).
 
 Other targets: `make model` (the protocol models, about 10 minutes, outside CI), `make bench`, `make sim TEST=name`, `make throughput`, `make mutant-proofs` and `make mutant-bench` (outside CI), `make virus-activity`, `make bank-final` and `make top-final` (each level to GDS), `make hier-checks`, `make bank-equivalence`, `make bank-define-equivalence`, `make top-congestion-map` and `make readme-image`. In r17, with 8 flow threads, the bank took 3 minutes from RTL to its views and the top 5, the bank's whole sign-off 35 minutes at 10 jobs and the top's 93 minutes, most of it the DRC deck.
 
@@ -123,4 +187,5 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `signoff/`, `designs/` | Sign-off configurations, locked limits and open items |
 | `scripts/`, `tests/` | The project's own checks and their test inputs |
 | `runs/` | Run table and records, `signoff.csv` with the recorded sign-off figures |
+| `eco/` | Patches of metal-only ECOs to the release's sources, applied by make to a copy |
 | `tools/` | Tool commands, synthesis script, versions |
