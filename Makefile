@@ -13,7 +13,6 @@ include tools/top.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/hier.mk
-include tools/eco.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/signoff.mk
@@ -21,10 +20,7 @@ include flow/ir_maps.mk
 include flow/handoff.mk
 include flow/spares.mk
 include model/model.mk
-include eco/bench.mk
 include tests/mutants/mutants.mk
-include eco/eco.mk
-include flow/eco_layout.mk
 
 .PHONY: help ci function-top function-top8 function-bank early-top early-bank
 
@@ -33,8 +29,6 @@ help:
 	@echo "make model          protocol models (outside CI)"
 	@echo "make mutant-proofs  survivor proofs on patched copies of the bank core (outside CI)"
 	@echo "make sim TEST=name  one testbench run in the simulator"
-	@echo "make eco-source     the release's sources with eco/eco1's patches, in build/eco1/src"
-	@echo "make eco-sim TEST=name  one testbench run on that copy"
 	@echo "make bank-place     bank from RTL through global placement"
 	@echo "make signoff        bank, top and eight-bank top rebuilt to GDS, the sign-off command and the own checks"
 	@echo "make signoff-derivative  the eight-bank top's part of make signoff alone"
@@ -42,10 +36,6 @@ help:
 	@echo "make handoff        hand-off folders of both tops: GDS, LEF, Liberty, netlist, SPEF, SDC and virus activity"
 	@echo "make integrator-trial  timing of each top from its hand-off folder alone"
 	@echo "make virus-activity power-virus activity (SAIF) of the final netlists, NETLIST='TOP.v BANK.v'"
-	@echo "make eco-bench     the patched bench on eco1's patched copy; make eco-bench-base on the release's RTL"
-	@echo "make eco-bank-layout eco-bank-views  eco1 in metal on the release's routed bank (ECO_PATCH=connections file)"
-	@echo "make eco-top-patch eco-top-layout    the tops' metal revision and their ECO layout (NUM_BANKS=8 too)"
-	@echo "make eco-checks eco-bad-cases        clock wires, spare census and GDS of the ECO levels, and their bad cases"
 	@echo "NUM_BANKS=8 takes the eight-bank top in the own checks, ir-maps, virus-activity, handoff-top"
 	@echo "and integrator-trial-top"
 

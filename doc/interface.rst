@@ -234,10 +234,14 @@ The segment's class is the first that applies of RST (RST set), SYN-ACK (SYN and
      - State before
      - From
      - State after
-   * - RST
+   * - RST, exact
      - any of 0 to 8
      - either
      - close
+   * - RST, not exact
+     - any of 0 to 8
+     - either
+     - unchanged, held
    * - SYN
      - none, SYN sent, time wait, close
      - originator
@@ -275,14 +279,16 @@ The segment's class is the first that applies of RST (RST set), SYN-ACK (SYN and
      - either
      - time wait
 
-The verdict is 0 (accept) when the change is valid and the segment is in window, and then the line is updated as below. Otherwise it is 1 (invalid), the state and windows stay, and the verdict carries the old state.
+An RST is exact when ``resync[s]`` is set, or when ``seq`` equals ``end[s]`` or ``end[s] + 1`` (modulo 2^32). The second value is the one that follows a SYN or a FIN, each of which takes a sequence number. Only an exact RST closes the context. An RST in window that is not exact is held, as "Improving TCP's Robustness to Blind In-Window Attacks", section 3.2, asks: it is accepted, so that the endpoint can answer it with a challenge ACK, but it changes nothing in state A or state B. Its verdict is 0 (accept) with the old state.
+
+The verdict is 0 (accept) when the change is valid and the segment is in window, and then the line is updated as below, unless the segment is a held RST. Otherwise it is 1 (invalid), the state and windows stay, and the verdict carries the old state.
 
 * ``end[s]`` becomes ``seq`` if ``resync[s]`` is set, else the later of ``end[s]`` and ``seq``.
 * ``maxwin[s]`` becomes ``window`` if ``resync[s]`` is set, else the larger of the two (unsigned).
 * With ACK, ``end[r]`` becomes the later of ``end[r]`` and ``ack``, and ``maxend[r]`` becomes ``ack + ws`` if ``resync[s]`` is set, else the later of ``maxend[r]`` and ``ack + ws``.
 * With ACK, ``resync[s]`` is cleared, and in any case the state takes its new value. A direction leaves resync only with an ACK because only then has it reported the peer's edge: a SYN alone would leave ``maxend[r]`` unseeded, and the handshake's third segment would fail its acknowledgement check.
 
-These rules use only the request's fields. The end of a direction advances from its own sequence numbers and from the peer's acknowledgements, since the request carries no payload length, and acknowledgements are bounded by the peer's maximum end.
+These rules use only the request's fields. The end of a direction advances from its own sequence numbers and from the peer's acknowledgements, since the request carries no payload length, and acknowledgements are bounded by the peer's maximum end. For the same reason ``end[s]`` is not always the receiver's next expected number. An RST sent behind data that the peer has not yet acknowledged is not exact and is held.
 
 Fills
 -----
@@ -422,10 +428,10 @@ A request whose node number equals ``ring_node_id`` is taken off the ring and re
    * - 0x0B
      - REVISION
      - read
-     - 0x0100
+     - 0x0200
      - Base-layer revision in bits 15:8, metal revision in bits 7:0
 
-Addresses 0x0C to 0xFF are unused. REVISION is a constant of each release and no reset changes it. Release 1.2 reads 0x0100, and a metal-only change raises the low byte.
+Addresses 0x0C to 0xFF are unused. REVISION is a constant of each release and no reset changes it. A metal-only change raises the low byte, and a new layout of the base layers raises the high byte and clears the low one.
 
 Latency and throughput
 ----------------------

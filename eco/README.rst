@@ -1,6 +1,14 @@
 Metal-only ECOs
 ===============
 
+The design now carries ``eco1``'s rule in its own RTL, bench and documents, and release 1.3 lays
+every level out anew, so nothing in this folder is part of the build or of CI. The patches, make
+files and scripts of ``eco1`` run as written at commit ``063ee2e``, where the three sign-off
+configurations of the ECO levels stood in ``signoff/`` and their design files in ``designs/``.
+They are kept here in ``eco1/signoff/`` and ``eco1/designs/``, and ``flow/eco_layout.mk``,
+``eco/eco.mk``, ``eco/bench.mk``, ``tools/eco.mk`` and ``tools/eco_patch.mk`` are no longer included
+by the Makefile.
+
 ``eco1`` is the first functional change made in metal alone on release 1.2, and it becomes release
 1.2.1. It changes the rule for RST segments in the bank's TCP tracker. An RST from a direction
 out of resync now closes the context only when its sequence number is ``end[s]`` or

@@ -280,3 +280,46 @@ eco-checks:
 
 eco-bad-cases: eco-clock-wires-bad-case eco-spare-census-bad-case eco-gds-layers-bad-case eco-report-bad-case \
   eco-abstract-bad-case
+
+# Release 1.2.1: eco1 in metal alone at every level
+# make signoff of all six levels would not end within a working day, so the ECO levels have a
+# run of their own. It lays release 1.2 out again from the sources, as make signoff does, makes
+# eco1 on those routed databases and signs off the three ECO levels, each to its default folder,
+# then runs the own checks on the ECO layouts. Its summary and step logs are kept apart from make
+# signoff's.
+ECO_LEVELS := ctc_bank_eco1 fernbird_ctc_eco1 $(DERIVATIVE_LEVEL)_eco1
+SIGNOFF_ECO_BANK_RUN := build/signoff/ctc_bank_eco1
+SIGNOFF_ECO_HIER = HIER_DIR=$(SIGNOFF_DIR)/hier_eco1 HIER_BANK=$(SIGNOFF_ECO_BANK_RUN)
+SIGNOFF_ECO_CHECKS_DIR = $(SIGNOFF_DIR)/checks_eco1
+SIGNOFF_ECO_BANK_NETLIST := $(BUILD)/eco1/ctc_bank/final/ctc_bank.v
+eco_top_netlists = $(BUILD)/eco1/$(call top_level,$(1))/final/fernbird_ctc.v $(SIGNOFF_ECO_BANK_NETLIST)
+
+# $(call eco_top_checks,BANKS,TAG) runs the own checks of one ECO top on its final netlist and run
+define eco_top_checks
+$(call signoff_step,flat-timing-eco1$(2),eco1-signoff-$(call top_level,$(1))_eco1,exit,$(SIGNOFF_MAKE) NUM_BANKS=$(1) flat-timing $(SIGNOFF_ECO_HIER) HIER_TOP=build/signoff/$(call top_level,$(1))_eco1,flat_timing_eco1$(2))
+$(call signoff_step,hier-clock-eco1$(2),eco1-signoff-$(call top_level,$(1))_eco1,exit,$(SIGNOFF_MAKE) NUM_BANKS=$(1) hier-clock $(SIGNOFF_ECO_HIER) HIER_TOP=build/signoff/$(call top_level,$(1))_eco1,hier_clock_eco1$(2))
+$(call signoff_step,ir-flat-eco1$(2),eco1-signoff-$(call top_level,$(1))_eco1,exit,$(SIGNOFF_MAKE) NUM_BANKS=$(1) ir-flat $(SIGNOFF_ECO_HIER) HIER_TOP=build/signoff/$(call top_level,$(1))_eco1,ir_flat_eco1$(2))
+$(call signoff_step,xcheck-netlist-eco1$(2),eco1-top-layout$(2),exit,$(SIGNOFF_MAKE) xcheck-netlist NETLIST='$(call eco_top_netlists,$(1))' CHECKS_DIR=$(SIGNOFF_ECO_CHECKS_DIR)/xcheck$(2),xcheck_eco1$(2))
+$(call signoff_step,scan-shift-eco1$(2),eco1-top-layout$(2),exit,$(SIGNOFF_MAKE) NUM_BANKS=$(1) scan-shift NETLIST='$(call eco_top_netlists,$(1))' CHECKS_DIR=$(SIGNOFF_ECO_CHECKS_DIR)/scan$(2),scan_shift_eco1$(2))
+$(call signoff_step,march-netlist-eco1$(2),eco1-top-layout$(2),exit,$(SIGNOFF_MAKE) NUM_BANKS=$(1) march-netlist NETLIST='$(call eco_top_netlists,$(1))' CHECKS_DIR=$(SIGNOFF_ECO_CHECKS_DIR)/march$(2),march_netlist_eco1$(2))
+endef
+
+signoff-eco: SIGNOFF_SUMMARY = $(SIGNOFF_DIR)/summary_eco1.txt
+signoff-eco: SIGNOFF_STEPS = $(SIGNOFF_DIR)/steps_eco1
+signoff-eco:
+	$(signoff_start)
+	$(call signoff_step,bank-final,,exit,$(SIGNOFF_MAKE) bank-final)
+	$(call signoff_step,bank-views,bank-final,exit,$(SIGNOFF_MAKE) bank-views)
+	$(call signoff_step_pair,top-final,bank-views,exit,$(SIGNOFF_LAYOUT_MAKE) top-final,,$(DERIVATIVE_TAG)-final,bank-views,exit,$(SIGNOFF_LAYOUT_MAKE) NUM_BANKS=$(DERIVATIVE_BANKS) top-final,)
+	$(call signoff_step,eco1-bank-layout,bank-views,exit,$(SIGNOFF_MAKE) eco-bank-synth eco-bank-layout eco-bank-views)
+	$(call signoff_step,eco1-bank-patch-proof,eco1-bank-layout,exit,$(SIGNOFF_MAKE) eco-bank-patch-proof,eco_bank_patch_proof)
+	$(call signoff_step_pair,eco1-top-layout,top-final eco1-bank-layout,exit,$(SIGNOFF_LAYOUT_MAKE) eco-top-synth eco-top-patch eco-top-layout,,eco1-top-layout-$(DERIVATIVE_TAG),$(DERIVATIVE_TAG)-final eco1-bank-layout,exit,$(SIGNOFF_LAYOUT_MAKE) NUM_BANKS=$(DERIVATIVE_BANKS) eco-top-synth eco-top-patch eco-top-layout,)
+	$(call signoff_step,eco1-signoff-ctc_bank_eco1,eco1-bank-layout,verdict,$(SIGNOFF_RUN) signoff/ctc_bank_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS))
+	$(call signoff_step,eco1-signoff-fernbird_ctc_eco1,eco1-top-layout,verdict,$(SIGNOFF_RUN) signoff/fernbird_ctc_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS))
+	$(call signoff_step,eco1-signoff-$(DERIVATIVE_LEVEL)_eco1,eco1-top-layout-$(DERIVATIVE_TAG),verdict,$(SIGNOFF_RUN) signoff/$(DERIVATIVE_LEVEL)_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS))
+	$(call signoff_step,eco1-checks,eco1-top-layout eco1-top-layout-$(DERIVATIVE_TAG),exit,$(SIGNOFF_MAKE) eco-checks,eco_checks)
+	$(call eco_top_checks,$(TOP_PACKAGE_BANKS),)
+	$(call eco_top_checks,$(DERIVATIVE_BANKS),-$(DERIVATIVE_TAG))
+	$(signoff_end)
+
+.PHONY: signoff-eco

@@ -273,6 +273,7 @@ module ctc_bank_pipe
   assign window = c1_payload[MISS_WIN_LSB +: WIN_W];
 
   logic             accept;
+  logic             hold;
   logic [3:0]       state_next;
   logic             take_seq;
   logic             take_window;
@@ -298,6 +299,7 @@ module ctc_bank_pipe
     .mwr             (SEQ_W'(c1_mwr)),
     .mws             (SEQ_W'(c1_mws)),
     .accept          (accept),
+    .hold            (hold),
     .state_next      (state_next),
     .take_seq        (take_seq),
     .take_window     (take_window),
@@ -308,6 +310,7 @@ module ctc_bank_pipe
 
   // Stage C2: what the operation does
   logic         lookup_hit;
+  logic         commit;
   logic         update;
   logic         miss_record;
   logic         fill_install;
@@ -317,7 +320,11 @@ module ctc_bank_pipe
   logic         expire_hit;
 
   assign lookup_hit = c1_lookup & c1_hit;
-  assign update = lookup_hit & accept;
+
+  // A held RST is accepted, but it writes no state line and its verdict carries the old state.
+  assign commit = accept & !hold;
+  assign update = lookup_hit & commit;
+
   assign miss_record = c1_lookup & !c1_hit & !pending & !pending_full;
   assign fill_install = c1_fill & pending & !c1_absent;
   assign selected_line = c1_way ? c1_key_line[1] : c1_key_line[0];
@@ -522,7 +529,7 @@ module ctc_bank_pipe
   assign verdict_dir = c1_direction;
   assign verdict_result = c1_hit ? (accept ? RES_ACCEPT : RES_INVALID)
                                  : (miss_record ? RES_MISS : RES_MISS_HELD);
-  assign verdict_state = c1_hit ? (accept ? state_next : c1_state) : TCP_NONE;
+  assign verdict_state = c1_hit ? (commit ? state_next : c1_state) : TCP_NONE;
 
   // Outbound record
   logic [RECORD_CTX_W-1:0] miss_ctx;

@@ -1,8 +1,10 @@
 // TCP tracker of the bank's stage C2.
 // It judges one segment against the stored state of its flow, already ordered so that s is the
 // sender and r the receiver. For an accepted segment it says which fields take a request value, and
-// the pipeline forms the line from those selects with one mux level after them.
-// Every sequence compare is the sign of one sum, so the stage holds a single carry chain: the
+// the pipeline forms the line from those selects with one mux level after them. An RST from a
+// sender out of resync closes the context only at end[s] or end[s] + 1. Any other RST in window
+// is accepted with hold set, and the pipeline then leaves the line's state and edges as they are.
+// Every ordering compare is the sign of one sum, so the stage holds a single carry chain: the
 // three-operand compares first reduce their operands with one carry-save row.
 module ctc_tcp_track
   import ctc_pkg::*;
@@ -24,6 +26,7 @@ module ctc_tcp_track
   input  logic [SEQ_W-1:0]   mwr,
   input  logic [SEQ_W-1:0]   mws,
   output logic               accept,
+  output logic               hold,
   output logic [3:0]         state_next,
   output logic               take_seq,
   output logic               take_window,
@@ -170,6 +173,21 @@ module ctc_tcp_track
   end
 
   assign accept = change_valid & in_window;
+
+  // Exact RST ("Improving TCP's Robustness to Blind In-Window Attacks", section 3.2)
+  // A sender still in resync has no end of its own yet, so any RST in window closes as before.
+  // seq is end_s + 1 when the bits that differ are exactly those that the increment flips: bit 0,
+  // and each bit whose lower neighbour differs and is 1 in end_s. Checked bit by bit, this needs
+  // no carry chain.
+  logic [SEQ_W-1:0] seq_change;
+  logic             seq_at_end;
+  logic             seq_after_end;
+
+  assign seq_change = seq ^ end_s;
+  assign seq_at_end = seq_change == '0;
+  assign seq_after_end = seq_change[0]
+                       & (seq_change[SEQ_W-1:1] == (seq_change[SEQ_W-2:0] & end_s[SEQ_W-2:0]));
+  assign hold = class_rst & !resync_s & !(seq_at_end | seq_after_end);
 
   // Window updates
   logic seq_later;

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks, groups side by side: function checks, eco1 on its patched copy, and the bank
+# Landing checks, groups side by side: function checks, own checks, and the bank
 # flow through detailed placement with its own checks. Each step's log is in build/ci/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -42,18 +42,6 @@ function_bank=$!
 ) &
 checks_group=$!
 
-# eco1 on a patched copy: its patches apply exactly, its RTL lints with the release's warnings
-# alone, its bench passes on it at six and eight banks and fails on the release's RTL in exactly
-# the listed steps
-(
-  run_step eco_source_fails make eco-source-bad-case
-  run_step eco_lint make eco-lint
-  run_step eco_lint_fails make eco-lint-bad-case
-  run_step eco_bench_on_release_fails make eco-bench-base
-  run_step eco_bench make eco-bench
-) &
-eco_group=$!
-
 # Layout group
 (
   run_step bank_place make bank-place
@@ -80,7 +68,6 @@ layout_group=$!
 wait $function_top
 wait $function_bank
 wait $checks_group
-wait $eco_group
 wait $layout_group
 
 cat "$log/results.txt"

@@ -6,7 +6,7 @@ package ctc_ref_pkg;
   typedef logic [CTX_W-1:0] ctx_t;
 
   // REVISION as this release reads it: base layers 15:8, metal layers 7:0
-  localparam logic [15:0] REVISION_EXPECTED = 16'h0100;
+  localparam logic [15:0] REVISION_EXPECTED = 16'h0200;
 
   // A lookup as a bank sees it: canonical key, direction and the TCP fields
   typedef struct packed {
@@ -275,6 +275,7 @@ package ctc_ref_pkg;
     logic resync_sender;
     logic in_window;
     logic change_ok;
+    logic rst_exact;
     logic [3:0] state;
     logic [3:0] next;
     logic [31:0] end_s;
@@ -320,6 +321,15 @@ package ctc_ref_pkg;
     result.state_b = state_b;
     result.state = state;
     if (!result.accept) begin
+      return result;
+    end
+
+    // Once its sender has left resync, an RST closes only at end[s] or end[s] + 1. Any other
+    // in-window RST is accepted, so that the receiver can send its challenge ACK, and leaves the
+    // line as it was ("Improving TCP's Robustness to Blind In-Window Attacks" (RFC 5961),
+    // section 3.2).
+    rst_exact = seg.seq == end_s || seg.seq == end_s + 32'd1;
+    if (classify(seg.flags) == SEG_RST && !resync_sender && !rst_exact) begin
       return result;
     end
 
@@ -933,6 +943,22 @@ package ctc_ref_pkg;
       void'(send(make_segment(key, 1'b1, server, client, 16'd65535, F_ACK), RES_ACCEPT, TCP_TIME_WAIT, "late ACK in time wait"));
       void'(send(make_segment(key, 1'b0, client + 100000, 32'd0, 16'd64240, F_SYN), RES_ACCEPT, TCP_SYN_SENT, "new SYN from time wait"));
       void'(send(make_segment(key, 1'b1, server, client, 16'd0, F_RST), RES_ACCEPT, TCP_CLOSE, "RST"));
+
+      // Exact RST: SYN at client, SYN-ACK at server; only end[s] or end[s] + 1 closes
+      client = client + 200000;
+      server = server + 5000;
+      void'(send(make_segment(key, 1'b0, client, 32'd0, 16'd64240, F_SYN), RES_ACCEPT, TCP_SYN_SENT, "SYN after the RST"));
+      void'(send(make_segment(key, 1'b1, server, client + 1, 16'd65535, F_SYN | F_ACK), RES_ACCEPT, TCP_SYN_RECV, "SYN-ACK"));
+      old_line = line_of(key);
+      void'(send(make_segment(key, 1'b1, server - 1, 32'd0, 16'd0, F_RST), RES_ACCEPT, TCP_SYN_RECV, "RST below end is held"));
+      void'(send(make_segment(key, 1'b1, server + 2, client + 1, 16'd65535, F_RST | F_ACK), RES_ACCEPT, TCP_SYN_RECV, "RST above end + 1 is held"));
+      void'(send(make_segment(key, 1'b0, client + 1460, 32'd0, 16'd0, F_RST), RES_ACCEPT, TCP_SYN_RECV, "RST behind unacknowledged data is held"));
+      new_line = line_of(key);
+      expect_true(old_line == new_line, "a held RST leaves the line");
+      void'(send(make_segment(key, 1'b1, server + 32'h6000_0000, 32'd0, 16'd0, F_RST), RES_INVALID, TCP_SYN_RECV, "RST above the window"));
+      void'(send(make_segment(key, 1'b0, client + 1, server + 2, 16'd502, F_ACK), RES_ACCEPT, TCP_ESTABLISHED, "challenge ACK"));
+      void'(send(make_segment(key, 1'b1, server + 1, 32'd0, 16'd0, F_RST), RES_ACCEPT, TCP_ESTABLISHED, "RST at the old end + 1 is held"));
+      void'(send(make_segment(key, 1'b1, server + 2, 32'd0, 16'd0, F_RST), RES_ACCEPT, TCP_CLOSE, "RST at the acknowledged number"));
 
       // Pending-miss table of 8, absent fills and eviction by age
       for (int i = 0; i < PENDING_MISSES + 2; i++) begin

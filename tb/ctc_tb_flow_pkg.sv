@@ -219,6 +219,40 @@ package ctc_tb_flow_pkg;
     endfunction
   endclass
 
+  // One flow's edges as the bench expects them, counted from the segments that it sent. end[d] is
+  // the later of d's highest sequence number and the peer's highest acknowledgement, and each
+  // direction keeps one window, so the bottom of d's window is end[d] less the peer's window
+  // at the unknown scale.
+  class ctc_tb_edges;
+    key_t key;
+    logic [31:0] seq_high[2];
+    logic [31:0] ack_high[2];
+    logic [15:0] window[2];
+
+    function new(key_t key, logic [31:0] client, logic [31:0] server);
+      this.key = key;
+      seq_high[0] = client;
+      seq_high[1] = server;
+      ack_high[0] = server;
+      ack_high[1] = client;
+      window[0] = 16'd1000;
+      window[1] = 16'd2000;
+    endfunction
+
+    function logic [31:0] end_at(logic dir);
+      return later(seq_high[dir], ack_high[!dir]);
+    endfunction
+
+    function logic [31:0] bottom(logic dir);
+      return end_at(dir) - scaled(window[!dir], 4'(SCALE_UNKNOWN));
+    endfunction
+
+    function void take(logic dir, logic [31:0] seq, logic [31:0] ack, logic [7:0] flags);
+      seq_high[dir] = later(seq_high[dir], seq);
+      if (flags[FLAG_ACK]) ack_high[dir] = later(ack_high[dir], ack);
+    endfunction
+  endclass
+
   class ctc_tb_flow_list;
     ctc_tb_flow items[$];
 
