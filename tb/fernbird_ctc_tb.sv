@@ -1443,6 +1443,72 @@ module fernbird_ctc_tb;
     drain(40000);
   endtask
 
+  // A random flow of the port whose line the model holds as established
+  function automatic ctc_tb_flow cached_flow(int port);
+    ctc_tb_flow flow;
+    line_t line;
+    for (int tries = 0; tries < 1000; tries++) begin
+      flow = port_flows[port].any(rng);
+      line = model_line(flow.key);
+      if (line.valid && state_of(line.state_b) == TCP_ESTABLISHED) return flow;
+    end
+    fail($sformatf("no established flow of port %0d found in the model", port));
+    return port_flows[port].any(rng);
+  endfunction
+
+  // Lookups on both ports, each a SYN of a new flow with the chance given, else a hit on a cached flow
+  task automatic newflow_stream(int percent);
+    ctc_tb_flow flow;
+    while (streaming[0]) begin
+      for (int p = 0; p < 2; p++) begin
+        while (port_queue[p].size() < 8) begin
+          if (rng.chance(percent)) begin
+            flow = add_flow(random_key(), p, 2'd3, 0);
+            port_queue[p].add(flow.make(1'b0, F_SYN, 16'(rng.next()), 1));
+          end else begin
+            port_queue[p].add(cached_flow(p).data(rng, 1'b1));
+          end
+        end
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // Every line holds an established flow that never expires, the scanner runs at its fastest, and
+  // a share of the lookups (+newflow_percent, 10 by default) start new flows whose fills evict
+  task automatic run_newflow();
+    int percent;
+    watchdog_cycles = 200000;
+    if (!$value$plusargs("newflow_percent=%d", percent)) percent = 10;
+    power_on(0);
+    wait_core_ready();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int set = 0; set < SETS; set++) begin
+        for (int w = 0; w < WAYS; w++) void'(add_flow(keys.pick(b, set, w), (set + w) % 2, 2'd3, 0));
+      end
+    end
+    install(flows, -1);
+    ring_write(REG_TIMEOUT, 16'hffff);
+    ring_write(REG_SCAN_INTERVAL, 16'h0010);
+    ring_write(REG_CONTROL, 16'h0001);
+
+    engine.delay_min = 10;
+    engine.delay_max = 40;
+    engine.reorder = 1;
+    streaming[0] = 1;
+    fork
+      newflow_stream(percent);
+    join_none
+    repeat (3000) @(negedge clk);
+    measure(20000);
+    $display("FIGURE newflow_lookups_per_cycle %.3f", window_rate);
+    $display("FIGURE newflow_slot_busy_pct %.1f", window_busy);
+    $display("FIGURE newflow_percent %0d", percent);
+    if (window_rate < 1.98) fail($sformatf("%.3f lookups per cycle with %0d%% new flows, below 1.98", window_rate, percent));
+    streaming[0] = 0;
+    drain(20000);
+  endtask
+
   // Random traffic with new flows, evictions, absent, late, stale and reordered fills
   task automatic run_random();
     ctc_tb_flow flow;
@@ -3251,6 +3317,7 @@ module fernbird_ctc_tb;
       "latency": run_latency();
       "workload": run_workload();
       "sweep": run_sweep();
+      "newflow": run_newflow();
       "random": run_random();
       "backpressure": run_backpressure();
       "collide": run_collide();
