@@ -2557,6 +2557,107 @@ module fernbird_ctc_tb;
     run_flush_cases();
   endtask
 
+  // One ring request to this node, with rst_n falling a given number of clk cycles after the
+  // request's data word is taken and held low for 10 cycles
+  task automatic request_under_reset(logic [1:0] kind, logic [7:0] address, logic [15:0] data, int delay,
+                                     output logic [15:0] answer, output logic [15:0] answer_data, output bit ok);
+    longint start;
+    longint finish;
+    ring_tx_cycle.delete();
+    fork
+      ring_packet({kind, NODE_ID, 2'b00, address}, data, answer, answer_data, start, finish, ok);
+      begin
+        @(posedge clk);
+        while (ring_tx_cycle.size() < 2) @(posedge clk);
+        repeat (delay) @(posedge clk);
+        #(period_ns * 0.43);
+        rst_n = 1'b0;
+        repeat (10) @(posedge clk);
+        #(period_ns * 0.61);
+        rst_n = 1'b1;
+        prescale_low = 16'h423f;
+        prescale_high = 16'h000f;
+      end
+    join
+  endtask
+
+  // A core reset swept one clk cycle at a time across a read of REVISION, a write of TIMEOUT and a
+  // write of the read-only STATUS. Each answer must be busy, or what the register ring gives
+  // without a reset.
+  task automatic run_ring_core_reset();
+    string names [3];
+    logic [1:0] kinds [3];
+    logic [7:0] addresses [3];
+    logic [1:0] status_due [3];
+    logic [15:0] answer;
+    logic [15:0] answer_data;
+    logic [15:0] data;
+    logic [15:0] expected;
+    logic [15:0] value;
+    logic [1:0] status;
+    bit ok;
+    bit wrong;
+    int last_delay;
+    int busy;
+    int done;
+    int bad;
+    int bad_total;
+    string bad_delays;
+
+    names = '{"read of REVISION", "write of TIMEOUT", "write of STATUS"};
+    kinds = '{RING_READ, RING_WRITE, RING_WRITE};
+    addresses = '{REG_REVISION, REG_TIMEOUT, REG_STATUS};
+    status_due = '{RING_OK, RING_OK, RING_ERROR};
+    if (!$value$plusargs("last_delay=%d", last_delay)) last_delay = 60;
+    watchdog_cycles = 400000;
+    power_on(0);
+    wait_core_ready();
+    bad_total = 0;
+    for (int op = 0; op < 3; op++) begin
+      busy = 0;
+      done = 0;
+      bad = 0;
+      bad_delays = "";
+      for (int delay = 0; delay <= last_delay; delay++) begin
+        data = (op == 1) ? 16'h3c00 + 16'(delay) : 16'h5a5a;
+        expected = (op == 0) ? REVISION_EXPECTED : data;
+        request_under_reset(kinds[op], addresses[op], data, delay, answer, answer_data, ok);
+        if (!ok) return;
+        status = answer[9:8];
+        wrong = 0;
+        if (answer[15:14] != RING_RESPONSE || answer[13:10] != NODE_ID || answer[7:0] != addresses[op]) begin
+          wrong = 1;
+        end else if (status == RING_BUSY) begin
+          busy++;
+        end else if (status != status_due[op] || (status == RING_OK && answer_data !== expected)) begin
+          wrong = 1;
+        end else begin
+          done++;
+        end
+        if (wrong) begin
+          bad++;
+          bad_delays = {bad_delays, $sformatf(" %0d", delay)};
+          fail($sformatf("%s with rst_n falling %0d cycles after its data word: answer %04h %04h", names[op],
+                         delay, answer, answer_data));
+        end
+        wait_core_ready();
+
+        // The reset came after or instead of the write, so TIMEOUT is back at its reset value
+        if (op == 1) begin
+          ring_read(REG_TIMEOUT, value);
+          if (value !== 16'hffff) fail($sformatf("TIMEOUT reads %04h after a write cut by a core reset %0d cycles after its data word",
+                                                 value, delay));
+        end
+      end
+      $display("%s under a core reset at %0d times: %0d busy, %0d answered, %0d wrong%s", names[op], last_delay + 1, busy,
+               done, bad, bad == 0 ? "" : {" at", bad_delays});
+      $display("FIGURE ring_core_reset_wrong_op%0d %0d", op, bad);
+      bad_total += bad;
+    end
+    $display("FIGURE ring_core_reset_wrong %0d", bad_total);
+    ring_expect(REG_REVISION, REVISION_EXPECTED, 16'hffff);
+  endtask
+
   // Ring reset alone in mid-traffic
   task automatic run_ring_reset();
     logic [15:0] answer;
@@ -3324,6 +3425,7 @@ module fernbird_ctc_tb;
       "aging": run_aging();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
+      "ring_core_reset": run_ring_core_reset();
       "mbist": run_mbist();
       "rst_exact": run_rst_exact();
       default: fail($sformatf("unknown test %s", test_name));
