@@ -269,7 +269,7 @@ Ring node and registers
 
 ``ctc_ring`` runs on ``ring_clk``. It takes a request packet addressed to this node off the ring and holds the ring (``ring_in_ready`` low) until the response has gone out. Words for other nodes pass through a two-word output buffer, and every ring link has a ``ready``, so a slow downstream node stalls the ring instead of dropping words. The registers (``ctc_regs``) are on ``clk``. A request crosses to them through a request and acknowledge handshake of ``ctc_sync`` synchronizers, with the address and data held in registers that have no reset, so a request that a ring reset cuts short still carries valid data if the core has already seen it.
 
-While a synchronized copy of the core's reset is active, the ring node answers every request with busy itself, without crossing, and it does the same when the core enters reset before it has answered. While the sweep runs, the core side answers busy. Any request that reaches the core right after a short core reset lands in the sweep and is also answered busy, so a write is always applied whole or not at all.
+While a synchronized copy of the core's reset is active, the ring node answers every request with busy itself, without crossing, and it does the same when the core enters reset before it has answered. While the sweep runs, the core side answers busy. Any request that reaches the core right after a short core reset lands in the sweep and is also answered busy, so a write is always applied whole or not at all. Once the core has answered, its acknowledge and response stay up through a core reset until the node drops the request, and the request's synchronizer on ``clk`` has no reset, so the node never copies a response that changes under it.
 
 Bank boundary
 -------------

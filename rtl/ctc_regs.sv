@@ -1,13 +1,13 @@
 // Ring registers on the core clock
 // A request from the ring node arrives as a level with its fields held stable, is taken through a
 // two-flop synchronizer, answered once, and acknowledged with a level that is held, with the
-// response, until the request drops. Requests are answered busy while the core sweeps its banks.
+// response, until the request drops, through a core reset too. Requests are answered busy while
+// the core sweeps its banks.
 module ctc_regs
   import ctc_pkg::*;
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
-  input  logic                                  sync_rst_n,
 
   // Ring crossing
   input  logic                                  request,
@@ -43,9 +43,11 @@ module ctc_regs
   logic        writable;
   logic [15:0] revision;
 
+  // No clear on the request's synchronizer: a core reset must not drop a request that the ring
+  // still holds, or the answer would change while the ring node samples it.
   ctc_sync u_request_sync (
     .clk   (clk),
-    .rst_n (sync_rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_seen)
   );
@@ -119,14 +121,18 @@ module ctc_regs
   // Answer once per request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack <= 1'b0;
-      response_status <= RING_OK;
-      response_data <= '0;
       aging_enable <= 1'b0;
       prescale <= 32'd999999;
       timeout <= 16'hFFFF;
       scan_interval <= 16'h0010;
       prescale_written <= 1'b0;
+
+      // An answer already given stays up until the request drops
+      if (!request_seen) begin
+        ack <= 1'b0;
+        response_status <= RING_OK;
+        response_data <= '0;
+      end
     end else if (request_seen && !ack) begin
       ack <= 1'b1;
       prescale_written <= request_write && !busy && (request_addr == REG_PRESCALE_LO || request_addr == REG_PRESCALE_HI);

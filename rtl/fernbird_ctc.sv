@@ -348,7 +348,6 @@ module fernbird_ctc
   ctc_regs u_regs (
     .clk             (clk),
     .rst_n           (rst_top_n),
-    .sync_rst_n      (rst_n),
     .request         (ring_request),
     .request_write   (ring_request_write),
     .request_addr    (ring_request_addr),
