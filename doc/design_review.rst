@@ -87,7 +87,7 @@ The last column names the run that covers each finding. Bench runs are named by 
    * - DR-15
      - After a core reset the pending-miss tables are empty, but the engine may still owe fills for misses sent before the reset. A new miss on the same key enters the table, the old fill arrives first, and it installs a context from before the reset.
      - serious
-     - After the init sweep the top sends one flush record. Until a fill with ``ft_in_flush`` arrives, ``ft_in`` accepts fills and discards them, and lookups stay held off. The engine sends that marker after every fill it owed.
+     - After the init sweep the top sends one flush record. Until a fill with ``ft_in_flush`` arrives after the cycle in which that record leaves, ``ft_in`` accepts fills and discards them, and lookups stay held off. The engine sends that marker after every fill it owed.
      - Bench run ``+test=core_reset``: a core reset in mid-traffic with fills owed (delayed 100 to 400 cycles) and 64 unsolicited fills queued. The owed fills arrive after the flush record and are discarded, the keys whose fills were discarded are looked up again and must miss, the scoreboard's model holds no line from before the reset, and the lookups held at the ports are taken in the first cycle that ``ready`` is high. ``make model``: the broken copies ``messages_no_flush_wait`` and ``messages_pending_survives_reset`` fail on their checks. Not covered yet: a second core reset during the flush wait, which the message model checks.
    * - DR-16
      - With DR-7's fix, ``ready`` dropped as soon as ``rst_n`` fell, at an arbitrary time within the cycle. The parser, the engine and the ring keep running, so they could see ``ready`` change inside their setup window, go metastable, or count a transfer that the block never took.

@@ -188,8 +188,8 @@ Core reset (``rst_n``) alone:
 
 1. The core enters reset two to three ``clk`` cycles after ``rst_n`` falls. On that edge every lookup and fill ``ready`` and every verdict and record ``valid`` go low. Lookups accepted before that edge get no verdict, so the packet pipeline must retire their tags itself.
 2. After ``rst_n`` rises, each bank clears its lines, which takes 512 cycles. Ring requests meanwhile are answered busy, and a write is not applied.
-3. The block sends one flush record (type 3) on ``ft_out``. It accepts and discards fills until the engine returns a fill with ``ft_in_flush`` set.
-4. ``lookupP_ready`` rises in the cycle after the marker, and ``STATUS[0]`` reads 1.
+3. The block sends one flush record (type 3) on ``ft_out``. From the end of the sweep it accepts and discards fills until the engine returns a fill with ``ft_in_flush`` set. A marker taken before, or in the cycle in which, the flush record leaves ``ft_out`` is discarded like a fill, and the wait goes on until the next marker.
+4. ``lookupP_ready`` rises in the cycle after the marker that ends the wait, and ``STATUS[0]`` reads 1.
 
 A ring reset (``ring_rst_n``) alone clears the ring node and its side of the crossing. The core keeps its registers and its traffic. While the node is in reset, ``ring_in_ready`` and ``ring_out_valid`` are low.
 
@@ -215,7 +215,7 @@ The block's correctness depends on the engine meeting these obligations:
 * After a flush record, send every fill still owed for misses taken before it, then one fill with ``ft_in_flush`` set, whose key and context are ignored. A fill with ``ft_in_flush`` set at any other time is discarded, context and all.
 * For a new connection, build the context from the miss record's request fields, with the originator direction taken from its direction bit. The block sets both resync bits of every installed line itself, and a direction leaves resync only with a segment that carries ACK.
 
-The block takes at most one fill every two cycles. It holds ``ft_in_ready`` low in reset, during the sweep and in memory BIST, and while the fill it holds waits for a credit of its bank. It may hold ``ft_out_valid`` low for any time. With an engine round trip of T cycles, each bank installs at most 8 new flows per T cycles. Lookups beyond that are still answered at full rate, with result 3 (miss held).
+The block takes at most one fill every two cycles while the core runs, and in the flush wait it takes and discards one every cycle. It holds ``ft_in_ready`` low in reset, during the sweep and in memory BIST, and while the fill it holds waits for a credit of its bank. It may hold ``ft_out_valid`` low for any time. With an engine round trip of T cycles, each bank installs at most 8 new flows per T cycles. Lookups beyond that are still answered at full rate, with result 3 (miss held).
 
 Scan
 ----

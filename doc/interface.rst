@@ -213,7 +213,7 @@ On a miss the pending-miss table of the bank is consulted. It holds the keys of 
 TCP tracker
 ~~~~~~~~~~~
 
-The request's fields are the segment from sender ``s`` (the lookup's direction) to receiver ``r = 1 - s``. Sequence numbers are compared modulo 2^32: ``a <= b`` means that ``(b - a) mod 2^32`` is below 2^31. The scale ``sc[x]`` of a direction is ``scale[x]``, or 14 where ``scale[x]`` is 15. Shifts give 32-bit results.
+The request's fields are the segment from sender ``s`` (the lookup's direction) to receiver ``r = 1 - s``. Sequence numbers are compared modulo 2^32, and ``a <= b`` means that ``(b - a) mod 2^32`` is below 2^31. Of two numbers exactly 2^31 apart neither is later, and an update that takes the later of the two keeps the line's value. The scale ``sc[x]`` of a direction is ``scale[x]``, or 14 where ``scale[x]`` is 15. Shifts give 32-bit results.
 
 * ``ws = window << sc[s]``, the segment's scaled window
 * ``mwr = maxwin[r] << sc[r]`` and ``mws = maxwin[s] << sc[s]``
@@ -304,7 +304,7 @@ Aging and expiry
 
 An epoch counter of 4 bits advances every ``PRESCALE + 1`` cycles. A line of timeout class ``c`` is idle when ``(epoch - age) mod 16`` exceeds ``TIMEOUT[4c+3:4c]``, so a timeout of 15 never expires.
 
-While ``CONTROL[0]`` is set, the scanner steps through the sets, one set every ``SCAN_INTERVAL`` cycles (16 at least), with one AGE operation in every bank for that set. An AGE marks each valid, idle way that is not yet expiring, and queues an expiry for it. A later EXPIRE removes the line only if it is still valid and still marked, and sends an expiry record with its key and final context. A hit in between clears the mark, and the EXPIRE then does nothing. The scanner moves on when every bank has taken its AGE. A bank whose expiry queue cannot take two more entries uses the AGE slot for an EXPIRE instead, so a busy bank still drains its expiries and aging never stops.
+While ``CONTROL[0]`` is set, the scanner steps through the sets, one set every ``SCAN_INTERVAL`` cycles (16 at least), with one AGE operation in every bank for that set. An AGE marks each valid, idle way that is not yet expiring, and queues an expiry for it. A later EXPIRE removes the line only if it is still valid and still marked, and sends an expiry record with its key and final context. A hit in between clears the mark, and the EXPIRE then does nothing. The scanner moves on when every bank has taken its AGE. A bank whose expiry queue cannot take two more entries uses the AGE slot for an EXPIRE instead, so a busy bank still drains its expiries and aging never stops. Clearing ``CONTROL[0]`` stops the scanner before its next step. An AGE already sent and the expiries already queued still complete and send their records.
 
 An entry is gone only once an EXPIRE has removed it, and its expiry record then leaves ahead of any later miss record for the same key.
 
@@ -319,13 +319,13 @@ A bank performs one operation every two cycles: a fill, an AGE, a lookup or an E
    * - Case
      - Outcome
    * - Two lookups of one flow, one on each port, in one cycle
-     - Served one after the other. Port 0 goes first while the bank has credits; when one credit is left, the ports take it in turn, so the order is free. The second sees the first's update.
+     - Served one after the other, port 0 first while no bank has more than 10 lookups accepted and not yet answered, and otherwise in either order. The second sees the first's update.
    * - Lookups from one port to one bank
      - Served in the order accepted.
    * - Lookups from the two ports to one bank in different cycles
-     - Served in the order accepted while neither port waits for a credit of any bank; otherwise the order between ports is free, because a lookup held behind another bank's credit wait can be passed by the other port.
+     - Served in the order accepted while no bank has more than 10 lookups accepted and not yet answered. Otherwise the order between the ports is free.
    * - A lookup and a fill of its key in flight together
-     - Order free: the lookup hits the new line or misses. It is held (3) while the key is still pending; after an absent fill has cleared the entry it sends a new miss record (2).
+     - A lookup accepted at or after the first edge after the fill's transfer at which ``ft_in_ready`` is high sees the fill. One accepted earlier and not yet answered may come before or after it. Served before the fill, the lookup misses held (3) while its key is pending. Served after it, the lookup hits the new line, or sends a new miss record (2) if the fill was absent.
    * - A lookup on a line whose expiry is queued
      - The hit clears the mark and the entry survives; if the EXPIRE came first, the lookup misses.
    * - A fill against the pending-miss table
@@ -335,14 +335,14 @@ A bank performs one operation every two cycles: a fill, an AGE, a lookup or an E
    * - The last outbound queue entry
      - Every lookup, fill and EXPIRE reserves an entry when it issues, so no record meets a full queue; the bank stops issuing them while every entry is reserved.
 
-Records leave ``ft_out`` in the order each bank made them; records of different banks interleave freely.
+Records leave ``ft_out`` in the order each bank made them, and records of different banks interleave freely. A miss record has no fixed time relative to its verdict.
 
 Resets
 ------
 
 ``rst_n`` is taken into ``clk`` by a synchronizer, assertion and release alike. The core is in reset from the first ``clk`` edge at which the synchronized reset is active, two to three cycles after ``rst_n`` falls, and on that same edge ``lookupP_ready``, ``ft_in_ready``, ``verdictP_valid`` and ``ft_out_valid`` go low. Lookups accepted before that edge get no verdict. A core reset clears every line, the pending-miss table, the queues and the ring registers of the core.
 
-After ``rst_n`` rises, each bank writes every set's key lines invalid, which takes 512 cycles. The core then sends one flush record on ``ft_out``. Until a fill with ``ft_in_flush`` set arrives, ``ft_in`` accepts fills and discards them, and ``lookupP_ready`` stays low. The marker itself is discarded. Lookups are accepted from the next cycle on, so that no fill owed for a miss from before the reset can reach a line. ``ft_in_flush`` at other times is discarded with its transfer.
+After ``rst_n`` rises, each bank writes every set's key lines invalid, which takes 512 cycles. The core then sends one flush record on ``ft_out``. From the end of the sweep until a flush marker (a fill with ``ft_in_flush`` set) arrives, ``ft_in`` accepts fills and discards them, and ``lookupP_ready`` stays low. A marker taken before, or in the cycle in which, the flush record leaves ``ft_out`` is discarded like a fill. The marker that ends the wait is discarded too, and lookups are accepted from the next cycle on, so that no fill owed for a miss from before the reset can reach a line. ``ft_in_flush`` at other times is discarded with its transfer.
 
 ``ring_rst_n`` is taken into ``ring_clk`` in the same way. While the ring node is in reset, ``ring_in_ready`` and ``ring_out_valid`` are low. A ring reset clears the ring node and its side of the crossing only, and the core keeps its registers. A core reset alone leaves the ring running, and the node answers requests with busy.
 
@@ -384,7 +384,7 @@ A request whose node number equals ``ring_node_id`` is taken off the ring and re
      - STATUS
      - read
      - 
-     - 0 core ready for lookups, 1 ``mbist_mode``, 2 BIST done, 3 any BIST fail, 7:4 number of banks
+     - 0 core ready for lookups, 1 ``mbist_mode``, 2 BIST done, 3 any BIST fail, 7:4 number of banks. A core reset clears bits 2 and 3.
    * - 0x01
      - CONTROL
      - read, write
@@ -409,7 +409,7 @@ A request whose node number equals ``ring_node_id`` is taken off the ring and re
      - SCAN_INTERVAL
      - read, write
      - 0x0010
-     - Cycles between scanner steps; values below 16 count as 16
+     - Cycles between scanner steps. Values below 16 count as 16 and read back as written.
    * - 0x06
      - EPOCH
      - read
@@ -431,9 +431,9 @@ A request whose node number equals ``ring_node_id`` is taken off the ring and re
      - 0x0200
      - Base-layer revision in bits 15:8, metal revision in bits 7:0
 
-Addresses 0x0C to 0xFF are unused. REVISION is a constant of each release and no reset changes it. A metal-only change raises the low byte, and a new layout of the base layers raises the high byte and clears the low one.
+Bits that the table does not list read 0, and writes to them are ignored. Addresses 0x0C to 0xFF are unused. REVISION is a constant of each release and no reset changes it. A metal-only change raises the low byte, and a new layout of the base layers raises the high byte and clears the low one.
 
 Latency and throughput
 ----------------------
 
-Without contention a verdict is valid at most 16 cycles after its lookup is accepted, counting the accepting edge as cycle 0. The block takes two lookups per cycle, one a port, on random flows, whose banks are free draws (at least 1.98 a cycle at six, seven and eight banks).
+Without contention a verdict is valid at most 16 cycles after its lookup is accepted, counting the accepting edge as cycle 0. The block takes two lookups per cycle, one a port, on random flows, whose banks are free draws (at least 1.98 a cycle at six, seven and eight banks). A verdict port held not ready can stop the other port's lookups too, because each bank returns the verdicts of both ports in order through one FIFO. No lookup or verdict is lost, and both ports go on once it is ready again.

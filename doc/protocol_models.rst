@@ -179,7 +179,7 @@ These rules came out of the models and belong in the specification.
 2. Every LOOKUP, FILL and EXPIRE reserves one outbound entry when it issues, hits, held misses, absent fills and EXPIRE no-ops included. The entry is filled or given back at the end of C2. The issue test counts queued and reserved entries as they stand at the start of the even cycle.
 3. An AGE is taken when the expire queue, counted at issue, has room for two entries. No room is reserved for an AGE in flight. That is safe because the scanner keeps AGEs of one bank at least 16 cycles apart. The expire queue can hold stale entries, since a line hit after marking and then marked again has two entries, so its occupancy is not bounded by the number of ways.
 4. A waiting AGE that the expire queue cannot take gives its slot to an EXPIRE, ahead of lookups.
-5. After a core reset, the pending-miss table is empty, and fills are taken and discarded from the end of the sweep until the flush marker. The marker that ends the wait may answer the flush record of an earlier reset, and a marker that arrives while the core runs is discarded. Both are safe because no miss record can be made between a reset and the marker that follows it.
+5. After a core reset, the pending-miss table is empty, and fills are taken and discarded from the end of the sweep until the flush marker. A marker taken before, or in the cycle in which, the flush record leaves ``ft_out`` is discarded like a fill. The message model ends the wait on such a marker, and the design's stricter rule only lengthens the wait, since the engine owes a marker for the new flush record as well. The marker that ends the wait may answer the flush record of an earlier reset, and a marker that arrives while the core runs is discarded. Both are safe because no miss record can be made between a reset and the marker that follows it.
 6. The engine's fill buffer must hold a fill for every pending-miss table entry of every bank (8 times NUM_BANKS), so that it takes every ``ft_out`` record without waiting for ``ft_in``. With room for one fill of the bank, the model deadlocks.
 7. A bank's records leave in the order it made them, through one queue, so a write-back always precedes a later miss of its key. Separate queues for misses and write-backs break this rule.
 8. In correct operation a running bank never gets a fill whose key is not pending, nor a present fill whose key is cached. The model makes the first an error, and we checked the second once by making that branch an error too, which the model never reached. The specification's rules for those cases are safety nets, and the testbench may flag either as an error.
@@ -273,7 +273,7 @@ Every counterexample becomes a testbench case. The bench's flow-table engine mod
      - K misses, the engine holds K's fill, a core reset comes in mid-traffic, and after the flush record the engine sends K's fill and then the marker
      - the fill is taken and discarded, ``lookupP_ready`` stays low until the marker, and a lookup of K in the first cycle after it gets result 2 with a new record
    * - ``double_core_reset``
-     - a second core reset during the first flush wait, and the engine answers both flush records
+     - a second core reset during the first flush wait, and the engine answers both flush records once the second has left
      - the first marker ends the wait, the second is discarded, and no fill owed from before either reset installs
    * - ``pending_cleared_by_reset``
      - K misses, a core reset follows, then the marker, then K is looked up

@@ -123,7 +123,7 @@ The request crossbar is a pipelined broadcast of both ports' requests along the 
 
 An earlier version kept a copy of the midpoint register beside each bank, and a verdict register beside each bank on the way back. Both stood right in front of the bank's own edge registers and added a cycle each way. We removed them, which saved 2,946 flops and two cycles of latency. The cost is that the hop from the midpoint now ends inside the bank, so the bank's boundary budget has to cover it (Bank boundary).
 
-Fills from ``ft_in`` travel the same way from the east end, through a holding register there and a register at the spine midpoint, with ``FILL_QUEUE_DEPTH`` (2) credits per bank. The link holds one fill at a time, so ``ft_in`` takes at most one fill every two cycles.
+Fills from ``ft_in`` travel the same way from the east end, through a holding register there and a register at the spine midpoint, with ``FILL_QUEUE_DEPTH`` (2) credits per bank. The link holds one fill at a time, so while the core runs ``ft_in`` takes at most one fill every two cycles. In the flush wait a fill is discarded without being held, and ``ft_in`` takes and discards one every cycle.
 
 Bank input queue
 ~~~~~~~~~~~~~~~~
@@ -250,7 +250,7 @@ A bank's misses, expiries and evictions must share this one ordered queue all th
 
 Fills arrive on ``ft_in``. The link hashes the fill's key, takes a fill credit of the bank, and broadcasts the fill along the spine. A bank out of fill credits holds ``ft_in_ready`` low. This is allowed only because the engine never waits on ``ft_in`` before accepting ``ft_out``, and for that the engine must be able to buffer a fill for every pending-miss entry of every bank, 8 x ``NUM_BANKS`` fills (48 at six banks). With less room the block can deadlock. The message model finds the case with room for one fill of the bank: one fill waits on ``ft_in`` for a bank whose fill queue is full, that bank's queued fill waits for an outbound entry, the outbound queue waits for ``ft_out``, and the engine holds ``ft_out`` off because its fill buffer is full. The integration notes state this as an obligation of the engine.
 
-After a core reset, once every bank reports ``init_done``, the link sends one flush record. Until a fill with ``ft_in_flush`` arrives, it accepts fills and discards them, and the front ends keep ``lookupP_ready`` low. The engine sends that marker after every fill that it owed for misses from before the reset. Without the marker, a fill owed for an old miss could meet a new pending entry for the same key and install a context from before the reset.
+After a core reset, once every bank reports ``init_done``, the link sends one flush record. It then accepts fills and discards them, and the front ends keep ``lookupP_ready`` low, until it takes a fill with ``ft_in_flush`` set after the cycle in which the flush record leaves ``ft_out``. A marker taken earlier is discarded like a fill. The engine sends that marker after every fill that it owed for misses from before the reset. Without the marker, a fill owed for an old miss could meet a new pending entry for the same key and install a context from before the reset.
 
 Aging scanner
 ~~~~~~~~~~~~~
@@ -267,7 +267,7 @@ MBIST controller and collars
 Ring node and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``ctc_ring`` runs on ``ring_clk``. It takes a request packet addressed to this node off the ring and holds the ring (``ring_in_ready`` low) until the response has gone out. Words for other nodes pass through a two-word output buffer, and every ring link has a ``ready``, so a slow downstream node stalls the ring instead of dropping words. The registers (``ctc_regs``) are on ``clk``. A request crosses to them through a request and acknowledge handshake of ``ctc_sync`` synchronizers, with the address and data held in registers that have no reset, so a request that a ring reset cuts short still carries valid data if the core has already seen it.
+``ctc_ring`` runs on ``ring_clk``. It takes a request packet addressed to this node off the ring and holds the ring (``ring_in_ready`` low) until the response's header has left and its data word waits in the output buffer, so the node can take the next word as the data word leaves. Words for other nodes pass through a two-word output buffer, and every ring link has a ``ready``, so a slow downstream node stalls the ring instead of dropping words. The registers (``ctc_regs``) are on ``clk``. A request crosses to them through a request and acknowledge handshake of ``ctc_sync`` synchronizers, with the address and data held in registers that have no reset, so a request that a ring reset cuts short still carries valid data if the core has already seen it.
 
 While a synchronized copy of the core's reset is active, the ring node answers every request with busy itself, without crossing, and it does the same when the core enters reset before it has answered. While the sweep runs, the core side answers busy. Any request that reaches the core right after a short core reset lands in the sweep and is also answered busy, so a write is always applied whole or not at all.
 
@@ -386,7 +386,7 @@ Each new flow costs a miss lookup, a FILL, and later an expiry or an eviction. T
 
    2 + 4f + NUM_BANKS/16 <= NUM_BANKS/2, that is f <= (7 NUM_BANKS/16 - 2) / 4.
 
-The flow-table link gives a second bound. Each new flow sends two records on ``ft_out`` (its miss and its expiry or eviction), and ``ft_out`` carries one record a cycle, so 2 x 2f <= 1 and f <= 25%. The link takes at most one fill every two cycles, so fills need 2f <= 0.5 on ``ft_in``, which gives the same 25%.
+The flow-table link gives a second bound. Each new flow sends two records on ``ft_out`` (its miss and its expiry or eviction), and ``ft_out`` carries one record a cycle, so 2 x 2f <= 1 and f <= 25%. While the core runs the link takes at most one fill every two cycles, so fills need 2f <= 0.5 on ``ft_in``, which gives the same 25%.
 
 .. list-table::
    :header-rows: 1
