@@ -1316,7 +1316,10 @@ module fernbird_ctc_tb;
   real window_busy;
   longint window_slots_used;
 
-  task automatic measure(int cycles);
+  // With start_scanner set, the window opens once the write that sets CONTROL[0] is answered and
+  // closes after exactly the cycles given, before the last read of SCAN_STEPS, so that it spans
+  // one scanner pass and no more
+  task automatic measure(int cycles, bit start_scanner = 0);
     logic [15:0] steps_start;
     logic [15:0] steps_end;
     logic [1:0] status;
@@ -1324,6 +1327,10 @@ module fernbird_ctc_tb;
     longint finish;
     longint slots_used;
     ring_access(RING_READ, REG_SCAN_STEPS, 16'h0, steps_start, status, start, finish);
+    if (start_scanner) begin
+      ring_write(REG_CONTROL, 16'h0001);
+      @(negedge clk);
+    end
     measuring = 1;
     window_lookups = 0;
     window_fills = 0;
@@ -1332,9 +1339,15 @@ module fernbird_ctc_tb;
     foreach (window_bank_slots[b]) window_bank_slots[b] = 0;
     window_first = cycle;
     repeat (cycles) @(negedge clk);
+    if (start_scanner) begin
+      measuring = 0;
+      window_last = cycle;
+    end
     ring_access(RING_READ, REG_SCAN_STEPS, 16'h0, steps_end, status, start, finish);
-    measuring = 0;
-    window_last = cycle;
+    if (!start_scanner) begin
+      measuring = 0;
+      window_last = cycle;
+    end
     window_rate = real'(window_lookups) / real'(window_last - window_first);
     slots_used = window_lookups + longint'(16'(steps_end - steps_start)) * NUM_BANKS + window_fills + window_expiries;
     window_busy = 100.0 * real'(slots_used) / (real'(NUM_BANKS) * real'(window_last - window_first) / 2.0);
@@ -1401,8 +1414,94 @@ module fernbird_ctc_tb;
     drain(20000);
   endtask
 
-  // Every line of every bank cached and then idle at once, the scanner at its fastest, and the
-  // workload on a few flows of each bank. The EXPIREs take AGE slots, so lookups may fall to 1.875.
+  // Keys pending in each bank's miss table, with port p using the keys at p, p + 2 and so on
+  key_t held_keys [NUM_BANKS][PENDING_MISSES];
+
+  function automatic ctc_tb_request held_miss(int bank, int port);
+    key_t key;
+    logic dir;
+    logic [31:0] seq;
+    logic [31:0] ack;
+    logic [15:0] window;
+    key = held_keys[bank][2 * rng.below(PENDING_MISSES / 2) + port];
+    dir = 1'(rng.below(2));
+    seq = rng.next();
+    ack = rng.next();
+    window = 16'(rng.next());
+    return segment(key, dir, seq, ack, window, F_ACK);
+  endfunction
+
+  // Held misses, each on a bank drawn at random, or in shuffled rounds that visit every bank once
+  task automatic held_stream(bit rounds);
+    int order [NUM_BANKS];
+    int swap;
+    int pick;
+    while (streaming[0]) begin
+      while (port_queue[0].size() < 8 || port_queue[1].size() < 8) begin
+        if (rounds) begin
+          for (int b = 0; b < NUM_BANKS; b++) order[b] = b;
+          for (int b = NUM_BANKS - 1; b > 0; b--) begin
+            pick = rng.below(b + 1);
+            swap = order[b];
+            order[b] = order[pick];
+            order[pick] = swap;
+          end
+          for (int b = 0; b < NUM_BANKS; b++) port_queue[b % 2].add(held_miss(order[b], b % 2));
+        end else begin
+          for (int p = 0; p < 2; p++) port_queue[p].add(held_miss(rng.below(NUM_BANKS), p));
+        end
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // Every bank's pending-miss table full of new keys whose fills the engine holds
+  task automatic fill_pending_tables();
+    ctc_tb_request requests [$];
+    ctc_tb_request request;
+    int count [NUM_BANKS];
+    key_t key;
+    int bank;
+    engine.hold_all = 1;
+    foreach (count[b]) count[b] = 0;
+    while (requests.size() < NUM_BANKS * PENDING_MISSES) begin
+      key = random_key();
+      bank = bank_of(crc16(key));
+      if (count[bank] == PENDING_MISSES) continue;
+      held_keys[bank][count[bank]] = key;
+      request = segment(key, 1'b0, rng.next(), 32'd0, 16'd1000, F_ACK);
+      requests.push_back(request);
+      present(count[bank] % 2, request);
+      count[bank]++;
+    end
+    foreach (requests[i]) begin
+      wait_seen(requests[i], 2000);
+      if (requests[i].seen && requests[i].result !== RES_MISS) fail($sformatf("miss %0d to fill the tables got result %0d", i, requests[i].result));
+    end
+  endtask
+
+  // One pass of the scanner over idle lines, with both ports on held misses
+  task automatic sweep_pass(bit rounds);
+    fill_pending_tables();
+    streaming[0] = 1;
+    fork
+      held_stream(rounds);
+    join_none
+    repeat (400) @(negedge clk);
+    measure(4096, 1);
+    ring_write(REG_CONTROL, 16'h0000);
+    streaming[0] = 0;
+    engine.hold_all = 0;
+    wait_quiet(20000);
+  endtask
+
+  // Lookups a cycle below which the sweep fails
+  localparam real SWEEP_LOOKUPS_MIN = 1.875;
+
+  // Every line of every bank cached and idle at once, the scanner at its fastest, and both ports on
+  // held misses that touch no line, each on a bank drawn at random. The EXPIREs take AGE slots, so
+  // lookups fall below two a cycle for the pass. A second pass in shuffled rounds over the banks
+  // follows as an extra figure.
   task automatic run_sweep();
     int interval;
     watchdog_cycles = 200000;
@@ -1414,32 +1513,23 @@ module fernbird_ctc_tb;
       end
     end
     install(flows, -1);
-
-    // The workload keeps about 24 flows a port in each bank, and every other line goes idle
-    for (int p = 0; p < 2; p++) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        bank_flows[p][b] = new();
-      end
-    end
-    foreach (flows[f]) begin
-      if (flows[f].set % 11 == 0 && bank_flows[flows[f].port][flows[f].bank].size() < 24) bank_flows[flows[f].port][flows[f].bank].add(flows[f]);
-    end
     if (!$value$plusargs("scan_interval=%d", interval)) interval = 16;
-    step_epoch();
-    ring_write(REG_TIMEOUT, 16'h0000);
+    ring_write(REG_TIMEOUT, 16'hfff0);
     ring_write(REG_SCAN_INTERVAL, 16'(interval));
-    streaming[0] = 1;
-    fork
-      workload_stream();
-    join_none
-    ring_write(REG_CONTROL, 16'h0001);
-    repeat (300) @(negedge clk);
-    measure(4000);
+    ring_write(REG_PRESCALE_HI, 16'h0000);
+    ring_write(REG_PRESCALE_LO, 16'd199);
+
+    sweep_pass(0);
     $display("FIGURE sweep_lookups_per_cycle %.3f", window_rate);
     $display("FIGURE sweep_slot_busy_pct %.1f", window_busy);
-    if (window_rate < 1.875) fail($sformatf("%.3f lookups per cycle in the sweep, below 1.875", window_rate));
-    streaming[0] = 0;
-    ring_write(REG_CONTROL, 16'h0000);
+    $display("FIGURE sweep_expiries %0d", window_expiries);
+    if (window_rate < SWEEP_LOOKUPS_MIN) fail($sformatf("%.3f lookups per cycle in the sweep, below %.3f", window_rate, SWEEP_LOOKUPS_MIN));
+
+    install(flows, -1);
+    sweep_pass(1);
+    $display("FIGURE sweep_lookups_per_cycle_rounds %.3f", window_rate);
+    $display("FIGURE sweep_slot_busy_pct_rounds %.1f", window_busy);
+    $display("FIGURE sweep_expiries_rounds %0d", window_expiries);
     drain(40000);
   endtask
 
