@@ -49,7 +49,7 @@
       "CTC_NUM_BANKS": "8"
     },
     "data": [],
-    "seconds": 11,
+    "seconds": 24,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency",
@@ -60,6 +60,8 @@
       "+test=aging +seed=6",
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
+      "+test=newflow +seed=9",
+      "+test=ring_core_reset +seed=10",
       "+test=mbist",
       "+test=mbist +sram_fault=g_bank[6].u_bank.g_way[1].u_state_a +fault_macro=39",
       "+test=mbist +sram_fault=g_bank[7].u_bank.g_way[0].u_state_b +fault_macro=46"
