@@ -1,8 +1,9 @@
 // Lookup front end of one port
 // A lookup is taken into the port register, canonicalized and hashed in the next cycle, and
-// written into a short skid queue whose head waits in the credit stage for a credit of its bank.
-// The hash of both endpoint orders is formed beside the compare, so that the compare and the CRC
-// tree run in parallel. Ready is a register that looks ahead at the queue level.
+// written into a short issue window, from which the credit stage takes the oldest lookup whose
+// bank can take it. The hash of both endpoint orders is formed beside the compare, so that the
+// compare and the CRC tree run in parallel. Ready is a register that looks ahead at the window's
+// level.
 module ctc_front
   import ctc_pkg::*;
 #(
@@ -24,11 +25,12 @@ module ctc_front
   input  logic [FLAGS_W-1:0]   lookup_flags,
   input  logic [TAG_W-1:0]     lookup_tag,
 
-  // Queue head to the credit stage
-  output logic                 head_valid,
-  output logic [NUM_BANKS-1:0] head_banks,
-  output logic [REQUEST_W-1:0] head_request,
-  input  logic                 pop
+  // Window to the credit stage
+  output logic [QUEUE_DEPTH-1:0]                  entry_valid,
+  output logic [QUEUE_DEPTH-1:0][NUM_BANKS-1:0]   entry_banks,
+  output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] entry_younger,
+  input  logic [QUEUE_DEPTH-1:0]                  take,
+  output logic [REQUEST_W-1:0]                    taken_request
 );
 
   localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
@@ -53,7 +55,6 @@ module ctc_front
   logic [COUNT_W-1:0]   queue_count;
   logic [COUNT_W:0]     level_next;
   logic [NUM_BANKS-1:0] bank_select;
-  logic [NUM_BANKS+REQUEST_W-1:0] queue_head;
 
   assign lookup_ready = space && port_open;
   assign accept = lookup_valid && lookup_ready;
@@ -96,31 +97,32 @@ module ctc_front
     .set   (swapped_set)
   );
 
-  // The queue holds the bank as one bit per bank, which keeps the decode off the credit stage
+  // The window holds the bank as one bit per bank, which keeps the decode off the credit stage
   assign bank_select = dir ? swapped_banks : straight_banks;
   assign set = dir ? swapped_set : straight_set;
 
-  // Skid queue
-  ctc_fifo #(
-    .WIDTH (NUM_BANKS + REQUEST_W),
+  // Issue window
+  ctc_issue_window #(
+    .WIDTH (REQUEST_W),
+    .BANKS (NUM_BANKS),
     .DEPTH (QUEUE_DEPTH)
-  ) u_queue (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .push        (port_valid),
-    .push_data   ({bank_select, port_tag, port_flags, port_window, port_ack, port_seq, canonical_key, dir, set}),
-    .pop         (pop),
-    .head        (queue_head),
-    .count       (queue_count)
+  ) u_window (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .push          (port_valid),
+    .push_banks    (bank_select),
+    .push_data     ({port_tag, port_flags, port_window, port_ack, port_seq, canonical_key, dir, set}),
+    .entry_valid   (entry_valid),
+    .entry_banks   (entry_banks),
+    .entry_younger (entry_younger),
+    .take          (take),
+    .taken_data    (taken_request),
+    .count         (queue_count)
   );
 
-  assign head_valid = queue_count != '0;
-  assign head_banks = queue_head[REQUEST_W +: NUM_BANKS];
-  assign head_request = queue_head[REQUEST_W-1:0];
-
   // Ready from the level after this edge, counting the port register and one more lookup
-  assign level_next = (COUNT_W + 1)'(queue_count) + (COUNT_W + 1)'(port_valid) - (COUNT_W + 1)'(pop) + (COUNT_W + 1)'(accept);
+  assign level_next = (COUNT_W + 1)'(queue_count) + (COUNT_W + 1)'(port_valid) - (COUNT_W + 1)'(|take) + (COUNT_W + 1)'(accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

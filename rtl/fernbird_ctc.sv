@@ -81,6 +81,7 @@ module fernbird_ctc
   localparam int REQUEST_W = TAG_W + FLAGS_W + WIN_W + 2 * SEQ_W + KEY_W + 1 + SET_W;
   localparam int VERDICT_W = TAG_W + 2 + 4 + 1;
   localparam int RECORD_W = 2 + KEY_W + CTX_W;
+  localparam int WINDOW_DEPTH = 3;
 
   // The top stays in reset this many cycles longer than its ports, so that bank outputs sent
   // before the banks' own reset took hold are dropped and not counted as credits or verdicts.
@@ -98,10 +99,13 @@ module fernbird_ctc
   logic                                         run;
   logic                                         lookup_open;
 
-  logic [1:0]                                   head_valid;
-  logic [1:0][NUM_BANKS-1:0]                    head_banks;
-  logic [1:0][REQUEST_W-1:0]                    head_request;
+  logic [1:0][WINDOW_DEPTH-1:0]                 entry_valid;
+  logic [1:0][WINDOW_DEPTH-1:0][NUM_BANKS-1:0]  entry_banks;
+  logic [1:0][WINDOW_DEPTH-1:0][WINDOW_DEPTH-1:0] entry_younger;
+  logic [1:0][WINDOW_DEPTH-1:0]                 take;
   logic [1:0]                                   grant;
+  logic [1:0][NUM_BANKS-1:0]                    taken_banks;
+  logic [1:0][REQUEST_W-1:0]                    taken_request;
   logic [1:0][NUM_BANKS-1:0]                    request_valid;
   logic [1:0][NUM_BANKS-1:0][REQUEST_W-1:0]     request;
   logic [NUM_BANKS-1:0]                         request_credit;
@@ -200,7 +204,9 @@ module fernbird_ctc
   assign lookup_open = rst_core_n && run;
 
   // Lookup front ends
-  ctc_front u_front0 (
+  ctc_front #(
+    .QUEUE_DEPTH (WINDOW_DEPTH)
+  ) u_front0 (
     .clk           (clk),
     .rst_n         (rst_top_n),
     .test_enable   (test_enable),
@@ -213,13 +219,16 @@ module fernbird_ctc
     .lookup_window (lookup0_window),
     .lookup_flags  (lookup0_flags),
     .lookup_tag    (lookup0_tag),
-    .head_valid    (head_valid[0]),
-    .head_banks    (head_banks[0]),
-    .head_request  (head_request[0]),
-    .pop           (grant[0])
+    .entry_valid   (entry_valid[0]),
+    .entry_banks   (entry_banks[0]),
+    .entry_younger (entry_younger[0]),
+    .take          (take[0]),
+    .taken_request (taken_request[0])
   );
 
-  ctc_front u_front1 (
+  ctc_front #(
+    .QUEUE_DEPTH (WINDOW_DEPTH)
+  ) u_front1 (
     .clk           (clk),
     .rst_n         (rst_top_n),
     .test_enable   (test_enable),
@@ -232,27 +241,33 @@ module fernbird_ctc
     .lookup_window (lookup1_window),
     .lookup_flags  (lookup1_flags),
     .lookup_tag    (lookup1_tag),
-    .head_valid    (head_valid[1]),
-    .head_banks    (head_banks[1]),
-    .head_request  (head_request[1]),
-    .pop           (grant[1])
+    .entry_valid   (entry_valid[1]),
+    .entry_banks   (entry_banks[1]),
+    .entry_younger (entry_younger[1]),
+    .take          (take[1]),
+    .taken_request (taken_request[1])
   );
 
-  ctc_req_credit u_req_credit (
-    .clk         (clk),
-    .rst_n       (rst_top_n),
-    .head_valid  (head_valid),
-    .head_banks  (head_banks),
-    .grant       (grant),
-    .bank_credit (request_credit)
+  ctc_req_credit #(
+    .WINDOW_DEPTH (WINDOW_DEPTH)
+  ) u_req_credit (
+    .clk           (clk),
+    .rst_n         (rst_top_n),
+    .entry_valid   (entry_valid),
+    .entry_banks   (entry_banks),
+    .entry_younger (entry_younger),
+    .take          (take),
+    .grant         (grant),
+    .taken_banks   (taken_banks),
+    .bank_credit   (request_credit)
   );
 
   ctc_req_xbar u_req_xbar (
     .clk          (clk),
     .rst_n        (rst_top_n),
     .grant        (grant),
-    .head_banks   (head_banks),
-    .head_request (head_request),
+    .head_banks   (taken_banks),
+    .head_request (taken_request),
     .bank_valid   (request_valid),
     .bank_request (request)
   );
