@@ -112,9 +112,9 @@ The hash unit does not multiply. Bank ``b`` owns the hash values from ``ceil(b *
 Skid queues and credit stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bank of a request is known only after the hash, so ``lookupP_ready`` cannot follow a bank's state. Each port therefore has a skid queue of three requests between the hash and the credit stage. Its ``ready`` is a register that looks ahead, and it stays high only while the queue still has room after counting the request in the port register and the one that may be accepted on the next edge. A port running at one lookup a cycle keeps at most one request waiting, so it sees no bubble.
+The bank of a request is known only after the hash, so ``lookupP_ready`` cannot follow a bank's state. Each port therefore has a skid queue of three requests between the hash and the credit stage. The queue is an issue window (``ctc_issue_window``), from which any entry can leave. A request is written once into the lowest free entry and stays there until it is sent, so the hash reaches the entries through no more logic than it would reach a FIFO. One age bit per pair of entries records which arrived first. The port's ``ready`` is a register that looks ahead, and it stays high only while the queue still has room after counting the request in the port register and the one that may be accepted on the next edge. A port running at one lookup a cycle keeps at most one request waiting, so it sees no bubble.
 
-The credit stage (``ctc_req_credit``) holds one counter per bank, each starting at ``REQ_QUEUE_DEPTH`` (12), because a ready signal cannot cross the spine and return within a cycle. It looks at both ports' queue heads in the same cycle and counts both claims on a bank together. When a bank has one credit left and both ports want it, the credit goes to one port by rotating priority and the other waits. A head that waits blocks only its own port, and the other port keeps sending, to any bank. A lookup held behind its port's wait for one bank can therefore be passed by a later lookup of the other port to a bank that has credits, which is why the interface page leaves the order between the ports free while either port waits for a credit of any bank. The bank returns a credit each time a request leaves its input queue, and the credit passes one register on its way back.
+The credit stage (``ctc_req_credit``) holds one counter per bank, each starting at ``REQ_QUEUE_DEPTH`` (12), because a ready signal cannot cross the spine and return within a cycle. In each cycle a bank is claimed by a port when any valid entry of that port's queue wants it. A bank with two or more credits serves both ports. A bank with one credit left serves the port whose turn it is, and when both ports claim it the turn passes to the other port. Each port then sends the oldest entry of its queue whose bank serves it, and only the banks actually sent to are charged. The bank stays one-hot from the hash to the crossbar's launch register, so this path is an AND-OR of one-hot vectors, a 3-way pick by age and a one-hot select of the request, with no decoder. A request that waits for a full bank therefore holds back neither port's later requests to other banks. Requests of one port to one bank leave in the order they arrived, because an older entry of the same bank is always served whenever a younger one is. In one cycle, port 0's request to a bank goes ahead of port 1's. Between the ports, and between one port's requests to different banks, the order is free while any request waits for a credit, which is why the interface page leaves that order free. The bank returns a credit each time a request leaves its input queue, and the credit passes one register on its way back.
 
 Request crossbar and spine transport
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -515,7 +515,7 @@ Each credit loop below is counted through the registers of the RTL, from the edg
    * - Skid queue
      - 3
      -
-     - The request in the port register, the one that may be accepted while the registered ``ready`` is still high, and one so that a port at full rate runs without bubbles.
+     - The request in the port register, the one that may be accepted while the registered ``ready`` is still high, and one so that a port at full rate runs without bubbles. An entry that waits for a full bank leaves the other two free to send.
 
 At two lookups a cycle, each verdict port carries one verdict every cycle and has no spare rate. The west buffers absorb the variation in bank delay, and when they fill, the credits carry the stall back to the lookup ports. This is why the specification's limit on measured throughput is 1.98 lookups a cycle, and the virus run shows what it costs.
 
