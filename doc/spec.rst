@@ -112,9 +112,9 @@ The hash unit does not multiply. Bank ``b`` owns the hash values from ``ceil(b *
 Skid queues and credit stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bank of a request is known only after the hash, so ``lookupP_ready`` cannot follow a bank's state. Each port therefore has a skid queue of three requests between the hash and the credit stage. The queue is an issue window (``ctc_issue_window``), from which any entry can leave. A request is written once into the lowest free entry and stays there until it is sent, so the hash reaches the entries through no more logic than it would reach a FIFO. One age bit per pair of entries records which arrived first. The port's ``ready`` is a register that looks ahead, and it stays high only while the queue still has room after counting the request in the port register and the one that may be accepted on the next edge. A port running at one lookup a cycle keeps at most one request waiting, so it sees no bubble.
+The bank of a request is known only after the hash, so ``lookupP_ready`` cannot follow a bank's state. Each port therefore has a skid queue of eight requests between the hash and the credit stage. The queue is an issue window (``ctc_issue_window``), from which any entry can leave. A request is written once into the lowest free entry and stays there until it is sent, so the hash reaches the entries through no more logic than it would reach a FIFO. One age bit per pair of entries records which arrived first. The port's ``ready`` is a register that looks ahead, and it stays high only while the queue still has room after counting the request in the port register and the one that may be accepted on the next edge. A port running at one lookup a cycle keeps at most one request waiting, so it sees no bubble, and up to five more entries can wait for full banks before its ``ready`` falls.
 
-The credit stage (``ctc_req_credit``) holds one counter per bank, each starting at ``REQ_QUEUE_DEPTH`` (12), because a ready signal cannot cross the spine and return within a cycle. In each cycle a bank is claimed by a port when any valid entry of that port's queue wants it. A bank with two or more credits serves both ports. A bank with one credit left serves the port whose turn it is, and when both ports claim it the turn passes to the other port. Each port then sends the oldest entry of its queue whose bank serves it, and only the banks actually sent to are charged. The bank stays one-hot from the hash to the crossbar's launch register, so this path is an AND-OR of one-hot vectors, a 3-way pick by age and a one-hot select of the request, with no decoder. A request that waits for a full bank therefore holds back neither port's later requests to other banks. Requests of one port to one bank leave in the order they arrived, because an older entry of the same bank is always served whenever a younger one is. In one cycle, port 0's request to a bank goes ahead of port 1's. Between the ports, and between one port's requests to different banks, the order is free while any request waits for a credit, which is why the interface page leaves that order free. The bank returns a credit each time a request leaves its input queue, and the credit passes one register on its way back.
+The credit stage (``ctc_req_credit``) holds one counter per bank, each starting at ``REQ_QUEUE_DEPTH`` (12), because a ready signal cannot cross the spine and return within a cycle. In each cycle a bank is claimed by a port when any valid entry of that port's queue wants it. A bank with two or more credits serves both ports. A bank with one credit left serves the port whose turn it is, and when both ports claim it the turn passes to the other port. Each port then sends the oldest entry of its queue whose bank serves it, and only the banks actually sent to are charged. The bank stays one-hot from the hash to the crossbar's launch register, so this path is an AND-OR of one-hot vectors, an 8-way pick by age and a one-hot select of the request, with no decoder. A request that waits for a full bank therefore holds back neither port's later requests to other banks. Requests of one port to one bank leave in the order they arrived, because an older entry of the same bank is always served whenever a younger one is. In one cycle, port 0's request to a bank goes ahead of port 1's. Between the ports, and between one port's requests to different banks, the order is free while any request waits for a credit, which is why the interface page leaves that order free. The bank returns a credit each time a request leaves its input queue, and the credit passes one register on its way back.
 
 Request crossbar and spine transport
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,7 +471,7 @@ Each credit loop below is counted through the registers of the RTL, from the edg
    * - ``REQ_QUEUE_DEPTH``
      - 12
      - 6 or 7
-     - Launch at c, bank capture at c+2, issue at c+3 or c+4, credit counted at c+5 or c+6, reused at c+6 or c+7. A bank issues one request every 2 cycles, so 4 credits keep it busy on lookups alone, and the rest absorb runs of lookups to one bank. With random flows each bank's share of the lookups arrives in random runs, and a port whose head waits for a full bank stops. At six banks every bank is about 79% busy, so a run drains slowly: with 8 entries the workload fell to 1.954 lookups a cycle when each lookup's bank was a free draw. With 12 it keeps 1.985 to 1.998 over seeds 1 to 7, and with 16 it kept 1.997 to 2.000 for about 940 more flops per bank (``runs/r07_queue_depths.rst``). The pointers wrap by compare, since 12 is no power of two.
+     - Launch at c, bank capture at c+2, issue at c+3 or c+4, credit counted at c+5 or c+6, reused at c+6 or c+7. A bank issues one request every 2 cycles, so 4 credits keep it busy on lookups alone, and the rest absorb runs of lookups to one bank. With random flows each bank's share of the lookups arrives in random runs, and while a bank is full its lookups wait in the skid queues. At six banks every bank is about 79% busy, so a run drains slowly: with 8 entries the workload fell to 1.954 lookups a cycle when each lookup's bank was a free draw. With 12 it keeps 1.985 to 1.998 over seeds 1 to 7, and with 16 it kept 1.997 to 2.000 for about 940 more flops per bank (``runs/r07_queue_depths.rst``). The pointers wrap by compare, since 12 is no power of two.
    * - ``FILL_QUEUE_DEPTH``
      - 2
      - 5 or 6
@@ -513,9 +513,9 @@ Each credit loop below is counted through the registers of the RTL, from the edg
      - engine
      - Bounds the misses that the engine can owe a bank, 8 x ``NUM_BANKS`` in all (48 at six banks). The engine must buffer that many fills, so that it can always accept ``ft_out`` without waiting for ``ft_in``. With less room the block can deadlock (Flow-table link and east buffer).
    * - Skid queue
-     - 3
+     - 8
      -
-     - The request in the port register, the one that may be accepted while the registered ``ready`` is still high, and one so that a port at full rate runs without bubbles. An entry that waits for a full bank leaves the other two free to send.
+     - The request in the port register, the one that may be accepted while the registered ``ready`` is still high, one so that a port at full rate runs without bubbles, and five for lookups that wait for full banks. With random flows and 10% new flows at six banks, a bank is at times full, and each port then collects about one lookup in six for it. With three entries, a single waiting entry stopped the port, and the new-flow run read 1.961 to 1.968 lookups a cycle. Four entries gave 1.972 to 1.975, six 1.987 to 1.993 and eight 1.992 to 1.993 over seeds 1 to 4.
 
 At two lookups a cycle, each verdict port carries one verdict every cycle and has no spare rate. The west buffers absorb the variation in bank delay, and when they fill, the credits carry the stall back to the lookup ports. This is why the specification's limit on measured throughput is 1.98 lookups a cycle, and the virus run shows what it costs.
 
