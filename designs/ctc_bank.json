@@ -26,6 +26,7 @@
       "rtl/ctc_sync.sv",
       "rtl/ctc_reset_sync.sv",
       "rtl/ctc_fifo.sv",
+      "rtl/ctc_issue_window.sv",
       "rtl/ctc_canon.sv",
       "rtl/ctc_hash.sv",
       "rtl/ctc_front.sv",
