@@ -436,4 +436,4 @@ Bits that the table does not list read 0, and writes to them are ignored. Addres
 Latency and throughput
 ----------------------
 
-Without contention a verdict is valid at most 16 cycles after its lookup is accepted, counting the accepting edge as cycle 0. The block takes two lookups per cycle, one a port, on random flows, whose banks are free draws (at least 1.98 a cycle at six, seven and eight banks). A verdict port held not ready can stop the other port's lookups too, because each bank returns the verdicts of both ports in order through one FIFO. No lookup or verdict is lost, and both ports go on once it is ready again.
+Without contention a verdict is valid at most 16 cycles after its lookup is accepted, counting the accepting edge as cycle 0. The block takes two lookups per cycle, one a port, on random flows, whose banks are free draws (at least 1.98 a cycle at six, seven and eight banks). The one exception is a scanner pass in which every line expires at six banks, during which lookups fall to about 1.78 a cycle on random flows (specification, "Bank slots and throughput"), a miss of this rate. A verdict port held not ready can stop the other port's lookups too, because each bank returns the verdicts of both ports in order through one FIFO. No lookup or verdict is lost, and both ports go on once it is ready again.

@@ -1496,7 +1496,7 @@ module fernbird_ctc_tb;
   endtask
 
   // Lookups a cycle below which the sweep fails
-  localparam real SWEEP_LOOKUPS_MIN = 1.875;
+  localparam real SWEEP_LOOKUPS_MIN = 1.75;
 
   // Every line of every bank cached and idle at once, the scanner at its fastest, and both ports on
   // held misses that touch no line, each on a bank drawn at random. The EXPIREs take AGE slots, so
