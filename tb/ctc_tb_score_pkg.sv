@@ -13,6 +13,7 @@ package ctc_tb_score_pkg;
     int set;
     longint accepted;
     bit seen;
+    bit awaited;
     verdict_t observed;
     verdict_t predicted;
     longint returned;
@@ -115,6 +116,7 @@ package ctc_tb_score_pkg;
   class ctc_tb_frame;
     int fill_next;
     int other_next;
+    int expiries;
     int cursor;
     int choice;
     int mark;
@@ -229,6 +231,7 @@ package ctc_tb_score_pkg;
     int fills_discarded;
     int fills_dropped;
     int reorders;
+    int expiries_awaited;
     int latency_max;
     int lookups_dropped;
     int verdict_wait_limit;
@@ -252,6 +255,7 @@ package ctc_tb_score_pkg;
       fills_discarded = 0;
       fills_dropped = 0;
       reorders = 0;
+      expiries_awaited = 0;
       verdict_wait_limit = 6000;
       trace_bank = -1;
       gave_up = 0;
@@ -340,6 +344,7 @@ package ctc_tb_score_pkg;
       lookup.set = set_of(h);
       lookup.accepted = cycle;
       lookup.seen = 0;
+      lookup.awaited = 0;
       if (outstanding[port].by_tag.exists(int'(tag))) fail($sformatf("bench reused tag %04h on port %0d", tag, port));
       outstanding[port].put(int'(tag), lookup);
 
@@ -537,6 +542,7 @@ package ctc_tb_score_pkg;
       frame = new();
       frame.fill_next = parent.fill_next;
       frame.other_next = parent.other_next;
+      frame.expiries = parent.expiries;
       frame.cursor = cursor;
       frame.choice = 0;
       frame.mark = mark;
@@ -545,10 +551,35 @@ package ctc_tb_score_pkg;
       return frame;
     endfunction
 
+    // Whether an expiry of the head's line, whose record would come after every record seen so far,
+    // makes the head's verdict agree. The search then waits for that record and fails once the run
+    // ends without it.
+    function bit expiry_to_come(int bank, ctc_tb_lookup head, int cursor);
+      int way;
+      int mark;
+      int next;
+      int status;
+      record_t produced[$];
+      if (head == null || finishing || cursor < banks[bank].records.size()) return 0;
+      way = model.find_way(bank, head.set, head.seg.key);
+      if (way < 0) return 0;
+      if (!model.idle_possible(bank, head.set, way, epochs.high(head.returned))) return 0;
+      mark = model.checkpoint();
+      model.force_expire(bank, head.set, way, produced);
+      next = cursor + 1;
+      status = apply_lookup(bank, head, next);
+      model.rollback(mark);
+      if (status == MISMATCH) return 0;
+      if (!head.awaited) expiries_awaited++;
+      head.awaited = 1;
+      return 1;
+    endfunction
+
     // Finds the operations that went ahead of head (or, with no head, those that explain the first
-    // record), using at most fill_limit fills. On MATCH the model holds their effect and path lists
-    // them in order.
-    function int search(int bank, ctc_tb_lookup head, int fill_limit, output ctc_tb_op path[$], output int consumed);
+    // record), using at most fill_limit fills and expiry_limit expiry records. On MATCH the model
+    // holds their effect and path lists them in order.
+    function int search(int bank, ctc_tb_lookup head, int fill_limit, int expiry_limit, output ctc_tb_op path[$],
+                        output int consumed);
       ctc_tb_frame stack[$];
       ctc_tb_frame frame;
       ctc_tb_frame child;
@@ -577,6 +608,7 @@ package ctc_tb_score_pkg;
       frame = new();
       frame.fill_next = 0;
       frame.other_next = 0;
+      frame.expiries = 0;
       frame.cursor = 0;
       frame.choice = 0;
       frame.mark = 0;
@@ -618,16 +650,24 @@ package ctc_tb_score_pkg;
             end
           end
 
-          // An expiry that the record stream puts here
+          // An expiry that the record stream puts here, or one whose record is still to come
           1: begin
             frame.choice = 2;
             if (frame.cursor < banks[bank].records.size() && banks[bank].records[frame.cursor].kind == FT_EXPIRY) begin
-              mark = model.checkpoint();
-              next = frame.cursor;
-              status = apply_expiry(bank, next);
-              if (status == MATCH) child = child_frame(frame, mark, make_op(OP_EXPIRY, null, null), next);
-              else model.rollback(mark);
-              if (status == INCOMPLETE) frame.open = 1;
+              if (frame.expiries < expiry_limit) begin
+                mark = model.checkpoint();
+                next = frame.cursor;
+                status = apply_expiry(bank, next);
+                if (status == MATCH) begin
+                  child = child_frame(frame, mark, make_op(OP_EXPIRY, null, null), next);
+                  child.expiries++;
+                end else begin
+                  model.rollback(mark);
+                end
+                if (status == INCOMPLETE) frame.open = 1;
+              end
+            end else if (expiry_to_come(bank, head, frame.cursor)) begin
+              frame.open = 1;
             end
           end
 
@@ -782,13 +822,6 @@ package ctc_tb_score_pkg;
       end
     endfunction
 
-    function bit expiry_possible(int bank, ctc_tb_lookup lookup);
-      int way;
-      way = model.find_way(bank, lookup.set, lookup.seg.key);
-      if (way < 0) return 0;
-      return model.idle_possible(bank, lookup.set, way, epochs.high(now));
-    endfunction
-
     // One step of a bank; returns 1 when something was committed
     function bit step(int bank);
       ctc_tb_lookup head;
@@ -796,6 +829,7 @@ package ctc_tb_score_pkg;
       int consumed;
       int status;
       int next;
+      int expiry_records;
       record_t record;
       int set;
       bit quiet;
@@ -853,9 +887,18 @@ package ctc_tb_score_pkg;
         return 1;
       end
 
-      // Fills as late as possible: the fewest that explain what was seen
-      for (int limit = 0; limit <= banks[bank].fills.size(); limit++) begin
-        status = search(bank, head, limit, path, consumed);
+      // Fills and expiries as late as possible: the fewest that explain what was seen. An expiry
+      // taken early can end a line that a later lookup of the same port, not yet searched, still hit.
+      expiry_records = 0;
+      foreach (banks[bank].records[i]) begin
+        if (banks[bank].records[i].kind == FT_EXPIRY) expiry_records++;
+      end
+      status = MISMATCH;
+      for (int fill_limit = 0; fill_limit <= banks[bank].fills.size(); fill_limit++) begin
+        for (int expiry_limit = 0; expiry_limit <= expiry_records; expiry_limit++) begin
+          status = search(bank, head, fill_limit, expiry_limit, path, consumed);
+          if (status != MISMATCH || gave_up) break;
+        end
         if (status != MISMATCH || gave_up) break;
       end
       if (status == MATCH) begin
@@ -865,9 +908,6 @@ package ctc_tb_score_pkg;
       end
       if (status == INCOMPLETE) return 0;
       if (gave_up) fail($sformatf("bank %0d: the search for an order of operations gave up", bank));
-
-      // A miss on a cached line that may have gone idle: its expiry record can still be on its way
-      if (head != null && !finishing && head.observed.result[1] && expiry_possible(bank, head)) return 0;
 
       // Nothing explains what the design did
       if (head != null) begin
@@ -923,6 +963,12 @@ package ctc_tb_score_pkg;
       now = cycle;
       finishing = 1;
       foreach (banks[b]) advance(b);
+      foreach (banks[b]) begin
+        if (banks[b].pending.size() + banks[b].records.size() + banks[b].fills.size() > 0) begin
+          fail($sformatf("bank %0d left open at the end: %0d lookups, %0d records, %0d fills", b,
+                         banks[b].pending.size(), banks[b].records.size(), banks[b].fills.size()));
+        end
+      end
       outstanding[0].clear();
       outstanding[1].clear();
       finishing = 0;

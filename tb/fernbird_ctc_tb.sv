@@ -927,9 +927,9 @@ module fernbird_ctc_tb;
     $display("lookups accepted %0d + %0d, verdicts %0d + %0d (accept %0d, invalid %0d, miss %0d, held %0d)",
              board.accepted_count[0], board.accepted_count[1], board.verdict_count[0], board.verdict_count[1],
              board.result_count[0], board.result_count[1], board.result_count[2], board.result_count[3]);
-    $display("records: miss %0d, expiry %0d, eviction %0d, flush %0d; fills applied %0d, discarded %0d; orders resolved %0d",
+    $display("records: miss %0d, expiry %0d, eviction %0d, flush %0d; fills applied %0d, discarded %0d; orders resolved %0d, expiry records awaited %0d",
              board.record_count[0], board.record_count[1], board.record_count[2], board.record_count[3],
-             board.fills_applied, board.fills_discarded, board.reorders);
+             board.fills_applied, board.fills_discarded, board.reorders, board.expiries_awaited);
     $display("FIGURE cycles %0d", cycle);
     if (board.errors == 0) begin
       $display("BENCH PASS");
