@@ -451,7 +451,7 @@ For example, at six banks with 10% new flows the banks are busy 2 + 0.375 + 0.4 
      - 2.000
      - 62.5%
 
-Bench run ``+test=newflow`` measures the rate with new flows. Every line of every bank holds an established flow of class 3, which never expires (``TIMEOUT`` 0xFFFF), and the scanner runs at its fastest. Each lookup on either port is a SYN on a new random key with a chance of 10% (``+newflow_percent`` sets it), and otherwise an ACK with a random window on a random cached flow, in alternating directions. The engine answers each miss record 10 to 40 cycles later with a present fill, which evicts a line. The run counts lookups over 20,000 cycles after 3,000 cycles of the same load, and fails below 1.98 a cycle.
+Bench run ``+test=newflow`` measures the rate with new flows. Every line of every bank holds an established flow of class 3, which never expires (``TIMEOUT`` 0xFFFF), and the scanner runs at its fastest. Each lookup on either port is a SYN on a new random key with a chance of 10% (``+newflow_percent`` sets it), and otherwise an ACK with a random window, in alternating directions, on a flow of the port whose bank is a free draw. The bench draws the bank first and then a random flow of the port in that bank that the reference model holds as established, drawing the bank again if there is none. The engine answers each miss record 10 to 40 cycles later with a present fill, which evicts a line. The run counts lookups over 20,000 cycles after 3,000 cycles of the same load, and fails below 1.98 a cycle. It reports each bank's share of the window's lookups and the number of banks drawn again.
 
 A sweep in which every line expires is the one case outside this budget, because its expiries come in a burst, up to two per AGE. A bank then needs 2 EXPIRE slots of every 8. At seven and eight banks the slots left after lookups and AGE (2.4 and 3 of every 8) cover them. At six banks only 1.67 are left, so the EXPIREs that the expiry queue cannot hold take AGE slots from the lookups, and lookups fall to 6 x 5/16 = 1.875 a cycle for the pass (4,096 cycles). This is accepted at six banks. Bench run ``+test=sweep``, run by ``make bench`` outside the sign-off bench, measures the pass on random flows. Every line holds a context of class 0 that is idle after one epoch (``TIMEOUT`` 0xFFF0, prescaler 199), and the engine holds its fills, so every bank's pending-miss table is full and every lookup is a held miss that touches no line. Both ports offer a lookup every cycle, each on a bank drawn at random. The run counts lookups over the 4,096 cycles after the write that sets ``CONTROL[0]`` is answered, and fails below 1.875 a cycle. A second pass with the banks in shuffled rounds is reported as an extra figure. The aging run (``+test=aging``) checks that a bank saturated by lookups still expires its idle lines, but not the rate of the other banks during a full sweep.
 

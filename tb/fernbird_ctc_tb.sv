@@ -1533,22 +1533,38 @@ module fernbird_ctc_tb;
     drain(40000);
   endtask
 
-  // A random flow of the port whose line the model holds as established
-  function automatic ctc_tb_flow cached_flow(int port);
+  // A random flow of the port in the bank whose line the model holds as established, or null if
+  // there is none. A few random picks come first and a pass over the whole list after them, and
+  // either way every established flow of the list is equally likely.
+  function automatic ctc_tb_flow established_flow(int port, int bank);
     ctc_tb_flow flow;
+    ctc_tb_flow found [$];
     line_t line;
-    for (int tries = 0; tries < 1000; tries++) begin
-      flow = port_flows[port].any(rng);
+    if (bank_flows[port][bank].size() == 0) return null;
+    for (int tries = 0; tries < 32; tries++) begin
+      flow = bank_flows[port][bank].any(rng);
       line = model_line(flow.key);
       if (line.valid && state_of(line.state_b) == TCP_ESTABLISHED) return flow;
     end
-    fail($sformatf("no established flow of port %0d found in the model", port));
-    return port_flows[port].any(rng);
+    foreach (bank_flows[port][bank].items[i]) begin
+      line = model_line(bank_flows[port][bank].items[i].key);
+      if (line.valid && state_of(line.state_b) == TCP_ESTABLISHED) found.push_back(bank_flows[port][bank].items[i]);
+    end
+    if (found.size() == 0) return null;
+    return found[rng.below(found.size())];
   endfunction
 
-  // Lookups on both ports, each a SYN of a new flow with the chance given, else a hit on a cached flow
+  // Banks drawn again because the port had no established flow in them, and lookups per bank
+  longint newflow_redraws;
+  longint newflow_bank_lookups [NUM_BANKS];
+
+  // Lookups on both ports, each a SYN of a new flow with the chance given, else an ACK on an
+  // established flow of the port in a bank drawn at random. Fills replace established lines by SYN
+  // lines unevenly over the banks, so the bank is drawn before the flow to keep the draws even.
   task automatic newflow_stream(int percent);
     ctc_tb_flow flow;
+    int bank;
+    int draws;
     while (streaming[0]) begin
       for (int p = 0; p < 2; p++) begin
         while (port_queue[p].size() < 8) begin
@@ -1556,11 +1572,36 @@ module fernbird_ctc_tb;
             flow = add_flow(random_key(), p, 2'd3, 0);
             port_queue[p].add(flow.make(1'b0, F_SYN, 16'(rng.next()), 1));
           end else begin
-            port_queue[p].add(cached_flow(p).data(rng, 1'b1));
+            flow = null;
+            draws = 0;
+            while (flow == null && draws < 1000) begin
+              bank = rng.below(NUM_BANKS);
+              flow = established_flow(p, bank);
+              draws++;
+            end
+            newflow_redraws += draws - 1;
+            if (flow == null) begin
+              fail($sformatf("no established flow of port %0d in %0d banks drawn", p, draws));
+              flow = port_flows[p].any(rng);
+            end
+            port_queue[p].add(flow.data(rng, 1'b1));
           end
         end
       end
       @(negedge clk);
+    end
+  endtask
+
+  // Lookups per bank while the window is open. Valid and ready are settled at the falling edge
+  // before the rising edge that transfers them.
+  task automatic count_newflow_banks();
+    while (streaming[0]) begin
+      @(negedge clk);
+      if (measuring) begin
+        for (int p = 0; p < 2; p++) begin
+          if (lookup_valid[p] && lookup_ready[p] === 1'b1) newflow_bank_lookups[bank_of_raw(lookup_key[p])]++;
+        end
+      end
     end
   endtask
 
@@ -1585,15 +1626,23 @@ module fernbird_ctc_tb;
     engine.delay_min = 10;
     engine.delay_max = 40;
     engine.reorder = 1;
+    newflow_redraws = 0;
+    foreach (newflow_bank_lookups[b]) newflow_bank_lookups[b] = 0;
     streaming[0] = 1;
     fork
       newflow_stream(percent);
+      count_newflow_banks();
     join_none
     repeat (3000) @(negedge clk);
     measure(20000);
     $display("FIGURE newflow_lookups_per_cycle %.3f", window_rate);
     $display("FIGURE newflow_slot_busy_pct %.1f", window_busy);
     $display("FIGURE newflow_percent %0d", percent);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      $display("FIGURE newflow_lookup_share_pct_bank%0d %.2f", b,
+               100.0 * real'(newflow_bank_lookups[b]) / real'(window_lookups));
+    end
+    $display("FIGURE newflow_bank_redraws %0d", newflow_redraws);
     if (window_rate < 1.98) fail($sformatf("%.3f lookups per cycle with %0d%% new flows, below 1.98", window_rate, percent));
     streaming[0] = 0;
     drain(20000);
