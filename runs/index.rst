@@ -393,3 +393,14 @@ clocks. Each run's record is linked in the last column.
      - 0 router violations; sign-off routing and LVS clean
      - 0 cells changed, 2 nets rerouted at each top
      - ``r26_eco1_layout.rst``
+   * - r27
+     - ``8584376`` to ``5bf4828``
+     - ``ctc_bank``, ``fernbird_ctc``, ``fernbird_ctc8``
+     - trial layouts of release 1.3's sources to GDS; sign-off slack alone; window-depth and bench trials
+     - bank +62.6, top +77.8, derivative +43.3 (sign-off slack)
+     - 0
+     - bank +6.2, top +8.5, derivative +8.5
+     - not read
+     - not run
+     - top 30,175 cells after synthesis, 15,307 registers (+2,500 for the issue windows)
+     - ``r27_release13_trials.rst``
