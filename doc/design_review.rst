@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work, the plan was reviewed against the requirements alone by reviewers who had no part in writing it. Each finding is a concrete case worked through the plan until it fails. The plan was then fixed, and the specification (``doc/spec.rst``) and the interface contract (``doc/interface.rst``) state the result. A second reading of the revised plan found DR-13 to DR-17, and DR-16 replaces the fix of DR-7. DR-18 came from bring-up, and DR-19 and DR-20 from the throughput runs. DR-21 to DR-25 come from the review of the eight-bank derivative (Eight-bank derivative, below), and DR-26 to DR-30 from the review of the spare cells and the first metal-only change.
+Before any design work, the plan was reviewed against the requirements alone by reviewers who had no part in writing it. Each finding is a concrete case worked through the plan until it fails. The plan was then fixed, and the specification (``doc/spec.rst``) and the interface contract (``doc/interface.rst``) state the result. A second reading of the revised plan found DR-13 to DR-17, and DR-16 replaces the fix of DR-7. DR-18 came from bring-up, and DR-19 and DR-20 from the throughput runs. DR-21 to DR-25 come from the review of the eight-bank derivative (Eight-bank derivative, below), and DR-26 to DR-30 from the review of the spare cells and the first metal-only change. DR-31 to DR-33 came from bench runs of release 1.2.1, and their fixes are release 1.3.
 
 The last column names the run that covers each finding. Bench runs are named by their plusargs as ``designs/fernbird_ctc.json`` lists them (``make sim TEST=name`` runs one), and a run passes when it ends with ``BENCH PASS``. Protocol-model runs are those of ``make model`` (``model/ctc_messages.m``, ``model/ctc_pipeline.m`` and the broken copies in ``model/bad/``). Layout runs are recorded in ``runs/`` and listed in ``runs/index.rst``. Where nothing covers a finding yet, the column says so and names the run that will.
 
@@ -168,7 +168,7 @@ The derivative's part of the plan and its locked limits were reviewed once more 
      - ``end[s]`` is the later of the direction's highest sequence number and the peer's highest acknowledgement, not the receiver's next expected number. A server RST at S + 1 after its SYN-ACK at S would not be exact if the rule read ``end[s]`` alone, the context would stay in SYN received, and the client's next SYN on that key would be invalid. With ``TIMEOUT`` at 0xFFFF the line would never expire.
      - serious
      - An RST at ``end[s]`` or ``end[s] + 1`` is exact. The change's specification, model and bench state that an RST behind unacknowledged data leaves the context to the challenge ACK's answering RST, or to aging.
-     - The change's bench cases: RST at ``end[s]``, ``end[s] + 1``, one below and one above, in each state and direction, SYN-ACK then RST, RST behind unacknowledged data, challenge ACK then RST (``eco/``). ``make eco-bench`` passes on the patched RTL at six and eight banks, and ``make eco-bench-base`` fails on release 1.2's RTL in exactly the 167 listed steps of 333, both in CI (``eco/bench.rst``).
+     - The bench's RST cases at the end of ``+test=latency``: RST at ``end[s]``, ``end[s] + 1``, one below and one above, in each state and direction, SYN-ACK then RST, RST behind unacknowledged data, challenge ACK then RST. They pass at six and eight banks in the sign-off bench of release 1.3 (run r28). At ``063ee2e``, where the rule was a patch, the patched bench failed on release 1.2's RTL in exactly the 167 listed steps of 333 (``eco/bench.rst``).
    * - DR-29
      - The ECO's router moves neighbouring wires and the clock trunks, and FIXED or dont-touch do not stop it. The bank held 2.2 ps of hold at FF in release 1.1, so a few picoseconds of clock shift fail many endpoints, and no cell may be added to repair them.
      - serious
@@ -179,6 +179,21 @@ The derivative's part of the plan and its locked limits were reviewed once more 
      - moderate
      - CI runs the product's function checks (the change's levels once they exist) on every landing, and the README lists what it leaves to ``make signoff``.
      - A CI trial from a clean clone, timed in the README.
+   * - DR-31
+     - A core reset falls just after the core has answered a ring read of ``REVISION``. The raw ``rst_n`` clears the request synchronizer at once, so ``ack`` falls, and the core's reset then clears the response fields while the ring node's acknowledge synchronizer still carries the ack. The node answers done with 0x0000, for about 17 of every 90 reset times, and a write of ``TIMEOUT`` or of the read-only ``STATUS`` is answered done as well.
+     - serious
+     - The request synchronizer has no clear, and a core reset leaves ``ack`` and the response as they are while the request is seen, so the answer stays stable until the node drops the request. The other crossings clear only what their own domain samples.
+     - ``+test=ring_reset``, whose second part sweeps a core reset cycle by cycle across a read of ``REVISION`` and writes of ``TIMEOUT`` and ``STATUS`` and checks every answer (run r27: 16 wrong answers of 61 per operation before the fix, none after).
+   * - DR-32
+     - At six banks with 10% new flows the banks are about 86% busy, and a bank at times has all 12 request credits in use. The head of a port's skid FIFO then waits, and it holds that port's lookups to every other bank behind it: 1.959 to 1.964 lookups a cycle against 1.98.
+     - serious
+     - Each port's skid queue is an issue window of eight entries, from which the oldest lookup whose bank has a credit leaves, so a lookup that waits for a full bank holds back no other bank's. Lookups of one port to one bank keep their order.
+     - The new-flow window of ``+test=workload`` (each ACK's bank a free draw), which fails below 1.98: 1.988 to 1.995 over seeds 1 to 20 at six banks and 2.000 at eight (run r27).
+   * - DR-33
+     - In a scanner pass in which every line expires at six banks, the pass's EXPIREs take slots that lookups need. The specification's 1.875 lookups a cycle holds only for lookups spread evenly over the banks, and on random flows the run read 1.733 to 1.768.
+     - moderate
+     - None in the design. Two lookups a cycle through the pass would need more bank slots or a scanner that slows during a pass. The specification, the interface page and the README list it as a miss of the requirement, and ``signoff/pending`` holds it.
+     - ``+test=sweep``, which fails below 1.75: 1.776 to 1.807 over seeds 1 to 4 at six banks with the issue windows, 2.000 at eight (run r27).
 
 Protocol models
 ---------------
