@@ -191,7 +191,7 @@ The TCP tracker follows the rules of the interface page. A direction's end advan
 
 A direction leaves resync only with a segment that carries ACK. We changed this rule during bring-up, when a handshake's third segment failed its acknowledgement check. The SYN had been accepted on a freshly filled line and had cleared its own resync bit, but a SYN carries no acknowledgement, so the peer's maximum end kept the fill's value. Only a segment with ACK reports the peer's edge, and the interface page now states the rule.
 
-An RST closes the context only at the sender's exact sequence number, so that a blind sender who lands some other sequence number inside the window cannot tear the context down ("Improving TCP's Robustness to Blind In-Window Attacks", section 3.2). Any other RST in window is accepted, because the endpoint must see it to send its challenge ACK, and is held, which leaves the line's state A and state B as they were. The rule is the metal-only change ``eco1`` on release 1.2, so it is built from one compare and two hold terms on the existing logic, and it adds no register:
+An RST closes the context only at the sender's exact sequence number, so that a blind sender who lands some other sequence number inside the window cannot tear the context down ("Improving TCP's Robustness to Blind In-Window Attacks", section 3.2). Any other RST in window is accepted, because the endpoint must see it to send its challenge ACK, and is held, which leaves the line's state A and state B as they were. The rule was first made in metal alone on release 1.2 (``eco1``), so it is built from one compare and two hold terms on the existing logic, and it adds no register:
 
 .. list-table:: Exact RST in the RTL
    :header-rows: 1
@@ -737,7 +737,7 @@ The grid of the top has vertical M7 straps that meet the banks' M6 pins, and M8 
 Spare cells and the revision register
 -------------------------------------
 
-A change after tape-out is made in the metal layers alone, so every level carries spare cells that a later change can wire up, and the top carries a revision register whose value such a change can set. Release 1.2 adds both to release 1.1, which had neither. The first change made this way is planned as ``eco1`` (``eco/README.rst``).
+A change after tape-out is made in the metal layers alone, so every level carries spare cells that a later change can wire up, and the top carries a revision register whose value such a change can set. Release 1.2 added both to release 1.1, which had neither. The first change made this way was ``eco1`` on release 1.2 (``eco/README.rst``), and release 1.3 carries it in the RTL and lays every level out anew.
 
 Revision register
 ~~~~~~~~~~~~~~~~~
