@@ -23,7 +23,7 @@ The last column names the run that covers each finding. Bench runs are named by 
      - The request carries neither payload length nor scale option. After a 1460-byte segment at seq 1000 the sender's end stays at 1000, so the peer's ACK 2460 is judged invalid, and so is every ACK of data. The reply direction's scale is never learned.
      - serious
      - Tracker rules that use only the request's fields. A direction's end advances from its own seq and from the peer's ack, acks are bounded by the peer's maximum end, and an unknown scale counts as 14. The interface contract states exactly which segments are invalid.
-     - Bench run ``+test=latency``: the reference model's self-test, then one connection through its handshake, six rounds of bulk data both ways, its close and an RST segment, all accepted, and a segment beyond the window, an ACK of data never sent and a SYN from the reply side, all invalid. The ``+test=random`` and ``+test=backpressure`` runs also drive some flows through repeated handshakes and closes with 3% of their segments out of window, checked against the reference model.
+     - Bench run ``+test=latency``: the reference model's self-test, then one connection through its handshake, six rounds of bulk data both ways, its close and an RST segment, all accepted, and a segment beyond the window, an ACK of data never sent and a SYN from the reply side, all invalid. Its RST cases take a flow into each state from each direction, and there a FIN with ACK is sent wherever it leaves the state as it is. It must be invalid in SYN sent, SYN received, time wait and close, although an ACK alone is valid in SYN received and time wait, and accepted in last ACK, in FIN wait from the originator and in close wait from the reply. The ``+test=random`` and ``+test=backpressure`` runs also drive some flows through repeated handshakes and closes with 3% of their segments out of window, checked against the reference model.
    * - DR-3
      - A bank has one credit left, and the two ports carry both directions of one flow to it in the same cycle. Neither stalls, two requests reach a queue with one free entry, and one tag never returns.
      - serious

@@ -3114,16 +3114,43 @@ module fernbird_ctc_tb;
     endcase
   endtask
 
-  // One state and sender: an RST above the window, one that misses end[s] by one (below end[s], or
-  // above end[s] + 1 with an ACK and a wider window), each direction's window bottom and the
-  // number below it, and last the RST at end[s] or end[s] + 1 that closes. The window probes are
-  // RSTs too, and they show that the missed RST moved no edge and no window.
+  // A FIN with ACK from dir at its end, where it leaves the state as it is. It is invalid in SYN
+  // sent, SYN received, time wait and close, although an ACK alone is valid in SYN received and
+  // time wait, and it is accepted in last ACK and in the state that the sender's own FIN gave.
+  task automatic fin_probe(ctc_tb_edges flow, string prefix, logic dir, logic [3:0] target);
+    string name;
+    name = $sformatf("%s: FIN-ACK from dir%0d", prefix, dir);
+    case (target)
+      TCP_SYN_SENT, TCP_SYN_RECV, TCP_TIME_WAIT, TCP_CLOSE: begin
+        rst_step(flow, name, dir, flow.end_at(dir), flow.end_at(!dir), F_FIN | F_ACK, flow.window[dir], RES_INVALID,
+                 target, 0);
+      end
+      TCP_LAST_ACK: begin
+        rst_step(flow, name, dir, flow.end_at(dir), flow.end_at(!dir), F_FIN | F_ACK, flow.window[dir], RES_ACCEPT,
+                 target, 1);
+      end
+      TCP_FIN_WAIT, TCP_CLOSE_WAIT: begin
+        if (dir == (target == TCP_CLOSE_WAIT)) begin
+          rst_step(flow, name, dir, flow.end_at(dir), flow.end_at(!dir), F_FIN | F_ACK, flow.window[dir], RES_ACCEPT,
+                   target, 1);
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  // One state and sender: a FIN with ACK where it keeps the state, an RST above the window, one
+  // that misses end[s] by one (below end[s], or above end[s] + 1 with an ACK and a wider window),
+  // each direction's window bottom and the number below it, and last the RST at end[s] or
+  // end[s] + 1 that closes. The window probes are RSTs too, and they show that the missed RST
+  // moved no edge and no window.
   task automatic rst_visit(int bank, logic [3:0] target, logic dir, bit plus_one);
     ctc_tb_edges flow;
     string prefix;
     prefix = $sformatf("%s dir%0d %s", state_name(target), dir, choose(plus_one, "end+1", "end"));
     rst_open(bank, flow);
     rst_path(flow, prefix, target);
+    fin_probe(flow, prefix, dir, target);
     rst_at(flow, {prefix, ": RST above the window"}, dir, flow.end_at(dir) + 32'h6000_0000, RES_INVALID, target, 0);
     if (plus_one) begin
       rst_step(flow, {prefix, ": RST-ACK at end+2"}, dir, flow.end_at(dir) + 2, flow.end_at(!dir) + 3, F_RST | F_ACK,
