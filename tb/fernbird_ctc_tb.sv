@@ -677,6 +677,16 @@ module fernbird_ctc_tb;
     return flow;
   endfunction
 
+  // An empty list of flows, for a window that installs its own
+  function automatic void forget_flows();
+    flows.delete();
+    for (int p = 0; p < 2; p++) begin
+      port_flows[p] = new();
+      for (int b = 0; b < NUM_BANKS; b++) bank_flows[p][b] = new();
+    end
+    foreach (set_load[i]) set_load[i] = 0;
+  endfunction
+
   // Flows spread over the banks, at most two in a set so that none is evicted
   task automatic make_spread_flows(int per_port_bank, bit lifecycle);
     key_t key;
@@ -1363,7 +1373,7 @@ module fernbird_ctc_tb;
   // Power virus: both ports at full rate, hits in alternating directions, scanner at its fastest.
   // Each lookup takes a random cached flow of its port, so its bank is a free draw. This window
   // gives the judged figures and the activity for power. Rounds that visit every bank once follow
-  // as an extra figure.
+  // as an extra figure, and the new-flow window comes last.
   task automatic run_workload();
     real start_ns;
     real end_ns;
@@ -1606,13 +1616,13 @@ module fernbird_ctc_tb;
   endtask
 
   // Every line holds an established flow that never expires, the scanner runs at its fastest, and
-  // a share of the lookups (+newflow_percent, 10 by default) start new flows whose fills evict
+  // a share of the lookups (+newflow_percent, 10 by default) start new flows whose fills evict.
+  // The lines are installed afresh, over whatever flows an earlier window left cached.
   task automatic run_newflow();
     int percent;
-    watchdog_cycles = 200000;
+    watchdog_cycles = cycle + 200000;
     if (!$value$plusargs("newflow_percent=%d", percent)) percent = 10;
-    power_on(0);
-    wait_core_ready();
+    forget_flows();
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int set = 0; set < SETS; set++) begin
         for (int w = 0; w < WAYS; w++) void'(add_flow(keys.pick(b, set, w), (set + w) % 2, 2'd3, 0));
@@ -3518,9 +3528,10 @@ module fernbird_ctc_tb;
              board.errors - errors_start - rst_errors);
   endtask
 
-  // The RST cases run alone after a power-on, or at the end of the latency run. The simulator
-  // copies a task's body into every place that calls it, so the cases have this one caller.
-  task automatic run_rst_exact();
+  // The RST cases and the new-flow window follow the checks of the latency and workload runs, or
+  // run alone after a power-on. The simulator copies a task's body into every place that calls it,
+  // so each part has one caller.
+  task automatic start_alone();
     watchdog_cycles = 80000;
     power_on(0);
     wait_core_ready();
@@ -3557,7 +3568,6 @@ module fernbird_ctc_tb;
       "latency": run_latency();
       "workload": run_workload();
       "sweep": run_sweep();
-      "newflow": run_newflow();
       "random": run_random();
       "backpressure": run_backpressure();
       "collide": run_collide();
@@ -3566,10 +3576,11 @@ module fernbird_ctc_tb;
       "ring_reset": run_ring_reset();
       "ring_core_reset": run_ring_core_reset();
       "mbist": run_mbist();
-      "rst_exact": run_rst_exact();
+      "rst_exact", "newflow": start_alone();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name == "latency" || test_name == "rst_exact") run_rst_cases();
+    if (test_name == "workload" || test_name == "newflow") run_newflow();
     report();
   end
 
