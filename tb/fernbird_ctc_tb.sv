@@ -2732,7 +2732,7 @@ module fernbird_ctc_tb;
 
   // A core reset swept one clk cycle at a time across a read of REVISION, a write of TIMEOUT and a
   // write of the read-only STATUS. Each answer must be busy, or what the register ring gives
-  // without a reset.
+  // without a reset. The sweep starts from an idle core, after the ring reset run or alone.
   task automatic run_ring_core_reset();
     string names [3];
     logic [1:0] kinds [3];
@@ -2758,9 +2758,7 @@ module fernbird_ctc_tb;
     addresses = '{REG_REVISION, REG_TIMEOUT, REG_STATUS};
     status_due = '{RING_OK, RING_OK, RING_ERROR};
     if (!$value$plusargs("last_delay=%d", last_delay)) last_delay = 60;
-    watchdog_cycles = 400000;
-    power_on(0);
-    wait_core_ready();
+    watchdog_cycles = cycle + 400000;
     bad_total = 0;
     for (int op = 0; op < 3; op++) begin
       busy = 0;
@@ -2807,7 +2805,7 @@ module fernbird_ctc_tb;
     ring_expect(REG_REVISION, REVISION_EXPECTED, 16'hffff);
   endtask
 
-  // Ring reset alone in mid-traffic
+  // Ring reset alone in mid-traffic. The ring requests under a core reset follow.
   task automatic run_ring_reset();
     logic [15:0] answer;
     logic [15:0] answer_data;
@@ -3528,9 +3526,9 @@ module fernbird_ctc_tb;
              board.errors - errors_start - rst_errors);
   endtask
 
-  // The RST cases and the new-flow window follow the checks of the latency and workload runs, or
-  // run alone after a power-on. The simulator copies a task's body into every place that calls it,
-  // so each part has one caller.
+  // The RST cases, the new-flow window and the ring requests under a core reset follow the checks
+  // of the latency, workload and ring reset runs, or run alone after a power-on. The simulator
+  // copies a task's body into every place that calls it, so each part has one caller.
   task automatic start_alone();
     watchdog_cycles = 80000;
     power_on(0);
@@ -3574,13 +3572,13 @@ module fernbird_ctc_tb;
       "aging": run_aging();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
-      "ring_core_reset": run_ring_core_reset();
       "mbist": run_mbist();
-      "rst_exact", "newflow": start_alone();
+      "rst_exact", "newflow", "ring_core_reset": start_alone();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name == "latency" || test_name == "rst_exact") run_rst_cases();
     if (test_name == "workload" || test_name == "newflow") run_newflow();
+    if (test_name == "ring_reset" || test_name == "ring_core_reset") run_ring_core_reset();
     report();
   end
 
