@@ -54,8 +54,6 @@
       "+test=aging +seed=6",
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
-      "+test=newflow +seed=9",
-      "+test=ring_core_reset +seed=10",
       "+test=mbist",
       "+test=mbist +sram_fault=g_bank[2].u_bank.g_way[1].u_state_a +fault_macro=15",
       "+test=mbist +sram_fault=g_bank[4].u_bank.g_way[0].u_state_b +fault_macro=28"

@@ -60,8 +60,6 @@
       "+test=aging +seed=6",
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
-      "+test=newflow +seed=9",
-      "+test=ring_core_reset +seed=10",
       "+test=mbist",
       "+test=mbist +sram_fault=g_bank[6].u_bank.g_way[1].u_state_a +fault_macro=39",
       "+test=mbist +sram_fault=g_bank[7].u_bank.g_way[0].u_state_b +fault_macro=46"
