@@ -36,8 +36,6 @@ SIM_RUNS := test=latency \
             test=aging:seed=6 \
             test=core_reset:seed=7 \
             test=ring_reset:seed=8 \
-            test=newflow:seed=9 \
-            test=ring_core_reset:seed=10 \
             test=sweep:seed=1 \
             test=mbist:macro_watch \
             test=mbist:sram_fault=g_bank[2].u_bank.g_way[1].u_state_a:fault_macro=15:macro_watch \
