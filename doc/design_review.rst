@@ -38,7 +38,7 @@ The last column names the run that covers each finding. Bench runs are named by 
      - The slot budget counted AGE alone. Each AGE can queue two EXPIREs and each new flow costs a FILL. At six banks lookups already take 67% of the slots, so an expiry sweep or 20% new flows caps lookups near 1.88 a cycle.
      - serious
      - EXPIRE ranks below lookups. The specification gives the slot budget with FILL and EXPIRE and the new-flow rate up to which two lookups a cycle hold at 6, 7 and 8 banks. The refusal of AGE on a full expiry queue was later changed by DR-13. A full sweep at six banks still costs up to 6% of lookups for one pass, which is accepted.
-     - Bench run ``+test=workload +seed=1``: 2.000 lookups a cycle and 79.2% of the slots busy at six banks. Bench run ``+test=newflow +seed=9``, with 10% new flows (specification, Bank slots and throughput), reads 1.964 lookups a cycle at six banks against 1.98 and fails (1.959 to 1.964 over seeds 1 to 4, 2.000 at eight banks). Bench run ``+test=sweep +seed=1``, which ``make bench`` and CI run beside the sign-off bench's fourteen runs, reads 1.733 lookups a cycle at six banks against 1.875 and fails (1.733 to 1.768 over seeds 1 to 4, 1.901 to 1.910 with the banks in rounds, 1.993 to 2.000 at eight banks). ``make throughput`` runs the workload at seven and eight banks as well (``runs/r02_bank_count_throughput.rst``), outside the sign-off bench.
+     - Bench run ``+test=workload +seed=1``: 2.000 lookups a cycle and 79.2% of the slots busy at six banks. The same run's new-flow window, with 10% new flows (specification, Bank slots and throughput), reads 1.992 lookups a cycle at six banks and fails below 1.98. Run alone as ``+test=newflow``, the window reads 1.988 to 1.995 over seeds 1 to 20 at six banks, with 8-entry issue windows and each lookup's bank a free draw, and 2.000 at eight banks. Bench run ``+test=sweep +seed=1``, which ``make bench`` and CI run beside the sign-off bench's twelve runs, reads 1.805 lookups a cycle at six banks against the run's limit of 1.75 (1.776 to 1.807 over seeds 1 to 4, 2.000 at eight banks). Two lookups a cycle through the sweep stand as a listed miss (specification, Bank slots and throughput). ``make throughput`` runs the workload at seven and eight banks as well (``runs/r02_bank_count_throughput.rst``), outside the sign-off bench.
    * - DR-6
      - Raising ``mbist_mode`` only dropped the ready signals. The scanner, queued fills and accepted lookups kept issuing on March data. All-ones lines were marked expiring and sent to the engine as contexts, and leaving the mode in mid-run left two copies of one key.
      - serious
@@ -98,7 +98,7 @@ The last column names the run that covers each finding. Bench runs are named by 
      - The ring had valid and data but no ready. While a node served a request across the crossing, or while its core was in reset, words from upstream had nowhere to wait and were lost, and a write could be sent to a core that could not apply it.
      - serious
      - A ``ready`` on each ring link. The node holds the ring while it serves a request, and answers busy without applying a write while its core is in reset or sweeping. The requester retries.
-     - Bench run ``+test=core_reset``: ring reads back to back through the core reset and its sweep, where every answer must be busy and a missing answer fails. Bench run ``+test=ring_core_reset +seed=10``: a core reset of 10 cycles swept one ``clk`` cycle at a time from a request's data word to 60 cycles after it, across a read of ``REVISION``, a write of ``TIMEOUT`` and a write of the read-only ``STATUS``. Every answer must be busy, or done with the register's or the written value, or error for ``STATUS``, and ``TIMEOUT`` must read its reset value after each cut write. Bench run ``+test=ring_reset``: a ring reset alone in mid-traffic with ``ring_out_ready`` high in 70% of cycles, a request cut short by the reset, the next one waiting at the port through it, lookups going on and the core's registers kept. Bench run ``+test=latency``: back-to-back reads and writes, error answers, and packets for other nodes passed on unchanged.
+     - Bench run ``+test=core_reset``: ring reads back to back through the core reset and its sweep, where every answer must be busy and a missing answer fails. Bench run ``+test=ring_reset``: a ring reset alone in mid-traffic with ``ring_out_ready`` high in 70% of cycles, a request cut short by the reset, the next one waiting at the port through it, lookups going on and the core's registers kept. The same run then sweeps a core reset of 10 cycles one ``clk`` cycle at a time from a request's data word to 60 cycles after it, across a read of ``REVISION``, a write of ``TIMEOUT`` and a write of the read-only ``STATUS``. Every answer must be busy, or done with the register's or the written value, or error for ``STATUS``, and ``TIMEOUT`` must read its reset value after each cut write. Bench run ``+test=latency``: back-to-back reads and writes, error answers, and packets for other nodes passed on unchanged.
    * - DR-18
      - Bring-up removed the request copy beside each bank and the verdict register beside each bank, which stood right in front of the bank's own edge registers. A request now runs from the spine midpoint register straight into a bank's edge register, about 280 um at six banks and 380 um at seven and eight, inside the top's 600 ps share of the boundary path. At six banks the farthest hop was untimed when the change was made.
      - moderate
@@ -108,7 +108,7 @@ The last column names the run that covers each finding. Bench runs are named by 
      - In a sweep in which every line expires, the banks make 0.75 expiry records a cycle at six banks, but ``ft_out`` carried at most 0.57. The east end's scheduler held a place for each grant for 7 cycles and had 4 places. The outbound queues filled, every LOOKUP waited for an outbound reservation, and lookups fell to 0.332 a cycle.
      - serious
      - The east buffer grows from 3 to 7 entries, so with its spare it holds 8 places and the scheduler can grant a record every cycle.
-     - Bench run ``+test=sweep +seed=1`` (``make bench``): ``ft_out`` carries 2,896 expiry records in the 4,096 cycles of the pass at six banks, and lookups stay at 1.733 a cycle. The in-flight bound and no-collision assertions of ``ctc_ft_link`` hold in every bench run.
+     - Bench run ``+test=sweep +seed=1`` (``make bench``): ``ft_out`` carries 2,895 expiry records in the 4,096 cycles of the pass at six banks, and lookups stay at 1.805 a cycle. The in-flight bound and no-collision assertions of ``ctc_ft_link`` hold in every bench run.
    * - DR-20
      - With a random bank for each lookup, runs of lookups to one bank filled its 8-entry input queue. The port whose head waited for that bank's credit stopped, and at six banks, where each bank is 79% busy, the run drained slowly. Lookups fell to 1.954 a cycle against the goal of 1.98.
      - moderate

@@ -425,7 +425,7 @@ The flow-table link gives a second bound. Each new flow sends two records on ``f
      - 25%
      - 25%
 
-For example, at six banks with 10% new flows the banks are busy 2 + 0.375 + 0.4 = 2.775 slots of 3 (92.5%). The power-virus run has no new flows, and its hits with the scanner at full rate keep 2.375 of 3 slots busy at six banks (79.2%, against 62.5% at eight), above the specification's limit of 50%. The rate holds on random flows, where each lookup's bank is a free draw, and not only for lookups spread evenly over the banks. The bench run ``+test=workload`` takes each lookup on a random cached flow of its port and fails below 1.98 lookups a cycle or 50% of the slots busy. That window gives the judged figures and the activity for power and IR. A second window then visits every bank once in shuffled rounds, as an extra figure. ``make throughput`` at the frozen queue depths (commit 216da6f) gave:
+For example, at six banks with 10% new flows the banks are busy 2 + 0.375 + 0.4 = 2.775 slots of 3 (92.5%). The power-virus run has no new flows, and its hits with the scanner at full rate keep 2.375 of 3 slots busy at six banks (79.2%, against 62.5% at eight), above the specification's limit of 50%. The rate holds on random flows, where each lookup's bank is a free draw, and not only for lookups spread evenly over the banks. The bench run ``+test=workload`` takes each lookup on a random cached flow of its port and fails below 1.98 lookups a cycle or 50% of the slots busy. That window gives the judged figures and the activity for power and IR. A second window then visits every bank once in shuffled rounds, as an extra figure, and a third measures the rate with new flows (below). ``make throughput`` at the frozen queue depths (commit 216da6f) gave:
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +451,7 @@ For example, at six banks with 10% new flows the banks are busy 2 + 0.375 + 0.4 
      - 2.000
      - 62.5%
 
-Bench run ``+test=newflow`` measures the rate with new flows. Every line of every bank holds an established flow of class 3, which never expires (``TIMEOUT`` 0xFFFF), and the scanner runs at its fastest. Each lookup on either port is a SYN on a new random key with a chance of 10% (``+newflow_percent`` sets it), and otherwise an ACK with a random window, in alternating directions, on a flow of the port whose bank is a free draw. The bench draws the bank first and then a random flow of the port in that bank that the reference model holds as established, drawing the bank again if there is none. The engine answers each miss record 10 to 40 cycles later with a present fill, which evicts a line. The run counts lookups over 20,000 cycles after 3,000 cycles of the same load, and fails below 1.98 a cycle. It reports each bank's share of the window's lookups and the number of banks drawn again.
+The workload run's new-flow window measures the rate with new flows, and ``+test=newflow`` runs it alone. Every line of every bank is installed afresh with an established flow of class 3, which never expires (``TIMEOUT`` 0xFFFF), and the scanner runs at its fastest. Each lookup on either port is a SYN on a new random key with a chance of 10% (``+newflow_percent`` sets it), and otherwise an ACK with a random window, in alternating directions, on a flow of the port whose bank is a free draw. The bench draws the bank first and then a random flow of the port in that bank that the reference model holds as established, drawing the bank again if there is none. The engine answers each miss record 10 to 40 cycles later with a present fill, which evicts a line. The window counts lookups over 20,000 cycles after 3,000 cycles of the same load, and fails below 1.98 a cycle. It reports each bank's share of the window's lookups and the number of banks drawn again.
 
 A sweep in which every line expires does not fit this budget at six banks, and there the block misses the requirement of two lookups a cycle. Its expiries come in a burst, up to two per AGE, so a bank then needs 2 EXPIRE slots of every 8. At seven and eight banks the slots left after lookups and AGE (2.4 and 3 of every 8) cover them. At six banks only 1.67 are left, so the EXPIREs that the expiry queue cannot hold take AGE slots from the lookups. With the lookups spread evenly over the banks they would fall to 6 x 5/16 = 1.875 a cycle for the pass (4,096 cycles). On random flows the banks saturate unevenly, because a bank that the draws favour refuses lookups while another has idle slots, and the bench measures 1.776 to 1.807 lookups a cycle over the pass (seeds 1 to 4, and 1.909 to 1.916 with the banks in shuffled rounds). Two lookups a cycle through the pass would need more bank slots or a scanner that slows its expiries during a pass, and neither is in the design, so this stands as a miss of the requirement at six banks. Bench run ``+test=sweep``, run by ``make bench`` outside the sign-off bench, measures the pass on random flows. Every line holds a context of class 0 that is idle after one epoch (``TIMEOUT`` 0xFFF0, prescaler 199), and the engine holds its fills, so every bank's pending-miss table is full and every lookup is a held miss that touches no line. Both ports offer a lookup every cycle, each on a bank drawn at random. The run counts lookups over the 4,096 cycles after the write that sets ``CONTROL[0]`` is answered, and fails below 1.75 a cycle. A second pass with the banks in shuffled rounds is reported as an extra figure. The aging run (``+test=aging``) checks that a bank saturated by lookups still expires its idle lines, but not the rate of the other banks during a full sweep.
 
@@ -517,7 +517,7 @@ Each credit loop below is counted through the registers of the RTL, from the edg
    * - Skid queue
      - 8
      -
-     - The request in the port register, the one that may be accepted while the registered ``ready`` is still high, one so that a port at full rate runs without bubbles, and five for lookups that wait for full banks. With random flows and 10% new flows at six banks, a bank is at times full, and each port then collects about one lookup in six for it. With three entries, a single waiting entry stopped the port, and the new-flow run read 1.961 to 1.968 lookups a cycle. Four entries gave 1.972 to 1.975, six 1.987 to 1.993 and eight 1.992 to 1.993 over seeds 1 to 4.
+     - The request in the port register, the one that may be accepted while the registered ``ready`` is still high, one so that a port at full rate runs without bubbles, and five for lookups that wait for full banks. With random flows and 10% new flows at six banks, a bank is at times full, and each port then collects about one lookup in six for it. With three entries, a single waiting entry stopped the port, and the new-flow window read 1.961 to 1.968 lookups a cycle. Four entries gave 1.972 to 1.975, six 1.987 to 1.993 and eight 1.992 to 1.993 over seeds 1 to 4.
 
 At two lookups a cycle, each verdict port carries one verdict every cycle and has no spare rate. The west buffers absorb the variation in bank delay, and when they fill, the credits carry the stall back to the lookup ports. This is why the specification's limit on measured throughput is 1.98 lookups a cycle, and the virus run shows what it costs.
 
