@@ -155,18 +155,17 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs four groups side by side and prints a pass and fail count:
+It runs three groups side by side and prints a pass and fail count:
 
 * The function checks: the sign-off command's lock, design, bench, coverage and mutants checks at the bank and the six-bank top, and its lock, design and bench checks at eight banks (`make function-top8`); the whole bench with the expiry sweep (`make bench`); the four-state reset check on the RTL.
 * The bank from RTL through detailed placement, with the floorplan and scan check, the equivalence proofs of the placed bank without and with the eight-bank define, the scan shift through every chain, the SLVT share, the spare census on the detailed placement, and the sign-off command's early checks of the bank and of both tops' synthesized netlists.
-* `eco1` on a patched copy of the sources: its patches apply exactly, its RTL and bench lint with the release's warnings and no other (`make eco-lint`), its bench passes on the patched RTL at six and eight banks (`make eco-bench`) and fails on the release's RTL in exactly the listed steps (`make eco-bench-base`).
 * Every own check on its bad input, the spare census and the IR feed-point comparison among them.
 
-CI leaves to `make signoff`: every layout stage after detailed placement, and the tops' floorplans and placements; every sign-off check but lock, design, bench, coverage, mutants and the early checks; the derivative's coverage and mutants; and the own checks on the final layouts (flat timing, the clock through the hierarchy, flat IR, partition targets, the reset check and scan shift on the final netlists, March C-, the SLVT share, the tops' spare census and the feed-point comparison). The layout ECO of `eco1`, its gate-level patch and proof and the own checks of the ECO layouts need routed databases and are left to `make signoff-eco`. `make eco-bank-synth`, `make handoff`, `make integrator-trial`, `make model` and the mutant proofs run by hand. A trial of `cf8a72e` failed only at `make eco-lint`, on one new width warning of the patched bench, which `03b23f2` mends. A trial from a clean clone of `ae516e2` with an empty environment and HOME passed all 32 steps in 1,448 s (24 minutes), at low priority beside the sign-off run r24 and two layout jobs. A trial of `06e6945`, after which only records and documents change, passed all 32 steps in 2,085 s (35 minutes), at low priority beside two whole sign-off runs at 16 jobs together. The bank's function checks set the time in every trial, and they took 1,224 s on the quietest machine.
+CI leaves to `make signoff`: every layout stage after detailed placement, and the tops' floorplans and placements; every sign-off check but lock, design, bench, coverage, mutants and the early checks; the derivative's coverage and mutants; and the own checks on the final layouts (flat timing, the clock through the hierarchy, flat IR, partition targets, the reset check and scan shift on the final netlists, March C-, the SLVT share, the tops' spare census and the feed-point comparison). `make handoff`, `make integrator-trial`, `make model` and the mutant proofs run by hand. A trial of `cf8a72e` failed only at `make eco-lint`, on one new width warning of the patched bench, which `03b23f2` mends. A trial from a clean clone of `ae516e2` with an empty environment and HOME passed all 32 steps in 1,448 s (24 minutes), at low priority beside the sign-off run r24 and two layout jobs. A trial of `06e6945`, after which only records and documents change, passed all 32 steps in 2,085 s (35 minutes), at low priority beside two whole sign-off runs at 16 jobs together. The bank's function checks set the time in every trial, and they took 1,224 s on the quietest machine.
 
 `make signoff` rebuilds the bank from the sources to GDS and views, then the six-bank top and the eight-bank derivative `fernbird_ctc8` side by side (7 flow threads each, `TOP_THREADS`, which every later make of a top must keep, since the layout stamps hold it). It runs the sign-off command at each level in turn to its default folder (`build/signoff/ctc_bank`, `build/signoff/fernbird_ctc`, then `build/signoff/fernbird_ctc8`, whose power and IR checks read the bank's run), then the own checks on each top's final netlists and layouts: flat timing in every mode at SS and FF, the clock through the hierarchy, the flat IR estimate at 1.25 times virus power, partition targets, the four-state reset check, the scan shift through every chain, the SLVT share, March C- on the top's and the bank's netlists together, and the proof of the bank's final netlist under the eight-bank define. It writes one line per step to `build/signoff/summary.txt`, where the derivative's steps end in `-top8`. `make signoff-derivative` runs the derivative's part alone. With `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv`; once that is committed, `make signoff-release` runs each of the three levels again with the release bars. `make signoff-summary SUMMARY_RUN=NAME` writes `doc/signoff_summary.rst`, one page for both tops, and the worst-path table from the run, and `make ir-maps` the IR maps. `make handoff` writes the hand-off folders `build/handoff` and `build/handoff_fernbird_ctc8`, each with its manifest, and `make integrator-trial` checks both. The own checks, `make ir-maps`, `make virus-activity`, `make handoff-top` and `make integrator-trial-top` take the derivative with `NUM_BANKS=8` and then write to folders whose names end in `_fernbird_ctc8`.
 
-A `make signoff` of all six levels would take about five hours on this machine, so release 1.2.1 has a run of its own. `make signoff-eco` lays release 1.2 out again from the sources as `make signoff` does, builds `eco1`'s gate-level patch on the routed bank from its spare cells (`make eco-bank-patch`) and proves it equal to the patched RTL (`make eco-bank-patch-proof`), makes the change in metal alone on the three routed databases (`make eco-bank-layout eco-bank-views`, `make eco-top-layout` at six and eight banks), runs the sign-off command at `ctc_bank_eco1`, `fernbird_ctc_eco1` and `fernbird_ctc8_eco1` in turn, and then the own checks of the ECO layouts (`make eco-checks`: clock wires against the start, spare census with half of each kind free, the GDS below M2, the feed points) and of both ECO tops (flat timing, the clock through the hierarchy, flat IR, the reset check, scan shift and March C-). Its summary is `build/signoff/summary_eco1.txt`. Each of the two runs starts from a clean clone, and `make signoff` took about two hours (run r24). `make signoff-eco` has not yet been run as a whole (release 1.2.1 below).
+The ECO files of release 1.2.1 (`eco/`, `flow/eco_layout.mk`, `flow/eco/` and the `tools/eco*.mk` includes) are kept as a record and are no longer part of the build or of CI. They run as written at commit `063ee2e`, where `make signoff-eco` built and signed off the three ECO levels (`eco/README.rst`).
 
 Other targets: `make model` (the protocol models, about 10 minutes, outside CI), `make bench`, `make sim TEST=name`, `make throughput`, `make mutant-proofs` and `make mutant-bench` (outside CI), `make virus-activity`, `make bank-final` and `make top-final` (each level to GDS), `make hier-checks`, `make bank-equivalence`, `make bank-define-equivalence`, `make top-congestion-map` and `make readme-image`. In r17, with 8 flow threads, the bank took 3 minutes from RTL to its views and the top 5, the bank's whole sign-off 35 minutes at 10 jobs and the top's 93 minutes, most of it the DRC deck.
 
@@ -187,5 +186,5 @@ The project needs the installed sign-off command `signoff`, OpenROAD-flow-script
 | `signoff/`, `designs/` | Sign-off configurations, locked limits and open items |
 | `scripts/`, `tests/` | The project's own checks and their test inputs |
 | `runs/` | Run table and records, `signoff.csv` with the recorded sign-off figures |
-| `eco/` | Patches of metal-only ECOs to the release's sources, applied by make to a copy |
+| `eco/` | Release 1.2.1's metal-only ECO, kept as a record; it runs at commit `063ee2e` |
 | `tools/` | Tool commands, synthesis script, versions |
