@@ -404,3 +404,14 @@ clocks. Each run's record is linked in the last column.
      - not run
      - top 30,175 cells after synthesis, 15,307 registers (+2,500 for the issue windows)
      - ``r27_release13_trials.rst``
+   * - r28
+     - ``97ade05``
+     - ``ctc_bank``, ``fernbird_ctc``, ``fernbird_ctc8``
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone: all three levels to GDS, sign-off at each, every own check
+     - bank +62.6, top +77.8, derivative +43.3
+     - 0
+     - bank +6.2, top +8.5, derivative +8.5
+     - as r27
+     - sign-off DRC on samples, no violation
+     - SIGNOFF PASS at all three levels, all 35 steps passed
+     - ``r28_release13_record.rst``
