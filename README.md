@@ -4,6 +4,71 @@ fernbird-ctc is the connection cache of a DPU's stateful firewall, built in ASAP
 
 ![Routed top level with its six banks, drawn by make top-routed-image](doc/images/fernbird_ctc.png)
 
+## Release 1.3
+
+Release 1.3 is commit `a3a2b54`. It lays the bank, the six-bank top and `fernbird_ctc8` out anew from sources that carry three changes to release 1.2:
+
+* `eco1`'s exact-sequence RST rule ("Improving TCP's Robustness to Blind In-Window Attacks", section 3.2) is in the bank's RTL, bench and specification. Release 1.2.1 had it as a metal-only change on release 1.2. `REVISION` reads 0x0200 (base layers 0x02, metal 0x00).
+* The ring registers keep their answer through a core reset until the ring node drops the request, so a core reset that falls just after the core has answered gives busy or the right answer, never done with 0x0000 (DR-31). The request's synchronizer on `clk` has no clear, and the sign-off configurations' qualified crossing ("response fields held by the registers until the request drops") now holds under a core reset as well.
+* Each lookup port's skid queue is an issue window of eight entries, from which the oldest lookup whose bank has a credit leaves (`rtl/ctc_issue_window.sv`). A lookup that waits for a full bank no longer holds back its port's lookups to other banks, which took the six-bank top below 1.98 lookups a cycle with 10% new flows (DR-32). Lookups of one port to one bank keep their order. The windows add about 2,500 registers at six banks.
+
+The bench's ring reset run now ends with a core reset swept cycle by cycle across a read of `REVISION` and writes of `TIMEOUT` and `STATUS`, and its workload run with a window of 10% new flows in which each lookup's bank is a free draw. On release 1.2.1's RTL the first gives 16 wrong answers of 61 for each operation and the second 1.960 to 1.972 lookups a cycle, and both fail; on release 1.3 they give none and 1.988 to 1.995 (seeds 1 to 20; run r27). The bench also sends FIN with ACK in every state that its RST cases reach, and its scoreboard waits for an expiry record still to come where ``ft_out`` is held.
+
+A clean clone of `97ade05` with an empty build folder ran `make signoff SIGNOFF_FLAGS=--record` in 2 hours 4 minutes (run r28, `runs/r28_release13_record.rst`): the sign-off command gave SIGNOFF PASS at all three levels and all 35 steps passed, the own checks of both tops included. `a3a2b54` adds the recorded figures (`runs/signoff.csv`) and the records and changes no source, constraint or layout script. `4ef3639`, between the two, changes only the equivalence bad case's input, to name a gate of the new bank netlist. The release runs (`make signoff-release`) have not been run.
+
+| Target | Limit | `ctc_bank` | `fernbird_ctc`, 6 banks | `fernbird_ctc8`, 8 banks | Check |
+|---|---|---|---|---|---|
+| Setup at SS, every mode | 0 ps | +62.6 ps | +77.8 ps; flat +60.9 ps | +43.3 ps; flat +38.5 ps | sign-off slack, `make flat-timing` |
+| Hold at FF (and SS), every mode | 0 ps | +6.2 ps | +8.5 ps; flat +6.2 ps | +8.5 ps; flat +6.2 ps | sign-off slack, `make flat-timing` |
+| Skew through the hierarchy, SS / FF | 100 ps | | 57.2 / 75.6 ps | 45.1 / 60.5 ps | `make hier-clock` |
+| Insertion delay at SS | 600 ps | | 461.5 ps | 443.9 ps | `make hier-clock` |
+| Static IR at virus power, VDD / VSS | bank 0.8%, top 1.6% | 0.69% / 0.61% | 1.36% / 1.34% | 1.40% / 1.39% | sign-off ir |
+| Static IR at 1.25 times virus power | 3% | | 2.562% (estimate) | 2.616% (estimate) | `make ir-flat` |
+| Power at virus activity, TT | | 38.8 mW | 257.4 mW | 340.0 mW | sign-off power |
+| Lookups a cycle, virus on random flows | at least 1.98 | 2.000 | 2.000 | 2.000 | sign-off bench |
+| Lookups a cycle, 10% new flows, banks free draws | at least 1.98 | 1.992 | 1.992 | 2.000 | sign-off bench (workload run) |
+| Lookups a cycle, every line expiring, random flows | 2 (requirement) | | **1.776 to 1.807, miss** | 2.000 | `make bench` (`+test=sweep`), run r27 |
+| Wrong ring answers, core reset swept over 3 x 61 points | 0 | 0 | 0 | 0 | sign-off bench (ring reset run) |
+| Bank slots busy, virus | at least 50% | 79.2% | 79.2% | 62.5% | sign-off bench |
+| Uncontended latency | at most 16 cycles | 14 | 14 | 14 | sign-off bench |
+| Die area | goal | 23,516 um2 (23,520) | 198,773 um2 (198,800) | 265,030 um2 (265,100) | sign-off goals |
+| Channels | at most 10 um | | 7.99 um | 7.99 um | `make partition-targets` |
+| SLVT share, level / flat | at most 35% | 6.2% | 12.4% / 7.7% | 15.8% / 8.5% | `make partition-targets` |
+| Scan chains | at most 300 flops | 32 chains | 248 chains; every chain shifts | 328 chains; every chain shifts | `make scan-shift` |
+| Outputs after reset | never unknown | known | known | known | `make xcheck-netlist` |
+| March C- on the final netlists | pass | | clean, and faults at macros 15 and 28 | clean, and faults at macros 39 and 46 | `make march-netlist` |
+| Spare share of logic cells | bank 1.5 to 3%, top 0.7 to 1.5% | 2.04% | 0.89% | 0.96% | spare census |
+| Farthest cell from a spare of each kind | bank 40 um, top 64 um | 31.7 um | 48.0 um | 48.5 um | spare census |
+| 32nd nearest XOR or XNOR from each stage | bank 60 um, top 100 um | 55.0 um | 94.8 um | 87.7 um | spare census |
+| Coverage, lines / branches | at least 90% | 100% / 100% | 99.7% / 98.9% | 99.7% / 98.9% | sign-off coverage |
+| Mutants, all / control | 85% / 70% | 30 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 27 of 30 / 20 of 20 | sign-off mutants |
+| DRC and LVS | clean | pass (50 of 247 windows) | pass (402 of 2,006 windows) | pass (538 of 2,686 windows) | sign-off drc, lvs |
+
+Every figure in the table is run r28's at `97ade05`, except the sweep row, which comes from `make bench` on the same sources (run r27). The six-bank top's layout is the one drawn at the top of this page.
+
+### Miss of the requirements
+
+In a scanner pass in which every line expires, at six banks, lookups fall to 1.776 to 1.807 a cycle on random flows (`+test=sweep`, seeds 1 to 4), against the requirement's two a cycle. The pass's EXPIREs take slots that lookups need, and the banks that the draws favour saturate first. The specification used to call 1.875 "accepted", a figure for lookups spread evenly over the banks. It now states the miss and its cause ("Bank slots and throughput", DR-33), `signoff/pending` lists it under an own key, and the sweep run fails below 1.75. At seven and eight banks the pass keeps two lookups a cycle (2.000 at eight).
+
+### Closed in 1.3
+
+* The ring's answer under a core reset, at its cause, with the bench's sweep of reset times (DR-31).
+* The head-of-line loss of the lookup front end, at its cause, with the bench's new-flow window (DR-32).
+* `eco1`'s rule in the RTL, signed off on a new layout of every level. The ECO files of release 1.2.1 stay in the tree as a record, outside the build and CI, and run as written at commit `063ee2e` (`eco/README.rst`).
+* The specification states port behaviour that it left open or stated wrongly: a flush marker taken before the flush record has left, unlisted register bits, `STATUS` after a core reset, `SCAN_INTERVAL` below 16, when the ring node takes its next word, the fill rate in the flush wait, the order between the ports, a lookup and a fill of its key in flight together, sequence numbers 2^31 apart, clearing `CONTROL[0]`, and one verdict port held off.
+* Mutant 96 of the six-bank top (FIN ignored in the ACK class) survived the first function check of the new RTL and is caught by the FIN with ACK cases.
+
+### Open in 1.3
+
+* The sweep miss above.
+* The release runs, `make signoff-release` on the build of a clean clone of the release commit after `make signoff-build`, were not run.
+* The bank's worst static drop rose from 0.39% to 0.69% of VDD (limit 0.8%), at a leaf clock buffer at the end of a row beside an SRAM, far from a strap (`clkbuf_leaf_0_clk` at 53.4, 67.8 um). The flat estimate at 1.25 times virus power is 2.56% at six banks and 2.62% at eight, against 3%. The M5 straps at half pitch (`BANK_IR_FIX=2`, run r18) are ready and were not applied.
+* The equivalence check of both tops is not a full proof: 252 of 51,586 compare points at six banks (290 at eight) rest on 20,000 random cycles, all of them the issue windows' bank registers, which have no reset and load through clock gates.
+* Mutant survivors: at eight banks number 26 (bit 1 of the exact-RST compare's mask stuck at 1, in bank 0 only) and number 2 (`c1_resync_r` inverted in bank 7) survive, beside the known `u_mbist.op_data` (11 at eight banks, 12 at six) and bank 110. The RST and FIN cases rotate over the banks, so a mutant in one bank sees only some states and sequence numbers.
+* The six-bank top's 32nd nearest XOR or XNOR from the MBIST controller lies 94.8 um away, against the census limit of 100 um.
+* The hand-off folders, the integrator trial, the IR maps and the one-page summary were not built again for release 1.3.
+* The bench's workload run now ends with the new-flow window, so it runs 55,416 cycles where it ran 10,979. Its virus window, and the activity that power and IR read, are unchanged (2,183 to 6,384 ns).
+
 ## Release 1.2
 
 Release 1.2 is commit `6e8dedd`. It gives every level spare cells, so that a later change can be made in the metal layers alone, and the top a read-only `REVISION` register at ring address 0x0B, which reads 0x0100 (base layers 0x01, metal 0x00) at both tops and whose bits a metal change can move from one tie cell to the other (`doc/spec.rst`, "Spare cells and the revision register"). The bank holds 50 spare clusters, 700 spare gates and flops (2.12% of its logic cells), the six-bank top 40 (560, 0.87%) and `fernbird_ctc8` 57 (798, 1.05%), each cluster with inverters, buffers, a delay cell, NAND2, NOR2, two XOR2, two XNOR2, AOI and OAI gates, a scan flop on the chains and its ties (pictures: `runs/images/r24_*_spares.png`). The bank repairs hold at its spine inputs 8 ps early, which takes its hold at FF from +2.2 to +4.8 ps, the top's repair on extracted wires aims at 10 ps of setup, and the top puts a buffer back behind any input port that the repairs left wired into logic. `make signoff` now also runs the spare census of each level and compares each top's IR feed points with its floorplan's bumps. A clean clone of `985faa9` with an empty build folder ran `make signoff SIGNOFF_FLAGS=--record` in 1 hour 55 minutes (run r24, `runs/r24_release12_record.rst`): the sign-off command gave SIGNOFF PASS at all three levels and all 35 steps passed. `95e548f` and `6e8dedd` add the recorded figures (`runs/signoff.csv`) and the records, and change no source, constraint or layout script. The release runs (`make signoff-release`) of these figures have not been run yet, so release 1.2 is recorded but not yet confirmed by `signoff run --release`.
@@ -49,15 +114,9 @@ Every figure in the table is run r24's at `985faa9`. A first attempt of the reco
 * The flow-table link's 32nd nearest XOR or XNOR spare lies 96.6 um from the middle of its registers at six banks, against the census limit of 100 um, because its registers run the length of the spine.
 * The hand-off folders and the integrator trial were not built again for release 1.2.
 
-## Release 1.2.1 (in progress)
+## Release 1.2.1
 
-Release 1.2.1 is `eco1`, the exact-sequence RST rule ("Improving TCP's Robustness to Blind In-Window Attacks", section 3.2), made in metal alone on release 1.2. Its RTL, specification and bench are patches in `eco/eco1/` that make applies to a copy (`eco/README.rst`). The bank's gate-level patch is 106 spare gates from 16 clusters (30 XOR2, 30 XNOR2, 14 NOR2, 8 NAND2, 8 AOI22, 6 AOI21, 6 OAI21 and 4 OAI22) on two cut points of the release netlist, built by `scripts/eco_patch.py` and proved equal to the patched RTL and to its synthesis (`make eco-bank-patch-proof`). The layout stage routes only the changed nets, with every other net held as special wiring: 245 nets at the bank (+969 um of wire, 0.3%) and the two nets of `REVISION` bit 0 at each top, with no cell added, removed, moved or resized (run r26, `runs/r26_eco1_layout.rst`). On the layouts of run r26, the sign-off command's frozen, equiv and rtl checks passed at all three ECO levels, and its routing, LVS and slack checks at every level, run one by one.
-
-A whole sign-off run of `ctc_bank_eco1` on a rebuild at `d4bbf10` (the DEF of r26 byte for byte) passed 29 checks, frozen (6 of 6 items, 0 cells changed, 245 nets rerouted), equiv and rtl among them, with setup at SS +59.0 ps and hold at FF +4.4 ps. It failed only `record`, because `runs/signoff.csv` has no row for the ECO levels yet. A whole run of `fernbird_ctc_eco1` at `06e6945`, on the bank ECO's views and run, passed 28 checks, frozen (6 of 6), equiv, rtl, slack (+77.9 ps at SS, +10.1 ps at FF, the release's), IR (1.352% and 1.334%), DRC and LVS among them. It failed `record` for the same reason, `levels` because the bank ECO's run reads FAIL for want of its recorded row, and `mutants`, whose job found a file of the patched copy missing: `make eco-source` had replaced the copy in that minute, in the same build. `--only mutants` run again alone on the same layout passed (29 of 30 and 19 of 20, the release's survivors 10 and 110). A whole run of `fernbird_ctc8_eco1` on the new eight-bank base, started beside it at 5 jobs, had passed frozen, equiv, slack, bench, IR, gate-level simulation and routing when this was written, and its verdict is not recorded here.
-
-The equivalence of each ECO top with the patched RTL's synthesis shows that its final netlist reads `REVISION` as 0x0101, and the release's tops read 0x0100 by the same check against the release RTL. Known weaknesses of the change: the registers that the patch changes kept +72.4 ps of setup at SS, against +121.7 ps in the release and the bank's worst path of +59.0 ps, because an existing net that gains a spare input is routed again as a whole (`_15170_` from 5.8 to 50.7 um); the bank's worst slew is now at a spare's input (207 ps, limit 320 ps); the search for the patch's cut points is greedy, so 106 gates is the fewest it found, not a proven minimum; and the ECO's GDS does not repeat byte for byte, so it is compared with the release's cell by cell.
-
-Open in 1.2.1: the recorded run `make signoff-eco SIGNOFF_FLAGS=--record` from a clean clone, which has not been run as a whole, then the release runs of the three ECO levels, and a finished whole sign-off run of the eight-bank ECO top on the new base.
+Release 1.2.1 was `eco1`, the exact-sequence RST rule made in metal alone on release 1.2: a gate-level patch of 106 spare gates in the bank and the two nets of `REVISION` bit 0 at each top, routed with every other net held (run r26, `eco/README.rst`). Whole sign-off runs of `ctc_bank_eco1` and `fernbird_ctc_eco1` on working builds passed every check except `record` (no recorded rows), and at the top `levels` and one `mutants` run that a concurrent rebuild spoiled. `make signoff-eco` was never run as a whole from a clean clone, and the ECO levels were never recorded or released. Release 1.3 carries the rule in the RTL instead. The ECO's patches, make files, scripts and sign-off configurations stay in the tree as a record, outside the build and CI, and run as written at commit `063ee2e`.
 
 ## Release 1.1
 
@@ -161,11 +220,11 @@ It runs three groups side by side and prints a pass and fail count:
 * The bank from RTL through detailed placement, with the floorplan and scan check, the equivalence proofs of the placed bank without and with the eight-bank define, the scan shift through every chain, the SLVT share, the spare census on the detailed placement, and the sign-off command's early checks of the bank and of both tops' synthesized netlists.
 * Every own check on its bad input, the spare census and the IR feed-point comparison among them.
 
-CI leaves to `make signoff`: every layout stage after detailed placement, and the tops' floorplans and placements; every sign-off check but lock, design, bench, coverage, mutants and the early checks; the derivative's coverage and mutants; and the own checks on the final layouts (flat timing, the clock through the hierarchy, flat IR, partition targets, the reset check and scan shift on the final netlists, March C-, the SLVT share, the tops' spare census and the feed-point comparison). `make handoff`, `make integrator-trial`, `make model` and the mutant proofs run by hand. A trial of `cf8a72e` failed only at `make eco-lint`, on one new width warning of the patched bench, which `03b23f2` mends. A trial from a clean clone of `ae516e2` with an empty environment and HOME passed all 32 steps in 1,448 s (24 minutes), at low priority beside the sign-off run r24 and two layout jobs. A trial of `06e6945`, after which only records and documents change, passed all 32 steps in 2,085 s (35 minutes), at low priority beside two whole sign-off runs at 16 jobs together. The bank's function checks set the time in every trial, and they took 1,224 s on the quietest machine.
+CI leaves to `make signoff`: every layout stage after detailed placement, and the tops' floorplans and placements; every sign-off check but lock, design, bench, coverage, mutants and the early checks; the derivative's coverage and mutants; and the own checks on the final layouts (flat timing, the clock through the hierarchy, flat IR, partition targets, the reset check and scan shift on the final netlists, March C-, the SLVT share, the tops' spare census and the feed-point comparison). `make handoff`, `make integrator-trial`, `make model` and the mutant proofs run by hand. A trial of `97ade05` from a clean clone with an empty environment and HOME, at low priority beside the sign-off run r28, passed 26 of 27 steps in 1,288 s (21 minutes) and failed the equivalence bad case, whose edit named a gate that the new bank netlist no longer has; `4ef3639` mends it, and that step then passed alone in the same clone. The bank's function checks set the time in every trial, and they took 1,224 s on the quietest machine.
 
 `make signoff` rebuilds the bank from the sources to GDS and views, then the six-bank top and the eight-bank derivative `fernbird_ctc8` side by side (7 flow threads each, `TOP_THREADS`, which every later make of a top must keep, since the layout stamps hold it). It runs the sign-off command at each level in turn to its default folder (`build/signoff/ctc_bank`, `build/signoff/fernbird_ctc`, then `build/signoff/fernbird_ctc8`, whose power and IR checks read the bank's run), then the own checks on each top's final netlists and layouts: flat timing in every mode at SS and FF, the clock through the hierarchy, the flat IR estimate at 1.25 times virus power, partition targets, the four-state reset check, the scan shift through every chain, the SLVT share, March C- on the top's and the bank's netlists together, and the proof of the bank's final netlist under the eight-bank define. It writes one line per step to `build/signoff/summary.txt`, where the derivative's steps end in `-top8`. `make signoff-derivative` runs the derivative's part alone. With `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv`; once that is committed, `make signoff-release` runs each of the three levels again with the release bars. `make signoff-summary SUMMARY_RUN=NAME` writes `doc/signoff_summary.rst`, one page for both tops, and the worst-path table from the run, and `make ir-maps` the IR maps. `make handoff` writes the hand-off folders `build/handoff` and `build/handoff_fernbird_ctc8`, each with its manifest, and `make integrator-trial` checks both. The own checks, `make ir-maps`, `make virus-activity`, `make handoff-top` and `make integrator-trial-top` take the derivative with `NUM_BANKS=8` and then write to folders whose names end in `_fernbird_ctc8`.
 
-The ECO files of release 1.2.1 (`eco/`, `flow/eco_layout.mk`, `flow/eco/` and the `tools/eco*.mk` includes) are kept as a record and are no longer part of the build or of CI. They run as written at commit `063ee2e`, where `make signoff-eco` built and signed off the three ECO levels (`eco/README.rst`).
+The ECO files of release 1.2.1 (`eco/`, `flow/eco_layout.mk`, `flow/eco/` and the `tools/eco*.mk` includes) are kept as a record and are no longer part of the build or of CI. They run as written at commit `063ee2e`, where `make signoff-eco` builds and signs off the three ECO levels (`eco/README.rst`).
 
 Other targets: `make model` (the protocol models, about 10 minutes, outside CI), `make bench`, `make sim TEST=name`, `make throughput`, `make mutant-proofs` and `make mutant-bench` (outside CI), `make virus-activity`, `make bank-final` and `make top-final` (each level to GDS), `make hier-checks`, `make bank-equivalence`, `make bank-define-equivalence`, `make top-congestion-map` and `make readme-image`. In r17, with 8 flow threads, the bank took 3 minutes from RTL to its views and the top 5, the bank's whole sign-off 35 minutes at 10 jobs and the top's 93 minutes, most of it the DRC deck.
 
