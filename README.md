@@ -175,7 +175,7 @@ Release 1.0 is commit `b949388`. It holds the design, the bench and the sign-off
 | Static IR drop at 1.25 times virus power | 3% per rail | 2.011% / 1.995%, estimate | `make ir-flat`, `make ir-maps` |
 | Lookups per cycle, power virus on random flows | at least 1.98 | 1.995 (banks in rounds 2.000); 2.000 at 7 and 8 banks | sign-off bench, `make throughput` |
 | Bank slots busy, power virus | at least 50% | 79.0% | sign-off bench |
-| Lookups per cycle, every line expiring | 1.875 (then the specification's; the requirement is two) | 1.949 with lookups in rounds over the banks, a miss of the requirement; 1.733 to 1.768 on random flows (release 1.3, run r27) | `make throughput` |
+| Lookups per cycle, every line expiring | 1.875 (then the specification's; the requirement is two) | 1.949 with lookups in rounds over the banks, a miss of the requirement; 1.733 to 1.768 on random flows with the same front end (release 1.2.1's RTL, run r27) | `make throughput` |
 | Lookup-to-verdict latency | at most 16 cycles | 14 | sign-off bench |
 | Die area at RTL freeze | bank 23,520 um2, top 198,800 um2 | 23,516 um2 (187.704 x 125.28 um), 198,773 um2 (587.112 x 338.56 um) | sign-off goals |
 | Partition utilization | 56% | bank 54.9% | `make partition-targets` |
