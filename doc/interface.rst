@@ -319,11 +319,11 @@ A bank performs one operation every two cycles: a fill, an AGE, a lookup or an E
    * - Case
      - Outcome
    * - Two lookups of one flow, one on each port, in one cycle
-     - Served one after the other, port 0 first while no bank has more than 10 lookups accepted and not yet answered, and otherwise in either order. The second sees the first's update.
+     - Served one after the other, in either order. The second sees the first's update.
    * - Lookups from one port to one bank
      - Served in the order accepted.
    * - Lookups from the two ports to one bank in different cycles
-     - Served in the order accepted while no bank has more than 10 lookups accepted and not yet answered. Otherwise the order between the ports is free.
+     - Order free.
    * - A lookup and a fill of its key in flight together
      - A lookup accepted at or after the first edge after the fill's transfer at which ``ft_in_ready`` is high sees the fill. One accepted earlier and not yet answered may come before or after it. Served before the fill, the lookup misses held (3) while its key is pending. Served after it, the lookup hits the new line, or sends a new miss record (2) if the fill was absent.
    * - A lookup on a line whose expiry is queued

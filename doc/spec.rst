@@ -112,9 +112,9 @@ The hash unit does not multiply. Bank ``b`` owns the hash values from ``ceil(b *
 Skid queues and credit stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bank of a request is known only after the hash, so ``lookupP_ready`` cannot follow a bank's state. Each port therefore has a skid queue of eight requests between the hash and the credit stage. The queue is an issue window (``ctc_issue_window``), from which any entry can leave. A request is written once into the lowest free entry and stays there until it is sent, so the hash reaches the entries through no more logic than it would reach a FIFO. One age bit per pair of entries records which arrived first. The port's ``ready`` is a register that looks ahead, and it stays high only while the queue still has room after counting the request in the port register and the one that may be accepted on the next edge. A port running at one lookup a cycle keeps at most one request waiting, so it sees no bubble, and up to five more entries can wait for full banks before its ``ready`` falls.
+The bank of a request is known only after the hash, so ``lookupP_ready`` cannot follow a bank's state. Each port therefore has a skid queue of eight requests between the hash and the credit stage. The queue is an issue window (``ctc_issue_window``), from which any entry can leave. A request is written once into the lowest free entry and stays there until it is sent, so the hash reaches the entries through no more logic than it would reach a FIFO. One age bit per pair of entries records which arrived first. The port's ``ready`` is a register that looks ahead, and it stays high only while the queue still has room after counting the request in the port register and the one that may be accepted on the next edge. A port running at one lookup a cycle sees no bubble, and a backlog of an earlier wait stays in the queue for as long as the port runs at one lookup a cycle. Up to five entries can wait for full banks before its ``ready`` falls.
 
-The credit stage (``ctc_req_credit``) holds one counter per bank, each starting at ``REQ_QUEUE_DEPTH`` (12), because a ready signal cannot cross the spine and return within a cycle. In each cycle a bank is claimed by a port when any valid entry of that port's queue wants it. A bank with two or more credits serves both ports. A bank with one credit left serves the port whose turn it is, and when both ports claim it the turn passes to the other port. Each port then sends the oldest entry of its queue whose bank serves it, and only the banks actually sent to are charged. The bank stays one-hot from the hash to the crossbar's launch register, so this path is an AND-OR of one-hot vectors, an 8-way pick by age and a one-hot select of the request, with no decoder. A request that waits for a full bank therefore holds back neither port's later requests to other banks. Requests of one port to one bank leave in the order they arrived, because an older entry of the same bank is always served whenever a younger one is. In one cycle, port 0's request to a bank goes ahead of port 1's. Between the ports, and between one port's requests to different banks, the order is free while any request waits for a credit, which is why the interface page leaves that order free. The bank returns a credit each time a request leaves its input queue, and the credit passes one register on its way back.
+The credit stage (``ctc_req_credit``) holds one counter per bank, each starting at ``REQ_QUEUE_DEPTH`` (12), because a ready signal cannot cross the spine and return within a cycle. In each cycle a bank is claimed by a port when any valid entry of that port's queue wants it. A bank with two or more credits serves both ports. A bank with one credit left serves the port whose turn it is, and when both ports claim it the turn passes to the other port. Each port then sends the oldest entry of its queue whose bank serves it, and only the banks actually sent to are charged. The bank stays one-hot from the hash to the crossbar's launch register, so this path is an AND-OR of one-hot vectors, an 8-way pick by age and a one-hot select of the request, with no decoder. A request that waits for a full bank therefore holds back neither port's later requests to other banks. Requests of one port to one bank leave in the order they arrived, because an older entry of the same bank is always served whenever a younger one is. Requests of both ports sent to one bank in one cycle enter its queue port 0's first. Between the ports, and between one port's requests to different banks, the order is free: a request accepted later on one port can leave before one accepted earlier on the other, which still waits behind its own port's backlog. The bank returns a credit each time a request leaves its input queue, and the credit passes one register on its way back.
 
 Request crossbar and spine transport
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

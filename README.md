@@ -48,7 +48,7 @@ Every figure in the table is run r28's at `97ade05`, except the sweep row, which
 
 ### Miss of the requirements
 
-In a scanner pass in which every line expires, at six banks, lookups fall to 1.776 to 1.807 a cycle on random flows (`+test=sweep`, seeds 1 to 4), against the requirement's two a cycle. The pass's EXPIREs take slots that lookups need, and the banks that the draws favour saturate first. The specification used to call 1.875 "accepted", a figure for lookups spread evenly over the banks. It now states the miss and its cause ("Bank slots and throughput", DR-33), `signoff/pending` lists it under an own key, and the sweep run fails below 1.75. At seven and eight banks the pass keeps two lookups a cycle (2.000 at eight).
+In a scanner pass in which every line expires, at six banks, lookups fall to 1.776 to 1.807 a cycle on random flows (`+test=sweep`, seeds 1 to 4), against the requirement's two a cycle. The pass's EXPIREs take slots that lookups need, and the banks that the draws favour saturate first. The specification states the miss and its cause in "Bank slots and throughput" (DR-33), `signoff/pending` lists it under its own key, and the sweep run fails below 1.75. At seven and eight banks the pass keeps two lookups a cycle (2.000 at eight).
 
 ### Closed in 1.3
 
