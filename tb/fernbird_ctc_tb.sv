@@ -1564,21 +1564,23 @@ module fernbird_ctc_tb;
     return found[rng.below(found.size())];
   endfunction
 
-  // Banks drawn again because the port had no established flow in them, and lookups per bank
+  // Banks drawn again because the port had no established flow in them, lookups per bank, and
+  // the share of new flows that the stream offers
   longint newflow_redraws;
   longint newflow_bank_lookups [NUM_BANKS];
+  int newflow_percent;
 
   // Lookups on both ports, each a SYN of a new flow with the chance given, else an ACK on an
   // established flow of the port in a bank drawn at random. Fills replace established lines by SYN
   // lines unevenly over the banks, so the bank is drawn before the flow to keep the draws even.
-  task automatic newflow_stream(int percent);
+  task automatic newflow_stream();
     ctc_tb_flow flow;
     int bank;
     int draws;
     while (streaming[0]) begin
       for (int p = 0; p < 2; p++) begin
         while (port_queue[p].size() < 8) begin
-          if (rng.chance(percent)) begin
+          if (rng.chance(newflow_percent)) begin
             flow = add_flow(random_key(), p, 2'd3, 0);
             port_queue[p].add(flow.make(1'b0, F_SYN, 16'(rng.next()), 1));
           end else begin
@@ -1616,12 +1618,21 @@ module fernbird_ctc_tb;
   endtask
 
   // Every line holds an established flow that never expires, the scanner runs at its fastest, and
-  // a share of the lookups (+newflow_percent, 10 by default) start new flows whose fills evict.
-  // The lines are installed afresh, over whatever flows an earlier window left cached.
+  // a share of the lookups start new flows whose fills evict. The stream runs on through three
+  // windows, at 5%, 10% and 15% new flows, each measured over 20,000 cycles after 3,000 at its
+  // share; +newflow_percent=N measures N alone. 15% lies inside the specification's budget at six
+  // banks (Bank slots and throughput). The lines are installed afresh, over whatever flows an
+  // earlier window left cached. From here on the bench draws from +newflow_seed (3 by default),
+  // so that the windows offer the same load whichever run they end.
   task automatic run_newflow();
+    int percents [$];
     int percent;
-    watchdog_cycles = cycle + 200000;
-    if (!$value$plusargs("newflow_percent=%d", percent)) percent = 10;
+    int newflow_seed;
+    if (!$value$plusargs("newflow_seed=%d", newflow_seed)) newflow_seed = 3;
+    rng = new(newflow_seed);
+    watchdog_cycles = cycle + 300000;
+    if ($value$plusargs("newflow_percent=%d", percent)) percents = '{percent};
+    else percents = '{5, 10, 15};
     forget_flows();
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int set = 0; set < SETS; set++) begin
@@ -1636,24 +1647,27 @@ module fernbird_ctc_tb;
     engine.delay_min = 10;
     engine.delay_max = 40;
     engine.reorder = 1;
-    newflow_redraws = 0;
-    foreach (newflow_bank_lookups[b]) newflow_bank_lookups[b] = 0;
+    newflow_percent = percents[0];
     streaming[0] = 1;
     fork
-      newflow_stream(percent);
+      newflow_stream();
       count_newflow_banks();
     join_none
-    repeat (3000) @(negedge clk);
-    measure(20000);
-    $display("FIGURE newflow_lookups_per_cycle %.3f", window_rate);
-    $display("FIGURE newflow_slot_busy_pct %.1f", window_busy);
-    $display("FIGURE newflow_percent %0d", percent);
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      $display("FIGURE newflow_lookup_share_pct_bank%0d %.2f", b,
-               100.0 * real'(newflow_bank_lookups[b]) / real'(window_lookups));
+    foreach (percents[i]) begin
+      newflow_percent = percents[i];
+      newflow_redraws = 0;
+      foreach (newflow_bank_lookups[b]) newflow_bank_lookups[b] = 0;
+      repeat (3000) @(negedge clk);
+      measure(20000);
+      $display("FIGURE newflow_lookups_per_cycle_%0dpct %.3f", percents[i], window_rate);
+      $display("FIGURE newflow_slot_busy_pct_%0dpct %.1f", percents[i], window_busy);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        $display("FIGURE newflow_lookup_share_pct_%0dpct_bank%0d %.2f", percents[i], b,
+                 100.0 * real'(newflow_bank_lookups[b]) / real'(window_lookups));
+      end
+      $display("FIGURE newflow_bank_redraws_%0dpct %0d", percents[i], newflow_redraws);
+      if (window_rate < 1.98) fail($sformatf("%.3f lookups per cycle with %0d%% new flows, below 1.98", window_rate, percents[i]));
     end
-    $display("FIGURE newflow_bank_redraws %0d", newflow_redraws);
-    if (window_rate < 1.98) fail($sformatf("%.3f lookups per cycle with %0d%% new flows, below 1.98", window_rate, percent));
     streaming[0] = 0;
     drain(20000);
   endtask
