@@ -106,8 +106,8 @@ package ctc_pkg;
   // Scan chains per level
   localparam int BANK_SCAN_CHAINS = 32;
   // The top's flops grow with the bank count (its buffers beside each bank and at the west
-  // end), so its chain count does too: 56 at six banks and 72 at eight, each within 280 flops.
-  localparam int TOP_SCAN_CHAINS = 8 * NUM_BANKS + 8;
+  // end), so its chain count does too: 76 at six banks and 96 at eight, each within 280 flops.
+  localparam int TOP_SCAN_CHAINS = 10 * NUM_BANKS + 16;
   localparam int SCAN_W = NUM_BANKS * BANK_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Memory BIST

@@ -81,7 +81,10 @@ module fernbird_ctc
   localparam int REQUEST_W = TAG_W + FLAGS_W + WIN_W + 2 * SEQ_W + KEY_W + 1 + SET_W;
   localparam int VERDICT_W = TAG_W + 2 + 4 + 1;
   localparam int RECORD_W = 2 + KEY_W + CTX_W;
-  localparam int WINDOW_DEPTH = 8;
+  // Each port's issue window holds 16 lookups, so that the backlog of a bank whose credits are all
+  // in use waits in the window while later lookups to other banks go on (spec, Skid queues and
+  // credit stage).
+  localparam int WINDOW_DEPTH = 16;
 
   // The top stays in reset this many cycles longer than its ports, so that bank outputs sent
   // before the banks' own reset took hold are dropped and not counted as credits or verdicts.

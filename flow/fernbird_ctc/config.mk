@@ -47,7 +47,7 @@ export MACRO_PLACE_HALO = 2 2
 # Scan
 # Flops become scan flops once the floorplan stands, all but the synchronizers' stages, and are
 # stitched after the first global placement. The top's chains follow the banks' on the scan
-# ports, the last one for ring_clk and the rest for clk (55 at six banks, 71 at eight).
+# ports, the last one for ring_clk and the rest for clk (75 at six banks, 95 at eight).
 export SHARED_FLOW_DIR = $(abspath $(TOP_FLOW_DIR)/../scripts)
 export POST_FLOORPLAN_TCL = $(SHARED_FLOW_DIR)/scan_swap.tcl
 export SCAN_CELL_MAP = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
