@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work, the plan was reviewed against the requirements alone by reviewers who had no part in writing it. Each finding is a concrete case worked through the plan until it fails. The plan was then fixed, and the specification (``doc/spec.rst``) and the interface contract (``doc/interface.rst``) state the result. A second reading of the revised plan found DR-13 to DR-17, and DR-16 replaces the fix of DR-7. DR-18 came from bring-up, and DR-19 and DR-20 from the throughput runs. DR-21 to DR-25 come from the review of the eight-bank derivative (Eight-bank derivative, below), and DR-26 to DR-30 from the review of the spare cells and the first metal-only change. DR-31 to DR-33 came from bench runs of release 1.2.1, and their fixes are release 1.3.
+Before any design work, the plan was reviewed against the requirements alone by reviewers who had no part in writing it. Each finding is a concrete case worked through the plan until it fails. The plan was then fixed, and the specification (``doc/spec.rst``) and the interface contract (``doc/interface.rst``) state the result. A second reading of the revised plan found DR-13 to DR-17, and DR-16 replaces the fix of DR-7. DR-18 came from bring-up, and DR-19 and DR-20 from the throughput runs. DR-21 to DR-25 come from the review of the eight-bank derivative (Eight-bank derivative, below), and DR-26 to DR-30 from the review of the spare cells and the first metal-only change. DR-31 to DR-33 came from bench runs of release 1.2.1, and their fixes are release 1.3. DR-34 came from a bench run of release 1.3, and its fix is release 1.4.
 
 The last column names the run that covers each finding. Bench runs are named by their plusargs as ``designs/fernbird_ctc.json`` lists them (``make sim TEST=name`` runs one), and a run passes when it ends with ``BENCH PASS``. Protocol-model runs are those of ``make model`` (``model/ctc_messages.m``, ``model/ctc_pipeline.m`` and the broken copies in ``model/bad/``). Layout runs are recorded in ``runs/`` and listed in ``runs/index.rst``. Where nothing covers a finding yet, the column says so and names the run that will.
 
@@ -142,7 +142,7 @@ The derivative's part of the plan and its locked limits were reviewed once more 
    * - DR-23
      - ``TOP_SCAN_CHAINS`` was fixed at 56, which gives 55 ``clk`` chains with room for 15,400 flops at 280 a chain. At eight banks the buffers beside the banks and at the west end bring the top to about 15,400 ``clk`` flops, and a spine stage each way adds about 700. The stitch then stops, or the chains grow past 280.
      - serious
-     - The top's chain count follows the bank count as 8 x ``NUM_BANKS`` + 8, which is the released 56 at six banks and 72 at eight (71 ``clk`` chains, room for 19,880 flops). The flow reads the number of ``clk`` chains from the netlist's scan ports.
+     - The top's chain count follows the bank count, as 10 x ``NUM_BANKS`` + 16 (76 at six banks and 96 at eight; 95 ``clk`` chains, room for 26,600 flops). The flow reads the number of ``clk`` chains from the netlist's scan ports.
      - ``make scan-shift`` through every chain of the derivative's final netlists, which fails on a broken chain or one over 300 flops. The stitch stops when the ``clk`` flops do not fit their chains at 280. Run r22: 328 chains of 90 to 267 flops, every one shifts. The floorplan and scan check (``make bank-check-floorplan``) reads the bank alone, and ``make partition-targets`` checks no chains, so no landing check holds the top's chain lengths.
    * - DR-24
      - At eight banks the hop from the request crossbar's midpoint register to the farthest bank's edge registers grows from about 260 to about 360 um. At six banks a 300 um path of that hop already missed by 37.2 ps at placement and needed repair (run r05c). If the derivative is taken as the same RTL, it may not close, and a stage added in a file that the bank reads leaves the bank's sign-off run stale at both tops.
@@ -187,13 +187,18 @@ The derivative's part of the plan and its locked limits were reviewed once more 
    * - DR-32
      - At six banks with 10% new flows the banks are about 86% busy, and a bank at times has all 12 request credits in use. The head of a port's skid FIFO then waits, and it holds that port's lookups to every other bank behind it: 1.959 to 1.964 lookups a cycle against 1.98.
      - serious
-     - Each port's skid queue is an issue window of eight entries, from which the oldest lookup whose bank has a credit leaves, so a lookup that waits for a full bank holds back no other bank's. Lookups of one port to one bank keep their order.
-     - The new-flow window of ``+test=workload`` (each ACK's bank a free draw), which fails below 1.98: 1.988 to 1.995 over seeds 1 to 20 at six banks and 2.000 at eight (run r27).
+     - Each port's skid queue is an issue window, from which the oldest lookup whose bank has a credit leaves, so a lookup that waits for a full bank holds back no other bank's (sixteen entries, DR-34). Lookups of one port to one bank keep their order.
+     - The new-flow windows of ``+test=workload`` (each ACK's bank a free draw), which fail below 1.98: at 10%, 1.988 to 1.995 over seeds 1 to 20 at six banks with eight entries (run r27), and 1.997 to 2.000 with sixteen (run r29).
    * - DR-33
      - In a scanner pass in which every line expires at six banks, the pass's EXPIREs take slots that lookups need. The specification's 1.875 lookups a cycle holds only for lookups spread evenly over the banks, and on random flows the run read 1.733 to 1.768.
      - moderate
      - None in the design. Two lookups a cycle through the pass would need more bank slots or a scanner that slows during a pass. The specification, the interface page and the README list it as a miss of the requirement, and ``signoff/pending`` holds it.
      - ``+test=sweep``, which fails below 1.75: 1.776 to 1.807 over seeds 1 to 4 at six banks with the issue windows, 2.000 at eight (run r27).
+   * - DR-34
+     - At six banks with 15% new flows, inside the specification's slot budget, the banks are 89% busy and a bank at times has all 12 request credits in use. Its lookups collect in both issue windows, and once a window of eight holds five waiting entries its port's ``ready`` falls, although the port's later lookups are for banks with credits: 1.970 to 1.984 lookups a cycle against 1.98.
+     - serious
+     - Each port's issue window holds sixteen entries, so thirteen can wait for full banks before ``ready`` falls. The top's chain count grows with the window's flops (DR-23).
+     - The 15% new-flow window of ``+test=workload``, which fails below 1.98: 1.974 with eight entries and 1.997 with sixteen at six banks, and 1.995 to 1.998 over newflow seeds 1 to 8 with ``+test=newflow`` (1.970 to 1.984 with eight), 2.000 at eight banks (run r29).
 
 Protocol models
 ---------------

@@ -112,9 +112,9 @@ The hash unit does not multiply. Bank ``b`` owns the hash values from ``ceil(b *
 Skid queues and credit stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bank of a request is known only after the hash, so ``lookupP_ready`` cannot follow a bank's state. Each port therefore has a skid queue of eight requests between the hash and the credit stage. The queue is an issue window (``ctc_issue_window``), from which any entry can leave. A request is written once into the lowest free entry and stays there until it is sent, so the hash reaches the entries through no more logic than it would reach a FIFO. One age bit per pair of entries records which arrived first. The port's ``ready`` is a register that looks ahead, and it stays high only while the queue still has room after counting the request in the port register and the one that may be accepted on the next edge. A port running at one lookup a cycle sees no bubble, and a backlog of an earlier wait stays in the queue for as long as the port runs at one lookup a cycle. Up to five entries can wait for full banks before its ``ready`` falls.
+The bank of a request is known only after the hash, so ``lookupP_ready`` cannot follow a bank's state. Each port therefore has a skid queue of sixteen requests between the hash and the credit stage. The queue is an issue window (``ctc_issue_window``), from which any entry can leave. A request is written once into the lowest free entry and stays there until it is sent, so the hash reaches the entries through no more logic than it would reach a FIFO. One age bit per pair of entries records which arrived first. The port's ``ready`` is a register that looks ahead, and it stays high only while the queue still has room after counting the request in the port register and the one that may be accepted on the next edge. A port running at one lookup a cycle sees no bubble, and a backlog of an earlier wait stays in the queue for as long as the port runs at one lookup a cycle. Up to thirteen entries can wait for full banks before its ``ready`` falls.
 
-The credit stage (``ctc_req_credit``) holds one counter per bank, each starting at ``REQ_QUEUE_DEPTH`` (12), because a ready signal cannot cross the spine and return within a cycle. In each cycle a bank is claimed by a port when any valid entry of that port's queue wants it. A bank with two or more credits serves both ports. A bank with one credit left serves the port whose turn it is, and when both ports claim it the turn passes to the other port. Each port then sends the oldest entry of its queue whose bank serves it, and only the banks actually sent to are charged. The bank stays one-hot from the hash to the crossbar's launch register, so this path is an AND-OR of one-hot vectors, an 8-way pick by age and a one-hot select of the request, with no decoder. A request that waits for a full bank therefore holds back neither port's later requests to other banks. Requests of one port to one bank leave in the order they arrived, because an older entry of the same bank is always served whenever a younger one is. Requests of both ports sent to one bank in one cycle enter its queue port 0's first. Between the ports, and between one port's requests to different banks, the order is free: a request accepted later on one port can leave before one accepted earlier on the other, which still waits behind its own port's backlog. The bank returns a credit each time a request leaves its input queue, and the credit passes one register on its way back.
+The credit stage (``ctc_req_credit``) holds one counter per bank, each starting at ``REQ_QUEUE_DEPTH`` (12), because a ready signal cannot cross the spine and return within a cycle. In each cycle a bank is claimed by a port when any valid entry of that port's queue wants it. A bank with two or more credits serves both ports. A bank with one credit left serves the port whose turn it is, and when both ports claim it the turn passes to the other port. Each port then sends the oldest entry of its queue whose bank serves it, and only the banks actually sent to are charged. The bank stays one-hot from the hash to the crossbar's launch register, so this path is an AND-OR of one-hot vectors, a 16-way pick by age and a one-hot select of the request, with no decoder. A request that waits for a full bank therefore holds back neither port's later requests to other banks. Requests of one port to one bank leave in the order they arrived, because an older entry of the same bank is always served whenever a younger one is. Requests of both ports sent to one bank in one cycle enter its queue port 0's first. Between the ports, and between one port's requests to different banks, the order is free: a request accepted later on one port can leave before one accepted earlier on the other, which still waits behind its own port's backlog. The bank returns a credit each time a request leaves its input queue, and the credit passes one register on its way back.
 
 Request crossbar and spine transport
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -451,7 +451,7 @@ For example, at six banks with 10% new flows the banks are busy 2 + 0.375 + 0.4 
      - 2.000
      - 62.5%
 
-The workload run's new-flow window measures the rate with new flows, and ``+test=newflow`` runs it alone. Every line of every bank is installed afresh with an established flow of class 3, which never expires (``TIMEOUT`` 0xFFFF), and the scanner runs at its fastest. Each lookup on either port is a SYN on a new random key with a chance of 10% (``+newflow_percent`` sets it), and otherwise an ACK with a random window, in alternating directions, on a flow of the port whose bank is a free draw. The bench draws the bank first and then a random flow of the port in that bank that the reference model holds as established, drawing the bank again if there is none. The engine answers each miss record 10 to 40 cycles later with a present fill, which evicts a line. The window counts lookups over 20,000 cycles after 3,000 cycles of the same load, and fails below 1.98 a cycle. It reports each bank's share of the window's lookups and the number of banks drawn again.
+The workload run ends with two new-flow windows, which measure the rate with new flows, and ``+test=newflow`` runs them alone. Every line of every bank is installed afresh with an established flow of class 3, which never expires (``TIMEOUT`` 0xFFFF), and the scanner runs at its fastest. Each lookup on either port is a SYN on a new random key with a chance of 10% and then 15% (``+newflow_percent`` measures one share alone), and otherwise an ACK with a random window, in alternating directions, on a flow of the port whose bank is a free draw. The bench draws the bank first and then a random flow of the port in that bank that the reference model holds as established, drawing the bank again if there is none. The engine answers each miss record 10 to 40 cycles later with a present fill, which evicts a line. Each window counts lookups over 20,000 cycles after 3,000 cycles of its share, and fails below 1.98 a cycle. It reports each bank's share of the window's lookups and the number of banks drawn again. The windows draw from a seed of their own (``+newflow_seed``, 3 by default). At 15% the load keeps 2 + 2 x 0.15 + 0.375 = 2.675 of 3 slots a cycle busy at six banks (89%), since each eviction happens inside its FILL's slot. With lookups on random banks a bank's backlog grows as its slots fill, and a bank then has all 12 request credits in use at times. Its lookups wait in the issue windows, up to thirteen in each, while the ports go on to other banks. At 15% the windows read 1.995 to 1.998 lookups a cycle over newflow seeds 1 to 8 at six banks and 2.000 at eight (run r29). The slot budget above is a count of average slots. A load that also spends an EXPIRE slot on every new flow keeps 2 + 4 x 0.15 + 0.375 = 2.975 of 3 slots busy at 15%, and no bench run measures the rate at that load.
 
 A sweep in which every line expires does not fit this budget at six banks, and there the block misses the requirement of two lookups a cycle. Its expiries come in a burst, up to two per AGE, so a bank then needs 2 EXPIRE slots of every 8. At seven and eight banks the slots left after lookups and AGE (2.4 and 3 of every 8) cover them. At six banks only 1.67 are left, so the EXPIREs that the expiry queue cannot hold take AGE slots from the lookups. With the lookups spread evenly over the banks they would fall to 6 x 5/16 = 1.875 a cycle for the pass (4,096 cycles). On random flows the banks saturate unevenly, because a bank that the draws favour refuses lookups while another has idle slots, and the bench measures 1.776 to 1.807 lookups a cycle over the pass (seeds 1 to 4, and 1.909 to 1.916 with the banks in shuffled rounds). Two lookups a cycle through the pass would need more bank slots or a scanner that slows its expiries during a pass, and neither is in the design, so this stands as a miss of the requirement at six banks. Bench run ``+test=sweep``, run by ``make bench`` outside the sign-off bench, measures the pass on random flows. Every line holds a context of class 0 that is idle after one epoch (``TIMEOUT`` 0xFFF0, prescaler 199), and the engine holds its fills, so every bank's pending-miss table is full and every lookup is a held miss that touches no line. Both ports offer a lookup every cycle, each on a bank drawn at random. The run counts lookups over the 4,096 cycles after the write that sets ``CONTROL[0]`` is answered, and fails below 1.75 a cycle. A second pass with the banks in shuffled rounds is reported as an extra figure. The aging run (``+test=aging``) checks that a bank saturated by lookups still expires its idle lines, but not the rate of the other banks during a full sweep.
 
@@ -515,9 +515,9 @@ Each credit loop below is counted through the registers of the RTL, from the edg
      - engine
      - Bounds the misses that the engine can owe a bank, 8 x ``NUM_BANKS`` in all (48 at six banks). The engine must buffer that many fills, so that it can always accept ``ft_out`` without waiting for ``ft_in``. With less room the block can deadlock (Flow-table link and east buffer).
    * - Skid queue
-     - 8
+     - 16
      -
-     - The request in the port register, the one that may be accepted while the registered ``ready`` is still high, one so that a port at full rate runs without bubbles, and five for lookups that wait for full banks. With random flows and 10% new flows at six banks, a bank is at times full, and each port then collects about one lookup in six for it. With three entries, a single waiting entry stopped the port, and the new-flow window read 1.961 to 1.968 lookups a cycle. Four entries gave 1.972 to 1.975, six 1.987 to 1.993 and eight 1.992 to 1.993 over seeds 1 to 4.
+     - The request in the port register, the one that may be accepted while the registered ``ready`` is still high, one so that a port at full rate runs without bubbles, and thirteen for lookups that wait for full banks. With random flows and 15% new flows at six banks, a bank is at times full, and each port then collects about one lookup in six for it. With eight entries the new-flow window at 15% read 1.970 to 1.984 lookups a cycle over newflow seeds 1 to 8, with twelve 1.987 to 1.997 and with sixteen 1.995 to 1.998 (run r29).
 
 At two lookups a cycle, each verdict port carries one verdict every cycle and has no spare rate. The west buffers absorb the variation in bank delay, and when they fill, the credits carry the stall back to the lookup ports. This is why the specification's limit on measured throughput is 1.98 lookups a cycle, and the virus run shows what it costs.
 
