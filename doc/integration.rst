@@ -81,12 +81,12 @@ The block is built with six banks, which is release 1.0, or with eight as the de
    * - ``fernbird_ctc``
      - 6
      - 587.112 x 338.56
-     - 248 bits (192 bank chains, 56 top)
+     - 268 bits (192 bank chains, 76 top)
      - ``build/fernbird_ctc``
    * - ``fernbird_ctc8``
      - 8
      - 782.816 x 338.56
-     - 328 bits (256 bank chains, 72 top)
+     - 352 bits (256 bank chains, 96 top)
      - ``build/fernbird_ctc8``
 
 A chip must take every view of the top from one build and never mix the two. A LEF of one with the netlist, Liberty view or GDS of the other names the same cell but disagrees on the outline and the scan pins. To see which build a file belongs to, read the ``SIZE`` line of the LEF, the extent of the top cell in the GDS, or the highest bit of ``scan_in`` in the LEF, netlist or Liberty view (247 at six banks, 327 at eight). Everything else in these notes describes the six-bank release unless it names the bank count.
@@ -220,7 +220,7 @@ The block takes at most one fill every two cycles while the core runs, and in th
 Scan
 ----
 
-Scan is full and muxed, with every chain on one clock and at most 300 flops long. ``scan_in`` and ``scan_out`` have 32 chains per bank and 8 x ``NUM_BANKS`` + 8 for the top, 248 bits in all at six banks and 328 at eight. The top's last chain holds its ``ring_clk`` flops and the others its ``clk`` flops. ``test_mode`` and ``scan_en`` are low in operation. During scan test, hold ``rst_n`` and ``ring_rst_n`` high and ``mbist_mode`` low, and shift both clocks at 100 MHz.
+Scan is full and muxed, with every chain on one clock and at most 300 flops long. ``scan_in`` and ``scan_out`` have 32 chains per bank and 10 x ``NUM_BANKS`` + 16 for the top, 268 bits in all at six banks and 352 at eight. The top's last chain holds its ``ring_clk`` flops and the others its ``clk`` flops. ``test_mode`` and ``scan_en`` are low in operation. During scan test, hold ``rst_n`` and ``ring_rst_n`` high and ``mbist_mode`` low, and shift both clocks at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,7 @@ Scan is full and muxed, with every chain on one clock and at most 300 flops long
      - North edge (bits)
      - South edge (bits)
    * - 6
-     - 248
+     - 268
      - banks 0 to 2 (0 to 95), top (192 to 247, ``ring_clk`` on 247)
      - banks 3 to 5 (96 to 191)
    * - 7
@@ -239,7 +239,7 @@ Scan is full and muxed, with every chain on one clock and at most 300 flops long
      - banks 0 to 3 (0 to 127), top (224 to 287, ``ring_clk`` on 287)
      - banks 4 to 6 (128 to 223)
    * - 8
-     - 328
+     - 352
      - banks 0 to 3 (0 to 127), top (256 to 327, ``ring_clk`` on 327)
      - banks 4 to 7 (128 to 255)
 

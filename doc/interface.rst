@@ -41,8 +41,8 @@ Every transfer on a valid/ready link happens on a rising edge of its clock where
      - Memory BIST; changes only while ``rst_n`` is low
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 248
-     - Scan chains, 32 for each bank (bank ``b`` has bits ``32b`` to ``32b+31``) and 56 of the top level (bits ``32 * NUM_BANKS`` and up); 248 at six banks
+     - 268
+     - Scan chains, 32 for each bank (bank ``b`` has bits ``32b`` to ``32b+31``) and 10 x ``NUM_BANKS`` + 16 of the top level (bits ``32 * NUM_BANKS`` and up); 268 at six banks
    * - ``lookupP_valid``, ``lookupP_ready``
      - in, out
      - 1

@@ -580,7 +580,7 @@ Ring reset
 Scan
 ~~~~
 
-Scan is full and muxed. Chains hold at most 280 flops, against the specification's limit of 300, and never mix clocks. Each bank has 32 chains of its own. The plan's 6,500 flops would have given about 200 a chain, and the placed bank's 7,595 scan flops give chains of 237 or 238. At six banks the top has 56 chains: 55 for its ``clk`` flops, which hold up to 15,400, and one for its ``ring_clk`` flops. The first placement gave the top about 14,400 ``clk`` flops at six banks, about 262 a chain and too many for the 48 chains first planned. Since the spine copies were removed the top synthesizes to 11,533 flops at six banks, about 210 a chain (estimate). The constants are ``BANK_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``rtl/ctc_pkg.sv``. The top's count follows the bank count as 8 x ``NUM_BANKS`` + 8 (Eight-bank derivative), so ``scan_in`` and ``scan_out`` are 40 x ``NUM_BANKS`` + 8 bits wide, 248 at six banks (288 at seven, 328 at eight). The synchronizers stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. In shift both clocks run at 100 MHz, so one load of 280 flops takes 2.8 us.
+Scan is full and muxed. Chains hold at most 280 flops, against the specification's limit of 300, and never mix clocks. Each bank has 32 chains of its own. The plan's 6,500 flops would have given about 200 a chain, and the placed bank's 7,595 scan flops give chains of 237 or 238. At six banks the top has 76 chains: 75 for its ``clk`` flops, which hold up to 21,000, and one for its ``ring_clk`` flops. The first placement gave the top about 14,400 ``clk`` flops at six banks, about 262 a chain and too many for the 48 chains first planned. Since the spine copies were removed the top synthesizes to 11,533 flops at six banks, about 210 a chain (estimate). The constants are ``BANK_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``rtl/ctc_pkg.sv``. The top's count follows the bank count as 10 x ``NUM_BANKS`` + 16, which leaves room for the issue windows' flops (19,515 registers at six banks), so ``scan_in`` and ``scan_out`` are 42 x ``NUM_BANKS`` + 16 bits wide, 268 at six banks (310 at seven, 352 at eight). The synchronizers stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. In shift both clocks run at 100 MHz, so one load of 280 flops takes 2.8 us.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -890,7 +890,7 @@ Targets
      - 280 flops (placed bank: 238)
    * - Scan chains
      -
-     - 32 per bank, 56 at the top, 248 in all at six banks
+     - 32 per bank, 76 at the top, 268 in all at six banks
    * - Placed instances
      - about 210,000
      - 6 x 29,415 + 52,300 = 228,800 (estimate from the first placement)
@@ -932,11 +932,11 @@ The DPU's plan calls for eight banks, 4,096 contexts in 48 SRAMs, and that block
      - 12 x 7
      - 16 x 7
    * - Top scan chains (``clk`` and ``ring_clk``)
-     - 56 (55 and 1)
-     - 72 (71 and 1)
+     - 76 (75 and 1)
+     - 96 (95 and 1)
    * - ``scan_in`` and ``scan_out`` width
-     - 248
-     - 328
+     - 268
+     - 352
    * - Bank slots a cycle
      - 3.0
      - 4.0
@@ -963,7 +963,7 @@ The sign-off limits hold the die to at most 265,100 um2. That leaves 70 um2, abo
 
 The spine keeps its height and its 2,900 horizontal tracks on M4 and M6. Its busiest cut, toward the west mouth, carries about 1,450 through-wires at eight banks (Floorplan, Top), 72 more than at six for the two added verdict streams. That leaves about 600 of the 70% routable tracks for the spine's own cells, repeaters and hold buffers. The placed six-bank top counted 1,694 nets at its busiest cut, 58% of the tracks, and the same 72 wires would raise that to about 1,770, or 61%. This is an estimate from the base's placement.
 
-The lookup and verdict ports keep the west mouth and the flow-table ports the east mouth, with the base's 502 and 636 pins. The north edge carries the clock at its middle, the ring, reset and test inputs, and the scan pins of the north row's 128 chains and the top's 72 chains, 400 scan pins over 783 um. The south edge carries the 256 scan pins of the south row's chains.
+The lookup and verdict ports keep the west mouth and the flow-table ports the east mouth, with the base's 502 and 636 pins. The north edge carries the clock at its middle, the ring, reset and test inputs, and the scan pins of the north row's 128 chains and the top's 96 chains, 448 scan pins over 783 um. The south edge carries the 256 scan pins of the south row's chains.
 
 Spine register stages
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1014,7 +1014,7 @@ The targets are the base's: at most 100 ps of skew and 600 ps of insertion delay
 Scan and memory BIST
 ~~~~~~~~~~~~~~~~~~~~
 
-The top's flops grow with the bank count, mostly in the buffers beside each bank and the west buffers, and with any added spine stage. The released top holds 12,701 ``clk`` flops at six banks (63,995 scan flops in run r10, less 8,534 in each bank and 90 on ``ring_clk``). A count of the top's RTL registers grows by about 2,700 from six banks to eight, so the eight-bank top holds about 15,400 ``clk`` flops, and about 700 more with a stage each way. That is all that the base's 55 ``clk`` chains hold at 280 flops a chain, with no room for the added stages. The top's chain count therefore follows the bank count as ``TOP_SCAN_CHAINS`` = 8 x ``NUM_BANKS`` + 8 in ``ctc_pkg``. That gives the released 56 chains at six banks and 72 at eight, of which 71 hold ``clk`` flops, up to 19,880, and one the ``ring_clk`` flops. The flow reads the number of ``clk`` chains from the width of the netlist's scan ports. With 32 chains in each bank, ``scan_in`` and ``scan_out`` are 8 x 32 + 72 = 328 bits wide. The bank chains take bits 0 to 255, the top's ``clk`` chains bits 256 to 326 and its ``ring_clk`` chain bit 327.
+The top's flops grow with the bank count, mostly in the buffers beside each bank and the west buffers, and with any added spine stage. The released top holds 12,701 ``clk`` flops at six banks (63,995 scan flops in run r10, less 8,534 in each bank and 90 on ``ring_clk``). A count of the top's RTL registers grows by about 2,700 from six banks to eight, so the eight-bank top holds about 15,400 ``clk`` flops, and about 700 more with a stage each way. That is all that the base's 55 ``clk`` chains hold at 280 flops a chain, with no room for the added stages. The top's chain count therefore follows the bank count as ``TOP_SCAN_CHAINS`` in ``ctc_pkg``, now 10 x ``NUM_BANKS`` + 16 for the sixteen-entry issue windows. That gives 76 chains at six banks and 96 at eight, of which 95 hold ``clk`` flops, up to 26,600, and one the ``ring_clk`` flops. The flow reads the number of ``clk`` chains from the width of the netlist's scan ports. With 32 chains in each bank, ``scan_in`` and ``scan_out`` are 8 x 32 + 96 = 352 bits wide. The bank chains take bits 0 to 255, the top's ``clk`` chains bits 256 to 350 and its ``ring_clk`` chain bit 351.
 
 March C- runs on all 48 SRAMs in parallel, and the 48 fail flags fill ``MBIST_FAIL0`` to ``MBIST_FAIL2``. An added spine stage delays the last compares by a cycle or two, well inside the controller's wait of 32 cycles, so the run still takes 2,592 cycles.
 
