@@ -451,7 +451,7 @@ For example, at six banks with 10% new flows the banks are busy 2 + 0.375 + 0.4 
      - 2.000
      - 62.5%
 
-The workload run ends with two new-flow windows, which measure the rate with new flows, and ``+test=newflow`` runs them alone. Every line of every bank is installed afresh with an established flow of class 3, which never expires (``TIMEOUT`` 0xFFFF), and the scanner runs at its fastest. Each lookup on either port is a SYN on a new random key with a chance of 10% and then 15% (``+newflow_percent`` measures one share alone), and otherwise an ACK with a random window, in alternating directions, on a flow of the port whose bank is a free draw. The bench draws the bank first and then a random flow of the port in that bank that the reference model holds as established, drawing the bank again if there is none. The engine answers each miss record 10 to 40 cycles later with a present fill, which evicts a line. Each window counts lookups over 20,000 cycles after 3,000 cycles of its share, and fails below 1.98 a cycle. It reports each bank's share of the window's lookups and the number of banks drawn again. The windows draw from a seed of their own (``+newflow_seed``, 3 by default). At 15% the load keeps 2 + 2 x 0.15 + 0.375 = 2.675 of 3 slots a cycle busy at six banks (89%), since each eviction happens inside its FILL's slot. With lookups on random banks a bank's backlog grows as its slots fill, and a bank then has all 12 request credits in use at times. Its lookups wait in the issue windows, up to thirteen in each, while the ports go on to other banks. At 15% the windows read 1.995 to 1.998 lookups a cycle over newflow seeds 1 to 8 at six banks and 2.000 at eight (run r29). The slot budget above is a count of average slots. A load that also spends an EXPIRE slot on every new flow keeps 2 + 4 x 0.15 + 0.375 = 2.975 of 3 slots busy at 15%, and no bench run measures the rate at that load.
+The workload run ends with three new-flow windows, which measure the rate with new flows, and ``+test=newflow`` runs them alone. Every line of every bank is installed afresh with an established flow of class 3, which never expires (``TIMEOUT`` 0xFFFF), and the scanner runs at its fastest. Each lookup on either port is a SYN on a new random key with a chance of 5%, 10% and then 15% (``+newflow_percent`` measures one share alone), and otherwise an ACK with a random window, in alternating directions, on a flow of the port whose bank is a free draw. The bench draws the bank first and then a random flow of the port in that bank that the reference model holds as established, drawing the bank again if there is none. The engine answers each miss record 10 to 40 cycles later with a present fill, which evicts a line. Each window counts lookups over 20,000 cycles after 3,000 cycles of its share, and fails below 1.98 a cycle. It reports each bank's share of the window's lookups and the number of banks drawn again. The windows draw from a seed of their own (``+newflow_seed``, 3 by default). At 15% the load keeps 2 + 2 x 0.15 + 0.375 = 2.675 of 3 slots a cycle busy at six banks (89%), since each eviction happens inside its FILL's slot. With lookups on random banks a bank's backlog grows as its slots fill, and a bank then has all 12 request credits in use at times. Its lookups wait in the issue windows, up to thirteen in each, while the ports go on to other banks. At 15% the windows read 1.995 to 1.998 lookups a cycle over newflow seeds 1 to 8 at six banks and 2.000 at eight (run r29). The slot budget above is a count of average slots. A load that also spends an EXPIRE slot on every new flow keeps 2 + 4 x 0.15 + 0.375 = 2.975 of 3 slots busy at 15%, and no bench run measures the rate at that load.
 
 A sweep in which every line expires does not fit this budget at six banks, and there the block misses the requirement of two lookups a cycle. Its expiries come in a burst, up to two per AGE, so a bank then needs 2 EXPIRE slots of every 8. At seven and eight banks the slots left after lookups and AGE (2.4 and 3 of every 8) cover them. At six banks only 1.67 are left, so the EXPIREs that the expiry queue cannot hold take AGE slots from the lookups. With the lookups spread evenly over the banks they would fall to 6 x 5/16 = 1.875 a cycle for the pass (4,096 cycles). On random flows the banks saturate unevenly, because a bank that the draws favour refuses lookups while another has idle slots, and the bench measures 1.776 to 1.807 lookups a cycle over the pass (seeds 1 to 4, and 1.909 to 1.916 with the banks in shuffled rounds). Two lookups a cycle through the pass would need more bank slots or a scanner that slows its expiries during a pass, and neither is in the design, so this stands as a miss of the requirement at six banks. Bench run ``+test=sweep``, run by ``make bench`` outside the sign-off bench, measures the pass on random flows. Every line holds a context of class 0 that is idle after one epoch (``TIMEOUT`` 0xFFF0, prescaler 199), and the engine holds its fills, so every bank's pending-miss table is full and every lookup is a held miss that touches no line. Both ports offer a lookup every cycle, each on a bank drawn at random. The run counts lookups over the 4,096 cycles after the write that sets ``CONTROL[0]`` is answered, and fails below 1.75 a cycle. A second pass with the banks in shuffled rounds is reported as an extra figure. The aging run (``+test=aging``) checks that a bank saturated by lookups still expires its idle lines, but not the rate of the other banks during a full sweep.
 

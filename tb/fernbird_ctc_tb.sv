@@ -1618,8 +1618,8 @@ module fernbird_ctc_tb;
   endtask
 
   // Every line holds an established flow that never expires, the scanner runs at its fastest, and
-  // a share of the lookups start new flows whose fills evict. The stream runs on through two
-  // windows, at 10% and 15% new flows, each measured over 20,000 cycles after 3,000 at its
+  // a share of the lookups start new flows whose fills evict. The stream runs on through three
+  // windows, at 5%, 10% and 15% new flows, each measured over 20,000 cycles after 3,000 at its
   // share; +newflow_percent=N measures N alone. 15% lies inside the specification's budget at six
   // banks (Bank slots and throughput). The lines are installed afresh, over whatever flows an
   // earlier window left cached. From here on the bench draws from +newflow_seed (3 by default),
@@ -1632,7 +1632,7 @@ module fernbird_ctc_tb;
     rng = new(newflow_seed);
     watchdog_cycles = cycle + 300000;
     if ($value$plusargs("newflow_percent=%d", percent)) percents = '{percent};
-    else percents = '{10, 15};
+    else percents = '{5, 10, 15};
     forget_flows();
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int set = 0; set < SETS; set++) begin
