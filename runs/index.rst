@@ -415,3 +415,14 @@ clocks. Each run's record is linked in the last column.
      - sign-off DRC on samples, no violation
      - SIGNOFF PASS at all three levels, all 35 steps passed
      - ``r28_release13_record.rst``
+   * - r29
+     - ``7cdf344`` (layouts), ``1298f3d`` to ``fb00772`` (bench)
+     - ``fernbird_ctc``, ``fernbird_ctc8``
+     - trial layouts of the sixteen-entry windows to GDS in the working build (flow's final report); window-depth bench trials at 15% new flows
+     - top +66.7, derivative +16.6 (flow)
+     - 0
+     - top +9.8, derivative +10.8 (flow)
+     - not read
+     - 0 route violations
+     - top 19,515 registers after synthesis (15,307 before), 79% and 78% utilization
+     - ``r29_release14_trials.rst``
