@@ -17,8 +17,8 @@ module fernbird_ctc (
   input test_mode;
   input scan_en;
   input mbist_mode;
-  input [327:0] scan_in;
-  output [327:0] scan_out;
+  input [351:0] scan_in;
+  output [351:0] scan_out;
   input lookup0_valid;
   output lookup0_ready;
   input [119:0] lookup0_key;
@@ -106,5 +106,5 @@ module fernbird_ctc (
   assign ring_in_ready = tie_low;
   assign ring_out_valid = tie_low;
   assign ring_out_data = {16{tie_low}};
-  assign scan_out = {328{tie_low}};
+  assign scan_out = {352{tie_low}};
 endmodule
