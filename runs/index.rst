@@ -426,3 +426,14 @@ clocks. Each run's record is linked in the last column.
      - 0 route violations
      - top 19,515 registers after synthesis (15,307 before), 79% and 78% utilization
      - ``r29_release14_trials.rst``
+   * - r30
+     - ``fb00772``
+     - ``ctc_bank``, ``fernbird_ctc``, ``fernbird_ctc8``
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone: all three levels to GDS, sign-off at each, every own check
+     - bank +62.6, top +63.5, derivative +34.8
+     - 0
+     - bank +6.2, top +9.7, derivative +9.0
+     - as r29
+     - sign-off DRC on samples, no violation
+     - SIGNOFF PASS at all three levels, all 35 steps passed
+     - ``r30_release14_record.rst``

@@ -1,18 +1,35 @@
 name,figure,value
-ctc_bank,bench_cycles,55416
+ctc_bank,bench_cycles,101690
 ctc_bank,bench_latency_cycles,14
 ctc_bank,bench_lookups_per_cycle,2
 ctc_bank,bench_lookups_per_cycle_spread,2
-ctc_bank,bench_newflow_bank_redraws,0
-ctc_bank,bench_newflow_lookup_share_pct_bank0,16.95
-ctc_bank,bench_newflow_lookup_share_pct_bank1,16.61
-ctc_bank,bench_newflow_lookup_share_pct_bank2,16.9
-ctc_bank,bench_newflow_lookup_share_pct_bank3,16.58
-ctc_bank,bench_newflow_lookup_share_pct_bank4,16.46
-ctc_bank,bench_newflow_lookup_share_pct_bank5,16.5
-ctc_bank,bench_newflow_lookups_per_cycle,1.992
-ctc_bank,bench_newflow_percent,10
-ctc_bank,bench_newflow_slot_busy_pct,85.8
+ctc_bank,bench_newflow_bank_redraws_10pct,0
+ctc_bank,bench_newflow_bank_redraws_15pct,0
+ctc_bank,bench_newflow_bank_redraws_5pct,0
+ctc_bank,bench_newflow_lookup_share_pct_10pct_bank0,16.4
+ctc_bank,bench_newflow_lookup_share_pct_10pct_bank1,16.74
+ctc_bank,bench_newflow_lookup_share_pct_10pct_bank2,16.97
+ctc_bank,bench_newflow_lookup_share_pct_10pct_bank3,16.71
+ctc_bank,bench_newflow_lookup_share_pct_10pct_bank4,16.54
+ctc_bank,bench_newflow_lookup_share_pct_10pct_bank5,16.64
+ctc_bank,bench_newflow_lookup_share_pct_15pct_bank0,16.96
+ctc_bank,bench_newflow_lookup_share_pct_15pct_bank1,16.95
+ctc_bank,bench_newflow_lookup_share_pct_15pct_bank2,16.8
+ctc_bank,bench_newflow_lookup_share_pct_15pct_bank3,16.51
+ctc_bank,bench_newflow_lookup_share_pct_15pct_bank4,16.54
+ctc_bank,bench_newflow_lookup_share_pct_15pct_bank5,16.23
+ctc_bank,bench_newflow_lookup_share_pct_5pct_bank0,16.82
+ctc_bank,bench_newflow_lookup_share_pct_5pct_bank1,16.7
+ctc_bank,bench_newflow_lookup_share_pct_5pct_bank2,16.51
+ctc_bank,bench_newflow_lookup_share_pct_5pct_bank3,16.59
+ctc_bank,bench_newflow_lookup_share_pct_5pct_bank4,16.57
+ctc_bank,bench_newflow_lookup_share_pct_5pct_bank5,16.81
+ctc_bank,bench_newflow_lookups_per_cycle_10pct,2
+ctc_bank,bench_newflow_lookups_per_cycle_15pct,1.997
+ctc_bank,bench_newflow_lookups_per_cycle_5pct,2
+ctc_bank,bench_newflow_slot_busy_pct_10pct,85.9
+ctc_bank,bench_newflow_slot_busy_pct_15pct,89.3
+ctc_bank,bench_newflow_slot_busy_pct_5pct,82.7
 ctc_bank,bench_ring_core_reset_wrong,0
 ctc_bank,bench_ring_core_reset_wrong_op0,0
 ctc_bank,bench_ring_core_reset_wrong_op1,0
@@ -47,20 +64,37 @@ ctc_bank,setup_slack_ns,0.062592
 ctc_bank,synth_cells,25270
 ctc_bank,timed_endpoints,54599
 ctc_bank,wire_length_um,311388
-fernbird_ctc,bench_cycles,55416
+fernbird_ctc,bench_cycles,101690
 fernbird_ctc,bench_latency_cycles,14
 fernbird_ctc,bench_lookups_per_cycle,2
 fernbird_ctc,bench_lookups_per_cycle_spread,2
-fernbird_ctc,bench_newflow_bank_redraws,0
-fernbird_ctc,bench_newflow_lookup_share_pct_bank0,16.95
-fernbird_ctc,bench_newflow_lookup_share_pct_bank1,16.61
-fernbird_ctc,bench_newflow_lookup_share_pct_bank2,16.9
-fernbird_ctc,bench_newflow_lookup_share_pct_bank3,16.58
-fernbird_ctc,bench_newflow_lookup_share_pct_bank4,16.46
-fernbird_ctc,bench_newflow_lookup_share_pct_bank5,16.5
-fernbird_ctc,bench_newflow_lookups_per_cycle,1.992
-fernbird_ctc,bench_newflow_percent,10
-fernbird_ctc,bench_newflow_slot_busy_pct,85.8
+fernbird_ctc,bench_newflow_bank_redraws_10pct,0
+fernbird_ctc,bench_newflow_bank_redraws_15pct,0
+fernbird_ctc,bench_newflow_bank_redraws_5pct,0
+fernbird_ctc,bench_newflow_lookup_share_pct_10pct_bank0,16.4
+fernbird_ctc,bench_newflow_lookup_share_pct_10pct_bank1,16.74
+fernbird_ctc,bench_newflow_lookup_share_pct_10pct_bank2,16.97
+fernbird_ctc,bench_newflow_lookup_share_pct_10pct_bank3,16.71
+fernbird_ctc,bench_newflow_lookup_share_pct_10pct_bank4,16.54
+fernbird_ctc,bench_newflow_lookup_share_pct_10pct_bank5,16.64
+fernbird_ctc,bench_newflow_lookup_share_pct_15pct_bank0,16.96
+fernbird_ctc,bench_newflow_lookup_share_pct_15pct_bank1,16.95
+fernbird_ctc,bench_newflow_lookup_share_pct_15pct_bank2,16.8
+fernbird_ctc,bench_newflow_lookup_share_pct_15pct_bank3,16.51
+fernbird_ctc,bench_newflow_lookup_share_pct_15pct_bank4,16.54
+fernbird_ctc,bench_newflow_lookup_share_pct_15pct_bank5,16.23
+fernbird_ctc,bench_newflow_lookup_share_pct_5pct_bank0,16.82
+fernbird_ctc,bench_newflow_lookup_share_pct_5pct_bank1,16.7
+fernbird_ctc,bench_newflow_lookup_share_pct_5pct_bank2,16.51
+fernbird_ctc,bench_newflow_lookup_share_pct_5pct_bank3,16.59
+fernbird_ctc,bench_newflow_lookup_share_pct_5pct_bank4,16.57
+fernbird_ctc,bench_newflow_lookup_share_pct_5pct_bank5,16.81
+fernbird_ctc,bench_newflow_lookups_per_cycle_10pct,2
+fernbird_ctc,bench_newflow_lookups_per_cycle_15pct,1.997
+fernbird_ctc,bench_newflow_lookups_per_cycle_5pct,2
+fernbird_ctc,bench_newflow_slot_busy_pct_10pct,85.9
+fernbird_ctc,bench_newflow_slot_busy_pct_15pct,89.3
+fernbird_ctc,bench_newflow_slot_busy_pct_5pct,82.7
 fernbird_ctc,bench_ring_core_reset_wrong,0
 fernbird_ctc,bench_ring_core_reset_wrong_op0,0
 fernbird_ctc,bench_ring_core_reset_wrong_op1,0
@@ -83,35 +117,56 @@ fernbird_ctc,bench_slots_busy_total,9742
 fernbird_ctc,bench_slots_offered_total,12300
 fernbird_ctc,bench_window_end_ns,6384
 fernbird_ctc,bench_window_start_ns,2183
-fernbird_ctc,cell_area_um2,10368
+fernbird_ctc,cell_area_um2,13193.9
 fernbird_ctc,core_area_um2,46596.4
 fernbird_ctc,die_area_um2,198773
 fernbird_ctc,excepted_endpoints,780
 fernbird_ctc,exceptions,16
-fernbird_ctc,hold_slack_ns,0.008528
+fernbird_ctc,hold_slack_ns,0.009705
 fernbird_ctc,max_delays_ns,1
 fernbird_ctc,period_ns,1
-fernbird_ctc,power_mw,257.385
-fernbird_ctc,setup_slack_ns,0.077808
-fernbird_ctc,synth_cells,30169
-fernbird_ctc,timed_endpoints,108701
-fernbird_ctc,wire_length_um,1.28121e+06
-fernbird_ctc8,bench_cycles,61260
+fernbird_ctc,power_mw,261.861
+fernbird_ctc,setup_slack_ns,0.06351
+fernbird_ctc,synth_cells,38460
+fernbird_ctc,timed_endpoints,134074
+fernbird_ctc,wire_length_um,1.44076e+06
+fernbird_ctc8,bench_cycles,107058
 fernbird_ctc8,bench_latency_cycles,14
 fernbird_ctc8,bench_lookups_per_cycle,2
 fernbird_ctc8,bench_lookups_per_cycle_spread,2
-fernbird_ctc8,bench_newflow_bank_redraws,0
-fernbird_ctc8,bench_newflow_lookup_share_pct_bank0,12.81
-fernbird_ctc8,bench_newflow_lookup_share_pct_bank1,12.42
-fernbird_ctc8,bench_newflow_lookup_share_pct_bank2,12.55
-fernbird_ctc8,bench_newflow_lookup_share_pct_bank3,12.36
-fernbird_ctc8,bench_newflow_lookup_share_pct_bank4,12.86
-fernbird_ctc8,bench_newflow_lookup_share_pct_bank5,12.22
-fernbird_ctc8,bench_newflow_lookup_share_pct_bank6,12.21
-fernbird_ctc8,bench_newflow_lookup_share_pct_bank7,12.57
-fernbird_ctc8,bench_newflow_lookups_per_cycle,2
-fernbird_ctc8,bench_newflow_percent,10
-fernbird_ctc8,bench_newflow_slot_busy_pct,67.7
+fernbird_ctc8,bench_newflow_bank_redraws_10pct,0
+fernbird_ctc8,bench_newflow_bank_redraws_15pct,0
+fernbird_ctc8,bench_newflow_bank_redraws_5pct,0
+fernbird_ctc8,bench_newflow_lookup_share_pct_10pct_bank0,12.49
+fernbird_ctc8,bench_newflow_lookup_share_pct_10pct_bank1,12.38
+fernbird_ctc8,bench_newflow_lookup_share_pct_10pct_bank2,12.73
+fernbird_ctc8,bench_newflow_lookup_share_pct_10pct_bank3,12.01
+fernbird_ctc8,bench_newflow_lookup_share_pct_10pct_bank4,12.56
+fernbird_ctc8,bench_newflow_lookup_share_pct_10pct_bank5,12.59
+fernbird_ctc8,bench_newflow_lookup_share_pct_10pct_bank6,12.62
+fernbird_ctc8,bench_newflow_lookup_share_pct_10pct_bank7,12.61
+fernbird_ctc8,bench_newflow_lookup_share_pct_15pct_bank0,12.78
+fernbird_ctc8,bench_newflow_lookup_share_pct_15pct_bank1,12.7
+fernbird_ctc8,bench_newflow_lookup_share_pct_15pct_bank2,12.66
+fernbird_ctc8,bench_newflow_lookup_share_pct_15pct_bank3,12.24
+fernbird_ctc8,bench_newflow_lookup_share_pct_15pct_bank4,12.16
+fernbird_ctc8,bench_newflow_lookup_share_pct_15pct_bank5,12.54
+fernbird_ctc8,bench_newflow_lookup_share_pct_15pct_bank6,12.61
+fernbird_ctc8,bench_newflow_lookup_share_pct_15pct_bank7,12.31
+fernbird_ctc8,bench_newflow_lookup_share_pct_5pct_bank0,12.36
+fernbird_ctc8,bench_newflow_lookup_share_pct_5pct_bank1,12.49
+fernbird_ctc8,bench_newflow_lookup_share_pct_5pct_bank2,12.32
+fernbird_ctc8,bench_newflow_lookup_share_pct_5pct_bank3,12.37
+fernbird_ctc8,bench_newflow_lookup_share_pct_5pct_bank4,12.86
+fernbird_ctc8,bench_newflow_lookup_share_pct_5pct_bank5,12.44
+fernbird_ctc8,bench_newflow_lookup_share_pct_5pct_bank6,12.62
+fernbird_ctc8,bench_newflow_lookup_share_pct_5pct_bank7,12.56
+fernbird_ctc8,bench_newflow_lookups_per_cycle_10pct,2
+fernbird_ctc8,bench_newflow_lookups_per_cycle_15pct,2
+fernbird_ctc8,bench_newflow_lookups_per_cycle_5pct,2
+fernbird_ctc8,bench_newflow_slot_busy_pct_10pct,67.6
+fernbird_ctc8,bench_newflow_slot_busy_pct_15pct,70
+fernbird_ctc8,bench_newflow_slot_busy_pct_5pct,65
 fernbird_ctc8,bench_ring_core_reset_wrong,0
 fernbird_ctc8,bench_ring_core_reset_wrong_op0,0
 fernbird_ctc8,bench_ring_core_reset_wrong_op1,0
@@ -138,16 +193,16 @@ fernbird_ctc8,bench_slots_busy_total,10256
 fernbird_ctc8,bench_slots_offered_total,16400
 fernbird_ctc8,bench_window_end_ns,6604
 fernbird_ctc8,bench_window_start_ns,2403
-fernbird_ctc8,cell_area_um2,12458
+fernbird_ctc8,cell_area_um2,15981
 fernbird_ctc8,core_area_um2,62236.4
 fernbird_ctc8,die_area_um2,265030
 fernbird_ctc8,excepted_endpoints,780
 fernbird_ctc8,exceptions,16
-fernbird_ctc8,hold_slack_ns,0.008453
+fernbird_ctc8,hold_slack_ns,0.009042
 fernbird_ctc8,max_delays_ns,1
 fernbird_ctc8,period_ns,1
-fernbird_ctc8,power_mw,339.973
-fernbird_ctc8,setup_slack_ns,0.043279
-fernbird_ctc8,synth_cells,32461
-fernbird_ctc8,timed_endpoints,124854
-fernbird_ctc8,wire_length_um,1.80875e+06
+fernbird_ctc8,power_mw,345.543
+fernbird_ctc8,setup_slack_ns,0.034809
+fernbird_ctc8,synth_cells,39807
+fernbird_ctc8,timed_endpoints,150408
+fernbird_ctc8,wire_length_um,2.05955e+06
