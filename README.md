@@ -4,9 +4,67 @@ fernbird-ctc is the connection cache of a DPU's stateful firewall, built in ASAP
 
 ![Routed top level with its six banks, drawn by make top-routed-image](doc/images/fernbird_ctc.png)
 
+## Release 1.4
+
+Release 1.4 is commit `d4dc7ff`. It changes one thing in the RTL: each lookup port's issue window holds sixteen lookups where it held eight (`WINDOW_DEPTH` in `rtl/fernbird_ctc.sv`). At six banks with 15% new flows, inside the specification's slot budget, the banks are 89% busy and a bank at times has all 12 request credits in use. Its lookups collect in the issue windows, and a window of eight that held five of them stopped its port, although the port's later lookups were for banks with credits (DR-34). Sixteen entries let thirteen wait. The windows add about 4,200 registers to the top (19,515 at six banks), so the top's scan chains follow the bank count as 10 x `NUM_BANKS` + 16 (76 at six banks, 96 at eight), and `scan_in` and `scan_out` are 268 bits wide at six banks and 352 at eight. The bank is unchanged, and its layout is release 1.3's, byte for byte.
+
+The bench's workload run ends with three new-flow windows, at 5%, 10% and 15% new flows, each failing below 1.98 lookups a cycle. With eight entries it reads 1.998, 1.992 and 1.974 and fails; with sixteen, 2.000, 2.000 and 1.997. `+test=newflow` over newflow seeds 1 to 8 reads 1.970 to 1.984 at 15% with eight entries and 1.995 to 1.998 with sixteen at six banks, and 2.000 at seven and eight banks (run r29). The specification also states now that the order between the two lookup ports is free: a port's window keeps the backlog of an earlier credit wait for as long as the port runs at one lookup a cycle.
+
+A clean clone of `fb00772` with an empty build folder ran `make signoff SIGNOFF_FLAGS=--record` in 2 hours 32 minutes (run r30, `runs/r30_release14_record.rst`): the sign-off command gave SIGNOFF PASS at all three levels and all 35 steps passed, the own checks of both tops included. `d4dc7ff` adds the recorded figures (`runs/signoff.csv`) and the records. Between the two, `73b5315` changes only the reset check's netlist bad case, to the new scan width, and `452b231` the README picture. The release runs (`make signoff-release`) have not been run.
+
+| Target | Limit | `ctc_bank` | `fernbird_ctc`, 6 banks | `fernbird_ctc8`, 8 banks | Check |
+|---|---|---|---|---|---|
+| Setup at SS, every mode | 0 ps | +62.6 ps | +63.5 ps; flat +63.1 ps | +34.8 ps; flat +34.6 ps | sign-off slack, `make flat-timing` |
+| Hold at FF (and SS), every mode | 0 ps | +6.2 ps | +9.7 ps; flat +6.2 ps | +9.0 ps; flat +6.2 ps | sign-off slack, `make flat-timing` |
+| Skew through the hierarchy, SS / FF | 100 ps | | 54.1 / 69.6 ps | 57.6 / 60.7 ps | `make hier-clock` |
+| Insertion delay at SS | 600 ps | | 409.4 ps | 461.9 ps | `make hier-clock` |
+| Static IR at virus power, VDD / VSS | bank 0.8%, top 1.6% | 0.69% / 0.61% | 1.36% / 1.34% | 1.41% / 1.40% | sign-off ir |
+| Static IR at 1.25 times virus power | 3% | | 2.557% (estimate) | 2.619% (estimate) | `make ir-flat` |
+| Power at virus activity, TT | | 38.8 mW | 261.9 mW | 345.5 mW | sign-off power |
+| Lookups a cycle, virus on random flows | at least 1.98 | 2.000 | 2.000 | 2.000 | sign-off bench |
+| Lookups a cycle, 5%, 10% and 15% new flows, banks free draws | at least 1.98 | 2.000, 2.000, 1.997 | 2.000, 2.000, 1.997 | 2.000, 2.000, 2.000 | sign-off bench (workload run) |
+| Lookups a cycle, every line expiring, random flows | 2 (requirement) | | **1.776 to 1.807, miss** | 2.000 | `make bench` (`+test=sweep`), run r27 |
+| Wrong ring answers, core reset swept over 3 x 61 points | 0 | 0 | 0 | 0 | sign-off bench (ring reset run) |
+| Bank slots busy, virus | at least 50% | 79.2% | 79.2% | 62.5% | sign-off bench |
+| Uncontended latency | at most 16 cycles | 14 | 14 | 14 | sign-off bench |
+| Die area | goal | 23,516 um2 (23,520) | 198,770 um2 (198,800) | 265,030 um2 (265,100) | sign-off goals |
+| Channels | at most 10 um | | 7.99 um | 7.99 um | `make partition-targets` |
+| SLVT share, level / flat | at most 35% | 6.2% | 12.7% / 8.1% | 15.0% / 8.7% | `make partition-targets` |
+| Scan chains | at most 300 flops | 32 chains | 268 chains of 90 to 269; every chain shifts | 352 chains of 90 to 269; every chain shifts | `make scan-shift` |
+| Outputs after reset | never unknown | known | known | known | `make xcheck-netlist` |
+| March C- on the final netlists | pass | | pass | pass | `make march-netlist` |
+| Spare share of logic cells | bank 1.5 to 3%, top 0.7 to 1.5% | 2.04% | 1.02% | 0.94% | spare census |
+| Farthest cell from a spare of each kind | bank 40 um, top 64 um | 31.7 um | 43.5 um | 44.5 um | spare census |
+| 32nd nearest XOR or XNOR from each stage | bank 60 um, top 100 um | 55.0 um | 88.1 um | 82.4 um | spare census |
+| Coverage, lines / branches | at least 90% | 100% / 100% | 99.7% / 98.9% | 99.7% / 98.9% | sign-off coverage |
+| Mutants, all / control | 85% / 70% | 30 of 30 / 19 of 20 | 29 of 30 / 20 of 20 | 27 of 30 / 20 of 20 | sign-off mutants |
+| DRC and LVS | clean | pass (50 of 247 windows) | pass (402 of 2,006 windows) | pass (538 of 2,686 windows) | sign-off drc, lvs |
+
+Every figure in the table is run r30's at `fb00772`, except the sweep row, which comes from `make bench` on release 1.3's sources (run r27; the windows' depth does not change a pass in which every lookup is a held miss). The six-bank top's layout is the one drawn at the top of this page.
+
+### Miss of the requirements
+
+In a scanner pass in which every line expires, at six banks, lookups fall to 1.776 to 1.807 a cycle on random flows (`+test=sweep`, seeds 1 to 4), against the requirement's two a cycle. The pass's EXPIREs take slots that lookups need, and the banks that the draws favour saturate first. The specification states the miss and its cause in "Bank slots and throughput" (DR-33), `signoff/pending` lists it under its own key, and the sweep run fails below 1.75. At seven and eight banks the pass keeps two lookups a cycle (2.000 at eight).
+
+### Closed in 1.4
+
+* Lookups below 1.98 a cycle at six banks with 15% new flows, at their cause, with the workload run's 15% window (DR-34).
+* The specification's order between the two lookup ports: both rows of the interface table leave it free, and the skid-queue passage states the backlog that a port keeps.
+
+### Open in 1.4
+
+* The sweep miss above.
+* The slot budget is a count of average slots. No bench run measures the rate at a load that also spends an EXPIRE slot on every new flow, which at 15% keeps 2.975 of 3 slots busy at six banks.
+* The release runs, `make signoff-release` on the build of a clean clone of the release commit after `make signoff-build`, were not run.
+* The bank's worst static drop is 0.69% of VDD (limit 0.8%), at a leaf clock buffer beside an SRAM (`clkbuf_leaf_0_clk` at 53.4, 67.8 um). The M5 straps at half pitch (`BANK_IR_FIX=2`, run r18) are ready and were not applied.
+* The equivalence check of both tops is not a full proof: 476 of 64,230 compare points at six banks (546 of 71,552 at eight) rest on 20,000 random cycles, all of them the issue windows' bank registers, which have no reset and load through clock gates.
+* Mutant survivors: at eight banks number 27 (bit 1 of the exact-RST compare's mask stuck at 1) and number 3 (`c1_resync_r` inverted in bank 7), beside the known `u_mbist.op_data` and bank 103. The RST and FIN cases rotate over the banks, so a mutant in one bank sees only some states and sequence numbers. No better test was written for them.
+* The hand-off folders, the integrator trial, the IR maps and the one-page summary were not built again for releases 1.3 and 1.4.
+* The workload run takes 101,690 ns with its three new-flow windows. Its virus window, and the activity that power and IR read, are unchanged (2,183 to 6,384 ns at six banks).
+
 ## Release 1.3
 
-Release 1.3 is commit `a3a2b54`. It lays the bank, the six-bank top and `fernbird_ctc8` out anew from sources that carry three changes to release 1.2:
+Release 1.3 is commit `a3a2b54`, superseded by release 1.4. It lays the bank, the six-bank top and `fernbird_ctc8` out anew from sources that carry three changes to release 1.2:
 
 * `eco1`'s exact-sequence RST rule ("Improving TCP's Robustness to Blind In-Window Attacks", section 3.2) is in the bank's RTL, bench and specification. Release 1.2.1 had it as a metal-only change on release 1.2. `REVISION` reads 0x0200 (base layers 0x02, metal 0x00).
 * The ring registers keep their answer through a core reset until the ring node drops the request, so a core reset that falls just after the core has answered gives busy or the right answer, never done with 0x0000 (DR-31). The request's synchronizer on `clk` has no clear, and the sign-off configurations' qualified crossing ("response fields held by the registers until the request drops") now holds under a core reset as well.
@@ -45,10 +103,6 @@ A clean clone of `97ade05` with an empty build folder ran `make signoff SIGNOFF_
 | DRC and LVS | clean | pass (50 of 247 windows) | pass (402 of 2,006 windows) | pass (538 of 2,686 windows) | sign-off drc, lvs |
 
 Every figure in the table is run r28's at `97ade05`, except the sweep row, which comes from `make bench` on the same sources (run r27). The six-bank top's layout is the one drawn at the top of this page.
-
-### Miss of the requirements
-
-In a scanner pass in which every line expires, at six banks, lookups fall to 1.776 to 1.807 a cycle on random flows (`+test=sweep`, seeds 1 to 4), against the requirement's two a cycle. The pass's EXPIREs take slots that lookups need, and the banks that the draws favour saturate first. The specification states the miss and its cause in "Bank slots and throughput" (DR-33), `signoff/pending` lists it under its own key, and the sweep run fails below 1.75. At seven and eight banks the pass keeps two lookups a cycle (2.000 at eight).
 
 ### Closed in 1.3
 
@@ -220,7 +274,7 @@ It runs three groups side by side and prints a pass and fail count:
 * The bank from RTL through detailed placement, with the floorplan and scan check, the equivalence proofs of the placed bank without and with the eight-bank define, the scan shift through every chain, the SLVT share, the spare census on the detailed placement, and the sign-off command's early checks of the bank and of both tops' synthesized netlists.
 * Every own check on its bad input, the spare census and the IR feed-point comparison among them.
 
-CI leaves to `make signoff`: every layout stage after detailed placement, and the tops' floorplans and placements; every sign-off check but lock, design, bench, coverage, mutants and the early checks; the derivative's coverage and mutants; and the own checks on the final layouts (flat timing, the clock through the hierarchy, flat IR, partition targets, the reset check and scan shift on the final netlists, March C-, the SLVT share, the tops' spare census and the feed-point comparison). `make handoff`, `make integrator-trial`, `make model` and the mutant proofs run by hand. A trial of `69f5035` (after which only the README changes) from a clean clone with an empty environment and HOME passed all 27 steps in 1,003 s (17 minutes) on an otherwise idle machine. A trial of `97ade05` beside the sign-off run r28 had failed only the equivalence bad case, whose edit named a gate that the new bank netlist no longer has, and `4ef3639` mends it. The bank's function checks set the time in every trial, and they took 1,224 s on the quietest machine.
+CI leaves to `make signoff`: every layout stage after detailed placement, and the tops' floorplans and placements; every sign-off check but lock, design, bench, coverage, mutants and the early checks; the derivative's coverage and mutants; and the own checks on the final layouts (flat timing, the clock through the hierarchy, flat IR, partition targets, the reset check and scan shift on the final netlists, March C-, the SLVT share, the tops' spare census and the feed-point comparison). `make handoff`, `make integrator-trial`, `make model` and the mutant proofs run by hand. A trial of `73b5315` from a clean clone with an empty environment and HOME passed all 27 steps in 35 minutes, at low priority beside the sign-off run r30. A trial of `452b231` beside the same run had failed only the reset check's netlist bad case, whose scan width fit no bank count under the new chain formula, and `73b5315` mends it. The bank's function checks set the time in every trial, and they took 1,224 s on the quietest machine.
 
 `make signoff` rebuilds the bank from the sources to GDS and views, then the six-bank top and the eight-bank derivative `fernbird_ctc8` side by side (7 flow threads each, `TOP_THREADS`, which every later make of a top must keep, since the layout stamps hold it). It runs the sign-off command at each level in turn to its default folder (`build/signoff/ctc_bank`, `build/signoff/fernbird_ctc`, then `build/signoff/fernbird_ctc8`, whose power and IR checks read the bank's run), then the own checks on each top's final netlists and layouts: flat timing in every mode at SS and FF, the clock through the hierarchy, the flat IR estimate at 1.25 times virus power, partition targets, the four-state reset check, the scan shift through every chain, the SLVT share, March C- on the top's and the bank's netlists together, and the proof of the bank's final netlist under the eight-bank define. It writes one line per step to `build/signoff/summary.txt`, where the derivative's steps end in `-top8`. `make signoff-derivative` runs the derivative's part alone. With `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv`; once that is committed, `make signoff-release` runs each of the three levels again with the release bars. `make signoff-summary SUMMARY_RUN=NAME` writes `doc/signoff_summary.rst`, one page for both tops, and the worst-path table from the run, and `make ir-maps` the IR maps. `make handoff` writes the hand-off folders `build/handoff` and `build/handoff_fernbird_ctc8`, each with its manifest, and `make integrator-trial` checks both. The own checks, `make ir-maps`, `make virus-activity`, `make handoff-top` and `make integrator-trial-top` take the derivative with `NUM_BANKS=8` and then write to folders whose names end in `_fernbird_ctc8`.
 
