@@ -89,7 +89,7 @@ The block is built with six banks, which is release 1.0, or with eight as the de
      - 352 bits (256 bank chains, 96 top)
      - ``build/fernbird_ctc8``
 
-A chip must take every view of the top from one build and never mix the two. A LEF of one with the netlist, Liberty view or GDS of the other names the same cell but disagrees on the outline and the scan pins. To see which build a file belongs to, read the ``SIZE`` line of the LEF, the extent of the top cell in the GDS, or the highest bit of ``scan_in`` in the LEF, netlist or Liberty view (247 at six banks, 327 at eight). Everything else in these notes describes the six-bank release unless it names the bank count.
+A chip must take every view of the top from one build and never mix the two. A LEF of one with the netlist, Liberty view or GDS of the other names the same cell but disagrees on the outline and the scan pins. To see which build a file belongs to, read the ``SIZE`` line of the LEF, the extent of the top cell in the GDS, or the highest bit of ``scan_in`` in the LEF, netlist or Liberty view (267 at six banks, 351 at eight). Everything else in these notes describes the six-bank release unless it names the bank count.
 
 Pins and layers
 ---------------
@@ -232,18 +232,18 @@ Scan is full and muxed, with every chain on one clock and at most 300 flops long
      - South edge (bits)
    * - 6
      - 268
-     - banks 0 to 2 (0 to 95), top (192 to 247, ``ring_clk`` on 247)
+     - banks 0 to 2 (0 to 95), top (192 to 267, ``ring_clk`` on 267)
      - banks 3 to 5 (96 to 191)
    * - 7
-     - 288
-     - banks 0 to 3 (0 to 127), top (224 to 287, ``ring_clk`` on 287)
+     - 310
+     - banks 0 to 3 (0 to 127), top (224 to 309, ``ring_clk`` on 309)
      - banks 4 to 6 (128 to 223)
    * - 8
      - 352
-     - banks 0 to 3 (0 to 127), top (256 to 327, ``ring_clk`` on 327)
+     - banks 0 to 3 (0 to 127), top (256 to 351, ``ring_clk`` on 351)
      - banks 4 to 7 (128 to 255)
 
-Bank ``b`` has bits ``32b`` to ``32b+31``, and its pins lie on the outer edge beside it. The top's chains lie on the north edge within 180 um of its middle. In the r12 bank and r13 top layouts the longest chain holds 267 flops in a bank and 231 at the top.
+Bank ``b`` has bits ``32b`` to ``32b+31``, and its pins lie on the outer edge beside it. The top's chains lie on the north edge within 180 um of its middle. In the delivered layouts (run r30) the longest chain holds 269 flops in a bank, 260 at the six-bank top and 225 at the eight-bank top.
 
 What the views leave out
 ------------------------

@@ -95,7 +95,7 @@ The first synthesis and placement (``runs/r01_first_placement.rst``) gave both l
 
 Six banks lie nearest 210,000, so ``NUM_BANKS`` is 6: 3,072 contexts in 36 SRAMs. The figures rest on placement before the clock tree and routing, so they are estimates.
 
-The top has since lost the request copies and the verdict registers beside the banks (Request crossbar and spine transport). At six banks it now synthesizes to about 24,300 cells, 11,533 of them flops. This is a synthesis estimate, before scan, the clock tree and repair. Six banks stay nearest 210,000 for any top larger than about 19,000 placed instances, because the banks alone take 176,490 at six and 205,905 at seven, so the choice does not rest on the top's growth.
+Without the request copies and the verdict registers beside the banks (Request crossbar and spine transport), and with issue windows of three entries, the top synthesized to about 24,300 cells at six banks, 11,533 of them flops. This is a synthesis estimate, before scan, the clock tree and repair. Six banks stay nearest 210,000 for any top larger than about 19,000 placed instances, because the banks alone take 176,490 at six and 205,905 at seven, so the choice does not rest on the top's growth.
 
 Data flow
 ---------
@@ -580,7 +580,7 @@ Ring reset
 Scan
 ~~~~
 
-Scan is full and muxed. Chains hold at most 280 flops, against the specification's limit of 300, and never mix clocks. Each bank has 32 chains of its own. The plan's 6,500 flops would have given about 200 a chain, and the placed bank's 7,595 scan flops give chains of 237 or 238. At six banks the top has 76 chains: 75 for its ``clk`` flops, which hold up to 21,000, and one for its ``ring_clk`` flops. The first placement gave the top about 14,400 ``clk`` flops at six banks, about 262 a chain and too many for the 48 chains first planned. Since the spine copies were removed the top synthesizes to 11,533 flops at six banks, about 210 a chain (estimate). The constants are ``BANK_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``rtl/ctc_pkg.sv``. The top's count follows the bank count as 10 x ``NUM_BANKS`` + 16, which leaves room for the issue windows' flops (19,515 registers at six banks), so ``scan_in`` and ``scan_out`` are 42 x ``NUM_BANKS`` + 16 bits wide, 268 at six banks (310 at seven, 352 at eight). The synchronizers stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. In shift both clocks run at 100 MHz, so one load of 280 flops takes 2.8 us.
+Scan is full and muxed. Chains hold at most 280 flops, against the specification's limit of 300, and never mix clocks. Each bank has 32 chains of its own, and the placed bank's 8,582 scan flops give chains of 268 or 269 (run r30). The top's chain count follows the bank count as 10 x ``NUM_BANKS`` + 16, one chain for its ``ring_clk`` flops and the rest for its ``clk`` flops, which grow with the bank count and the issue windows. At six banks the placed top holds 19,476 ``clk`` scan flops on 75 chains of at most 260, and 90 on ``ring_clk`` (run r30). The constants are ``BANK_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``rtl/ctc_pkg.sv``, so ``scan_in`` and ``scan_out`` are 42 x ``NUM_BANKS`` + 16 bits wide, 268 at six banks (310 at seven, 352 at eight). The synchronizers stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. In shift both clocks run at 100 MHz, so one load of 280 flops takes 2.8 us.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -1014,7 +1014,7 @@ The targets are the base's: at most 100 ps of skew and 600 ps of insertion delay
 Scan and memory BIST
 ~~~~~~~~~~~~~~~~~~~~
 
-The top's flops grow with the bank count, mostly in the buffers beside each bank and the west buffers, and with any added spine stage. The released top holds 12,701 ``clk`` flops at six banks (63,995 scan flops in run r10, less 8,534 in each bank and 90 on ``ring_clk``). A count of the top's RTL registers grows by about 2,700 from six banks to eight, so the eight-bank top holds about 15,400 ``clk`` flops, and about 700 more with a stage each way. That is all that the base's 55 ``clk`` chains hold at 280 flops a chain, with no room for the added stages. The top's chain count therefore follows the bank count as ``TOP_SCAN_CHAINS`` in ``ctc_pkg``, now 10 x ``NUM_BANKS`` + 16 for the sixteen-entry issue windows. That gives 76 chains at six banks and 96 at eight, of which 95 hold ``clk`` flops, up to 26,600, and one the ``ring_clk`` flops. The flow reads the number of ``clk`` chains from the width of the netlist's scan ports. With 32 chains in each bank, ``scan_in`` and ``scan_out`` are 8 x 32 + 96 = 352 bits wide. The bank chains take bits 0 to 255, the top's ``clk`` chains bits 256 to 350 and its ``ring_clk`` chain bit 351.
+The top's flops grow with the bank count, mostly in the buffers beside each bank and the issue windows' claims. The placed eight-bank top holds 21,342 ``clk`` scan flops and 90 on ``ring_clk`` (run r30), too many for the base's 55 ``clk`` chains at 280 flops a chain. The top's chain count therefore follows the bank count as ``TOP_SCAN_CHAINS`` = 10 x ``NUM_BANKS`` + 16 in ``ctc_pkg``: 96 chains at eight banks, 95 for the ``clk`` flops (at most 225 a chain in run r30) and one for the ``ring_clk`` flops. The flow reads the number of ``clk`` chains from the width of the netlist's scan ports. With 32 chains in each bank, ``scan_in`` and ``scan_out`` are 8 x 32 + 96 = 352 bits wide. The bank chains take bits 0 to 255, the top's ``clk`` chains bits 256 to 350 and its ``ring_clk`` chain bit 351.
 
 March C- runs on all 48 SRAMs in parallel, and the 48 fail flags fill ``MBIST_FAIL0`` to ``MBIST_FAIL2``. An added spine stage delays the last compares by a cycle or two, well inside the controller's wait of 32 cycles, so the run still takes 2,592 cycles.
 

@@ -6,9 +6,9 @@ fernbird-ctc is the connection cache of a DPU's stateful firewall, built in ASAP
 
 ## Release 1.4
 
-Release 1.4 is commit `d4dc7ff`. It changes one thing in the RTL: each lookup port's issue window holds sixteen lookups where it held eight (`WINDOW_DEPTH` in `rtl/fernbird_ctc.sv`). At six banks with 15% new flows, inside the specification's slot budget, the banks are 89% busy and a bank at times has all 12 request credits in use. Its lookups collect in the issue windows, and a window of eight that held five of them stopped its port, although the port's later lookups were for banks with credits (DR-34). Sixteen entries let thirteen wait. The windows add about 4,200 registers to the top (19,515 at six banks), so the top's scan chains follow the bank count as 10 x `NUM_BANKS` + 16 (76 at six banks, 96 at eight), and `scan_in` and `scan_out` are 268 bits wide at six banks and 352 at eight. The bank is unchanged, and its layout is release 1.3's, byte for byte.
+Release 1.4 is commit `d4dc7ff`. Each lookup port's issue window holds sixteen lookups (`WINDOW_DEPTH` in `rtl/fernbird_ctc.sv`), so that thirteen can wait for a bank whose 12 request credits are in use while the port's lookups to other banks go on (DR-34). The top holds 19,515 registers at six banks, its scan chains follow the bank count as 10 x `NUM_BANKS` + 16 (76 at six banks, 96 at eight), and `scan_in` and `scan_out` are 268 bits wide at six banks and 352 at eight. The bank's layout is release 1.3's, byte for byte.
 
-The bench's workload run ends with three new-flow windows, at 5%, 10% and 15% new flows, each failing below 1.98 lookups a cycle. With eight entries it reads 1.998, 1.992 and 1.974 and fails; with sixteen, 2.000, 2.000 and 1.997. `+test=newflow` over newflow seeds 1 to 8 reads 1.970 to 1.984 at 15% with eight entries and 1.995 to 1.998 with sixteen at six banks, and 2.000 at seven and eight banks (run r29). The specification also states now that the order between the two lookup ports is free: a port's window keeps the backlog of an earlier credit wait for as long as the port runs at one lookup a cycle.
+The bench's workload run ends with three new-flow windows, at 5%, 10% and 15% new flows, each failing below 1.98 lookups a cycle; they read 2.000, 2.000 and 1.997. `+test=newflow` at 15% over newflow seeds 1 to 8 reads 1.995 to 1.998 at six banks, and 2.000 at seven and eight banks (run r29). The order between the two lookup ports is free: a port's window keeps the backlog of an earlier credit wait for as long as the port runs at one lookup a cycle.
 
 A clean clone of `fb00772` with an empty build folder ran `make signoff SIGNOFF_FLAGS=--record` in 2 hours 32 minutes (run r30, `runs/r30_release14_record.rst`): the sign-off command gave SIGNOFF PASS at all three levels and all 35 steps passed, the own checks of both tops included. `d4dc7ff` adds the recorded figures (`runs/signoff.csv`) and the records. Between the two, `73b5315` changes only the reset check's netlist bad case, to the new scan width, and `452b231` the README picture. The release runs (`make signoff-release`) have not been run.
 
