@@ -6,7 +6,7 @@ package ctc_ref_pkg;
   typedef logic [CTX_W-1:0] ctx_t;
 
   // REVISION as this release reads it: base layers 15:8, metal layers 7:0
-  localparam logic [15:0] REVISION_EXPECTED = 16'h0200;
+  localparam logic [15:0] REVISION_EXPECTED = 16'h0300;
 
   // A lookup as a bank sees it: canonical key, direction and the TCP fields
   typedef struct packed {

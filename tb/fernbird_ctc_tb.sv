@@ -1505,13 +1505,13 @@ module fernbird_ctc_tb;
     wait_quiet(20000);
   endtask
 
-  // Lookups a cycle below which the sweep fails
-  localparam real SWEEP_LOOKUPS_MIN = 1.75;
+  // Lookups a cycle below which the sweep fails, the interface's figure for random flows
+  localparam real SWEEP_LOOKUPS_MIN = 1.98;
 
   // Every line of every bank cached and idle at once, the scanner at its fastest, and both ports on
-  // held misses that touch no line, each on a bank drawn at random. The EXPIREs take AGE slots, so
-  // lookups fall below two a cycle for the pass. A second pass in shuffled rounds over the banks
-  // follows as an extra figure.
+  // held misses that touch no line, each on a bank drawn at random. The pass's AGEs and EXPIREs
+  // wait for the lookups' gaps, and lookups must keep two a cycle. A second pass in shuffled rounds
+  // over the banks follows as an extra figure.
   task automatic run_sweep();
     int interval;
     watchdog_cycles = 200000;
@@ -1670,6 +1670,125 @@ module fernbird_ctc_tb;
     end
     streaming[0] = 0;
     drain(20000);
+  endtask
+
+  // New flows that end in expiries, the worse case of the specification's slot budget (Bank slots
+  // and throughput). In each bank 64 sets drawn at random hold two established flows of class 3,
+  // which never expire under TIMEOUT 0xFFF0; class 0 is idle one epoch after its last touch. An
+  // epoch is 512 cycles and the scanner runs at its fastest. Each cycle each port offers a lookup:
+  // with the chance given a SYN on a new random key in one of the other 192 sets of a bank drawn at
+  // random, else an ACK with a random window on an established flow of the port in a bank drawn at
+  // random. The engine answers each miss 10 to 40 cycles later with an established flow of class
+  // 0, which nothing touches again, so it expires when the scanner next reaches its set unless a
+  // later new flow of the set evicts it first. Each window measures 20,000 cycles after 6,000 at
+  // its share and fails below 1.98 lookups a cycle: 15% at six banks, and 15% and 24% at seven and
+  // eight. +newflow_percent=N measures N alone; the draws come from +newflow_seed (3 by default).
+  ctc_tb_flow_list expire_held [2][NUM_BANKS];
+  longint expire_bank_offers [NUM_BANKS];
+  bit expire_held_set [NUM_BANKS * SETS];
+
+  task automatic newflow_expire_stream();
+    ctc_tb_flow flow;
+    key_t key;
+    logic [15:0] h;
+    segment_t seg;
+    int bank;
+    while (streaming[0]) begin
+      for (int p = 0; p < 2; p++) begin
+        while (port_queue[p].size() < 8) begin
+          bank = rng.below(NUM_BANKS);
+          if (measuring) expire_bank_offers[bank]++;
+          if (rng.chance(newflow_percent)) begin
+            do begin
+              key = random_key();
+              h = crc16(key);
+            end while (bank_of(h) != bank || expire_held_set[bank * SETS + set_of(h)]);
+            flow = add_flow(key, p, 2'd0, 0);
+            seg = '0;
+            seg.key = key;
+            seg.seq = rng.next();
+            seg.window = 16'(rng.next());
+            seg.flags = F_ACK;
+            engine.stored[key] = new_flow_ctx(seg, 2'd0);
+            port_queue[p].add(flow.make(1'b0, F_SYN, 16'(rng.next()), 1));
+          end else begin
+            flow = expire_held[p][bank].any(rng);
+            port_queue[p].add(flow.data(rng, 1'b1));
+          end
+        end
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic run_newflow_expire();
+    int percents [$];
+    int percent;
+    int newflow_seed;
+    int sets [SETS];
+    longint offers;
+    ctc_tb_flow flow;
+    if (!$value$plusargs("newflow_seed=%d", newflow_seed)) newflow_seed = 3;
+    rng = new(newflow_seed);
+    watchdog_cycles = cycle + 400000;
+    if ($value$plusargs("newflow_percent=%d", percent)) percents = '{percent};
+    else if (NUM_BANKS == 6) percents = '{15};
+    else percents = '{15, 24};
+    forget_flows();
+    foreach (expire_held_set[i]) expire_held_set[i] = 0;
+    for (int p = 0; p < 2; p++) begin
+      for (int b = 0; b < NUM_BANKS; b++) expire_held[p][b] = new();
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      foreach (sets[i]) sets[i] = i;
+      for (int i = 0; i < 64; i++) begin
+        int j;
+        int t;
+        j = i + rng.below(SETS - i);
+        t = sets[i];
+        sets[i] = sets[j];
+        sets[j] = t;
+        expire_held_set[b * SETS + sets[i]] = 1;
+        for (int w = 0; w < WAYS; w++) begin
+          flow = add_flow(keys.pick(b, sets[i], w), w, 2'd3, 0);
+          if (flow.bank != b) fail($sformatf("held flow of bank %0d hashes to bank %0d", b, flow.bank));
+          expire_held[w][b].add(flow);
+        end
+      end
+    end
+    install(flows, -1);
+    ring_write(REG_TIMEOUT, 16'hfff0);
+    ring_write(REG_PRESCALE_HI, 16'h0000);
+    ring_write(REG_PRESCALE_LO, 16'd511);
+    ring_write(REG_SCAN_INTERVAL, 16'h0010);
+    ring_write(REG_CONTROL, 16'h0001);
+
+    engine.delay_min = 10;
+    engine.delay_max = 40;
+    engine.reorder = 1;
+    newflow_percent = percents[0];
+    streaming[0] = 1;
+    fork
+      newflow_expire_stream();
+    join_none
+    foreach (percents[i]) begin
+      newflow_percent = percents[i];
+      repeat (6000) @(negedge clk);
+      foreach (expire_bank_offers[b]) expire_bank_offers[b] = 0;
+      measure(20000);
+      $display("FIGURE newflow_expire_lookups_per_cycle_%0dpct %.3f", percents[i], window_rate);
+      $display("FIGURE newflow_expire_slot_busy_pct_%0dpct %.1f", percents[i], window_busy);
+      $display("FIGURE newflow_expire_expiries_%0dpct %0d", percents[i], window_expiries);
+      offers = 0;
+      foreach (expire_bank_offers[b]) offers += expire_bank_offers[b];
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        $display("FIGURE newflow_expire_offer_share_pct_%0dpct_bank%0d %.2f", percents[i], b,
+                 100.0 * real'(expire_bank_offers[b]) / real'(offers));
+      end
+      if (window_rate < 1.98) fail($sformatf("%.3f lookups per cycle with %0d%% new flows that end in expiries, below 1.98", window_rate, percents[i]));
+    end
+    streaming[0] = 0;
+    drain(40000);
   endtask
 
   // Random traffic with new flows, evictions, absent, late, stale and reordered fills
@@ -3614,11 +3733,12 @@ module fernbird_ctc_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "mbist": run_mbist();
-      "rst_exact", "newflow", "ring_core_reset": start_alone();
+      "rst_exact", "newflow", "newflow_expire", "ring_core_reset": start_alone();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name == "latency" || test_name == "rst_exact") run_rst_cases();
     if (test_name == "workload" || test_name == "newflow") run_newflow();
+    if (test_name == "newflow_expire") run_newflow_expire();
     if (test_name == "ring_reset" || test_name == "ring_core_reset") run_ring_core_reset();
     report();
   end
