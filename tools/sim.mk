@@ -4,7 +4,8 @@
 #   make sim TEST=mbist PLUSARGS='+sram_fault=g_bank[0].u_bank.g_way[1].u_key +fault_macro=1'
 #   make bench                          every run of the bench, built with Verilator as sign-off builds it
 #   make bench-one TEST=aging SEED=6    one run of that build
-#   make throughput                     the workload at 6, 7 and 8 banks and the expiry sweep at 6
+#   make throughput                     the workload and the new flows that expire at 6, 7 and 8 banks,
+#                                       and the expiry sweep at 6
 
 FLOW_HOME ?= /opt/orfs/flow
 SIM_DIR := $(BUILD)/tb
@@ -37,6 +38,7 @@ SIM_RUNS := test=latency \
             test=core_reset:seed=7 \
             test=ring_reset:seed=8 \
             test=sweep:seed=1 \
+            test=newflow_expire:seed=1 \
             test=mbist:macro_watch \
             test=mbist:sram_fault=g_bank[2].u_bank.g_way[1].u_state_a:fault_macro=15:macro_watch \
             test=mbist:sram_fault=g_bank[4].u_bank.g_way[0].u_state_b:fault_macro=28:macro_watch
@@ -111,11 +113,14 @@ throughput: $(foreach n,$(THROUGHPUT_BANKS),$(SIM_DIR)/banks_$(n)/fernbird_ctc_t
 	  $(SIM_DIR)/banks_$$n/fernbird_ctc_tb +test=workload +seed=1 +period_ns=$(PERIOD_NS) > $(SIM_DIR)/workload_$$n.log 2>&1; \
 	  grep -E '^FIGURE (lookups|slot)' $(SIM_DIR)/workload_$$n.log | sed "s/^/$$n banks, workload: /" | tee -a $(SIM_DIR)/throughput.txt; \
 	  grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/workload_$$n.log | tail -n 1 | sed "s/^/$$n banks, workload: /" | tee -a $(SIM_DIR)/throughput.txt; \
+	  $(SIM_DIR)/banks_$$n/fernbird_ctc_tb +test=newflow_expire +seed=1 +period_ns=$(PERIOD_NS) > $(SIM_DIR)/newflow_expire_$$n.log 2>&1; \
+	  grep -E '^FIGURE newflow_expire_(lookups|slot)' $(SIM_DIR)/newflow_expire_$$n.log | sed "s/^/$$n banks, new flows that expire: /" | tee -a $(SIM_DIR)/throughput.txt; \
+	  grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/newflow_expire_$$n.log | tail -n 1 | sed "s/^/$$n banks, new flows that expire: /" | tee -a $(SIM_DIR)/throughput.txt; \
 	done
 	@$(SIM_DIR)/banks_6/fernbird_ctc_tb +test=sweep +seed=1 +period_ns=$(PERIOD_NS) > $(SIM_DIR)/sweep_6.log 2>&1; \
 	  grep -E '^(FIGURE sweep|window)' $(SIM_DIR)/sweep_6.log | sed 's/^/6 banks, expiry sweep: /' | tee -a $(SIM_DIR)/throughput.txt; \
 	  grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/sweep_6.log | tail -n 1 | sed 's/^/6 banks, expiry sweep: /' | tee -a $(SIM_DIR)/throughput.txt
-	@test $$(grep -c 'BENCH PASS$$' $(SIM_DIR)/throughput.txt) -eq $(words $(THROUGHPUT_BANKS) sweep)
+	@test $$(grep -c 'BENCH PASS$$' $(SIM_DIR)/throughput.txt) -eq $(words $(THROUGHPUT_BANKS) $(THROUGHPUT_BANKS) sweep)
 
 # Power-virus activity
 # $(call virus_sim,SOURCES,CACHE,OPTIONS) runs the workload on the sources listed in SOURCES.
