@@ -360,7 +360,9 @@ begin
 end;
 
 
--- Bank slots, in order of priority: fill, AGE, lookup, EXPIRE
+-- Bank slots, in order of priority: fill, AGE, lookup, EXPIRE. A waiting AGE
+-- lets lookups go first until its patience runs out, so the lookup rule does
+-- not wait for the AGE slot.
 
 ruleset victim: Way do
   rule "fill"
@@ -417,7 +419,7 @@ end;
 
 ruleset k: Key do
   rule "lookup"
-    phase = RUNNING & !fill_ready() & !age_slot_ready()
+    phase = RUNNING & !fill_ready()
     & outbound_count < OUTBOUND_DEPTH
   ==>
   var

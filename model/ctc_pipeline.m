@@ -123,12 +123,17 @@ begin
   return expire_count + WAY_COUNT <= EXPIRE_DEPTH;
 end;
 
--- The scheduler ranks fill, AGE, lookup and EXPIRE in that order. An AGE
--- that the expire queue cannot take gives its slot to an EXPIRE.
-function next_operation(): Operation;
+-- The scheduler ranks fill, AGE, lookup and EXPIRE in that order, except that
+-- a waiting AGE lets a lookup go first until its patience runs out. The model
+-- leaves that choice free (age_yields). An AGE that the expire queue cannot
+-- take gives its slot to an EXPIRE.
+function next_operation(age_yields: boolean): Operation;
 begin
   if fill_count > 0 & outbound_free() then
     return FILL;
+  end;
+  if age_yields & input_count > 0 & outbound_free() then
+    return LOOKUP;
   end;
   if age_request & age_fits() then
     return AGE;
@@ -322,17 +327,18 @@ end;
 -- Even cycle, with C2 of the older operation and the issue and SRAM read
 -- of the next
 
-ruleset idle0: boolean; idle1: boolean; victim: Way do
+ruleset idle0: boolean; idle1: boolean; victim: Way; age_yields: boolean do
   rule "even cycle"
     cycle = EVEN
-    & (next_operation() = AGE | (!idle0 & !idle1))
-    & (next_operation() = FILL | victim = 0)
+    & (age_request | !age_yields)
+    & (next_operation(age_yields) = AGE | (!idle0 & !idle1))
+    & (next_operation(age_yields) = FILL | victim = 0)
   ==>
   var
     next: Operation;
   begin
     -- The scheduler sees the queues as they stand at the start of the cycle
-    next := next_operation();
+    next := next_operation(age_yields);
 
     -- C2
     if c2.operation != NONE then

@@ -132,6 +132,7 @@ module ctc_bank
   logic [KEY_W-1:0]     lookup_key;
   logic [PAYLOAD_W-1:0] lookup_request;
   logic                 lookup_take;
+  logic                 lookup_backlog;
   logic                 fill_head_valid;
   logic [SET_W-1:0]     fill_head_set;
   logic [KEY_W-1:0]     fill_head_key;
@@ -173,6 +174,7 @@ module ctc_bank
     .lookup_key       (lookup_key),
     .lookup_request   (lookup_request),
     .lookup_take      (lookup_take),
+    .lookup_backlog   (lookup_backlog),
     .fill_head_valid  (fill_head_valid),
     .fill_head_set    (fill_head_set),
     .fill_head_key    (fill_head_key),
@@ -213,6 +215,7 @@ module ctc_bank
     .lookup_key     (lookup_key),
     .lookup_request (lookup_request),
     .lookup_take    (lookup_take),
+    .lookup_backlog (lookup_backlog),
     .fill_valid     (fill_head_valid),
     .fill_set       (fill_head_set),
     .fill_key       (fill_head_key),

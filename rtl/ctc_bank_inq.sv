@@ -46,6 +46,7 @@ module ctc_bank_inq
   output logic [KEY_W-1:0]     lookup_key,
   output logic [PAYLOAD_W-1:0] lookup_request,
   input  logic                 lookup_take,
+  output logic                 lookup_backlog,
 
   // Oldest fill
   output logic                 fill_head_valid,
@@ -205,6 +206,7 @@ module ctc_bank_inq
   end
 
   assign lookup_valid = !lookup_empty | in0_valid | in1_valid;
+  assign lookup_backlog = lookup_count >= (LOOKUP_PTR_W + 1)'(LOOKUP_BACKLOG);
   assign lookup_oldest = !lookup_empty ? lookup_entry[lookup_head]
                        : in0_valid     ? {1'b0, in0_entry}
                        : {1'b1, in1_entry};

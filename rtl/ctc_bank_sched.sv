@@ -1,8 +1,9 @@
 // Slot scheduler of one bank.
 // A slot is two cycles: the issue register loads at the end of the first and the macros read at the
 // end of the second. One operation issues per slot, fill first, then AGE, then the oldest lookup, then
-// EXPIRE, each only while the queues behind it have room reserved for its results. After reset the
-// macros' key lines are swept invalid, one set per slot, before anything issues.
+// EXPIRE, each only while the queues behind it have room reserved for its results. While a backlog of
+// lookups waits, an AGE lets them go first for up to AGE_PATIENCE slots. After reset the macros' key
+// lines are swept invalid, one set per slot, before anything issues.
 module ctc_bank_sched
   import ctc_pkg::*;
 #(
@@ -18,6 +19,7 @@ module ctc_bank_sched
   input  logic [KEY_W-1:0]     lookup_key,
   input  logic [PAYLOAD_W-1:0] lookup_request,
   output logic                 lookup_take,
+  input  logic                 lookup_backlog,
 
   // Oldest fill
   input  logic                 fill_valid,
@@ -117,15 +119,38 @@ module ctc_bank_sched
   assign fill_ready = fill_valid & record_room;
   assign age_ready = age_pending & expire_room;
   assign expire_ready = expire_valid & record_room;
-  assign age_blocked = age_pending & !expire_room & expire_ready;
   assign lookup_ready = lookup_valid & record_room & verdict_room;
 
-  // A pending AGE that would overfill the expire queue gives its slot to an EXPIRE, so the
-  // queue drains even while lookups fill every slot.
+  // While the input queue holds LOOKUP_BACKLOG lookups or more, a waiting AGE lets them go first, so
+  // that a crowded bank does not fill its request credits and stop a port. Once the AGE has waited
+  // AGE_PATIENCE slots it goes ahead, or gives its slot to an EXPIRE if the expire queue cannot take
+  // it. A bank that lookups fill still takes an AGE or an EXPIRE in every AGE_PATIENCE + 1 slots, so
+  // its expire queue drains and the scanner, which waits for every bank, goes on.
+  localparam int AGE_PATIENCE = 15;
+  localparam int AGE_WAIT_W = $clog2(AGE_PATIENCE + 1);
+
+  logic [AGE_WAIT_W-1:0] age_wait;
+  logic                  age_urgent;
+  logic                  age_first;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      age_wait <= '0;
+    end else if (!age_pending || age_take) begin
+      age_wait <= '0;
+    end else if (slot_open && !age_urgent) begin
+      age_wait <= age_wait + 1'b1;
+    end
+  end
+
+  assign age_urgent = age_wait == AGE_WAIT_W'(AGE_PATIENCE);
+  assign age_first = age_urgent | !lookup_ready | !lookup_backlog;
+  assign age_blocked = age_pending & !expire_room & expire_ready & age_first;
+
   assign fill_take = slot_open & fill_ready;
-  assign age_take = slot_open & !fill_ready & age_ready;
-  assign lookup_take = slot_open & !fill_ready & !age_ready & !age_blocked & lookup_ready;
-  assign expire_take = slot_open & !fill_ready & !age_ready & (age_blocked | (!lookup_ready & expire_ready));
+  assign age_take = slot_open & !fill_ready & age_ready & age_first;
+  assign lookup_take = slot_open & !fill_ready & !(age_ready & age_first) & !age_blocked & lookup_ready;
+  assign expire_take = slot_open & !fill_ready & !(age_ready & age_first) & (age_blocked | (!lookup_ready & expire_ready));
 
   // Issue register
   logic             issue_any;

@@ -101,6 +101,7 @@ package ctc_pkg;
   localparam int OUTBOUND_DEPTH = 4;
   localparam int OUTBOUND_CREDITS = 2;
   localparam int EXPIRE_DEPTH = 4;
+  localparam int LOOKUP_BACKLOG = 9;
   localparam int PENDING_MISSES = 8;
 
   // Scan chains per level
@@ -136,7 +137,7 @@ package ctc_pkg;
   localparam logic [7:0] REG_REVISION = 8'h0b;
 
   // Revision: base layers in the high byte, metal layers in the low byte
-  localparam logic [7:0] REVISION_BASE = 8'h02;
+  localparam logic [7:0] REVISION_BASE = 8'h03;
   localparam logic [7:0] REVISION_METAL = 8'h00;
   localparam logic [15:0] REVISION = {REVISION_BASE, REVISION_METAL};
 
