@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work, the plan was reviewed against the requirements alone by reviewers who had no part in writing it. Each finding is a concrete case worked through the plan until it fails. The plan was then fixed, and the specification (``doc/spec.rst``) and the interface contract (``doc/interface.rst``) state the result. A second reading of the revised plan found DR-13 to DR-17, and DR-16 replaces the fix of DR-7. DR-18 came from bring-up, and DR-19 and DR-20 from the throughput runs. DR-21 to DR-25 come from the review of the eight-bank derivative (Eight-bank derivative, below), and DR-26 to DR-30 from the review of the spare cells and the first metal-only change. DR-31 to DR-33 came from bench runs of release 1.2.1, and their fixes are release 1.3. DR-34 came from a bench run of release 1.3, and its fix is release 1.4.
+Before any design work, the plan was reviewed against the requirements alone by reviewers who had no part in writing it. Each finding is a concrete case worked through the plan until it fails. The plan was then fixed, and the specification (``doc/spec.rst``) and the interface contract (``doc/interface.rst``) state the result. A second reading of the revised plan found DR-13 to DR-17, and DR-16 replaces the fix of DR-7. DR-18 came from bring-up, and DR-19 and DR-20 from the throughput runs. DR-21 to DR-25 come from the review of the eight-bank derivative (Eight-bank derivative, below), and DR-26 to DR-30 from the review of the spare cells and the first metal-only change. DR-31 to DR-33 came from bench runs of release 1.2.1, and their fixes are release 1.3. DR-34 came from a bench run of release 1.3, and its fix is release 1.4. DR-35 came from a bench run of release 1.4, and its fix, which also mends DR-33, is release 1.5.
 
 The last column names the run that covers each finding. Bench runs are named by their plusargs as ``designs/fernbird_ctc.json`` lists them (``make sim TEST=name`` runs one), and a run passes when it ends with ``BENCH PASS``. Protocol-model runs are those of ``make model`` (``model/ctc_messages.m``, ``model/ctc_pipeline.m`` and the broken copies in ``model/bad/``). Layout runs are recorded in ``runs/`` and listed in ``runs/index.rst``. Where nothing covers a finding yet, the column says so and names the run that will.
 
@@ -192,13 +192,18 @@ The derivative's part of the plan and its locked limits were reviewed once more 
    * - DR-33
      - In a scanner pass in which every line expires at six banks, the pass's EXPIREs take slots that lookups need. The specification's 1.875 lookups a cycle holds only for lookups spread evenly over the banks, and on random flows the run read 1.733 to 1.768.
      - moderate
-     - None in the design. Two lookups a cycle through the pass would need more bank slots or a scanner that slows during a pass. The specification, the interface page and the README list it as a miss of the requirement, and ``signoff/pending`` holds it.
-     - ``+test=sweep``, which fails below 1.75: 1.776 to 1.807 over seeds 1 to 4 at six banks with the issue windows, 2.000 at eight (run r27).
+     - The scanner slows during the pass: in a bank with a backlog of lookups the AGE and its EXPIREs wait (DR-35).
+     - ``+test=sweep``, which fails below 1.98: 1.832 to 1.869 over seeds 1 to 4 at six banks before the fix and 2.000 after, 2.000 at eight banks (run r31).
    * - DR-34
      - At six banks with 15% new flows, inside the specification's slot budget, the banks are 89% busy and a bank at times has all 12 request credits in use. Its lookups collect in both issue windows, and once a window of eight holds five waiting entries its port's ``ready`` falls, although the port's later lookups are for banks with credits: 1.970 to 1.984 lookups a cycle against 1.98.
      - serious
      - Each port's issue window holds sixteen entries, so thirteen can wait for full banks before ``ready`` falls. The top's chain count grows with the window's flops (DR-23).
      - The 15% new-flow window of ``+test=workload``, which fails below 1.98: 1.974 with eight entries and 1.997 with sixteen at six banks, and 1.995 to 1.998 over newflow seeds 1 to 8 with ``+test=newflow`` (1.970 to 1.984 with eight), 2.000 at eight banks (run r29).
+   * - DR-35
+     - At six banks with 15% new flows that each end in an expiry, the budget's worse case, the banks are about 95% busy. A bank whose slots go to AGE and EXPIRE while its lookups wait uses up its 12 request credits, its lookups fill both issue windows, and the ports stop: 1.932 to 1.952 lookups a cycle against 1.98. At seven banks 24% new flows read 1.948 and 1.969.
+     - serious
+     - While nine or more lookups wait in a bank, its AGE, and the EXPIRE that would take the AGE's slot, let them go first for up to 15 slots. The scanner slows while banks are crowded and keeps its fastest rate in the power-virus run.
+     - ``+test=newflow_expire``, which fails below 1.98: at six banks 1.932 to 1.952 before the fix (newflow seeds 1 to 4) and 1.995 to 2.000 after (seeds 1 to 8), at seven banks and 24% 1.948 and 1.969 before and 1.997 to 1.999 after, 2.000 at eight banks (run r31).
 
 Protocol models
 ---------------

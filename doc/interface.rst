@@ -304,14 +304,14 @@ Aging and expiry
 
 An epoch counter of 4 bits advances every ``PRESCALE + 1`` cycles. A line of timeout class ``c`` is idle when ``(epoch - age) mod 16`` exceeds ``TIMEOUT[4c+3:4c]``, so a timeout of 15 never expires.
 
-While ``CONTROL[0]`` is set, the scanner steps through the sets, one set every ``SCAN_INTERVAL`` cycles (16 at least), with one AGE operation in every bank for that set. An AGE marks each valid, idle way that is not yet expiring, and queues an expiry for it. A later EXPIRE removes the line only if it is still valid and still marked, and sends an expiry record with its key and final context. A hit in between clears the mark, and the EXPIRE then does nothing. The scanner moves on when every bank has taken its AGE. A bank whose expiry queue cannot take two more entries uses the AGE slot for an EXPIRE instead, so a busy bank still drains its expiries and aging never stops. Clearing ``CONTROL[0]`` stops the scanner before its next step. An AGE already sent and the expiries already queued still complete and send their records.
+While ``CONTROL[0]`` is set, the scanner steps through the sets, one set every ``SCAN_INTERVAL`` cycles (16 at least) or more slowly while banks are crowded with lookups, with one AGE operation in every bank for that set. An AGE marks each valid, idle way that is not yet expiring, and queues an expiry for it. A later EXPIRE removes the line only if it is still valid and still marked, and sends an expiry record with its key and final context. A hit in between clears the mark, and the EXPIRE then does nothing. The scanner moves on when every bank has taken its AGE. A bank whose expiry queue cannot take two more entries uses the AGE slot for an EXPIRE instead, so a busy bank still drains its expiries and aging never stops. Clearing ``CONTROL[0]`` stops the scanner before its next step. An AGE already sent and the expiries already queued still complete and send their records.
 
 An entry is gone only once an EXPIRE has removed it, and its expiry record then leaves ahead of any later miss record for the same key.
 
 Bank slots and order
 --------------------
 
-A bank performs one operation every two cycles: a fill, an AGE, a lookup or an EXPIRE, in that order of priority. Each operation sees the effect of every earlier one in its bank. Where requests meet on one line or resource, the outcome is as follows.
+A bank performs one operation every two cycles: a fill, an AGE, a lookup or an EXPIRE, in that order of priority. While nine or more lookups wait in the bank, an AGE lets them go first for up to 15 slots. Each operation sees the effect of every earlier one in its bank. Where requests meet on one line or resource, the outcome is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +428,7 @@ A request whose node number equals ``ring_node_id`` is taken off the ring and re
    * - 0x0B
      - REVISION
      - read
-     - 0x0200
+     - 0x0300
      - Base-layer revision in bits 15:8, metal revision in bits 7:0
 
 Bits that the table does not list read 0, and writes to them are ignored. Addresses 0x0C to 0xFF are unused. REVISION is a constant of each release and no reset changes it. A metal-only change raises the low byte, and a new layout of the base layers raises the high byte and clears the low one.
@@ -436,4 +436,4 @@ Bits that the table does not list read 0, and writes to them are ignored. Addres
 Latency and throughput
 ----------------------
 
-Without contention a verdict is valid at most 16 cycles after its lookup is accepted, counting the accepting edge as cycle 0. The block takes two lookups per cycle, one a port, on random flows, whose banks are free draws (at least 1.98 a cycle at six, seven and eight banks). The one exception is a scanner pass in which every line expires at six banks, during which lookups fall to about 1.78 a cycle on random flows (specification, "Bank slots and throughput"), a miss of this rate. A verdict port held not ready can stop the other port's lookups too, because each bank returns the verdicts of both ports in order through one FIFO. No lookup or verdict is lost, and both ports go on once it is ready again.
+Without contention a verdict is valid at most 16 cycles after its lookup is accepted, counting the accepting edge as cycle 0. The block takes two lookups per cycle, one a port, on random flows, whose banks are free draws (at least 1.98 a cycle at six, seven and eight banks). The rate holds for every load within the specification's slot budget ("Bank slots and throughput"), and through a scanner pass in which every line expires. A verdict port held not ready can stop the other port's lookups too, because each bank returns the verdicts of both ports in order through one FIFO. No lookup or verdict is lost, and both ports go on once it is ready again.

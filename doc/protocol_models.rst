@@ -8,7 +8,7 @@ A bank keeps the state of its flow-table protocol in three places at once: the k
 Message model
 -------------
 
-The message model holds one bank with one set of two ways, four keys that all hash to that set, and the engine. Each bank operation (FILL, AGE, LOOKUP, EXPIRE) is one atomic step, taken in the scheduler's order of priority. Every operation that can send a record waits for a free outbound entry, as its reservation does in the RTL. A lookup is offered by the ports at any time, and a hit always updates the context.
+The message model holds one bank with one set of two ways, four keys that all hash to that set, and the engine. Each bank operation (FILL, AGE, LOOKUP, EXPIRE) is one atomic step, taken in the scheduler's order of priority, except that a lookup may go ahead of a waiting AGE and of the EXPIRE in its slot. The model leaves that choice free, since the RTL makes it from the backlog of lookups and the AGE's patience, which the model does not hold. Every operation that can send a record waits for a free outbound entry, as its reservation does in the RTL. A lookup is offered by the ports at any time, and a hit always updates the context.
 
 A version number stands for the context. A hit makes a newer version, and every copy of a key (a line, a write-back record, a fill, DRAM) carries the version it holds. Versions are renumbered after every step, keeping only their order, so that repeated hits do not grow the state space.
 
@@ -49,7 +49,7 @@ Pipeline model
 
 The pipeline model holds the key lines of one set in an SRAM that reads in even cycles and writes in odd ones. An operation issues and reads in an even cycle, passes C1 in the next odd cycle and C2 in the even cycle after that. C2 loads the result register, and the SRAM writes it in the following odd cycle, three cycles after the read. The next slot's operation has already read by then, so its C1 takes the set from the result register whenever that holds a write. With one set, every pair of consecutive slots meets on one line. The pending-miss table is read in C1 and written at the end of C2.
 
-The model also holds the input queue, the fill queue, the expire queue and the outbound queue with its count of reserved entries. Every LOOKUP, FILL and EXPIRE reserves an outbound entry when it issues, and at the end of C2 it either fills that entry with its record or gives it back. The scheduler issues at most one operation in each even cycle, in the specified order (fill, AGE, the oldest lookup, EXPIRE), and it counts the queues as they stand at the start of that cycle. An AGE that the expire queue cannot take gives its slot to an EXPIRE. An operation that needs an outbound entry waits while every entry is queued or reserved. These are the only stalls, and the forward is the only bypass.
+The model also holds the input queue, the fill queue, the expire queue and the outbound queue with its count of reserved entries. Every LOOKUP, FILL and EXPIRE reserves an outbound entry when it issues, and at the end of C2 it either fills that entry with its record or gives it back. The scheduler issues at most one operation in each even cycle, in the specified order (fill, AGE, the oldest lookup, EXPIRE), or with the oldest lookup ahead of a waiting AGE as a free choice of the rule, and it counts the queues as they stand at the start of that cycle. An AGE that the expire queue cannot take gives its slot to an EXPIRE. An operation that needs an outbound entry waits while every entry is queued or reserved. These are the only stalls, and the forward is the only bypass.
 
 A serial model runs beside the pipeline. When an operation reaches C1, it is applied to a copy of the set and the table, one operation at a time in issue order, and C1 must see exactly what that copy holds. The engine takes at most one record a slot, owes a fill for every miss record and delivers owed fills in any order, present or absent. A lookup arrives at most once a slot. Versions count hits modulo two, which is enough to show a lost update at the next read of the line.
 
@@ -178,7 +178,7 @@ These rules came out of the models and belong in the specification.
 1. The pending-miss table is read in C1 and written at the end of C2, in step with the key line, so the operation in the next slot sees the update. A miss enters its key in C2, not when its record leaves on ``ft_out``.
 2. Every LOOKUP, FILL and EXPIRE reserves one outbound entry when it issues, hits, held misses, absent fills and EXPIRE no-ops included. The entry is filled or given back at the end of C2. The issue test counts queued and reserved entries as they stand at the start of the even cycle.
 3. An AGE is taken when the expire queue, counted at issue, has room for two entries. No room is reserved for an AGE in flight. That is safe because the scanner keeps AGEs of one bank at least 16 cycles apart. The expire queue can hold stale entries, since a line hit after marking and then marked again has two entries, so its occupancy is not bounded by the number of ways.
-4. A waiting AGE that the expire queue cannot take gives its slot to an EXPIRE, ahead of lookups.
+4. A waiting AGE that the expire queue cannot take gives its slot to an EXPIRE, ahead of lookups. The RTL lets a backlog of lookups go first for up to 15 slots (specification, Scheduler), and the models allow either order.
 5. After a core reset, the pending-miss table is empty, and fills are taken and discarded from the end of the sweep until the flush marker. A marker taken before, or in the cycle in which, the flush record leaves ``ft_out`` is discarded like a fill. The message model ends the wait on such a marker, and the design's stricter rule only lengthens the wait, since the engine owes a marker for the new flush record as well. The marker that ends the wait may answer the flush record of an earlier reset, and a marker that arrives while the core runs is discarded. Both are safe because no miss record can be made between a reset and the marker that follows it.
 6. The engine's fill buffer must hold a fill for every pending-miss table entry of every bank (8 times NUM_BANKS), so that it takes every ``ft_out`` record without waiting for ``ft_in``. With room for one fill of the bank, the model deadlocks.
 7. A bank's records leave in the order it made them, through one queue, so a write-back always precedes a later miss of its key. Separate queues for misses and write-backs break this rule.

@@ -140,11 +140,13 @@ A slot is two cycles. In the first, the scheduler chooses an operation and loads
 3. LOOKUP, oldest first.
 4. EXPIRE, from the expiry queue.
 
+While the input queue holds ``LOOKUP_BACKLOG`` (9) lookups or more, a pending AGE lets them go first, and so does the EXPIRE that would take its slot. After ``AGE_PATIENCE`` (15) slots of waiting the AGE goes ahead of the lookups again. A crowded bank would otherwise spend its slots on the scanner while its 12 request credits run out and the ports stop, although their later lookups are for other banks. The scanner, which waits for every bank, then slows for as long as some bank is crowded, and a bank that lookups fill still takes an AGE or an EXPIRE in every 16 slots. At a backlog of 9 the power-virus run keeps the scanner at its fastest (256 steps in its 4,100-cycle window), because its lookups leave the banks about 79% busy and a queue that deep is rare. With a backlog of 6 the scanner lost about 2% of its steps there, and with 4 about 4% (run r31).
+
 Every LOOKUP, EXPIRE and FILL reserves an entry of the outbound queue when it issues, whether or not it will make a record. At the end of C2 the operation fills its entry with its record or gives it back, as a hit, a held miss, an absent fill or an EXPIRE that finds nothing does. A record therefore never meets a full queue. The issue test counts the queued and the reserved entries as they stand at the start of the slot, and while every entry is taken the bank issues none of these operations. The pipeline model shows the loss that this prevents (DR-4 in ``doc/design_review.rst``). A LOOKUP likewise issues only while the verdict FIFO has an entry free after those that lookups in the pipeline have reserved. An AGE makes no record, so it needs no reservation.
 
 An AGE issues only while the expiry queue, with two entries held for an AGE already in flight, has room for two more. The queue can hold stale entries, because a line that is marked, hit and marked again has two, so its fill level is not bounded by the number of ways and the test must count entries. The protocol models take the AGE without holding room for one in flight, which is also safe because the scanner keeps one bank's AGEs at least 16 cycles apart. The RTL's stricter test costs nothing at that spacing.
 
-The EXPIRE in the AGE slot is what keeps aging going in every bank. Without it, a bank saturated by lookups never reaches its low-priority EXPIREs, its expiry queue stays full, it refuses AGE, and the scanner, which waits for every bank, stops for all of them.
+The EXPIRE in the AGE slot, and the AGE's patience, keep aging going in every bank. Without them, a bank saturated by lookups never reaches its low-priority EXPIREs, its expiry queue stays full, it refuses AGE, and the scanner, which waits for every bank, stops for all of them.
 
 The read-modify-write slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -451,9 +453,11 @@ For example, at six banks with 10% new flows the banks are busy 2 + 0.375 + 0.4 
      - 2.000
      - 62.5%
 
-The workload run ends with three new-flow windows, which measure the rate with new flows, and ``+test=newflow`` runs them alone. Every line of every bank is installed afresh with an established flow of class 3, which never expires (``TIMEOUT`` 0xFFFF), and the scanner runs at its fastest. Each lookup on either port is a SYN on a new random key with a chance of 5%, 10% and then 15% (``+newflow_percent`` measures one share alone), and otherwise an ACK with a random window, in alternating directions, on a flow of the port whose bank is a free draw. The bench draws the bank first and then a random flow of the port in that bank that the reference model holds as established, drawing the bank again if there is none. The engine answers each miss record 10 to 40 cycles later with a present fill, which evicts a line. Each window counts lookups over 20,000 cycles after 3,000 cycles of its share, and fails below 1.98 a cycle. It reports each bank's share of the window's lookups and the number of banks drawn again. The windows draw from a seed of their own (``+newflow_seed``, 3 by default). At 15% the load keeps 2 + 2 x 0.15 + 0.375 = 2.675 of 3 slots a cycle busy at six banks (89%), since each eviction happens inside its FILL's slot. With lookups on random banks a bank's backlog grows as its slots fill, and a bank then has all 12 request credits in use at times. Its lookups wait in the issue windows, up to thirteen in each, while the ports go on to other banks. At 15% the windows read 1.995 to 1.998 lookups a cycle over newflow seeds 1 to 8 at six banks and 2.000 at eight (run r29). The slot budget above is a count of average slots. A load that also spends an EXPIRE slot on every new flow keeps 2 + 4 x 0.15 + 0.375 = 2.975 of 3 slots busy at 15%, and no bench run measures the rate at that load.
+The workload run ends with three new-flow windows, which measure the rate with new flows, and ``+test=newflow`` runs them alone. Every line of every bank is installed afresh with an established flow of class 3, which never expires (``TIMEOUT`` 0xFFFF), and the scanner runs at its fastest. Each lookup on either port is a SYN on a new random key with a chance of 5%, 10% and then 15% (``+newflow_percent`` measures one share alone), and otherwise an ACK with a random window, in alternating directions, on a flow of the port whose bank is a free draw. The bench draws the bank first and then a random flow of the port in that bank that the reference model holds as established, drawing the bank again if there is none. The engine answers each miss record 10 to 40 cycles later with a present fill, which evicts a line. Each window counts lookups over 20,000 cycles after 3,000 cycles of its share, and fails below 1.98 a cycle. It reports each bank's share of the window's lookups and the number of banks drawn again. The windows draw from a seed of their own (``+newflow_seed``, 3 by default). At 15% the load keeps 2 + 2 x 0.15 + 0.375 = 2.675 of 3 slots a cycle busy at six banks (89%), since each eviction happens inside its FILL's slot. With lookups on random banks a bank's backlog grows as its slots fill, and a bank then has all 12 request credits in use at times. Its lookups wait in the issue windows, up to thirteen in each, while the ports go on to other banks. At 15% the windows read 1.995 to 1.998 lookups a cycle over newflow seeds 1 to 8 at six banks and 2.000 at eight (run r29).
 
-A sweep in which every line expires does not fit this budget at six banks, and there the block misses the requirement of two lookups a cycle. Its expiries come in a burst, up to two per AGE, so a bank then needs 2 EXPIRE slots of every 8. At seven and eight banks the slots left after lookups and AGE (2.4 and 3 of every 8) cover them. At six banks only 1.67 are left, so the EXPIREs that the expiry queue cannot hold take AGE slots from the lookups. With the lookups spread evenly over the banks they would fall to 6 x 5/16 = 1.875 a cycle for the pass (4,096 cycles). On random flows the banks saturate unevenly, because a bank that the draws favour refuses lookups while another has idle slots, and the bench measures 1.776 to 1.807 lookups a cycle over the pass (seeds 1 to 4, and 1.909 to 1.916 with the banks in shuffled rounds). Two lookups a cycle through the pass would need more bank slots or a scanner that slows its expiries during a pass, and neither is in the design, so this stands as a miss of the requirement at six banks. Bench run ``+test=sweep``, run by ``make bench`` outside the sign-off bench, measures the pass on random flows. Every line holds a context of class 0 that is idle after one epoch (``TIMEOUT`` 0xFFF0, prescaler 199), and the engine holds its fills, so every bank's pending-miss table is full and every lookup is a held miss that touches no line. Both ports offer a lookup every cycle, each on a bank drawn at random. The run counts lookups over the 4,096 cycles after the write that sets ``CONTROL[0]`` is answered, and fails below 1.75 a cycle. A second pass with the banks in shuffled rounds is reported as an extra figure. The aging run (``+test=aging``) checks that a bank saturated by lookups still expires its idle lines, but not the rate of the other banks during a full sweep.
+Bench run ``+test=newflow_expire`` measures the budget's worse case, in which new flows end in expiries. In each bank 64 sets drawn at random hold two established flows of class 3, which never expire (``TIMEOUT`` 0xFFF0), an epoch is 512 cycles and the scanner runs at its fastest. Each lookup is a SYN on a new random key in one of the bank's other 192 sets with a chance of 15%, and otherwise an ACK with a random window on one of the port's established flows, each in a bank drawn at random. The engine answers each miss 10 to 40 cycles later with an established flow of class 0, which nothing touches again, so it is idle after one epoch and expires when the scanner next reaches its set, unless a later new flow of the set evicts it first. The run counts lookups over 20,000 cycles after 6,000 at the load and fails below 1.98 a cycle. At seven and eight banks a second window runs at 24%. At six banks about 87% of the new flows end in an expiry and the load asks for about 2.86 of the 3 slots a cycle. The scanner takes the slots that the lookups leave (Scheduler), and the run reads 1.995 to 2.000 over newflow seeds 1 to 8, with about 92.7% of the slots busy and the scanner at about 840 steps in the window against 1,256 at its fastest. At seven banks it reads 2.000 at 15% and 1.997 to 1.999 at 24%, and at eight banks 2.000 at both (newflow seeds 1 to 4, run r31).
+
+A sweep in which every line expires does not fit the budget at six banks either. Its expiries come in a burst, up to two per AGE, so a bank then needs 2 EXPIRE slots of every 8. At seven and eight banks the slots left after lookups and AGE (2.4 and 3 of every 8) cover them. At six banks only 1.67 are left, so the banks crowd, the AGEs and their EXPIREs wait behind the backlog, and the scanner slows for the pass instead of the lookups. Bench run ``+test=sweep``, run by ``make bench`` outside the sign-off bench, measures the pass on random flows. Every line holds a context of class 0 that is idle after one epoch (``TIMEOUT`` 0xFFF0, prescaler 199), and the engine holds its fills, so every bank's pending-miss table is full and every lookup is a held miss that touches no line. Both ports offer a lookup every cycle, each on a bank drawn at random. The run counts lookups over the 4,096 cycles after the write that sets ``CONTROL[0]`` is answered, and fails below 1.98 a cycle. A second pass with the banks in shuffled rounds is reported as an extra figure. It reads 2.000 over seeds 1 to 4, with the scanner at 197 to 210 steps in the window against 256 at its fastest (run r31). At eight banks it reads 2.000. The aging run (``+test=aging``) checks that a bank saturated by lookups still expires its idle lines.
 
 The pending-miss table bounds how fast new flows are installed, not how fast lookups are answered. With an engine round trip of T cycles, a bank has at most 8 misses outstanding, so the block installs at most 8 x ``NUM_BANKS`` / T new flows a cycle (0.192 at six banks for T = 250). Lookups beyond that still get a verdict at full rate, with result 3 (miss held).
 
@@ -742,7 +746,7 @@ A change after tape-out is made in the metal layers alone, so every level carrie
 Revision register
 ~~~~~~~~~~~~~~~~~
 
-``REVISION`` (ring address 0x0B, read-only) holds the base-layer revision in bits 15:8 and the metal revision in bits 7:0, and reads 0x0200 at both tops. Each of its 16 bits comes from a tie cell of its own in ``ctc_revision_bit``, which also holds a tie of the other polarity whose output is left open. Synthesis keeps both, the flow sets them and their nets dont-touch before the floorplan's tie repair, and after global placement the unused tie is put beside the used one (``flow/scripts/revision_ties.tcl``). A metal change then moves the register's read input from one tie to the other. The register came in after RTL freeze, for the review of the spare cells and the first metal-only change (DR-26 to DR-30 in ``doc/design_review.rst``), and the bank's RTL is unchanged by it.
+``REVISION`` (ring address 0x0B, read-only) holds the base-layer revision in bits 15:8 and the metal revision in bits 7:0, and reads 0x0300 at both tops. Each of its 16 bits comes from a tie cell of its own in ``ctc_revision_bit``, which also holds a tie of the other polarity whose output is left open. Synthesis keeps both, the flow sets them and their nets dont-touch before the floorplan's tie repair, and after global placement the unused tie is put beside the used one (``flow/scripts/revision_ties.tcl``). A metal change then moves the register's read input from one tie to the other. The register came in after RTL freeze, for the review of the spare cells and the first metal-only change (DR-26 to DR-30 in ``doc/design_review.rst``), and the bank's RTL is unchanged by it.
 
 Spare plan
 ~~~~~~~~~~

@@ -437,3 +437,14 @@ clocks. Each run's record is linked in the last column.
      - sign-off DRC on samples, no violation
      - SIGNOFF PASS at all three levels, all 35 steps passed
      - ``r30_release14_record.rst``
+   * - r31
+     - ``c8f0b09`` (bench), ``b9fcc93`` (RTL)
+     - ``ctc_bank`` scheduler, bench at 6, 7 and 8 banks
+     - scheduler trials in bench builds only: the AGE's yield to a backlog of lookups, its patience and the expire queue's depth, on new flows that end in expiries, the sweep and the virus window
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - six banks at 15%: 1.932 to 1.952 lookups a cycle before, 1.995 to 2.000 after; virus window 256 scanner steps, 79.2% busy, as before
+     - ``r31_release15_trials.rst``
