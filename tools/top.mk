@@ -11,6 +11,6 @@ endef
 # top missed hold at FF by about 2 ps where the global-route estimate had met it. With the
 # bank's spine inputs 8 ps early for hold (release 1.2), the eight-bank top's fill key into
 # bank 0 came out of this repair at +2.6 ps by its quick extraction and -0.1 ps by the final
-# report's: the repair aims at the flow's setup margin of 10 ps.
-TOP_ROUTED_REPAIR := repair_routed_timing -rounds 2 -setup_margin 10 -hold_margin 3 \
+# report's: the repair aims at the setup margin that flow/top.mk gives each top.
+TOP_ROUTED_REPAIR = repair_routed_timing -rounds 2 -setup_margin $(TOP_ROUTED_SETUP_MARGIN) -hold_margin 3 \
   -extract_args {-ext_model_file $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules}
