@@ -180,6 +180,11 @@ $(TOP_REPORTS)/placed.png: $(TOP_REPORTS)/congestion.rpt flow/fernbird_ctc/pictu
 # Clock tree, routing, final report and GDS
 # From the clock tree on, the flow loads SS and FF together, each with the bank's view of that
 # corner (TOP_BOTH_CORNERS in config.mk).
+# Setup margin of the repair on extracted wires, in ps. Output budgets count from the mean clock
+# arrival, which the flat check takes over every register, the banks' included, and the flow over
+# the top's. In run r32 the eight-bank top met 10 ps in the flow and +12.4 ps in sign-off, but the
+# flat check missed by 16.9 ps at SS on verdict1_valid and the verdict1 and lookup ready ports.
+TOP_ROUTED_SETUP_MARGIN := $(if $(filter 8,$(NUM_BANKS)),40,10)
 TOP_ORFS_LATE = $(TOP_ORFS) TOP_BOTH_CORNERS=1 ROUTED_REPAIR='$(TOP_ROUTED_REPAIR)'
 TOP_FINAL := $(TOP_BUILD)/final
 TOP_CTS_SCRIPTS := $(addprefix flow/fernbird_ctc/,cts_pre.tcl cts_post.tcl block_clock_feed.tcl) \
