@@ -448,3 +448,25 @@ clocks. Each run's record is linked in the last column.
      - not run
      - six banks at 15%: 1.932 to 1.952 lookups a cycle before, 1.995 to 2.000 after; virus window 256 scanner steps, 79.2% busy, as before
      - ``r31_release15_trials.rst``
+   * - r32
+     - ``b9fcc93``
+     - ``ctc_bank``, ``fernbird_ctc``, ``fernbird_ctc8``
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone: all three levels to GDS, sign-off at each, every own check
+     - bank +58.1, top +80.4, derivative +12.4
+     - 0
+     - bank +5.5, top +6.8, derivative +7.7
+     - not read
+     - sign-off DRC on samples, no violation
+     - SIGNOFF PASS at all three levels; 34 of 35 steps passed, the derivative's flat timing failed at SS by 16.9 ps
+     - ``r32_release15_record.rst``
+   * - r33
+     - ``ed66bb7``
+     - ``fernbird_ctc8``
+     - the derivative laid out again from its global route with 40 ps of repair margin on extracted wires, then ``make signoff-derivative SIGNOFF_FLAGS=--record`` in r32's build
+     - derivative +44.0 (sign-off), flat +4.9
+     - 0
+     - derivative +6.5
+     - not read
+     - sign-off DRC on samples, no violation
+     - SIGNOFF PASS; all 35 steps of the summary passed
+     - ``r33_release15_top8.rst``
