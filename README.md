@@ -4,9 +4,64 @@ fernbird-ctc is the connection cache of a DPU's stateful firewall, built in ASAP
 
 ![Routed top level with its six banks, drawn by make top-routed-image](doc/images/fernbird_ctc.png)
 
+## Release 1.5
+
+Release 1.5 is commit `4d6ed51`. In each bank, while nine or more lookups wait in the input queue (`LOOKUP_BACKLOG` in `rtl/ctc_pkg.sv`), a pending AGE, and the EXPIRE that would take its slot, let them go first for up to 15 slots (`AGE_PATIENCE` in `rtl/ctc_bank_sched.sv`). A crowded bank no longer spends its slots on the scanner while its request credits run out and the ports stop (DR-35). The scanner slows while banks are crowded, and keeps its fastest rate in the power-virus run (256 steps in the 4,100-cycle window, 79.2% of the slots busy at six banks). `REVISION` reads 0x0300 at both tops (base layers 0x03, metal 0x00). Every level is laid out anew.
+
+The bench's `+test=newflow_expire` measures the slot budget's worse case, new flows that end in expiries, and fails below 1.98 lookups a cycle. At six banks and 15% it reads 1.995 to 2.000 over newflow seeds 1 to 8, at seven banks 2.000 at 15% and 1.997 to 1.999 at 24%, and at eight banks 2.000 at both (seeds 1 to 4, run r31). The expiry sweep (`+test=sweep`) now fails below 1.98 and reads 2.000 at six banks (seeds 1 to 4), with the scanner slowed for the pass. `make bench` runs both at six banks and `make throughput` the new-flow run at six, seven and eight banks. Neither is in the sign-off bench, which the sign-off command holds to 12 runs.
+
+A clean clone of `b9fcc93` with an empty build folder ran `make signoff SIGNOFF_FLAGS=--record` in 2 hours 28 minutes (run r32, `runs/r32_release15_record.rst`): SIGNOFF PASS at all three levels, and 34 of 35 steps passed. The eight-bank top's flat timing check failed at SS by 16.9 ps on output ports, whose budgets count from a mean clock arrival that the flat check takes over the banks' registers too. `ed66bb7` raises the eight-bank top's repair margin on extracted wires from 10 to 40 ps, and in the same build `make signoff-derivative SIGNOFF_FLAGS=--record` laid that top out again from its global route and signed it off (run r33, `runs/r33_release15_top8.rst`): SIGNOFF PASS, flat +4.9 ps at SS, and all 35 steps of the summary passed. The bank and the six-bank top are r32's. `4d6ed51` adds the recorded figures (`runs/signoff.csv`, the bank's and the six-bank top's from r32, the eight-bank top's from r33) and the records. The release runs (`make signoff-release`) have not been run.
+
+| Target | Limit | `ctc_bank` | `fernbird_ctc`, 6 banks | `fernbird_ctc8`, 8 banks | Check |
+|---|---|---|---|---|---|
+| Setup at SS, every mode | 0 ps | +58.1 ps | +80.4 ps; flat +53.0 ps | +44.0 ps; flat +4.9 ps | sign-off slack, `make flat-timing` |
+| Hold at FF (and SS), every mode | 0 ps | +5.5 ps | +6.8 ps; flat +5.5 ps | +6.5 ps; flat +5.5 ps | sign-off slack, `make flat-timing` |
+| Skew through the hierarchy, SS / FF | 100 ps | | 60.4 / 58.0 ps | 63.0 / 47.2 ps | `make hier-clock` |
+| Insertion delay at SS | 600 ps | | 461.1 ps | 459.6 ps | `make hier-clock` |
+| Static IR at virus power, VDD / VSS | bank 0.8%, top 1.6% | 0.23% / 0.24% | 1.36% / 1.35% | 1.41% / 1.41% | sign-off ir |
+| Static IR at 1.25 times virus power | 3% | | 1.995% (estimate) | 2.058% (estimate) | `make ir-flat` |
+| Power at virus activity, TT | | 39.0 mW | 262.3 mW | 345.8 mW | sign-off power |
+| Lookups a cycle, virus on random flows | at least 1.98 | 2.000 | 2.000 | 2.000 | sign-off bench |
+| Lookups a cycle, 5%, 10% and 15% new flows that evict, banks free draws | at least 1.98 | 2.000, 2.000, 2.000 | 2.000, 2.000, 2.000 | 2.000, 2.000, 2.000 | sign-off bench (workload run) |
+| Lookups a cycle, 15% new flows that expire (24% at 8 banks) | at least 1.98 | | 1.995 to 2.000 | 2.000 | `make bench` and `make throughput` (`+test=newflow_expire`), run r31 |
+| Lookups a cycle, every line expiring, random flows | at least 1.98 | | 2.000 | 2.000 | `make bench` (`+test=sweep`), run r31 |
+| Wrong ring answers, core reset swept over 3 x 61 points | 0 | 0 | 0 | 0 | sign-off bench (ring reset run) |
+| Bank slots busy, virus | at least 50% | 79.2% | 79.2% | 62.5% | sign-off bench |
+| Uncontended latency | at most 16 cycles | 14 | 14 | 14 | sign-off bench |
+| Die area | goal | 23,516 um2 (23,520) | 198,773 um2 (198,800) | 265,030 um2 (265,100) | sign-off goals |
+| Channels | at most 10 um | | 7.99 um | 7.99 um | `make partition-targets` |
+| SLVT share, level / flat | at most 35% | 10.8% | 13.8% / 11.6% | 20.2% / 13.4% | `make partition-targets` |
+| Scan chains | at most 300 flops | 32 chains | 268 chains of 90 to 269; every chain shifts | 352 chains of 90 to 269; every chain shifts | `make scan-shift` |
+| Outputs after reset | never unknown | known | known | known | `make xcheck-netlist` |
+| March C- on the final netlists | pass | | pass | pass | `make march-netlist` |
+| Spare share of logic cells | bank 1.5 to 3%, top 0.7 to 1.5% | 2.12% | 0.99% | 0.94% | spare census |
+| Farthest cell from a spare of each kind | bank 40 um, top 64 um | 36.7 um | 45.3 um | 48.7 um | spare census |
+| 32nd nearest XOR or XNOR from each stage | bank 60 um, top 100 um | 56.2 um | 88.3 um | 91.7 um | spare census |
+| Coverage, lines / branches | at least 90% | 100% / 100% | 99.7% / 98.9% | 99.7% / 98.9% | sign-off coverage |
+| Mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | sign-off mutants |
+| DRC and LVS | clean | pass (50 of 247 windows) | pass (402 of 2,006 windows) | pass (538 of 2,686 windows) | sign-off drc, lvs |
+
+The bank's and the six-bank top's figures are run r32's at `b9fcc93`, the eight-bank top's run r33's at `ed66bb7`, and the two bench rows run r31's bench builds of the same RTL. The six-bank top's layout is the one drawn at the top of this page.
+
+### Closed in 1.5
+
+* Lookups below 1.98 a cycle with new flows that end in expiries, at six and seven banks, at their cause, with `+test=newflow_expire` (DR-35).
+* The sweep miss at six banks: lookups keep two a cycle through a pass in which every line expires (DR-33), and `signoff/pending` no longer lists it.
+* `REVISION` reads 0x0300 on both tops' final netlists (the bench's ring runs in the sign-off command's gate-level runs).
+* The integration notes give the scan bit numbers of 268, 310 and 352 chains and the longest chains of delivered layouts, and the specification the present flop counts.
+
+### Open in 1.5
+
+* The release runs, `make signoff-release` on the build of a clean clone of the release commit after `make signoff-build`, were not run.
+* The bank's mutant survivor 25 (`u_inq.lookup_backlog` stuck at 0 in the scheduler) restores release 1.4's slot order. `+test=newflow_expire` catches it (30 of 30 in a `signoff run --only mutants` with the run in the bank's bench list), but the sign-off command's design check allows at most 12 bench runs, and the twelve in the list stay. At eight banks survivors 3 (`c1_resync_r` inverted in bank 7) and `u_mbist.op_data` have no better test.
+* The equivalence check of both tops is not a full proof: 476 of 64,225 compare points at six banks (546 of 71,551 at eight) rest on 20,000 random cycles, all of them the issue windows' bank registers, which have no reset and load through clock gates.
+* The hand-off folders, the integrator trial, the IR maps and the one-page summary were not built again for releases 1.3 to 1.5.
+* The new-flow run that ends in expiries and the sweep are not in the sign-off bench, so the gate-level runs of the final netlists do not include them.
+* The eight-bank top's flat check is met by a larger repair margin on extracted wires, not by budgets that the flow and the flat check count alike.
+
 ## Release 1.4
 
-Release 1.4 is commit `d4dc7ff`. Each lookup port's issue window holds sixteen lookups (`WINDOW_DEPTH` in `rtl/fernbird_ctc.sv`), so that thirteen can wait for a bank whose 12 request credits are in use while the port's lookups to other banks go on (DR-34). The top holds 19,515 registers at six banks, its scan chains follow the bank count as 10 x `NUM_BANKS` + 16 (76 at six banks, 96 at eight), and `scan_in` and `scan_out` are 268 bits wide at six banks and 352 at eight. The bank's layout is release 1.3's, byte for byte.
+Release 1.4 is commit `d4dc7ff`, superseded by release 1.5. Each lookup port's issue window holds sixteen lookups (`WINDOW_DEPTH` in `rtl/fernbird_ctc.sv`), so that thirteen can wait for a bank whose 12 request credits are in use while the port's lookups to other banks go on (DR-34). The top holds 19,515 registers at six banks, its scan chains follow the bank count as 10 x `NUM_BANKS` + 16 (76 at six banks, 96 at eight), and `scan_in` and `scan_out` are 268 bits wide at six banks and 352 at eight. The bank's layout is release 1.3's, byte for byte.
 
 The bench's workload run ends with three new-flow windows, at 5%, 10% and 15% new flows, each failing below 1.98 lookups a cycle; they read 2.000, 2.000 and 1.997. `+test=newflow` at 15% over newflow seeds 1 to 8 reads 1.995 to 1.998 at six banks, and 2.000 at seven and eight banks (run r29). The order between the two lookup ports is free: a port's window keeps the backlog of an earlier credit wait for as long as the port runs at one lookup a cycle.
 
@@ -44,7 +99,7 @@ Every figure in the table is run r30's at `fb00772`, except the sweep row, which
 
 ### Miss of the requirements
 
-In a scanner pass in which every line expires, at six banks, lookups fall to 1.776 to 1.807 a cycle on random flows (`+test=sweep`, seeds 1 to 4), against the requirement's two a cycle. The pass's EXPIREs take slots that lookups need, and the banks that the draws favour saturate first. The specification states the miss and its cause in "Bank slots and throughput" (DR-33), `signoff/pending` lists it under its own key, and the sweep run fails below 1.75. At seven and eight banks the pass keeps two lookups a cycle (2.000 at eight).
+In a scanner pass in which every line expires, at six banks, lookups fall to 1.776 to 1.807 a cycle on random flows (`+test=sweep`, seeds 1 to 4), against the requirement's two a cycle. The pass's EXPIREs take slots that lookups need, and the banks that the draws favour saturate first. The specification states the miss and its cause in "Bank slots and throughput" (DR-33), `signoff/pending` lists it under its own key, and the sweep run fails below 1.75. At seven and eight banks the pass keeps two lookups a cycle (2.000 at eight). Release 1.5 mends the miss.
 
 ### Closed in 1.4
 
@@ -54,7 +109,7 @@ In a scanner pass in which every line expires, at six banks, lookups fall to 1.7
 ### Open in 1.4
 
 * The sweep miss above.
-* The slot budget is a count of average slots. No bench run measures the rate at a load that also spends an EXPIRE slot on every new flow, which at 15% keeps 2.975 of 3 slots busy at six banks.
+* The slot budget is a count of average slots, and release 1.4 had no bench run of a load that also spends an EXPIRE slot on every new flow. Release 1.5 measures it with `+test=newflow_expire`.
 * The release runs, `make signoff-release` on the build of a clean clone of the release commit after `make signoff-build`, were not run.
 * The bank's worst static drop is 0.69% of VDD (limit 0.8%), at a leaf clock buffer beside an SRAM (`clkbuf_leaf_0_clk` at 53.4, 67.8 um). The M5 straps at half pitch (`BANK_IR_FIX=2`, run r18) are ready and were not applied.
 * The equivalence check of both tops is not a full proof: 476 of 64,230 compare points at six banks (546 of 71,552 at eight) rest on 20,000 random cycles, all of them the issue windows' bank registers, which have no reset and load through clock gates.
