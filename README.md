@@ -55,7 +55,7 @@ The bank's and the six-bank top's figures are run r32's at `b9fcc93`, the eight-
 * The release runs, `make signoff-release` on the build of a clean clone of the release commit after `make signoff-build`, were not run.
 * The bank's mutant survivor 25 (`u_inq.lookup_backlog` stuck at 0 in the scheduler) restores release 1.4's slot order. `+test=newflow_expire` catches it (30 of 30 in a `signoff run --only mutants` with the run in the bank's bench list), but the sign-off command's design check allows at most 12 bench runs, and the twelve in the list stay. At eight banks survivors 3 (`c1_resync_r` inverted in bank 7) and `u_mbist.op_data` have no better test.
 * The equivalence check of both tops is not a full proof: 476 of 64,225 compare points at six banks (546 of 71,551 at eight) rest on 20,000 random cycles, all of them the issue windows' bank registers, which have no reset and load through clock gates.
-* The hand-off folders, the integrator trial, the IR maps and the one-page summary were not built again for releases 1.3 to 1.5.
+* The hand-off folders and the integrator trial were not built again for releases 1.3 to 1.5. The IR maps (`runs/images/r32_*_ir_*.png`, `runs/images/r33_*8_ir_*.png`) and the one-page summary (`doc/signoff_summary.rst`, with `runs/r33_paths.rst`) were drawn from the build after run r33, in which the bank's and the six-bank top's sign-off runs are r32's; the summary names that build run r33 and its commits `b9fcc93/ed66bb7`.
 * The new-flow run that ends in expiries and the sweep are not in the sign-off bench, so the gate-level runs of the final netlists do not include them.
 * The eight-bank top's flat check is met by a larger repair margin on extracted wires, not by budgets that the flow and the flat check count alike.
 
