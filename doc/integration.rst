@@ -243,7 +243,7 @@ Scan is full and muxed, with every chain on one clock and at most 300 flops long
      - banks 0 to 3 (0 to 127), top (256 to 351, ``ring_clk`` on 351)
      - banks 4 to 7 (128 to 255)
 
-Bank ``b`` has bits ``32b`` to ``32b+31``, and its pins lie on the outer edge beside it. The top's chains lie on the north edge within 180 um of its middle. In the delivered layouts (run r30) the longest chain holds 269 flops in a bank, 260 at the six-bank top and 225 at the eight-bank top.
+Bank ``b`` has bits ``32b`` to ``32b+31``, and its pins lie on the outer edge beside it. The top's chains lie on the north edge within 180 um of its middle. In the delivered layouts (runs r32 and r33) the longest chain holds 269 flops in a bank, 260 at the six-bank top and 225 at the eight-bank top.
 
 What the views leave out
 ------------------------

@@ -584,7 +584,7 @@ Ring reset
 Scan
 ~~~~
 
-Scan is full and muxed. Chains hold at most 280 flops, against the specification's limit of 300, and never mix clocks. Each bank has 32 chains of its own, and the placed bank's 8,582 scan flops give chains of 268 or 269 (run r30). The top's chain count follows the bank count as 10 x ``NUM_BANKS`` + 16, one chain for its ``ring_clk`` flops and the rest for its ``clk`` flops, which grow with the bank count and the issue windows. At six banks the placed top holds 19,476 ``clk`` scan flops on 75 chains of at most 260, and 90 on ``ring_clk`` (run r30). The constants are ``BANK_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``rtl/ctc_pkg.sv``, so ``scan_in`` and ``scan_out`` are 42 x ``NUM_BANKS`` + 16 bits wide, 268 at six banks (310 at seven, 352 at eight). The synchronizers stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. In shift both clocks run at 100 MHz, so one load of 280 flops takes 2.8 us.
+Scan is full and muxed. Chains hold at most 280 flops, against the specification's limit of 300, and never mix clocks. Each bank has 32 chains of its own, and the placed bank's 8,588 scan flops give chains of 268 or 269 (run r32). The top's chain count follows the bank count as 10 x ``NUM_BANKS`` + 16, one chain for its ``ring_clk`` flops and the rest for its ``clk`` flops, which grow with the bank count and the issue windows. At six banks the placed top holds 19,471 ``clk`` scan flops on 75 chains of at most 260, and 90 on ``ring_clk`` (run r32). The constants are ``BANK_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``rtl/ctc_pkg.sv``, so ``scan_in`` and ``scan_out`` are 42 x ``NUM_BANKS`` + 16 bits wide, 268 at six banks (310 at seven, 352 at eight). The synchronizers stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. In shift both clocks run at 100 MHz, so one load of 280 flops takes 2.8 us.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -1018,7 +1018,7 @@ The targets are the base's: at most 100 ps of skew and 600 ps of insertion delay
 Scan and memory BIST
 ~~~~~~~~~~~~~~~~~~~~
 
-The top's flops grow with the bank count, mostly in the buffers beside each bank and the issue windows' claims. The placed eight-bank top holds 21,342 ``clk`` scan flops and 90 on ``ring_clk`` (run r30), too many for the base's 55 ``clk`` chains at 280 flops a chain. The top's chain count therefore follows the bank count as ``TOP_SCAN_CHAINS`` = 10 x ``NUM_BANKS`` + 16 in ``ctc_pkg``: 96 chains at eight banks, 95 for the ``clk`` flops (at most 225 a chain in run r30) and one for the ``ring_clk`` flops. The flow reads the number of ``clk`` chains from the width of the netlist's scan ports. With 32 chains in each bank, ``scan_in`` and ``scan_out`` are 8 x 32 + 96 = 352 bits wide. The bank chains take bits 0 to 255, the top's ``clk`` chains bits 256 to 350 and its ``ring_clk`` chain bit 351.
+The top's flops grow with the bank count, mostly in the buffers beside each bank and the issue windows' claims. The placed eight-bank top holds 21,341 ``clk`` scan flops and 90 on ``ring_clk`` (run r33), too many for the base's 55 ``clk`` chains at 280 flops a chain. The top's chain count therefore follows the bank count as ``TOP_SCAN_CHAINS`` = 10 x ``NUM_BANKS`` + 16 in ``ctc_pkg``: 96 chains at eight banks, 95 for the ``clk`` flops (at most 225 a chain in run r33) and one for the ``ring_clk`` flops. The flow reads the number of ``clk`` chains from the width of the netlist's scan ports. With 32 chains in each bank, ``scan_in`` and ``scan_out`` are 8 x 32 + 96 = 352 bits wide. The bank chains take bits 0 to 255, the top's ``clk`` chains bits 256 to 350 and its ``ring_clk`` chain bit 351.
 
 March C- runs on all 48 SRAMs in parallel, and the 48 fail flags fill ``MBIST_FAIL0`` to ``MBIST_FAIL2``. An added spine stage delays the last compares by a cycle or two, well inside the controller's wait of 32 cycles, so the run still takes 2,592 cycles.
 
