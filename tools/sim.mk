@@ -27,7 +27,10 @@ SIM_BENCH := tb/ctc_ref_pkg.sv tb/ctc_tb_flow_pkg.sv tb/ctc_tb_keys_pkg.sv tb/ct
 SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 SIM_ALL := $(SIM_SOURCES) $(SIM_CELLS)
 
-# The bench's runs, one word each (':' stands for the space between plusargs)
+# The bench's runs, one word each (':' stands for the space between plusargs). The ring reset run
+# goes twice: from the simulator's power-up state of zeros, and from all ones in every register,
+# memory and bench variable (+verilator+rand+reset+1), so that a register that the resets leave at
+# its power-up value shows at the ports.
 SIM_RUNS := test=latency \
             test=workload:seed=1 \
             test=random:seed=2 \
@@ -37,6 +40,7 @@ SIM_RUNS := test=latency \
             test=aging:seed=6 \
             test=core_reset:seed=7 \
             test=ring_reset:seed=8 \
+            test=ring_reset:seed=8:verilator+rand+reset+1 \
             test=sweep:seed=1 \
             test=newflow_expire:seed=1 \
             test=mbist:macro_watch \
