@@ -98,7 +98,7 @@ The last column names the run that covers each finding. Bench runs are named by 
      - The ring had valid and data but no ready. While a node served a request across the crossing, or while its core was in reset, words from upstream had nowhere to wait and were lost, and a write could be sent to a core that could not apply it.
      - serious
      - A ``ready`` on each ring link. The node holds the ring while it serves a request, and answers busy without applying a write while its core is in reset or sweeping. The requester retries.
-     - Bench run ``+test=core_reset``: ring reads back to back through the core reset and its sweep, where every answer must be busy and a missing answer fails. Bench run ``+test=ring_reset``: a ring reset alone in mid-traffic with ``ring_out_ready`` high in 70% of cycles, a request cut short by the reset, the next one waiting at the port through it, lookups going on and the core's registers kept. The same run then sweeps a core reset of 10 cycles one ``clk`` cycle at a time from a request's data word to 60 cycles after it, across a read of ``REVISION``, a write of ``TIMEOUT`` and a write of the read-only ``STATUS``. Every answer must be busy, or done with the register's or the written value, or error for ``STATUS``, and ``TIMEOUT`` must read its reset value after each cut write. Bench run ``+test=latency``: back-to-back reads and writes, error answers, and packets for other nodes passed on unchanged.
+     - Bench run ``+test=core_reset``: ring reads back to back through the core reset and its sweep, where every answer must be busy and a missing answer fails. Bench run ``+test=ring_reset``: a ring reset alone in mid-traffic with ``ring_out_ready`` high in 70% of cycles, a request cut short by the reset, the next one waiting at the port through it, lookups going on and the core's registers kept. The same run then sweeps a core reset of 10 cycles one ``clk`` cycle at a time from a request's data word to 60 cycles after it, across a read of ``REVISION``, a write of ``TIMEOUT`` and a write of the read-only ``STATUS``. Every answer must be busy, or done with the register's or the written value, or error for ``STATUS``, and ``TIMEOUT`` must read its reset value after each cut write. Bench run ``+test=latency``: back-to-back reads and writes, error answers, and packets for other nodes passed on unchanged. ``make bench`` runs ``+test=ring_reset`` a second time from a power-up state of all ones (``+verilator+rand+reset+1``): a node whose ring reset left its request high would give no answer to the first request after power-up (run r34).
    * - DR-18
      - Bring-up removed the request copy beside each bank and the verdict register beside each bank, which stood right in front of the bank's own edge registers. A request now runs from the spine midpoint register straight into a bank's edge register, about 280 um at six banks and 380 um at seven and eight, inside the top's 600 ps share of the boundary path. At six banks the farthest hop was untimed when the change was made.
      - moderate

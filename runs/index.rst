@@ -470,3 +470,14 @@ clocks. Each run's record is linked in the last column.
      - sign-off DRC on samples, no violation
      - SIGNOFF PASS; all 35 steps of the summary passed
      - ``r33_release15_top8.rst``
+   * - r34
+     - ``363bb1a``
+     - ``fernbird_ctc`` bench
+     - bench builds only: the ring reset run from a power-up state of all ones, on the present RTL and with the ring node's request left out of the ring reset
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - present RTL: BENCH PASS; without the clear: no ring answer to the first request after power-up, BENCH FAIL
+     - ``r34_ring_request_reset.rst``

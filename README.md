@@ -59,6 +59,10 @@ The bank's and the six-bank top's figures are run r32's at `b9fcc93`, the eight-
 * The new-flow run that ends in expiries and the sweep are not in the sign-off bench, so the gate-level runs of the final netlists do not include them.
 * The eight-bank top's flat check is met by a larger repair margin on extracted wires, not by budgets that the flow and the flat check count alike.
 
+### Since release 1.5
+
+`363bb1a` adds a bench run and changes no RTL: `make bench`, and so CI, runs the ring reset run a second time from a power-up state of all ones in every register, memory and bench variable (`+verilator+rand+reset+1`). The ring node's `request` without its clear in the ring reset branch passes every run from zeros, since the raw ring reset already drops the request before the synchronized reset acts; from ones it stays high, and the first ring request after power-up gets no answer. The new run passes on the present RTL and fails on that fault (run r34, `runs/r34_ring_request_reset.rst`). It is not in the sign-off bench, which keeps its twelve runs from zeros.
+
 ## Release 1.4
 
 Release 1.4 is commit `d4dc7ff`, superseded by release 1.5. Each lookup port's issue window holds sixteen lookups (`WINDOW_DEPTH` in `rtl/fernbird_ctc.sv`), so that thirteen can wait for a bank whose 12 request credits are in use while the port's lookups to other banks go on (DR-34). The top holds 19,515 registers at six banks, its scan chains follow the bank count as 10 x `NUM_BANKS` + 16 (76 at six banks, 96 at eight), and `scan_in` and `scan_out` are 268 bits wide at six banks and 352 at eight. The bank's layout is release 1.3's, byte for byte.
@@ -325,7 +329,7 @@ The test command, which CI runs on every landing:
 
 It runs three groups side by side and prints a pass and fail count:
 
-* The function checks: the sign-off command's lock, design, bench, coverage and mutants checks at the bank and the six-bank top, and its lock, design and bench checks at eight banks (`make function-top8`); the whole bench with the expiry sweep (`make bench`); the four-state reset check on the RTL.
+* The function checks: the sign-off command's lock, design, bench, coverage and mutants checks at the bank and the six-bank top, and its lock, design and bench checks at eight banks (`make function-top8`); the whole bench with the expiry sweep and the ring reset run from a power-up state of all ones (`make bench`); the four-state reset check on the RTL.
 * The bank from RTL through detailed placement, with the floorplan and scan check, the equivalence proofs of the placed bank without and with the eight-bank define, the scan shift through every chain, the SLVT share, the spare census on the detailed placement, and the sign-off command's early checks of the bank and of both tops' synthesized netlists.
 * Every own check on its bad input, the spare census and the IR feed-point comparison among them.
 
