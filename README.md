@@ -333,7 +333,7 @@ It runs three groups side by side and prints a pass and fail count:
 * The bank from RTL through detailed placement, with the floorplan and scan check, the equivalence proofs of the placed bank without and with the eight-bank define, the scan shift through every chain, the SLVT share, the spare census on the detailed placement, and the sign-off command's early checks of the bank and of both tops' synthesized netlists.
 * Every own check on its bad input, the spare census and the IR feed-point comparison among them.
 
-CI leaves to `make signoff`: every layout stage after detailed placement, and the tops' floorplans and placements; every sign-off check but lock, design, bench, coverage, mutants and the early checks; the derivative's coverage and mutants; and the own checks on the final layouts (flat timing, the clock through the hierarchy, flat IR, partition targets, the reset check and scan shift on the final netlists, March C-, the SLVT share, the tops' spare census and the feed-point comparison). `make handoff`, `make integrator-trial`, `make model` and the mutant proofs run by hand. A trial of `363bb1a` from a clean clone with an empty environment and HOME passed all 27 steps in 19.5 minutes, with a bench build and run of its own beside it for the first seven minutes; the commit after it changes only documents and run records. An earlier trial of release 1.5's sources with `+test=newflow_expire` added to the bank's sign-off bench failed the sign-off command's design check (at most 12 bench runs), and that change was taken back. The bank's function checks set the time in every trial, and they took 1,224 s on the quietest machine.
+CI leaves to `make signoff`: every layout stage after detailed placement, and the tops' floorplans and placements; every sign-off check but lock, design, bench, coverage, mutants and the early checks; the derivative's coverage and mutants; and the own checks on the final layouts (flat timing, the clock through the hierarchy, flat IR, partition targets, the reset check and scan shift on the final netlists, March C-, the SLVT share, the tops' spare census and the feed-point comparison). `make handoff`, `make integrator-trial`, `make model` and the mutant proofs run by hand. A trial of `363bb1a` from a clean clone with an empty environment and HOME passed all 27 steps in 19.5 minutes, with a bench build and run of its own beside it for the first seven minutes; the commits after it change only documents and run records. An earlier trial of release 1.5's sources with `+test=newflow_expire` added to the bank's sign-off bench failed the sign-off command's design check (at most 12 bench runs), and that change was taken back. The bank's function checks set the time in every trial, and they took 1,224 s on the quietest machine.
 
 `make signoff` rebuilds the bank from the sources to GDS and views, then the six-bank top and the eight-bank derivative `fernbird_ctc8` side by side (7 flow threads each, `TOP_THREADS`, which every later make of a top must keep, since the layout stamps hold it). It runs the sign-off command at each level in turn to its default folder (`build/signoff/ctc_bank`, `build/signoff/fernbird_ctc`, then `build/signoff/fernbird_ctc8`, whose power and IR checks read the bank's run), then the own checks on each top's final netlists and layouts: flat timing in every mode at SS and FF, the clock through the hierarchy, the flat IR estimate at 1.25 times virus power, partition targets, the four-state reset check, the scan shift through every chain, the SLVT share, March C- on the top's and the bank's netlists together, and the proof of the bank's final netlist under the eight-bank define. It writes one line per step to `build/signoff/summary.txt`, where the derivative's steps end in `-top8`. `make signoff-derivative` runs the derivative's part alone. With `SIGNOFF_FLAGS=--record` the sign-off runs write `runs/signoff.csv`; once that is committed, `make signoff-release` runs each of the three levels again with the release bars. `make signoff-summary SUMMARY_RUN=NAME` writes `doc/signoff_summary.rst`, one page for both tops, and the worst-path table from the run, and `make ir-maps` the IR maps. `make handoff` writes the hand-off folders `build/handoff` and `build/handoff_fernbird_ctc8`, each with its manifest, and `make integrator-trial` checks both. The own checks, `make ir-maps`, `make virus-activity`, `make handoff-top` and `make integrator-trial-top` take the derivative with `NUM_BANKS=8` and then write to folders whose names end in `_fernbird_ctc8`.
 
